@@ -1,0 +1,444 @@
+.. ===========================================================================
+.. interface.rst: ports, registers and protocols of Wakefield-DQ
+.. ===========================================================================
+
+==========================
+Wakefield-DQ Interface
+==========================
+
+1. Conventions
+==============
+
+Every port of ``wakefield_dq`` is listed here, with the behaviour that a
+testbench needs to check it. Cycles are counted in ``core_clk`` unless a
+port belongs to the fabric. Cycle D is the cycle in which a transfer is
+presented, and it completes at the rising edge that ends cycle D. Lane 0
+of a pair is always older than lane 1 in program order, and lane 1 is
+valid only when lane 0 is. A slice position is nine bits: a wrap bit
+(bit 8) and an index into the thread's bank (bits 7:0). Positions of one
+thread are compared in age as nine-bit values modulo 512, and at most
+256 positions of a thread are live at once.
+
+All outputs are driven from flip-flops. No output depends combinationally
+on an input.
+
+Every change of state made by an input transferred in cycle R (a drain,
+an entry, a retire, a replay miss) is seen by the decision of a drain
+and by the match of a check transferred in cycle R+1 or later, and by
+none transferred in cycle R or earlier. The drain decisions of
+consecutive cycles therefore see each other, and a check sees a store
+from the cycle after its drain (address unknown) and its address and
+data from the cycle after its entry. A fill changes only the slice and
+the miss table. A fill whose root has been decided is written, and its
+miss ID released, within eight cycles of its transfer when the fill
+queue holds nothing else and no capture uses that half of the bank.
+
+2. Port list
+============
+
+The ports are grouped by edge and interface in the table below.
+
+========================= ===== ======= ======= ==============================================
+Port                      Dir   Width   Clock   Function
+========================= ===== ======= ======= ==============================================
+``core_clk``              in    1               core clock, 0.8 GHz
+``fab_clk``               in    1               fabric clock, 400 MHz, asynchronous to core
+``core_rst_n``            in    1       async   core domain reset, active low
+``fab_rst_n``             in    1       async   fabric domain reset, active low
+``drain_valid``           in    2       core    lane valid bits
+``drain_thread``          in    2       core    thread of both lanes
+``drain_tag0``            in    34      core    lane 0 registers and class, section 3.2
+``drain_tag1``            in    34      core    lane 1 registers and class
+``drain_entry0``          in    128     core    lane 0 entry, three cycles after its tag
+``drain_entry1``          in    128     core    lane 1 entry, three cycles after its tag
+``drain_ready``           out   4       core    one bit per thread
+``drain_verdict_valid``   out   1       core    a verdict for the transfer of cycle D-2
+``drain_defer``           out   2       core    lane deferred into the slice
+``drain_hold``            out   2       core    lane not accepted, issue sends it again
+``drain_poison``          out   6       core    source poison bits, three per lane
+``drain_age``             out   18      core    lane 0 age in 8:0, lane 1 age in 17:9
+``replay_valid``          out   2       core    lane valid bits
+``replay_thread``         out   2       core    thread of both lanes
+``replay_entry0``         out   128     core    lane 0 entry
+``replay_entry1``         out   128     core    lane 1 entry
+``replay_tag0``           out   10      core    lane 0 position and fill flag
+``replay_tag1``           out   10      core    lane 1 position and fill flag
+``replay_ready``          in    1       core    issue takes the presented pair
+``replay_retire_valid``   in    2       core    replayed entries that completed
+``replay_retire_thread``  in    2       core    thread of the retired entries
+``replay_miss_valid``     in    1       core    a replayed load missed again
+``replay_miss_thread``    in    2       core    its thread
+``replay_miss_pos``       in    9       core    its slice position
+``replay_miss_id``        in    3       core    its new miss ID
+``fill_valid``            in    1       core    fill return
+``fill_thread``           in    2       core    thread of the missed load
+``fill_miss``             in    3       core    miss ID
+``fill_data``             in    64      core    load result
+``fill_ready``            out   1       core    the fill queue takes a fill
+``stchk_valid``           in    1       core    load check from the LSU
+``stchk_thread``          in    2       core    thread of the load
+``stchk_age``             in    9       core    age returned with the load's verdict
+``stchk_addr``            in    40      core    byte address of the load
+``stchk_mask``            in    8       core    bytes read within the doubleword
+``stchk_ready``           out   1       core    a check is taken
+``stchk_rsp_valid``       out   1       core    response, four cycles after the check
+``stchk_rsp_hit``         out   1       core    the load must be retried
+``stchk_rsp_fwd``         out   1       core    the load takes ``stchk_rsp_data``
+``stchk_rsp_data``        out   64      core    forwarded store doubleword
+``ahb_hsel``              in    1       fabric  AHB-Lite slave select
+``ahb_haddr``             in    12      fabric  byte address
+``ahb_htrans``            in    2       fabric  transfer type
+``ahb_hwrite``            in    1       fabric  write
+``ahb_hsize``             in    3       fabric  transfer size
+``ahb_hwdata``            in    32      fabric  write data
+``ahb_hready``            in    1       fabric  bus ready
+``ahb_hrdata``            out   32      fabric  read data
+``ahb_hreadyout``         out   1       fabric  slave ready
+``ahb_hresp``             out   1       fabric  ERROR when high
+``scan_en``               in    1               scan shift enable
+``scan_in``               in    8               chain inputs, chain 0 fabric
+``scan_out``              out   8               chain outputs
+========================= ===== ======= ======= ==============================================
+
+3. Drain interface
+==================
+
+3.1 Timing
+----------
+
+Issue sends the instructions of a deferring thread over the drain link,
+at most two a cycle, both of one thread. A lane transfers in cycle D when
+its ``drain_valid`` bit and ``drain_ready[drain_thread]`` are both high.
+``drain_ready`` is registered, so issue may use it in the cycle it sees
+it. Tags are sampled in cycle D. The verdict for the pair appears in
+cycle D+2, and for every lane that the verdict defers, issue drives the
+entry on ``drain_entry0`` or ``drain_entry1`` in cycle D+3. The entry
+pins are sampled in every cycle for the transfer of three cycles before,
+whatever ``drain_valid`` and ``drain_ready`` are in that cycle, and they
+are ignored for lanes that were not deferred.
+
+The late entry lets issue choose the carried operand and the store
+address form after it has seen which sources were poisoned. The schedule
+is shown below for one pair.
+
+======= ================================================================
+Cycle   Event
+======= ================================================================
+D       ``drain_valid``, ``drain_thread``, ``drain_tag0/1`` sampled
+D+1     drain decision, slice positions and CAM entries allocated
+D+2     ``drain_verdict_valid`` with defer, hold, poison and age
+D+3     issue drives ``drain_entry0/1`` of the deferred lanes
+D+4     entries written to the slice and the store check
+D+5     the entries can be read by the walk
+======= ================================================================
+
+``drain_ready[t]`` is low while the core domain is in reset, while
+thread t is disabled in ``CTRL``, and while the store write queue cannot
+take two more stores. It never depends on slice occupancy, so that a
+root can always be sent. A full slice is reported per lane with
+``drain_hold``.
+
+3.2 Tag fields
+--------------
+
+The tag tells the tracker which registers a lane reads and writes and
+what class it is. Its fields are listed below.
+
+======= =========== =====================================================
+Bits    Field       Meaning
+======= =========== =====================================================
+5:0     dest        destination register
+6       dest_valid  the lane writes ``dest``
+12:7    src0        first source register, the address base of a load or store
+13      src0_valid  ``src0`` is read
+19:14   src1        second source register, the data of a store
+20      src1_valid  ``src1`` is read
+26:21   src2        third source register
+27      src2_valid  ``src2`` is read
+28      mem_base    ``src0`` is an address base, folded into a computed address
+29      store       the lane is a store
+30      root        the lane is a load that missed, with miss ID ``miss``
+33:31   miss        miss ID of a root
+======= =========== =====================================================
+
+3.3 Drain decision
+------------------
+
+For each valid lane the tracker looks up the thread's poison bits. A
+source k of lane i is poisoned (``poisoned_k``) when its valid bit is set
+and its register is poisoned, or, for lane 1 only, when lane 0 is
+deferred and writes that register. The destination is poisoned by the
+same rule. A lane wants to be deferred when it is a root, is a store, or
+has a poisoned source or destination.
+
+A lane that wants to be deferred is held instead (``drain_hold``) in
+each of these cases:
+
+* it has more than one ready register source, not counting ``src0`` when
+  ``mem_base`` is set (the entry carries one operand);
+* it is not a root and its bank has fewer than nine free positions after
+  any allocation by lane 0 (eight positions are kept for roots);
+* it is a root and the thread's miss table entry for its ID is still in
+  use, or its bank is full;
+* it is a store and no CAM entry is free after any allocation by lane 0;
+* it is lane 1 and lane 0 is held.
+
+A lane that does not want to be deferred executes, unless lane 0 is held,
+in which case lane 1 is held too. The verdict bits for a lane that was
+not valid are zero.
+
+``drain_poison`` gives, for each lane, bit k set when source k was
+poisoned (lane 0 in bits 2:0, lane 1 in bits 5:3), whatever the verdict.
+Issue uses it to choose the carried operand.
+
+``drain_age`` gives each lane's age. For a deferred lane it is its own
+slice position. For any other lane it is the position that the next
+deferred entry of the thread would take. The stores older than a load
+are those of its thread at positions before its age.
+
+3.4 Tracker update
+------------------
+
+A deferred lane at position p sets its destination's poison bit and
+index to p. Each of its poisoned sources also takes index p, so the
+index names the youngest deferred entry that writes or reads the
+register while it is poisoned. Lane 1's writes are applied after lane
+0's. When an entry at position q retires, every register of the thread
+that is poisoned with index q is cleared, in the next cycle. A set in the
+same cycle as a clear wins.
+
+Poison is therefore kept until every deferred entry that reads or writes
+the register has completed. A younger instruction that writes the
+register is deferred behind those readers, so a replayed entry always
+reads the value that its older producer wrote.
+
+3.5 Entry format
+----------------
+
+The entry is formed by issue after it has seen the verdict. The unit
+reads only the fields in the table below and returns the rest as sent.
+
+=========== ============ ================================================
+Bits        Entry kind   Field
+=========== ============ ================================================
+63:0        any          the carried operand, or the store data
+103:64      store        byte address, valid when ``src0`` was ready
+111:104     store        byte mask within the doubleword, valid with the address
+127:112     store        issue's own fields
+127:64      other        issue's own fields
+63:0        root         replaced by the fill data at replay
+=========== ============ ================================================
+
+A store's address is known when its ``src0`` was not poisoned, and its
+data is known when its ``src1`` was valid and not poisoned.
+
+4. Replay interface
+===================
+
+4.1 Walk and lanes
+------------------
+
+The sequencer walks one thread's slice at a time, in program order from
+the oldest entry not yet sent, and presents up to two adjacent positions
+a cycle. It stops at a root whose fill has not been written, or at the
+last entry that capture has written. The walk of one thread gives way to
+another thread that can be walked after ``CTRL.yield`` entries.
+
+A pair transfers when ``replay_valid`` and ``replay_ready`` are high at
+the rising edge. While ``replay_ready`` is low the presented pair and
+every output of the interface stay unchanged. ``replay_tag`` holds the
+position in bits 8:0 and, in bit 9, a flag that marks a root whose bits
+63:0 are the fill data.
+
+4.2 Retire
+----------
+
+Issue reports each replayed entry when it completes, in program order,
+with ``replay_retire_valid`` (bit 1 only with bit 0) and
+``replay_retire_thread``. A store completes when the LSU has taken it
+where later loads can see it. Retiring frees the position and a store's
+CAM entry, and clears poison as in section 3.4. Only entries that have
+transferred on the replay lanes retire.
+
+4.3 Replay miss
+---------------
+
+A replayed load that misses in the cache again is reported with
+``replay_miss_valid``, its thread, its position and its new miss ID. The
+position must be the oldest entry of the thread that has not retired.
+The entry stays in its place and becomes an unfilled root with the new
+miss ID, and the walk of the thread restarts there when the fill is
+written. Issue discards every entry of the thread younger than that
+position that transferred up to and including cycle N+1, where N is the
+cycle of ``replay_miss_valid``. From cycle N+2 on, the unit presents no
+entry of that thread until the new fill has been written. The poison of
+the discarded entries' registers is kept, because they have not retired.
+
+4.4 Fill to replay
+------------------
+
+With the root at the position the walk of its thread starts from, no
+other walk running and no capture into the same half of the bank, the
+root is presented on ``replay_valid`` at most seven cycles after the
+cycle in which its fill transferred. The bench reports this count as
+``fill_to_replay_cycles``.
+
+5. Fill interface
+=================
+
+A fill transfers when ``fill_valid`` and ``fill_ready`` are high. It
+enters a four-entry queue, and ``fill_ready`` is low while the queue
+cannot take another fill, and while the core domain is in reset. The
+queue head waits until the thread's miss table entry for its miss ID is
+in use, that is, until its root has been decided. It then writes the
+data into bits 63:0 of the root's entry in the slice and marks the
+position filled. The miss table entry is released once that write is
+done, and the LSU may reuse the miss ID in any later cycle after the
+fill transferred. A root whose miss ID is still in use is held.
+
+6. Store check interface
+========================
+
+6.1 Check
+---------
+
+The LSU sends each load of a deferring thread, and each replayed load
+when it executes, as a check. A check transfers when ``stchk_valid`` and
+``stchk_ready`` are high, and ``stchk_ready`` is low only while the core
+domain is in reset. The response is given exactly four cycles later,
+with ``stchk_rsp_valid`` high for one cycle.
+
+The check is matched against the CAM entries of stores of the same
+thread at positions older than ``stchk_age``. An entry whose address is
+not known is a hit. Otherwise an entry matches when its address bits
+39:3 equal the load's. If no entry matches and none is unknown, the
+response has hit and fwd low. If the youngest matching entry has known
+data and its byte mask covers every byte of ``stchk_mask``, the response
+has fwd high and ``stchk_rsp_data`` holds that store's doubleword.
+Otherwise it has hit high, and the LSU retries the load later.
+
+6.2 Entry life
+--------------
+
+A store takes a CAM entry when it is decided (cycle D+1), with its
+address and data unknown. Its address, mask and data are written with
+the entry in cycle D+4, and a check after that sees them. The entry is
+freed when the store retires (section 4.2). Store data waits in a
+four-entry write queue until the store SRAMs' write ports take it, and a
+check forwards from the queue in the same way as from the SRAMs.
+
+7. Register interface
+=====================
+
+7.1 Bus behaviour
+-----------------
+
+The registers are a 32-bit AHB-Lite slave on ``fab_clk``. Only word
+transfers (``ahb_hsize`` of 2) to mapped addresses are accepted. Any
+other transfer, a transfer to a core-side register while the core domain
+is in reset, or a write to a read-only register, gets the two-cycle
+ERROR response. Reads of core-side registers insert wait states while
+the value is fetched across the clock crossing.
+
+7.2 Register map
+----------------
+
+The register map is given below. Offsets are byte addresses.
+
+=========== ============ ====== ============ =================================================
+Offset      Name         Access Reset        Function
+=========== ============ ====== ============ =================================================
+0x000       ``ID``       RO     0x5744_0001  identification
+0x004       ``CTRL``     RW     0x0000_40F0  thread enables in 7:4, yield count in 15:8
+0x008       ``STATUS``   RO     0x0000_0000  core out of reset in 0, configuration busy in 1
+0x040+4n    ``COUNT``    RO     0            per-thread counters, n = 4 x thread + kind
+=========== ============ ====== ============ =================================================
+
+The counter kinds are entries deferred (0), entries replayed (1), lanes
+held (2) and store-check hits (3). Each counter is 32 bits, counts its
+events of that thread in the core domain, and wraps. A core reset clears
+the counters.
+
+``CTRL`` is held in the fabric domain and copied to the core domain by
+the configuration handshake, which also runs when the core domain leaves
+reset. ``STATUS`` bit 1 is high while a copy is in progress, and a write
+to ``CTRL`` during that time waits.
+
+8. Clocks and resets
+====================
+
+8.1 Resets
+----------
+
+Both resets are active low, asynchronous at the pin and synchronized in
+their own domain by a two-stage synchronizer. Each must be held low for
+at least 40 ns (16 fabric cycles, 32 core cycles).
+
+A core reset alone clears every slice, the tracker, the CAM, the write
+queue, the fill queue, the miss table, the walk, the output registers
+and the counters. ``drain_ready``, ``fill_ready`` and ``stchk_ready``
+are low from the second core clock edge after ``core_rst_n`` falls until
+the second edge after it rises, and every valid output is low in that
+time. An AHB access to a counter that is waiting for the core ends with
+ERROR, and later ones end with ERROR until the core domain is out of
+reset.
+
+A fabric reset alone returns ``CTRL`` to its reset value, ends any AHB
+transfer and cancels any handshake in progress. The core keeps working
+with its copy of the configuration, and receives the default
+configuration once the fabric leaves reset.
+
+8.2 Minimum reset length
+------------------------
+
+The minimum length covers what each reset must clear. The reset
+synchronizer takes up to three edges of its own clock, the other
+domain's status synchronizer up to three edges of its clock, and the
+cancelled four-phase handshake two more synchronizer passes. At the
+fabric clock this is 3 + 3 + 6 = 12 cycles, or 30 ns, and 16 cycles
+(40 ns) leaves a margin of a quarter.
+
+9. Test
+=======
+
+In shift mode, ``scan_en`` is high and both clocks run at 100 MHz.
+Chain 0 holds the fabric-domain flops and chains 1 to 7 the core-domain
+flops. Each clock gate is open while ``scan_en`` is high. In functional
+mode ``scan_en`` is low and ``scan_in`` is ignored.
+
+10. Requests that meet
+======================
+
+Where two requests meet on one address or resource, the outcome is fixed
+as listed below.
+
+=========================================== ==============================================
+Case                                        Outcome
+=========================================== ==============================================
+fill write and capture write, one half of   capture writes, the fill waits a cycle; after
+one bank, one cycle                         a wait, ``drain_ready`` of that thread drops
+                                            for one cycle so that the fill gets the port
+walk read and capture write of one row      cannot happen: the walk reads only positions
+                                            written in an earlier cycle
+walk read and fill write of one row         cannot happen: a root is walked only from the
+                                            cycle after its fill was written
+two stores in one cycle                     both take CAM entries; the second waits in the
+                                            write queue for the store SRAMs
+full CAM                                    the store that finds no free entry is held
+full write queue                            ``drain_ready`` is low for every thread
+full bank                                   non-root lanes are held when eight or fewer
+                                            positions are free; roots use the last eight
+forwarding while the store is in the queue  the check reads the queue, with the same result
+                                            as from the SRAMs
+check and a store decided in the same cycle the check does not see the store; a load's
+                                            check cannot come before its verdict, so a
+                                            store older than the load is always seen
+retire and decision in one cycle            the decision sees the poison before the clear
+AHB access during a core reset              counters end with ERROR, ``CTRL`` and ``ID``
+                                            answer normally
+AHB access during a fabric reset            the slave is in reset and takes no transfer
+                                            (``ahb_hreadyout`` high, OKAY)
+replay miss and walk of the same thread     the walk's entries of that thread in flight
+                                            are dropped, and the walk restarts at the
+                                            reported position after its fill
+=========================================== ==============================================
