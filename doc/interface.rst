@@ -133,8 +133,9 @@ D+5     the entries can be read by the walk
 ======= ================================================================
 
 ``drain_ready[t]`` is low while the core domain is in reset, while
-thread t is disabled in ``CTRL``, and while the store write queue cannot
-take two more stores. It never depends on slice occupancy, so that a
+thread t is disabled in ``CTRL``, while the store write queue cannot
+take two more stores, and for one cycle after a fill of thread t has
+waited for the write port of its bank (section 10). It never depends on slice occupancy, so that a
 root can always be sent. A full slice is reported per lane with
 ``drain_hold``.
 
@@ -179,7 +180,8 @@ each of these cases:
 * it is not a root and its bank has fewer than nine free positions after
   any allocation by lane 0 (eight positions are kept for roots);
 * it is a root and the thread's miss table entry for its ID is still in
-  use, or its bank is full;
+  use, or its bank is full, or it is lane 1 and lane 0 is a deferred
+  root with the same ID;
 * it is a store and no CAM entry is free after any allocation by lane 0;
 * it is lane 1 and lane 0 is held.
 
@@ -246,7 +248,10 @@ another thread that can be walked after ``CTRL.yield`` entries.
 
 A pair transfers when ``replay_valid`` and ``replay_ready`` are high at
 the rising edge. While ``replay_ready`` is low the presented pair and
-every output of the interface stay unchanged. ``replay_tag`` holds the
+every output of the interface stay unchanged, an empty pair included,
+except that a replay miss removes its thread's pair as section 4.3
+states. Issue must not make ``replay_ready`` wait for ``drain_ready`` or
+for the state of the thread's younger instructions. ``replay_tag`` holds the
 position in bits 8:0 and, in bit 9, a flag that marks a root whose bits
 63:0 are the fill data.
 
@@ -256,7 +261,10 @@ position in bits 8:0 and, in bit 9, a flag that marks a root whose bits
 Issue reports each replayed entry when it completes, in program order,
 with ``replay_retire_valid`` (bit 1 only with bit 0) and
 ``replay_retire_thread``. A store completes when the LSU has taken it
-where later loads can see it. Retiring frees the position and a store's
+where later loads can see it. A replayed entry retires only after every
+older instruction of its thread has completed, executing loads
+included, so that an older load that is still being retried never sees
+a younger replayed store. Retiring frees the position and a store's
 CAM entry, and clears poison as in section 3.4. Only entries that have
 transferred on the replay lanes retire.
 
@@ -270,7 +278,9 @@ The entry stays in its place and becomes an unfilled root with the new
 miss ID, and the walk of the thread restarts there when the fill is
 written. Issue discards every entry of the thread younger than that
 position that transferred up to and including cycle N+1, where N is the
-cycle of ``replay_miss_valid``. From cycle N+2 on, the unit presents no
+cycle of ``replay_miss_valid``. The new miss ID must be one whose
+previous root has been presented on the replay lanes, because only then
+is its miss table entry sure to be free. From cycle N+2 on, the unit presents no
 entry of that thread until the new fill has been written. The poison of
 the discarded entries' registers is kept, because they have not retired.
 
@@ -290,11 +300,18 @@ A fill transfers when ``fill_valid`` and ``fill_ready`` are high. It
 enters a four-entry queue, and ``fill_ready`` is low while the queue
 cannot take another fill, and while the core domain is in reset. The
 queue head waits until the thread's miss table entry for its miss ID is
-in use, that is, until its root has been decided. It then writes the
+in use and the root's entry has been written (cycle D+4 of its drain).
+It then writes the
 data into bits 63:0 of the root's entry in the slice and marks the
 position filled. The miss table entry is released once that write is
 done, and the LSU may reuse the miss ID in any later cycle after the
 fill transferred. A root whose miss ID is still in use is held.
+
+The LSU sends a root's fill only after the root's own store check has
+answered with neither hit nor fwd, since a load that hits a deferred
+store is retried and does not become a root. Because the queue is
+shared, a fill whose root is never sent stops the fills behind it, so a
+thread is disabled in ``CTRL`` only while it has no outstanding miss.
 
 6. Store check interface
 ========================
@@ -322,7 +339,8 @@ Otherwise it has hit high, and the LSU retries the load later.
 
 A store takes a CAM entry when it is decided (cycle D+1), with its
 address and data unknown. Its address, mask and data are written with
-the entry in cycle D+4, and a check after that sees them. The entry is
+the entry in cycle D+4, and a check transferred in cycle D+4 or later
+sees them. The entry is
 freed when the store retires (section 4.2). Store data waits in a
 four-entry write queue until the store SRAMs' write ports take it, and a
 check forwards from the queue in the same way as from the SRAMs.
@@ -334,8 +352,9 @@ check forwards from the queue in the same way as from the SRAMs.
 -----------------
 
 The registers are a 32-bit AHB-Lite slave on ``fab_clk``. Only word
-transfers (``ahb_hsize`` of 2) to mapped addresses are accepted. Any
-other transfer, a transfer to a core-side register while the core domain
+transfers (``ahb_hsize`` of 2) to mapped, word-aligned addresses are
+accepted. IDLE and BUSY transfers get a zero-wait OKAY, and SEQ is
+treated as NONSEQ. Any other transfer, a transfer to a core-side register while the core domain
 is in reset, or a write to a read-only register, gets the two-cycle
 ERROR response. Reads of core-side registers insert wait states while
 the value is fetched across the clock crossing.
@@ -359,6 +378,9 @@ held (2) and store-check hits (3). Each counter is 32 bits, counts its
 events of that thread in the core domain, and wraps. A core reset clears
 the counters.
 
+Unused bits read as zero and ignore writes. A yield count of zero lets
+the walk give way in every cycle in which another thread can be walked.
+
 ``CTRL`` is held in the fabric domain and copied to the core domain by
 the configuration handshake, which also runs when the core domain leaves
 reset. ``STATUS`` bit 1 is high while a copy is in progress, and a write
@@ -377,11 +399,15 @@ at least 40 ns (16 fabric cycles, 32 core cycles).
 A core reset alone clears every slice, the tracker, the CAM, the write
 queue, the fill queue, the miss table, the walk, the output registers
 and the counters. ``drain_ready``, ``fill_ready`` and ``stchk_ready``
-are low from the second core clock edge after ``core_rst_n`` falls until
-the second edge after it rises, and every valid output is low in that
-time. An AHB access to a counter that is waiting for the core ends with
-ERROR, and later ones end with ERROR until the core domain is out of
-reset.
+are low from at most three core clock edges after ``core_rst_n`` falls
+until two or three edges after it rises (the pin is sampled as data by
+the synchronizer), and every valid output is low in that time. An AHB
+access to a counter that is waiting for the core ends with ERROR, unless
+its snapshot was taken before the reset, in which case it ends with OKAY
+and that snapshot. Later counter reads end with ERROR until the fabric
+sees the core out of reset, about five fabric cycles after the core
+reset ends. ``ID``, ``CTRL`` and ``STATUS`` answer normally, with
+``STATUS`` bit 0 low.
 
 A fabric reset alone returns ``CTRL`` to its reset value, ends any AHB
 transfer and cancels any handshake in progress. The core keeps working
@@ -434,8 +460,8 @@ check and a store decided in the same cycle the check does not see the store; a 
                                             check cannot come before its verdict, so a
                                             store older than the load is always seen
 retire and decision in one cycle            the decision sees the poison before the clear
-AHB access during a core reset              counters end with ERROR, ``CTRL`` and ``ID``
-                                            answer normally
+AHB access during a core reset              counters end with ERROR; ``ID``, ``CTRL``
+                                            and ``STATUS`` answer normally
 AHB access during a fabric reset            the slave is in reset and takes no transfer
                                             (``ahb_hreadyout`` high, OKAY)
 replay miss and walk of the same thread     the walk's entries of that thread in flight

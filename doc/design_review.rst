@@ -1,0 +1,237 @@
+.. ===========================================================================
+.. design_review.rst: findings of the plan reviews
+.. ===========================================================================
+
+==========================
+Wakefield-DQ Design Review
+==========================
+
+1. Findings
+===========
+
+The plan was read against the requirements and worked through concrete
+cases step by step, with its budgets recomputed, before any design work.
+Rows R1 to R13 are the findings on the first plan, and rows S1 to S6
+those of a second review of the revised plan. Each finding is listed
+below with the test or run that covers it. Bench runs are named by their
+``+test`` argument, and the two protocol models are run by ``make
+model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - With ``r1`` missed, ``add r4,r4,r1`` is deferred and poisons
+       ``r4`` with itself. Replayed through the drain link, it finds
+       ``r4`` poisoned by itself and is deferred again. No second fill
+       comes, and the thread hangs when the bank fills.
+     - serious
+     - Replayed entries do not return to the drain link. The walk sends
+       the slice in program order, so an entry that is sent always
+       executes, and
+       poison is cleared when the entry that the tracker names retires.
+     - ``+test=decision`` (accumulator loop on a missed value),
+       ``dq_pipeline`` model
+   * - R2
+     - Instructions decided between a fill and the replay of its root
+       read a register still poisoned by that miss. They join the slice
+       after the miss's walk has ended and are not replayed. A reused
+       miss ID starts its walk past them.
+     - serious
+     - The walk follows the thread's slice up to the written tail and
+       stops only at an unfilled root. No walk belongs to one miss.
+     - ``+test=fill_latency`` (dependents drained during the
+       fill-to-replay window), ``dq_pipeline`` model
+   * - R3
+     - With the slices of two misses interleaved, the entries of one
+       miss sit at even positions only, and a walk of one miss sends one
+       entry a cycle, half the required rate. A miss tag for each entry
+       would also have needed 3,072 flops.
+     - serious
+     - The walk reads contiguous positions, two a cycle, and needs no
+       miss tag for each entry.
+     - ``+test=workload`` (``reinsert_per_cycle`` with interleaved
+       misses)
+   * - R4
+     - A replayed older ``add r3,...`` executes after a younger
+       independent ``or r3,r0,7`` and leaves the older value in ``r3``.
+     - serious
+     - An instruction whose destination is poisoned is deferred, and
+       replay keeps program order.
+     - ``+test=decision`` (write after write through a deferred
+       register), ``dq_pipeline`` model
+   * - R5
+     - A position freed when its entry is sent is reused by a new entry
+       that names the same producer position, and the old entry's later
+       re-drain clears the new entry's poison. With a full bank, replays
+       refused at ``drain_ready`` stop the walk and deadlock.
+     - serious
+     - No re-drain. A position is freed only when its entry retires.
+       Issue accepts replays whatever the state of the thread's younger
+       instructions, and ``drain_ready`` does not depend on slice
+       occupancy.
+     - ``+test=full`` (full bank with a walk in progress),
+       ``dq_pipeline`` deadlock check
+   * - R6
+     - A ready younger store executes before an older deferred store or
+       load of the same address, and a store whose address is unknown is
+       not seen by later loads.
+     - serious
+     - Every store of a deferring thread is deferred and kept in the
+       CAM. An entry with an unknown address is a hit for every younger
+       load of its thread.
+     - ``+test=stores`` (store-store and load-store order to one address
+       across a miss), ``dq_messages`` model
+   * - R7
+     - ``ld r5,[r9]`` executes after a younger ``st [r9],r6``, whose
+       ``r6`` depends on ``r5`` through a deferred add, has taken a CAM
+       entry. The load hits its younger store and the loop
+       deadlocks.
+     - serious
+     - Each verdict returns the lane's age, the LSU sends it with the
+       check, and only older stores match.
+     - ``+test=stores`` (``x += y`` with ``y`` missing),
+       ``dq_messages`` model
+   * - R8
+     - An LSU load that hits a deferred store had no way to be deferred,
+       and the check on the replay path had no address for replayed
+       loads.
+     - serious
+     - A hit makes the LSU retry the load. Replayed loads are checked
+       when they execute again, and the replay-path check is dropped.
+     - ``+test=stores`` (a load that hits a deferred store retries and
+       completes after the store retires)
+   * - R9
+     - A root held at a full bank has its fill return first. The fill
+       finds no slice, and fills for held roots fill the fill queue and
+       block the fills that would free the bank.
+     - serious
+     - A fill waits in the fill queue until its root is decided. Each
+       bank keeps eight positions for roots, so a root is not held for
+       space.
+     - ``+test=full`` (fill returning before its root drains, with a
+       full bank)
+   * - R10
+     - A pair of deferred stores needs two writes into each store SRAM,
+       which has one write port, so store pairs are captured at one a
+       cycle.
+     - serious
+     - A four-entry write queue takes the second store, whose CAM entry
+       matches at once. Capture stays at two entries a cycle while
+       stores average at most one a cycle, and the specification states
+       this limit.
+     - ``+test=stores`` (back-to-back store pairs and the stop when the
+       queue fills), ``+test=workload``
+   * - R11
+     - A core reset alone returns the acknowledge toggle to a value equal
+       to the pending request. A counter read can then end with OKAY and
+       stale data instead of ERROR.
+     - minor
+     - A four-phase handshake of levels whose reset values mean idle.
+     - ``+test=reset_core`` (core reset in each cycle of a counter
+       read), ``+test=reset_fabric``, ``+test=reset_both``,
+       ``+test=ahb``
+   * - R12
+     - The root clock gates were placed at the middle of the die, which
+       falls on a slice SRAM column, while another part of the plan put
+       them in the north band.
+     - minor
+     - The root gates stand in the north band beside the ``core_clk``
+       pin.
+     - floorplan check in CI, clock report
+   * - R13
+     - The idle estimate left out about 300 ungated west output
+       registers, which doubled the idle flop count.
+     - minor
+     - The replay output registers are under the walk's gate, and the
+       verdict registers under a gate opened by the registered drain
+       valid.
+     - idle and full-load power runs (``+test=idle``,
+       ``+test=workload``)
+   * - S1
+     - With ``r1`` missed, ``add r3,r1,1`` is deferred and ``mul
+       r5,r3,r3`` waits behind it. Poison was cleared when the ``add``
+       was sent, so a younger ``or r3,r0,7`` executes before the ``mul``
+       and overwrites the value that the ``mul`` reads.
+     - serious
+     - The tracker index names the youngest deferred entry that writes
+       the register or reads it while poisoned, and the poison is
+       cleared only when that entry retires.
+     - ``+test=decision`` (younger write of a register that a waiting
+       entry reads), ``+test=random``, ``dq_pipeline`` model
+   * - S2
+     - A replayed load misses again after its position was freed and
+       its destination's poison cleared at send. The load and the
+       younger entries sent after it have nowhere to wait.
+     - serious
+     - Entries stay until issue retires them. A replay miss turns the
+       load into an unfilled root in its place, issue discards the
+       younger entries that it has taken, and the walk restarts there
+       after the fill. Poison needs no restore because it is cleared
+       only at retire.
+     - ``+test=replay_miss``, ``dq_pipeline`` and ``dq_messages``
+       models
+   * - S3
+     - Issue forms the entry at drain time, before it knows which
+       sources the unit finds poisoned (for example a lane 1 source
+       written by a deferred lane 0), and carries the wrong operand. The
+       16-bit tag also had no room for the register numbers.
+     - serious
+     - The verdict returns the source poison bits (``drain_poison``),
+       and issue sends the entry three cycles after the tag. The
+       register numbers travel in a 34-bit tag.
+     - ``+test=decision`` (late entry with the operand chosen from
+       ``drain_poison``), ``dq_messages`` model
+   * - S4
+     - A store's CAM entry was freed when the store was sent. A load
+       checked after that, but before the LSU holds the store where
+       loads see it, misses the store and reads stale memory.
+     - serious
+     - A store's CAM entry stays until the store retires, which issue
+       reports only when the LSU holds the store where later loads see
+       it.
+     - ``+test=stores`` (a load between the replay of a store and its
+       retire), ``dq_messages`` model
+   * - S5
+     - With the filled flag in the miss table, an ID reused for a new
+       miss before the walk reaches the old root overwrites the flag.
+       The old root then waits for a fill that has already been written.
+     - serious
+     - The filled flag is kept for each slice position in a 1,024-bit
+       filled map. The miss table entry is released when the fill is
+       written, and a root whose ID is still in use is held.
+     - ``+test=fill_latency`` (miss ID reused at once),
+       ``+test=random``, ``dq_messages`` model
+   * - S6
+     - A store with both registers ready has two ready sources and was
+       held under the one-operand rule. All stores of a deferring
+       thread must be deferred, so the thread stops until its slice has
+       drained.
+     - serious
+     - The store is deferred. Issue places the computed address in bits
+       103:64, the mask in bits 111:104 and the data in bits 63:0, and
+       the address base is not counted as a ready source.
+     - ``+test=stores`` (stores with both registers ready in a deferring
+       thread)
+
+2. Other results
+================
+
+Two rules were added while the first plan was fixed. A lane that would
+be deferred with more than one ready register source is held, because an
+entry carries one operand. One walk runs at a time and gives way to
+another thread after ``CTRL.yield`` entries, so that no thread holds the
+replay lanes. Both are covered by ``+test=decision`` and
+``+test=random``.
+
+The macro area, the bank column height, the outline at 54% utilization,
+the pin layers of each edge, the time to cancel a handshake across a
+reset and the longest clock wire were recomputed and found consistent.
+Their derivations are given in the Wakefield-DQ Specification, sections
+6.2, 7 and 9.

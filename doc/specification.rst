@@ -1,0 +1,797 @@
+.. ===========================================================================
+.. specification.rst: design specification of Wakefield-DQ
+.. ===========================================================================
+
+==========================
+Wakefield-DQ Specification
+==========================
+
+1. Design
+=========
+
+Wakefield-DQ is the deferred-instruction replay unit of one core of an
+in-order throughput server processor. When a load misses, issue sends the
+instructions that depend on it to the unit, which keeps them in program
+order in the thread's slice while independent instructions keep retiring.
+When the miss is filled, the unit sends the slice back to issue with the
+fill data merged into the missed load. The unit also tracks which
+architectural registers wait on a miss, and checks loads against the
+stores that it holds.
+
+The block is ``wakefield_dq``, built flat in ASAP7 from about 50,000
+standard cells and 18 SRAM macros. It is hardened once and placed in each
+of the 32 cores of the processor. The ports, registers and protocols are
+given in the Wakefield-DQ Interface, which this specification does not
+repeat.
+
+The main figures are listed below. The cell count and everything that
+depends on it are estimates until synthesis.
+
+=================================== ========================================
+Figure                              Value
+=================================== ========================================
+Core clock                          0.8 GHz (1.25 ns)
+Fabric clock                        400 MHz, asynchronous to the core clock
+Threads                             4
+Architectural registers             64 a thread
+Slice capacity                      256 entries a thread
+Entries captured                    2 a cycle, sustained
+Entries reinserted                  2 a cycle within one walk, sustained
+Drain decision                      1 cycle
+Fill to first replayed entry        7 cycles at most
+Store-check entries                 40 (``STORE_ENTRIES``, 32 to 64)
+Standard cells                      about 50,000 (estimate)
+SRAM macros                         16 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
+=================================== ========================================
+
+The units are listed below. Module names use the prefix ``dq_``, with one
+module in each file.
+
+=========================== ======================= ========================================
+Unit                        Module                  Storage
+=========================== ======================= ========================================
+Capture                     ``dq_capture``          drain input, verdict and entry
+                                                    registers, slice pointers
+Deferred-register tracker   ``dq_tracker``          4 x 64 x (poison, 9-bit index) in flops
+Slice buffer                ``dq_slice_buffer``     16 ``dq_sram_128x64``
+Reinsertion sequencer       ``dq_sequencer``        fill queue, miss table, root and filled
+                                                    maps, walk pipeline
+Store check                 ``dq_store_check``      CAM in flops, four-entry write queue,
+                                                    2 ``dq_sram_64x64``
+Register block              ``dq_regs``             configuration, counters, AHB-Lite slave
+Clock crossing              ``dq_cdc``              four-phase handshakes, status
+                                                    synchronizers
+Wrappers                    ``dq_clock_gate``,      kit cells and macros
+                            ``dq_sync``,
+                            ``dq_reset_sync``,
+                            ``dq_sram_128x64``,
+                            ``dq_sram_64x64``
+=========================== ======================= ========================================
+
+``STORE_ENTRIES`` is set after the first synthesis to the value that
+brings the cell count nearest to 50,000.
+
+2. Units
+========
+
+2.1 Capture
+-----------
+
+A thread is deferring while its slice is not empty. The missed load is
+sent first, as a root with its miss ID, and the later instructions of a
+deferring thread then pass the drain link, two lanes a cycle at most.
+The valid, thread and tag inputs are registered at the west edge in cycle
+D. In cycle D+1 the tracker decides each lane (section 2.2), and capture
+gives each deferred lane the next position of its thread. A deferred
+root is entered in the miss table in the same cycle.
+
+The entry itself arrives three cycles after its tag. The verdict of cycle
+D+2 tells issue which sources of each lane were poisoned
+(``drain_poison``), and issue then forms the entry in cycle D+3 with the
+one ready operand in bits 63:0 and, for a store, the computed address and
+byte mask. Issue cannot form the entry at drain time, because only the
+unit knows which sources are poisoned once the decisions of the same
+pair and of the cycles before are applied. For the same reason the tag
+carries all register numbers and class bits (34 bits), and the decision
+needs nothing from the entry.
+
+Entries are registered at the west edge at the end of D+3 and written
+into the thread's bank in D+4. Each thread keeps a written tail that
+advances as its entries are written, and the walk reads only positions
+below it, from D+5 on.
+
+2.2 Deferred-register tracker
+-----------------------------
+
+The tracker holds, for each thread and architectural register, a poison
+bit and a 9-bit index. It is read and written by both lanes in each
+decision cycle, and the decision and update rules are those of the
+Wakefield-DQ Interface, sections 3.3 and 3.4. A lane is deferred when it
+is a root or a store, or when one of its sources or its destination is
+poisoned. Lane 1 also sees lane 0's destination as poisoned when lane 0
+is deferred.
+
+The index names the youngest deferred entry that writes the register or
+reads it while it is poisoned, and the poison is cleared only when that
+entry retires. Clearing the poison when the producer is sent would let a
+waiting reader be overtaken. For example, with ``r1`` missed, ``add
+r3,r1,1`` is deferred and ``mul r5,r3,r3`` waits behind it. If ``r3``
+were cleared when the ``add`` is sent, a younger ``or r3,r0,7`` could
+execute before the ``mul`` and overwrite the value that it still has to
+read. With the index extended to readers, the ``or`` finds ``r3``
+poisoned and is deferred behind the ``mul``. The extension costs no
+storage, since the producing-entry index is reused for readers, but each
+lane can now write up to four indices a cycle.
+
+An entry carries one operand, so a lane that would be deferred with more
+than one ready register source is held and sent again by issue. The
+address base of a load or store (``src0`` with ``mem_base``) is not
+counted, because issue folds it into the computed address.
+
+2.3 Slice buffer
+----------------
+
+Each thread has one bank of 256 entries, used as a circular buffer in
+program order. A slice position is nine bits, a wrap bit above an 8-bit
+index. Index bit 0 selects the even or odd half of a row and bits 7:1 the
+row, so any two adjacent positions can be written, or read, in one cycle.
+The bank is organized as described in section 5.
+
+Each thread keeps four pointers into its bank, listed below. They are
+always in the order of the table, from the oldest.
+
+=================== ========================================================
+Pointer             Position it names
+=================== ========================================================
+head                the oldest entry that has not retired
+send pointer        the next entry that the walk presents
+written tail        the first position not yet written by capture
+allocation tail     the next position that a deferred lane takes
+=================== ========================================================
+
+A 1,024-bit root map marks the positions that hold roots, and a 1,024-bit
+filled map marks the roots whose fill has been written. Retire advances
+the head by one or two positions, which frees them. It also frees the
+CAM entries of stores at those positions and clears the tracker
+(sections 2.2 and 2.5). Positions are freed only at retire, so an entry
+stays in place until issue has completed it.
+
+2.4 Reinsertion sequencer
+-------------------------
+
+The sequencer holds the fill queue, the miss table and the walk. A fill
+enters a four-entry queue. The queue head waits until the miss table
+entry of its thread and miss ID is valid, which means its root has been
+decided, and until the root's entry has been written. It then writes the
+fill data into bits 63:0 of the root's entry through the write port of
+the bank half that holds it. In the same cycle it sets the root's bit in
+the filled map and releases the miss table entry. The miss table has
+one entry for each thread and miss ID (4 x 8), each a valid bit and the
+root's position.
+
+The walk serves one thread at a time. From the send pointer it presents
+two adjacent positions a cycle, and it stops at a root whose filled bit
+is clear or at the written tail. An entry that it sends always executes,
+because the older entries of its thread have all been sent before it. A
+root leaves with bit 9 of its replay tag set. After ``CTRL.yield``
+entries the walk gives way to another thread that can be walked, in
+round-robin order, so that no thread holds the replay lanes.
+
+The walk pipeline reads the bank in its first cycle, registers the SRAM
+data in the second, forms the lanes in the third and presents them from
+the replay output registers. While ``replay_ready`` is low the presented
+pair holds. The earlier stages stop one cycle later, and a skid register
+takes the pair that was already on its way, so that ``replay_ready``
+drives only the output stage.
+
+2.5 Store check
+---------------
+
+Every store that passes the drain link is deferred. The store check
+keeps it in an address CAM until it retires, so that later loads of the
+thread see it. A store with both registers ready is deferred too, rather
+than held under the one-operand rule, because issue places the computed
+address in bits 103:64 and the byte mask in bits 111:104 of the entry,
+and the data in bits 63:0. Holding it instead would stop the thread
+until its slice had drained.
+
+Each CAM entry is held in flops with the fields below.
+
+=================== ========= ==============================================
+Field               Bits      Meaning
+=================== ========= ==============================================
+valid               1         the entry holds a store
+thread              2         thread of the store
+address             37        byte address bits 39:3
+address known       1         ``src0`` was not poisoned
+data known          1         ``src1`` was valid and not poisoned
+position            9         slice position of the store
+=================== ========= ==============================================
+
+A store takes an entry in its decision cycle, with address and data
+unknown. The address and mask are written into the entry when the entry
+arrives (D+4), and its data, mask and age go to the write queue for the
+store SRAMs. The CAM entry is freed when the store retires, which issue
+reports once the LSU holds the store where later loads see it. Freeing it
+when the store is sent would let a load that executes in between miss an
+older store that memory does not yet show.
+
+A check from the LSU is matched against the older entries of its thread,
+with the age that the load's verdict returned. An older entry with an
+unknown address makes the response a hit. Otherwise the youngest older
+entry with equal address bits 39:3 is read from the store SRAMs, or from
+the write queue if its data has not been written yet. When its data is
+known and its mask covers the load's bytes, the data is forwarded, and
+otherwise the response is a hit and the LSU retries the load. Replayed
+loads are checked in the same way when they execute again.
+
+2.6 Register block and clock crossing
+-------------------------------------
+
+The register block is an AHB-Lite slave on ``fab_clk``. ``CTRL`` is held
+in the fabric domain and copied to the core domain. The counters count
+in the core domain and are read through a snapshot. The crossings are
+listed below.
+
+========================= =============== ======= ===========================================
+Crossing                  Direction       Bits    Scheme
+========================= =============== ======= ===========================================
+configuration             fabric to core  12      data held stable, four-phase request and
+                                                  acknowledge
+counter select            fabric to core  4       held with the snapshot request
+counter snapshot          core to fabric  32      held in the core domain for the whole
+                                                  handshake
+core running              core to fabric  1       two-stage synchronizer
+fabric running            fabric to core  1       two-stage synchronizer
+========================= =============== ======= ===========================================
+
+Request and acknowledge are levels whose reset value means idle, so a
+reset on either side can never be read as an acknowledge. The
+configuration copy also runs each time the core domain leaves reset.
+
+2.7 Wrappers
+------------
+
+Kit cells and macros are instantiated only in the wrappers.
+``dq_clock_gate`` holds an ICG cell whose test enable takes ``scan_en``.
+``dq_sync`` is a two-stage synchronizer without reset. ``dq_reset_sync``
+takes the raw reset pin as data into a ``dq_sync``, because no scan flop
+of the kit has an asynchronous reset. ``dq_sram_128x64`` and
+``dq_sram_64x64`` tie the macros' write masks high. The macros are
+simulated with behavioral models written for the project, because the
+kit's models have other ports.
+
+3. Special cases
+================
+
+3.1 Replayed load that misses again
+-----------------------------------
+
+A replayed load can miss in the cache again. Issue reports it with
+``replay_miss_valid``, its position and a new miss ID, and it must be the
+oldest entry of its thread that has not retired (Wakefield-DQ Interface,
+section 4.3). The entry stays in its place and becomes an unfilled root.
+Its root bit is set, its filled bit is cleared, the miss table entry of
+the new ID takes its position, and the send pointer returns to it. The
+walk stages that hold younger entries of the thread are emptied, and
+issue discards the younger entries that it has already taken. When the
+new fill is written, the walk restarts at the root.
+
+No tracker state has to be restored. Poison is cleared only at retire,
+and none of the discarded entries has retired, so the registers that
+they read or write are still poisoned.
+
+3.2 Miss ID reuse
+-----------------
+
+The LSU can reuse a miss ID as soon as the fill of its previous miss has
+transferred. For this reason the filled flag is kept for each slice
+position in the filled map, and not in the miss table, where a new miss
+of the same ID would overwrite it before the walk reached the old root.
+The miss table entry is released once the fill has been written. A root
+whose ID still names a valid miss table entry is held, and issue sends it
+again after the earlier fill has been written.
+
+3.3 Full bank, CAM and write queue
+----------------------------------
+
+``drain_ready`` does not depend on how full a slice is, so that a root
+can always be sent. A full slice is reported with ``drain_hold`` on each
+lane instead. The last eight positions of each bank are kept for roots,
+one for each miss ID, so a non-root lane is held when eight or fewer
+positions would remain free after lane 0's allocation. A root therefore
+always finds a position.
+
+A store that finds no free CAM entry is held until a store of any
+thread retires. ``drain_ready`` falls for all threads while the store
+write queue cannot take two more stores, because its value is
+registered and the stores of the following cycles are already on their
+way.
+
+3.4 Port conflicts in the slice
+-------------------------------
+
+Capture and the fill both use the write ports of a bank. When both want
+one half of one bank in the same cycle, capture writes and the fill
+waits. After a fill has waited once, ``drain_ready`` of that thread falls
+for one cycle. No entry of the thread transfers in that cycle, so four
+cycles later capture leaves the bank's write ports free for the fill.
+
+A root is decided in D+1 but its entry is written in D+4, and its fill
+can arrive in between. The fill therefore waits until the root's
+position is below the written tail, so that the entry cannot cover the
+fill data.
+
+The walk reads only positions below the written tail, so it does not
+read a row that capture writes in the same cycle. It reads a root only
+from the cycle after its filled bit was set, so it does not read a row
+that the fill is writing. The macros return the old data when a row is read and
+written at one edge, and neither case is relied on.
+
+3.5 Protocol models
+-------------------
+
+The replay and ordering rules are model-checked before the tracker,
+sequencer and store-check RTL is written. ``make model`` runs two Murphi
+models, ``dq_messages`` for the messages (drain and verdict, entry, fill,
+replay, retire, replay miss and store check) and ``dq_pipeline`` for the
+pipeline cycle by cycle with all its tables. Both use the smallest size
+at which requests collide: two threads, two misses a thread, a slice of
+a few entries and two CAM entries. They check ownership of positions and
+CAM entries, the data that each replayed entry reads, program order and
+freedom from deadlock. Their results, what they leave out and the tests
+made from their counterexamples are recorded in the Wakefield-DQ
+Protocol Models.
+
+4. Pipelines and cycle budgets
+==============================
+
+4.1 Drain
+---------
+
+The drain pipeline is given below for one pair transferred in cycle D.
+
+======= =====================================================================
+Cycle   Work
+======= =====================================================================
+D       valid, thread and tags registered at the west edge
+D+1     drain decision and tracker update, positions and CAM entries
+        allocated, roots entered in the miss table
+D+2     verdict registers drive the port
+D+3     issue drives the entries, registered at the west edge
+D+4     entries written into the bank, store address, mask and data written
+        into the CAM and the write queue, written tail advanced
+D+5     entries readable by the walk
+======= =====================================================================
+
+4.2 Drain decision path
+-----------------------
+
+The architecture fixes the drain decision at one cycle. Its path runs
+from the tag and tracker registers through both lanes' verdicts to the
+tracker's inputs, so that the decision of the next cycle sees it.
+The steps are listed below with an estimate of their logic depth.
+
+=========================================== ==========
+Step                                        Levels
+=========================================== ==========
+select four poison bits a lane from 256     6
+lane 0 want, ready-source count, holds      4
+lane 0 verdict                              1
+lane 1 poison from lane 0's destination     2
+lane 1 want, holds after lane 0's           4
+allocation, verdict
+write enables to 64 registers, index        6
+select with lane 1 over lane 0
+Total                                       23
+=========================================== ==========
+
+The compares of lane 1's registers with lane 0's destination, and the
+resource flags (free positions, free CAM entries, miss table entry in
+use), are formed from registers in parallel with the poison read. At
+about 25 ps a level in the slow corner, with 90 ps of clock to output,
+50 ps of wire across the tracker and 60 ps of setup and uncertainty, the
+path takes about 0.78 ns of the 1.25 ns cycle. This is an estimate until
+synthesis.
+
+4.3 Fill to replay
+------------------
+
+The fill-to-replay limit of seven cycles (Wakefield-DQ Interface,
+section 4.4) is budgeted below for a fill transferred in cycle F.
+
+======= =====================================================================
+Cycle   Stage
+======= =====================================================================
+F       fill registered at the south edge into the fill queue
+F+1     miss table read, root position and bank half selected
+F+2     fill data written into bits 63:0 of the root, filled bit set, miss
+        table entry released
+F+3     walk selects the thread, row addresses registered in the read ports
+F+4     SRAM read data registered
+F+5     lanes formed with the fill flag, replay output registers loaded
+F+6     root presented on ``replay_valid``
+F+7     spare
+======= =====================================================================
+
+Each stage moves its data at most about 150 um, from the south edge to
+the sequencer, from the sequencer to a bank column and from the columns
+to the west edge.
+
+4.4 Store check
+---------------
+
+The response to a check is given four cycles after the check, as
+listed below for a check transferred in cycle C.
+
+======= =====================================================================
+Cycle   Stage
+======= =====================================================================
+C       check registered at the south edge
+C+1     match against the older CAM entries of the thread, match vector
+        registered
+C+2     youngest match selected, its row address registered in the store
+        SRAMs
+C+3     store data and mask taken from the SRAMs or the write queue, mask
+        coverage and data known evaluated, response registers loaded
+C+4     response presented
+======= =====================================================================
+
+4.5 Rates
+---------
+
+Capture takes two entries a cycle sustained. It loses one cycle for each
+fill that waits on the bank being captured (section 3.4), and it is held
+when the CAM or the bank is full. Reinsertion sends two entries a cycle
+within one walk, and runs at the capture rate when it reaches the
+written tail.
+
+Each store needs one write into each store SRAM, and each SRAM has one
+write port, so one store a cycle is written. A cycle with a store pair
+adds an entry to the write queue and a cycle without a store removes
+one, so stores that average at most one a cycle keep the queue from
+growing and capture at two entries a cycle. A run of store pairs beyond
+that average is absorbed by the queue until it cannot take two more
+stores, and ``drain_ready`` then falls until the queue has room.
+
+The CAM holds the stores of all four slices. With 40 entries, one
+deferring thread can fill its slice while at most about one entry in six
+is a store (40 of 248 positions), and four deferring threads while about
+one in 25 is. A denser slice is held at the CAM before its bank is full.
+
+5. Memories
+===========
+
+5.1 Slice banks
+---------------
+
+Each bank is 128 rows of 256 bits in four ``fakeregfile_128x64`` macros,
+placed in one column. Even and odd halves have separate read and write
+addresses. The four macros of a bank are listed below.
+
+=========== ========================================
+Macro       Contents
+=========== ========================================
+even lo     bits 63:0 of even positions
+even hi     bits 127:64 of even positions
+odd lo      bits 63:0 of odd positions
+odd hi      bits 127:64 of odd positions
+=========== ========================================
+
+The lo macros take the fill data as well as capture, through one write
+port each.
+
+5.2 Store SRAMs
+---------------
+
+The store SRAMs are two ``fakeregfile_64x64``, with one row for each CAM
+entry, so up to 64 entries fit. Their contents are listed below. The
+store's age (its position) stays in the CAM flops, where each check
+compares it.
+
+=========== ==============================================================
+SRAM        Contents
+=========== ==============================================================
+A           store data
+B           byte mask in bits 7:0, data known in bit 8
+=========== ==============================================================
+
+Each of the four ports of the two SRAMs has a separate clock gate.
+
+5.3 Models
+----------
+
+The macros are abstract views. The area and pins in their LEF are used as
+given, but their timing comes from one typical view (218 ps from clock to
+output, 50 ps setup and hold), and their power is taken as 3 mW each at
+full load. All figures in this specification that rest on SRAM timing
+or power are estimates.
+
+6. Clocks, resets, modes and scan
+=================================
+
+6.1 Clocks
+----------
+
+The clocks of both modes are listed below.
+
+============== ========== ========== ============ ============ ==========
+Clock          Function   Shift      Setup        Hold         Pin
+                                     uncertainty  uncertainty
+============== ========== ========== ============ ============ ==========
+``core_clk``   1.25 ns    10 ns      30 ps        10 ps        mid north
+``fab_clk``    2.5 ns     10 ns      75 ps        10 ps        north
+============== ========== ========== ============ ============ ==========
+
+The clocks are asynchronous to each other. Each path between them
+passes a synchronizer or a word that is held stable under a four-phase
+handshake (section 2.6).
+
+6.2 Resets
+----------
+
+Both resets are active low and asynchronous at the pin. Each is taken
+into its domain by ``dq_reset_sync``, so that assertion and release
+are both synchronous, and all flops use a synchronous reset or none.
+The clocks must therefore run while a reset is held. The clock gates are
+open while their domain is in reset, so that the reset reaches the
+registers behind them.
+
+A core reset alone empties the slices by clearing their pointers, and
+clears the tracker, the CAM, the write queue, the fill queue, the miss
+table, the walk, the output registers and the counters. The root and
+filled maps need no reset, because a position's bits are written when it
+is allocated. The fabric domain sees the core
+running status fall, ends counter reads with ERROR and cancels its half
+of any handshake, and the configuration is copied again when the core
+leaves reset. A fabric reset alone returns ``CTRL`` to its reset value
+and ends any AHB transfer. The core domain sees the fabric running status
+fall, cancels its half of any handshake, keeps working with its copy of
+the configuration, and receives the default configuration once the
+fabric leaves reset. The port behaviour is given in the Wakefield-DQ
+Interface, section 8.1.
+
+The minimum reset length of 40 ns (Wakefield-DQ Interface, section 8.2)
+covers the longest sequence that a reset must clear, which is a
+handshake cancelled on both sides. Its steps are listed below, each
+counted at the slower fabric clock.
+
+=============================================== ======== ===========
+Step                                            Edges    Time
+=============================================== ======== ===========
+reset synchronizer of the domain in reset       3        7.5 ns
+running status synchronized into the other      3        7.5 ns
+domain
+request dropped and synchronized back           3        7.5 ns
+acknowledge dropped and synchronized            3        7.5 ns
+Total                                           12       30 ns
+=============================================== ======== ===========
+
+The 40 ns minimum leaves 10 ns of margin, and it is 32 core cycles, far
+more than the single edge at which the synchronized reset clears the
+core pipelines.
+
+6.3 Modes and scan
+------------------
+
+The constraints have two modes, ``func`` and ``shift``. In ``shift``,
+``scan_en`` is high and both clocks run at 100 MHz. There are eight
+chains. Chain 0 holds the fabric-domain flops and chains 1 to 7 the
+core-domain flops, so that no chain crosses a clock domain. Flops are
+replaced by scan flops after the floorplan, and chains are stitched by
+location after the first global placement. With about 10,500 core flops
+(estimate), chains 1 to 7 hold about 1,500 flops each, and loading them
+takes about 15 us.
+
+6.4 Clock gating
+----------------
+
+The slice buffer, tracker and store check are dark almost all the time,
+so their clocks are gated at the root. The gates are listed below by
+instance name in the top level, with t for the thread. Each gate also
+opens while ``scan_en`` is high, and each gate in front of registers
+with a reset opens while its domain is in reset.
+
+============================== ====================================== ========================================
+Gate                           Registers or pins                      Enable
+============================== ====================================== ========================================
+``u_gate_tracker0`` to         poison and index registers of thread t a decision or a retire of thread t
+``u_gate_tracker3``
+``u_gate_map0`` to             miss table, root and filled maps of    a decision, replay miss or fill write of
+``u_gate_map3``                thread t                               thread t
+``u_gate_bank0_write`` to      write clocks of bank t                 capture or the fill writes bank t
+``u_gate_bank3_write``
+``u_gate_bank0_read`` to       read clocks of bank t                  the walk can read thread t
+``u_gate_bank3_read``
+``u_gate_verdict``             verdict, entry and write-stage         a lane in the decision, verdict, entry
+                               registers                              or write stage
+``u_gate_walk``                fill queue, fill write stage, walk     a fill held, a thread that can be
+                               stages, replay outputs                 walked, a pair in the walk stages, or a
+                                                                      replay miss
+``u_gate_store_check``         CAM, write queue, check pipeline       a CAM entry valid, a store decided or
+                                                                      written, a queued store or a check in
+                                                                      flight
+``u_gate_store_data_write``,   write clocks of SRAM A and B           a store in the write queue
+``u_gate_store_mask_write``
+``u_gate_store_data_read``,    read clocks of SRAM A and B            a check with a matching entry
+``u_gate_store_mask_read``
+counter gates (16)             one event counter each                 its increment is not zero
+read and snapshot gates        AHB read data, counter snapshot        a read, or the core taking a snapshot
+============================== ====================================== ========================================
+
+Only the drain, store-check, fill, retire and replay-miss input
+registers, the ready outputs, the per-thread slice pointers and the
+other state that opens the gates are clocked without a gate. No other register may be clocked at idle.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a rectangle 1.5 times as tall as wide, at a starting
+utilization of 54% (standard cells, taps and macros over the core area).
+It is derived below from the estimate of 8,100 um2 of standard cells and
+taps, which assumes about 10,600 scan flops. The synthesized area
+replaces that estimate at RTL freeze, when the outline is fixed.
+
+=============================================== ==================
+Item                                            Value
+=============================================== ==================
+slice SRAMs, 16 x 8.36 um x 33.6 um             4,494 um2
+store SRAMs, 2 x 8.36 um x 28.0 um              468 um2
+macros                                          4,962 um2
+standard cells and taps (estimate)              8,100 um2
+core area, (8,100 + 4,962) / 0.54               24,190 um2
+core width and height at 1.5:1                  127.0 um x 190.5 um
+bank column height, 4 x 33.6 um                 134.4 um
+north and south bands together                  56.1 um
+four columns with 12 um channels                81.4 um
+west region width                               45.6 um
+cell density outside the macros                 42%
+=============================================== ==================
+
+7.2 Macros and regions
+----------------------
+
+The 16 slice macros stand in four columns on the east side, one column
+for each thread bank, pins facing west (R0). A 12 um channel west of
+each column takes the macros' pins and their wiring. The two store SRAMs
+sit at the south-east, below the columns, with pins facing west toward
+the CAM. The north band holds the register block and the root clock
+gates beside the ``core_clk`` pin, and the south band the store check.
+Capture, tracker and the replay output stage lie in the west region next
+to their pins. The sequencer lies between the west region and the
+columns, toward the south so that the fill data arrives close by.
+
+Signals cross the columns only on M6, the one horizontal signal layer
+above M4, and M4 is blocked by the macros. Over the westernmost column
+M6 has 2,100 tracks in 134.4 um, of which about 14% are taken by power
+straps. If the thread select of the read data sits west of the columns,
+the read data of the three eastern banks (768 bits) and the write data
+(256 bits) cross it, which fills about 60% of the remaining tracks.
+Selecting each bank's read data on its way west, in the channels, brings
+this below about 35%. The congestion report of the first placement is
+checked against these figures.
+
+7.3 Pins
+--------
+
+Pins are placed by edge as listed below. The west edge takes the wide
+ports, which is why the outline is tall.
+
+=========== ===================================================== ======== ======
+Edge        Ports                                                 Layers   Pins
+=========== ===================================================== ======== ======
+West        ``drain_*`` in the upper half                         M4, M6   361
+West        ``replay_*`` in the lower half                        M4, M6   300
+South       ``fill_*`` at the west end, ``stchk_*`` beside them   M5, M7   199
+North       ``core_clk`` at mid-edge, ``fab_clk``, resets,        M5, M7   107
+            ``ahb_*`` and ``scan_*`` either side
+=========== ===================================================== ======== ======
+
+The upper half of the west edge has about 2,000 M4 tracks and 1,500 M6
+tracks for 361 pins, so pins can be spread at eight tracks or more.
+
+8. Power grid
+=============
+
+M1 to M7 carry signals and M8 and M9 carry power. The grid has M1 and M2
+rails, M5 and M6 straps, and M8 and M9 straps, with the block's VDD and
+VSS pins on the M9 straps. Each macro's M4 supply stripes are tied to M5
+straps over the macro.
+
+The static drop is held to 3% of 0.63 V, 18.9 mV, on each of VDD and
+VSS. Each SRAM is taken at 3 mW, or 4.76 mA, and a column of four draws
+19 mA. Over a macro this is about 17 uA per um2, 25 times the density of
+the standard cells at an estimated 8 mW. The columns therefore set the
+strap pitch. The approach is to give each segment of the path from an M9
+pin down to a macro a share of the budget, as estimated below. The M5
+straps over a macro are taken 2.16 um apart, M8 straps 10 um apart and
+M9 straps 20 um apart. The kit gives no resistance for M8 and M9, and
+that of M7 is used here.
+
+=============================================== ====================== =========
+Segment                                         Load                   Drop
+=============================================== ====================== =========
+M5 strap over a macro, between M8 straps        37 uA per um           1.8 mV
+M8 strap between M9 pins                        170 uA per um          2.1 mV
+via stack from M5 to M8, at each crossing       0.37 mA                2 mV
+M1 and M2 rails between M5 straps (5.4 um)      0.4 uA per um          < 0.1 mV
+Total at a column                                                      6 mV
+=============================================== ====================== =========
+
+The estimate leaves about two thirds of the budget as margin, for the
+via arrays and the spread of current that a line model leaves out. The
+final pitches are set by the flow, and the drop analysis of the routed
+block decides them. Since the SRAM power is an assumption, the drop
+figures are estimates.
+
+9. Clock tree
+=============
+
+The clock root is the ``core_clk`` pin at the middle of the north edge,
+and the root clock gates of section 6.4 stand in the north band beside
+it. Each gated branch runs on M6 and M7 from there to its region. The
+farthest sinks are flops at the south-west and south-east corners, 63.5
+um across and 190.5 um down, 254 um of wire from the pin. The farthest
+SRAM clock pins, on the store SRAMs, are about 210 um away.
+
+Each flop and SRAM clock pin must see at most 350 ps of insertion delay
+at the slow corner, so that the block balances with its neighbours, and
+at most 80 ps of skew. The longest branch is estimated below from the
+kit's slow-corner buffer and gate delays.
+
+=============================================== ==========
+Stage                                           Delay
+=============================================== ==========
+pin to the root gates                           30 ps
+clock gate                                      40 ps
+branch to its region, repeated at about 60 um   120 ps
+fan-out to about 20 sinks a leaf, three levels  90 ps
+wire                                            20 ps
+Total                                           300 ps
+=============================================== ==========
+
+The ungated input registers near the west edge are delayed to match the
+gated branches. The SRAM clock pins are balanced toward the early side
+of the window, which helps hold into the macros' 50 ps hold time. Hold
+buffers must stay under 10% of the standard-cell area, 810 um2 at the
+estimated area.
+
+10. Power
+=========
+
+The idle case has all threads running and no outstanding miss. No
+instruction passes the drain link, no load is checked and no fill
+returns, so all gates of section 6.4 are closed. The registers and wires
+that toggle at idle are then:
+
+* the drain, store-check, fill, retire and replay-miss input registers,
+  the ready outputs, the slice pointers and the other state that opens
+  the gates, about 400 core flops
+* the fabric-domain flops, about 100, at 400 MHz
+* the clock tree from the pin to the gates and to the ungated registers
+
+Under a sustained workload the tracker of the draining thread, one
+bank's write ports, another bank's read ports, the walk, the verdict
+registers, the CAM and the write queue all run, about 6,000 flops in
+all. The kit's slow-corner figures give about 1 fJ a cycle for each
+clocked flop, with its share of the tree. The comparison below is an
+estimate, and the power runs of the idle and sustained-workload tests
+give the figures.
+
+=========================== ============= ===============
+Part                        Idle          Full load
+=========================== ============= ===============
+clocked flops               0.4 mW        5.0 mW
+clock tree above the gates  0.2 mW        0.2 mW
+logic                       small         2.5 mW
+leakage                     0.3 mW        0.3 mW
+Total                       0.9 mW        8.0 mW
+=========================== ============= ===============
+
+The estimated idle power is about 11% of full load, against the limit of
+15%. Leakage at the slow corner is the largest uncertainty, which is why
+RVT cells are preferred off the critical paths. SLVT cells are limited
+to 25% of cells.
