@@ -1,0 +1,16 @@
+# ============================================================================
+# Makefile: build, check and sign off wakefield_dq
+# ============================================================================
+
+DESIGN   := wakefield_dq
+BUILD    := build
+SIGNOFF  := signoff/$(DESIGN).toml
+
+.PHONY: all help
+all: place
+
+help:
+	@echo "make synth | equiv | floorplan | place | cts | route | finish | signoff | model | ci"
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))

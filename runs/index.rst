@@ -1,0 +1,25 @@
+.. ===========================================================================
+.. index.rst: table of implementation runs
+.. ===========================================================================
+
+=================
+Wakefield-DQ Runs
+=================
+
+1. Runs
+=======
+
+Each run that decided something is listed below with its record. The id
+is the first eight digits of the hash that ``make`` keeps of the run's
+inputs (RTL, constraints, script and settings), so a run can be told
+apart without a date. Synthesis times setup only, with ideal clocks and
+wire loads by fan-out, and its area is that of the standard cells
+without the 18 SRAMs.
+
+=================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
+Run                 Id         Stage                 WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC    Area (um2)  Cells
+=================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
+synth_first         2cdd1a3b   synthesis, 40 entries -197.9     -13,820.1   not timed  n/a        n/a    8,823       66,740
+synth_first         730bc7d1   synthesis, 32 entries -115.3     -5,037.6    not timed  n/a        n/a    8,278       62,339
+synth_first         0460b341   synthesis, 64 entries -25.9      -31.0       not timed  n/a        n/a    10,859      81,547
+=================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
