@@ -12,6 +12,28 @@ module dq_counters (
 );
 
   logic [31:0] count_value [16];
+  logic [31:0] increment_q;
+  logic        increment_enable;
+  logic        increment_clk;
+
+  // Events are registered before they are added, because they arrive late
+  // in the cycle from the drain decision and the walk.
+  assign increment_enable = (|count_increment) | (|increment_q) | ~core_rst_n;
+
+  dq_clock_gate u_gate_increment (
+    .clk       (core_clk),
+    .enable    (increment_enable),
+    .scan_en   (scan_en),
+    .gated_clk (increment_clk)
+  );
+
+  always_ff @(posedge increment_clk) begin
+    if (!core_rst_n) begin
+      increment_q <= '0;
+    end else begin
+      increment_q <= count_increment;
+    end
+  end
 
   // Each counter has its own clock gate, because the counters are idle
   // whenever no thread is deferring. The gate opens during reset so that
@@ -22,7 +44,7 @@ module dq_counters (
     logic        counter_clk;
     logic [31:0] value;
 
-    assign increment = count_increment[2*n +: 2];
+    assign increment = increment_q[2*n +: 2];
     assign enable = (increment != 2'd0) | ~core_rst_n;
 
     dq_clock_gate u_gate (

@@ -5,7 +5,7 @@
 module dq_store_check
   import dq_pkg::*;
 #(
-  parameter int STORE_ENTRIES = 40
+  parameter int STORE_ENTRIES = 32
 ) (
   input  logic                                 clk,
   input  logic                                 check_clk,

@@ -5,7 +5,7 @@
 module wakefield_dq
   import dq_pkg::*;
 #(
-  parameter int STORE_ENTRIES = 40
+  parameter int STORE_ENTRIES = 32
 ) (
   input  logic                  core_clk,
   input  logic                  fab_clk,
