@@ -8,6 +8,7 @@ module dq_capture
   input  logic                                 clk,
   input  logic                                 verdict_clk,
   input  logic                                 rst_n,
+  input  logic                                 assertion_enable,
   output logic                                 verdict_gate_enable,
 
   input  logic [1:0]                           drain_valid,
@@ -396,7 +397,7 @@ module dq_capture
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && assertion_enable) begin
       assert (drain_valid[0] || !drain_valid[1])
         else $error("drain lane 1 valid without lane 0");
       assert (replay_retire_valid[0] || !replay_retire_valid[1])

@@ -9,6 +9,7 @@ module dq_sequencer
   input  logic                                 walk_clk,
   input  logic [THREADS-1:0]                   map_clk,
   input  logic                                 rst_n,
+  input  logic                                 assertion_enable,
   output logic                                 walk_gate_enable,
   output logic [THREADS-1:0]                   map_gate_enable,
   output logic [THREADS-1:0]                   read_gate_enable,
@@ -781,7 +782,7 @@ module dq_sequencer
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && assertion_enable) begin
       assert (!miss_valid_q || (miss_pos_q == head[miss_thread_q]))
         else $error("replay miss at position %0d, head is %0d", miss_pos_q, head[miss_thread_q]);
       assert (!miss_valid_q || !table_valid[miss_thread_q][miss_id_q])

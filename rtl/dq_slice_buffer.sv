@@ -6,6 +6,7 @@ module dq_slice_buffer
   import dq_pkg::*;
 (
   input  logic                                 rst_n,
+  input  logic                                 assertion_enable,
   input  logic [THREADS-1:0]                   write_clk,
   input  logic [THREADS-1:0]                   read_clk,
   output logic [THREADS-1:0]                   write_gate_enable,
@@ -70,7 +71,7 @@ module dq_slice_buffer
     assign write_gate_enable[b] = capture_even[b] | capture_odd[b] | fill_even[b] | fill_odd[b];
 
     always_ff @(posedge write_clk[b]) begin
-      if (rst_n) begin
+      if (rst_n && assertion_enable) begin
         assert (!(capture_even[b] && fill_even[b]) && !(capture_odd[b] && fill_odd[b]))
           else $error("bank %0d: capture and fill write one half", b);
         assert (!(even_lo_write[b] && read_even[b] && (even_lo_row[b] == read_even_row[b])))

@@ -14,6 +14,7 @@ module dq_store_check
   input  logic                                 mask_write_clk,
   input  logic                                 mask_read_clk,
   input  logic                                 rst_n,
+  input  logic                                 assertion_enable,
   output logic                                 check_gate_enable,
   output logic                                 sram_write_gate_enable,
   output logic                                 sram_read_gate_enable,
@@ -254,7 +255,7 @@ module dq_store_check
     end
 
     always_ff @(posedge check_clk) begin
-      if (rst_n) begin
+      if (rst_n && assertion_enable) begin
         assert (!(commit0 || commit1) || cam_valid[e])
           else $error("store entry %0d written while free", e);
       end
@@ -553,7 +554,7 @@ module dq_store_check
   // ==========================================================================
 
   always_ff @(posedge check_clk) begin
-    if (rst_n) begin
+    if (rst_n && assertion_enable) begin
       assert (queue_count + queue_pushed - {2'b00, queue_pop} <= 3'(WRITE_QUEUE))
         else $error("store write queue overflow");
       assert (!c2_valid || !c2_any || ($countones(youngest) == 1))

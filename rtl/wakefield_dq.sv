@@ -362,10 +362,13 @@ module wakefield_dq
   // Capture
   // ==========================================================================
 
+  // Assertions also wait for the reset pin, because from a random start
+  // the synchronized reset is not valid until the pin has been sampled.
   dq_capture u_capture (
     .clk                  (core_clk),
     .verdict_clk          (verdict_clk),
     .rst_n                (core_rst_sync_n),
+    .assertion_enable     (core_rst_n),
     .verdict_gate_enable  (verdict_enable),
     .drain_valid          (drain_valid),
     .drain_thread         (drain_thread),
@@ -460,6 +463,7 @@ module wakefield_dq
 
   dq_slice_buffer u_slice (
     .rst_n             (core_rst_sync_n),
+    .assertion_enable  (core_rst_n),
     .write_clk         (bank_write_clk),
     .read_clk          (bank_read_clk),
     .write_gate_enable (bank_write_enable),
@@ -493,6 +497,7 @@ module wakefield_dq
     .walk_clk           (walk_clk),
     .map_clk            (map_clk),
     .rst_n              (core_rst_sync_n),
+    .assertion_enable   (core_rst_n),
     .walk_gate_enable   (walk_enable),
     .map_gate_enable    (map_enable),
     .read_gate_enable   (bank_read_enable),
@@ -557,6 +562,7 @@ module wakefield_dq
     .mask_write_clk         (store_mask_write_clk),
     .mask_read_clk          (store_mask_read_clk),
     .rst_n                  (core_rst_sync_n),
+    .assertion_enable       (core_rst_n),
     .check_gate_enable      (store_check_enable),
     .sram_write_gate_enable (store_write_enable),
     .sram_read_gate_enable  (store_read_enable),
