@@ -1,0 +1,750 @@
+// ============================================================================
+// dq_model.sv: reference model of the Wakefield-DQ ports
+// ============================================================================
+
+package dq_model_pkg;
+
+  // ==========================================================================
+  // Port formats
+  // ==========================================================================
+
+  localparam int THREADS      = 4;
+  localparam int REGISTERS    = 64;
+  localparam int BANK_ENTRIES = 256;
+  localparam int MISS_IDS     = 8;
+  localparam int ROOT_RESERVE = 8;
+  localparam int COUNTER_KINDS = 4;
+
+  localparam int KIND_DEFERRED = 0;
+  localparam int KIND_REPLAYED = 1;
+  localparam int KIND_HELD     = 2;
+  localparam int KIND_HITS     = 3;
+
+  // Bounds taken from the interface
+  localparam int FILL_RELEASE_CYCLES = 8;
+  localparam int FILL_TO_REPLAY_MAX  = 7;
+  localparam int CHECK_LATENCY       = 4;
+  localparam int VERDICT_LATENCY     = 2;
+  localparam int ENTRY_LATENCY       = 3;
+
+  // Bounds of the store-check size that the plan accepts
+  localparam int CAM_MIN = 32;
+  localparam int CAM_MAX = 64;
+
+  // Release bound for a fill that met other fills or captures
+  localparam int FILL_RELEASE_BUSY = 48;
+
+  typedef struct packed {
+    bit [2:0] miss;
+    bit       root;
+    bit       store;
+    bit       mem_base;
+    bit       src2_valid;
+    bit [5:0] src2;
+    bit       src1_valid;
+    bit [5:0] src1;
+    bit       src0_valid;
+    bit [5:0] src0;
+    bit       dest_valid;
+    bit [5:0] dest;
+  } drain_tag_t;
+
+  typedef struct packed {
+    bit [1:0]  defer;
+    bit [1:0]  hold;
+    bit [5:0]  poison;
+    bit [17:0] age;
+  } verdict_t;
+
+  typedef struct packed {
+    bit        hit;
+    bit        fwd;
+    bit [63:0] data;
+  } check_result_t;
+
+  typedef enum bit [1:0] {
+    MISS_FREE,
+    MISS_USED,
+    MISS_FILLED
+  } miss_state_t;
+
+  typedef struct {
+    bit          live;
+    bit          captured;
+    longint      capture_cycle;
+    bit [127:0]  entry;
+    drain_tag_t  tag;
+    bit          is_root;
+    bit [2:0]    miss_id;
+    bit          filled;
+    longint      fill_cycle;
+    bit [63:0]   fill_data;
+    bit          is_store;
+    bit          in_cam;
+    longint      cam_cycle;
+    bit          addr_known;
+    bit          data_known;
+    bit [39:0]   addr;
+    bit [7:0]    mask;
+    bit [63:0]   data;
+    bit          sent;
+  } slot_t;
+
+  typedef struct {
+    miss_state_t state;
+    bit [8:0]    pos;
+    longint      bind_cycle;
+    bit          busy;
+  } miss_entry_t;
+
+  typedef struct {
+    int        thread;
+    int        miss;
+    bit [63:0] data;
+    longint    cycle;
+  } pending_fill_t;
+
+  typedef struct {
+    int       thread;
+    int       lane;
+    bit [8:0] pos;
+    bit [2:0] poison;
+    bit       src1_valid;
+  } entry_due_t;
+
+  // ==========================================================================
+  // Position arithmetic
+  // ==========================================================================
+
+  function automatic bit [8:0] pos_add(bit [8:0] pos, int n);
+    return 9'((int'(pos) + n) & 511);
+  endfunction
+
+  function automatic int pos_distance(bit [8:0] from_pos, bit [8:0] to_pos);
+    return (int'(to_pos) - int'(from_pos)) & 511;
+  endfunction
+
+  // A position is older than an age when it lies up to 256 positions before it
+  function automatic bit pos_older(bit [8:0] pos, bit [8:0] age);
+    int distance;
+    distance = pos_distance(pos, age);
+    return distance >= 1 && distance <= BANK_ENTRIES;
+  endfunction
+
+  function automatic bit [2:0] tag_src_valid(drain_tag_t tag);
+    return {tag.src2_valid, tag.src1_valid, tag.src0_valid};
+  endfunction
+
+  function automatic bit [5:0] tag_src(drain_tag_t tag, int k);
+    case (k)
+      0:       return tag.src0;
+      1:       return tag.src1;
+      default: return tag.src2;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Model
+  // ==========================================================================
+
+  class dq_model;
+
+    // Tracker
+    bit          poison [THREADS][REGISTERS];
+    bit [8:0]    index  [THREADS][REGISTERS];
+
+    // Slices
+    slot_t       slot [THREADS][BANK_ENTRIES];
+    bit [8:0]    tail [THREADS];
+    bit [8:0]    head [THREADS];
+    bit [8:0]    walk [THREADS];
+
+    // Replay miss window
+    bit          discard_open  [THREADS];
+    longint      discard_cycle [THREADS];
+    bit [8:0]    discard_walk  [THREADS];
+
+    // Miss table, and the fill queue in order
+    miss_entry_t   miss_table [THREADS][MISS_IDS];
+    pending_fill_t fill_queue [$];
+    longint        last_fill_cycle;
+
+    // Store check
+    int          cam_used;
+    int          cam_lo;
+    int          cam_hi;
+    longint      capture_cycle [THREADS];
+
+    // Entries due three cycles after their drain
+    entry_due_t  entry_due [longint][$];
+
+    // Counters, with replays split by whether issue kept them
+    longint unsigned count      [THREADS][COUNTER_KINDS];
+    longint unsigned count_kept [THREADS];
+
+    // Walk yield count from CTRL
+    int          yield_count;
+
+    // A size of zero leaves it to be learned within the accepted range
+    function new(int store_entries);
+      yield_count = 64;
+      cam_lo      = store_entries > 0 ? store_entries : CAM_MIN;
+      cam_hi      = store_entries > 0 ? store_entries : CAM_MAX;
+      reset_core();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core reset
+    // ------------------------------------------------------------------------
+
+    function void reset_core();
+      slot_t empty_slot;
+      empty_slot = '{default: 0};
+      for (int t = 0; t < THREADS; t++) begin
+        for (int r = 0; r < REGISTERS; r++) begin
+          poison[t][r] = 0;
+          index[t][r]  = 0;
+        end
+        for (int i = 0; i < BANK_ENTRIES; i++)
+          slot[t][i] = empty_slot;
+        tail[t]          = 0;
+        head[t]          = 0;
+        walk[t]          = 0;
+        discard_open[t]  = 0;
+        discard_cycle[t] = 0;
+        discard_walk[t]  = 0;
+        capture_cycle[t] = -100;
+        for (int m = 0; m < MISS_IDS; m++)
+          miss_table[t][m] = '{state: MISS_FREE, pos: 0, bind_cycle: 0, busy: 0};
+        for (int k = 0; k < COUNTER_KINDS; k++)
+          count[t][k] = 0;
+        count_kept[t] = 0;
+      end
+      cam_used        = 0;
+      last_fill_cycle = -100;
+      fill_queue.delete();
+      entry_due.delete();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Occupancy
+    // ------------------------------------------------------------------------
+
+    function int live_count(int t);
+      return pos_distance(head[t], tail[t]);
+    endfunction
+
+    function int free_count(int t);
+      return BANK_ENTRIES - live_count(t);
+    endfunction
+
+    function bit pos_live(int t, bit [8:0] pos);
+      return pos_distance(head[t], pos) < live_count(t);
+    endfunction
+
+    // A fill release still pending at this cycle may or may not have happened
+    function bit miss_uncertain(int t, int m, longint cycle);
+      miss_entry_t e;
+      e = miss_table[t][m];
+      if (e.state != MISS_FILLED)
+        return 0;
+      if (cycle <= e.bind_cycle + FILL_RELEASE_CYCLES)
+        return 1;
+      return e.busy && cycle <= e.bind_cycle + FILL_RELEASE_BUSY;
+    endfunction
+
+    // Settle releases whose bound has passed
+    function void age_miss_table(longint cycle);
+      for (int t = 0; t < THREADS; t++)
+        for (int m = 0; m < MISS_IDS; m++)
+          if (miss_table[t][m].state == MISS_FILLED && !miss_uncertain(t, m, cycle))
+            miss_table[t][m].state = MISS_FREE;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Drain decision
+    // ------------------------------------------------------------------------
+
+    // One verdict for one reading of the unknowns: the CAM size, and for each
+    // lane whether a pending fill release counts as done.
+    function verdict_t decide(int t, bit [1:0] valid, drain_tag_t tag [2],
+                              int cam_size, bit [1:0] released, longint cycle);
+      verdict_t   verdict;
+      bit [8:0]   next_pos;
+      int         free_after;
+      int         cam_after;
+      bit         lane0_deferred;
+      bit         lane0_held;
+      drain_tag_t lane0_tag;
+
+      verdict        = '0;
+      next_pos       = tail[t];
+      free_after     = free_count(t);
+      cam_after      = cam_used;
+      lane0_deferred = 0;
+      lane0_held     = 0;
+      lane0_tag      = tag[0];
+
+      for (int lane = 0; lane < 2; lane++) begin
+        drain_tag_t lt;
+        bit [2:0]   src_poisoned;
+        bit         dest_poisoned;
+        bit         wants;
+        bit         hold;
+        int         ready_sources;
+
+        if (!valid[lane])
+          continue;
+        lt = tag[lane];
+
+        // Poison of sources and destination
+        for (int k = 0; k < 3; k++) begin
+          bit [5:0] r;
+          r = tag_src(lt, k);
+          src_poisoned[k] = tag_src_valid(lt)[k] &&
+                            (poison[t][r] ||
+                             (lane == 1 && lane0_deferred && lane0_tag.dest_valid && lane0_tag.dest == r));
+        end
+        dest_poisoned = lt.dest_valid &&
+                        (poison[t][lt.dest] ||
+                         (lane == 1 && lane0_deferred && lane0_tag.dest_valid && lane0_tag.dest == lt.dest));
+
+        wants = lt.root || lt.store || (|src_poisoned) || dest_poisoned;
+
+        ready_sources = 0;
+        for (int k = 0; k < 3; k++)
+          if (tag_src_valid(lt)[k] && !src_poisoned[k] && !(k == 0 && lt.mem_base))
+            ready_sources++;
+
+        // Holds
+        hold = 0;
+        if (wants) begin
+          if (ready_sources > 1)
+            hold = 1;
+          if (!lt.root && free_after < ROOT_RESERVE + 1)
+            hold = 1;
+          if (lt.root) begin
+            miss_state_t s;
+            s = miss_table[t][lt.miss].state;
+            if (s == MISS_USED)
+              hold = 1;
+            if (s == MISS_FILLED && miss_uncertain(t, lt.miss, cycle) && !released[lane])
+              hold = 1;
+            if (free_after == 0)
+              hold = 1;
+            if (lane == 1 && lane0_deferred && lane0_tag.root && lane0_tag.miss == lt.miss)
+              hold = 1;
+          end
+          if (lt.store && cam_after >= cam_size)
+            hold = 1;
+        end
+        if (lane == 1 && lane0_held)
+          hold = 1;
+
+        verdict.poison[lane*3 +: 3] = src_poisoned;
+        if (hold) begin
+          verdict.hold[lane] = 1;
+          verdict.age[lane*9 +: 9] = next_pos;
+        end else if (wants) begin
+          verdict.defer[lane] = 1;
+          verdict.age[lane*9 +: 9] = next_pos;
+          next_pos = pos_add(next_pos, 1);
+          free_after--;
+          if (lt.store)
+            cam_after++;
+        end else begin
+          verdict.age[lane*9 +: 9] = next_pos;
+        end
+
+        if (lane == 0) begin
+          lane0_deferred = verdict.defer[0];
+          lane0_held     = verdict.hold[0];
+        end
+      end
+      return verdict;
+    endfunction
+
+    // Whether the CAM size can change this pair's verdict
+    function bit cam_matters(bit [1:0] valid, drain_tag_t tag [2]);
+      int stores;
+      stores = 0;
+      for (int lane = 0; lane < 2; lane++)
+        if (valid[lane] && tag[lane].store)
+          stores++;
+      return stores > 0 && cam_lo != cam_hi && cam_used + stores > cam_lo;
+    endfunction
+
+    // Every reading of the unknowns that gives the verdict seen. Returns the
+    // number of readings that match, narrows the CAM size and settles fill
+    // releases that the verdict proves.
+    function int match_verdict(int t, bit [1:0] valid, drain_tag_t tag [2],
+                               verdict_t seen, longint cycle, output verdict_t expected);
+      int       found;
+      int       size_lo;
+      int       size_hi;
+      int       match_lo;
+      int       match_hi;
+      bit [1:0] release_seen;
+      bit [1:0] uncertain;
+
+      found  = 0;
+      match_lo = CAM_MAX + 1;
+      match_hi = 0;
+      uncertain = '0;
+      release_seen = '0;
+      for (int lane = 0; lane < 2; lane++)
+        uncertain[lane] = valid[lane] && tag[lane].root && miss_uncertain(t, tag[lane].miss, cycle);
+
+      size_lo = cam_lo;
+      size_hi = cam_matters(valid, tag) ? cam_hi : cam_lo;
+      expected = decide(t, valid, tag, cam_lo, 2'b00, cycle);
+
+      for (int size = size_lo; size <= size_hi; size++)
+        for (int r = 0; r < 4; r++) begin
+          verdict_t v;
+          if ((2'(r) & ~uncertain) != 0)
+            continue;
+          v = decide(t, valid, tag, size, 2'(r), cycle);
+          if (v == seen) begin
+            found++;
+            expected = v;
+            if (size < match_lo) match_lo = size;
+            if (size > match_hi) match_hi = size;
+            for (int lane = 0; lane < 2; lane++)
+              if (r[lane] && v.defer[lane])
+                release_seen[lane] = 1;
+          end
+        end
+
+      if (found > 0 && size_hi != size_lo) begin
+        cam_lo = match_lo;
+        cam_hi = (match_hi == size_hi) ? cam_hi : match_hi;
+      end
+      for (int lane = 0; lane < 2; lane++)
+        if (release_seen[lane])
+          miss_table[t][tag[lane].miss].state = MISS_FREE;
+      return found;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // State changes of one cycle
+    // ------------------------------------------------------------------------
+
+    // Retire: positions freed, CAM entries freed, poison cleared
+    function void retire(int t, int n, output bit [8:0] retired [2]);
+      for (int i = 0; i < n; i++) begin
+        bit [8:0] q;
+        q = head[t];
+        retired[i] = q;
+        if (slot[t][q[7:0]].in_cam)
+          cam_used--;
+        slot[t][q[7:0]].live   = 0;
+        slot[t][q[7:0]].in_cam = 0;
+        for (int r = 0; r < REGISTERS; r++)
+          if (poison[t][r] && index[t][r] == q)
+            poison[t][r] = 0;
+        head[t] = pos_add(head[t], 1);
+      end
+    endfunction
+
+    // Deferral: positions, CAM entries, tracker sets, miss table
+    function void commit_drain(int t, bit [1:0] valid, drain_tag_t tag [2],
+                               verdict_t v, longint cycle);
+      for (int lane = 0; lane < 2; lane++) begin
+        drain_tag_t lt;
+        bit [8:0]   p;
+        bit [2:0]   poisoned;
+        if (!valid[lane])
+          continue;
+        if (v.hold[lane])
+          count[t][KIND_HELD]++;
+        if (!v.defer[lane])
+          continue;
+        lt       = tag[lane];
+        p        = tail[t];
+        poisoned = v.poison[lane*3 +: 3];
+        count[t][KIND_DEFERRED]++;
+
+        slot[t][p[7:0]] = '{default: 0};
+        slot[t][p[7:0]].live     = 1;
+        slot[t][p[7:0]].tag      = lt;
+        slot[t][p[7:0]].is_root  = lt.root;
+        slot[t][p[7:0]].miss_id  = lt.miss;
+        slot[t][p[7:0]].is_store = lt.store;
+        if (lt.store) begin
+          slot[t][p[7:0]].in_cam    = 1;
+          slot[t][p[7:0]].cam_cycle = cycle;
+          cam_used++;
+        end
+        tail[t] = pos_add(tail[t], 1);
+
+        // Tracker
+        if (lt.dest_valid) begin
+          poison[t][lt.dest] = 1;
+          index[t][lt.dest]  = p;
+        end
+        for (int k = 0; k < 3; k++)
+          if (poisoned[k]) begin
+            poison[t][tag_src(lt, k)] = 1;
+            index[t][tag_src(lt, k)]  = p;
+          end
+
+        if (lt.root)
+          miss_table[t][lt.miss] = '{state: MISS_USED, pos: p, bind_cycle: 0, busy: 0};
+
+        entry_due[cycle + ENTRY_LATENCY].push_back('{thread: t, lane: lane, pos: p,
+                                                     poison: poisoned, src1_valid: lt.src1_valid});
+      end
+    endfunction
+
+    // Late entry: content, and a store's address and data
+    function void commit_entries(longint cycle, bit [127:0] entry [2]);
+      if (!entry_due.exists(cycle))
+        return;
+      for (int i = 0; i < entry_due[cycle].size(); i++) begin
+        entry_due_t d;
+        bit [7:0]   s;
+        d = entry_due[cycle][i];
+        s = d.pos[7:0];
+        if (!slot[d.thread][s].live || slot[d.thread][s].captured)
+          continue;
+        slot[d.thread][s].captured      = 1;
+        slot[d.thread][s].capture_cycle = cycle;
+        slot[d.thread][s].entry         = entry[d.lane];
+        if (slot[d.thread][s].is_store) begin
+          slot[d.thread][s].addr_known = !d.poison[0];
+          slot[d.thread][s].data_known = d.src1_valid && !d.poison[1];
+          slot[d.thread][s].addr       = entry[d.lane][103:64];
+          slot[d.thread][s].mask       = entry[d.lane][111:104];
+          slot[d.thread][s].data       = entry[d.lane][63:0];
+        end
+        capture_cycle[d.thread] = cycle;
+        drain_fills(cycle);
+        for (int m = 0; m < MISS_IDS; m++)
+          if (miss_table[d.thread][m].state == MISS_FILLED &&
+              cycle <= miss_table[d.thread][m].bind_cycle + FILL_RELEASE_CYCLES)
+            miss_table[d.thread][m].busy = 1;
+      end
+      entry_due.delete(cycle);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Fills
+    // ------------------------------------------------------------------------
+
+    function void bind_fill(int t, int m, bit [63:0] data, longint cycle, bit busy);
+      bit [8:0] p;
+      p = miss_table[t][m].pos;
+      slot[t][p[7:0]].filled     = 1;
+      slot[t][p[7:0]].fill_data  = data;
+      slot[t][p[7:0]].fill_cycle = cycle;
+      miss_table[t][m].state      = MISS_FILLED;
+      miss_table[t][m].bind_cycle = cycle;
+      miss_table[t][m].busy       = busy;
+    endfunction
+
+    // The queue head waits for its root to be decided and its entry written,
+    // and every fill behind it waits too
+    function bit fill_can_bind(pending_fill_t f);
+      miss_entry_t e;
+      e = miss_table[f.thread][f.miss];
+      return e.state == MISS_USED && slot[f.thread][e.pos[7:0]].captured;
+    endfunction
+
+    function void drain_fills(longint cycle);
+      while (fill_queue.size() > 0 && fill_can_bind(fill_queue[0])) begin
+        pending_fill_t f;
+        bit            busy;
+        f    = fill_queue.pop_front();
+        busy = f.cycle != cycle || (cycle - last_fill_cycle) <= FILL_RELEASE_CYCLES;
+        bind_fill(f.thread, f.miss, f.data, cycle, busy);
+        last_fill_cycle = cycle;
+      end
+    endfunction
+
+    function void fill(int t, int m, bit [63:0] data, longint cycle);
+      fill_queue.push_back('{thread: t, miss: m, data: data, cycle: cycle});
+      drain_fills(cycle);
+    endfunction
+
+    function int fills_waiting();
+      return fill_queue.size();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Replay
+    // ------------------------------------------------------------------------
+
+    // An entry may be presented once it was captured and, for a root, filled
+    function bit presentable(int t, bit [8:0] pos, longint cycle);
+      slot_t s;
+      if (!pos_live(t, pos))
+        return 0;
+      s = slot[t][pos[7:0]];
+      if (!s.captured || s.capture_cycle >= cycle)
+        return 0;
+      if (s.is_root && (!s.filled || s.fill_cycle >= cycle))
+        return 0;
+      return 1;
+    endfunction
+
+    // Entries that the walk could send from its position, capped at a pair.
+    // A fill counts after its release bound, and a captured entry after the
+    // same bound, which covers the read pipeline behind a walk at the tail.
+    function int available(int t, longint cycle);
+      bit [8:0] pos;
+      int       n;
+      n   = 0;
+      pos = walk[t];
+      while (n < 2 && pos_distance(walk[t], pos) < pos_distance(walk[t], tail[t])) begin
+        slot_t s;
+        s = slot[t][pos[7:0]];
+        if (!s.captured || cycle < s.capture_cycle + FILL_RELEASE_CYCLES)
+          break;
+        if (s.is_root && (!s.filled || cycle < s.fill_cycle + FILL_RELEASE_CYCLES + 1))
+          break;
+        n++;
+        pos = pos_add(pos, 1);
+      end
+      return n;
+    endfunction
+
+    // The content a presented lane must carry
+    function void expected_lane(int t, bit [8:0] pos, output bit [127:0] entry, output bit [9:0] tag);
+      slot_t s;
+      s     = slot[t][pos[7:0]];
+      entry = s.entry;
+      tag   = {1'b0, pos};
+      if (s.is_root) begin
+        entry[63:0] = s.fill_data;
+        tag[9]      = 1;
+      end
+    endfunction
+
+    // Check one presented pair; returns an empty string when it is legal
+    function string check_present(int t, bit [1:0] valid, bit [9:0] tag [2],
+                                  bit [127:0] entry [2], longint cycle);
+      bit [8:0] start;
+      bit       in_discard;
+      if (valid == 2'b10)
+        return "replay lane 1 valid without lane 0";
+      in_discard = discard_open[t] && cycle == discard_cycle[t] + 1;
+      start      = in_discard ? discard_walk[t] : walk[t];
+      for (int lane = 0; lane < 2; lane++) begin
+        bit [8:0]   pos;
+        bit [127:0] want_entry;
+        bit [9:0]   want_tag;
+        if (!valid[lane])
+          continue;
+        pos = pos_add(start, lane);
+        if (tag[lane][8:0] != pos)
+          return $sformatf("replay lane %0d thread %0d position %0d, expected %0d",
+                           lane, t, tag[lane][8:0], pos);
+        if (!presentable(t, pos, cycle)) begin
+          if (pos_live(t, pos) && slot[t][pos[7:0]].is_root && !slot[t][pos[7:0]].filled)
+            return $sformatf("replay lane %0d thread %0d position %0d is an unfilled root",
+                             lane, t, pos);
+          return $sformatf("replay lane %0d thread %0d position %0d not captured", lane, t, pos);
+        end
+        expected_lane(t, pos, want_entry, want_tag);
+        if (tag[lane] != want_tag)
+          return $sformatf("replay lane %0d thread %0d position %0d tag %h, expected %h",
+                           lane, t, pos, tag[lane], want_tag);
+        if (entry[lane] != want_entry)
+          return $sformatf("replay lane %0d thread %0d position %0d entry %h, expected %h",
+                           lane, t, pos, entry[lane], want_entry);
+      end
+      return "";
+    endfunction
+
+    // A transferred pair advances the walk, unless issue discards it
+    function void replay_transfer(int t, bit [1:0] valid, longint cycle);
+      int n;
+      n = valid[1] ? 2 : 1;
+      count[t][KIND_REPLAYED] += n;
+      if (discard_open[t] && cycle == discard_cycle[t] + 1) begin
+        discard_walk[t] = pos_add(discard_walk[t], n);
+        return;
+      end
+      count_kept[t] += n;
+      for (int i = 0; i < n; i++)
+        slot[t][pos_add(walk[t], i)[7:0]].sent = 1;
+      walk[t] = pos_add(walk[t], n);
+    endfunction
+
+    // The load at the thread's oldest position missed again
+    function string replay_miss(int t, bit [8:0] pos, int m, longint cycle);
+      if (pos != head[t] || !pos_live(t, pos))
+        return $sformatf("replay miss thread %0d position %0d is not the oldest entry %0d",
+                         t, pos, head[t]);
+      if (miss_table[t][m].state == MISS_USED)
+        return $sformatf("replay miss thread %0d reuses miss ID %0d in use", t, m);
+      discard_open[t]  = 1;
+      discard_cycle[t] = cycle;
+      discard_walk[t]  = walk[t];
+      for (bit [8:0] p = pos; p != walk[t]; p = pos_add(p, 1)) begin
+        count_kept[t]--;
+        slot[t][p[7:0]].sent = 0;
+      end
+      count_kept[t]++;
+      walk[t] = pos;
+      slot[t][pos[7:0]].is_root = 1;
+      slot[t][pos[7:0]].miss_id = 3'(m);
+      slot[t][pos[7:0]].filled  = 0;
+      miss_table[t][m] = '{state: MISS_USED, pos: pos, bind_cycle: 0, busy: 0};
+      drain_fills(cycle + 1);
+      return "";
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Store check
+    // ------------------------------------------------------------------------
+
+    // Match against older stores of the thread. With skip_from set, stores
+    // that took their CAM entry in that cycle or later are left out.
+    function check_result_t lookup(int t, bit [8:0] age, bit [39:0] addr, bit [7:0] mask,
+                                   longint skip_from);
+      check_result_t result;
+      bit            unknown;
+      bit            found;
+      slot_t         youngest;
+      int            youngest_distance;
+
+      result            = '0;
+      unknown           = 0;
+      found             = 0;
+      youngest_distance = BANK_ENTRIES + 1;
+      youngest          = '{default: 0};
+      for (int i = 0; i < live_count(t); i++) begin
+        bit [8:0] p;
+        slot_t    s;
+        p = pos_add(head[t], i);
+        s = slot[t][p[7:0]];
+        if (!s.in_cam || !pos_older(p, age) || s.cam_cycle >= skip_from)
+          continue;
+        if (!s.addr_known) begin
+          unknown = 1;
+          continue;
+        end
+        if (s.addr[39:3] == addr[39:3] && pos_distance(p, age) < youngest_distance) begin
+          found             = 1;
+          youngest          = s;
+          youngest_distance = pos_distance(p, age);
+        end
+      end
+
+      if (unknown)
+        result.hit = 1;
+      else if (found) begin
+        if (youngest.data_known && (mask & ~youngest.mask) == 0) begin
+          result.fwd  = 1;
+          result.data = youngest.data;
+        end else
+          result.hit = 1;
+      end
+      return result;
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,74 @@
+# ============================================================================
+# wakefield_dq.toml: sign-off configuration of the block
+# ============================================================================
+
+include = "signoff/wakefield_dq.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/wakefield_dq.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan, added in layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the eight chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_cdc.core_running", "u_regs.u_cdc.fab_running",
+          "u_regs.u_cdc.config_req", "u_regs.u_cdc.config_ack",
+          "u_regs.u_cdc.snap_req", "u_regs.u_cdc.snap_ack"]
+reason = "reset status and four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_cdc.config_word*", "u_regs.u_cdc.snap_index*", "u_regs.u_cdc.snap_value*"]
+reason = "held words, sampled only while the synchronized request or acknowledge says they are stable"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

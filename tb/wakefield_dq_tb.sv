@@ -1,0 +1,1751 @@
+// ============================================================================
+// wakefield_dq_tb.sv: self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module wakefield_dq_tb;
+
+  import dq_model_pkg::*;
+  import dq_bench_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  realtime core_period;
+  realtime fab_period;
+  realtime fab_phase;
+
+  logic core_clk   = 1'b0;
+  logic fab_clk    = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n  = 1'b0;
+
+  bit   core_reset_level = 1'b0;
+  bit   fab_reset_level  = 1'b0;
+  bit   started          = 1'b0;
+
+  event core_tick;
+  event fab_tick;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic [1:0]   drain_valid;
+  logic [1:0]   drain_thread;
+  logic [33:0]  drain_tag0;
+  logic [33:0]  drain_tag1;
+  logic [127:0] drain_entry0;
+  logic [127:0] drain_entry1;
+  logic [3:0]   drain_ready;
+  logic         drain_verdict_valid;
+  logic [1:0]   drain_defer;
+  logic [1:0]   drain_hold;
+  logic [5:0]   drain_poison;
+  logic [17:0]  drain_age;
+
+  logic [1:0]   replay_valid;
+  logic [1:0]   replay_thread;
+  logic [127:0] replay_entry0;
+  logic [127:0] replay_entry1;
+  logic [9:0]   replay_tag0;
+  logic [9:0]   replay_tag1;
+  logic         replay_ready;
+  logic [1:0]   replay_retire_valid;
+  logic [1:0]   replay_retire_thread;
+  logic         replay_miss_valid;
+  logic [1:0]   replay_miss_thread;
+  logic [8:0]   replay_miss_pos;
+  logic [2:0]   replay_miss_id;
+
+  logic         fill_valid;
+  logic [1:0]   fill_thread;
+  logic [2:0]   fill_miss;
+  logic [63:0]  fill_data;
+  logic         fill_ready;
+
+  logic         stchk_valid;
+  logic [1:0]   stchk_thread;
+  logic [8:0]   stchk_age;
+  logic [39:0]  stchk_addr;
+  logic [7:0]   stchk_mask;
+  logic         stchk_ready;
+  logic         stchk_rsp_valid;
+  logic         stchk_rsp_hit;
+  logic         stchk_rsp_fwd;
+  logic [63:0]  stchk_rsp_data;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+
+  logic [7:0]   scan_out;
+
+  wakefield_dq dut (
+    .core_clk             (core_clk),
+    .fab_clk              (fab_clk),
+    .core_rst_n           (core_rst_n),
+    .fab_rst_n            (fab_rst_n),
+    .drain_valid          (drain_valid),
+    .drain_thread         (drain_thread),
+    .drain_tag0           (drain_tag0),
+    .drain_tag1           (drain_tag1),
+    .drain_entry0         (drain_entry0),
+    .drain_entry1         (drain_entry1),
+    .drain_ready          (drain_ready),
+    .drain_verdict_valid  (drain_verdict_valid),
+    .drain_defer          (drain_defer),
+    .drain_hold           (drain_hold),
+    .drain_poison         (drain_poison),
+    .drain_age            (drain_age),
+    .replay_valid         (replay_valid),
+    .replay_thread        (replay_thread),
+    .replay_entry0        (replay_entry0),
+    .replay_entry1        (replay_entry1),
+    .replay_tag0          (replay_tag0),
+    .replay_tag1          (replay_tag1),
+    .replay_ready         (replay_ready),
+    .replay_retire_valid  (replay_retire_valid),
+    .replay_retire_thread (replay_retire_thread),
+    .replay_miss_valid    (replay_miss_valid),
+    .replay_miss_thread   (replay_miss_thread),
+    .replay_miss_pos      (replay_miss_pos),
+    .replay_miss_id       (replay_miss_id),
+    .fill_valid           (fill_valid),
+    .fill_thread          (fill_thread),
+    .fill_miss            (fill_miss),
+    .fill_data            (fill_data),
+    .fill_ready           (fill_ready),
+    .stchk_valid          (stchk_valid),
+    .stchk_thread         (stchk_thread),
+    .stchk_age            (stchk_age),
+    .stchk_addr           (stchk_addr),
+    .stchk_mask           (stchk_mask),
+    .stchk_ready          (stchk_ready),
+    .stchk_rsp_valid      (stchk_rsp_valid),
+    .stchk_rsp_hit        (stchk_rsp_hit),
+    .stchk_rsp_fwd        (stchk_rsp_fwd),
+    .stchk_rsp_data       (stchk_rsp_data),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_haddr            (ahb_haddr),
+    .ahb_htrans           (ahb_htrans),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hsize            (ahb_hsize),
+    .ahb_hwdata           (ahb_hwdata),
+    .ahb_hready           (ahb_hreadyout),
+    .ahb_hrdata           (ahb_hrdata),
+    .ahb_hreadyout        (ahb_hreadyout),
+    .ahb_hresp            (ahb_hresp),
+    .scan_en              (1'b0),
+    .scan_in              (8'h00),
+    .scan_out             (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  dq_bench bench;
+  string   test;
+  int      seed;
+  int      store_entries;
+  real     period_arg;
+  realtime time_limit;
+
+  // ==========================================================================
+  // Clock generators
+  // ==========================================================================
+
+  initial begin
+    wait (started);
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (started);
+    #(fab_phase);
+    forever begin
+      #(fab_period / 2.0) fab_clk = ~fab_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Core-clock agents
+  // ==========================================================================
+
+  // Inputs change a quarter period after the edge, when the outputs have
+  // settled, so that issue can use drain_ready in the cycle it sees it.
+  initial begin
+    core_out_t o;
+    core_in_t  i;
+    wait (started);
+    forever begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      o.drain_ready   = drain_ready;
+      o.verdict_valid = drain_verdict_valid;
+      o.defer         = drain_defer;
+      o.hold          = drain_hold;
+      o.poison        = drain_poison;
+      o.age           = drain_age;
+      o.replay_valid  = replay_valid;
+      o.replay_thread = replay_thread;
+      o.replay_entry  = {replay_entry1, replay_entry0};
+      o.replay_tag    = {replay_tag1, replay_tag0};
+      o.fill_ready    = fill_ready;
+      o.stchk_ready   = stchk_ready;
+      o.rsp_valid     = stchk_rsp_valid;
+      o.rsp_hit       = stchk_rsp_hit;
+      o.rsp_fwd       = stchk_rsp_fwd;
+      o.rsp_data      = stchk_rsp_data;
+      o.unknown       = $isunknown({drain_ready, drain_verdict_valid, drain_defer, drain_hold,
+                                    replay_valid, fill_ready, stchk_ready, stchk_rsp_valid});
+      core_rst_n = core_reset_level;
+      bench.core_cycle(core_reset_level, o, i);
+      drain_valid          = i.drain_valid;
+      drain_thread         = i.drain_thread;
+      drain_tag0           = i.drain_tag[0];
+      drain_tag1           = i.drain_tag[1];
+      drain_entry0         = i.drain_entry[0];
+      drain_entry1         = i.drain_entry[1];
+      replay_ready         = i.replay_ready;
+      replay_retire_valid  = i.retire_valid;
+      replay_retire_thread = i.retire_thread;
+      replay_miss_valid    = i.miss_valid;
+      replay_miss_thread   = i.miss_thread;
+      replay_miss_pos      = i.miss_pos;
+      replay_miss_id       = i.miss_id;
+      fill_valid           = i.fill_valid;
+      fill_thread          = i.fill_thread;
+      fill_miss            = i.fill_miss;
+      fill_data            = i.fill_data;
+      stchk_valid          = i.stchk_valid;
+      stchk_thread         = i.stchk_thread;
+      stchk_age            = i.stchk_age;
+      stchk_addr           = i.stchk_addr;
+      stchk_mask           = i.stchk_mask;
+      -> core_tick;
+    end
+  end
+
+  // ==========================================================================
+  // Fabric-clock agent
+  // ==========================================================================
+
+  initial begin
+    ahb_out_t o;
+    ahb_in_t  i;
+    wait (started);
+    forever begin
+      @(posedge fab_clk);
+      #(fab_period / 4.0);
+      o.hrdata    = ahb_hrdata;
+      o.hreadyout = ahb_hreadyout;
+      o.hresp     = ahb_hresp;
+      o.unknown   = $isunknown({ahb_hreadyout, ahb_hresp});
+      fab_rst_n = fab_reset_level;
+      bench.fab_cycle_step(fab_reset_level, o, i);
+      ahb_hsel   = i.hsel;
+      ahb_haddr  = i.haddr;
+      ahb_htrans = i.htrans;
+      ahb_hwrite = i.hwrite;
+      ahb_hsize  = i.hsize;
+      ahb_hwdata = i.hwdata;
+      -> fab_tick;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    wait (started);
+    while ($realtime < time_limit && !bench.stop_request)
+      #(core_period * 64.0);
+    if (!bench.stop_request)
+      $display("ERROR watchdog: test %s still running at %0t ns", test, $realtime);
+    #(core_period * 8.0);
+    finish_run(1);
+  end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic cycles(int n);
+    repeat (n) @(core_tick);
+  endtask
+
+  task automatic fab_cycles(int n);
+    repeat (n) @(fab_tick);
+  endtask
+
+  task automatic finish_run(bit failed);
+    bench.report();
+    $display("FIGURE cycles %0d", bench.cycle);
+    if (failed || bench.errors > 0) begin
+      $display("INFO %0d errors", bench.errors);
+      $display("BENCH FAIL");
+    end else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Both resets for the minimum length from time zero, inputs toggling
+  task automatic power_on();
+    core_reset_level = 0;
+    fab_reset_level  = 0;
+    #(40.0);
+    @(core_tick);
+    core_reset_level = 1;
+    fab_reset_level  = 1;
+    wait_core_ready(200);
+    cycles(4);
+  endtask
+
+  task automatic wait_core_ready(int limit);
+    int n;
+    bit [31:0] status;
+    bit        err;
+    n = 0;
+    do begin
+      ahb_read(12'h008, status, err);
+      n++;
+      if (n > limit) begin
+        bench.error("STATUS never showed the core out of reset with no copy in progress");
+        return;
+      end
+    end while (err || status[1:0] != 2'b01);
+    bench.config_settled = 1;
+  endtask
+
+  task automatic ahb_transfer(bit write, bit [11:0] addr, bit [31:0] wdata, int expect_error,
+                              int max_waits, output bit [31:0] data, output bit err,
+                              input bit [2:0] size = 3'd2);
+    int   name;
+    int   guard;
+    bench.ahb_push(write, addr, wdata, expect_error, 0, 0, 0, size, max_waits);
+    name  = bench.ahb_name - 1;
+    guard = 0;
+    data  = 0;
+    err   = 0;
+    forever begin
+      @(fab_tick);
+      foreach (bench.ahb_done[k])
+        if (bench.ahb_done[k].name == name) begin
+          data = bench.ahb_done[k].data;
+          err  = bench.ahb_done[k].error;
+          return;
+        end
+      if (!fab_reset_level)
+        return;
+      guard++;
+      if (guard > 400) begin
+        bench.error($sformatf("AHB transfer to %h never ended", addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ahb_read(bit [11:0] addr, output bit [31:0] data, output bit err);
+    bit core_side;
+    core_side = addr >= 12'h040;
+    ahb_transfer(0, addr, 0, -1, core_side ? 64 : 0, data, err);
+  endtask
+
+  task automatic ahb_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    bit        err;
+    ahb_transfer(1, addr, data, -1, 64, unused, err);
+  endtask
+
+  // CTRL write, then wait for the copy to reach the core
+  task automatic set_ctrl(bit [31:0] value);
+    bench.config_settled = 0;
+    ahb_write(12'h004, value);
+    wait_core_ready(200);
+    for (int t = 0; t < THREADS; t++)
+      bench.thread_enabled[t] = value[4 + t];
+    bench.yield_count = value[15:8];
+    bench.config_settled = 1;
+  endtask
+
+  task automatic read_counter(int t, int kind, output bit [31:0] value, output bit err);
+    ahb_read(12'h040 + 12'(16 * t + 4 * kind), value, err);
+  endtask
+
+  // Every counter against the model, with the core quiet
+  task automatic check_counters_exact();
+    for (int t = 0; t < THREADS; t++)
+      for (int k = 0; k < COUNTER_KINDS; k++) begin
+        bit [31:0] value;
+        bit        err;
+        read_counter(t, k, value, err);
+        if (err)
+          bench.error($sformatf("counter thread %0d kind %0d read ERROR", t, k));
+        else if (k == KIND_REPLAYED) begin
+          if (64'(value) < bench.model.count_kept[t] || 64'(value) > bench.model.count[t][k])
+            bench.error($sformatf("counter thread %0d replayed %0d, the model counted %0d to %0d",
+                                  t, value, bench.model.count_kept[t], bench.model.count[t][k]));
+        end else if (64'(value) != bench.model.count[t][k])
+          bench.error($sformatf("counter thread %0d kind %0d is %0d, the model counted %0d",
+                                t, k, value, bench.model.count[t][k]));
+      end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int n;
+    n = 0;
+    while (!bench.all_quiet()) begin
+      cycles(1);
+      n++;
+      if (n > limit) begin
+        bench.error($sformatf("work still outstanding after %0d cycles", limit));
+        bench.dump_state();
+        for (int t = 0; t < THREADS; t++)
+          $display("INFO thread %0d: stream %0d, deferred %0d, replayed %0d, walk %0d head %0d tail %0d",
+                   t, bench.stream[t].size(), bench.deferred_live[t], bench.replayed[t].size(),
+                   bench.model.walk[t], bench.model.head[t], bench.model.tail[t]);
+        return;
+      end
+    end
+    cycles(6);
+  endtask
+
+  task automatic wait_thread_quiet(int t, int limit);
+    int n;
+    n = 0;
+    while (!bench.thread_quiet(t)) begin
+      cycles(1);
+      n++;
+      if (n > limit) begin
+        bench.error($sformatf("thread %0d: work still outstanding after %0d cycles", t, limit));
+        $display("INFO thread %0d: stream %0d, deferred %0d, replayed %0d, walk %0d head %0d tail %0d",
+                 t, bench.stream[t].size(), bench.deferred_live[t], bench.replayed[t].size(),
+                 bench.model.walk[t], bench.model.head[t], bench.model.tail[t]);
+        return;
+      end
+    end
+  endtask
+
+  // The miss ID that the LSU gave a deferred root
+  function automatic int root_miss(int t, int name);
+    bit [8:0] age;
+    if (bench.verdict_of(name, age) != EXPECT_DEFER || !bench.deferred_at[t].exists(int'(age))) begin
+      bench.error($sformatf("instruction %0d of thread %0d is not a deferred root", name, t));
+      return 0;
+    end
+    return bench.deferred_at[t][int'(age)].tag.miss;
+  endfunction
+
+  task automatic wait_sent(int t, int limit);
+    int n;
+    n = 0;
+    while (bench.stream[t].size() > 0 || bench.inflight_lanes(t) > 0) begin
+      cycles(1);
+      n++;
+      if (n > limit) begin
+        bench.error($sformatf("thread %0d instructions not sent after %0d cycles", t, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_verdict(int name, int limit);
+    int       n;
+    bit [8:0] age;
+    n = 0;
+    while (bench.verdict_of(name, age) < 0) begin
+      cycles(1);
+      n++;
+      if (n > limit) begin
+        bench.error($sformatf("instruction %0d got no verdict", name));
+        return;
+      end
+    end
+  endtask
+
+  // The first verdict of an instruction, and its age
+  function automatic bit [8:0] age_of(int name);
+    bit [8:0] age;
+    void'(bench.verdict_of(name, age));
+    return age;
+  endfunction
+
+  task automatic expect_history(int name, string pattern);
+    string seen;
+    seen = bench.verdict_history(name);
+    if (seen != pattern)
+      bench.error($sformatf("instruction %0d verdicts %s, the case expects %s", name, seen, pattern));
+  endtask
+
+  // A directed check with its expected response
+  task automatic directed_check(int t, bit [8:0] age, bit [39:0] addr, bit [7:0] mask,
+                                int expect_hit, int expect_fwd, bit [63:0] expect_data = 0,
+                                int delay = 1);
+    bench.queue_check(t, age, addr, mask, delay, -1, expect_hit, expect_fwd, expect_data);
+    cycles(delay + CHECK_LATENCY + 4);
+  endtask
+
+  // ==========================================================================
+  // Instruction streams
+  // ==========================================================================
+
+  // A slice: one missed load, then instructions that read it or not
+  int recent_dest [THREADS][$];
+
+  task automatic random_slice(int t, int length, int profile);
+    int         head_dest;
+    int         recent [$];
+    instr_t     ins;
+    head_dest = bench.between(1, 59);
+    // Dependents of the last slice's miss mix with this one's
+    if (profile == 0)
+      recent = recent_dest[t];
+    ins = bench.root(head_dest, bench.between(0, 63), {24'h0, 16'(bench.below(65536))});
+    if (profile == 0)
+      ins.fill_delay = bench.between(60, 140);
+    bench.push(t, ins);
+    recent.push_back(head_dest);
+
+    for (int n = 0; n < length; n++) begin
+      int choice;
+      int dest;
+      int src;
+      choice = bench.below(100);
+      dest   = bench.between(1, profile == 0 ? 59 : 63);
+      src    = bench.chance(75) ? recent[bench.below(recent.size())] : bench.between(0, 63);
+      if (profile == 0) begin
+        // Sustained workload: no lane with two register sources, and store
+        // bases in registers that the slices never write
+        if (choice < 6)
+          ins = bench.store(bench.between(60, 63), src, pool_addr(t), 8'hFF, bench.rand64());
+        else if (choice < 16)
+          ins = bench.load(dest, src, pool_addr(t), 8'(1 << bench.below(8)));
+        else
+          ins = bench.alu(dest, src);
+      end else begin
+        if (choice < 10)
+          ins = bench.store(bench.chance(70) ? bench.between(0, 63) : src, src, pool_addr(t),
+                            pool_mask(), bench.rand64());
+        else if (choice < 24) begin
+          ins = bench.load(dest, src, pool_addr(t), pool_mask());
+          if (bench.chance(8))
+            ins.replay_misses = 1;
+        end else if (choice < 30)
+          ins = bench.alu(dest, src, bench.between(0, 63));
+        else if (choice < 33)
+          ins = bench.alu(dest, src, bench.between(0, 63), bench.between(0, 63));
+        else if (choice < 36) begin
+          ins = bench.root(dest, bench.between(0, 63), pool_addr(t));
+        end else if (choice < 40)
+          ins = bench.alu(-1, src);
+        else
+          ins = bench.alu(dest, src);
+      end
+      bench.push(t, ins);
+      if (ins.tag.dest_valid) begin
+        recent.push_back(dest);
+        if (recent.size() > 6)
+          void'(recent.pop_front());
+      end
+    end
+    recent_dest[t] = recent;
+  endtask
+
+  // A few addresses per thread, so that loads meet stores
+  function automatic bit [39:0] pool_addr(int t);
+    return {20'h00012, 2'(t), 15'(bench.below(6) * 8 + (bench.chance(20) ? 4 : 0)), 3'(bench.below(8))};
+  endfunction
+
+  function automatic bit [7:0] pool_mask();
+    case (bench.below(5))
+      0:       return 8'hFF;
+      1:       return 8'h0F;
+      2:       return 8'hF0;
+      3:       return 8'h03;
+      default: return 8'(1 << bench.below(8));
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint end_cycle;
+    int     window;
+    power_on();
+    bench.replay_check_percent = 30;
+    bench.check_percent        = 60;
+    bench.early_valid_percent  = 0;
+    bench.pair_percent         = 100;
+    bench.retire_min           = 1;
+    bench.retire_max           = 2;
+    bench.fill_min             = 60;
+    bench.fill_max             = 140;
+    window = 6000;
+
+    // Slices on every thread, each begun before the last one drains
+    fork
+      begin
+        for (int n = 0; n < window + 400; n++) begin
+          for (int t = 0; t < THREADS; t++)
+            if (bench.stream[t].size() < 8)
+              random_slice(t, bench.between(24, 64), 0);
+          if (n == 400) begin
+            bench.measure = 1;
+            start_cycle   = bench.cycle;
+            $display("FIGURE window_start_ns %0d", longint'($realtime));
+          end
+          if (n % 1000 == 999)
+            for (int t = 0; t < THREADS; t++)
+              for (int k = 0; k < COUNTER_KINDS; k++)
+                bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * k), 0, 0, 0, 0, 0, 3'd2, 64);
+          cycles(1);
+        end
+        bench.measure = 0;
+        end_cycle     = bench.cycle;
+        $display("FIGURE window_end_ns %0d", longint'($realtime));
+      end
+    join
+    wait_quiet(4000);
+    check_counters_exact();
+  endtask
+
+  task automatic test_idle();
+    power_on();
+
+    // One slice a thread, so that the checks have something behind them
+    for (int t = 0; t < THREADS; t++)
+      random_slice(t, 12, 0);
+    wait_quiet(2000);
+    check_counters_exact();
+
+    // All threads enabled and nothing deferred
+    bench.garbage_inputs = 0;
+    cycles(8);
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    cycles(2000);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    bench.garbage_inputs = 1;
+    check_counters_exact();
+  endtask
+
+  // Root at the walk start of its thread, no other walk: fill to replay
+  task automatic test_fill_latency();
+    power_on();
+    bench.fill_auto = 0;
+    for (int round = 0; round < 12; round++) begin
+      int     t;
+      instr_t r;
+      int     deps;
+      t    = round % THREADS;
+      deps = round / THREADS;
+      r = bench.root(10, 11, 40'h1000 + 40'(round * 8));
+      bench.push(t, r);
+      for (int k = 0; k < 3 + deps; k++)
+        bench.push(t, bench.alu(12 + k, 10));
+      wait_sent(t, 100);
+      cycles(16);
+      bench.schedule_fill(t, root_miss(t, r.name), 0);
+      wait_quiet(400);
+    end
+    if (bench.fill_latency_count < 12)
+      bench.error($sformatf("fill to replay measured on %0d of 12 fills", bench.fill_latency_count));
+
+    bench.keep_replay_id = 0;
+    // A filled root, its miss ID reused at once, and dependents sent
+    // between a fill and the replay of its root
+    begin
+      instr_t z, a, b;
+      int     u;
+      u = 3;
+      z = bench.root(1, 2, 40'h3_0000);
+      bench.push(u, z);
+      for (int k = 0; k < 4; k++)
+        bench.push(u, bench.alu(10 + k, 1));
+      a = bench.root(3, 2, 40'h3_1000);
+      bench.push(u, a);
+      for (int k = 0; k < 14; k++)
+        bench.push(u, bench.alu(20 + k, k % 2 == 0 ? 1 : 3));
+      wait_sent(u, 100);
+      bench.schedule_fill(u, root_miss(u, a.name), 1);
+      cycles(2);
+      b = bench.root(5, 2, 40'h3_2000);
+      b.tag.miss      = 3'(root_miss(u, a.name));
+      b.miss_assigned = 1;
+      bench.miss_busy[u][b.tag.miss]  = 1;
+      bench.root_shown[u][b.tag.miss] = 0;
+      bench.root_owner[u][b.tag.miss] = b.name;
+      bench.push(u, b);
+      for (int k = 0; k < 6; k++)
+        bench.push(u, bench.alu(40 + k, 5));
+      wait_sent(u, 100);
+      bench.schedule_fill(u, root_miss(u, b.name), 5);
+      cycles(20);
+      bench.schedule_fill(u, root_miss(u, z.name), 0);
+      for (int k = 0; k < 8; k++) begin
+        instr_t d;
+        d = bench.alu(50 + k, 1);
+        d.expect_first = EXPECT_DEFER;
+        d.single = 1;
+        bench.push(u, d);
+        cycles(1);
+      end
+      wait_thread_quiet(u, 600);
+    end
+
+  endtask
+
+  task automatic test_decision();
+    instr_t a, b, c, d, r, s;
+    bit [8:0] age;
+    int t;
+    power_on();
+    bench.fill_auto            = 0;
+    bench.check_percent        = 0;
+    bench.replay_check_percent = 0;
+    bench.early_valid_percent  = 0;
+    t = 0;
+
+    // Root, then the pair rules
+    r = bench.root(1, 2, 40'h2000);
+    r.expect_first = EXPECT_DEFER;
+    bench.push(t, r);
+    wait_sent(t, 50);
+    bench.pair_percent = 100;
+
+    a = bench.alu(3, 1);                 a.expect_first = EXPECT_DEFER; a.expect_poison = 3'b001;
+    b = bench.alu(4, 3);                 b.expect_first = EXPECT_DEFER; b.expect_poison = 3'b001;
+    bench.push(t, a); bench.push(t, b);
+    wait_sent(t, 50);
+
+    // Lane 1 writes lane 0's destination
+    a = bench.alu(5, 1);                 a.expect_first = EXPECT_DEFER;
+    b = bench.alu(5, 6);                 b.expect_first = EXPECT_DEFER; b.expect_poison = 3'b000;
+    bench.push(t, a); bench.push(t, b);
+    wait_sent(t, 50);
+
+    // Lane 1 reads lane 0's destination, lane 0 executes
+    a = bench.alu(7, 8);                 a.expect_first = EXPECT_EXECUTE;
+    b = bench.alu(9, 7);                 b.expect_first = EXPECT_EXECUTE; b.expect_poison = 3'b000;
+    bench.push(t, a); bench.push(t, b);
+    wait_sent(t, 50);
+
+    // Write after write through a deferred register
+    a = bench.alu(3, 0);                 a.expect_first = EXPECT_DEFER; a.expect_poison = 3'b000;
+    a.single = 1;
+    bench.push(t, a);
+    wait_sent(t, 50);
+
+    // Two ready sources: deferred with one, held with two
+    a = bench.alu(20, 1, 8);             a.expect_first = EXPECT_DEFER; a.expect_poison = 3'b001;
+    a.single = 1;
+    bench.push(t, a);
+    wait_sent(t, 50);
+    a = bench.alu(21, 8, 1);             a.expect_first = EXPECT_DEFER; a.expect_poison = 3'b010;
+    a.single = 1;
+    bench.push(t, a);
+    wait_sent(t, 50);
+    a = bench.alu(22, 8, 9, 1);          a.expect_first = EXPECT_HOLD;  a.expect_poison = 3'b100;
+    b = bench.alu(23, 8);                b.expect_first = EXPECT_HOLD;
+    bench.push(t, a); bench.push(t, b);
+    cycles(6);
+    bench.send_enabled[t] = 0;
+    cycles(4);
+    bench.stream[t].delete();
+    bench.send_enabled[t] = 1;
+    a = bench.alu(5, 8, 9);              a.expect_first = EXPECT_HOLD; a.single = 1;
+    bench.push(t, a);
+    cycles(6);
+    bench.send_enabled[t] = 0;
+    cycles(4);
+    bench.stream[t].delete();
+    bench.send_enabled[t] = 1;
+
+    // Lane 1 held alone
+    a = bench.alu(24, 8);                a.expect_first = EXPECT_EXECUTE;
+    b = bench.alu(3, 8, 9);              b.expect_first = EXPECT_HOLD;
+    bench.push(t, a); bench.push(t, b);
+    cycles(6);
+    bench.send_enabled[t] = 0;
+    cycles(4);
+    bench.stream[t].delete();
+    bench.send_enabled[t] = 1;
+
+    // Stores: base and data ready, base poisoned, data poisoned
+    s = bench.store(8, 9, 40'h3000, 8'hFF, 64'h1111_2222_3333_4444);
+    s.expect_first = EXPECT_DEFER;       s.expect_poison = 3'b000; s.single = 1;
+    bench.push(t, s);
+    s = bench.store(1, 9, 40'h3100, 8'hFF, 64'h5555);
+    s.expect_first = EXPECT_DEFER;       s.expect_poison = 3'b001; s.single = 1;
+    bench.push(t, s);
+    s = bench.store(8, 1, 40'h3200, 8'hFF, 64'h6666);
+    s.expect_first = EXPECT_DEFER;       s.expect_poison = 3'b010; s.single = 1;
+    bench.push(t, s);
+    s = bench.store(8, 9, 40'h3300, 8'hFF, 64'h7777);
+    s.tag.src2 = 10; s.tag.src2_valid = 1;
+    s.expect_first = EXPECT_HOLD; s.single = 1;
+    bench.push(t, s);
+    cycles(4);
+    bench.send_enabled[t] = 0;
+    cycles(6);
+    bench.stream[t].delete();
+    bench.send_enabled[t] = 1;
+    a = bench.load(25, 8, 40'h3000, 8'h0F); a.expect_first = EXPECT_EXECUTE; a.single = 1;
+    bench.push(t, a);
+    wait_sent(t, 50);
+    cycles(4);
+    // The base-poisoned store is older than this load: every younger load hits
+    directed_check(t, age_of(a.name), 40'h3000, 8'h0F, 1, 0);
+
+    // A miss ID still in use holds its root
+    d = bench.root(26, 8, 40'h4000);
+    d.tag.miss = root_miss(t, r.name);
+    d.miss_assigned = 1;
+    d.expect_first  = EXPECT_HOLD;
+    d.single        = 1;
+    bench.push(t, d);
+    cycles(8);
+    bench.send_enabled[t] = 0;
+    cycles(6);
+    bench.stream[t].delete();
+    bench.send_enabled[t] = 1;
+
+    // Accumulator loop on a second thread
+    begin
+      instr_t acc_root;
+      int     u;
+      u = 1;
+      acc_root = bench.root(20, 2, 40'h5000);
+      bench.push(u, acc_root);
+      for (int k = 0; k < 24; k++) begin
+        a = bench.alu(21, 21, 20);
+        a.expect_first = EXPECT_DEFER;
+        bench.push(u, a);
+      end
+      wait_sent(u, 200);
+      bench.schedule_fill(u, root_miss(u, acc_root.name), 3);
+      wait_thread_quiet(u, 400);
+      a = bench.alu(21, 21, 22);
+      a.expect_first = EXPECT_EXECUTE;
+      a.single = 1;
+      bench.push(u, a);
+      wait_sent(u, 50);
+    end
+
+    // Write after read: a reader keeps the poison after its producer retires
+    begin
+      instr_t war_root;
+      instr_t reader;
+      int     u;
+      u = 2;
+      war_root = bench.root(30, 2, 40'h6000);
+      bench.push(u, war_root);
+      reader = bench.alu(31, 30, 8);
+      reader.expect_first  = EXPECT_DEFER;
+      reader.expect_poison = 3'b001;
+      bench.push(u, reader);
+      wait_sent(u, 50);
+      bench.retire_block[reader.name] = 1;
+      bench.schedule_fill(u, root_miss(u, war_root.name), 2);
+      cycles(40);
+      a = bench.alu(30, 0);
+      a.expect_first = EXPECT_DEFER;
+      a.single = 1;
+      bench.push(u, a);
+      wait_sent(u, 50);
+      bench.retire_block.delete(reader.name);
+      wait_thread_quiet(u, 400);
+      a = bench.alu(30, 0);
+      a.expect_first = EXPECT_EXECUTE;
+      a.single = 1;
+      bench.push(u, a);
+      wait_sent(u, 50);
+    end
+
+    // Retire and decision in one cycle: the decision sees the poison
+    begin
+      instr_t same_root;
+      instr_t producer;
+      int     u;
+      u = 3;
+      same_root = bench.root(40, 2, 40'h7000);
+      bench.push(u, same_root);
+      producer = bench.alu(41, 40);
+      bench.push(u, producer);
+      wait_sent(u, 50);
+      bench.retire_block[producer.name] = 1;
+      bench.schedule_fill(u, root_miss(u, same_root.name), 2);
+      cycles(40);
+      bench.send_enabled[u] = 0;
+      a = bench.alu(42, 40);
+      a.expect_first = EXPECT_DEFER;
+      a.single = 1;
+      bench.push(u, a);
+      b = bench.alu(43, 41);
+      b.expect_first = EXPECT_EXECUTE;
+      b.single = 1;
+      bench.push(u, b);
+      @(core_tick);
+      bench.retire_block.delete(producer.name);
+      bench.send_enabled[u] = 1;
+      wait_sent(u, 50);
+    end
+
+    // Release the first thread
+    bench.schedule_fill(t, root_miss(t, r.name), 1);
+    wait_quiet(1000);
+
+    // The hold for a miss ID in use ends once the fill is written
+    d = bench.root(26, 8, 40'h4000);
+    d.expect_first = EXPECT_DEFER;
+    bench.push(t, d);
+    wait_sent(t, 50);
+    bench.fill_auto = 1;
+    bench.schedule_fill(t, root_miss(t, d.name), 5);
+    wait_quiet(400);
+    check_counters_exact();
+  endtask
+
+
+  task automatic test_stores();
+    instr_t   r, s1, s2, s3, s4, s5, l1, l2, l3, l5, ld_def;
+    bit [63:0] data2;
+    bit [63:0] data3;
+    int t;
+    power_on();
+    bench.fill_auto            = 0;
+    bench.check_percent        = 0;
+    bench.replay_check_percent = 0;
+    bench.early_valid_percent  = 0;
+    t = 0;
+
+    // Store-store and load-store on one address across a miss
+    r = bench.root(1, 2, 40'h8000);
+    r.expect_first = EXPECT_DEFER;
+    bench.push(t, r);
+    s1 = bench.store(8, 1, 40'h9000, 8'hFF, 64'hA1A1);
+    s1.expect_first = EXPECT_DEFER;      s1.expect_poison = 3'b010;
+    l1 = bench.load(10, 8, 40'h9000, 8'hFF);
+    l1.expect_first = EXPECT_EXECUTE;    l1.check_on_execute = 0;
+    data2 = 64'h0123_4567_89AB_CDEF;
+    s2 = bench.store(8, 9, 40'h9000, 8'hFF, data2);
+    s2.expect_first = EXPECT_DEFER;      s2.expect_poison = 3'b000;
+    l2 = bench.load(11, 8, 40'h9004, 8'h0F);
+    l2.expect_first = EXPECT_EXECUTE;    l2.check_on_execute = 0;
+    bench.push(t, s1); bench.push(t, l1); bench.push(t, s2); bench.push(t, l2);
+    wait_sent(t, 50);
+    cycles(6);
+    directed_check(t, age_of(l1.name), 40'h9000, 8'hFF, 1, 0);
+    directed_check(t, age_of(l2.name), 40'h9000, 8'h0F, 0, 1, data2);
+    directed_check(t, age_of(l2.name), 40'h9008, 8'hFF, 0, 0);
+
+    // Byte masks: partial cover hits, full cover forwards
+    data3 = 64'hFEED_FACE_0000_1234;
+    s3 = bench.store(8, 9, 40'h9100, 8'h0F, data3);
+    s3.expect_first = EXPECT_DEFER;
+    l3 = bench.load(12, 8, 40'h9100, 8'h03);
+    l3.expect_first = EXPECT_EXECUTE;    l3.check_on_execute = 0;
+    bench.push(t, s3); bench.push(t, l3);
+    wait_sent(t, 50);
+    cycles(6);
+    directed_check(t, age_of(l3.name), 40'h9100, 8'hF0, 1, 0);
+    directed_check(t, age_of(l3.name), 40'h9100, 8'h03, 0, 1, data3);
+    directed_check(t, age_of(l3.name), 40'h9101, 8'h0C, 0, 1, data3);
+
+    // A deferred load does not see a younger store
+    ld_def = bench.load(13, 1, 40'h9200, 8'hFF);
+    ld_def.expect_first = EXPECT_DEFER;  ld_def.expect_poison = 3'b001;
+    s4 = bench.store(8, 9, 40'h9200, 8'hFF, 64'h4444);
+    s4.expect_first = EXPECT_DEFER;
+    bench.push(t, ld_def); bench.push(t, s4);
+    wait_sent(t, 50);
+    cycles(6);
+    directed_check(t, age_of(ld_def.name), 40'h9200, 8'hFF, 0, 0);
+
+    // A store with its base in flight hits every younger load
+    s5 = bench.store(1, 9, 40'h9300, 8'hFF, 64'h5555);
+    s5.expect_first = EXPECT_DEFER;      s5.expect_poison = 3'b001;
+    l5 = bench.load(14, 8, 40'hA000, 8'hFF);
+    l5.expect_first = EXPECT_EXECUTE;    l5.check_on_execute = 0;
+    bench.push(t, s5); bench.push(t, l5);
+    wait_sent(t, 50);
+    cycles(6);
+    directed_check(t, age_of(l5.name), 40'hA000, 8'hFF, 1, 0);
+    directed_check(t, age_of(l2.name), 40'hA000, 8'hFF, 0, 0);
+
+    // x += y with y missing: the load of x must not hit its own younger store
+    begin
+      instr_t ry, lx, sum, sx;
+      int     u;
+      u  = 1;
+      ry = bench.root(5, 9, 40'hB000);
+      lx = bench.load(6, 10, 40'hB100, 8'hFF);
+      lx.expect_first = EXPECT_EXECUTE;  lx.check_on_execute = 0;
+      sum = bench.alu(6, 6, 5);
+      sum.expect_first = EXPECT_DEFER;
+      sx = bench.store(10, 6, 40'hB100, 8'hFF, 64'h7777);
+      sx.expect_first = EXPECT_DEFER;    sx.expect_poison = 3'b010;
+      bench.push(u, ry); bench.push(u, lx); bench.push(u, sum); bench.push(u, sx);
+      wait_sent(u, 50);
+      directed_check(u, age_of(lx.name), 40'hB100, 8'hFF, 0, 0, 0, 0);
+      cycles(8);
+      directed_check(u, age_of(lx.name), 40'hB100, 8'hFF, 0, 0);
+      bench.schedule_fill(u, root_miss(u, ry.name), 2);
+      wait_thread_quiet(u, 400);
+    end
+
+    // A load that hits a deferred store retries until the store retires
+    begin
+      instr_t rr, st, ld;
+      int     u;
+      int     n;
+      u  = 2;
+      rr = bench.root(20, 2, 40'hC000);
+      st = bench.store(8, 20, 40'hC100, 8'hFF, 64'hC1C1);
+      st.expect_first = EXPECT_DEFER;
+      ld = bench.load(21, 8, 40'hC100, 8'hFF);
+      ld.expect_first = EXPECT_EXECUTE;  ld.check_on_execute = 0;
+      bench.push(u, rr); bench.push(u, st); bench.push(u, ld);
+      wait_sent(u, 50);
+      cycles(6);
+      directed_check(u, age_of(ld.name), 40'hC100, 8'hFF, 1, 0);
+      bench.retire_block[st.name] = 1;
+      bench.schedule_fill(u, root_miss(u, rr.name), 2);
+      n = 0;
+      while (bench.model.walk[u] != pos_add(age_of(st.name), 1) && n < 200) begin
+        cycles(1);
+        n++;
+      end
+      cycles(4);
+      // Replayed but not retired: the CAM entry stays
+      directed_check(u, age_of(ld.name), 40'hC100, 8'hFF, 1, 0);
+      directed_check(u, age_of(ld.name), 40'hC100, 8'hFF, 1, 0);
+      bench.retire_block.delete(st.name);
+      wait_thread_quiet(u, 200);
+      directed_check(u, age_of(ld.name), 40'hC100, 8'hFF, 0, 0);
+    end
+
+    // Release the first thread, then pairs of stores until the write queue fills
+    bench.schedule_fill(t, root_miss(t, r.name), 2);
+    wait_thread_quiet(t, 600);
+    begin
+      instr_t    rq;
+      instr_t    lq;
+      int        u;
+      bit        low_seen;
+      bit [63:0] last_data;
+      bit [63:0] first_data;
+      u = 3;
+      rq = bench.root(30, 2, 40'hD000);
+      bench.push(u, rq);
+      wait_sent(u, 50);
+      bench.send_enabled[u] = 0;
+      bench.pair_percent    = 100;
+      for (int k = 0; k < 20; k++) begin
+        instr_t sq;
+        sq = bench.store(8, 9, 40'hD100 + 40'(8 * k), 8'hFF, bench.rand64());
+        sq.expect_first = EXPECT_DEFER;
+        if (k == 0)  first_data = sq.data;
+        if (k == 19) last_data  = sq.data;
+        bench.push(u, sq);
+      end
+      lq = bench.load(31, 8, 40'hD100 + 40'(8 * 19), 8'hFF);
+      lq.expect_first = EXPECT_EXECUTE;  lq.check_on_execute = 0;
+      bench.push(u, lq);
+      bench.send_enabled[u] = 1;
+      low_seen = 0;
+      while (bench.stream[u].size() > 0 || bench.inflight_lanes(u) > 0) begin
+        @(core_tick);
+        if (drain_ready == 4'b0000)
+          low_seen = 1;
+      end
+      if (!low_seen)
+        bench.error("a run of store pairs never filled the write queue");
+      // From the write queue, then from the SRAM
+      directed_check(u, age_of(lq.name), 40'hD100 + 40'(8 * 19), 8'hFF, 0, 1, last_data, 0);
+      directed_check(u, age_of(lq.name), 40'hD100 + 40'(8 * 19), 8'hF0, 0, 1, last_data, 0);
+      cycles(40);
+      directed_check(u, age_of(lq.name), 40'hD100 + 40'(8 * 19), 8'hFF, 0, 1, last_data);
+      directed_check(u, age_of(lq.name), 40'hD100, 8'h01, 0, 1, first_data);
+      bench.schedule_fill(u, root_miss(u, rq.name), 2);
+      wait_thread_quiet(u, 400);
+    end
+    bench.fill_auto = 1;
+    check_counters_exact();
+  endtask
+
+  task automatic test_full();
+    power_on();
+    bench.fill_auto            = 0;
+    bench.check_percent        = 0;
+    bench.replay_check_percent = 0;
+    bench.early_valid_percent  = 0;
+
+    // A full store check, shared by two threads
+    begin
+      instr_t r0, r1;
+      int     sent;
+      int     stores;
+      r0 = bench.root(1, 2, 40'h1_0000);
+      r1 = bench.root(1, 2, 40'h1_1000);
+      bench.push(0, r0);
+      bench.push(1, r1);
+      wait_sent(0, 50);
+      wait_sent(1, 50);
+      bench.pair_percent = 50;
+      for (int k = 0; k < 36; k++) begin
+        bench.push(0, bench.store(8, 9, 40'h1_0100 + 40'(8 * k), 8'hFF, bench.rand64()));
+        bench.push(1, bench.store(8, 9, 40'h1_8100 + 40'(8 * k), 8'hFF, bench.rand64()));
+      end
+      cycles(300);
+      bench.send_enabled[0] = 0;
+      bench.send_enabled[1] = 0;
+      cycles(6);
+      stores = bench.stores_live[0] + bench.stores_live[1];
+      $display("INFO store check full at %0d entries, size seen %0d to %0d", stores,
+               bench.model.cam_lo, bench.model.cam_hi);
+      if (bench.model.cam_lo != bench.model.cam_hi || stores != bench.model.cam_lo)
+        bench.error($sformatf("store check did not fill: %0d stores deferred, size %0d to %0d",
+                              stores, bench.model.cam_lo, bench.model.cam_hi));
+      if (bench.held_lanes == 0)
+        bench.error("no store was held with the store check full");
+      // Thread 1 does not match thread 0's stores
+      directed_check(1, bench.last_age[1], 40'h1_0100, 8'hFF, 0, 0, 0, 0);
+      bench.stream[0].delete();
+      bench.stream[1].delete();
+      bench.send_enabled[0] = 1;
+      bench.send_enabled[1] = 1;
+      bench.schedule_fill(0, root_miss(0, r0.name), 2);
+      bench.schedule_fill(1, root_miss(1, r1.name), 4);
+      wait_thread_quiet(0, 800);
+      wait_thread_quiet(1, 800);
+    end
+
+    // A full bank with a walk in progress, roots in the last eight positions,
+    // and a fill that returns before its held root
+    bench.keep_replay_id = 0;
+    begin
+      instr_t a, j;
+      instr_t late_roots [$];
+      int     u;
+      int     live;
+      u = 2;
+      bench.pair_percent = 100;
+      a = bench.root(1, 2, 40'h2_0000);
+      bench.push(u, a);
+      for (int k = 0; k < 262; k++)
+        bench.push(u, bench.alu(2 + (k % 40), 1));
+      cycles(400);
+      bench.send_enabled[u] = 0;
+      cycles(6);
+      live = bench.deferred_live[u];
+      if (live != BANK_ENTRIES - ROOT_RESERVE)
+        bench.error($sformatf("bank held at %0d live entries, expected %0d", live,
+                              BANK_ENTRIES - ROOT_RESERVE));
+      bench.stream[u].delete();
+      bench.send_enabled[u] = 1;
+      for (int k = 0; k < 7; k++) begin
+        instr_t b;
+        b = bench.root(50 + k, 2, 40'h2_1000 + 40'(64 * k));
+        b.expect_first = EXPECT_DEFER;
+        late_roots.push_back(b);
+        bench.push(u, b);
+      end
+      wait_sent(u, 100);
+      // Every miss ID is out: a fill frees one for the last position
+      bench.schedule_fill(u, root_miss(u, late_roots[6].name), 1);
+      cycles(12);
+      begin
+        instr_t last;
+        last = bench.root(60, 2, 40'h2_2000);
+        last.expect_first = EXPECT_DEFER;
+        late_roots.push_back(last);
+        bench.push(u, last);
+        wait_sent(u, 50);
+      end
+      if (bench.deferred_live[u] != BANK_ENTRIES)
+        bench.error($sformatf("bank at %0d entries, expected it full", bench.deferred_live[u]));
+      bench.schedule_fill(u, root_miss(u, late_roots[7].name), 1);
+      cycles(12);
+      // Full bank: the root is held, and its fill comes back first
+      bench.schedule_fill(u, root_miss(u, a.name), 0);
+      cycles(1);
+      j = bench.root(61, 2, 40'h2_3000);
+      j.expect_first = EXPECT_HOLD;
+      j.fill_early   = 1;
+      j.fill_delay   = 3;
+      bench.push(u, j);
+      wait_sent(u, 300);
+      for (int k = 0; k < 6; k++)
+        bench.schedule_fill(u, root_miss(u, late_roots[k].name), 40 + 3 * k);
+      wait_thread_quiet(u, 2000);
+    end
+
+    // Interleaved slices of two misses are walked two entries a cycle
+    begin
+      instr_t m1, m2;
+      int     u;
+      real    rate;
+      u = 1;
+      bench.fill_auto = 0;
+      m1 = bench.root(1, 2, 40'h4_0000);
+      m2 = bench.root(2, 3, 40'h4_1000);
+      bench.push(u, m1);
+      bench.push(u, m2);
+      for (int k = 0; k < 80; k++)
+        bench.push(u, bench.alu(10 + (k % 30), k % 2 == 0 ? 1 : 2));
+      wait_sent(u, 200);
+      cycles(12);
+      bench.schedule_fill(u, root_miss(u, m2.name), 0);
+      bench.schedule_fill(u, root_miss(u, m1.name), 1);
+      bench.reinsert_entries = 0;
+      bench.reinsert_cycles  = 0;
+      bench.measure = 1;
+      wait_thread_quiet(u, 400);
+      bench.measure = 0;
+      rate = bench.reinsert_cycles > 0 ? real'(bench.reinsert_entries) / real'(bench.reinsert_cycles) : 0.0;
+      $display("INFO interleaved slices reinserted at %0.3f entries a cycle", rate);
+      if (rate < 1.9)
+        bench.error($sformatf("interleaved slices reinserted at %0.3f entries a cycle", rate));
+      bench.reinsert_entries = 0;
+      bench.reinsert_cycles  = 0;
+    end
+    bench.fill_auto = 1;
+    check_counters_exact();
+  endtask
+
+  task automatic test_replay_miss();
+    power_on();
+    bench.fill_auto            = 0;
+    bench.check_percent        = 30;
+    bench.replay_check_percent = 50;
+    bench.fill_min             = 10;
+    bench.fill_max             = 30;
+
+    // Pointer chase: each replayed load misses again
+    begin
+      instr_t r, l1, l2, l3, d;
+      int     t;
+      t  = 0;
+      r  = bench.root(1, 2, 40'h5_0000);
+      l1 = bench.load(2, 1, 40'h5_0100, 8'hFF);  l1.replay_misses = 1;
+      l1.expect_first = EXPECT_DEFER;
+      l2 = bench.load(3, 2, 40'h5_0200, 8'hFF);  l2.replay_misses = 2;
+      l3 = bench.load(4, 3, 40'h5_0300, 8'hFF);  l3.replay_misses = 1;
+      bench.push(t, r); bench.push(t, l1); bench.push(t, l2); bench.push(t, l3);
+      for (int k = 0; k < 20; k++)
+        bench.push(t, bench.alu(10 + k, 4));
+      wait_sent(t, 100);
+      bench.schedule_fill(t, root_miss(t, r.name), 3);
+      while (bench.replay_misses_sent == 0)
+        cycles(1);
+      cycles(3);
+      // The missed load has not retired: its destination stays poisoned
+      d = bench.alu(40, 2);
+      d.expect_first = EXPECT_DEFER;
+      d.single = 1;
+      bench.push(t, d);
+      wait_thread_quiet(t, 1000);
+      if (bench.replay_misses_sent != 4)
+        bench.error($sformatf("%0d replay misses, the chase has 4", bench.replay_misses_sent));
+    end
+
+    // A replay miss that takes the miss ID of the root just presented, with
+    // a filled root further on
+    begin
+      instr_t z, lz, a;
+      int     t;
+      t  = 1;
+      z  = bench.root(1, 2, 40'h6_0000);
+      lz = bench.load(4, 1, 40'h6_0100, 8'hFF);
+      lz.replay_misses = 1;
+      a  = bench.root(6, 2, 40'h6_0200);
+      bench.push(t, z);
+      bench.push(t, bench.alu(2, 1));
+      bench.push(t, bench.alu(3, 1));
+      bench.push(t, lz);
+      bench.push(t, bench.alu(5, 4));
+      bench.push(t, a);
+      for (int k = 0; k < 16; k++)
+        bench.push(t, bench.alu(10 + k, k % 2 == 0 ? 4 : 6));
+      wait_sent(t, 100);
+      bench.schedule_fill(t, root_miss(t, a.name), 1);
+      cycles(20);
+      bench.prefer_miss_id[t] = root_miss(t, z.name);
+      bench.schedule_fill(t, root_miss(t, z.name), 1);
+      wait_thread_quiet(t, 1000);
+    end
+
+    // Replay misses with issue stalling the replay lanes, on every thread
+    bench.fill_auto            = 1;
+    bench.replay_ready_percent = 60;
+    for (int round = 0; round < 6; round++) begin
+      for (int t = 0; t < THREADS; t++) begin
+        instr_t r, l;
+        r = bench.root(1, 2, 40'h7_0000);
+        bench.push(t, r);
+        for (int k = 0; k < 6; k++) begin
+          l = bench.load(2 + k, 1 + k, 40'h7_0100 + 40'(8 * k), 8'hFF);
+          l.replay_misses = bench.chance(50);
+          bench.push(t, l);
+          bench.push(t, bench.alu(20 + k, 2 + k));
+        end
+      end
+      wait_quiet(2000);
+    end
+    bench.replay_ready_percent = 100;
+    check_counters_exact();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic start_traffic(int slices);
+    for (int t = 0; t < THREADS; t++)
+      for (int k = 0; k < slices; k++)
+        random_slice(t, bench.between(8, 30), 1);
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    bench.config_settled = 0;
+    core_reset_level = 0;
+    cycles(length);
+    core_reset_level = 1;
+  endtask
+
+  task automatic fab_reset_pulse(int length);
+    fab_reset_level = 0;
+    fab_cycles(length);
+    fab_reset_level = 1;
+  endtask
+
+  // Drain, fill and check in the first cycle the unit takes them
+  task automatic first_cycle_accesses();
+    instr_t r;
+    instr_t f;
+    int     t;
+    t = 0;
+    r = bench.root(1, 2, 40'h8_0000);
+    r.expect_first = EXPECT_DEFER;
+    bench.push(t, r);
+    bench.push(t, bench.alu(3, 1));
+    f = bench.root(4, 2, 40'h8_1000);
+    f.fill_early    = 1;
+    f.fill_delay    = 0;
+    f.expect_first  = EXPECT_DEFER;
+    bench.push(1, f);
+    bench.push(1, bench.alu(6, 4));
+    bench.queue_check(2, 9'd0, 40'h8_2000, 8'hFF, 0, -1, 0, 0);
+    cycles(4);
+    if (bench.checks_sent == 0)
+      bench.error("no check taken in the first cycles after the reset");
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] data;
+    bit        err;
+    power_on();
+    bench.fill_min = 10;
+    bench.fill_max = 40;
+    start_traffic(3);
+    for (int k = 0; k < 4; k++)
+      for (int t = 0; t < THREADS; t++)
+        bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * k), 0, -1, 0, 0, 0, 3'd2, 64);
+    cycles(300);
+
+    // Mid-traffic core reset at the minimum length, registers read meanwhile
+    core_reset_level = 0;
+    bench.config_settled = 0;
+    cycles(12);
+    fork
+      begin
+        ahb_transfer(0, 12'h000, 0, 0, 0, data, err);
+        if (data != 32'h5744_0001)
+          bench.error($sformatf("ID read %h in a core reset", data));
+        ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
+        ahb_transfer(0, 12'h040, 0, 1, 64, data, err);
+        ahb_transfer(0, 12'h008, 0, 0, 0, data, err);
+        if (data[0])
+          bench.error("STATUS shows the core out of reset during its reset");
+      end
+      cycles(20);
+    join
+    core_reset_level = 1;
+    first_cycle_accesses();
+    wait_core_ready(200);
+    wait_quiet(1500);
+    check_counters_exact();
+
+    // A core reset in each cycle of a counter read
+    begin
+      int read_cycles;
+      longint start;
+      bench.check_percent = 0;
+      start = bench.cycle;
+      read_counter(0, KIND_DEFERRED, data, err);
+      read_cycles = int'(bench.cycle - start);
+      $display("INFO a counter read takes %0d core cycles", read_cycles);
+      for (int offset = 0; offset < read_cycles + 4; offset++) begin
+        longint unsigned count_before;
+        bit [31:0]       value;
+        bit              done;
+        int              name;
+        // A count that differs from the last snapshot
+        random_slice(0, 4 + offset % 5, 0);
+        wait_quiet(600);
+        read_counter(0, KIND_DEFERRED, data, err);
+        random_slice(0, 3, 0);
+        wait_quiet(600);
+        count_before = bench.model.count[0][KIND_DEFERRED];
+        bench.ahb_push(0, 12'h040, 0, -1, 0, 0, 0, 3'd2, 200);
+        name = bench.ahb_name - 1;
+        while (!bench.ahb_data_phase)
+          cycles(1);
+        cycles(offset);
+        fork
+          core_reset_pulse(32);
+          begin
+            done = 0;
+            while (!done) begin
+              @(fab_tick);
+              foreach (bench.ahb_done[k])
+                if (bench.ahb_done[k].name == name) begin
+                  done  = 1;
+                  value = bench.ahb_done[k].data;
+                  err   = bench.ahb_done[k].error;
+                end
+            end
+          end
+        join
+        if (!err && 64'(value) != count_before)
+          bench.error($sformatf("counter read across a core reset at offset %0d: OKAY with %0d, the count was %0d",
+                                offset, value, count_before));
+        wait_core_ready(200);
+      end
+    end
+    check_counters_exact();
+  endtask
+
+  task automatic test_reset_fabric();
+    bit [31:0] data;
+    bit        err;
+    power_on();
+    set_ctrl(32'h0000_0870);
+    bench.fill_min = 10;
+    bench.fill_max = 40;
+    for (int t = 0; t < 3; t++)
+      for (int k = 0; k < 3; k++)
+        random_slice(t, bench.between(8, 30), 1);
+    cycles(40);
+
+    // Fabric reset in the middle of a counter read
+    bench.ahb_push(0, 12'h044, 0, -1, 0, 0, 0, 3'd2, 64);
+    while (!bench.ahb_data_phase)
+      @(fab_tick);
+    fab_reset_pulse(16);
+    bench.thread_enabled[3] = 1;
+    bench.yield_count       = 64;
+    bench.config_settled    = 0;
+    // First cycle after the reset: CTRL is back to its reset value
+    fab_cycles(2);
+    ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
+    if (data != 32'h0000_40F0)
+      bench.error($sformatf("CTRL %h after a fabric reset", data));
+    wait_core_ready(200);
+
+    // The default configuration reached the core: thread 3 drains again
+    random_slice(3, 12, 1);
+    wait_quiet(1500);
+    check_counters_exact();
+
+    // Fabric reset while a CTRL copy is in progress
+    bench.config_settled = 0;
+    ahb_write(12'h004, 32'h0000_0470);
+    fab_cycles(1);
+    fab_reset_pulse(16);
+    bench.config_settled = 0;
+    for (int t = 0; t < THREADS; t++)
+      bench.thread_enabled[t] = 1;
+    bench.yield_count = 64;
+    fab_cycles(1);
+    wait_core_ready(200);
+    random_slice(2, 10, 1);
+    random_slice(3, 10, 1);
+    wait_quiet(1500);
+
+    // A write during the reset is not taken, one right after it is
+    fork
+      fab_reset_pulse(16);
+      begin
+        fab_cycles(6);
+        bench.ahb_push(1, 12'h004, 32'h0000_1F70, -1, 0, 0, 0, 3'd2, 64);
+      end
+    join
+    bench.config_settled = 0;
+    fab_cycles(2);
+    ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
+    if (data != 32'h0000_40F0)
+      bench.error($sformatf("CTRL %h: a write in a fabric reset was taken", data));
+    set_ctrl(32'h0000_10F0);
+    for (int t = 0; t < THREADS; t++)
+      random_slice(t, 20, 1);
+    wait_quiet(2000);
+    check_counters_exact();
+  endtask
+
+  task automatic test_reset_both();
+    bit [31:0] data;
+    bit        err;
+    power_on();
+    bench.fill_min = 10;
+    bench.fill_max = 40;
+    for (int round = 0; round < 3; round++) begin
+      start_traffic(2);
+      for (int t = 0; t < THREADS; t++)
+        bench.ahb_push(0, 12'h040 + 12'(16 * t), 0, -1, 0, 0, 0, 3'd2, 64);
+      cycles(150 + 37 * round);
+      bench.config_settled = 0;
+      case (round)
+        0: fork
+             core_reset_pulse(32);
+             fab_reset_pulse(16);
+           join
+        1: fork
+             core_reset_pulse(32);
+             begin cycles(10); fab_reset_pulse(16); end
+           join
+        default: fork
+             fab_reset_pulse(16);
+             begin fab_cycles(5); core_reset_pulse(32); end
+           join
+      endcase
+      for (int t = 0; t < THREADS; t++)
+        bench.thread_enabled[t] = 1;
+      bench.yield_count = 64;
+      first_cycle_accesses();
+      fab_cycles(2);
+      ahb_transfer(0, 12'h000, 0, 0, 0, data, err);
+      if (data != 32'h5744_0001)
+        bench.error($sformatf("ID %h after a reset of both domains", data));
+      wait_core_ready(200);
+      wait_quiet(1500);
+      check_counters_exact();
+    end
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic test_ahb();
+    bit [31:0] data;
+    bit        err;
+    power_on();
+
+    // Reset values, with no wait state
+    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0001);
+    bench.ahb_push(0, 12'h004, 0, 0, 1, 32'h0000_40F0);
+    bench.ahb_push(0, 12'h008, 0, 0, 1, 32'h0000_0001);
+    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0001);
+    bench.ahb_queue[bench.ahb_queue.size() - 1].seq = 1;
+    for (int k = 0; k < 16; k++)
+      bench.ahb_push(0, 12'h040 + 12'(4 * k), 0, 0, 1, 0, 32'hFFFF_FFFF, 3'd2, 64);
+
+    // ERROR: size, unmapped, read-only
+    bench.ahb_push(0, 12'h000, 0, 1, 0, 0, 0, 3'd0);
+    bench.ahb_push(0, 12'h004, 0, 1, 0, 0, 0, 3'd1);
+    bench.ahb_push(1, 12'h004, 32'h0, 1, 0, 0, 0, 3'd3);
+    bench.ahb_push(0, 12'h044, 0, 1, 0, 0, 0, 3'd1);
+    bench.ahb_push(0, 12'h00C, 0, 1);
+    bench.ahb_push(0, 12'h010, 0, 1);
+    bench.ahb_push(0, 12'h03C, 0, 1);
+    bench.ahb_push(0, 12'h080, 0, 1);
+    bench.ahb_push(1, 12'h100, 0, 1);
+    bench.ahb_push(0, 12'hFFC, 0, 1);
+    bench.ahb_push(0, 12'h001, 0, 1);
+    bench.ahb_push(1, 12'h006, 32'h0000_00F0, 1);
+    bench.ahb_push(0, 12'h042, 0, 1);
+    bench.ahb_push(1, 12'h000, 32'hFFFF_FFFF, 1);
+    bench.ahb_push(1, 12'h008, 32'hFFFF_FFFF, 1);
+    bench.ahb_push(1, 12'h048, 32'hFFFF_FFFF, 1);
+    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0001, 32'hFFFF_FFFF, 3'd2, 0, 3);
+    bench.ahb_push(0, 12'h008, 0, 0, 1, 32'h0000_0001, 32'h0000_0003, 3'd2, 0, 2);
+    while (!bench.ahb_idle())
+      fab_cycles(1);
+
+    // CTRL: fields written and read back, unused bits zero, threads disabled
+    set_ctrl(32'hFFFF_FF0F);
+    ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
+    if (data != 32'h0000_FF00)
+      bench.error($sformatf("CTRL read %h after writing FFFFFF0F", data));
+    for (int t = 0; t < THREADS; t++)
+      random_slice(t, 6, 1);
+    cycles(200);
+    set_ctrl(32'h0000_0450);
+    for (int t = 0; t < THREADS; t++)
+      random_slice(t, 16, 1);
+    cycles(300);
+    set_ctrl(32'h0000_04F0);
+    wait_quiet(2000);
+
+    // Back-to-back writes wait for the copy
+    bench.ahb_push(1, 12'h004, 32'h0000_06F0, 0, 0, 0, 0, 3'd2, 64);
+    bench.ahb_push(1, 12'h004, 32'h0000_08F0, 0, 0, 0, 0, 3'd2, 64);
+    bench.ahb_push(0, 12'h004, 0, 0, 1, 32'h0000_08F0);
+    bench.config_settled = 0;
+    bench.yield_count    = 8;
+    while (!bench.ahb_idle())
+      fab_cycles(1);
+    wait_core_ready(200);
+
+    // Every counter moves: deferrals, replays, holds and hits on each thread
+    for (int t = 0; t < THREADS; t++) begin
+      instr_t r, s, h, l;
+      r = bench.root(1, 2, 40'h9_0000 + 40'(t * 256));
+      s = bench.store(1, 9, 40'h9_0100, 8'hFF, 64'h99);
+      h = bench.alu(1, 8, 9);
+      h.expect_first = EXPECT_HOLD;
+      l = bench.load(5, 8, 40'h9_0100, 8'hFF);
+      bench.push(t, r); bench.push(t, s); bench.push(t, l); bench.push(t, h);
+      bench.push(t, bench.alu(6, 1));
+      bench.push(t, bench.alu(7, 6));
+      for (int k = 0; k < 4 + t; k++)
+        bench.push(t, bench.alu(10 + k, 7));
+    end
+    bench.check_percent = 100;
+    // Counters read while they move
+    for (int k = 0; k < 16; k++)
+      bench.ahb_push(0, 12'h040 + 12'(4 * k), 0, 0, 0, 0, 0, 3'd2, 64);
+    wait_quiet(2000);
+    check_counters_exact();
+    for (int t = 0; t < THREADS; t++)
+      for (int k = 0; k < COUNTER_KINDS; k++)
+        if (bench.model.count[t][k] == 0)
+          bench.error($sformatf("counter thread %0d kind %0d never moved", t, k));
+  endtask
+
+  task automatic test_random();
+    int quiet_thread;
+    bit disabled;
+    int disabled_at;
+    power_on();
+    quiet_thread = -1;
+    disabled     = 0;
+    disabled_at  = 0;
+    bench.replay_ready_percent = 70;
+    bench.pair_percent         = 70;
+    bench.retire_min           = 1;
+    bench.retire_max           = 6;
+    bench.fill_min             = 5;
+    bench.fill_max             = 80;
+    bench.check_percent        = 70;
+    bench.replay_check_percent = 50;
+    set_ctrl({16'h0, 8'(bench.between(0, 12)), 8'hF0});
+    for (int n = 0; n < 8000; n++) begin
+      for (int t = 0; t < THREADS; t++)
+        if (bench.stream[t].size() < 4 && bench.chance(4) && t != quiet_thread)
+          random_slice(t, bench.between(4, 48), 1);
+      // A thread is disabled only with no miss outstanding
+      if (n % 1500 == 700)
+        quiet_thread = bench.below(4);
+      if (quiet_thread >= 0 && !disabled && bench.thread_quiet(quiet_thread) &&
+          bench.fill_queue.size() == 0) begin
+        set_ctrl({16'h0, 8'(bench.between(0, 16)), 8'hF0 & ~(8'h10 << quiet_thread)});
+        random_slice(quiet_thread, 8, 1);
+        disabled = 1;
+        disabled_at = n;
+      end
+      if (disabled && n > disabled_at + 150) begin
+        set_ctrl({16'h0, 8'(bench.between(0, 16)), 8'hF0});
+        disabled     = 0;
+        quiet_thread = -1;
+      end
+      if (n % 500 == 250)
+        for (int k = 0; k < 16; k++)
+          bench.ahb_push(0, 12'h040 + 12'(4 * bench.below(16)), 0, 0, 0, 0, 0, 3'd2, 64);
+      cycles(1);
+    end
+    wait_quiet(4000);
+    check_counters_exact();
+  endtask
+
+  // Run selection
+  task automatic run_test();
+    case (test)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "fill_latency": test_fill_latency();
+      "decision":     test_decision();
+      "stores":       test_stores();
+      "full":         test_full();
+      "replay_miss":  test_replay_miss();
+      "reset_core":   test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_both":   test_reset_both();
+      "ahb":          test_ahb();
+      "random":       test_random();
+      default: begin
+        $display("ERROR unknown test %s", test);
+        bench.errors++;
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_arg))
+      period_arg = 1.25;
+    core_period = period_arg;
+    fab_period  = 2.0 * 1.25;
+    fab_phase   = 0.31 + 0.01 * (seed % 50);
+    time_limit  = 200000.0;
+    if (!$value$plusargs("store_entries=%d", store_entries))
+      store_entries = 32;
+    bench = new(test, seed, store_entries);
+    bench.debug = $test$plusargs("debug");
+    if (!$value$plusargs("debug_from=%d", bench.debug_from))
+      bench.debug_from = -1;
+    if (!$value$plusargs("debug_to=%d", bench.debug_to))
+      bench.debug_to = -1;
+    if (!$value$plusargs("debug_thread=%d", bench.debug_thread))
+      bench.debug_thread = 0;
+    $display("INFO test %s seed %0d core period %0.3f ns", test, seed, core_period);
+
+    drain_valid          = 0;
+    replay_ready         = 0;
+    replay_retire_valid  = 0;
+    replay_miss_valid    = 0;
+    fill_valid           = 0;
+    stchk_valid          = 0;
+    ahb_hsel             = 0;
+    ahb_htrans           = 0;
+    started              = 1;
+
+    run_test();
+    finish_run(0);
+  end
+
+endmodule
