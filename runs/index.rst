@@ -22,4 +22,7 @@ Run                 Id         Stage                 WNS (ps)   TNS (ps)    Hold
 synth_first         2cdd1a3b   synthesis, 40 entries -197.9     -13,820.1   not timed  n/a        n/a    8,823       66,740
 synth_first         730bc7d1   synthesis, 32 entries -115.3     -5,037.6    not timed  n/a        n/a    8,278       62,339
 synth_first         0460b341   synthesis, 64 entries -25.9      -31.0       not timed  n/a        n/a    10,859      81,547
+place_first         2161bb8a   placement             +77.7      0           not timed  0          n/a    10,001      71,714
+route_first         7879c3fc   clock tree            +53.0      0           +10.0      n/a        n/a    10,304      73,826
+route_first         8c74685d   routing               +42.1      0           +9.7       0          0      10,467      75,159
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========

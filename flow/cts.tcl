@@ -1,0 +1,62 @@
+# ============================================================================
+# cts.tcl: clock trees, then setup and hold repair behind them
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $flow_out/placed.odb
+read_constraints
+set reports $flow_out/reports
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Clock wires are priced on the layer that carries the trunks
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The tree builder's own options, such as its bound on skew, come from the
+# environment that the make include of the tools sets.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_span \
+    -balance_levels {*}$::env(PNR_CTS_ARGS)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+
+report_clock_skew -setup -corner slow > $reports/cts_skew.rpt
+report_clock_skew -hold  -corner fast >> $reports/cts_skew.rpt
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+
+# The port delays count from the mean arrival at the registers, which the
+# constraints find again once the tree is built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db  $flow_out/cts.odb
+write_def $flow_out/cts.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 5 > $reports/cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 > $reports/cts_hold.rpt
+report_checks -corner slow -path_delay max -group_path_count 1 -format end > $reports/cts_summary.rpt
+report_checks -corner fast -path_delay min -group_path_count 1 -format end >> $reports/cts_summary.rpt
+report_wns >> $reports/cts_summary.rpt
+report_tns >> $reports/cts_summary.rpt
+report_design_area >> $reports/cts_summary.rpt

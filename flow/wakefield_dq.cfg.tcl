@@ -1,0 +1,111 @@
+# ============================================================================
+# wakefield_dq.cfg.tcl: block settings for the layout flow
+# ============================================================================
+
+set design_name        wakefield_dq
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set platform           $::env(FLOW_HOME)/platforms/asap7
+set tech_lef           $platform/lef/asap7_tech_1x_201209.lef
+set vt_flavors         {R L SL}
+set site_name          asap7sc7p5t
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25.0
+set slow_corner        SS
+set fast_corner        FF
+set slice_sram         fakeregfile_128x64
+set store_sram         fakeregfile_64x64
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization        0.54
+set aspect_ratio       1.5
+set core_margin        1.08
+set column_count       4
+set channel_width      12.0
+set store_band_gap     2.16
+set macro_halo         1.0
+set pin_escape_width   11.0
+set root_gate_pattern  u_gate_*
+set root_gate_pitch    1.3
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set west_layers        {M4 M6}
+set edge_layers        {M5 M7}
+set pin_corner_keep    2.0
+set fill_pins_end      0.30
+set stchk_pins_end     0.75
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.018
+set m5_width           0.12
+set m5_pitch           5.4
+set m6_width           0.288
+set m6_pitch           5.4
+set m7_width           0.544
+set m7_pitch           10.8
+set m8_width           1.6
+set m8_pitch           10.8
+set m9_width           1.6
+set m9_pitch           21.6
+set sram_m5_pitch      1.08
+set sram_power         3e-3
+set slow_supply        0.63
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        8
+set fabric_chain       0
+set scan_band          4.32
+set scan_out_buffer    BUFx2_ASAP7_75t_R
+set sync_first_stage   {*.stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_wire_layer   M6
+set sink_cluster_size  24
+set sink_cluster_span  40
+# Hold is repaired to 10 ps past zero at the fast corner, for the wires
+# still to come.
+set hold_margin        10
+set max_insertion      350
+set max_skew           80
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M5-M7
+set filler_cells       {}
+foreach flavor $vt_flavors {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+# Repairs add no SLVT cells, so the SLVT share stays what synthesis chose.
+set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* ICG* *_SL}
+set route_adjustment   0.25

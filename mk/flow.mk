@@ -1,0 +1,145 @@
+# ============================================================================
+# flow.mk: floorplan, placement, clock tree, routing and GDS
+# ============================================================================
+
+include tools/pnr.mk
+
+# The netlist path is that of the synthesis target
+SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+FUNC_SDC      ?= constraints/func.sdc
+FLOW_OUT      ?= $(BUILD)/flow
+FLOW_THREADS  ?= $(PNR_THREADS)
+
+export SYNTH_NETLIST FUNC_SDC FLOW_OUT FLOW_THREADS
+
+FLOW_COMMON := flow/setup.tcl flow/$(DESIGN).cfg.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stamp holds the hash of its inputs and is rewritten only when that
+# hash changes. The stamp of the stage before is one of the inputs, so a
+# change travels down the flow.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+$(FLOW_OUT)/floorplan.stamp: $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/place.stamp: $(FLOW_COMMON) $(FLOW_OUT)/floorplan.stamp flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/cts.stamp: $(FLOW_COMMON) $(FLOW_OUT)/place.stamp flow/cts.tcl tools/pnr.mk FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/route.stamp: $(FLOW_COMMON) $(FLOW_OUT)/cts.stamp flow/route.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/finish.stamp: $(FLOW_COMMON) $(FLOW_OUT)/route.stamp flow/finish.tcl FORCE
+	$(content_stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.stamp
+	$(call pnr_run,flow/floorplan.tcl,$(FLOW_OUT)/floorplan.log)
+
+$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/place.stamp | $(FLOW_OUT)/floorplan.odb
+	$(call pnr_run,flow/place.tcl,$(FLOW_OUT)/place.log)
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp | $(FLOW_OUT)/placed.odb
+	$(call pnr_run,flow/cts.tcl,$(FLOW_OUT)/cts.log)
+
+$(FLOW_OUT)/routed.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/cts.odb
+	$(call pnr_run,flow/route.tcl,$(FLOW_OUT)/route.log)
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/finish.stamp | $(FLOW_OUT)/routed.odb
+	$(call pnr_run,flow/finish.tcl,$(FLOW_OUT)/finish.log)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The layer file takes the kit's LEF files by their full paths, since the
+# paths in the kit's own copy count from the DEF's folder.
+KIT_DIR       := $(FLOW_HOME)/platforms/asap7
+KIT_LEF_FILES := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavor,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                 $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+KIT_GDS_FILES := $(foreach flavor,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(FLOW_OUT)/asap7.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEF_FILES),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+# The register files have no layout of their own and stay empty cells
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb $(FLOW_OUT)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz \
+	    -rd design_name=$(DESIGN) -rd in_def=$(FLOW_OUT)/final.def \
+	    -rd in_files="$(KIT_GDS_FILES)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(FLOW_OUT)/asap7.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/gds.log 2>&1 \
+	    || (tail -n 20 $(FLOW_OUT)/gds.log; false)
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew over the flops and SRAM clock pins, each mode
+# in a session of its own
+SHIFT_SDC ?= constraints/shift.sdc
+
+.PHONY: clock-report
+clock-report: $(FLOW_OUT)/final.odb
+	CLOCK_MODE=func CLOCK_SDC=$(FUNC_SDC) \
+	    $(call pnr_run,flow/clock_report.tcl,$(FLOW_OUT)/clock_func.log)
+	CLOCK_MODE=shift CLOCK_SDC=$(SHIFT_SDC) \
+	    $(call pnr_run,flow/clock_report.tcl,$(FLOW_OUT)/clock_shift.log)
+	@cat $(FLOW_OUT)/reports/clock_func.rpt $(FLOW_OUT)/reports/clock_shift.rpt
+
+.PHONY: floorplan place cts route finish gds
+floorplan: $(FLOW_OUT)/floorplan.odb
+place: $(FLOW_OUT)/placed.odb
+cts: $(FLOW_OUT)/cts.odb
+route: $(FLOW_OUT)/routed.odb
+finish: $(FLOW_OUT)/final.odb
+gds: $(FLOW_OUT)/final.gds
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/placed.odb
+	CHECK_DB=$(FLOW_OUT)/floorplan.odb CHECK_STAGE=floorplan \
+	    $(call pnr_run,scripts/check_floorplan.tcl,$(FLOW_OUT)/check_floorplan.log)
+	@grep -E "^(PASS|FAIL|[0-9]+ passed)" $(FLOW_OUT)/check_floorplan.log
+	CHECK_DB=$(FLOW_OUT)/placed.odb CHECK_STAGE=placed \
+	    $(call pnr_run,scripts/check_floorplan.tcl,$(FLOW_OUT)/check_placed.log)
+	@grep -E "^(PASS|FAIL|scan chain|[0-9]+ passed)" $(FLOW_OUT)/check_placed.log
+
+# The check must see each fault that the bad case puts into the placed design
+check-floorplan-bad: $(FLOW_OUT)/placed.odb
+	@if CHECK_DB=$(FLOW_OUT)/placed.odb CHECK_STAGE=placed CHECK_EDITS=tests/cases/floorplan_bad.tcl \
+	    $(call pnr_run,scripts/check_floorplan.tcl,$(FLOW_OUT)/check_bad.log) > /dev/null; then \
+	    echo "check_floorplan passed a bad layout"; false; fi
+	@for item in $$(grep -v '^#' tests/cases/floorplan_bad.expect); do \
+	    grep -q "^FAIL $$item:" $(FLOW_OUT)/check_bad.log || { echo "check_floorplan missed $$item"; false; } || exit 1; \
+	done
+	@echo "check_floorplan found every fault of the bad case"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+.PHONY: image
+image: $(FLOW_OUT)/final.odb flow/image.py
+	IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_FILE=doc/layout.png IMAGE_HEIGHT=480 \
+	    klayout -zz -r flow/image.py > $(FLOW_OUT)/image.log 2>&1 || (tail -n 20 $(FLOW_OUT)/image.log; false)
