@@ -1,0 +1,47 @@
+# ============================================================================
+# ci.mk: checks run on every landing
+# ============================================================================
+
+CI_OUT := $(BUILD)/ci
+
+# Each step runs even when an earlier one failed, and the last line counts
+# them in the form that the landing checks read.
+CI_STEPS := function place equiv early floorplan floorplan-bad
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== ci-$$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); echo "PASS ci-$$step"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL ci-$$step"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Bench, design and lock, with mutants once the bench passes
+ci-function:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+# The flow through global and detailed placement, with its own checks
+ci-place:
+	$(MAKE) --no-print-directory place
+
+# The last netlist of that flow against the RTL
+ci-equiv:
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_OUT)/placed.v
+
+# Constraints and taps of the placed layout, in every mode and corner
+ci-early:
+	signoff run $(SIGNOFF) --early $(FLOW_OUT)/placed.def --out $(CI_OUT)/early
+
+# Floorplan and scan targets, and the bad case that must fail
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-floorplan-bad:
+	$(MAKE) --no-print-directory check-floorplan-bad
