@@ -307,6 +307,11 @@ position filled. The miss table entry is released once that write is
 done, and the LSU may reuse the miss ID in any later cycle after the
 fill transferred. A root whose miss ID is still in use is held.
 
+The LSU keeps one miss ID of each thread free for replay misses. A
+replayed load that misses again may be waiting for an older store that
+is itself blocked behind roots, and without a free ID it could not be
+reported, so no miss could complete.
+
 The LSU sends a root's fill only after the root's own store check has
 answered with neither hit nor fwd, since a load that hits a deferred
 store is retried and does not become a root. Because the queue is

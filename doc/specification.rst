@@ -39,7 +39,7 @@ Entries captured                    2 a cycle, sustained
 Entries reinserted                  2 a cycle within one walk, sustained
 Drain decision                      1 cycle
 Fill to first replayed entry        7 cycles at most
-Store-check entries                 40 (``STORE_ENTRIES``, 32 to 64)
+Store-check entries                 32 (``STORE_ENTRIES``, 32 to 64)
 Standard cells                      about 50,000 (estimate)
 SRAM macros                         16 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
 =================================== ========================================
@@ -454,10 +454,12 @@ growing and capture at two entries a cycle. A run of store pairs beyond
 that average is absorbed by the queue until it cannot take two more
 stores, and ``drain_ready`` then falls until the queue has room.
 
-The CAM holds the stores of all four slices. With 40 entries, one
-deferring thread can fill its slice while at most about one entry in six
-is a store (40 of 248 positions), and four deferring threads while about
-one in 25 is. A denser slice is held at the CAM before its bank is full.
+The CAM holds the stores of all four slices. With 32 entries, one
+deferring thread can fill its slice while at most about one entry in
+eight is a store (32 of 248 positions), and four deferring threads while
+about one in 31 is. The first synthesis set the size: 32 entries give
+62,339 cells, the count nearest the planned 50,000 within the accepted
+range, since every entry costs about 600 cells. A denser slice is held at the CAM before its bank is full.
 
 5. Memories
 ===========

@@ -8,11 +8,11 @@ package dq_model_pkg;
   // Port formats
   // ==========================================================================
 
-  localparam int THREADS      = 4;
-  localparam int REGISTERS    = 64;
-  localparam int BANK_ENTRIES = 256;
-  localparam int MISS_IDS     = 8;
-  localparam int ROOT_RESERVE = 8;
+  localparam int THREADS       = 4;
+  localparam int REGISTERS     = 64;
+  localparam int BANK_ENTRIES  = 256;
+  localparam int MISS_IDS      = 8;
+  localparam int ROOT_RESERVE  = 8;
   localparam int COUNTER_KINDS = 4;
 
   localparam int KIND_DEFERRED = 0;
@@ -20,18 +20,20 @@ package dq_model_pkg;
   localparam int KIND_HELD     = 2;
   localparam int KIND_HITS     = 3;
 
-  // Bounds taken from the interface
+  // Latencies and bounds
   localparam int FILL_RELEASE_CYCLES = 8;
   localparam int FILL_TO_REPLAY_MAX  = 7;
   localparam int CHECK_LATENCY       = 4;
   localparam int VERDICT_LATENCY     = 2;
   localparam int ENTRY_LATENCY       = 3;
 
-  // Bounds of the store-check size that the plan accepts
+  // Accepted store-check sizes
   localparam int CAM_MIN = 32;
   localparam int CAM_MAX = 64;
 
-  // Release bound for a fill that met other fills or captures
+  // Release bound for a fill that met other fills or captures, where the
+  // interface gives none. It covers a full fill queue that waits for the
+  // write ports.
   localparam int FILL_RELEASE_BUSY = 48;
 
   typedef struct packed {
@@ -78,6 +80,7 @@ package dq_model_pkg;
     bit [2:0]    miss_id;
     bit          filled;
     longint      fill_cycle;
+    longint      fill_visible;
     bit [63:0]   fill_data;
     bit          is_store;
     bit          in_cam;
@@ -182,12 +185,8 @@ package dq_model_pkg;
     longint unsigned count      [THREADS][COUNTER_KINDS];
     longint unsigned count_kept [THREADS];
 
-    // Walk yield count from CTRL
-    int          yield_count;
-
     // A size of zero leaves it to be learned within the accepted range
     function new(int store_entries);
-      yield_count = 64;
       cam_lo      = store_entries > 0 ? store_entries : CAM_MIN;
       cam_hi      = store_entries > 0 ? store_entries : CAM_MAX;
       reset_core();
@@ -387,10 +386,10 @@ package dq_model_pkg;
       bit [1:0] release_seen;
       bit [1:0] uncertain;
 
-      found  = 0;
-      match_lo = CAM_MAX + 1;
-      match_hi = 0;
-      uncertain = '0;
+      found        = 0;
+      match_lo     = CAM_MAX + 1;
+      match_hi     = 0;
+      uncertain    = '0;
       release_seen = '0;
       for (int lane = 0; lane < 2; lane++)
         uncertain[lane] = valid[lane] && tag[lane].root && miss_uncertain(t, tag[lane].miss, cycle);
@@ -408,8 +407,10 @@ package dq_model_pkg;
           if (v == seen) begin
             found++;
             expected = v;
-            if (size < match_lo) match_lo = size;
-            if (size > match_hi) match_hi = size;
+            if (size < match_lo)
+              match_lo = size;
+            if (size > match_hi)
+              match_hi = size;
             for (int lane = 0; lane < 2; lane++)
               if (r[lane] && v.defer[lane])
                 release_seen[lane] = 1;
@@ -431,11 +432,10 @@ package dq_model_pkg;
     // ------------------------------------------------------------------------
 
     // Retire: positions freed, CAM entries freed, poison cleared
-    function void retire(int t, int n, output bit [8:0] retired [2]);
+    function void retire(int t, int n);
       for (int i = 0; i < n; i++) begin
         bit [8:0] q;
         q = head[t];
-        retired[i] = q;
         if (slot[t][q[7:0]].in_cam)
           cam_used--;
         slot[t][q[7:0]].live   = 0;
@@ -522,8 +522,13 @@ package dq_model_pkg;
         drain_fills(cycle);
         for (int m = 0; m < MISS_IDS; m++)
           if (miss_table[d.thread][m].state == MISS_FILLED &&
-              cycle <= miss_table[d.thread][m].bind_cycle + FILL_RELEASE_CYCLES)
+              cycle <= miss_table[d.thread][m].bind_cycle + FILL_RELEASE_CYCLES) begin
+            bit [8:0] q;
+            q = miss_table[d.thread][m].pos;
             miss_table[d.thread][m].busy = 1;
+            slot[d.thread][q[7:0]].fill_visible = miss_table[d.thread][m].bind_cycle +
+                                                  FILL_RELEASE_BUSY + 1;
+          end
       end
       entry_due.delete(cycle);
     endfunction
@@ -535,9 +540,10 @@ package dq_model_pkg;
     function void bind_fill(int t, int m, bit [63:0] data, longint cycle, bit busy);
       bit [8:0] p;
       p = miss_table[t][m].pos;
-      slot[t][p[7:0]].filled     = 1;
-      slot[t][p[7:0]].fill_data  = data;
-      slot[t][p[7:0]].fill_cycle = cycle;
+      slot[t][p[7:0]].filled       = 1;
+      slot[t][p[7:0]].fill_data    = data;
+      slot[t][p[7:0]].fill_cycle   = cycle;
+      slot[t][p[7:0]].fill_visible = cycle + (busy ? FILL_RELEASE_BUSY : FILL_RELEASE_CYCLES) + 1;
       miss_table[t][m].state      = MISS_FILLED;
       miss_table[t][m].bind_cycle = cycle;
       miss_table[t][m].busy       = busy;
@@ -601,7 +607,7 @@ package dq_model_pkg;
         s = slot[t][pos[7:0]];
         if (!s.captured || cycle < s.capture_cycle + FILL_RELEASE_CYCLES)
           break;
-        if (s.is_root && (!s.filled || cycle < s.fill_cycle + FILL_RELEASE_CYCLES + 1))
+        if (s.is_root && (!s.filled || cycle < s.fill_visible))
           break;
         n++;
         pos = pos_add(pos, 1);
@@ -621,7 +627,7 @@ package dq_model_pkg;
       end
     endfunction
 
-    // Check one presented pair; returns an empty string when it is legal
+    // Check one presented pair, with an empty string when it is legal
     function string check_present(int t, bit [1:0] valid, bit [9:0] tag [2],
                                   bit [127:0] entry [2], longint cycle);
       bit [8:0] start;

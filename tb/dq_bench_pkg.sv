@@ -98,7 +98,7 @@ package dq_bench_pkg;
     bit         single;
     int         defer_pos;
     int         expect_poison;
-    bit         hold_retire;
+    bit         check_now;
   } instr_t;
 
   typedef struct {
@@ -190,8 +190,6 @@ package dq_bench_pkg;
     longint  end_cycle;
     bit [31:0] value;
     bit      error;
-    bit      low_set;
-    longint unsigned low;
   } counter_read_t;
 
   typedef struct {
@@ -298,6 +296,7 @@ package dq_bench_pkg;
     bit        send_enabled   [THREADS];
     bit        config_settled;
     int        yield_count;
+    int        yield_prev;
     bit        retire_block   [int];
     int        prefer_miss_id [THREADS];
     bit        keep_replay_id;
@@ -330,11 +329,9 @@ package dq_bench_pkg;
 
     replayed_t replayed     [THREADS][$];
     longint    discard_until [THREADS];
-    bit [8:0]  discard_pos   [THREADS];
     longint    replay_entries;
     longint    replay_misses_sent;
     longint    retired_entries;
-    bit        miss_quiet;
 
     // ------------------------------------------------------------------------
     // LSU agent
@@ -351,7 +348,6 @@ package dq_bench_pkg;
     check_req_t check_queue [$];
     check_req_t check_sent  [$];
     longint    check_sent_cycle [$];
-    check_done_t check_done [$];
     longint    fills_sent;
     longint    checks_sent;
 
@@ -365,6 +361,9 @@ package dq_bench_pkg;
     int        starve_run;
     int        streak_thread;
     int        streak_entries;
+    int        walk_thread;
+    int        walk_entries;
+    longint    ready_since [THREADS];
     int        other_wait;
     longint    capture_lanes;
     longint    capture_cycles;
@@ -379,7 +378,6 @@ package dq_bench_pkg;
     counter_read_t counter_reads [$];
     longint unsigned count_history [longint][THREADS][COUNTER_KINDS];
     longint unsigned kept_history  [longint][THREADS];
-    longint    processed;
     int        yield_seen_max;
 
     // ------------------------------------------------------------------------
@@ -392,15 +390,10 @@ package dq_bench_pkg;
     ahb_req_t  ahb_current;
     int        ahb_waits;
     bit        ahb_error_first;
-    longint    ahb_start_cycle;
     int        ahb_idle_count;
-    bit [31:0] ctrl_value;
     longint    fab_cycle;
     bit        fab_reset_pin;
     int        fab_reset_steps;
-    longint    core_reset_low_since;
-    longint    core_reset_high_since;
-    longint    config_event_cycle;
     int        ahb_name;
 
     // ========================================================================
@@ -432,22 +425,20 @@ package dq_bench_pkg;
       measure              = 0;
       config_settled       = 1;
       yield_count          = 64;
+      yield_prev           = 64;
       for (int t = 0; t < THREADS; t++) begin
         thread_enabled[t] = 1;
         send_enabled[t]   = 1;
         prefer_miss_id[t] = -1;
       end
 
-      ctrl_value            = 32'h0000_40F0;
       fab_cycle             = 0;
       fab_reset_pin         = 0;
       fab_reset_steps       = 0;
-      core_reset_low_since  = 0;
-      core_reset_high_since = -1;
-      config_event_cycle    = 0;
       worst_fill_latency    = -1;
       fill_latency_count    = 0;
       streak_thread         = -1;
+      walk_thread           = -1;
       bubble_thread         = -1;
       yield_seen_max        = 0;
 
@@ -473,7 +464,6 @@ package dq_bench_pkg;
         deferred_at[t].delete();
         replayed[t].delete();
         discard_until[t] = -1;
-        discard_pos[t]   = 0;
         for (int m = 0; m < MISS_IDS; m++) begin
           miss_busy[t][m]  = 0;
           root_shown[t][m] = 1;
@@ -698,7 +688,7 @@ package dq_bench_pkg;
       drained_lanes += pair.lanes;
     endfunction
 
-    // The late entry: the carried operand follows the poison bits
+    // The carried operand follows the poison bits
     function bit [127:0] form_entry(int t, instr_t ins, bit [2:0] poisoned);
       bit [127:0] entry;
       entry = ins.payload;
@@ -794,8 +784,10 @@ package dq_bench_pkg;
           EXPECT_EXECUTE: begin
             if (ins.tag.dest_valid)
               regval[pair.thread][ins.tag.dest] = rand64();
-            if (ins.is_load && ins.check_on_execute && chance(check_percent))
-              queue_load_check(pair.thread, age, ins.addr, ins.mask, between(1, 4), ins.name);
+            if (ins.check_now)
+              queue_check(pair.thread, age, ins.addr, ins.mask, 0, -1);
+            else if (ins.is_load && ins.check_on_execute && chance(check_percent))
+              queue_load_check(pair.thread, age, ins.addr, ins.mask, between(0, 4), ins.name);
           end
           default: begin
             held_lanes++;
@@ -885,7 +877,7 @@ package dq_bench_pkg;
       miss_thread = -1;
 
       // Replay miss of the oldest entry
-      for (int n = 0; n < THREADS && !miss_quiet; n++) begin
+      for (int n = 0; n < THREADS; n++) begin
         int t;
         int id;
         t = (int'(cycle) + n) % THREADS;
@@ -912,7 +904,6 @@ package dq_bench_pkg;
           root_info[t][id]  = '{valid: 1, age: replayed[t][0].pos, addr: missed.addr};
         end
         discard_until[t] = cycle + 1;
-        discard_pos[t]   = replayed[t][0].pos;
         replayed[t].delete();
         replay_misses_sent++;
         schedule_fill(t, id, between(fill_min, fill_max));
@@ -1041,7 +1032,7 @@ package dq_bench_pkg;
         end
     endfunction
 
-    // Responses come four cycles after the check; a hit is retried later
+    // Response four cycles after the check, and a hit retried later
     function void lsu_response(core_out_t o);
       check_req_t c;
       if (check_sent.size() == 0 || check_sent_cycle[0] != cycle - CHECK_LATENCY)
@@ -1052,9 +1043,6 @@ package dq_bench_pkg;
         check_queue.push_back(c);
         return;
       end
-      if (c.name < 0)
-        check_done.push_back('{name: -c.name, hit: o.rsp_hit, fwd: o.rsp_fwd, data: o.rsp_data,
-                               cycle: cycle});
       if (c.expect_hit >= 0 && o.rsp_hit != c.expect_hit[0])
         error($sformatf("check %0d thread %0d address %h: hit %0d, the case expects %0d",
                         c.name, c.thread, c.addr, o.rsp_hit, c.expect_hit));
@@ -1166,10 +1154,6 @@ package dq_bench_pkg;
       return !pin_low(c - 2) && pin_low(c - 3);
     endfunction
 
-    function bit [33:0] tag_bits(core_in_t i, int lane);
-      return i.drain_tag[lane];
-    endfunction
-
     function void process(longint c);
       trace_t    now;
       trace_t    later;
@@ -1188,7 +1172,6 @@ package dq_bench_pkg;
       later = trace[c + VERDICT_LATENCY];
       o     = now.o;
       i     = now.i;
-      processed = c;
 
       // Reset window
       if (in_reset(c)) begin
@@ -1198,6 +1181,7 @@ package dq_bench_pkg;
         starve_run      = 0;
         fill_low_run    = 0;
         streak_thread   = -1;
+        walk_thread     = -1;
         bubble_thread   = -1;
         pending_bubbles = 0;
         probe.open      = 0;
@@ -1218,7 +1202,6 @@ package dq_bench_pkg;
       if (o.unknown)
         error("unknown value on a control output");
       model.age_miss_table(c);
-      model.yield_count = yield_count;
 
       // --------------------------------------------------------------------
       // Outputs of this cycle
@@ -1322,15 +1305,14 @@ package dq_bench_pkg;
 
       // Retire before the drain's tracker sets, so that a set wins
       if (i.retire_valid != 0) begin
-        bit [8:0] gone [2];
-        int       n;
+        int n;
         n = i.retire_valid[1] ? 2 : 1;
         for (int k = 0; k < n; k++)
           if (!model.pos_live(i.retire_thread, model.head[i.retire_thread]) ||
               !model.slot[i.retire_thread][model.head[i.retire_thread][7:0]].sent)
             error($sformatf("bench retires thread %0d position %0d before it was replayed",
                             i.retire_thread, model.head[i.retire_thread]));
-        model.retire(i.retire_thread, n, gone);
+        model.retire(i.retire_thread, n);
       end
 
       if (drain_go != 0)
@@ -1402,8 +1384,8 @@ package dq_bench_pkg;
         fill_low_run++;
       else
         fill_low_run = 0;
-      if (fill_low_run == 60)
-        error("fill_ready low for 60 cycles with every queued fill's root decided");
+      if (fill_low_run == 24)
+        error("fill_ready low for 24 cycles with every queued fill's root decided");
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1456,13 +1438,44 @@ package dq_bench_pkg;
         error("replay idle for 24 cycles with entries ready to send");
     endfunction
 
-    // The walk gives way within its yield count when another thread waits
+    // While a copy is in flight the core may use the old or the new count
+    function int yield_low();
+      return config_settled || yield_prev > yield_count ? yield_count : yield_prev;
+    endfunction
+
+    function int yield_high();
+      return config_settled || yield_prev < yield_count ? yield_count : yield_prev;
+    endfunction
+
+    function void expect_default_config();
+      yield_prev     = yield_count;
+      yield_count    = 64;
+      config_settled = 0;
+      for (int t = 0; t < THREADS; t++)
+        thread_enabled[t] = 1;
+    endfunction
+
+    // The walk gives way within its yield count when another thread waits,
+    // and not before it while it can still send
     function void check_yield(longint c, core_out_t o, bit replay_go, int avail [THREADS]);
       int t;
       bit other;
+      for (int u = 0; u < THREADS; u++)
+        if (avail[u] < 2)
+          ready_since[u] = c + 1;
       if (!replay_go)
         return;
       t = o.replay_thread;
+      // The walk decides a few cycles ahead, so the thread it leaves must
+      // have been ready to send for that long
+      if (walk_thread >= 0 && t != walk_thread && c - ready_since[walk_thread] >= 8 &&
+          walk_entries < yield_low() - 4)
+        error($sformatf("thread %0d gave way after %0d entries with more to send (yield %0d)",
+                        walk_thread, walk_entries, yield_low()));
+      if (t != walk_thread)
+        walk_entries = 0;
+      walk_thread   = t;
+      walk_entries += o.replay_valid[1] ? 2 : 1;
       other = 0;
       for (int u = 0; u < THREADS; u++)
         if (u != t && avail[u] > 0)
@@ -1475,9 +1488,9 @@ package dq_bench_pkg;
         streak_entries += o.replay_valid[1] ? 2 : 1;
       if (streak_entries > yield_seen_max)
         yield_seen_max = streak_entries;
-      if (streak_entries > yield_count + 12)
+      if (streak_entries > yield_high() + 12)
         error($sformatf("thread %0d sent %0d entries while another thread waited (yield %0d)",
-                        t, streak_entries, yield_count));
+                        t, streak_entries, yield_high()));
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1489,7 +1502,7 @@ package dq_bench_pkg;
       capture_lanes += 2 - $countones(v.hold);
     endfunction
 
-    // Entries a cycle while the walking thread has a pair ready; gaps where
+    // Entries a cycle while the walking thread has a pair ready. Gaps where
     // the walk changes thread are left out.
     function void measure_replay(longint c, core_out_t o, core_in_t i, bit replay_go,
                                  int avail [THREADS]);
@@ -1594,8 +1607,8 @@ package dq_bench_pkg;
       probe_timeout(c);
     endfunction
 
-    // A snapshot falls between the read's start and end; the unit may count
-    // an event a few cycles after the bench does.
+    // A snapshot falls between the read's start and end, and the unit may
+    // count an event a few cycles after the bench does.
     function void settle_counter_reads(longint c);
       for (int k = 0; k < counter_reads.size(); k++) begin
         counter_read_t r;
@@ -1611,7 +1624,7 @@ package dq_bench_pkg;
           continue;
         from = r.start_cycle - 6;
         if (!count_history.exists(from) || !count_history.exists(r.end_cycle)) begin
-          // A core reset fell inside the read: only a zero or a value from before it
+          // A core reset inside the read is left to the test that made it
           continue;
         end
         low  = r.kind == KIND_REPLAYED ? kept_history[from][r.thread] : count_history[from][r.thread][r.kind];
@@ -1643,7 +1656,7 @@ package dq_bench_pkg;
       ahb_queue.push_back(r);
     endfunction
 
-    // Expected response of a single transfer; -1 leaves it open
+    // Expected response of a transfer, or -1 to leave it open
     function int ahb_expected_error(ahb_req_t r);
       bit mapped;
       mapped = r.addr == 12'h000 || r.addr == 12'h004 || r.addr == 12'h008 ||
@@ -1673,7 +1686,6 @@ package dq_bench_pkg;
         ahb_pending_valid = 0;
         ahb_data_phase    = 0;
         ahb_idle_count    = 0;
-        ctrl_value        = 32'h0000_40F0;
         // A transfer offered in the reset must be ignored
         if (ahb_queue.size() > 0 && fab_reset_steps >= 4) begin
           ahb_req_t r;
@@ -1706,11 +1718,10 @@ package dq_bench_pkg;
         ahb_data_phase    = 1;
         ahb_error_first   = 0;
         ahb_waits         = 0;
-        ahb_start_cycle   = cycle;
         if (ahb_current.counter)
           counter_reads.push_back('{thread: ahb_current.counter_thread,
                                     kind: ahb_current.counter_kind, start_cycle: cycle,
-                                    end_cycle: -1, value: 0, error: 0, low_set: 0, low: 0});
+                                    end_cycle: -1, value: 0, error: 0});
       end
       if (ahb_data_phase)
         i.hwdata = ahb_current.write ? ahb_current.wdata : 32'(rand64());
@@ -1779,8 +1790,6 @@ package dq_bench_pkg;
           ((data ^ ahb_current.expect_data) & ahb_current.data_mask) != 0)
         error($sformatf("AHB read %h: data %h, expected %h under mask %h", ahb_current.addr,
                         data, ahb_current.expect_data, ahb_current.data_mask));
-      if (!err && ahb_current.write && ahb_current.addr == 12'h004)
-        ctrl_value = ahb_current.wdata;
       if (ahb_current.counter)
         for (int k = counter_reads.size() - 1; k >= 0; k--)
           if (counter_reads[k].end_cycle < 0) begin
@@ -1862,26 +1871,6 @@ package dq_bench_pkg;
       return -1;
     endfunction
 
-    // Every verdict an instruction received, oldest first
-    function string verdict_history(int name);
-      string s;
-      s = "";
-      foreach (verdict_log_name[k])
-        if (verdict_log_name[k] == name)
-          s = {s, verdict_log_kind[k] == EXPECT_DEFER ? "D" :
-                  verdict_log_kind[k] == EXPECT_HOLD  ? "H" : "E"};
-      return s;
-    endfunction
-
-    function bit check_result(int name, output check_done_t d);
-      foreach (check_done[k])
-        if (check_done[k].name == name) begin
-          d = check_done[k];
-          return 1;
-        end
-      d = '{default: 0};
-      return 0;
-    endfunction
 
     function void report();
       real capture;

@@ -302,14 +302,17 @@ module wakefield_dq_tb;
     $finish;
   endtask
 
-  // Both resets for the minimum length from time zero, inputs toggling
-  task automatic power_on();
+  // Both resets for the minimum length from time zero, with the inputs
+  // toggling or held still
+  task automatic power_on(bit quiet = 0);
+    bench.garbage_inputs = !quiet;
     core_reset_level = 0;
     fab_reset_level  = 0;
     #(40.0);
     @(core_tick);
     core_reset_level = 1;
     fab_reset_level  = 1;
+    bench.garbage_inputs = 1;
     wait_core_ready(200);
     cycles(4);
   endtask
@@ -327,6 +330,7 @@ module wakefield_dq_tb;
         return;
       end
     end while (err || status[1:0] != 2'b01);
+    bench.yield_prev     = bench.yield_count;
     bench.config_settled = 1;
   endtask
 
@@ -373,11 +377,13 @@ module wakefield_dq_tb;
   // CTRL write, then wait for the copy to reach the core
   task automatic set_ctrl(bit [31:0] value);
     bench.config_settled = 0;
+    bench.yield_prev     = bench.yield_count;
+    bench.yield_count    = value[15:8];
     ahb_write(12'h004, value);
     wait_core_ready(200);
     for (int t = 0; t < THREADS; t++)
       bench.thread_enabled[t] = value[4 + t];
-    bench.yield_count = value[15:8];
+    bench.yield_prev     = bench.yield_count;
     bench.config_settled = 1;
   endtask
 
@@ -462,33 +468,12 @@ module wakefield_dq_tb;
     end
   endtask
 
-  task automatic wait_verdict(int name, int limit);
-    int       n;
-    bit [8:0] age;
-    n = 0;
-    while (bench.verdict_of(name, age) < 0) begin
-      cycles(1);
-      n++;
-      if (n > limit) begin
-        bench.error($sformatf("instruction %0d got no verdict", name));
-        return;
-      end
-    end
-  endtask
-
   // The first verdict of an instruction, and its age
   function automatic bit [8:0] age_of(int name);
     bit [8:0] age;
     void'(bench.verdict_of(name, age));
     return age;
   endfunction
-
-  task automatic expect_history(int name, string pattern);
-    string seen;
-    seen = bench.verdict_history(name);
-    if (seen != pattern)
-      bench.error($sformatf("instruction %0d verdicts %s, the case expects %s", name, seen, pattern));
-  endtask
 
   // A directed check with its expected response
   task automatic directed_check(int t, bit [8:0] age, bit [39:0] addr, bit [7:0] mask,
@@ -502,7 +487,7 @@ module wakefield_dq_tb;
   // Instruction streams
   // ==========================================================================
 
-  // A slice: one missed load, then instructions that read it or not
+  // One missed load, then instructions that read it or not
   int recent_dest [THREADS][$];
 
   task automatic random_slice(int t, int length, int profile);
@@ -527,8 +512,8 @@ module wakefield_dq_tb;
       dest   = bench.between(1, profile == 0 ? 59 : 63);
       src    = bench.chance(75) ? recent[bench.below(recent.size())] : bench.between(0, 63);
       if (profile == 0) begin
-        // Sustained workload: no lane with two register sources, and store
-        // bases in registers that the slices never write
+        // No lane with two register sources, and store bases in registers
+        // that the slices never write
         if (choice < 6)
           ins = bench.store(bench.between(60, 63), src, pool_addr(t), 8'hFF, bench.rand64());
         else if (choice < 16)
@@ -584,9 +569,7 @@ module wakefield_dq_tb;
   // ==========================================================================
 
   task automatic test_workload();
-    longint start_cycle;
-    longint end_cycle;
-    int     window;
+    int window;
     power_on();
     bench.replay_check_percent = 30;
     bench.check_percent        = 60;
@@ -607,7 +590,6 @@ module wakefield_dq_tb;
               random_slice(t, bench.between(24, 64), 0);
           if (n == 400) begin
             bench.measure = 1;
-            start_cycle   = bench.cycle;
             $display("FIGURE window_start_ns %0d", longint'($realtime));
           end
           if (n % 1000 == 999)
@@ -617,7 +599,6 @@ module wakefield_dq_tb;
           cycles(1);
         end
         bench.measure = 0;
-        end_cycle     = bench.cycle;
         $display("FIGURE window_end_ns %0d", longint'($realtime));
       end
     join
@@ -644,7 +625,7 @@ module wakefield_dq_tb;
     check_counters_exact();
   endtask
 
-  // Root at the walk start of its thread, no other walk: fill to replay
+  // Fill to replay with the root at its walk start and no other walk
   task automatic test_fill_latency();
     power_on();
     bench.fill_auto = 0;
@@ -711,9 +692,8 @@ module wakefield_dq_tb;
   endtask
 
   task automatic test_decision();
-    instr_t a, b, c, d, r, s;
-    bit [8:0] age;
-    int t;
+    instr_t a, b, d, r, s;
+    int     t;
     power_on();
     bench.fill_auto            = 0;
     bench.check_percent        = 0;
@@ -728,47 +708,72 @@ module wakefield_dq_tb;
     wait_sent(t, 50);
     bench.pair_percent = 100;
 
-    a = bench.alu(3, 1);                 a.expect_first = EXPECT_DEFER; a.expect_poison = 3'b001;
-    b = bench.alu(4, 3);                 b.expect_first = EXPECT_DEFER; b.expect_poison = 3'b001;
-    bench.push(t, a); bench.push(t, b);
+    a = bench.alu(3, 1);
+    a.expect_first = EXPECT_DEFER;
+    a.expect_poison = 3'b001;
+    b = bench.alu(4, 3);
+    b.expect_first = EXPECT_DEFER;
+    b.expect_poison = 3'b001;
+    bench.push(t, a);
+    bench.push(t, b);
     wait_sent(t, 50);
 
     // Lane 1 writes lane 0's destination
-    a = bench.alu(5, 1);                 a.expect_first = EXPECT_DEFER;
-    b = bench.alu(5, 6);                 b.expect_first = EXPECT_DEFER; b.expect_poison = 3'b000;
-    bench.push(t, a); bench.push(t, b);
+    a = bench.alu(5, 1);
+    a.expect_first = EXPECT_DEFER;
+    b = bench.alu(5, 6);
+    b.expect_first = EXPECT_DEFER;
+    b.expect_poison = 3'b000;
+    bench.push(t, a);
+    bench.push(t, b);
     wait_sent(t, 50);
 
     // Lane 1 reads lane 0's destination, lane 0 executes
-    a = bench.alu(7, 8);                 a.expect_first = EXPECT_EXECUTE;
-    b = bench.alu(9, 7);                 b.expect_first = EXPECT_EXECUTE; b.expect_poison = 3'b000;
-    bench.push(t, a); bench.push(t, b);
+    a = bench.alu(7, 8);
+    a.expect_first = EXPECT_EXECUTE;
+    b = bench.alu(9, 7);
+    b.expect_first = EXPECT_EXECUTE;
+    b.expect_poison = 3'b000;
+    bench.push(t, a);
+    bench.push(t, b);
     wait_sent(t, 50);
 
     // Write after write through a deferred register
-    a = bench.alu(3, 0);                 a.expect_first = EXPECT_DEFER; a.expect_poison = 3'b000;
+    a = bench.alu(3, 0);
+    a.expect_first = EXPECT_DEFER;
+    a.expect_poison = 3'b000;
     a.single = 1;
     bench.push(t, a);
     wait_sent(t, 50);
 
-    // Two ready sources: deferred with one, held with two
-    a = bench.alu(20, 1, 8);             a.expect_first = EXPECT_DEFER; a.expect_poison = 3'b001;
+    // Deferred with one ready source, held with two
+    a = bench.alu(20, 1, 8);
+    a.expect_first = EXPECT_DEFER;
+    a.expect_poison = 3'b001;
     a.single = 1;
     bench.push(t, a);
     wait_sent(t, 50);
-    a = bench.alu(21, 8, 1);             a.expect_first = EXPECT_DEFER; a.expect_poison = 3'b010;
+    a = bench.alu(21, 8, 1);
+    a.expect_first = EXPECT_DEFER;
+    a.expect_poison = 3'b010;
     a.single = 1;
     bench.push(t, a);
     wait_sent(t, 50);
-    a = bench.alu(22, 8, 9, 1);          a.expect_first = EXPECT_HOLD;  a.expect_poison = 3'b100;
-    b = bench.alu(23, 8);                b.expect_first = EXPECT_HOLD;
-    bench.push(t, a); bench.push(t, b);
+    a = bench.alu(22, 8, 9, 1);
+    a.expect_first = EXPECT_HOLD;
+    a.expect_poison = 3'b100;
+    b = bench.alu(23, 8);
+    b.expect_first = EXPECT_HOLD;
+    bench.push(t, a);
+    bench.push(t, b);
     cycles(6);
     bench.send_enabled[t] = 0;
     cycles(4);
     bench.stream[t].delete();
     bench.send_enabled[t] = 1;
-    a = bench.alu(5, 8, 9);              a.expect_first = EXPECT_HOLD; a.single = 1;
+    a = bench.alu(5, 8, 9);
+    a.expect_first = EXPECT_HOLD;
+    a.single = 1;
     bench.push(t, a);
     cycles(6);
     bench.send_enabled[t] = 0;
@@ -777,9 +782,12 @@ module wakefield_dq_tb;
     bench.send_enabled[t] = 1;
 
     // Lane 1 held alone
-    a = bench.alu(24, 8);                a.expect_first = EXPECT_EXECUTE;
-    b = bench.alu(3, 8, 9);              b.expect_first = EXPECT_HOLD;
-    bench.push(t, a); bench.push(t, b);
+    a = bench.alu(24, 8);
+    a.expect_first = EXPECT_EXECUTE;
+    b = bench.alu(3, 8, 9);
+    b.expect_first = EXPECT_HOLD;
+    bench.push(t, a);
+    bench.push(t, b);
     cycles(6);
     bench.send_enabled[t] = 0;
     cycles(4);
@@ -788,28 +796,38 @@ module wakefield_dq_tb;
 
     // Stores: base and data ready, base poisoned, data poisoned
     s = bench.store(8, 9, 40'h3000, 8'hFF, 64'h1111_2222_3333_4444);
-    s.expect_first = EXPECT_DEFER;       s.expect_poison = 3'b000; s.single = 1;
+    s.expect_first = EXPECT_DEFER;
+    s.expect_poison = 3'b000;
+    s.single = 1;
     bench.push(t, s);
     s = bench.store(1, 9, 40'h3100, 8'hFF, 64'h5555);
-    s.expect_first = EXPECT_DEFER;       s.expect_poison = 3'b001; s.single = 1;
+    s.expect_first = EXPECT_DEFER;
+    s.expect_poison = 3'b001;
+    s.single = 1;
     bench.push(t, s);
     s = bench.store(8, 1, 40'h3200, 8'hFF, 64'h6666);
-    s.expect_first = EXPECT_DEFER;       s.expect_poison = 3'b010; s.single = 1;
+    s.expect_first = EXPECT_DEFER;
+    s.expect_poison = 3'b010;
+    s.single = 1;
     bench.push(t, s);
     s = bench.store(8, 9, 40'h3300, 8'hFF, 64'h7777);
-    s.tag.src2 = 10; s.tag.src2_valid = 1;
-    s.expect_first = EXPECT_HOLD; s.single = 1;
+    s.tag.src2 = 10;
+    s.tag.src2_valid = 1;
+    s.expect_first = EXPECT_HOLD;
+    s.single = 1;
     bench.push(t, s);
     cycles(4);
     bench.send_enabled[t] = 0;
     cycles(6);
     bench.stream[t].delete();
     bench.send_enabled[t] = 1;
-    a = bench.load(25, 8, 40'h3000, 8'h0F); a.expect_first = EXPECT_EXECUTE; a.single = 1;
+    a = bench.load(25, 8, 40'h3000, 8'h0F);
+    a.expect_first = EXPECT_EXECUTE;
+    a.single = 1;
     bench.push(t, a);
     wait_sent(t, 50);
     cycles(4);
-    // The base-poisoned store is older than this load: every younger load hits
+    // The store with its base in flight is older than this load, so it hits
     directed_check(t, age_of(a.name), 40'h3000, 8'h0F, 1, 0);
 
     // A miss ID still in use holds its root
@@ -847,7 +865,7 @@ module wakefield_dq_tb;
       wait_sent(u, 50);
     end
 
-    // Write after read: a reader keeps the poison after its producer retires
+    // A reader keeps the poison after its producer retires
     begin
       instr_t war_root;
       instr_t reader;
@@ -877,7 +895,7 @@ module wakefield_dq_tb;
       wait_sent(u, 50);
     end
 
-    // Retire and decision in one cycle: the decision sees the poison
+    // A decision in the cycle of a retire still sees the poison
     begin
       instr_t same_root;
       instr_t producer;
@@ -939,28 +957,37 @@ module wakefield_dq_tb;
     r.expect_first = EXPECT_DEFER;
     bench.push(t, r);
     s1 = bench.store(8, 1, 40'h9000, 8'hFF, 64'hA1A1);
-    s1.expect_first = EXPECT_DEFER;      s1.expect_poison = 3'b010;
+    s1.expect_first = EXPECT_DEFER;
+    s1.expect_poison = 3'b010;
     l1 = bench.load(10, 8, 40'h9000, 8'hFF);
-    l1.expect_first = EXPECT_EXECUTE;    l1.check_on_execute = 0;
+    l1.expect_first = EXPECT_EXECUTE;
+    l1.check_on_execute = 0;
     data2 = 64'h0123_4567_89AB_CDEF;
     s2 = bench.store(8, 9, 40'h9000, 8'hFF, data2);
-    s2.expect_first = EXPECT_DEFER;      s2.expect_poison = 3'b000;
+    s2.expect_first = EXPECT_DEFER;
+    s2.expect_poison = 3'b000;
     l2 = bench.load(11, 8, 40'h9004, 8'h0F);
-    l2.expect_first = EXPECT_EXECUTE;    l2.check_on_execute = 0;
-    bench.push(t, s1); bench.push(t, l1); bench.push(t, s2); bench.push(t, l2);
+    l2.expect_first = EXPECT_EXECUTE;
+    l2.check_on_execute = 0;
+    bench.push(t, s1);
+    bench.push(t, l1);
+    bench.push(t, s2);
+    bench.push(t, l2);
     wait_sent(t, 50);
     cycles(6);
     directed_check(t, age_of(l1.name), 40'h9000, 8'hFF, 1, 0);
     directed_check(t, age_of(l2.name), 40'h9000, 8'h0F, 0, 1, data2);
     directed_check(t, age_of(l2.name), 40'h9008, 8'hFF, 0, 0);
 
-    // Byte masks: partial cover hits, full cover forwards
+    // Partial byte cover hits, full cover forwards
     data3 = 64'hFEED_FACE_0000_1234;
     s3 = bench.store(8, 9, 40'h9100, 8'h0F, data3);
     s3.expect_first = EXPECT_DEFER;
     l3 = bench.load(12, 8, 40'h9100, 8'h03);
-    l3.expect_first = EXPECT_EXECUTE;    l3.check_on_execute = 0;
-    bench.push(t, s3); bench.push(t, l3);
+    l3.expect_first = EXPECT_EXECUTE;
+    l3.check_on_execute = 0;
+    bench.push(t, s3);
+    bench.push(t, l3);
     wait_sent(t, 50);
     cycles(6);
     directed_check(t, age_of(l3.name), 40'h9100, 8'hF0, 1, 0);
@@ -969,38 +996,48 @@ module wakefield_dq_tb;
 
     // A deferred load does not see a younger store
     ld_def = bench.load(13, 1, 40'h9200, 8'hFF);
-    ld_def.expect_first = EXPECT_DEFER;  ld_def.expect_poison = 3'b001;
+    ld_def.expect_first = EXPECT_DEFER;
+    ld_def.expect_poison = 3'b001;
     s4 = bench.store(8, 9, 40'h9200, 8'hFF, 64'h4444);
     s4.expect_first = EXPECT_DEFER;
-    bench.push(t, ld_def); bench.push(t, s4);
+    bench.push(t, ld_def);
+    bench.push(t, s4);
     wait_sent(t, 50);
     cycles(6);
     directed_check(t, age_of(ld_def.name), 40'h9200, 8'hFF, 0, 0);
 
     // A store with its base in flight hits every younger load
     s5 = bench.store(1, 9, 40'h9300, 8'hFF, 64'h5555);
-    s5.expect_first = EXPECT_DEFER;      s5.expect_poison = 3'b001;
+    s5.expect_first = EXPECT_DEFER;
+    s5.expect_poison = 3'b001;
     l5 = bench.load(14, 8, 40'hA000, 8'hFF);
-    l5.expect_first = EXPECT_EXECUTE;    l5.check_on_execute = 0;
-    bench.push(t, s5); bench.push(t, l5);
+    l5.expect_first = EXPECT_EXECUTE;
+    l5.check_on_execute = 0;
+    bench.push(t, s5);
+    bench.push(t, l5);
     wait_sent(t, 50);
     cycles(6);
     directed_check(t, age_of(l5.name), 40'hA000, 8'hFF, 1, 0);
     directed_check(t, age_of(l2.name), 40'hA000, 8'hFF, 0, 0);
 
-    // x += y with y missing: the load of x must not hit its own younger store
+    // The load of x in x += y, with y missing, must not hit its own younger store
     begin
       instr_t ry, lx, sum, sx;
       int     u;
       u  = 1;
       ry = bench.root(5, 9, 40'hB000);
       lx = bench.load(6, 10, 40'hB100, 8'hFF);
-      lx.expect_first = EXPECT_EXECUTE;  lx.check_on_execute = 0;
+      lx.expect_first = EXPECT_EXECUTE;
+      lx.check_on_execute = 0;
       sum = bench.alu(6, 6, 5);
       sum.expect_first = EXPECT_DEFER;
       sx = bench.store(10, 6, 40'hB100, 8'hFF, 64'h7777);
-      sx.expect_first = EXPECT_DEFER;    sx.expect_poison = 3'b010;
-      bench.push(u, ry); bench.push(u, lx); bench.push(u, sum); bench.push(u, sx);
+      sx.expect_first = EXPECT_DEFER;
+      sx.expect_poison = 3'b010;
+      bench.push(u, ry);
+      bench.push(u, lx);
+      bench.push(u, sum);
+      bench.push(u, sx);
       wait_sent(u, 50);
       directed_check(u, age_of(lx.name), 40'hB100, 8'hFF, 0, 0, 0, 0);
       cycles(8);
@@ -1019,8 +1056,11 @@ module wakefield_dq_tb;
       st = bench.store(8, 20, 40'hC100, 8'hFF, 64'hC1C1);
       st.expect_first = EXPECT_DEFER;
       ld = bench.load(21, 8, 40'hC100, 8'hFF);
-      ld.expect_first = EXPECT_EXECUTE;  ld.check_on_execute = 0;
-      bench.push(u, rr); bench.push(u, st); bench.push(u, ld);
+      ld.expect_first = EXPECT_EXECUTE;
+      ld.check_on_execute = 0;
+      bench.push(u, rr);
+      bench.push(u, st);
+      bench.push(u, ld);
       wait_sent(u, 50);
       cycles(6);
       directed_check(u, age_of(ld.name), 40'hC100, 8'hFF, 1, 0);
@@ -1032,7 +1072,7 @@ module wakefield_dq_tb;
         n++;
       end
       cycles(4);
-      // Replayed but not retired: the CAM entry stays
+      // The CAM entry stays while the store is replayed but not retired
       directed_check(u, age_of(ld.name), 40'hC100, 8'hFF, 1, 0);
       directed_check(u, age_of(ld.name), 40'hC100, 8'hFF, 1, 0);
       bench.retire_block.delete(st.name);
@@ -1065,7 +1105,8 @@ module wakefield_dq_tb;
         bench.push(u, sq);
       end
       lq = bench.load(31, 8, 40'hD100 + 40'(8 * 19), 8'hFF);
-      lq.expect_first = EXPECT_EXECUTE;  lq.check_on_execute = 0;
+      lq.expect_first = EXPECT_EXECUTE;
+      lq.check_on_execute = 0;
       bench.push(u, lq);
       bench.send_enabled[u] = 1;
       low_seen = 0;
@@ -1085,8 +1126,83 @@ module wakefield_dq_tb;
       bench.schedule_fill(u, root_miss(u, rq.name), 2);
       wait_thread_quiet(u, 400);
     end
+
+    // Every CAM entry against every older one: the youngest matching store
+    // forwards, first in allocation order, then with the order turned
+    cam_sweep(0);
+    cam_sweep(2);
     bench.fill_auto = 1;
     check_counters_exact();
+  endtask
+
+  task automatic cam_sweep(int t);
+    instr_t    sr;
+    instr_t    sweep [$];
+    bit [39:0] addr;
+    addr = 40'hE000 + 40'(t * 64);
+    sr = bench.root(1, 2, 40'hE800);
+    bench.push(t, sr);
+    wait_sent(t, 50);
+    bench.pair_percent = 100;
+    for (int k = 0; k < 32; k++) begin
+      instr_t st;
+      st = bench.store(8, 9, addr, 8'hFF, {32'(t), 32'(k)} ^ bench.rand64());
+      st.expect_first = EXPECT_DEFER;
+      sweep.push_back(st);
+      bench.push(t, st);
+    end
+    wait_sent(t, 200);
+    cycles(8);
+    for (int k = 0; k < 32; k++)
+      bench.queue_check(t, pos_add(age_of(sweep[k].name), 1), addr, 8'hFF, 1, -1, 0, 1,
+                        sweep[k].data);
+    cycles(50);
+
+    // Retire the first half, so that the next stores take their entries
+    bench.retire_block[sweep[16].name] = 1;
+    bench.schedule_fill(t, root_miss(t, sr.name), 1);
+    while (bench.model.head[t] != age_of(sweep[16].name))
+      cycles(1);
+    cycles(4);
+    for (int k = 32; k < 48; k++) begin
+      instr_t st;
+      st = bench.store(8, 9, addr, 8'hFF, {32'(t), 32'(k)} ^ bench.rand64());
+      st.expect_first = EXPECT_DEFER;
+      sweep.push_back(st);
+      bench.push(t, st);
+    end
+    wait_sent(t, 200);
+    cycles(8);
+    for (int k = 16; k < 48; k++)
+      bench.queue_check(t, pos_add(age_of(sweep[k].name), 1), addr, 8'hFF, 1, -1, 0, 1,
+                        sweep[k].data);
+    cycles(50);
+    bench.retire_block.delete(sweep[16].name);
+    wait_thread_quiet(t, 400);
+
+    // Lane 1 stores into entries whose last store had a known address. A
+    // check in the verdict cycle of a younger load sees the address unknown.
+    sr = bench.root(1, 2, 40'hE900);
+    bench.push(t, sr);
+    wait_sent(t, 50);
+    for (int k = 0; k < 16; k++) begin
+      instr_t first, st, ld, second;
+      first  = bench.alu(10, 8);
+      st   = bench.store(8, 9, addr, 8'hFF, bench.rand64());
+      st.expect_first = EXPECT_DEFER;
+      ld   = bench.load(11, 8, addr, 8'hFF);
+      ld.check_on_execute = 0;
+      ld.check_now        = 1;
+      second = bench.alu(12, 8);
+      bench.push(t, first);
+      bench.push(t, st);
+      bench.push(t, ld);
+      bench.push(t, second);
+    end
+    wait_sent(t, 200);
+    cycles(10);
+    bench.schedule_fill(t, root_miss(t, sr.name), 1);
+    wait_thread_quiet(t, 400);
   endtask
 
   task automatic test_full();
@@ -1099,7 +1215,6 @@ module wakefield_dq_tb;
     // A full store check, shared by two threads
     begin
       instr_t r0, r1;
-      int     sent;
       int     stores;
       r0 = bench.root(1, 2, 40'h1_0000);
       r1 = bench.root(1, 2, 40'h1_1000);
@@ -1167,7 +1282,7 @@ module wakefield_dq_tb;
         bench.push(u, b);
       end
       wait_sent(u, 100);
-      // Every miss ID is out: a fill frees one for the last position
+      // A fill frees a miss ID for the last position
       bench.schedule_fill(u, root_miss(u, late_roots[6].name), 1);
       cycles(12);
       begin
@@ -1182,7 +1297,7 @@ module wakefield_dq_tb;
         bench.error($sformatf("bank at %0d entries, expected it full", bench.deferred_live[u]));
       bench.schedule_fill(u, root_miss(u, late_roots[7].name), 1);
       cycles(12);
-      // Full bank: the root is held, and its fill comes back first
+      // A full bank holds the root, and its fill comes back first
       bench.schedule_fill(u, root_miss(u, a.name), 0);
       cycles(1);
       j = bench.root(61, 2, 40'h2_3000);
@@ -1237,17 +1352,23 @@ module wakefield_dq_tb;
     bench.fill_min             = 10;
     bench.fill_max             = 30;
 
-    // Pointer chase: each replayed load misses again
+    // Pointer chase with each replayed load missing again
     begin
       instr_t r, l1, l2, l3, d;
       int     t;
       t  = 0;
       r  = bench.root(1, 2, 40'h5_0000);
-      l1 = bench.load(2, 1, 40'h5_0100, 8'hFF);  l1.replay_misses = 1;
+      l1 = bench.load(2, 1, 40'h5_0100, 8'hFF);
+      l1.replay_misses = 1;
       l1.expect_first = EXPECT_DEFER;
-      l2 = bench.load(3, 2, 40'h5_0200, 8'hFF);  l2.replay_misses = 2;
-      l3 = bench.load(4, 3, 40'h5_0300, 8'hFF);  l3.replay_misses = 1;
-      bench.push(t, r); bench.push(t, l1); bench.push(t, l2); bench.push(t, l3);
+      l2 = bench.load(3, 2, 40'h5_0200, 8'hFF);
+      l2.replay_misses = 2;
+      l3 = bench.load(4, 3, 40'h5_0300, 8'hFF);
+      l3.replay_misses = 1;
+      bench.push(t, r);
+      bench.push(t, l1);
+      bench.push(t, l2);
+      bench.push(t, l3);
       for (int k = 0; k < 20; k++)
         bench.push(t, bench.alu(10 + k, 4));
       wait_sent(t, 100);
@@ -1255,7 +1376,7 @@ module wakefield_dq_tb;
       while (bench.replay_misses_sent == 0)
         cycles(1);
       cycles(3);
-      // The missed load has not retired: its destination stays poisoned
+      // The missed load has not retired, so its destination stays poisoned
       d = bench.alu(40, 2);
       d.expect_first = EXPECT_DEFER;
       d.single = 1;
@@ -1392,6 +1513,17 @@ module wakefield_dq_tb;
     wait_quiet(1500);
     check_counters_exact();
 
+    // A reset with verdicts in flight and every input quiet
+    start_traffic(2);
+    while (bench.inflight.size() == 0)
+      @(core_tick);
+    bench.garbage_inputs = 0;
+    core_reset_pulse(32);
+    bench.garbage_inputs = 1;
+    wait_core_ready(200);
+    wait_quiet(1500);
+    check_counters_exact();
+
     // A core reset in each cycle of a counter read
     begin
       int read_cycles;
@@ -1459,9 +1591,7 @@ module wakefield_dq_tb;
     while (!bench.ahb_data_phase)
       @(fab_tick);
     fab_reset_pulse(16);
-    bench.thread_enabled[3] = 1;
-    bench.yield_count       = 64;
-    bench.config_settled    = 0;
+    bench.expect_default_config();
     // First cycle after the reset: CTRL is back to its reset value
     fab_cycles(2);
     ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
@@ -1479,10 +1609,7 @@ module wakefield_dq_tb;
     ahb_write(12'h004, 32'h0000_0470);
     fab_cycles(1);
     fab_reset_pulse(16);
-    bench.config_settled = 0;
-    for (int t = 0; t < THREADS; t++)
-      bench.thread_enabled[t] = 1;
-    bench.yield_count = 64;
+    bench.expect_default_config();
     fab_cycles(1);
     wait_core_ready(200);
     random_slice(2, 10, 1);
@@ -1512,7 +1639,7 @@ module wakefield_dq_tb;
   task automatic test_reset_both();
     bit [31:0] data;
     bit        err;
-    power_on();
+    power_on(1);
     bench.fill_min = 10;
     bench.fill_max = 40;
     for (int round = 0; round < 3; round++) begin
@@ -1535,9 +1662,7 @@ module wakefield_dq_tb;
              begin fab_cycles(5); core_reset_pulse(32); end
            join
       endcase
-      for (int t = 0; t < THREADS; t++)
-        bench.thread_enabled[t] = 1;
-      bench.yield_count = 64;
+      bench.expect_default_config();
       first_cycle_accesses();
       fab_cycles(2);
       ahb_transfer(0, 12'h000, 0, 0, 0, data, err);
@@ -1609,6 +1734,7 @@ module wakefield_dq_tb;
     bench.ahb_push(1, 12'h004, 32'h0000_08F0, 0, 0, 0, 0, 3'd2, 64);
     bench.ahb_push(0, 12'h004, 0, 0, 1, 32'h0000_08F0);
     bench.config_settled = 0;
+    bench.yield_prev     = bench.yield_count;
     bench.yield_count    = 8;
     while (!bench.ahb_idle())
       fab_cycles(1);
@@ -1622,7 +1748,10 @@ module wakefield_dq_tb;
       h = bench.alu(1, 8, 9);
       h.expect_first = EXPECT_HOLD;
       l = bench.load(5, 8, 40'h9_0100, 8'hFF);
-      bench.push(t, r); bench.push(t, s); bench.push(t, l); bench.push(t, h);
+      bench.push(t, r);
+      bench.push(t, s);
+      bench.push(t, l);
+      bench.push(t, h);
       bench.push(t, bench.alu(6, 1));
       bench.push(t, bench.alu(7, 6));
       for (int k = 0; k < 4 + t; k++)
@@ -1638,6 +1767,56 @@ module wakefield_dq_tb;
       for (int k = 0; k < COUNTER_KINDS; k++)
         if (bench.model.count[t][k] == 0)
           bench.error($sformatf("counter thread %0d kind %0d never moved", t, k));
+
+    // An ERROR to a counter address must not disturb the next counter read,
+    // which goes to a counter with another value
+    for (int t = 0; t < THREADS; t++)
+      for (int k = 0; k < COUNTER_KINDS; k++) begin
+        int other;
+        other = (k + 1) % COUNTER_KINDS;
+        if (bench.model.count[t][k] == bench.model.count[t][other])
+          continue;
+        bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * k), 0, 1, 0, 0, 0, 3'(k % 2));
+        bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * other), 0, 0, 0, 0, 0, 3'd2, 64);
+        bench.ahb_push(0, 12'h041 + 12'(16 * t + 4 * k), 0, 1);
+        bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * other), 0, 0, 0, 0, 0, 3'd2, 64);
+        bench.ahb_push(1, 12'h040 + 12'(16 * t + 4 * k), 32'h0, 1);
+        bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * other), 0, 0, 0, 0, 0, 3'd2, 64);
+      end
+    while (!bench.ahb_idle())
+      fab_cycles(1);
+    cycles(10);
+
+    // Yield counts at both ends, with three threads ready to walk
+    yield_round(8'hFF);
+    yield_round(8'hFE);
+    yield_round(8'h03);
+    yield_round(8'h00);
+    set_ctrl(32'h0000_40F0);
+    check_counters_exact();
+  endtask
+
+  // Three slices filled at once, so that the walk must share the lanes
+  task automatic yield_round(bit [7:0] count);
+    instr_t roots [3];
+    set_ctrl({16'h0, count, 8'hF0});
+    bench.fill_auto = 0;
+    for (int t = 0; t < 3; t++) begin
+      roots[t] = bench.root(1, 2, 40'hF000 + 40'(t * 8));
+      bench.push(t, roots[t]);
+      for (int k = 0; k < 120; k++)
+        bench.push(t, bench.alu(3 + k % 40, 1));
+    end
+    for (int t = 0; t < 3; t++)
+      wait_sent(t, 400);
+    cycles(12);
+    for (int t = 0; t < 3; t++)
+      bench.schedule_fill(t, root_miss(t, roots[t].name), 0);
+    wait_quiet(1000);
+    bench.fill_auto = 1;
+    $display("INFO yield %0d: longest run while another thread waited %0d entries", count,
+             bench.yield_seen_max);
+    bench.yield_seen_max = 0;
   endtask
 
   task automatic test_random();

@@ -1,0 +1,271 @@
+.. ===========================================================================
+.. verification.rst: testbench, runs and the cases they cover
+.. ===========================================================================
+
+=========================
+Wakefield-DQ Verification
+=========================
+
+1. Testbench
+============
+
+The top-level testbench ``wakefield_dq_tb`` drives every port of
+``wakefield_dq`` through models of the units around it: issue on the
+drain and replay links, the LSU on the fill and store-check ports, and an
+AHB-Lite master on the fabric clock. A scoreboard compares every output
+with the reference model ``dq_model`` in every cycle. Both were written
+from the Wakefield-DQ Interface and do not look inside the design.
+
+The files are listed below.
+
+========================= ====================================================
+File                      Contents
+========================= ====================================================
+``model/dq_model.sv``     reference model: tracker, slices, miss table, fill
+                          queue, store check and counters
+``tb/dq_bench_pkg.sv``    port agents, scoreboard and figures
+``tb/wakefield_dq_tb.sv`` clocks, resets, design instance and the runs
+========================= ====================================================
+
+The core clock runs at the period given by ``+period_ns`` and the fabric
+clock at 2.5 ns with a phase offset taken from the seed. Inputs change a
+quarter period after each rising edge, when the outputs have settled, so
+that issue can use ``drain_ready`` and a verdict in the cycle in which it
+sees them. The agents draw their random numbers from their own generator,
+so a seed gives the same run in every simulator. A watchdog ends every
+run, and the last line is ``BENCH PASS`` or ``BENCH FAIL``. The macro
+models come from ``tb/macros/``, and the kit's clock-gate cell from its
+own Verilog model in the PDK.
+
+2. Models of the neighbours
+===========================
+
+Issue sends the instructions of a deferring thread, two a cycle, and
+forms each deferred entry in D+3 from the poison bits of its verdict. A
+pair that the unit might hold (two ready sources, a root, a bank or store
+check close to full) stops younger sends of its thread until its verdict
+is seen, and held lanes are sent again first. Issue keeps its own count
+of deferred entries that have not retired, accepts replayed pairs,
+retires them in order (stores included) and reports replay misses of the
+oldest entry. It discards the younger entries of that thread that
+transferred up to cycle N+1. An entry retires only after every older
+load of its thread has completed.
+
+The LSU gives each root a miss ID and checks the root's load before it
+returns the fill, as the interface requires. It checks executed loads
+with the age of their verdict and replayed loads with their position,
+and retries a load whose check hits. It keeps one miss ID whose last
+root has been presented, so that a replay miss can always take one.
+
+The AHB-Lite master issues single and back-to-back transfers, IDLE and
+BUSY cycles and SEQ transfers, and checks the response of each.
+
+3. Checks
+=========
+
+The scoreboard runs two cycles behind the ports, so that each drain is
+matched with its verdict. The checks are listed below.
+
+=================== ==========================================================
+Port group          Checked
+=================== ==========================================================
+Verdict             ``drain_verdict_valid``, defer and hold exactly in D+2,
+                    poison and age of every sent lane, and nothing when no
+                    lane transferred
+Entry               content returned on replay as sent, a root's bits 63:0
+                    replaced by its fill, tag bit 9 on roots only
+Replay order        each thread from its oldest unsent position, lane 1
+                    adjacent to lane 0, never an unfilled root, never an
+                    entry before it was captured
+Replay hold         every replay output unchanged while ``replay_ready`` is
+                    low, apart from the pair that a replay miss removes
+Replay progress     no idle lanes for 24 cycles while an entry can be sent,
+                    a thread gives way within ``CTRL.yield`` plus 12 entries
+                    while another thread waits, and not 4 entries before
+                    its count while it can still send
+Store check         response exactly four cycles after each check, with hit,
+                    fwd and data as the model gives them
+Readies             low inside a core reset, ``stchk_ready`` high outside
+                    it, ``drain_ready`` low for a disabled thread, and no
+                    ready low for 24 or more cycles without a cause
+Fill to replay      at most 7 cycles, where the interface gives the bound
+Registers           reset values, read-back, ERROR cases with their two
+                    cycles, wait states only on counters and busy writes
+Counters            every counter against the model's count, exactly when
+                    the core is quiet, within the read's window otherwise
+Fabric reset        ``ahb_hreadyout`` high and OKAY from the third edge
+=================== ==========================================================
+
+Where only internal timing decides an outcome, the model accepts each
+outcome that the interface allows and checks the bound. A root whose
+miss ID was filled within the release bound may be held or deferred. A
+check of a store decided in the cycle before may or may not see it. The
+store-check size is 32 entries, or is learned within 32 to 64 when the
+run is given ``+store_entries=0``.
+
+4. Runs
+=======
+
+The runs are given below with the core cycles that each simulates.
+Together they take under 2 s in the sign-off simulator, builds left out,
+and about 13 s in the project simulator with its compiles.
+
+=============================== ====== =========================================================
+Run                             Cycles Content
+=============================== ====== =========================================================
+``+test=workload``              6,800  misses on all four threads, dependents of two misses
+                                       interleaved, independents, two lanes a cycle, fills and
+                                       two reinserts a cycle, counters read during the window
+``+test=idle``                  2,700  one slice a thread, then all threads running with
+                                       nothing deferred for the power window
+``+test=fill_latency``          700    root at the walk start of each thread with no other walk,
+                                       dependents sent between a fill and its replay, a miss ID
+                                       reused at once behind a filled root
+``+test=decision``              600    pair rules, write after write, holds, stores, accumulator
+                                       loop, write after read, retire and decision in one cycle
+``+test=stores``                1,300  store order across a miss, masks, ``x += y``, retry until
+                                       retire, store pairs until the write queue fills,
+                                       forwarding from the queue and from the SRAM, youngest
+                                       match over every pair of CAM entries, lane 1 stores into
+                                       reused entries
+``+test=full``                  1,400  full store check shared by two threads, full bank with a
+                                       walk in progress, roots in the last eight positions, a
+                                       fill before its held root, interleaved slices
+``+test=replay_miss``           2,000  pointer chase with repeated replay misses, a replay miss
+                                       that reuses the ID of the root just presented, replay
+                                       misses with ``replay_ready`` falling on every thread
+``+test=reset_core``            7,700  core reset in mid-traffic, registers read during it,
+                                       accesses in the first cycle after it, a reset with
+                                       verdicts in flight and quiet inputs, and a core reset in
+                                       each cycle of a counter read
+``+test=reset_fabric``          1,200  fabric reset during a counter read and during a
+                                       configuration copy, first access after it, a write
+                                       during it
+``+test=reset_both``            1,600  both resets together and overlapping in either order
+``+test=ahb``                   4,200  registers, ERROR cases with a counter read behind each,
+                                       wait states, back-to-back transfers, thread enables,
+                                       every counter, yield counts of 255, 254, 3 and 0
+``+test=random +seed=5``        9,600  random mix of all of the above with the yield count
+                                       from 0 to 16 and threads disabled while idle
+=============================== ====== =========================================================
+
+The three reset runs start from a random state of the design
+(``+verilator+rand+reset+2`` with a seed), with both resets held for the
+minimum 40 ns from time zero while the inputs toggle. Every reset pulse
+in the bench is the minimum length.
+
+5. Figures
+==========
+
+The runs print the figures below.
+
+=========================== ===================================================
+Figure                      Measurement
+=========================== ===================================================
+``capture_per_cycle``       lanes accepted (deferred or executed) per cycle, over
+                            the cycles of the workload window in which issue
+                            offers two lanes and ``drain_ready`` is high
+``reinsert_per_cycle``      entries replayed per cycle, over the cycles of the
+                            workload window in which ``replay_ready`` is high and
+                            the walking thread has two entries that it can send,
+                            with gaps between walks of different threads left
+                            out
+``fill_to_replay_cycles``   worst count, from the fill transfer to the first
+                            cycle that presents the root, over the fills whose
+                            root was at its walk start with no other walk, no
+                            capture in the thread's bank and ``replay_ready``
+                            high; printed by every run that measured one
+``window_start_ns``         start and end of the steady window of the workload
+``window_end_ns``           and idle runs, for power
+=========================== ===================================================
+
+An entry counts as one that the walk can send eight cycles after its
+capture, and a root eight cycles after its fill transfer, which is the
+release bound. This keeps the read pipeline behind a walk that follows
+the written tail from counting against the rate.
+
+6. Review findings
+==================
+
+Each finding of the Wakefield-DQ Design Review, and each counterexample
+of the protocol models (by the rule switch that names it), has a directed
+case. The cases and their checks are listed below.
+
+====== ========================= =============================================================
+Row    Run                       Case and check
+====== ========================= =============================================================
+R1     ``decision``              accumulator loop ``add r21,r21,r20`` on a missed ``r20``:
+                                 all deferred, replayed, retired, then ``r21`` executes
+R2     ``fill_latency``          dependents sent in the eight cycles after a fill are
+                                 deferred and replayed behind their root
+R3     ``full``, ``workload``    slices of two misses interleaved: 2.0 entries a cycle
+R4     ``decision``              ``or r3,r0,...`` after a deferred writer of ``r3`` is
+                                 deferred
+R5     ``full``                  bank held at 248 live entries, walk and retire free it
+R6     ``stores``                store-store and load-store on one address across a miss,
+                                 and a base in flight hits every younger load
+R7     ``stores``                ``x += y`` with ``y`` missing: the load of ``x`` does not
+                                 hit its own younger store
+R8     ``stores``                a load hits a deferred store, retries, and completes once
+                                 the store retires
+R9     ``full``                  fill returns while its root is held by a full bank
+R10    ``stores``                twenty stores in pairs: ``drain_ready`` falls for all
+                                 threads, forwarding from the queue and the SRAM
+R11    ``reset_core``            core reset in each cycle of a counter read ends with ERROR
+                                 or OKAY with the count from before the reset
+R12    none                      floorplan, outside the testbench
+R13    ``idle``, ``workload``    power windows
+S1     ``decision``              a younger writer of a register that a waiting entry reads
+                                 is deferred, and executes once the reader retires
+S2     ``replay_miss``           pointer chase: the load returns to its place, younger
+                                 entries are discarded and replayed after the new fill
+S3     ``decision``              the carried operand follows ``drain_poison`` (poison 001
+                                 and 010 cases)
+S4     ``stores``                a load between the replay of a store and its retire still
+                                 hits
+S5     ``fill_latency``          filled root at position 5, its miss ID reused for a later
+                                 root: each root replays with its own fill data
+S6     ``decision``, ``stores``  store with base and data ready is deferred with its address
+CE1    ``random``, ``stores``    a root's fill only after its own check answers with neither
+                                 hit nor fwd, the check retried while an older store hits
+CE2    ``full``, ``reset_core``  a fill that arrives before its root is decided waits and
+                                 is merged into that root
+CE3    ``fill_latency``,         a miss ID reused as soon as its fill transferred, the new
+       ``decision``              root held while the old entry is in use
+CE4    ``stores``, ``random``    replayed entries retire only after every older load of
+                                 their thread has completed
+CE5    ``stores``                a check after a store retires no longer sees it
+CE6    ``replay_miss``           a replay miss takes only an ID whose last root has been
+                                 presented
+CE7    ``decision``              issue sends nothing younger of a thread while a pair that
+                                 may be held waits for its verdict
+CE8    ``decision``              a decision in the cycle of a retire keeps the source poisoned
+CE9    ``replay_miss``           a replay miss removes its thread's pair while
+                                 ``replay_ready`` is low
+====== ========================= =============================================================
+
+7. Readings of the interface
+============================
+
+Where the interface left a choice, the testbench takes the reading in the
+table below.
+
+=================================== ==============================================================
+Point                               Reading
+=================================== ==============================================================
+verdict bits of a lane not sent     defer and hold are zero, poison and age are not checked
+check in D+1 of a store's drain     the store may or may not be seen
+fabric reset                        ``ahb_hreadyout`` high and OKAY from the third fabric edge,
+                                    as the synchronizer may take three edges
+replayed counter                    any value between the entries kept by issue and all
+                                    transfers, discarded ones included
+store-check size                    32 entries, the value that the design now uses
+=================================== ==============================================================
+
+8. Not checked
+==============
+
+The scan ports are held at zero and ``scan_out`` is not read. ``STATUS``
+bit 1 is only polled, because the length of a copy is internal. A
+``drain_ready`` that falls for a cause that the bench cannot see (a full
+write queue, a waiting fill) is only held to its 24-cycle bound.
