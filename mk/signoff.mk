@@ -1,0 +1,304 @@
+# ============================================================================
+# signoff.mk: full sign-off run and the project's own checks
+# ============================================================================
+
+include tools/sim.mk
+
+SIGNOFF_OUT     ?= $(BUILD)/sigscripts
+BENCH_TOP       := $(DESIGN)_tb
+
+# The kit's RVT cell models are read in place, storage cells first since
+# their file defines the table primitives, then the copies for LVT and SLVT.
+SIGNOFF_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIGNOFF_FLAVORS := $(SIGNOFF_OUT)/cells/kit_flavors.v
+SIGNOFF_MODELS  := $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(filter-out %_SEQ_RVT_TT_220101.v,$(wildcard $(SIGNOFF_KIT)/asap7sc7p5t_*_RVT_*.v)) \
+                   $(SIGNOFF_KIT)/empty.v $(SIGNOFF_FLAVORS) \
+                   tb/macros/fakeregfile_128x64.v tb/macros/fakeregfile_64x64.v
+
+SIGNOFF_CHECKS    := scan reset_x hold_area slvt_share utilization power clock_slew clock_tree
+SIGNOFF_BAD_CASES := scan_swapped scan_cut reset_skipped hold_area slvt_share utilization \
+                     power clock_slew clock_tree
+
+# Folder of one check, moved by the bad cases
+check_dir = $(or $(CHECK_DIR),$(SIGNOFF_OUT)/$(1))
+
+# $(1) file that must exist, $(2) folder of the check
+need_file = test -f $(1) || { echo "FAIL no $(1)" >> $(2)/result.txt; exit 1; }
+
+# $(1) key of design.json's file lists, RTL or bench
+design_files = python3 -c 'import json; design = json.load(open("design.json")); \
+               print("\n".join(design["files"] if "$(1)" == "rtl" else design["bench"]["files"]))'
+
+# ----------------------------------------------------------------------------
+# Full run
+# ----------------------------------------------------------------------------
+
+# Every step runs even when one before it failed, and the run ends non-zero
+# if any did.
+.PHONY: signoff signoff-scripts signoff-scripts-bad
+signoff:
+	@failed=0; \
+	echo "== layout"; \
+	if $(MAKE) --no-print-directory synth floorplan place cts route finish gds; then \
+	    echo "PASS layout: synthesis to GDS"; \
+	else \
+	    echo "FAIL layout: synthesis to GDS"; failed=1; \
+	fi; \
+	echo "== signoff run $(SIGNOFF)"; \
+	signoff run $(SIGNOFF) > $(BUILD)/signoff.log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]; then \
+	    echo "PASS signoff: $$verdict"; \
+	else \
+	    echo "FAIL signoff: $${verdict:-no verdict}, see $(BUILD)/signoff.log"; failed=1; \
+	fi; \
+	echo "== project checks"; \
+	$(MAKE) --no-print-directory signoff-scripts || failed=1; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Project checks on the existing layout
+# ----------------------------------------------------------------------------
+
+# One line a check. A check that fails gives its figure, and one that stops
+# without a verdict fails.
+signoff-scripts:
+	@mkdir -p $(SIGNOFF_OUT)
+	@passed=0; failed=0; skipped=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    dir=$(SIGNOFF_OUT)/$$check; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    $(MAKE) --no-print-directory signoff-check-$$check > $$dir/run.log 2>&1; status=$$?; \
+	    verdicts=$$(cut -d' ' -f1 $$dir/result.txt 2>/dev/null | sort -u | paste -sd' ' -); \
+	    text=$$(cut -d' ' -f2- $$dir/result.txt 2>/dev/null | paste -sd';' - | sed 's/;/; /g'); \
+	    if [ $$status -ne 0 ] || [ -z "$$verdicts" ] || echo "$$verdicts" | grep -q FAIL; then \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	    elif [ "$$verdicts" = "N/A" ]; then \
+	        verdict=N/A; skipped=$$((skipped + 1)); \
+	    else \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    fi; \
+	    [ -n "$$text" ] || text="no verdict, $$(grep -i -m 1 error $$dir/run.log), see $$dir/run.log"; \
+	    echo "$$verdict $$check: $$text"; \
+	done; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	test $$failed -eq 0
+
+# Each bad input must make its check fail with the fault that it holds
+signoff-scripts-bad:
+	@mkdir -p $(SIGNOFF_OUT)/bad
+	@passed=0; failed=0; \
+	for case in $(SIGNOFF_BAD_CASES); do \
+	    dir=$(SIGNOFF_OUT)/bad/$$case; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    expected=$$(sed -n "s/^$$case  *//p" tests/cases/signoff_scripts_bad.expect); \
+	    if $(MAKE) --no-print-directory signoff-bad-$$case CHECK_DIR=$$dir > $$dir/run.log 2>&1; then \
+	        echo "FAIL bad $$case: the check passed"; failed=$$((failed + 1)); \
+	    elif [ -n "$$expected" ] && grep '^FAIL' $$dir/result.txt 2>/dev/null | grep -Eq "$$expected"; then \
+	        echo "PASS bad $$case: $$(grep -m 1 '^FAIL' $$dir/result.txt | cut -d' ' -f2-)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL bad $$case: no failure matching '$$expected', see $$dir"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+$(SIGNOFF_FLAVORS): scripts/signoff/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/signoff/cell_models.tcl $@ $(SIGNOFF_KIT)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(FLOW_OUT)/final.v
+
+# The chains are traced in the netlist, and each is then shifted with a
+# pattern of its own that must arrive after its length, inverted as traced.
+.PHONY: signoff-check-scan
+signoff-check-scan: $(SIGNOFF_FLAVORS)
+	@dir=$(call check_dir,scan); mkdir -p $$dir; \
+	$(call need_file,$(SCAN_NETLIST),$$dir); \
+	if SCAN_NETLIST=$(SCAN_NETLIST) SCAN_PLUSARGS=$$dir/chains.f \
+	    $(call pnr_run,scripts/signoff/scan_chains.tcl,$$dir/trace.log); then trace=0; else trace=1; fi; \
+	printf '%s\n' $(SIGNOFF_MODELS) $(SCAN_NETLIST) scripts/signoff/scan_shift_tb.sv > $$dir/files.f; \
+	if $(call sim_run,$$dir/files.f,scan_shift_tb,-f $$dir/chains.f,$$dir/sim.log); then sim=0; else sim=1; fi; \
+	cat $$dir/trace.log $$dir/sim.log | grep -E '^(chain|scan flops|PASS|FAIL|SCAN)'; \
+	if [ $$trace -eq 0 ] && [ $$sim -eq 0 ] && grep -q '^SCAN PASS' $$dir/sim.log; then \
+	    echo "PASS $$(sed -n 's/^SCAN PASS: //p' $$dir/sim.log)" >> $$dir/result.txt; \
+	else \
+	    echo "FAIL $$(grep -h '^FAIL' $$dir/trace.log $$dir/sim.log | head -n 3 | cut -d' ' -f2- | paste -sd';' - | sed 's/;/; /g')" >> $$dir/result.txt; \
+	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Four-state reset from X
+# ----------------------------------------------------------------------------
+
+RESET_X_OPTIONS ?=
+
+.PHONY: signoff-check-reset_x
+signoff-check-reset_x:
+	@dir=$(call check_dir,reset_x); mkdir -p $$dir; \
+	{ $(call design_files,rtl); printf '%s\n' tb/macros/*.v \
+	    $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v scripts/signoff/reset_x_tb.sv; } > $$dir/files.f; \
+	if $(call sim_run,$$dir/files.f,reset_x_tb,$(call sim_seed,1) $(RESET_X_OPTIONS),$$dir/sim.log); then sim=0; else sim=1; fi; \
+	grep -E '^(X at|traffic|RESET X|ERROR)' $$dir/sim.log; \
+	traffic=$$(sed -n 's/^traffic: //p' $$dir/sim.log); \
+	if [ $$sim -eq 0 ] && grep -q '^RESET X PASS' $$dir/sim.log; then \
+	    echo "PASS $$(sed -n 's/^RESET X PASS: //p' $$dir/sim.log), with $$traffic" >> $$dir/result.txt; \
+	else \
+	    echo "FAIL $$(sed -n 's/^.*RESET X FAIL: //p' $$dir/sim.log)$$(grep -m 1 '^X at' $$dir/sim.log | sed 's/^/, first /')" >> $$dir/result.txt; \
+	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Final database: hold buffers, SLVT and utilization
+# ----------------------------------------------------------------------------
+
+HOLD_EDITS        ?=
+SLVT_EDITS        ?=
+UTILIZATION_EDITS ?=
+
+.PHONY: signoff-check-hold_area signoff-check-slvt_share signoff-check-utilization
+signoff-check-hold_area:
+	@dir=$(call check_dir,hold_area); mkdir -p $$dir; \
+	$(call need_file,$(FLOW_OUT)/final.odb,$$dir); \
+	SIGNOFF_DB=$(FLOW_OUT)/final.odb SIGNOFF_EDITS=$(HOLD_EDITS) SIGNOFF_RESULT=$$dir/result.txt \
+	    $(call pnr_run,scripts/signoff/hold_area.tcl,$$dir/check.log)
+
+signoff-check-slvt_share:
+	@dir=$(call check_dir,slvt_share); mkdir -p $$dir; \
+	$(call need_file,$(FLOW_OUT)/final.odb,$$dir); \
+	SIGNOFF_DB=$(FLOW_OUT)/final.odb SIGNOFF_EDITS=$(SLVT_EDITS) SIGNOFF_RESULT=$$dir/result.txt \
+	    $(call pnr_run,scripts/signoff/slvt_share.tcl,$$dir/check.log)
+
+signoff-check-utilization:
+	@dir=$(call check_dir,utilization); mkdir -p $$dir; \
+	$(call need_file,$(FLOW_OUT)/floorplan.odb,$$dir); \
+	$(call need_file,$(FLOW_OUT)/final.odb,$$dir); \
+	failed=0; \
+	for stage in floorplan final; do \
+	    SIGNOFF_DB=$(FLOW_OUT)/$$stage.odb SIGNOFF_STAGE=$$stage SIGNOFF_EDITS=$(UTILIZATION_EDITS) \
+	    SIGNOFF_RESULT=$$dir/result.txt \
+	        $(call pnr_run,scripts/signoff/utilization.tcl,$$dir/$$stage.log) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Idle and full-load power
+# ----------------------------------------------------------------------------
+
+# Each bench run is first simulated on the RTL for its window, then on the
+# final netlist, in two states from a random start, with its activity
+# recorded from the window's start and the run ended at its end. The
+# parasitics of a finished sign-off run are taken when they were extracted
+# after the layout was written, and the flow's own extraction otherwise.
+POWER_IDLE_TEST ?= idle
+POWER_LOAD_TEST ?= workload
+POWER_SCOPE     := $(BENCH_TOP).dut
+
+.PHONY: signoff-check-power
+signoff-check-power: $(SIGNOFF_FLAVORS)
+	@dir=$(call check_dir,power); mkdir -p $$dir; \
+	$(call need_file,$(FLOW_OUT)/final.v,$$dir); \
+	$(call need_file,$(FLOW_OUT)/final.odb,$$dir); \
+	{ $(call design_files,rtl); $(call design_files,bench); printf '%s\n' tb/macros/*.v \
+	    $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $$dir/rtl.f; \
+	{ $(call design_files,bench); printf '%s\n' $(SIGNOFF_MODELS) $(FLOW_OUT)/final.v \
+	    scripts/signoff/power_window.sv; } > $$dir/gate.f; \
+	for window in idle:$(POWER_IDLE_TEST) workload:$(POWER_LOAD_TEST); do \
+	    name=$${window%%:*}; test=$${window#*:}; \
+	    $(call sim_run,$$dir/rtl.f,$(BENCH_TOP),+test=$$test,$$dir/rtl_$$name.log); \
+	    start=$$(sed -n 's/^FIGURE window_start_ns //p' $$dir/rtl_$$name.log); \
+	    end=$$(sed -n 's/^FIGURE window_end_ns //p' $$dir/rtl_$$name.log); \
+	    if [ -z "$$start" ] || [ -z "$$end" ] || ! grep -q '^BENCH PASS' $$dir/rtl_$$name.log; then \
+	        echo "FAIL +test=$$test on the RTL gave no passing run with a window" >> $$dir/result.txt; exit 1; \
+	    fi; \
+	    $(call sim_run,$$dir/gate.f,$(BENCH_TOP) power_window,+test=$$test +window_end_ns=$$end \
+	        $(call sim_two_state,1) $(call sim_activity,$$dir/$$name.saif,$(POWER_SCOPE),$$((start * 1000))),$$dir/gate_$$name.log); \
+	    if ! grep -q "^FIGURE window_start_ns $$start\$$" $$dir/gate_$$name.log || \
+	       ! grep -q '^POWER WINDOW END' $$dir/gate_$$name.log || \
+	       grep -Eq '^(ERROR|BENCH FAIL)' $$dir/gate_$$name.log; then \
+	        echo "FAIL +test=$$test on the final netlist did not run cleanly to the window's end at $$end ns" >> $$dir/result.txt; exit 1; \
+	    fi; \
+	    echo "$$name: +test=$$test, window $$start to $$end ns"; \
+	done; \
+	spef=; \
+	if [ $(BUILD)/signoff/$(DESIGN)/report.json -nt $(FLOW_OUT)/final.odb ]; then \
+	    spef=$$(find $(BUILD)/signoff/$(DESIGN) -name '*SS*.spef' -newer $(FLOW_OUT)/final.odb | head -n 1); \
+	fi; \
+	POWER_SDC=$(FUNC_SDC) POWER_SPEF=$${spef:-$(FLOW_OUT)/final.spef} POWER_DIR=$$dir \
+	POWER_IDLE_SAIF=$$dir/idle.saif POWER_LOAD_SAIF=$$dir/workload.saif SIGNOFF_RESULT=$$dir/result.txt \
+	    $(call pnr_run,scripts/signoff/power.tcl,$$dir/power.log); \
+	status=$$?; grep -E '^(window|idle|workload|activity|PASS|FAIL)' $$dir/power.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock-tree slew and arrivals
+# ----------------------------------------------------------------------------
+
+CLOCK_SLEW_EXTRA_SDC ?=
+CLOCK_REPORTS        ?=
+
+.PHONY: signoff-check-clock_slew signoff-check-clock_tree
+signoff-check-clock_slew:
+	@dir=$(call check_dir,clock_slew); mkdir -p $$dir; \
+	$(call need_file,$(FLOW_OUT)/final.odb,$$dir); \
+	failed=0; \
+	for mode in func shift; do \
+	    SLEW_MODE=$$mode SLEW_SDC="constraints/$$mode.sdc $(CLOCK_SLEW_EXTRA_SDC)" SIGNOFF_RESULT=$$dir/result.txt \
+	        $(call pnr_run,scripts/signoff/clock_slew.tcl,$$dir/$$mode.log) || failed=1; \
+	    grep -E '^(core_clk|fab_clk|PASS|FAIL|N/A)' $$dir/$$mode.log; \
+	done; \
+	test $$failed -eq 0
+
+# The clock report of the flow is made afresh from the final database
+# alone, and its old files are removed first, so that a report that was
+# not written cannot pass.
+signoff-check-clock_tree:
+	@dir=$(call check_dir,clock_tree); mkdir -p $$dir; \
+	if [ -z "$(CLOCK_REPORTS)" ]; then \
+	    rm -f $(FLOW_OUT)/reports/clock_func.rpt $(FLOW_OUT)/reports/clock_shift.rpt; \
+	    $(MAKE) --no-print-directory clock-report -o $(FLOW_OUT)/final.odb > $$dir/clock_report.log 2>&1; \
+	fi; \
+	tclsh scripts/signoff/clock_tree.tcl $$dir/result.txt \
+	    $(or $(CLOCK_REPORTS),$(FLOW_OUT)/reports/clock_func.rpt $(FLOW_OUT)/reports/clock_shift.rpt)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+.PHONY: $(addprefix signoff-bad-,$(SIGNOFF_BAD_CASES))
+signoff-bad-scan_swapped:
+	sed -f tests/cases/scan_swapped_inputs.sed $(FLOW_OUT)/final.v > $(CHECK_DIR)/netlist.v
+	$(MAKE) --no-print-directory signoff-check-scan SCAN_NETLIST=$(CHECK_DIR)/netlist.v
+
+signoff-bad-scan_cut:
+	awk -f tests/cases/scan_cut_link.awk $(FLOW_OUT)/final.v > $(CHECK_DIR)/netlist.v
+	$(MAKE) --no-print-directory signoff-check-scan SCAN_NETLIST=$(CHECK_DIR)/netlist.v
+
+signoff-bad-reset_skipped:
+	$(MAKE) --no-print-directory signoff-check-reset_x RESET_X_OPTIONS=+skip_reset=fabric
+
+signoff-bad-hold_area:
+	$(MAKE) --no-print-directory signoff-check-hold_area HOLD_EDITS=tests/cases/hold_area_bad.tcl
+
+signoff-bad-slvt_share:
+	$(MAKE) --no-print-directory signoff-check-slvt_share SLVT_EDITS=tests/cases/slvt_share_bad.tcl
+
+signoff-bad-utilization:
+	$(MAKE) --no-print-directory signoff-check-utilization UTILIZATION_EDITS=tests/cases/utilization_bad.tcl
+
+signoff-bad-power:
+	$(MAKE) --no-print-directory signoff-check-power POWER_IDLE_TEST=workload
+
+signoff-bad-clock_slew:
+	$(MAKE) --no-print-directory signoff-check-clock_slew CLOCK_SLEW_EXTRA_SDC=tests/cases/clock_slew_bad.sdc
+
+signoff-bad-clock_tree:
+	$(MAKE) --no-print-directory signoff-check-clock_tree CLOCK_REPORTS="tests/cases/clock_report_late.rpt tests/cases/clock_report_cut.rpt"
