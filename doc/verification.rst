@@ -49,7 +49,10 @@ of deferred entries that have not retired, accepts replayed pairs,
 retires them in order (stores included) and reports replay misses of the
 oldest entry. It discards the younger entries of that thread that
 transferred up to cycle N+1. An entry retires only after every older
-load of its thread has completed.
+load of its thread has completed. Issue sees only ``drain_ready``, so in
+the reset cases it may still send in the cycles between the fall of
+``core_rst_n`` and the fall of the readies, and the unit must drop what
+it took.
 
 The LSU gives each root a miss ID and checks the root's load before it
 returns the fill, as the interface requires. It checks executed loads
@@ -108,7 +111,7 @@ run is given ``+store_entries=0``.
 
 The runs are given below with the core cycles that each simulates.
 Together they take under 2 s in the sign-off simulator, builds left out,
-and about 13 s in the project simulator with its compiles.
+and about 11 s in the project simulator with its compiles.
 
 =============================== ====== =========================================================
 Run                             Cycles Content
@@ -123,29 +126,31 @@ Run                             Cycles Content
                                        reused at once behind a filled root
 ``+test=decision``              600    pair rules, write after write, holds, stores, accumulator
                                        loop, write after read, retire and decision in one cycle
-``+test=stores``                1,300  store order across a miss, masks, ``x += y``, retry until
+``+test=stores``                1,400  store order across a miss, masks, ``x += y``, retry until
                                        retire, store pairs until the write queue fills,
                                        forwarding from the queue and from the SRAM, youngest
                                        match over every pair of CAM entries, lane 1 stores into
-                                       reused entries
+                                       reused entries, lane 1 stores into every entry of an
+                                       empty CAM from the top down
 ``+test=full``                  1,400  full store check shared by two threads, full bank with a
                                        walk in progress, roots in the last eight positions, a
                                        fill before its held root, interleaved slices
 ``+test=replay_miss``           2,000  pointer chase with repeated replay misses, a replay miss
                                        that reuses the ID of the root just presented, replay
                                        misses with ``replay_ready`` falling on every thread
-``+test=reset_core``            7,700  core reset in mid-traffic, registers read during it,
+``+test=reset_core``            8,100  core reset in mid-traffic, registers read during it,
                                        accesses in the first cycle after it, a reset with
-                                       verdicts in flight and quiet inputs, and a core reset in
-                                       each cycle of a counter read
+                                       verdicts in flight and quiet inputs, a core reset in
+                                       each cycle of a counter read, and a core reset that
+                                       lands in each cycle from D+1 to D+5 of a deferred lane
 ``+test=reset_fabric``          1,200  fabric reset during a counter read and during a
                                        configuration copy, first access after it, a write
                                        during it
 ``+test=reset_both``            1,600  both resets together and overlapping in either order
-``+test=ahb``                   4,200  registers, ERROR cases with a counter read behind each,
+``+test=ahb``                   4,600  registers, ERROR cases with a counter read behind each,
                                        wait states, back-to-back transfers, thread enables,
                                        every counter, yield counts of 255, 254, 3 and 0
-``+test=random +seed=5``        9,600  random mix of all of the above with the yield count
+``+test=random +seed=5``        9,100  random mix of all of the above with the yield count
                                        from 0 to 16 and threads disabled while idle
 =============================== ====== =========================================================
 
@@ -262,7 +267,46 @@ replayed counter                    any value between the entries kept by issue 
 store-check size                    32 entries, the value that the design now uses
 =================================== ==============================================================
 
-8. Not checked
+8. Mutants
+==========
+
+Five mutants of the sign-off draw survived the runs before the cases
+below were added. The table gives each by its number in the draw, with
+the case that now catches it. With these cases the draw is caught 30 of
+30 times over all modules and 19 of 20 times in control logic, where
+mutant 91 survives.
+
+====== ====================================== ==============================================
+Mutant Change                                 Case
+====== ====================================== ==============================================
+23     an ERROR access to a counter starts a  ``ahb``: an ERROR to a counter address after
+       snapshot fetch (``u_regs.count_read``  eight idle bus cycles, then a read of another
+       ignores ``bad_access``)                counter, which must return its own count
+26     lane 1 places its store as if CAM      ``stores``: 32 lane 1 stores into an empty
+       index bit 3 were set                   CAM take entries 31 down to 0, then every
+                                              store must forward to a younger load
+102    entry 10 placed by lane 1 keeps the    ``stores``: the same fill, with a load behind
+       address-known bit of its last store    each store whose check in the store's D+3
+                                              must hit
+107    reset does not open the verdict clock  ``reset_core``: after a core reset that lands
+       gate, so the tracker's late update     in D+1 of a deferred lane, readers of its
+       stays armed through the reset          registers must execute with no poison
+91     the walk clock gate is held open       none, see below
+====== ====================================== ==============================================
+
+Mutant 91 cannot be seen at the ports. Every walk-clock flop either is
+reset, with the gate open during reset in both designs, or loads only
+under a condition that is itself a term of the gate enable. The fields of
+the fill write stage are the exception, because they load whenever the
+stage is free, so with the gate held open they follow the fill input
+register while the unit is idle. Every use of them is qualified by
+``fw_valid``, and the edge that sets ``fw_valid`` reloads them while the
+gate is open in both designs. The mutant therefore changes only those
+flops and the write row and data pins of the slice SRAMs while their
+write enables are low. The core outputs of all twelve runs were compared
+in every cycle with and without the mutant and are identical.
+
+9. Not checked
 ==============
 
 The scan ports are held at zero and ``scan_out`` is not read. ``STATUS``

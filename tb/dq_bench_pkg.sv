@@ -300,6 +300,7 @@ package dq_bench_pkg;
     bit        retire_block   [int];
     int        prefer_miss_id [THREADS];
     bit        keep_replay_id;
+    bit        send_into_reset;
     bit [8:0]  last_age       [THREADS];
 
     // ------------------------------------------------------------------------
@@ -422,6 +423,7 @@ package dq_bench_pkg;
       early_valid_percent  = 10;
       garbage_inputs       = 1;
       keep_replay_id       = 1;
+      send_into_reset      = 0;
       measure              = 0;
       config_settled       = 1;
       yield_count          = 64;
@@ -1099,6 +1101,11 @@ package dq_bench_pkg;
       reset_pin_at[cycle] = reset_pin;
 
       if (!reset_pin) begin
+        // Issue sees only drain_ready, so it may still send in the cycles
+        // before the synchronized reset takes the readies down. The unit
+        // must then drop the transfer.
+        if (send_into_reset)
+          issue_send(o, i);
         reset_agents();
         // Inside the reset, inputs toggle and must be ignored
         if (garbage_inputs && reset_pin_at.exists(cycle - 3) && !reset_pin_at[cycle - 3]) begin

@@ -1131,6 +1131,7 @@ module wakefield_dq_tb;
     // forwards, first in allocation order, then with the order turned
     cam_sweep(0);
     cam_sweep(2);
+    cam_lane1_fill(1);
     bench.fill_auto = 1;
     check_counters_exact();
   endtask
@@ -1203,6 +1204,53 @@ module wakefield_dq_tb;
     cycles(10);
     bench.schedule_fill(t, root_miss(t, sr.name), 1);
     wait_thread_quiet(t, 400);
+  endtask
+
+  // Lane 1 takes the highest free entry, so lane 1 stores into an empty CAM
+  // use every entry from the top down. The load behind each store is checked
+  // in the store's D+3, while its address is still unknown.
+  task automatic cam_lane1_fill(int t);
+    instr_t    sr;
+    instr_t    placed [$];
+    bit [8:0]  youngest;
+    bit [39:0] other_addr;
+    other_addr = 40'hF_8000;
+    sr = bench.root(1, 2, 40'hEA00);
+    bench.push(t, sr);
+    wait_sent(t, 50);
+
+    // Stores on lane 1, each with a younger load
+    bench.pair_percent = 100;
+    for (int k = 0; k < 32; k++) begin
+      instr_t first, st, ld, second;
+      first = bench.alu(10, 8);
+      first.expect_first = EXPECT_EXECUTE;
+      st = bench.store(8, 9, 40'hF_0000 + 40'(8 * k), 8'hFF, bench.rand64());
+      st.expect_first = EXPECT_DEFER;
+      ld = bench.load(11, 8, other_addr, 8'hFF);
+      ld.check_on_execute = 0;
+      ld.check_now        = 1;
+      second = bench.alu(12, 8);
+      placed.push_back(st);
+      bench.push(t, first);
+      bench.push(t, st);
+      bench.push(t, ld);
+      bench.push(t, second);
+    end
+    wait_sent(t, 400);
+    cycles(10);
+    if (bench.stores_live[t] != 32)
+      bench.error($sformatf("%0d lane 1 stores deferred, expected 32", bench.stores_live[t]));
+
+    // Every store forwards to a load behind all of them
+    youngest = pos_add(age_of(placed[31].name), 1);
+    for (int k = 0; k < 32; k++)
+      bench.queue_check(t, youngest, placed[k].addr, 8'hFF, 1, -1, 0, 1, placed[k].data);
+    bench.queue_check(t, youngest, other_addr, 8'hFF, 1, -1, 0, 0);
+    cycles(50);
+
+    bench.schedule_fill(t, root_miss(t, sr.name), 1);
+    wait_thread_quiet(t, 600);
   endtask
 
   task automatic test_full();
@@ -1571,7 +1619,68 @@ module wakefield_dq_tb;
         wait_core_ready(200);
       end
     end
+
+    // A core reset that lands in each cycle from the decision to the write
+    // of a deferred lane leaves no poison and no verdict behind
+    bench.fill_auto       = 0;
+    bench.send_into_reset = 1;
+    for (int land = 1; land <= 5; land++)
+      reset_after_drain(land);
+    bench.send_into_reset = 0;
+    bench.fill_auto       = 1;
+
     check_counters_exact();
+  endtask
+
+  // The lane goes out in the cycle after it is queued, and the synchronized
+  // reset is low from the second cycle after the pin falls. Land 1 is the
+  // decision cycle D+1, so the pin falls before the lane is sent.
+  task automatic reset_after_drain(int land);
+    instr_t r;
+    instr_t d;
+    instr_t reader;
+    int     t;
+    longint sent_before;
+    t = land % THREADS;
+    r = bench.root(1, 2, 40'h8_4000 + 40'(land * 8));
+    r.expect_first = EXPECT_DEFER;
+    bench.push(t, r);
+    wait_sent(t, 50);
+    cycles(4);
+
+    // One deferred lane, then the reset
+    d = bench.alu(20 + land, 1);
+    d.single = 1;
+    sent_before = bench.drained_lanes;
+    bench.config_settled = 0;
+    if (land == 1) begin
+      core_reset_level = 0;
+      cycles(1);
+      bench.push(t, d);
+      cycles(31);
+      core_reset_level = 1;
+    end else begin
+      bench.push(t, d);
+      cycles(land - 2);
+      core_reset_pulse(32);
+    end
+    if (bench.drained_lanes == sent_before)
+      bench.error($sformatf("the lane for a reset in D+%0d was never sent", land));
+    wait_core_ready(200);
+
+    // Both registers that the lane named are free again
+    reader = bench.alu(40, 20 + land);
+    reader.expect_first  = EXPECT_EXECUTE;
+    reader.expect_poison = 3'b000;
+    reader.single        = 1;
+    bench.push(t, reader);
+    reader = bench.alu(41, 1);
+    reader.expect_first  = EXPECT_EXECUTE;
+    reader.expect_poison = 3'b000;
+    reader.single        = 1;
+    bench.push(t, reader);
+    wait_sent(t, 50);
+    wait_quiet(400);
   endtask
 
   task automatic test_reset_fabric();
@@ -1769,18 +1878,20 @@ module wakefield_dq_tb;
           bench.error($sformatf("counter thread %0d kind %0d never moved", t, k));
 
     // An ERROR to a counter address must not disturb the next counter read,
-    // which goes to a counter with another value
+    // which goes to a counter with another value. Each ERROR follows eight
+    // idle cycles, so that the crossing has finished the last read and would
+    // still be busy with a fetch started by the ERROR.
     for (int t = 0; t < THREADS; t++)
       for (int k = 0; k < COUNTER_KINDS; k++) begin
         int other;
         other = (k + 1) % COUNTER_KINDS;
         if (bench.model.count[t][k] == bench.model.count[t][other])
           continue;
-        bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * k), 0, 1, 0, 0, 0, 3'(k % 2));
+        bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * k), 0, 1, 0, 0, 0, 3'(k % 2), 0, 8);
         bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * other), 0, 0, 0, 0, 0, 3'd2, 64);
-        bench.ahb_push(0, 12'h041 + 12'(16 * t + 4 * k), 0, 1);
+        bench.ahb_push(0, 12'h041 + 12'(16 * t + 4 * k), 0, 1, 0, 0, 0, 3'd2, 0, 8);
         bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * other), 0, 0, 0, 0, 0, 3'd2, 64);
-        bench.ahb_push(1, 12'h040 + 12'(16 * t + 4 * k), 32'h0, 1);
+        bench.ahb_push(1, 12'h040 + 12'(16 * t + 4 * k), 32'h0, 1, 0, 0, 0, 3'd2, 0, 8);
         bench.ahb_push(0, 12'h040 + 12'(16 * t + 4 * other), 0, 0, 0, 0, 0, 3'd2, 64);
       end
     while (!bench.ahb_idle())
