@@ -185,6 +185,14 @@ each of these cases:
 * it is a store and no CAM entry is free after any allocation by lane 0;
 * it is lane 1 and lane 0 is held.
 
+Issue learns of a hold two cycles after the drain and has sent two more
+cycles of the thread by then. Every lane of the thread transferred in
+the two cycles after a drain with a held lane is therefore held too,
+whatever it would have been, so that nothing younger enters the slice
+ahead of the held instruction. Issue sends the held instruction again
+from the cycle after it sees the hold (cycle D+3) or later. A hold that
+comes only from this rule does not extend it.
+
 A lane that does not want to be deferred executes, unless lane 0 is held,
 in which case lane 1 is held too. The verdict bits for a lane that was
 not valid are zero.
@@ -232,7 +240,9 @@ Bits        Entry kind   Field
 =========== ============ ================================================
 
 A store's address is known when its ``src0`` was not poisoned, and its
-data is known when its ``src1`` was valid and not poisoned.
+data is known when its ``src1`` was valid and not poisoned. A load or
+store has one address register, ``src0``, and never sets ``src2_valid``
+together with ``mem_base``.
 
 4. Replay interface
 ===================
@@ -278,8 +288,8 @@ The entry stays in its place and becomes an unfilled root with the new
 miss ID, and the walk of the thread restarts there when the fill is
 written. Issue discards every entry of the thread younger than that
 position that transferred up to and including cycle N+1, where N is the
-cycle of ``replay_miss_valid``. The new miss ID must be one whose
-previous root has been presented on the replay lanes, because only then
+cycle of ``replay_miss_valid``. The new miss ID must be one whose most
+recent root has been presented on the replay lanes, because only then
 is its miss table entry sure to be free. From cycle N+2 on, the unit presents no
 entry of that thread until the new fill has been written. The poison of
 the discarded entries' registers is kept, because they have not retired.
@@ -312,7 +322,12 @@ replayed load that misses again may be waiting for an older store that
 is itself blocked behind roots, and without a free ID it could not be
 reported, so no miss could complete.
 
-The LSU sends a root's fill only after the root's own store check has
+An executing load takes its data from a cache read made in or after the
+cycle in which its check transfers, so that no store can complete
+between the read and the check.
+
+A fill transfers only after its root's verdict, which the root's check
+needs for its age. The LSU sends a root's fill only after the root's own store check has
 answered with neither hit nor fwd, since a load that hits a deferred
 store is retried and does not become a root. Because the queue is
 shared, a fill whose root is never sent stops the fills behind it, so a
