@@ -6,12 +6,28 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $flow_out/cts.odb
 set ::clock_tree_built 1
-read_constraints
 set reports $flow_out/reports
 
-set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# ----------------------------------------------------------------------------
+# Hold in shift mode
+# ----------------------------------------------------------------------------
+
+# The reset pins are timed against the clocks in shift mode, while in
+# functional mode they have no hold check, so hold is repaired with the
+# shift constraints alone first. The functional constraints then replace
+# every one of them that matters, since both modes set the same ports,
+# clocks and cases.
+read_constraints $::env(SHIFT_SDC)
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------------
 # Global routing and repair

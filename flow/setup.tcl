@@ -31,9 +31,9 @@ foreach {corner kit_corner} [list slow $slow_corner fast $fast_corner] {
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
     global platform dont_use_cells
-    read_sdc $::env(FUNC_SDC)
+    read_sdc [expr {$sdc eq "" ? $::env(FUNC_SDC) : $sdc}]
     source $platform/setRC.tcl
     set_dont_use $dont_use_cells
 }

@@ -7,10 +7,11 @@ include tools/pnr.mk
 # The netlist path is that of the synthesis target
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FUNC_SDC      ?= constraints/func.sdc
+SHIFT_SDC     ?= constraints/shift.sdc
 FLOW_OUT      ?= $(BUILD)/flow
 FLOW_THREADS  ?= $(PNR_THREADS)
 
-export SYNTH_NETLIST FUNC_SDC FLOW_OUT FLOW_THREADS
+export SYNTH_NETLIST FUNC_SDC SHIFT_SDC FLOW_OUT FLOW_THREADS
 
 FLOW_COMMON := flow/setup.tcl flow/$(DESIGN).cfg.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
 
@@ -94,8 +95,6 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb $(FLOW_OUT)/asap7.lyt
 
 # Insertion delay and skew over the flops and SRAM clock pins, each mode
 # in a session of its own
-SHIFT_SDC ?= constraints/shift.sdc
-
 .PHONY: clock-report
 clock-report: $(FLOW_OUT)/final.odb
 	CLOCK_MODE=func CLOCK_SDC=$(FUNC_SDC) \

@@ -25,4 +25,6 @@ synth_first         0460b341   synthesis, 64 entries -25.9      -31.0       not 
 place_first         2161bb8a   placement             +77.7      0           not timed  0          n/a    10,001      71,714
 route_first         7879c3fc   clock tree            +53.0      0           +10.0      n/a        n/a    10,304      73,826
 route_first         8c74685d   routing               +42.1      0           +9.7       0          0      10,467      75,159
+flow_store32        9a057e5a   placement, 32 entries +36.2      0           not timed  0          n/a    9,640       70,283
+flow_store32        8ae92fc1   routing, 32 entries   +113.4     0           +4.0       0          0      10,135      74,903
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========

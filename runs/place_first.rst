@@ -9,7 +9,7 @@ First Placement
 1. Run
 ======
 
-The netlist of the synthesis target at the current RTL (64,211 cells,
+The netlist of the synthesis target at the RTL of the time (64,211 cells,
 10,898 flops, 18 SRAMs, 13,501 um2 with the SRAMs) was taken through
 ``make floorplan place check-floorplan`` with four threads. The
 floorplan stage took 3 s and the placement stage about one minute, of

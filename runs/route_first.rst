@@ -130,7 +130,11 @@ one below it. The solver joins them through the rest of the pin.
 =========
 
 The GDS merge left the two register files as empty cells, since they
-have no layout, and found no other empty or orphan cell. The check of
+have no layout, and found no other empty or orphan cell. On a trial
+configuration of the sign-off command the placement, grid, routing and
+DRC checks passed on the final layout. The routing check took 14
+minutes, and the DRC deck ran on 59 of the 294 windows of the die in 27
+minutes, with no marker in a rule that stock blocks keep. The check of
 the floorplan passed 12 items on the floorplan and 15 on the placed
 design, and failed on every fault of its bad case.
 
@@ -140,5 +144,6 @@ design, and failed on every fault of its bad case.
 * The SRAM clock pins are not at the early side of the skew window.
 * The shift-mode clock report equals the functional one, because the
   tree is the same. Timing in shift mode was not run.
-* Power on the bench's workload, LVS and the full timing checks of the
-  sign-off command were not run on this layout.
+* Power on the bench's workload, static drop, LVS and the timing checks
+  of the sign-off command were not run on this layout, and the DRC deck
+  saw a fifth of the die.
