@@ -657,8 +657,12 @@ cell density outside the macros                 42%
 ----------------------
 
 The 16 slice macros stand in four columns on the east side, one column
-for each thread bank, pins facing west (R0). A 12 um channel west of
-each column takes the macros' pins and their wiring. The two store SRAMs
+for each thread bank, pins facing west (R0). A channel west of each
+column takes the macros' pins and their wiring. The columns step by
+20.304 um, a multiple of 0.144 um (the common period of the M2 to M5
+tracks), which leaves 11.944 um channels. Columns off that period put
+the router's vias on the SRAM pins against the macros' own supply
+stripes. The two store SRAMs
 sit at the south-east, below the columns, with pins facing west toward
 the CAM. The north band holds the register block and the root clock
 gates beside the ``core_clk`` pin, and the south band the store check.
@@ -673,8 +677,9 @@ straps. If the thread select of the read data sits west of the columns,
 the read data of the three eastern banks (768 bits) and the write data
 (256 bits) cross it, which fills about 60% of the remaining tracks.
 Selecting each bank's read data on its way west, in the channels, brings
-this below about 35%. The congestion report of the first placement is
-checked against these figures.
+this below about 35%. In the routed block about 69% of those tracks are
+taken (First Placement, section 4, in the runs), so the read select
+still sits west of the columns, and the routing is clean.
 
 7.3 Pins
 --------
@@ -699,9 +704,11 @@ tracks for 361 pins, so pins can be spread at eight tracks or more.
 =============
 
 M1 to M7 carry signals and M8 and M9 carry power. The grid has M1 and M2
-rails, M5 and M6 straps, and M8 and M9 straps, with the block's VDD and
-VSS pins on the M9 straps. Each macro's M4 supply stripes are tied to M5
-straps over the macro.
+rails, M5 and M6 straps, M7 straps (0.544 um wide, 10.8 um apart) and M8
+and M9 straps (10.8 um and 21.6 um apart), with the block's VDD and VSS
+pins on the M9 straps. M6 reaches M8 through the M7 straps, because a
+via stack straight from M6 to M8 breaks the M6 width rule. Each macro's
+M4 supply stripes are tied to M5 straps over the macro, 1.08 um apart.
 
 The static drop is held to 3% of 0.63 V, 18.9 mV, on each of VDD and
 VSS. Each SRAM is taken at 3 mW, or 4.76 mA, and a column of four draws
@@ -723,7 +730,9 @@ M1 and M2 rails between M5 straps (5.4 um)      0.4 uA per um          < 0.1 mV
 Total at a column                                                      6 mV
 =============================================== ====================== =========
 
-The estimate leaves about two thirds of the budget as margin, for the
+The routed block drops 2.30% (14.5 mV) in the sign-off analysis, with
+the M5 straps over the macros 1.08 um apart, which halved the drop on
+VSS against a pitch of 2.16 um. The estimate leaves about two thirds of the budget as margin, for the
 via arrays and the spread of current that a line model leaves out. The
 final pitches are set by the flow, and the drop analysis of the routed
 block decides them. Since the SRAM power is an assumption, the drop

@@ -5,6 +5,7 @@
 include tools/sim.mk
 
 SIGNOFF_OUT     ?= $(BUILD)/sigscripts
+SIGNOFF_ARGS    ?=
 BENCH_TOP       := $(DESIGN)_tb
 
 # The kit's RVT cell models are read in place, storage cells first since
@@ -46,7 +47,7 @@ signoff:
 	    echo "FAIL layout: synthesis to GDS"; failed=1; \
 	fi; \
 	echo "== signoff run $(SIGNOFF)"; \
-	signoff run $(SIGNOFF) > $(BUILD)/signoff.log 2>&1; status=$$?; \
+	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff.log | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]; then \
 	    echo "PASS signoff: $$verdict"; \
