@@ -402,6 +402,10 @@ module dq_capture
         else $error("drain lane 1 valid without lane 0");
       assert (replay_retire_valid[0] || !replay_retire_valid[1])
         else $error("retire bit 1 without bit 0");
+      assert (!lane_valid[0] || !lane_tag0.mem_base || !lane_tag0.src2_valid)
+        else $error("lane 0 memory access with a second address register");
+      assert (!lane_valid[1] || !lane_tag1.mem_base || !lane_tag1.src2_valid)
+        else $error("lane 1 memory access with a second address register");
       assert (!v4_lane[1] || !v4_lane[0] || (v4_pos[1] == v4_pos[0] + 9'd1))
         else $error("deferred pair not at adjacent positions");
       for (int t = 0; t < THREADS; t++) begin

@@ -5,6 +5,7 @@
 module dq_tracker
   import dq_pkg::*;
 (
+  input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              verdict_clk,
   input  logic [THREADS-1:0]                thread_clk,
@@ -33,6 +34,12 @@ module dq_tracker
 );
 
   logic [THREADS-1:0][REGS-1:0]  poison_q;
+
+  logic [1:0]           decided_defer;
+  logic [1:0]           decided_hold;
+  logic [THREADS-1:0]   held_last;
+  logic [THREADS-1:0]   held_before;
+  logic                 shadow;
 
   logic [REGS-1:0]      poison_now;
   logic [MISS_IDS-1:0]  miss_now;
@@ -89,8 +96,10 @@ module dq_tracker
                   | (lane_tag0.root & (miss_now[lane_tag0.miss] | ~space_one))
                   | (lane_tag0.store & ~cam_free_one);
 
-  assign defer[0] = lane_valid[0] & want0 & ~blocked0;
-  assign hold[0]  = lane_valid[0] & want0 & blocked0;
+  assign decided_defer[0] = lane_valid[0] & want0 & ~blocked0;
+  assign decided_hold[0]  = lane_valid[0] & want0 & blocked0;
+  assign defer[0]         = decided_defer[0] & ~shadow;
+  assign hold[0]          = lane_valid[0] & (decided_hold[0] | shadow);
 
   // ==========================================================================
   // Lane 1
@@ -141,8 +150,33 @@ module dq_tracker
   assign want1     = defer[0] ? want1_case[1] : want1_case[0];
   assign blocked1  = defer[0] ? blocked1_case[1] : blocked1_case[0];
 
-  assign defer[1] = lane_valid[1] & ~hold[0] & want1 & ~blocked1;
-  assign hold[1]  = lane_valid[1] & (hold[0] | (want1 & blocked1));
+  assign decided_defer[1] = lane_valid[1] & ~decided_hold[0] & want1 & ~blocked1;
+  assign decided_hold[1]  = lane_valid[1] & (decided_hold[0] | (want1 & blocked1));
+  assign defer[1]         = decided_defer[1] & ~shadow;
+  assign hold[1]          = lane_valid[1] & (decided_hold[1] | shadow);
+
+  // ==========================================================================
+  // Hold shadow
+  // ==========================================================================
+
+  // Issue sees a hold two cycles after its drain and has sent two more
+  // cycles of the thread by then. Those younger lanes are held as well, so
+  // that nothing behind a held instruction enters the slice before it. A
+  // hold in the shadow does not extend it, or the resent instruction would
+  // be held again.
+  assign shadow = held_last[lane_thread] | held_before[lane_thread];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_last   <= '0;
+      held_before <= '0;
+    end else begin
+      held_before <= held_last;
+      for (int t = 0; t < THREADS; t++) begin
+        held_last[t] <= (|decided_hold) & (lane_thread == 2'(t));
+      end
+    end
+  end
 
   assign poison = {poisoned1 & {3{lane_valid[1]}}, poisoned0 & {3{lane_valid[0]}}};
 

@@ -433,6 +433,7 @@ module wakefield_dq
   // ==========================================================================
 
   dq_tracker u_tracker (
+    .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .verdict_clk        (verdict_clk),
     .thread_clk         (tracker_clk),
