@@ -112,9 +112,9 @@ model``.
        finds no slice, and fills for held roots fill the fill queue and
        block the fills that would free the bank.
      - serious
-     - A fill waits in the fill queue until its root is decided. Each
-       bank keeps eight positions for roots, so a root is not held for
-       space.
+     - Each bank keeps eight positions for roots, so a root is not held
+       for space. A fill is sent only after its root's verdict, and it
+       waits in the fill queue until the root's entry is written.
      - ``+test=full`` (fill returning before its root drains, with a
        full bank)
    * - R10
@@ -235,3 +235,11 @@ the pin layers of each edge, the time to cancel a handshake across a
 reset and the longest clock wire were recomputed and found consistent.
 Their derivations are given in the Wakefield-DQ Specification, sections
 6.2, 7 and 9.
+
+The protocol models found eleven cases in which the revised interface
+still broke register or memory order or deadlocked (CE1 to CE11 of the
+Wakefield-DQ Protocol Models). Each led to a rule that the
+Wakefield-DQ Interface now states, among them the hold of the two cycles
+after a held drain, a fill only after its root's verdict and one miss ID
+kept for replay misses, and each has its bench case in the Wakefield-DQ
+Verification document.
