@@ -23,9 +23,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Bench, design and lock, with mutants once the bench passes
+# Bench, design and lock, with mutants and, from RTL freeze on, coverage
 ci-function:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 # The flow through global and detailed placement, with its own checks
 ci-place:
