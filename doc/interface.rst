@@ -190,8 +190,9 @@ cycles of the thread by then. Every lane of the thread transferred in
 the two cycles after a drain with a held lane is therefore held too,
 whatever it would have been, so that nothing younger enters the slice
 ahead of the held instruction. Issue sends the held instruction again
-from the cycle after it sees the hold (cycle D+3) or later. A hold that
-comes only from this rule does not extend it.
+from the cycle after it sees the hold (cycle D+3) or later. A drain
+inside the two cycles does not extend them, however its lanes would have
+been decided, because issue has cancelled it.
 
 A lane that does not want to be deferred executes, unless lane 0 is held,
 in which case lane 1 is held too. The verdict bits for a lane that was

@@ -41,10 +41,14 @@ own Verilog model in the PDK.
 ===========================
 
 Issue sends the instructions of a deferring thread, two a cycle, and
-forms each deferred entry in D+3 from the poison bits of its verdict. A
-pair that the unit might hold (two ready sources, a root, a bank or store
-check close to full) stops younger sends of its thread until its verdict
-is seen, and held lanes are sent again first. Issue keeps its own count
+forms each deferred entry in D+3 from the poison bits of its verdict. It
+does not wait for the verdict of a pair that the unit might hold. When it
+sees a hold for a lane sent in cycle D, it counts every lane of that
+thread sent in D+1 and D+2 as cancelled and expects them back held. From
+D+3 on it sends the held lane again, followed by the cancelled lanes and
+the rest of the thread in program order. After a pair that is sent again
+it sends nothing more of the thread until that pair's verdict is seen,
+for the reason given in section 7. Issue keeps its own count
 of deferred entries that have not retired, accepts replayed pairs,
 retires them in order (stores included) and reports replay misses of the
 oldest entry. It discards the younger entries of that thread that
@@ -55,10 +59,14 @@ the reset cases it may still send in the cycles between the fall of
 it took.
 
 The LSU gives each root a miss ID and checks the root's load before it
-returns the fill, as the interface requires. It checks executed loads
-with the age of their verdict and replayed loads with their position,
-and retries a load whose check hits. It keeps one miss ID whose last
-root has been presented, so that a replay miss can always take one.
+returns the fill, as the interface requires. The check is made with the
+age from the root's verdict, and it is repeated until it answers with
+neither hit nor fwd. A fill that a case has ready earlier is kept until
+that verdict. The LSU checks executed loads with the age of their verdict
+and replayed loads with their position, and retries a load whose check
+hits. It keeps one miss ID whose last root has been presented, so that a
+replay miss can always take one, and gives a root an ID whose fill went
+out in the last twelve cycles only when no other is free.
 
 The AHB-Lite master issues single and back-to-back transfers, IDLE and
 BUSY cycles and SEQ transfers, and checks the response of each.
@@ -75,6 +83,9 @@ Port group          Checked
 Verdict             ``drain_verdict_valid``, defer and hold exactly in D+2,
                     poison and age of every sent lane, and nothing when no
                     lane transferred
+Hold shadow         every lane that issue cancelled after a hold comes back
+                    held, checked by issue as well as by the model
+Fill order          the LSU never presents a fill before its root's verdict
 Entry               content returned on replay as sent, a root's bits 63:0
                     replaced by its fill, tag bit 9 on roots only
 Replay order        each thread from its oldest unsent position, lane 1
@@ -110,22 +121,24 @@ run is given ``+store_entries=0``.
 =======
 
 The runs are given below with the core cycles that each simulates.
-Together they take under 2 s in the sign-off simulator, builds left out,
-and about 11 s in the project simulator with its compiles.
+Together they take about 2 s in the sign-off simulator, builds left out,
+and about 10 s in the project simulator with a warm build cache.
 
 =============================== ====== =========================================================
 Run                             Cycles Content
 =============================== ====== =========================================================
-``+test=workload``              6,800  misses on all four threads, dependents of two misses
+``+test=workload``              7,100  misses on all four threads, dependents of two misses
                                        interleaved, independents, two lanes a cycle, fills and
-                                       two reinserts a cycle, counters read during the window
+                                       two reinserts a cycle, counters read during the window,
+                                       then a held lane on every thread with lanes behind it
 ``+test=idle``                  2,700  one slice a thread, then all threads running with
                                        nothing deferred for the power window
 ``+test=fill_latency``          700    root at the walk start of each thread with no other walk,
                                        dependents sent between a fill and its replay, a miss ID
                                        reused at once behind a filled root
-``+test=decision``              600    pair rules, write after write, holds, stores, accumulator
-                                       loop, write after read, retire and decision in one cycle
+``+test=decision``              700    pair rules, write after write, holds, stores, accumulator
+                                       loop, write after read, retire and decision in one cycle,
+                                       the hold shadow on a full store check
 ``+test=stores``                1,400  store order across a miss, masks, ``x += y``, retry until
                                        retire, store pairs until the write queue fills,
                                        forwarding from the queue and from the SRAM, youngest
@@ -135,22 +148,23 @@ Run                             Cycles Content
 ``+test=full``                  1,400  full store check shared by two threads, full bank with a
                                        walk in progress, roots in the last eight positions, a
                                        fill before its held root, interleaved slices
-``+test=replay_miss``           2,000  pointer chase with repeated replay misses, a replay miss
-                                       that reuses the ID of the root just presented, replay
-                                       misses with ``replay_ready`` falling on every thread
-``+test=reset_core``            8,100  core reset in mid-traffic, registers read during it,
+``+test=replay_miss``           2,300  pointer chase with repeated replay misses, a replay miss
+                                       that reuses the ID of the root just presented, a replay
+                                       miss while every other ID waits on a forwarding store,
+                                       replay misses with ``replay_ready`` falling on every thread
+``+test=reset_core``            8,300  core reset in mid-traffic, registers read during it,
                                        accesses in the first cycle after it, a reset with
                                        verdicts in flight and quiet inputs, a core reset in
                                        each cycle of a counter read, and a core reset that
                                        lands in each cycle from D+1 to D+5 of a deferred lane
-``+test=reset_fabric``          1,200  fabric reset during a counter read and during a
+``+test=reset_fabric``          1,100  fabric reset during a counter read and during a
                                        configuration copy, first access after it, a write
                                        during it
 ``+test=reset_both``            1,600  both resets together and overlapping in either order
-``+test=ahb``                   4,600  registers, ERROR cases with a counter read behind each,
+``+test=ahb``                   4,800  registers, ERROR cases with a counter read behind each,
                                        wait states, back-to-back transfers, thread enables,
                                        every counter, yield counts of 255, 254, 3 and 0
-``+test=random +seed=5``        9,100  random mix of all of the above with the yield count
+``+test=random +seed=5``        9,400  random mix of all of the above with the yield count
                                        from 0 to 16 and threads disabled while idle
 =============================== ====== =========================================================
 
@@ -213,7 +227,8 @@ R7     ``stores``                ``x += y`` with ``y`` missing: the load of ``x`
                                  hit its own younger store
 R8     ``stores``                a load hits a deferred store, retries, and completes once
                                  the store retires
-R9     ``full``                  fill returns while its root is held by a full bank
+R9     ``full``                  fill ready while its root is held by a full bank, kept by
+                                 the LSU until the root's verdict
 R10    ``stores``                twenty stores in pairs: ``drain_ready`` falls for all
                                  threads, forwarding from the queue and the SRAM
 R11    ``reset_core``            core reset in each cycle of a counter read ends with ERROR
@@ -231,10 +246,12 @@ S4     ``stores``                a load between the replay of a store and its re
 S5     ``fill_latency``          filled root at position 5, its miss ID reused for a later
                                  root: each root replays with its own fill data
 S6     ``decision``, ``stores``  store with base and data ready is deferred with its address
-CE1    ``random``, ``stores``    a root's fill only after its own check answers with neither
-                                 hit nor fwd, the check retried while an older store hits
-CE2    ``full``, ``reset_core``  a fill that arrives before its root is decided waits and
-                                 is merged into that root
+CE1    ``random``, ``stores``,   a root's fill only after its own check answers with neither
+       ``replay_miss``           hit nor fwd, the check retried while an older store hits or
+                                 forwards
+CE2    ``full``, ``reset_core``  the interface no longer allows the trace, because a fill
+                                 follows its root's check and so its verdict; a fill sent
+                                 as early as that allows is merged into its root
 CE3    ``fill_latency``,         a miss ID reused as soon as its fill transferred, the new
        ``decision``              root held while the old entry is in use
 CE4    ``stores``, ``random``    replayed entries retire only after every older load of
@@ -242,11 +259,20 @@ CE4    ``stores``, ``random``    replayed entries retire only after every older 
 CE5    ``stores``                a check after a store retires no longer sees it
 CE6    ``replay_miss``           a replay miss takes only an ID whose last root has been
                                  presented
-CE7    ``decision``              issue sends nothing younger of a thread while a pair that
-                                 may be held waits for its verdict
+CE7    ``decision``, ``random``, a store held on a full store check while a retire frees an
+       ``full``, ``workload``    entry in the same cycle: the younger store sent in D+1 and
+                                 the lane sent in D+2 are held, and the held store sent
+                                 again in D+3 is deferred; the other runs send into the
+                                 shadow of every hold
 CE8    ``decision``              a decision in the cycle of a retire keeps the source poisoned
 CE9    ``replay_miss``           a replay miss removes its thread's pair while
                                  ``replay_ready`` is low
+CE10   ``full``, every run       a root held by a full bank whose fill is ready; the LSU
+                                 keeps the fill until the verdict, and no run presents a fill
+                                 before its root's verdict
+CE11   ``replay_miss``           a replayed load misses while the seven other miss IDs of
+                                 its thread are held by roots whose checks forward from an
+                                 older store; it takes the kept ID and the thread drains
 ====== ========================= =============================================================
 
 7. Readings of the interface
@@ -265,7 +291,26 @@ fabric reset                        ``ahb_hreadyout`` high and OKAY from the thi
 replayed counter                    any value between the entries kept by issue and all
                                     transfers, discarded ones included
 store-check size                    32 entries, the value that the design now uses
+own hold of a lane in the shadow    does not matter, since a drain inside the shadow never
+                                    extends it
+root's verdict for its fill         the verdict that defers the root, or the replay miss that
+                                    makes a replayed load a root
 =================================== ==============================================================
+
+An earlier form of the hold shadow let a cancelled lane of D+1 or D+2
+that its own rules held cast a new shadow over the lane sent again in
+D+3. That lane's hold then cast none, and a younger lane sent in D+4
+entered the slice ahead of it. An issue that keeps sending two lanes a
+cycle met this in three of twelve random seeds (2, 9 and 42). A drain
+inside the shadow now never extends it, and issue sends freely after
+the lane that it sends again.
+
+Of 60 seeds of ``+test=random``, two fail in the current bench and are
+listed as misses. Seed 10 reports a thread that gave way four entries
+early while it could still send, and seed 58 a root not presented within
+seven cycles of its fill. Whether the bench's conditions for these two
+checks are too loose or the design is at fault has not been settled.
+The runs that the sign-off command makes use seed 5, which passes.
 
 8. Mutants
 ==========

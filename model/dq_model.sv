@@ -181,6 +181,11 @@ package dq_model_pkg;
     // Entries due three cycles after their drain
     entry_due_t  entry_due [longint][$];
 
+    // Last drain of each thread with a lane held by the decision rules, and
+    // the last one where that depends on an unknown
+    longint      held_sure  [THREADS];
+    longint      held_maybe [THREADS];
+
     // Counters, with replays split by whether issue kept them
     longint unsigned count      [THREADS][COUNTER_KINDS];
     longint unsigned count_kept [THREADS];
@@ -213,6 +218,8 @@ package dq_model_pkg;
         discard_cycle[t] = 0;
         discard_walk[t]  = 0;
         capture_cycle[t] = -100;
+        held_sure[t]     = -100;
+        held_maybe[t]    = -100;
         for (int m = 0; m < MISS_IDS; m++)
           miss_table[t][m] = '{state: MISS_FREE, pos: 0, bind_cycle: 0, busy: 0};
         for (int k = 0; k < COUNTER_KINDS; k++)
@@ -264,10 +271,13 @@ package dq_model_pkg;
     // Drain decision
     // ------------------------------------------------------------------------
 
-    // One verdict for one reading of the unknowns: the CAM size, and for each
-    // lane whether a pending fill release counts as done.
+    // One verdict for one reading of the unknowns: the CAM size, for each
+    // lane whether a pending fill release counts as done, and whether the
+    // drain falls in the hold shadow. The holds that the rules give without
+    // the shadow are returned in own_hold.
     function verdict_t decide(int t, bit [1:0] valid, drain_tag_t tag [2],
-                              int cam_size, bit [1:0] released, longint cycle);
+                              int cam_size, bit [1:0] released, bit shadow, longint cycle,
+                              output bit [1:0] own_hold);
       verdict_t   verdict;
       bit [8:0]   next_pos;
       int         free_after;
@@ -277,6 +287,7 @@ package dq_model_pkg;
       drain_tag_t lane0_tag;
 
       verdict        = '0;
+      own_hold       = '0;
       next_pos       = tail[t];
       free_after     = free_count(t);
       cam_after      = cam_used;
@@ -341,7 +352,8 @@ package dq_model_pkg;
           hold = 1;
 
         verdict.poison[lane*3 +: 3] = src_poisoned;
-        if (hold) begin
+        own_hold[lane] = hold;
+        if (hold || shadow) begin
           verdict.hold[lane] = 1;
           verdict.age[lane*9 +: 9] = next_pos;
         end else if (wants) begin
@@ -355,9 +367,11 @@ package dq_model_pkg;
           verdict.age[lane*9 +: 9] = next_pos;
         end
 
+        // Lane 1 sees lane 0 as it was decided, and a shadow hold of lane 0
+        // does not count as a hold of its own
         if (lane == 0) begin
           lane0_deferred = verdict.defer[0];
-          lane0_held     = verdict.hold[0];
+          lane0_held     = own_hold[0];
         end
       end
       return verdict;
@@ -373,9 +387,18 @@ package dq_model_pkg;
       return stores > 0 && cam_lo != cam_hi && cam_used + stores > cam_lo;
     endfunction
 
+    // Hold shadow of a drain in this cycle: 0 none, 1 certain, 2 either
+    function int shadow_state(int t, longint cycle);
+      if (cycle - held_sure[t] == 1 || cycle - held_sure[t] == 2)
+        return 1;
+      if (cycle - held_maybe[t] == 1 || cycle - held_maybe[t] == 2)
+        return 2;
+      return 0;
+    endfunction
+
     // Every reading of the unknowns that gives the verdict seen. Returns the
-    // number of readings that match, narrows the CAM size and settles fill
-    // releases that the verdict proves.
+    // number of readings that match, narrows the CAM size, settles fill
+    // releases that the verdict proves and records the drain's own holds.
     function int match_verdict(int t, bit [1:0] valid, drain_tag_t tag [2],
                                verdict_t seen, longint cycle, output verdict_t expected);
       int       found;
@@ -385,6 +408,10 @@ package dq_model_pkg;
       int       match_hi;
       bit [1:0] release_seen;
       bit [1:0] uncertain;
+      bit [1:0] own_hold;
+      int       shadow_now;
+      bit       some_held;
+      bit       some_clear;
 
       found        = 0;
       match_lo     = CAM_MAX + 1;
@@ -394,19 +421,36 @@ package dq_model_pkg;
       for (int lane = 0; lane < 2; lane++)
         uncertain[lane] = valid[lane] && tag[lane].root && miss_uncertain(t, tag[lane].miss, cycle);
 
-      size_lo = cam_lo;
-      size_hi = cam_matters(valid, tag) ? cam_hi : cam_lo;
-      expected = decide(t, valid, tag, cam_lo, 2'b00, cycle);
+      size_lo    = cam_lo;
+      size_hi    = cam_matters(valid, tag) ? cam_hi : cam_lo;
+      shadow_now = shadow_state(t, cycle);
+      some_held  = 0;
+      some_clear = 0;
+      expected   = decide(t, valid, tag, cam_lo, 2'b00, shadow_now == 1, cycle, own_hold);
+      if (own_hold != 0 && shadow_now != 1)
+        some_held = 1;
+      else
+        some_clear = 1;
 
-      for (int size = size_lo; size <= size_hi; size++)
-        for (int r = 0; r < 4; r++) begin
-          verdict_t v;
-          if ((2'(r) & ~uncertain) != 0)
-            continue;
-          v = decide(t, valid, tag, size, 2'(r), cycle);
-          if (v == seen) begin
+      for (int shadow = 0; shadow < 2; shadow++)
+        for (int size = size_lo; size <= size_hi; size++)
+          for (int r = 0; r < 4; r++) begin
+            verdict_t v;
+            if ((2'(r) & ~uncertain) != 0 || (shadow_now != 2 && shadow != shadow_now))
+              continue;
+            v = decide(t, valid, tag, size, 2'(r), shadow[0], cycle, own_hold);
+            if (v != seen)
+              continue;
+            if (found == 0) begin
+              some_held  = 0;
+              some_clear = 0;
+            end
             found++;
             expected = v;
+            if (own_hold != 0 && !shadow[0])
+              some_held = 1;
+            else
+              some_clear = 1;
             if (size < match_lo)
               match_lo = size;
             if (size > match_hi)
@@ -415,7 +459,6 @@ package dq_model_pkg;
               if (r[lane] && v.defer[lane])
                 release_seen[lane] = 1;
           end
-        end
 
       if (found > 0 && size_hi != size_lo) begin
         cam_lo = match_lo;
@@ -424,6 +467,12 @@ package dq_model_pkg;
       for (int lane = 0; lane < 2; lane++)
         if (release_seen[lane])
           miss_table[t][tag[lane].miss].state = MISS_FREE;
+
+      // A drain inside the shadow does not extend it, whatever held it
+      if (some_held && !some_clear)
+        held_sure[t] = cycle;
+      else if (some_held)
+        held_maybe[t] = cycle;
       return found;
     endfunction
 

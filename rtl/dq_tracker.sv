@@ -162,8 +162,8 @@ module dq_tracker
   // Issue sees a hold two cycles after its drain and has sent two more
   // cycles of the thread by then. Those younger lanes are held as well, so
   // that nothing behind a held instruction enters the slice before it. A
-  // hold in the shadow does not extend it, or the resent instruction would
-  // be held again.
+  // drain inside the shadow does not extend it, whatever held it, because
+  // issue cancels it anyway and resends the held instruction at D+3.
   assign shadow = held_last[lane_thread] | held_before[lane_thread];
 
   always_ff @(posedge clk) begin
@@ -173,7 +173,7 @@ module dq_tracker
     end else begin
       held_before <= held_last;
       for (int t = 0; t < THREADS; t++) begin
-        held_last[t] <= (|decided_hold) & (lane_thread == 2'(t));
+        held_last[t] <= (|decided_hold) & ~shadow & (lane_thread == 2'(t));
       end
     end
   end

@@ -90,6 +90,7 @@ package dq_bench_pkg;
     bit         miss_assigned;
     int         name;
     int         expect_first;
+    int         expect_later;
     bit         seen_verdict;
     int         replay_misses;
     int         fill_delay;
@@ -105,6 +106,7 @@ package dq_bench_pkg;
     longint  cycle;
     int      thread;
     int      lanes;
+    bit      cancelled;
     instr_t  lane [2];
   } inflight_t;
 
@@ -309,7 +311,12 @@ package dq_bench_pkg;
 
     instr_t    stream      [THREADS][$];
     inflight_t inflight     [$];
-    longint    verdict_wait [THREADS];
+    instr_t    held_back    [THREADS][$];
+    longint    held_cycle   [THREADS];
+    bit        resending    [THREADS];
+    longint    send_cycles  [int][$];
+    bit        cancelled_names [int];
+    longint    last_retire_cycle [THREADS];
     entry_out_t entry_queue [$];
     int        deferred_live [THREADS];
     int        stores_live   [THREADS];
@@ -323,6 +330,7 @@ package dq_bench_pkg;
     longint    drained_lanes;
     longint    deferred_lanes;
     longint    held_lanes;
+    longint    shadow_lanes;
 
     // ------------------------------------------------------------------------
     // Replay side of issue
@@ -339,6 +347,8 @@ package dq_bench_pkg;
     // ------------------------------------------------------------------------
 
     bit        miss_busy    [THREADS][MISS_IDS];
+    bit        root_decided [THREADS][MISS_IDS];
+    longint    miss_freed   [THREADS][MISS_IDS];
     bit        root_shown   [THREADS][MISS_IDS];
     int        root_owner   [THREADS][MISS_IDS];
     root_info_t root_info   [THREADS][MISS_IDS];
@@ -460,15 +470,19 @@ package dq_bench_pkg;
     function void reset_agents();
       for (int t = 0; t < THREADS; t++) begin
         stream[t].delete();
-        verdict_wait[t]  = 0;
+        held_back[t].delete();
+        held_cycle[t]    = -1;
+        resending[t]     = 0;
         deferred_live[t] = 0;
         stores_live[t]   = 0;
         deferred_at[t].delete();
         replayed[t].delete();
         discard_until[t] = -1;
         for (int m = 0; m < MISS_IDS; m++) begin
-          miss_busy[t][m]  = 0;
-          root_shown[t][m] = 1;
+          miss_busy[t][m]    = 0;
+          root_decided[t][m] = 0;
+          miss_freed[t][m]   = -100;
+          root_shown[t][m]   = 1;
           root_owner[t][m] = 0;
           root_info[t][m]  = '{default: 0};
         end
@@ -494,6 +508,7 @@ package dq_bench_pkg;
       ins.payload      = rand128();
       ins.name         = next_name++;
       ins.expect_first = EXPECT_ANY;
+      ins.expect_later = EXPECT_ANY;
       ins.fill_delay    = -1;
       ins.defer_pos     = -1;
       ins.expect_poison = -1;
@@ -566,15 +581,6 @@ package dq_bench_pkg;
     // Issue agent
     // ========================================================================
 
-    function int countable_sources(instr_t ins);
-      int n;
-      n = 0;
-      if (ins.tag.src0_valid && !ins.tag.mem_base) n++;
-      if (ins.tag.src1_valid) n++;
-      if (ins.tag.src2_valid) n++;
-      return n;
-    endfunction
-
     function int inflight_lanes(int t);
       int n;
       n = 0;
@@ -584,36 +590,11 @@ package dq_bench_pkg;
       return n;
     endfunction
 
-    function int inflight_stores(int t);
-      int n;
-      n = 0;
-      foreach (inflight[i])
-        if (inflight[i].thread == t)
-          for (int l = 0; l < inflight[i].lanes; l++)
-            if (inflight[i].lane[l].tag.store)
-              n++;
-      return n;
-    endfunction
-
-    // A lane that the unit might hold stops younger sends until its verdict
-    function bit risky(int t, instr_t ins);
-      int stores;
-      if (countable_sources(ins) >= 2 || ins.tag.root)
-        return 1;
-      if (deferred_live[t] + inflight_lanes(t) + 2 >= BANK_ENTRIES - ROOT_RESERVE - 1)
-        return 1;
-      stores = 0;
-      for (int u = 0; u < THREADS; u++)
-        stores += stores_live[u] + inflight_stores(u);
-      if (ins.tag.store && stores + 2 >= CAM_MIN)
-        return 1;
-      return 0;
-    endfunction
-
     // A root takes a miss ID when it first goes out
     function bit assign_miss(int t, int k);
       instr_t ins;
       int     usable;
+      int     first;
       ins = stream[t][k];
       if (!ins.tag.root || ins.miss_assigned)
         return 1;
@@ -623,23 +604,29 @@ package dq_bench_pkg;
       for (int m = 0; m < MISS_IDS; m++)
         if (!miss_busy[t][m] && root_shown[t][m])
           usable++;
-      for (int m = 0; m < MISS_IDS; m++) begin
-        int id;
-        id = (m + int'(below(MISS_IDS))) % MISS_IDS;
-        if (!miss_busy[t][id] &&
-            (!keep_replay_id || usable >= 2 || (usable == 1 && !root_shown[t][id]))) begin
-          miss_busy[t][id]  = 1;
-          ins.tag.miss      = 3'(id);
-          ins.miss_assigned = 1;
-          root_shown[t][id] = 0;
-          root_owner[t][id] = ins.name;
-          root_info[t][id]  = '{valid: 1, age: tail_seen[t], addr: ins.addr};
-          if (ins.fill_early)
-            schedule_fill(t, id, ins.fill_delay >= 0 ? ins.fill_delay : 1);
-          stream[t][k] = ins;
-          return 1;
+
+      // An ID whose fill went out in the last few cycles may still be in use
+      // in the unit, so it is taken only when no other is free
+      first = int'(below(MISS_IDS));
+      for (int pass = 0; pass < 2; pass++)
+        for (int m = 0; m < MISS_IDS; m++) begin
+          int id;
+          id = (m + first) % MISS_IDS;
+          if (pass == 0 && cycle <= miss_freed[t][id] + FILL_RELEASE_CYCLES + 4)
+            continue;
+          if (!miss_busy[t][id] &&
+              (!keep_replay_id || usable >= 2 || (usable == 1 && !root_shown[t][id]))) begin
+            miss_busy[t][id]    = 1;
+            root_decided[t][id] = 0;
+            ins.tag.miss        = 3'(id);
+            ins.miss_assigned   = 1;
+            root_shown[t][id]   = 0;
+            root_owner[t][id]   = ins.name;
+            root_info[t][id]    = '{valid: 1, age: tail_seen[t], addr: ins.addr};
+            stream[t][k] = ins;
+            return 1;
+          end
         end
-      end
       return 0;
     endfunction
 
@@ -651,7 +638,7 @@ package dq_bench_pkg;
       for (int n = 1; n <= THREADS; n++) begin
         int t;
         t = (last_thread + n) % THREADS;
-        if (stream[t].size() == 0 || cycle < verdict_wait[t] || !send_enabled[t])
+        if (stream[t].size() == 0 || !send_enabled[t])
           continue;
         if (!o.drain_ready[t]) begin
           if (chance(early_valid_percent) && chosen < 0) begin
@@ -670,7 +657,7 @@ package dq_bench_pkg;
       if (!assign_miss(chosen, 0))
         return;
 
-      pair = '{cycle: cycle, thread: chosen, lanes: 1, lane: '{default: blank()}};
+      pair = '{cycle: cycle, thread: chosen, lanes: 1, cancelled: 0, lane: '{default: blank()}};
       pair.lane[0] = stream[chosen].pop_front();
       if (stream[chosen].size() > 0 && !pair.lane[0].single && !stream[chosen][0].single &&
           chance(pair_percent) && assign_miss(chosen, 0)) begin
@@ -683,8 +670,11 @@ package dq_bench_pkg;
       i.drain_tag[0] = pair.lane[0].tag;
       if (pair.lanes == 2)
         i.drain_tag[1] = pair.lane[1].tag;
-      if (risky(chosen, pair.lane[0]) || (pair.lanes == 2 && risky(chosen, pair.lane[1])))
-        verdict_wait[chosen] = cycle + VERDICT_LATENCY;
+      for (int l = 0; l < pair.lanes; l++)
+        send_cycles[pair.lane[l].name].push_back(cycle);
+
+      if (resending[chosen])
+        resending[chosen] = 0;
       inflight.push_back(pair);
       last_thread = chosen;
       drained_lanes += pair.lanes;
@@ -743,6 +733,22 @@ package dq_bench_pkg;
         return;
       pair = inflight.pop_front();
 
+      // Lanes sent in the two cycles after a hold come back held, and are
+      // already queued again behind the held lane
+      if (pair.cancelled) begin
+        for (int l = 0; l < pair.lanes; l++) begin
+          if (!o.verdict_valid || !o.hold[l] || o.defer[l])
+            error($sformatf("instruction %0d thread %0d sent %0d cycles after a hold: defer %b hold %b, expected hold",
+                            pair.lane[l].name, pair.thread, pair.cycle - held_cycle[pair.thread],
+                            o.defer, o.hold));
+          record_verdict(pair.lane[l].name, EXPECT_HOLD, o.age[l*9 +: 9]);
+          cancelled_names[pair.lane[l].name] = 1;
+          held_lanes++;
+          shadow_lanes++;
+        end
+        return;
+      end
+
       for (int l = 0; l < pair.lanes; l++) begin
         instr_t   ins;
         bit [8:0] age;
@@ -756,6 +762,9 @@ package dq_bench_pkg;
         if (!ins.seen_verdict && ins.expect_first != EXPECT_ANY && ins.expect_first != kind)
           error($sformatf("instruction %0d thread %0d: verdict %s, the case expects %s",
                           ins.name, pair.thread, kind_name(kind), kind_name(ins.expect_first)));
+        if (ins.seen_verdict && ins.expect_later != EXPECT_ANY && ins.expect_later != kind)
+          error($sformatf("instruction %0d thread %0d sent again: verdict %s, the case expects %s",
+                          ins.name, pair.thread, kind_name(kind), kind_name(ins.expect_later)));
         if (!ins.seen_verdict && ins.expect_poison >= 0 && o.verdict_valid &&
             o.poison[l*3 +: 3] != ins.expect_poison[2:0])
           error($sformatf("instruction %0d thread %0d: poison %b, the case expects %b",
@@ -777,9 +786,13 @@ package dq_bench_pkg;
               stores_live[pair.thread]++;
             entry_queue.push_back('{cycle: cycle + 1, lane: l,
                                     entry: form_entry(pair.thread, ins, o.poison[l*3 +: 3])});
-            if (ins.tag.root)
-              root_info[pair.thread][ins.tag.miss] = '{valid: 1, age: age, addr: ins.addr};
-            if (ins.tag.root && fill_auto && !ins.fill_early)
+            if (ins.tag.root) begin
+              root_info[pair.thread][ins.tag.miss]    = '{valid: 1, age: age, addr: ins.addr};
+              root_decided[pair.thread][ins.tag.miss] = 1;
+            end
+            // A fill that is ready early is kept until this verdict, since
+            // the root's check needs its age
+            if (ins.tag.root && (fill_auto || ins.fill_early))
               schedule_fill(pair.thread, ins.tag.miss,
                             ins.fill_delay >= 0 ? ins.fill_delay : between(fill_min, fill_max));
           end
@@ -801,9 +814,33 @@ package dq_bench_pkg;
         endcase
       end
 
-      // Held lanes go out again first, in stream order
-      for (int b = back.size() - 1; b >= 0; b--)
-        stream[pair.thread].push_front(back[b]);
+      // Issue learns of the hold now, after this cycle's send
+      if (back.size() > 0) begin
+        held_back[pair.thread]  = back;
+        held_cycle[pair.thread] = pair.cycle;
+      end
+    endfunction
+
+    // Held lanes go out again from the next cycle, in program order with the
+    // younger lanes of the thread sent since the held drain
+    function void issue_cancel();
+      for (int t = 0; t < THREADS; t++) begin
+        instr_t again [$];
+        if (held_back[t].size() == 0)
+          continue;
+        again = held_back[t];
+        held_back[t].delete();
+        foreach (inflight[k])
+          if (inflight[k].thread == t && inflight[k].cycle > held_cycle[t] &&
+              inflight[k].cycle <= held_cycle[t] + VERDICT_LATENCY) begin
+            inflight[k].cancelled = 1;
+            for (int l = 0; l < inflight[k].lanes; l++)
+              again.push_back(inflight[k].lane[l]);
+          end
+        for (int b = again.size() - 1; b >= 0; b--)
+          stream[t].push_front(again[b]);
+        resending[t] = 1;
+      end
     endfunction
 
     function void issue_entries(ref core_in_t i);
@@ -901,9 +938,10 @@ package dq_bench_pkg;
           missed.tag.root = 1;
           missed.tag.miss = 3'(id);
           deferred_at[t][int'(replayed[t][0].pos)] = missed;
-          root_shown[t][id] = 0;
-          root_owner[t][id] = missed.name;
-          root_info[t][id]  = '{valid: 1, age: replayed[t][0].pos, addr: missed.addr};
+          root_shown[t][id]   = 0;
+          root_decided[t][id] = 1;
+          root_owner[t][id]   = missed.name;
+          root_info[t][id]    = '{valid: 1, age: replayed[t][0].pos, addr: missed.addr};
         end
         discard_until[t] = cycle + 1;
         replayed[t].delete();
@@ -935,6 +973,7 @@ package dq_bench_pkg;
           continue;
         i.retire_valid  = count == 2 ? 2'b11 : 2'b01;
         i.retire_thread = 2'(t);
+        last_retire_cycle[t] = cycle;
         for (int k = 0; k < count; k++) begin
           replayed_t r;
           r = replayed[t].pop_front();
@@ -1001,14 +1040,21 @@ package dq_bench_pkg;
     endfunction
 
     function void lsu_drive(core_out_t o, ref core_in_t i);
-      // Fill
+      // Fill, never ahead of its root's verdict
       if (fill_queue.size() > 0 && fill_queue[0].due <= cycle) begin
+        fill_req_t f;
+        f = fill_queue[0];
+        if (!root_decided[f.thread][f.miss])
+          error($sformatf("fill of thread %0d miss %0d presented before its root's verdict",
+                          f.thread, f.miss));
         i.fill_valid  = 1;
-        i.fill_thread = 2'(fill_queue[0].thread);
-        i.fill_miss   = 3'(fill_queue[0].miss);
-        i.fill_data   = fill_queue[0].data;
+        i.fill_thread = 2'(f.thread);
+        i.fill_miss   = 3'(f.miss);
+        i.fill_data   = f.data;
         if (o.fill_ready) begin
-          miss_busy[fill_queue[0].thread][fill_queue[0].miss] = 0;
+          miss_busy[f.thread][f.miss]    = 0;
+          root_decided[f.thread][f.miss] = 0;
+          miss_freed[f.thread][f.miss]   = cycle;
           void'(fill_queue.pop_front());
           fills_sent++;
         end
@@ -1054,7 +1100,8 @@ package dq_bench_pkg;
       if (c.expect_fwd == 1 && o.rsp_fwd && o.rsp_data != c.expect_data)
         error($sformatf("check %0d thread %0d: data %h, the case expects %h",
                         c.name, c.thread, o.rsp_data, c.expect_data));
-      if (o.rsp_hit && (c.name > 0 || c.fill_miss >= 0)) begin
+      // A root's fill waits until its check finds no older store at all
+      if ((o.rsp_hit && (c.name > 0 || c.fill_miss >= 0)) || (o.rsp_fwd && c.fill_miss >= 0)) begin
         c.retries++;
         c.due = cycle + between(4, 12);
         check_queue.push_back(c);
@@ -1124,6 +1171,7 @@ package dq_bench_pkg;
         replay_retire(i);
         issue_entries(i);
         issue_send(o, i);
+        issue_cancel();
         lsu_drive(o, i);
       end
 
@@ -1882,8 +1930,8 @@ package dq_bench_pkg;
     function void report();
       real capture;
       real reinsert;
-      $display("INFO cycles %0d, lanes drained %0d, deferred %0d, held %0d, replayed %0d, retired %0d, replay misses %0d, fills %0d, checks %0d",
-               cycle, drained_lanes, deferred_lanes, held_lanes, replay_entries, retired_entries,
+      $display("INFO cycles %0d, lanes drained %0d, deferred %0d, held %0d (%0d after a hold), replayed %0d, retired %0d, replay misses %0d, fills %0d, checks %0d",
+               cycle, drained_lanes, deferred_lanes, held_lanes, shadow_lanes, replay_entries, retired_entries,
                replay_misses_sent, fills_sent, checks_sent);
       $display("INFO store-check size seen between %0d and %0d entries", model.cam_lo, model.cam_hi);
       if (measure || capture_cycles > 0) begin

@@ -602,7 +602,23 @@ module wakefield_dq_tb;
         $display("FIGURE window_end_ns %0d", longint'($realtime));
       end
     join
+
     wait_quiet(4000);
+
+    // After the window, a held lane on each thread in turn with younger
+    // lanes sent behind it two a cycle. Issue serves one thread a cycle, so
+    // the thread sends alone for its lanes to fall in the hold shadow.
+    for (int t = 0; t < THREADS; t++) begin
+      instr_t r;
+      r = bench.root(59, 0, 40'hB_0000 + 40'(t * 64));
+      r.fill_delay = 24;
+      bench.push(t, r);
+      bench.push(t, bench.alu(59, 60, 61));
+      for (int k = 0; k < 8; k++)
+        bench.push(t, bench.alu(1 + k, 0));
+      wait_thread_quiet(t, 400);
+    end
+    wait_quiet(400);
     check_counters_exact();
   endtask
 
@@ -810,17 +826,7 @@ module wakefield_dq_tb;
     s.expect_poison = 3'b010;
     s.single = 1;
     bench.push(t, s);
-    s = bench.store(8, 9, 40'h3300, 8'hFF, 64'h7777);
-    s.tag.src2 = 10;
-    s.tag.src2_valid = 1;
-    s.expect_first = EXPECT_HOLD;
-    s.single = 1;
-    bench.push(t, s);
-    cycles(4);
-    bench.send_enabled[t] = 0;
-    cycles(6);
-    bench.stream[t].delete();
-    bench.send_enabled[t] = 1;
+    wait_sent(t, 50);
     a = bench.load(25, 8, 40'h3000, 8'h0F);
     a.expect_first = EXPECT_EXECUTE;
     a.single = 1;
@@ -927,6 +933,60 @@ module wakefield_dq_tb;
     // Release the first thread
     bench.schedule_fill(t, root_miss(t, r.name), 1);
     wait_quiet(1000);
+
+    // Hold shadow: a store held on a full store check while a retire frees
+    // an entry, a younger store in the next cycle that must be held, and the
+    // held store sent again three cycles after its drain
+    begin
+      instr_t cam_root, x, y, z;
+      instr_t cam_stores [$];
+      longint sent;
+      int     u;
+      u = 1;
+      cam_root = bench.root(50, 2, 40'hA_0000);
+      bench.push(u, cam_root);
+      for (int k = 0; k < CAM_MIN; k++) begin
+        s = bench.store(8, 9, 40'hA_1000 + 40'(8 * k), 8'hFF, bench.rand64());
+        s.expect_first = EXPECT_DEFER;
+        cam_stores.push_back(s);
+        bench.push(u, s);
+      end
+      wait_sent(u, 200);
+      bench.retire_block[cam_stores[0].name] = 1;
+      bench.retire_block[cam_stores[1].name] = 1;
+      bench.schedule_fill(u, root_miss(u, cam_root.name), 1);
+      cycles(60);
+
+      bench.send_enabled[u] = 0;
+      x = bench.store(8, 9, 40'hA_2000, 8'hFF, 64'h7A7A);
+      x.expect_first = EXPECT_HOLD;
+      x.expect_later = EXPECT_DEFER;
+      x.single       = 1;
+      y = bench.store(8, 9, 40'hA_2008, 8'hFF, 64'h7B7B);
+      y.single = 1;
+      z = bench.alu(51, 8);
+      z.single = 1;
+      bench.push(u, x);
+      bench.push(u, y);
+      bench.push(u, z);
+      @(core_tick);
+      bench.retire_block.delete(cam_stores[0].name);
+      bench.send_enabled[u] = 1;
+      cycles(12);
+
+      sent = bench.send_cycles[x.name][0];
+      if (bench.last_retire_cycle[u] != sent)
+        bench.error($sformatf("retire in cycle %0d, the held store was sent in %0d",
+                              bench.last_retire_cycle[u], sent));
+      if (bench.send_cycles[x.name].size() < 2 || bench.send_cycles[x.name][1] != sent + 3)
+        bench.error("held store not sent again three cycles after its drain");
+      if (bench.send_cycles[y.name][0] != sent + 1 || !bench.cancelled_names.exists(y.name))
+        bench.error("younger store not sent and held in the cycle after the held drain");
+      if (bench.send_cycles[z.name][0] != sent + 2 || !bench.cancelled_names.exists(z.name))
+        bench.error("independent lane not sent and held two cycles after the held drain");
+      bench.retire_block.delete(cam_stores[1].name);
+      wait_thread_quiet(u, 600);
+    end
 
     // The hold for a miss ID in use ends once the fill is written
     d = bench.root(26, 8, 40'h4000);
@@ -1458,6 +1518,58 @@ module wakefield_dq_tb;
       bench.prefer_miss_id[t] = root_miss(t, z.name);
       bench.schedule_fill(t, root_miss(t, z.name), 1);
       wait_thread_quiet(t, 1000);
+    end
+
+    // Every miss ID but one held by a root whose check forwards from an
+    // older store. The replayed load behind a retire must still find an ID,
+    // or the store, the roots' fills and the load wait for each other.
+    begin
+      instr_t r, l, st;
+      instr_t roots [$];
+      int     t;
+      int     busy;
+      longint misses;
+      t  = 2;
+      r  = bench.root(1, 2, 40'h6_8000);
+      l  = bench.load(4, 1, 40'h6_8100, 8'hFF);
+      l.replay_misses = 1;
+      bench.push(t, r);
+      bench.push(t, l);
+      wait_sent(t, 50);
+      bench.retire_block[r.name] = 1;
+      bench.schedule_fill(t, root_miss(t, r.name), 1);
+      cycles(30);
+      if (bench.replayed[t].size() != 2)
+        bench.error($sformatf("thread %0d has %0d replayed entries, expected the root and its load",
+                              t, bench.replayed[t].size()));
+
+      st = bench.store(8, 9, 40'h80_0006_9000, 8'hFF, 64'hC0DE_0011);
+      st.expect_first = EXPECT_DEFER;
+      bench.push(t, st);
+      for (int k = 0; k < MISS_IDS - 1; k++) begin
+        instr_t q;
+        q = bench.root(10 + k, 2, 40'h6_9000);
+        q.expect_first = EXPECT_DEFER;
+        roots.push_back(q);
+        bench.push(t, q);
+      end
+      wait_sent(t, 100);
+      foreach (roots[k])
+        bench.schedule_fill(t, root_miss(t, roots[k].name), 1);
+      cycles(12);
+      directed_check(t, age_of(roots[0].name), roots[0].addr, 8'hFF, 0, 1, 64'hC0DE_0011);
+      busy = 0;
+      for (int m = 0; m < MISS_IDS; m++)
+        busy += bench.miss_busy[t][m];
+      if (busy != MISS_IDS - 1)
+        bench.error($sformatf("%0d miss IDs of thread %0d held by roots, expected %0d", busy, t,
+                              MISS_IDS - 1));
+
+      misses = bench.replay_misses_sent;
+      bench.retire_block.delete(r.name);
+      wait_thread_quiet(t, 1500);
+      if (bench.replay_misses_sent != misses + 1)
+        bench.error("the replayed load did not report its miss");
     end
 
     // Replay misses with issue stalling the replay lanes, on every thread
