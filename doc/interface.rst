@@ -255,7 +255,10 @@ The sequencer walks one thread's slice at a time, in program order from
 the oldest entry not yet sent, and presents up to two adjacent positions
 a cycle. It stops at a root whose fill has not been written, or at the
 last entry that capture has written. The walk of one thread gives way to
-another thread that can be walked after ``CTRL.yield`` entries.
+another thread that can be walked after ``CTRL.yield`` entries. A walk
+that stops at an unfilled root or at the written tail passes at once to
+another thread that can be walked, and the count starts again with each
+walk. A root can be walked from the cycle after its fill is written.
 
 A pair transfers when ``replay_valid`` and ``replay_ready`` are high at
 the rising edge. While ``replay_ready`` is low the presented pair and
@@ -299,7 +302,8 @@ the discarded entries' registers is kept, because they have not retired.
 ------------------
 
 With the root at the position the walk of its thread starts from, no
-other walk running and no capture into the same half of the bank, the
+other walk running, no capture into the same half of the bank and no
+replay miss of its thread before the root is presented, the
 root is presented on ``replay_valid`` at most seven cycles after the
 cycle in which its fill transferred. The bench reports this count as
 ``fill_to_replay_cycles``.

@@ -305,12 +305,13 @@ cycle met this in three of twelve random seeds (2, 9 and 42). A drain
 inside the shadow now never extends it, and issue sends freely after
 the lane that it sends again.
 
-Of 60 seeds of ``+test=random``, two fail in the current bench and are
-listed as misses. Seed 10 reports a thread that gave way four entries
-early while it could still send, and seed 58 a root not presented within
-seven cycles of its fill. Whether the bench's conditions for these two
-checks are too loose or the design is at fault has not been settled.
-The runs that the sign-off command makes use seed 5, which passes.
+Seeds 10 and 58 of ``+test=random`` failed until the bench's checks
+were corrected. In seed 58 a replay miss of the probed thread moved its
+walk back before the filled root, which the fill-to-replay probe did not
+allow for. In seed 10 the walk gave way at a root whose fill was still
+being written, which the yield check counted as giving way early. Both
+were traced in the design's waveforms, and neither was a fault of the
+design. Seeds 0 to 60 pass.
 
 8. Mutants
 ==========

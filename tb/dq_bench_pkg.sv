@@ -1356,6 +1356,9 @@ package dq_bench_pkg;
         message = model.replay_miss(i.miss_thread, i.miss_pos, i.miss_id, c);
         if (message != "")
           error(message);
+        // The walk restarts at the missed position, so the probe no longer applies
+        if (probe.open && i.miss_thread == probe.thread)
+          probe.open = 0;
       end
 
       // Retire before the drain's tracker sets, so that a set wins
@@ -1510,6 +1513,18 @@ package dq_bench_pkg;
         thread_enabled[t] = 1;
     endfunction
 
+    // First cycle in which the walk could send the oldest unsent entry of a
+    // thread: its capture or, for a root, its fill plus the release bound
+    function longint sendable_from(int t);
+      bit [8:0] p;
+      longint   r;
+      p = model.walk[t];
+      r = model.slot[t][p[7:0]].capture_cycle + FILL_RELEASE_CYCLES;
+      if (model.slot[t][p[7:0]].is_root && model.slot[t][p[7:0]].fill_visible > r)
+        r = model.slot[t][p[7:0]].fill_visible;
+      return r;
+    endfunction
+
     // The walk gives way within its yield count when another thread waits,
     // and not before it while it can still send
     function void check_yield(longint c, core_out_t o, bit replay_go, int avail [THREADS]);
@@ -1524,6 +1539,7 @@ package dq_bench_pkg;
       // The walk decides a few cycles ahead, so the thread it leaves must
       // have been ready to send for that long
       if (walk_thread >= 0 && t != walk_thread && c - ready_since[walk_thread] >= 8 &&
+          c - sendable_from(walk_thread) >= 8 &&
           walk_entries < yield_low() - 4)
         error($sformatf("thread %0d gave way after %0d entries with more to send (yield %0d)",
                         walk_thread, walk_entries, yield_low()));
