@@ -21,6 +21,35 @@ source [file join $flow_dir pins.tcl]
 source [file join $flow_dir scan_stitch.tcl]
 buffer_ports
 
+# The reset pins meet their synchronizers through two more buffers, because
+# shift mode times them against the clocks with a hold check, which the
+# functional repair never sees and the shift repair before routing judged
+# 6 ps short at the fast corner.
+foreach port {core_rst_n fab_rst_n} {
+    foreach stage {1 2} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $port] \
+            -buffer_name ${port}_hold$stage -net_name ${port}_hold$stage
+    }
+}
+
+# Port buffers are kept through the later repairs, which otherwise fold a
+# few of them into the logic they drive, and every port needs its buffer.
+# The nets stay free, so that long port wires can still be buffered.
+set kept_cells [get_cells -quiet {*_rst_n_hold*}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend kept_cells [get_cells [$inst getName]]
+        }
+    }
+}
+set_dont_touch $kept_cells
+
 # Each tie load, such as an SRAM mask pin, gets its own tie cell beside it
 set tie_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
