@@ -66,6 +66,12 @@ set width_step  [expr {8 * $site_width}]
 set height_step [expr {8 * $row_height}]
 set core_width  [expr {round(($die_width - 2 * $core_margin) / $width_step) * $width_step}]
 set core_height [expr {round($core_area / $core_width / $height_step) * $height_step}]
+
+# After RTL freeze the outline no longer follows the netlist
+if {[info exists frozen_core_size]} {
+    puts [format "floorplan: derived core %.3f x %.3f um, frozen core %s um" $core_width $core_height $frozen_core_size]
+    lassign $frozen_core_size core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

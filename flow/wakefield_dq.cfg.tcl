@@ -26,6 +26,9 @@ set store_sram         fakeregfile_64x64
 set utilization        0.54
 set aspect_ratio       1.5
 set core_margin        1.08
+
+# Core outline fixed at RTL freeze, from the synthesized area at 54%
+set frozen_core_size   {132.192 198.720}
 set column_count       4
 set channel_width      12.0
 set store_band_gap     2.16

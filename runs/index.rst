@@ -27,4 +27,6 @@ route_first         7879c3fc   clock tree            +53.0      0           +10.
 route_first         8c74685d   routing               +42.1      0           +9.7       0          0      10,467      75,159
 flow_store32        9a057e5a   placement, 32 entries +36.2      0           not timed  0          n/a    9,640       70,283
 flow_store32        8ae92fc1   routing, 32 entries   +113.4     0           +4.0       0          0      10,135      74,903
+signoff_full        b6b20429   sign-off, first run   +110.7     0           -5.8       0          0      10,140      75,124
+signoff_full        d06c2eb    sign-off, second run  +149.0     0           -5.9       0          0      10,255      74,095
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========

@@ -57,3 +57,47 @@ The DRC check ran its deck on 59 of the 294 windows of the die that it
 draws, and found 50,033 markers in 13 rules that stock ASAP7 blocks
 break too, which it does not judge. Power and drop rest on the abstract
 SRAM models and are estimates.
+
+2. Second run
+=============
+
+The second run read the layout built from commit d06c2eb, with hold
+repaired in shift mode before routing, and the configuration of commit
+cb2b657. It took 26 minutes and ended SIGNOFF FAIL with 26 checks
+passed. The failing lines are listed below.
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: stchk_addr[35], stchk_addr[9]
+   open  slack
+           fail hold/shift/FF: -0.005903 ns, core_rst_n to u_core_reset_sync.u_sync.stage1$_DFF_P_/D
+           fail hold/shift/TT: -0.001474 ns, the same path
+   FAIL  record       nothing fails under the pending row wakefield_dq:record
+
+The shift repair before routing had moved the miss from ``fab_rst_n`` to
+``core_rst_n``, because it judged the path with placement wires. The
+setup repair had folded the port buffers of two check address bits into
+the AND-OR gates behind them. Placement now keeps every port buffer as
+dont_touch and gives each reset pin two more buffers ahead of its
+synchronizer. The record row was removed, since this run wrote
+runs/signoff.csv.
+
+The main figures of the second run are listed below.
+
+=============================================== ==================
+Figure                                          Second run
+=============================================== ==================
+setup slack, func, SS                           +149.0 ps
+hold slack, func, FF                            +4.9 ps
+hold slack, shift, FF                           -5.9 ps
+clock latency and skew, SS                      265 ps, 24 ps
+clock slew at registers, TT                     27.7 ps
+static drop                                     2.38%
+power on the workload, SS (with SRAMs)          93.5 mW
+logic cells                                     62,093
+utilization                                     57.9%
+DRC markers judged, router violations           0, 0
+coverage, lines and branches                    99.7%, 99.7%
+mutants, all and control                        30 of 30, 19 of 20
+=============================================== ==================

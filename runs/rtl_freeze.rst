@@ -1,0 +1,44 @@
+.. ===========================================================================
+.. rtl_freeze.rst: RTL freeze and the outline it fixes
+.. ===========================================================================
+
+==========
+RTL Freeze
+==========
+
+1. Freeze
+=========
+
+The RTL is frozen at commit d06c2eb, the last commit that changed
+``rtl/``. The last changes before it were called for by the reports and
+models: registered counter events (the worst path of the first
+synthesis), assertions that wait for the reset pin (the random-start
+reset runs) and the hold shadow (protocol-model counterexample CE7 and
+random bench seeds). A later RTL change needs a reason from a report, a
+review or a failing test.
+
+2. Synthesized area and outline
+===============================
+
+The synthesis of the frozen RTL and the outline that it fixes are listed
+below. The flow takes the core size from its settings from now on
+(``frozen_core_size``), and no longer derives it from the netlist.
+
+=============================================== =======================
+Item                                            Value
+=============================================== =======================
+store-check entries (``STORE_ENTRIES``)         32
+cells                                           62,320
+flops                                           10,445
+standard-cell area                              8,310.3 um2
+standard-cell area with scan flops              9,071.7 um2
+taps (estimate)                                 154.9 um2
+SRAMs                                           4,962.5 um2
+core                                            132.192 x 198.720 um
+die                                             134.352 x 200.880 um
+height over width                               1.50
+starting utilization                            54.06%
+=============================================== =======================
+
+Coverage has been part of CI since the freeze, at 99.7% of lines and of
+branches, with no exclusion.
