@@ -6,6 +6,10 @@ DESIGN   := wakefield_dq
 BUILD    := build
 SIGNOFF  := signoff/$(DESIGN).toml
 
+# The kit is read where the flow installation keeps it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 .PHONY: all help
 all: place
 
