@@ -29,4 +29,5 @@ flow_store32        9a057e5a   placement, 32 entries +36.2      0           not 
 flow_store32        8ae92fc1   routing, 32 entries   +113.4     0           +4.0       0          0      10,135      74,903
 signoff_full        b6b20429   sign-off, first run   +110.7     0           -5.8       0          0      10,140      75,124
 signoff_full        d06c2eb    sign-off, second run  +149.0     0           -5.9       0          0      10,255      74,095
+signoff_full        780db36    sign-off, passing run +128.3     0           +8.7       0          0      10,155      74,387
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========

@@ -101,3 +101,61 @@ DRC markers judged, router violations           0, 0
 coverage, lines and branches                    99.7%, 99.7%
 mutants, all and control                        30 of 30, 19 of 20
 =============================================== ==================
+
+3. Passing run
+==============
+
+The fourth run read the layout built from commit 780db36 (RTL of the
+freeze, commit d06c2eb, with port buffers kept and the reset pins
+delayed), with the configuration and an empty pending list of commit
+449af7c. It took 27 minutes and ended SIGNOFF PASS, with 28 checks passed
+and five not applicable (frozen, antenna, rebuilt, levels, faults, and
+record, which this run wrote). The third run, on the same layout, had
+passed slack and electrical but failed only on the two pending rows that
+no longer had a miss under them, and was stopped. The report's last
+lines are listed below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS wakefield_dq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures of the passing run are listed below, next to those of
+``make signoff-scripts`` on the same layout.
+
+=============================================== ==================
+Figure                                          Passing run
+=============================================== ==================
+setup slack, func, SS                           +128.3 ps
+setup slack, shift, SS                          +6.88 ns
+hold slack, every mode and corner               +8.7 ps
+clock latency and skew, SS                      268 ps, 24 ps
+clock slew at registers, TT                     28.1 ps
+port skew                                       12.6 ps
+static drop                                     2.38% (15.0 mV)
+power on the workload, SS (with SRAMs)          93.4 mW
+logic cells, synthesized cells                  62,093, 62,302
+placed cells (with tree, repair and hold)       74,387
+utilization, final                              58.2%
+DRC markers judged, router violations           0, 0
+coverage, lines and branches                    99.7%, 99.7%
+mutants, all and control                        30 of 30, 19 of 20
+insertion and skew, flops and SRAM pins, SS     304.2 ps, 26.6 ps
+hold-buffer area                                3.53%
+idle over full-load cell power                  7.3% (1.14 mW, 15.6 mW)
+SLVT share                                      0%
+utilization at the floorplan                    54.06%
+scan chains                                     8, 80 and 1,480 or 1,481 flops
+=============================================== ==================
+
+The worst setup path runs inside the event counters, from a counter's
+low bit to its upper bits. Power and drop rest on the abstract SRAM
+models and are estimates. The DRC deck ran on a sample of the die's
+windows, as the sign-off command draws them.
