@@ -24,7 +24,7 @@ ports.
 The block is signed off: `signoff run signoff/wakefield_dq.toml` gave
 SIGNOFF PASS on the layout built from commit 780db36 with the
 configuration of commit 449af7c, and `make signoff-scripts` passed on
-the same layout (runs/signoff_full.rst, section 3). The table gives the
+the same layout (Full Sign-off Runs, section 3). The table gives the
 specification's targets against those two runs.
 
 | Target | Limit | Measured | Source |
@@ -53,11 +53,11 @@ The store-check size is `STORE_ENTRIES` = 32, the value in the accepted
 range of 32 to 64 that comes nearest the planned 50,000 cells. The
 frozen RTL synthesizes to 62,320 cells (62,302 in the passing run),
 because the rest of the block alone takes about 43,000
-(runs/synth_first.rst).
+(First Synthesis, section 3).
 
 ## Status
 
-Closed: RTL (frozen at commit d06c2eb, runs/rtl_freeze.rst, with a core
+Closed: RTL (frozen at commit d06c2eb (RTL Freeze, section 2), with a core
 of 132.192 x 198.720 um and a die of 134.352 x 200.880 um), reference
 model and testbench, protocol models, constraints in both modes,
 synthesis with equivalence, floorplan, power grid, scan, clock tree,
