@@ -57,8 +57,9 @@ because the rest of the block alone takes about 43,000
 
 ## Status
 
-Closed: RTL (frozen at commit d06c2eb (RTL Freeze, section 2), with a core
-of 132.192 x 198.720 um and a die of 134.352 x 200.880 um), reference
+Closed: RTL, frozen at commit d06c2eb with a core of 132.192 x
+198.720 um and a die of 134.352 x 200.880 um (RTL Freeze, section 2),
+reference
 model and testbench, protocol models, constraints in both modes,
 synthesis with equivalence, floorplan, power grid, scan, clock tree,
 routing, GDS and the whole sign-off. signoff/pending is empty.
