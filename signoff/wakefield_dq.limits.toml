@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Twice the planned 50,000 standard cells
+# Ceiling: twice the first planned 50,000 standard cells, above the
+# 62,000 that synthesis gives at 32 store-check entries
 cells = 100000
 
 [limits]
@@ -108,3 +109,9 @@ min    = 2.0
 [[goal]]
 figure = "bench_max_fill_to_replay_cycles"
 max    = 7
+
+# Outline fixed at RTL freeze from the 54% starting utilization:
+# die 134.352 um x 200.880 um, 1.5 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max    = 26989
