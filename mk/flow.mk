@@ -89,20 +89,6 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb $(FLOW_OUT)/asap7.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/gds.log 2>&1 \
 	    || (tail -n 20 $(FLOW_OUT)/gds.log; false)
 
-# ----------------------------------------------------------------------------
-# Clock arrivals
-# ----------------------------------------------------------------------------
-
-# Insertion delay and skew over the flops and SRAM clock pins, each mode
-# in a session of its own
-.PHONY: clock-report
-clock-report: $(FLOW_OUT)/final.odb
-	CLOCK_MODE=func CLOCK_SDC=$(FUNC_SDC) \
-	    $(call pnr_run,flow/clock_report.tcl,$(FLOW_OUT)/clock_func.log)
-	CLOCK_MODE=shift CLOCK_SDC=$(SHIFT_SDC) \
-	    $(call pnr_run,flow/clock_report.tcl,$(FLOW_OUT)/clock_shift.log)
-	@cat $(FLOW_OUT)/reports/clock_func.rpt $(FLOW_OUT)/reports/clock_shift.rpt
-
 .PHONY: floorplan place cts route finish gds
 floorplan: $(FLOW_OUT)/floorplan.odb
 place: $(FLOW_OUT)/placed.odb
