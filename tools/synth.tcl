@@ -43,6 +43,11 @@ foreach setting $env(SYNTH_PARAMETERS) {
 }
 read_rtl -top $env(SYNTH_TOP) {*}$parameters {*}$env(SYNTH_SOURCES)
 
+# A run for the figures by unit keeps the units' borders
+if {[info exists env(SYNTH_KEEP)] && $env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy $env(SYNTH_KEEP)
+}
+
 # Registers keep the names of the RTL, because sign-off pairs them by name.
 set_register_policy keep
 set_keep_registers
@@ -71,6 +76,7 @@ report_estimate -path_count 4            > $out/estimate.txt
 report_checks -path_count 20 -format end > $out/endpoints.txt
 report_checks -path_count 5              > $out/paths.txt
 report_cell_usage -flat                  > $out/cells.txt
+report_cell_usage                        > $out/cells_by_module.txt
 
 # Summary figures
 set cells       0

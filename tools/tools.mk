@@ -22,6 +22,7 @@ synth_run = SYNTH_OUT=$(1) \
             SYNTH_RC=$(KIT_RC) \
             SYNTH_SDC=$(FUNC_SDC) \
             SYNTH_THREADS=$(THREADS) \
+            SYNTH_KEEP="$(SYNTH_KEEP)" \
             $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
             || (tail -n 30 $(1)/synth.log; false)
 
