@@ -53,7 +53,7 @@ endef
 FORCE:
 
 $(SYNTH_DIR)/inputs.stamp: $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) FORCE
-	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SLOW_LIBS) $(KIT_LEFS))
+	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SYNTH_KEEP) $(SLOW_LIBS) $(KIT_LEFS))
 
 $(EQUIV_DIR)/inputs.stamp: $(RTL) $(NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(EQUIV_JOB) FORCE
 	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SLOW_LIBS) $(NETLIST))
@@ -90,6 +90,21 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.stamp
 	@$(call equiv_run,$(EQUIV_DIR))
 	@tail -n 1 $(EQUIV_DIR)/run.log | tee $@
 
-.PHONY: synth equiv
+.PHONY: synth equiv synth-units
 synth: $(SYNTH_DIR)/$(DESIGN).v
 equiv: $(EQUIV_DIR)/equivalent
+
+# ----------------------------------------------------------------------------
+# Cells and area by unit
+# ----------------------------------------------------------------------------
+
+# A second run keeps the borders of the main units, so that their cells can
+# be counted apart. Its total differs a little from the flat netlist's,
+# because no logic is shared across the kept borders.
+SYNTH_KEEP  ?=
+SYNTH_UNITS := dq_capture dq_tracker dq_slice_buffer dq_store_check dq_sequencer dq_regs
+
+synth-units:
+	@$(MAKE) --no-print-directory $(BUILD)/synth_units/$(DESIGN).v \
+	    SYNTH_DIR=$(BUILD)/synth_units SYNTH_KEEP="$(SYNTH_UNITS)"
+	@python3 scripts/unit_cells.py $(BUILD)/synth_units/cells_by_module.txt $(SYNTH_UNITS)
