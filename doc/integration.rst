@@ -15,9 +15,11 @@ sits with its west edge against the issue/execute unit and its south
 edge facing the load-store unit across the core datapath. The register
 bus and both clocks arrive from the north.
 
-The outline is fixed at RTL freeze and is given by the LEF view. Before
-synthesis it is estimated at 127 um by 190.5 um of core area (Wakefield-DQ
-Specification, section 7.1). The views are built for orientation R0. A
+The outline was fixed at RTL freeze (RTL Freeze, section 2, in the
+runs). The die is 134.352 um wide and 200.880 um tall (26,989 um2), with
+a core of 132.192 um by 198.720 um inside a margin of 1.08 um on each
+side, and the LEF view gives the same outline. The views are built for
+orientation R0. A
 core that is mirrored about its vertical axis can place the block MY,
 because its neighbours move with it. Orientations that move the north
 edge are not supported by the pin plan.

@@ -18,14 +18,14 @@ fill data merged into the missed load. The unit also tracks which
 architectural registers wait on a miss, and checks loads against the
 stores that it holds.
 
-The block is ``wakefield_dq``, built flat in ASAP7 from about 50,000
+The block is ``wakefield_dq``, built flat in ASAP7 from about 62,000
 standard cells and 18 SRAM macros. It is hardened once and placed in each
 of the 32 cores of the processor. The ports, registers and protocols are
 given in the Wakefield-DQ Interface, which this specification does not
 repeat.
 
-The main figures are listed below. The cell count and everything that
-depends on it are estimates until synthesis.
+The main figures are listed below. The cell count is that of the
+synthesis at RTL freeze (RTL Freeze, section 2, in the runs).
 
 =================================== ========================================
 Figure                              Value
@@ -40,7 +40,7 @@ Entries reinserted                  2 a cycle within one walk, sustained
 Drain decision                      1 cycle
 Fill to first replayed entry        7 cycles at most
 Store-check entries                 32 (``STORE_ENTRIES``, 32 to 64)
-Standard cells                      about 50,000 (estimate)
+Standard cells                      62,302, of them 10,445 flops
 SRAM macros                         16 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
 =================================== ========================================
 
@@ -68,8 +68,31 @@ Wrappers                    ``dq_clock_gate``,      kit cells and macros
                             ``dq_sram_64x64``
 =========================== ======================= ========================================
 
-``STORE_ENTRIES`` is set after the first synthesis to the value that
-brings the cell count nearest to 50,000.
+The plan of about 50,000 standard cells is replaced by the measured
+count. ``STORE_ENTRIES`` was set after the first synthesis to 32, the
+value in the range of 32 to 64 that brings the count nearest to 50,000,
+and each entry costs about 600 cells. The rest of the block takes about
+48,500 cells by itself, so the planned count cannot be reached with this
+parameter. The cells and area of each unit at ``STORE_ENTRIES`` = 32 are
+listed below, from ``make synth-units``, a synthesis of the frozen RTL
+that keeps the borders of the six main units (commit c70ccc2). Its total
+is 557 cells above the 62,302 of the flat netlist, because no logic is shared
+across the kept borders. Areas are those of the standard cells, without
+the SRAMs.
+
+=========================== ========== ======== ==============
+Unit                        Cells      Flops    Area (um2)
+=========================== ========== ======== ==============
+``dq_sequencer``            22,901     3,828    2,990.6
+``dq_tracker``              18,901     2,646    2,436.4
+``dq_store_check``          14,376     2,679    1,985.6
+``dq_regs``                 2,798      675      403.0
+``dq_capture``              2,619      613      355.8
+``dq_slice_buffer``         1,136      0        138.3
+top level                   128        4        15.6
+Total                       62,859     10,445   8,325.3
+Outside the store check     48,483     7,766    6,339.7
+=========================== ========== ======== ==============
 
 2. Units
 ========
@@ -459,7 +482,7 @@ deferring thread can fill its slice while at most about one entry in
 eight is a store (32 of 248 positions), and four deferring threads while
 about one in 31 is. The first synthesis set the size: 32 entries give
 62,339 cells, the count nearest the planned 50,000 within the accepted
-range, since every entry costs about 600 cells. A denser slice is held at the CAM before its bank is full.
+range, since every entry costs about 600 cells (section 1). A denser slice is held at the CAM before its bank is full.
 
 5. Memories
 ===========
@@ -633,9 +656,25 @@ other state that opens the gates are clocked without a gate. No other register m
 
 The outline is a rectangle 1.5 times as tall as wide, at a starting
 utilization of 54% (standard cells, taps and macros over the core area).
-It is derived below from the estimate of 8,100 um2 of standard cells and
-taps, which assumes about 10,600 scan flops. The synthesized area
-replaces that estimate at RTL freeze, when the outline is fixed.
+It was first derived from an estimate of 8,100 um2 of standard cells
+and taps, which assumed about 10,600 scan flops, and was fixed at RTL
+freeze from the synthesized area. The fixed outline is given below
+(RTL Freeze, section 2, in the runs).
+
+=============================================== ==================
+Item                                            Value
+=============================================== ==================
+standard cells with scan flops, synthesized     9,071.7 um2
+taps                                            154.9 um2
+macros                                          4,962.5 um2
+starting utilization                            54.06%
+core                                            132.192 um x 198.720 um
+die, with a 1.08 um margin on each side         134.352 um x 200.880 um
+die area                                        26,989 um2
+=============================================== ==================
+
+The plan's derivation from the estimate is kept below, since the regions
+and channels of section 7.2 were sized from it.
 
 =============================================== ==================
 Item                                            Value

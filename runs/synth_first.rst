@@ -57,8 +57,10 @@ in age with every other entry. The nearest count to 50,000 within 32 to
 40.
 
 The target of 50,000 cannot be reached within the range. The rest of the
-block takes about 43,000 cells, as the build with the units kept apart
-shows below (40 entries, 66,946 cells in all).
+block takes about 48,200 cells, as the build with the units kept apart
+shows below (40 entries, 66,946 cells in all). An earlier version of
+this record gave 43,000, a slip in adding the table; the count at 32
+entries is given by unit in the Wakefield-DQ Specification, section 1.
 
 =================================== ============
 Unit                                Cells
