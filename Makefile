@@ -14,7 +14,7 @@ export FLOW_HOME
 all: place
 
 help:
-	@echo "make synth | equiv | floorplan | place | cts | route | finish | signoff | model | ci"
+	@echo "make synth | equiv | floorplan | place | cts | route | eco | finish | gds | views | clock-report | signoff | model | ci"
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))

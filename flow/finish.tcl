@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $flow_out/routed.odb
+read_db $flow_out/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set reports $flow_out/reports

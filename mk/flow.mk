@@ -10,8 +10,9 @@ FUNC_SDC      ?= constraints/func.sdc
 SHIFT_SDC     ?= constraints/shift.sdc
 FLOW_OUT      ?= $(BUILD)/flow
 FLOW_THREADS  ?= $(PNR_THREADS)
+ECO_EDITS     ?=
 
-export SYNTH_NETLIST FUNC_SDC SHIFT_SDC FLOW_OUT FLOW_THREADS
+export SYNTH_NETLIST FUNC_SDC SHIFT_SDC FLOW_OUT FLOW_THREADS ECO_EDITS
 
 FLOW_COMMON := flow/setup.tcl flow/$(DESIGN).cfg.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
 
@@ -23,9 +24,16 @@ FLOW_COMMON := flow/setup.tcl flow/$(DESIGN).cfg.tcl $(FUNC_SDC) $(wildcard cons
 # Each stamp holds the hash of its inputs and is rewritten only when that
 # hash changes. The stamp of the stage before is one of the inputs, so a
 # change travels down the flow.
+#
+# The hash also covers the input names, which are taken as they stand in
+# the default folders. A copy of the flow in another folder, with its own
+# netlist, then keeps its stamps and its run ids.
+stamp_names = -e 's|  $(SYNTH_NETLIST)$$|  $(BUILD)/synth/$(DESIGN).v|' \
+              -e 's|  $(FLOW_OUT)/|  $(BUILD)/flow/|'
+
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@sha256sum $(filter-out FORCE,$^) | sed $(stamp_names) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -43,7 +51,10 @@ $(FLOW_OUT)/cts.stamp: $(FLOW_COMMON) $(FLOW_OUT)/place.stamp flow/cts.tcl tools
 $(FLOW_OUT)/route.stamp: $(FLOW_COMMON) $(FLOW_OUT)/cts.stamp flow/route.tcl FORCE
 	$(content_stamp)
 
-$(FLOW_OUT)/finish.stamp: $(FLOW_COMMON) $(FLOW_OUT)/route.stamp flow/finish.tcl FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_COMMON) $(FLOW_OUT)/route.stamp flow/eco.tcl $(ECO_EDITS) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/finish.stamp: $(FLOW_COMMON) $(FLOW_OUT)/eco.stamp flow/finish.tcl FORCE
 	$(content_stamp)
 
 # ----------------------------------------------------------------------------
@@ -62,7 +73,10 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp | $(FLOW_OUT)/placed.odb
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/cts.odb
 	$(call pnr_run,flow/route.tcl,$(FLOW_OUT)/route.log)
 
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/finish.stamp | $(FLOW_OUT)/routed.odb
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/routed.odb
+	$(call pnr_run,flow/eco.tcl,$(FLOW_OUT)/eco.log)
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/finish.stamp | $(FLOW_OUT)/eco.odb
 	$(call pnr_run,flow/finish.tcl,$(FLOW_OUT)/finish.log)
 
 # ----------------------------------------------------------------------------
@@ -89,11 +103,12 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb $(FLOW_OUT)/asap7.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/gds.log 2>&1 \
 	    || (tail -n 20 $(FLOW_OUT)/gds.log; false)
 
-.PHONY: floorplan place cts route finish gds
+.PHONY: floorplan place cts route eco finish gds
 floorplan: $(FLOW_OUT)/floorplan.odb
 place: $(FLOW_OUT)/placed.odb
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/routed.odb
+eco: $(FLOW_OUT)/eco.odb
 finish: $(FLOW_OUT)/final.odb
 gds: $(FLOW_OUT)/final.gds
 
@@ -128,3 +143,29 @@ check-floorplan-bad: $(FLOW_OUT)/placed.odb
 image: $(FLOW_OUT)/final.odb flow/image.py
 	IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_FILE=doc/layout.png IMAGE_HEIGHT=480 \
 	    klayout -zz -r flow/image.py > $(FLOW_OUT)/image.log 2>&1 || (tail -n 20 $(FLOW_OUT)/image.log; false)
+
+# ----------------------------------------------------------------------------
+# ECO on a damaged copy
+# ----------------------------------------------------------------------------
+
+ECO_BAD_OUT   ?= $(BUILD)/eco_bad
+ECO_BAD_EDITS ?= tests/cases/eco_bad.tcl
+
+# The edits of the bad case must make setup fail at the slow corner and
+# shift-mode hold at the fast one, and the ECO must leave no check failing.
+.PHONY: eco-bad
+eco-bad: $(FLOW_OUT)/routed.odb
+	@rm -rf $(ECO_BAD_OUT)/reports
+	@mkdir -p $(ECO_BAD_OUT)
+	cp $(FLOW_OUT)/routed.odb $(FLOW_OUT)/routed.def $(ECO_BAD_OUT)/
+	FLOW_OUT=$(ECO_BAD_OUT) ECO_EDITS=$(ECO_BAD_EDITS) \
+	    $(call pnr_run,flow/eco.tcl,$(ECO_BAD_OUT)/eco.log)
+	@sed -n '1,/^failing/p' $(ECO_BAD_OUT)/reports/eco_before.rpt
+	@awk '$$1 == "func" && $$2 == "slow" && $$3 == "setup" && $$6 > 0 { found = 1 } END { exit !found }' \
+	    $(ECO_BAD_OUT)/reports/eco_before.rpt || { echo "eco-bad: no setup miss before the repair"; false; }
+	@awk '$$1 == "shift" && $$2 == "fast" && $$3 == "hold" && $$6 > 0 { found = 1 } END { exit !found }' \
+	    $(ECO_BAD_OUT)/reports/eco_before.rpt || { echo "eco-bad: no shift-mode hold miss before the repair"; false; }
+	@sed -n '1,/^failing/p' $(ECO_BAD_OUT)/reports/eco_after.rpt
+	@grep -q '^failing 0$$' $(ECO_BAD_OUT)/reports/eco_after.rpt \
+	    || { echo "eco-bad: checks still fail after the repair"; false; }
+	@echo "eco-bad: every miss of the bad case repaired"

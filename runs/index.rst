@@ -30,4 +30,6 @@ flow_store32        8ae92fc1   routing, 32 entries   +113.4     0           +4.0
 signoff_full        b6b20429   sign-off, first run   +110.7     0           -5.8       0          0      10,140      75,124
 signoff_full        d06c2eb    sign-off, second run  +149.0     0           -5.9       0          0      10,255      74,095
 signoff_full        780db36    sign-off, passing run +128.3     0           +8.7       0          0      10,155      74,387
+eco_first           afefc697   ECO, routed layout    +121.4     0           +8.5       n/a        n/a    10,155      74,387
+eco_first           4d907589   ECO, damaged copy     +17.5      0           +2.5       0          0      10,154      74,382
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
