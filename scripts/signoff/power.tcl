@@ -1,5 +1,5 @@
 # ============================================================================
-# power.tcl: standard-cell power of the idle and workload windows
+# power.tcl: idle and workload power by group
 # ============================================================================
 
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
@@ -72,12 +72,41 @@ proc pin_saif {saif copy} {
 }
 
 # ----------------------------------------------------------------------------
+# Window of each run
+# ----------------------------------------------------------------------------
+
+# The test and window come from the run's log on the final netlist, and the
+# window must be as long as the activity that the run recorded.
+proc run_window {name saif} {
+    global work
+    set file [open $work/gate_$name.log]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^INFO test (\S+)} $text -> test] ||
+        ![regexp -line {^FIGURE window_start_ns (\d+)$} $text -> start] ||
+        ![regexp -line {^POWER WINDOW END ([\d.]+) ns$} $text -> end]} {
+        error "power: gate_$name.log gives no test or window"
+    }
+    set file [open $saif]
+    set head [read $file 4096]
+    close $file
+    if {![regexp {\(DURATION (\d+)\)} $head -> duration]} {
+        error "power: $saif has no duration"
+    }
+    if {abs(($end - $start) * 1000 - $duration) > 1} {
+        error "power: $name window $start to $end ns against $duration ps of activity"
+    }
+    return [list $test $start [expr {round($end)}]]
+}
+
+# ----------------------------------------------------------------------------
 # Power of each window
 # ----------------------------------------------------------------------------
 
-# Standard-cell power is the total less the macro and pad groups, at the
-# slow corner. Every window must give activity to 95% of the cell pins.
-proc cell_power {name saif} {
+# Each group's internal, switching, leakage and total power in mW, at the
+# slow corner, with the standard cells as the total less the macro and pad
+# groups. Every window must give activity to 95% of the cell pins.
+proc window_power {name saif} {
     global work
     set covered [pin_saif $saif $work/$name.pins.saif]
     if {$covered < 0.95} {
@@ -85,7 +114,7 @@ proc cell_power {name saif} {
     }
     read_saif -scope wakefield_dq_tb/dut $work/$name.pins.saif
     report_activity_annotation
-    report_power -corner slow > $work/$name.power.rpt
+    report_power -corner slow -digits 4 > $work/$name.power.rpt
     set file [open $work/$name.power.rpt]
     set text [read $file]
     close $file
@@ -94,39 +123,67 @@ proc cell_power {name saif} {
     set groups [dict create]
     foreach line [split $text \n] {
         if {[regexp {^\s*(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
-            dict set groups $group [list $internal $switching $leakage $total]
+            dict set groups $group [lmap value [list $internal $switching $leakage $total] {expr {1e3 * $value}}]
         }
     }
-    foreach group {Total Macro Pad} {
+    foreach group {Sequential Combinational Clock Macro Pad Total} {
         if {![dict exists $groups $group]} {
             error "power: no $group line in the power report of $name"
         }
     }
     set cells {}
-    foreach index {0 1 2 3} {
-        lappend cells [expr {1e3 * ([lindex [dict get $groups Total] $index] -
-                                    [lindex [dict get $groups Macro] $index] -
-                                    [lindex [dict get $groups Pad] $index])}]
+    foreach total [dict get $groups Total] macro [dict get $groups Macro] pad [dict get $groups Pad] {
+        lappend cells [expr {$total - $macro - $pad}]
     }
-    return $cells
+    dict set groups Cells $cells
+    return $groups
 }
 
-set idle [cell_power idle $::env(POWER_IDLE_SAIF)]
-set load [cell_power workload $::env(POWER_LOAD_SAIF)]
+set runs [dict create]
+foreach name {idle workload} saif [list $::env(POWER_IDLE_SAIF) $::env(POWER_LOAD_SAIF)] {
+    dict set runs $name window [run_window $name $saif]
+    dict set runs $name groups [window_power $name $saif]
+}
+
+# ----------------------------------------------------------------------------
+# Split by group
+# ----------------------------------------------------------------------------
+
+# The clock group holds the tree's buffers and the clock gates, and the
+# SRAM group the macros, apart from the standard cells.
+set report [open $work/power.rpt w]
+set lines [list \
+    "Power at SS in mW over the window of each run, from its activity on the final netlist." \
+    "Every figure is an estimate, because the SRAMs are abstract models." \
+    "The cells column is the standard-cell total, which the idle limit applies to." \
+    "" \
+    [format "%-10s %-10s %8s %8s %11s %14s %8s %8s %8s" window test start_ns end_ns sequential combinational clock cells srams]]
+foreach name {idle workload} {
+    set groups [dict get $runs $name groups]
+    set totals [lmap group {Sequential Combinational Clock Cells Macro} {lindex [dict get $groups $group] 3}]
+    lappend lines [format "%-10s %-10s %8d %8d %11.3f %14.3f %8.3f %8.3f %8.3f" $name {*}[dict get $runs $name window] {*}$totals]
+}
+lappend lines "" "Standard cells by component:" [format "%-10s %10s %10s %10s %10s" window internal switching leakage total]
+foreach name {idle workload} {
+    lappend lines [format "%-10s %10.3f %10.3f %10.3f %10.3f" $name {*}[dict get $runs $name groups Cells]]
+}
+foreach line $lines {
+    puts $report $line
+    puts $line
+}
+close $report
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
 set limit 0.15
-set share [expr {[lindex $idle 3] / [lindex $load 3]}]
-puts [format "%-10s %10s %10s %10s %10s" window internal switching leakage total]
-foreach name {idle workload} values [list $idle $load] {
-    puts [format "%-10s %10.3f %10.3f %10.3f %10.3f mW" $name {*}$values]
-}
+set idle [lindex [dict get $runs idle groups Cells] 3]
+set load [lindex [dict get $runs workload groups Cells] 3]
+set share [expr {$idle / $load}]
 set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
 set line [format "idle %.1f %% of full load, %.3f mW against %.3f mW (limit %.0f %%, parasitics %s)" \
-              [expr {100 * $share}] [lindex $idle 3] [lindex $load 3] [expr {100 * $limit}] $::env(POWER_SPEF)]
+              [expr {100 * $share}] $idle $load [expr {100 * $limit}] $::env(POWER_SPEF)]
 puts "$verdict power: $line"
 set result [open $::env(SIGNOFF_RESULT) a]
 puts $result "$verdict $line"
