@@ -1,61 +1,202 @@
 # ============================================================================
-# clock_report.tcl: flop and SRAM clock arrivals of one mode
+# clock_report.tcl: clock arrivals and hold of one mode and corner
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] wakefield_dq.cfg.tcl]
+
+set flow_out $::env(FLOW_OUT)
+set mode     $::env(CLOCK_MODE)
+set corner   $::env(CLOCK_CORNER)
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# One corner
+# ----------------------------------------------------------------------------
+
+# Each corner is timed in a session of its own, as sign-off does. With both
+# corners loaded, a pin's arrival property is the extreme over the two, so
+# neither corner's own arrivals can be read from it.
+set kit_corner [dict get [list slow $slow_corner fast $fast_corner] $corner]
+define_corners $corner
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_corner_libraries $kit_corner
 
 read_db $flow_out/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
-read_spef -corner slow $flow_out/final.spef
-read_spef -corner fast $flow_out/final.spef
+read_spef $flow_out/final.spef
 
-set mode   $::env(CLOCK_MODE)
-set report [open $flow_out/reports/clock_$mode.rpt w]
+set report [open $flow_out/reports/clock_${mode}_$corner.rpt w]
+puts $report "mode $mode, corner $kit_corner: latest rising arrivals in ps, late derates included"
+puts $report ""
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+# A sink is a flop clock pin or an SRAM clock pin. A pin that no clock
+# reaches, or that has no arrival, is counted as unclocked.
+set memories [get_cells -filter "is_memory" *]
+set sram_pins [get_pins -of_objects $memories -filter "is_clock"]
+set arrival [dict create]
+set sink_clock [dict create]
+foreach clock {core_clk fab_clk} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_memory]} {
+            lappend pins $pin
+        }
+    }
+    foreach pin $sram_pins {
+        if {$clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
+            lappend pins $pin
+        }
+    }
+    foreach pin $pins {
+        set value [get_property $pin arrival_max_rise]
+        if {abs($value) < 1e6} {
+            set name [get_full_name $pin]
+            dict set arrival $name $value
+            dict set sink_clock $name $clock
+        }
+    }
+}
+set unclocked [dict create]
+foreach pin [concat [all_registers -clock_pins] $sram_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $sink_clock $name]} {
+        dict set unclocked $name 1
+    }
+}
+set sram_names [lmap pin $sram_pins {get_full_name $pin}]
+
+# Count, earliest, latest and spread of a list of sink names
+proc spread {names} {
+    global arrival
+    set values [lsort -real [lmap name $names {dict get $arrival $name}]]
+    set earliest [lindex $values 0]
+    set latest [lindex $values end]
+    return [list [llength $values] $earliest $latest [expr {$latest - $earliest}]]
+}
 
 # ----------------------------------------------------------------------------
 # Arrivals by clock and sink kind
 # ----------------------------------------------------------------------------
 
-# Arrivals are the latest rising ones at the slow corner, derates included,
-# at every flop clock pin and every SRAM clock pin.
-puts $report [format "%-10s %-6s %6s %9s %9s %9s" clock sinks count earliest latest spread]
+puts $report [format "%-10s %-6s %-6s %6s %9s %9s %9s" clock corner sinks count earliest latest skew]
 set failed 0
 foreach clock {core_clk fab_clk} {
     set kinds [dict create flops {} srams {}]
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![string match fakeregfile* [get_property [get_property $pin instance] ref_name]]} {
-            dict lappend kinds flops [get_property $pin arrival_max_rise]
+    dict for {name owner} $sink_clock {
+        if {$owner eq $clock} {
+            dict lappend kinds [expr {$name in $sram_names ? "srams" : "flops"}] $name
         }
     }
-    foreach pin [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ fakeregfile*" *] -filter "name == rclk || name == wclk"] {
-        if {$clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
-            dict lappend kinds srams [get_property $pin arrival_max_rise]
-        }
-    }
-    set every {}
-    foreach kind {flops srams} {
-        set arrivals [lsort -real [dict get $kinds $kind]]
-        if {[llength $arrivals] == 0} {
-            continue
-        }
-        set every [concat $every $arrivals]
-        puts $report [format "%-10s %-6s %6d %9.1f %9.1f %9.1f" $clock $kind [llength $arrivals] \
-            [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-    }
+    set every [concat [dict get $kinds flops] [dict get $kinds srams]]
     if {[llength $every] == 0} {
         puts $report "$clock reaches no flop or SRAM"
         incr failed
         continue
     }
-    set every [lsort -real $every]
-    set latest [lindex $every end]
-    set skew   [expr {$latest - [lindex $every 0]}]
-    puts $report [format "%-10s %-6s %6d %9.1f %9.1f %9.1f" $clock all [llength $every] [lindex $every 0] $latest $skew]
+    foreach kind {flops srams all} {
+        set names [expr {$kind eq "all" ? $every : [dict get $kinds $kind]}]
+        if {[llength $names] > 0} {
+            puts $report [format "%-10s %-6s %-6s %6d %9.1f %9.1f %9.1f" $clock $kit_corner $kind {*}[spread $names]]
+        }
+    }
+    lassign [spread $every] count earliest latest skew
     if {$latest > $max_insertion || $skew > $max_skew} {
         incr failed
     }
 }
-puts $report "insertion limit $max_insertion ps, skew limit $max_skew ps: [expr {$failed ? "FAIL" : "PASS"}]"
+puts $report [format "%-10s %-6s %-6s %6d" unclocked $kit_corner - [dict size $unclocked]]
+if {$corner eq "slow"} {
+    puts $report "insertion limit $max_insertion ps, skew limit $max_skew ps at $kit_corner: [expr {$failed || [dict size $unclocked] ? "FAIL" : "PASS"}]"
+}
+puts $report ""
+
+# ----------------------------------------------------------------------------
+# Arrivals under each clock gate
+# ----------------------------------------------------------------------------
+
+# The root gates each get a row, with the arrival at their clock input. The
+# gates inside the register block share a row for each clock, and so do
+# the sinks that pass no gate.
+puts $report [format "%-26s %-6s %6s %6s %9s %9s %9s" gate corner input sinks earliest latest skew]
+set gated [dict create]
+foreach gate [get_cells -filter "is_clock_gate" *] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set names {}
+    foreach pin [get_fanout -from $output -endpoints_only] {
+        set name [get_full_name $pin]
+        if {[dict exists $arrival $name]} {
+            lappend names $name
+        }
+    }
+    set top [regsub {\.u_icg$} [get_full_name $gate] ""]
+    set kind [expr {[string match $root_gate_pattern $top] ? "root" : "other"}]
+    foreach name $names {
+        dict set gated $name $kind
+    }
+    if {$kind eq "other"} {
+        continue
+    }
+    set input [get_property [get_pins -of_objects $gate -filter "is_clock"] arrival_max_rise]
+    if {[llength $names] == 0} {
+        puts $report [format "%-26s %-6s %6.1f %6d" $top $kit_corner $input 0]
+        continue
+    }
+    puts $report [format "%-26s %-6s %6.1f %6d %9.1f %9.1f %9.1f" $top $kit_corner $input {*}[spread $names]]
+}
+foreach clock {core_clk fab_clk} {
+    set groups [dict create other {} ungated {}]
+    dict for {name owner} $sink_clock {
+        if {$owner ne $clock} {
+            continue
+        }
+        if {![dict exists $gated $name]} {
+            dict lappend groups ungated $name
+        } elseif {[dict get $gated $name] eq "other"} {
+            dict lappend groups other $name
+        }
+    }
+    foreach {group label} [list other "other gates $clock" ungated "ungated $clock"] {
+        if {[llength [dict get $groups $group]] > 0} {
+            puts $report [format "%-26s %-6s %6s %6d %9.1f %9.1f %9.1f" $label $kit_corner - {*}[spread [dict get $groups $group]]]
+        }
+    }
+}
+puts $report ""
+
+# ----------------------------------------------------------------------------
+# Hold around the SRAMs
+# ----------------------------------------------------------------------------
+
+# Worst hold slack at the SRAM inputs (address, data, mask and enables), and
+# at the flops that the SRAM outputs feed, at the fast corner
+if {$corner eq "fast"} {
+    set inputs  [get_pins -of_objects $memories -filter "direction == input && !is_clock"]
+    set outputs [get_pins -of_objects $memories -filter "direction == output"]
+    set fed {}
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_sequential] && ![get_property $cell is_memory]} {
+            lappend fed $pin
+        }
+    }
+    puts $report [format "%-26s %-6s %6s %9s  %s" hold corner pins slack "worst path"]
+    foreach {label count paths} [list \
+        "SRAM inputs"       [llength $inputs] [find_timing_paths -path_delay min -to $inputs -sort_by_slack -group_path_count 1] \
+        "flops after SRAMs" [llength $fed]    [find_timing_paths -path_delay min -through $outputs -to $fed -sort_by_slack -group_path_count 1]] {
+        if {[llength $paths] == 0} {
+            puts $report [format "%-26s %-6s %6d %9s" $label $kit_corner $count none]
+            continue
+        }
+        set worst [lindex $paths 0]
+        puts $report [format "%-26s %-6s %6d %9.1f  %s to %s" $label $kit_corner $count [get_property $worst slack] \
+            [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+    puts $report ""
+}
 close $report
-exit $failed

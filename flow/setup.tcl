@@ -15,17 +15,9 @@ set_thread_count $::env(FLOW_THREADS)
 # Setup is judged at the slow corner and hold at the fast one. The register
 # files have a single typical view, which both corners share.
 define_corners slow fast
-
-set lib_dir $platform/lib/NLDM
-foreach {corner kit_corner} [list slow $slow_corner fast $fast_corner] {
-    foreach flavor $vt_flavors {
-        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${kit_corner}_nldm_$release
-        }
-    }
-    read_liberty -corner $corner $lib_dir/$slice_sram.lib
-    read_liberty -corner $corner $lib_dir/$store_sram.lib
-}
+source [file join $flow_dir libraries.tcl]
+read_corner_libraries $slow_corner slow
+read_corner_libraries $fast_corner fast
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics

@@ -14,7 +14,7 @@ ECO_EDITS     ?=
 
 export SYNTH_NETLIST FUNC_SDC SHIFT_SDC FLOW_OUT FLOW_THREADS ECO_EDITS
 
-FLOW_COMMON := flow/setup.tcl flow/$(DESIGN).cfg.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/setup.tcl flow/libraries.tcl flow/$(DESIGN).cfg.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
 
 # ----------------------------------------------------------------------------
 # Content stamps
