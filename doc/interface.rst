@@ -73,7 +73,7 @@ Port                      Dir   Width   Clock   Function
 ``fill_valid``            in    1       core    fill return
 ``fill_thread``           in    2       core    thread of the missed load
 ``fill_miss``             in    3       core    miss ID
-``fill_data``             in    64      core    load result
+``fill_data``             in    64      core    load result, replaces bits 63:0 of the root
 ``fill_ready``            out   1       core    the fill queue takes a fill
 ``stchk_valid``           in    1       core    load check from the LSU
 ``stchk_thread``          in    2       core    thread of the load
@@ -133,7 +133,7 @@ D+5     the entries can be read by the walk
 ======= ================================================================
 
 ``drain_ready[t]`` is low while the core domain is in reset, while
-thread t is disabled in ``CTRL``, while the store write queue cannot
+thread t is disabled in the core domain's copy of ``CTRL``, while the store write queue cannot
 take two more stores, and for one cycle after a fill of thread t has
 waited for the write port of its bank (section 10). It never depends on slice occupancy, so that a
 root can always be sent. A full slice is reported per lane with
@@ -322,21 +322,34 @@ position filled. The miss table entry is released once that write is
 done, and the LSU may reuse the miss ID in any later cycle after the
 fill transferred. A root whose miss ID is still in use is held.
 
-The LSU keeps one miss ID of each thread free for replay misses. A
-replayed load that misses again may be waiting for an older store that
-is itself blocked behind roots, and without a free ID it could not be
-reported, so no miss could complete.
+The LSU reserves one miss ID of each thread for replay misses and never
+gives it to a drained root. The LSU chooses the reserved ID, and keeps
+it from one core reset to the next. A replay miss may also take any
+other ID that meets the rule of section 4.3. A replayed load that misses again may be waiting for
+an older store that is itself blocked behind roots, and every other ID
+may then be held by roots that cannot be presented. The root of a
+replay miss is the oldest entry of its thread and is presented before
+the next replay miss of the thread can occur, so the reserved ID always
+meets the rule of section 4.3.
 
-An executing load takes its data from a cache read made in or after the
-cycle in which its check transfers, so that no store can complete
-between the read and the check.
+A fill is sent only for a miss that the unit holds as an unfilled root:
+a drained root after its verdict has deferred it, or a replay miss after
+it has been reported on ``replay_miss_valid``. The LSU sends a root's
+fill only after the root's own store check has answered with neither
+hit nor fwd, since the root's check needs its age and a load that hits
+a deferred store is retried. When issue discards a replayed load (the
+younger entries of section 4.3), it tells the LSU, which drops that
+load's miss and sends no fill for it. A fill with no root is a protocol
+error: it waits at the head of the shared queue and stops every fill
+behind it, and a later root with the same ID would take its stale data.
+The design asserts against it in simulation. A thread is disabled in ``CTRL`` only while
+it has no outstanding miss.
 
-A fill transfers only after its root's verdict, which the root's check
-needs for its age. The LSU sends a root's fill only after the root's own store check has
-answered with neither hit nor fwd, since a load that hits a deferred
-store is retried and does not become a root. Because the queue is
-shared, a fill whose root is never sent stops the fills behind it, so a
-thread is disabled in ``CTRL`` only while it has no outstanding miss.
+Load data is read, or merged with every store that has completed, in or
+after the cycle in which the load's clean check transfers. This holds
+for the cache read of an executing load and for the line of a root's
+fill, which the LSU may have fetched earlier. No store can then
+complete between the data and the check that cleared it.
 
 6. Store check interface
 ========================
@@ -426,7 +439,16 @@ queue, the fill queue, the miss table, the walk, the output registers
 and the counters. ``drain_ready``, ``fill_ready`` and ``stchk_ready``
 are low from at most three core clock edges after ``core_rst_n`` falls
 until two or three edges after it rises (the pin is sampled as data by
-the synchronizer), and every valid output is low in that time. An AHB
+the synchronizer), and every valid output is low in that time.
+
+A core reset also disables every thread in the core domain's copy of
+``CTRL``, so ``drain_ready`` stays low for every thread until the
+configuration handshake has delivered ``CTRL`` from the fabric. With
+the fabric domain running, ``drain_ready`` of each thread that the
+fabric's ``CTRL`` enables rises within 20 core clock edges after the
+first edge that follows the rise of ``core_rst_n``, and that of a
+disabled thread stays low. With the fabric domain in reset too, the copy follows
+the end of the fabric reset. An AHB
 access to a counter that is waiting for the core ends with ERROR, unless
 its snapshot was taken before the reset, in which case it ends with OKAY
 and that snapshot. Later counter reads end with ERROR until the fabric

@@ -22,7 +22,8 @@ The files are listed below.
 File                      Contents
 ========================= ====================================================
 ``model/dq_model.sv``     reference model: tracker, slices, miss table, fill
-                          queue, store check and counters
+                          queue, store check, counters and the memory that
+                          the completed stores leave
 ``tb/dq_bench_pkg.sv``    port agents, scoreboard and figures
 ``tb/wakefield_dq_tb.sv`` clocks, resets, design instance and the runs
 ========================= ====================================================
@@ -56,7 +57,11 @@ transferred up to cycle N+1. An entry retires only after every older
 load of its thread has completed. Issue sees only ``drain_ready``, so in
 the reset cases it may still send in the cycles between the fall of
 ``core_rst_n`` and the fall of the readies, and the unit must drop what
-it took.
+it took. Issue executes each replayed entry in program order, so a
+register that was poisoned takes its value from the replayed entries: a
+root gives its fill data and any other entry a value of its own. A
+store completes when it retires, with its data from the entry when it
+was known at the drain and from its replayed source otherwise.
 
 The LSU gives each root a miss ID and checks the root's load before it
 returns the fill, as the interface requires. The check is made with the
@@ -64,9 +69,20 @@ age from the root's verdict, and it is repeated until it answers with
 neither hit nor fwd. A fill that a case has ready earlier is kept until
 that verdict. The LSU checks executed loads with the age of their verdict
 and replayed loads with their position, and retries a load whose check
-hits. It keeps one miss ID whose last root has been presented, so that a
-replay miss can always take one, and gives a root an ID whose fill went
-out in the last twelve cycles only when no other is free.
+hits.
+
+Miss ID 7 of each thread is reserved for replay misses. Drained roots
+get the other seven, and an ID whose fill went out in the last twelve
+cycles only when no other is free. A replay miss takes an ID whose last
+root has been presented. The cases that send eight roots at once and no
+replay miss lift the reserve. When issue discards a replayed load that
+missed, the LSU drops that load's miss and returns no fill for it.
+
+The LSU fetches the line of a root when its load misses, and merges into
+it every store that completes before the fill is sent, so that the fill
+holds the data as of the clean check. The fill carries the doubleword of
+the load's address with each byte in its lane, and the bytes that no
+store has written are random.
 
 The AHB-Lite master issues single and back-to-back transfers, IDLE and
 BUSY cycles and SEQ transfers, and checks the response of each.
@@ -86,6 +102,17 @@ Verdict             ``drain_verdict_valid``, defer and hold exactly in D+2,
 Hold shadow         every lane that issue cancelled after a hold comes back
                     held, checked by issue as well as by the model
 Fill order          the LSU never presents a fill before its root's verdict
+Fill rule           each fill is for a miss that the model holds as an
+                    unfilled root, and no miss has two fills
+Fill progress       the head of the fill queue finds its root within two
+                    cycles, because a fill follows its root's verdict (D+2)
+                    and the root's entry is written in D+4. A head that
+                    waits longer has no root and stops every fill behind it
+Load data           a replayed root carries, in every byte that it reads,
+                    the value of the last store to that byte that completed
+                    before the replay
+Replay miss         a replayed load that missed finds a miss ID whose last
+                    root has been presented within 64 cycles
 Entry               content returned on replay as sent, a root's bits 63:0
                     replaced by its fill, tag bit 9 on roots only
 Replay order        each thread from its oldest unsent position, lane 1
@@ -100,8 +127,12 @@ Replay progress     no idle lanes for 24 cycles while an entry can be sent,
 Store check         response exactly four cycles after each check, with hit,
                     fwd and data as the model gives them
 Readies             low inside a core reset, ``stchk_ready`` high outside
-                    it, ``drain_ready`` low for a disabled thread, and no
-                    ready low for 24 or more cycles without a cause
+                    it, ``drain_ready`` low for a thread disabled in
+                    ``CTRL``, through a core reset and the copy after it,
+                    ``drain_ready`` of each enabled thread high within 20
+                    cycles after ``core_rst_n`` rises, and no ready low
+                    for 24 or more cycles without a cause
+Disabled drain      no lane of a thread disabled in ``CTRL`` transfers
 Fill to replay      at most 7 cycles, where the interface gives the bound
 Registers           reset values, read-back, ERROR cases with their two
                     cycles, wait states only on counters and busy writes
@@ -139,24 +170,31 @@ Run                             Cycles Content
 ``+test=decision``              700    pair rules, write after write, holds, stores, accumulator
                                        loop, write after read, retire and decision in one cycle,
                                        the hold shadow on a full store check
-``+test=stores``                1,400  store order across a miss, masks, ``x += y``, retry until
+``+test=stores``                1,500  store order across a miss, masks, ``x += y``, retry until
                                        retire, store pairs until the write queue fills,
                                        forwarding from the queue and from the SRAM, youngest
                                        match over every pair of CAM entries, lane 1 stores into
                                        reused entries, lane 1 stores into every entry of an
-                                       empty CAM from the top down
+                                       empty CAM from the top down, a root's line fetched
+                                       before an older store to it completes
 ``+test=full``                  1,400  full store check shared by two threads, full bank with a
                                        walk in progress, roots in the last eight positions, a
                                        fill before its held root, interleaved slices
-``+test=replay_miss``           2,300  pointer chase with repeated replay misses, a replay miss
+``+test=replay_miss``           2,400  pointer chase with repeated replay misses, a replay miss
                                        that reuses the ID of the root just presented, a replay
                                        miss while every other ID waits on a forwarding store,
-                                       replay misses with ``replay_ready`` falling on every thread
-``+test=reset_core``            8,300  core reset in mid-traffic, registers read during it,
+                                       replay misses with ``replay_ready`` falling on every
+                                       thread, a replay miss while every other ID waits on a
+                                       root that cannot be presented, a replayed pair of
+                                       missing loads with the younger discarded and its ID
+                                       reused
+``+test=reset_core``            8,600  core reset in mid-traffic, registers read during it,
                                        accesses in the first cycle after it, a reset with
                                        verdicts in flight and quiet inputs, a core reset in
-                                       each cycle of a counter read, and a core reset that
-                                       lands in each cycle from D+1 to D+5 of a deferred lane
+                                       each cycle of a counter read, a core reset that lands
+                                       in each cycle from D+1 to D+5 of a deferred lane, and a
+                                       core reset with thread 2 disabled while issue offers it
+                                       a lane in every cycle
 ``+test=reset_fabric``          1,100  fabric reset during a counter read and during a
                                        configuration copy, first access after it, a write
                                        during it
@@ -164,7 +202,7 @@ Run                             Cycles Content
 ``+test=ahb``                   4,800  registers, ERROR cases with a counter read behind each,
                                        wait states, back-to-back transfers, thread enables,
                                        every counter, yield counts of 255, 254, 3 and 0
-``+test=random +seed=5``        9,400  random mix of all of the above with the yield count
+``+test=random +seed=5``        9,500  random mix of all of the above with the yield count
                                        from 0 to 16 and threads disabled while idle
 =============================== ====== =========================================================
 
@@ -172,6 +210,22 @@ The three reset runs start from a random state of the design
 (``+verilator+rand+reset+2`` with a seed), with both resets held for the
 minimum 40 ns from time zero while the inputs toggle. Every reset pulse
 in the bench is the minimum length.
+
+Three switches make the LSU break a rule of the interface, so that the
+checks behind it can be seen to fail. They are given in the table below
+and are not part of the twelve runs.
+
+========================= ===================== ==================================================
+Switch                    Run                   LSU behaviour and the check that must fail
+========================= ===================== ==================================================
+``+lsu_orphan_fill``      ``replay_miss``       returns the fill of the discarded load in the
+                                                replayed pair case, then gives its ID to a new
+                                                root: fill rule and fill progress
+``+lsu_old_ids``          ``replay_miss``       keeps any one ID free instead of reserving ID 7
+                                                in the case of eight waiting IDs: replay miss
+``+lsu_stale_line``       ``stores``            sends a line without the stores that completed
+                                                after its fetch: load data
+========================= ===================== ==================================================
 
 5. Figures
 ==========
@@ -272,7 +326,27 @@ CE10   ``full``, every run       a root held by a full bank whose fill is ready;
                                  before its root's verdict
 CE11   ``replay_miss``           a replayed load misses while the seven other miss IDs of
                                  its thread are held by roots whose checks forward from an
-                                 older store; it takes the kept ID and the thread drains
+                                 older store; it takes the reserved ID and the thread drains
+R14    ``replay_miss``           loads at two adjacent positions both miss when replayed.
+                                 The older is reported with ID 5, the younger is discarded
+                                 and the LSU drops its miss, the younger misses again on
+                                 its next replay, and a new root with ID 6 then takes its
+                                 own line. The fill rule and fill progress checks watch
+                                 every fill
+R15    ``replay_miss``           ``ld r1`` (ID 0), ``ld r2,[r1]`` that misses again,
+                                 ``st [r8],r2``, five roots on ``[r8]`` held back by the
+                                 store (IDs 1 to 5), a clean root (ID 6) whose fill is
+                                 written behind them, and two new roots on freed IDs. With
+                                 the lowest free ID given out, the load takes the reserved
+                                 ID 7 and the thread drains
+R16    ``stores``                ``ld r1`` (ID 0), ``st [r8],r1`` with its data unknown,
+                                 ``ld r4,[r8]`` (ID 1) whose check hits the store. The LSU
+                                 fetches the line at the verdict, the store retires after
+                                 fill 0, and the root of ID 1 must replay with ``r1``
+R17    ``reset_core``            ``CTRL`` with thread 2 disabled, then a core reset alone
+                                 while issue offers thread 2 a lane in every cycle:
+                                 ``drain_ready[2]`` stays low, no lane transfers, and the
+                                 other threads' ``drain_ready`` rises within 20 cycles
 ====== ========================= =============================================================
 
 7. Readings of the interface
@@ -295,6 +369,14 @@ own hold of a lane in the shadow    does not matter, since a drain inside the sh
                                     extends it
 root's verdict for its fill         the verdict that defers the root, or the replay miss that
                                     makes a replayed load a root
+fill data                           the doubleword of the load's address, each byte in its lane
+line of a root                      fetched when the load misses and merged with each store that
+                                    completes before the fill, which gives the data of a read
+                                    after the clean check
+reserved miss ID                    ID 7 of each thread
+drain_ready after a core reset      the 20 cycles count from the first core edge after
+                                    ``core_rst_n`` rises, and are checked only when the fabric
+                                    reset was high throughout the core reset and the 20 cycles
 =================================== ==============================================================
 
 An earlier form of the hold shadow let a cancelled lane of D+1 or D+2
@@ -304,6 +386,14 @@ entered the slice ahead of it. An issue that keeps sending two lanes a
 cycle met this in three of twelve random seeds (2, 9 and 42). A drain
 inside the shadow now never extends it, and issue sends freely after
 the lane that it sends again.
+
+The rule of the earlier interface, one miss ID of each thread kept free,
+deadlocks in the R15 case only when the kept ID moves. An LSU that gives
+out the strictly lowest free ID never gives ID 7 to a drained root under
+that rule, and the case then drains. The bench's LSU skips an ID freed in
+the last twelve cycles, so the root drained just after the fill of ID 6
+takes ID 7, ID 6 becomes the kept ID with its root unpresented, and the
+replay miss finds no ID.
 
 Seeds 10 and 58 of ``+test=random`` failed until the bench's checks
 were corrected. In seed 58 a replay miss of the probed thread moved its
@@ -358,4 +448,8 @@ in every cycle with and without the mutant and are identical.
 The scan ports are held at zero and ``scan_out`` is not read. ``STATUS``
 bit 1 is only polled, because the length of a copy is internal. A
 ``drain_ready`` that falls for a cause that the bench cannot see (a full
-write queue, a waiting fill) is only held to its 24-cycle bound.
+write queue, a waiting fill) is only held to its 24-cycle bound. No bound
+is checked for ``drain_ready`` after a core reset that overlaps a fabric
+reset. The data of an executing load never reaches the unit's ports, so
+the rule that load data is read after the clean check is checked on the
+fills alone.

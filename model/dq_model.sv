@@ -36,6 +36,13 @@ package dq_model_pkg;
   // write ports.
   localparam int FILL_RELEASE_BUSY = 48;
 
+  // A fill follows its root's verdict (D+2) and the root's entry is written
+  // in D+4, so the head of the fill queue waits at most two cycles for it
+  localparam int FILL_ROOT_WAIT = 2;
+
+  // drain_ready of an enabled thread after core_rst_n rises, fabric running
+  localparam int CONFIG_AFTER_RESET = 20;
+
   typedef struct packed {
     bit [2:0] miss;
     bit       root;
@@ -171,6 +178,12 @@ package dq_model_pkg;
     miss_entry_t   miss_table [THREADS][MISS_IDS];
     pending_fill_t fill_queue [$];
     longint        last_fill_cycle;
+    longint        fill_head_cycle;
+
+    // Memory after the completed stores, by doubleword. A core reset of the
+    // unit leaves it as it is.
+    bit [63:0]     memory       [bit [36:0]];
+    bit [7:0]      memory_known [bit [36:0]];
 
     // Store check
     int          cam_used;
@@ -228,6 +241,7 @@ package dq_model_pkg;
       end
       cam_used        = 0;
       last_fill_cycle = -100;
+      fill_head_cycle = 0;
       fill_queue.delete();
       entry_due.delete();
     endfunction
@@ -614,12 +628,25 @@ package dq_model_pkg;
         busy = f.cycle != cycle || (cycle - last_fill_cycle) <= FILL_RELEASE_CYCLES;
         bind_fill(f.thread, f.miss, f.data, cycle, busy);
         last_fill_cycle = cycle;
+        fill_head_cycle = cycle;
       end
     endfunction
 
-    function void fill(int t, int m, bit [63:0] data, longint cycle);
+    // A fill is sent only for a miss that the unit holds as an unfilled root,
+    // once. Returns an empty string when the fill keeps that rule.
+    function string fill(int t, int m, bit [63:0] data, longint cycle);
+      string message;
+      message = "";
+      if (miss_table[t][m].state != MISS_USED)
+        message = $sformatf("fill of thread %0d miss %0d with no unfilled root in the unit", t, m);
+      foreach (fill_queue[k])
+        if (fill_queue[k].thread == t && fill_queue[k].miss == m)
+          message = $sformatf("second fill of thread %0d miss %0d while the first waits", t, m);
+      if (fill_queue.size() == 0)
+        fill_head_cycle = cycle;
       fill_queue.push_back('{thread: t, miss: m, data: data, cycle: cycle});
       drain_fills(cycle);
+      return message;
     endfunction
 
     function int fills_waiting();
@@ -749,6 +776,34 @@ package dq_model_pkg;
       miss_table[t][m] = '{state: MISS_USED, pos: pos, bind_cycle: 0, busy: 0};
       drain_fills(cycle + 1);
       return "";
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Memory
+    // ------------------------------------------------------------------------
+
+    function void store_complete(bit [39:0] addr, bit [7:0] mask, bit [63:0] data);
+      bit [36:0] line;
+      line = addr[39:3];
+      if (!memory.exists(line)) begin
+        memory[line]       = 0;
+        memory_known[line] = 0;
+      end
+      for (int b = 0; b < 8; b++)
+        if (mask[b])
+          memory[line][8*b +: 8] = data[8*b +: 8];
+      memory_known[line] |= mask;
+    endfunction
+
+    // The doubleword at an address, with the bytes that some store wrote
+    function bit [7:0] memory_read(bit [39:0] addr, output bit [63:0] data);
+      bit [36:0] line;
+      line = addr[39:3];
+      data = 0;
+      if (!memory.exists(line))
+        return 0;
+      data = memory[line];
+      return memory_known[line];
     endfunction
 
     // ------------------------------------------------------------------------

@@ -100,6 +100,8 @@ package dq_bench_pkg;
     int         defer_pos;
     int         expect_poison;
     bit         check_now;
+    bit         data_known;
+    bit [63:0]  value;
   } instr_t;
 
   typedef struct {
@@ -214,6 +216,12 @@ package dq_bench_pkg;
     longint  fill_cycle;
   } latency_probe_t;
 
+  // The miss ID that the LSU keeps for replay misses
+  localparam int RESERVED_ID = MISS_IDS - 1;
+
+  // A replay miss waits no longer than this for a miss ID
+  localparam int REPLAY_ID_WAIT = 64;
+
   // ==========================================================================
   // Bench
   // ==========================================================================
@@ -301,8 +309,15 @@ package dq_bench_pkg;
     int        yield_prev;
     bit        retire_block   [int];
     int        prefer_miss_id [THREADS];
+    int        prefer_orphan_id [THREADS];
     bit        keep_replay_id;
+    bit        old_ids;
+    bit        lowest_id;
+    bit        orphan_fill;
+    bit        stale_line;
     bit        send_into_reset;
+    int        press_thread;
+    bit        enables_known;
     bit [8:0]  last_age       [THREADS];
 
     // ------------------------------------------------------------------------
@@ -322,6 +337,7 @@ package dq_bench_pkg;
     int        stores_live   [THREADS];
     instr_t    deferred_at  [THREADS][int];
     bit [63:0] regval       [THREADS][REGISTERS];
+    bit [63:0] replay_value [THREADS][REGISTERS];
     int        next_name;
     int        last_thread;
     int        verdict_log_name [$];
@@ -341,6 +357,10 @@ package dq_bench_pkg;
     longint    replay_entries;
     longint    replay_misses_sent;
     longint    retired_entries;
+    int        id_wait       [THREADS];
+    longint    dropped_misses;
+    longint    memory_checks;
+    longint    line_merges;
 
     // ------------------------------------------------------------------------
     // LSU agent
@@ -355,12 +375,17 @@ package dq_bench_pkg;
     bit [8:0]  pending_load [THREADS][int];
     int        gate_name;
     bit [8:0]  tail_seen    [THREADS];
+    bit        line_valid   [THREADS][MISS_IDS];
+    bit [39:0] line_addr    [THREADS][MISS_IDS];
+    bit [63:0] line_data    [THREADS][MISS_IDS];
+    bit [7:0]  line_known   [THREADS][MISS_IDS];
     fill_req_t fill_queue   [$];
     check_req_t check_queue [$];
     check_req_t check_sent  [$];
     longint    check_sent_cycle [$];
     longint    fills_sent;
     longint    checks_sent;
+    longint    fill_check_retries;
 
     // ------------------------------------------------------------------------
     // Scoreboard
@@ -390,6 +415,16 @@ package dq_bench_pkg;
     longint unsigned count_history [longint][THREADS][COUNTER_KINDS];
     longint unsigned kept_history  [longint][THREADS];
     int        yield_seen_max;
+    bit        fill_stall_reported;
+    longint    reset_fall_cycle;
+    longint    reset_rise_cycle;
+    bit        rise_open;
+    bit        rise_seen [THREADS];
+    longint    rise_checks;
+    longint    fab_low_cycle;
+    longint    disabled_drains;
+    bit        disabled_open [THREADS];
+    int        disabled_high [THREADS];
 
     // ------------------------------------------------------------------------
     // AHB master
@@ -433,7 +468,13 @@ package dq_bench_pkg;
       early_valid_percent  = 10;
       garbage_inputs       = 1;
       keep_replay_id       = 1;
+      old_ids              = 0;
+      lowest_id            = 0;
+      orphan_fill          = 0;
+      stale_line           = 0;
       send_into_reset      = 0;
+      press_thread         = -1;
+      enables_known        = 1;
       measure              = 0;
       config_settled       = 1;
       yield_count          = 64;
@@ -442,6 +483,7 @@ package dq_bench_pkg;
         thread_enabled[t] = 1;
         send_enabled[t]   = 1;
         prefer_miss_id[t] = -1;
+        prefer_orphan_id[t] = -1;
       end
 
       fab_cycle             = 0;
@@ -485,7 +527,9 @@ package dq_bench_pkg;
           root_shown[t][m]   = 1;
           root_owner[t][m] = 0;
           root_info[t][m]  = '{default: 0};
+          line_valid[t][m] = 0;
         end
+        id_wait[t] = 0;
         pending_load[t].delete();
         tail_seen[t] = 0;
       end
@@ -590,42 +634,47 @@ package dq_bench_pkg;
       return n;
     endfunction
 
+    function void claim_miss(int t, ref instr_t ins, input int id);
+      miss_busy[t][id]    = 1;
+      root_decided[t][id] = 0;
+      ins.tag.miss        = 3'(id);
+      ins.miss_assigned   = 1;
+      root_shown[t][id]   = 0;
+      root_owner[t][id]   = ins.name;
+      root_info[t][id]    = '{valid: 1, age: tail_seen[t], addr: ins.addr};
+    endfunction
+
     // A root takes a miss ID when it first goes out
     function bit assign_miss(int t, int k);
       instr_t ins;
-      int     usable;
+      int     free;
       int     first;
       ins = stream[t][k];
       if (!ins.tag.root || ins.miss_assigned)
         return 1;
 
-      // Keep one ID that a replay miss may take
-      usable = 0;
+      free = 0;
       for (int m = 0; m < MISS_IDS; m++)
-        if (!miss_busy[t][m] && root_shown[t][m])
-          usable++;
+        if (!miss_busy[t][m])
+          free++;
 
       // An ID whose fill went out in the last few cycles may still be in use
-      // in the unit, so it is taken only when no other is free
-      first = int'(below(MISS_IDS));
+      // in the unit, so it is taken only when no other is free. The reserved
+      // ID goes to replay misses alone. The earlier rule kept any one ID free.
+      first = lowest_id ? 0 : int'(below(MISS_IDS));
       for (int pass = 0; pass < 2; pass++)
         for (int m = 0; m < MISS_IDS; m++) begin
           int id;
           id = (m + first) % MISS_IDS;
           if (pass == 0 && cycle <= miss_freed[t][id] + FILL_RELEASE_CYCLES + 4)
             continue;
-          if (!miss_busy[t][id] &&
-              (!keep_replay_id || usable >= 2 || (usable == 1 && !root_shown[t][id]))) begin
-            miss_busy[t][id]    = 1;
-            root_decided[t][id] = 0;
-            ins.tag.miss        = 3'(id);
-            ins.miss_assigned   = 1;
-            root_shown[t][id]   = 0;
-            root_owner[t][id]   = ins.name;
-            root_info[t][id]    = '{valid: 1, age: tail_seen[t], addr: ins.addr};
-            stream[t][k] = ins;
-            return 1;
-          end
+          if (miss_busy[t][id])
+            continue;
+          if (old_ids ? free < 2 : keep_replay_id && id == RESERVED_ID)
+            continue;
+          claim_miss(t, ins, id);
+          stream[t][k] = ins;
+          return 1;
         end
       return 0;
     endfunction
@@ -641,7 +690,7 @@ package dq_bench_pkg;
         if (stream[t].size() == 0 || !send_enabled[t])
           continue;
         if (!o.drain_ready[t]) begin
-          if (chance(early_valid_percent) && chosen < 0) begin
+          if ((t == press_thread || chance(early_valid_percent)) && chosen < 0) begin
             // Present a pair that the unit must not take
             i.drain_valid  = 2'b01;
             i.drain_thread = 2'(t);
@@ -778,7 +827,8 @@ package dq_bench_pkg;
 
         case (kind)
           EXPECT_DEFER: begin
-            ins.defer_pos = age;
+            ins.defer_pos  = age;
+            ins.data_known = ins.tag.src1_valid && !o.poison[l*3 + 1];
             deferred_at[pair.thread][int'(age)] = ins;
             deferred_live[pair.thread]++;
             deferred_lanes++;
@@ -789,6 +839,7 @@ package dq_bench_pkg;
             if (ins.tag.root) begin
               root_info[pair.thread][ins.tag.miss]    = '{valid: 1, age: age, addr: ins.addr};
               root_decided[pair.thread][ins.tag.miss] = 1;
+              fetch_line(pair.thread, ins.tag.miss, ins.addr);
             end
             // A fill that is ready early is kept until this verdict, since
             // the root's check needs its age
@@ -876,6 +927,17 @@ package dq_bench_pkg;
           continue;
         end
         r = '{thread: t, pos: pos, cycle: cycle, ins: deferred_at[t][int'(pos)]};
+
+        // Issue executes the entry. Registers that were poisoned take their
+        // values from the replayed entries, in program order.
+        if (r.ins.tag.root) begin
+          check_load_data(t, pos, r.ins, o.replay_entry[l][63:0]);
+          if (r.ins.tag.dest_valid)
+            replay_value[t][r.ins.tag.dest] = o.replay_entry[l][63:0];
+        end else if (r.ins.tag.store)
+          r.ins.value = r.ins.data_known ? r.ins.data : replay_value[t][r.ins.tag.src1];
+        else if (r.ins.tag.dest_valid)
+          replay_value[t][r.ins.tag.dest] = result_value(r.ins.name);
         replayed[t].push_back(r);
         if (r.ins.tag.root && root_owner[t][r.ins.tag.miss] == r.ins.name)
           root_shown[t][r.ins.tag.miss] = 1;
@@ -883,6 +945,98 @@ package dq_bench_pkg;
             chance(replay_check_percent))
           queue_load_check(t, pos, r.ins.addr, r.ins.mask, between(1, 3), r.ins.name);
       end
+    endfunction
+
+    function bit [63:0] result_value(int name);
+      bit [63:0] x;
+      x  = 64'h9E37_79B9_7F4A_7C15 * (64'(name) + 1);
+      x ^= x >> 31;
+      x *= 64'hBF58_476D_1CE4_E5B9;
+      x ^= x >> 29;
+      return x;
+    endfunction
+
+    function bit [63:0] byte_lanes(bit [7:0] mask);
+      bit [63:0] lanes;
+      for (int b = 0; b < 8; b++)
+        lanes[8*b +: 8] = {8{mask[b]}};
+      return lanes;
+    endfunction
+
+    // A root's data holds every store that completed before the root was
+    // replayed, in the bytes that the load reads
+    function void check_load_data(int t, bit [8:0] pos, instr_t ins, bit [63:0] data);
+      bit [63:0] expected;
+      bit [7:0]  known;
+      known = model.memory_read(ins.addr, expected) & ins.mask;
+      if (known == 0)
+        return;
+      memory_checks++;
+      if (((data ^ expected) & byte_lanes(known)) != 0)
+        error($sformatf("thread %0d position %0d load of %h: data %h, the stores completed before it leave %h in bytes %b",
+                        t, pos, ins.addr, data, expected, known));
+    endfunction
+
+    // A retired store has completed. Under the interface the LSU merges it
+    // into every line that it holds for a root; stale_line breaks that rule.
+    function void complete_store(instr_t ins);
+      model.store_complete(ins.addr, ins.mask, ins.value);
+      if (stale_line)
+        return;
+      for (int t = 0; t < THREADS; t++)
+        for (int m = 0; m < MISS_IDS; m++)
+          if (line_valid[t][m] && line_addr[t][m][39:3] == ins.addr[39:3]) begin
+            line_data[t][m]  = (line_data[t][m] & ~byte_lanes(ins.mask)) |
+                               (ins.value & byte_lanes(ins.mask));
+            line_known[t][m] |= ins.mask;
+            line_merges++;
+          end
+    endfunction
+
+    // The LSU fetches a root's line when the load misses
+    function void fetch_line(int t, int m, bit [39:0] addr);
+      line_valid[t][m] = 1;
+      line_addr[t][m]  = addr;
+      line_known[t][m] = model.memory_read(addr, line_data[t][m]);
+    endfunction
+
+    function string id_state(int t);
+      string text;
+      text = "";
+      for (int m = 0; m < MISS_IDS; m++) begin
+        string state;
+        state = miss_busy[t][m] ? "busy" : "free";
+        if (!root_shown[t][m])
+          state = {state, ",root not presented"};
+        text = {text, $sformatf(" %0d:%s", m, state)};
+      end
+      return text;
+    endfunction
+
+    // The LSU took a miss for a younger load that issue discards. It drops
+    // the miss, as the interface requires, unless orphan_fill is set.
+    function void drop_miss(int t, int taken);
+      int id;
+      dropped_misses++;
+      if (!orphan_fill)
+        return;
+      id = -1;
+      if (prefer_orphan_id[t] >= 0 && prefer_orphan_id[t] != taken &&
+          !miss_busy[t][prefer_orphan_id[t]])
+        id = prefer_orphan_id[t];
+      else
+        for (int m = 0; m < MISS_IDS && id < 0; m++)
+          if (m != taken && !miss_busy[t][m])
+            id = m;
+      prefer_orphan_id[t] = -1;
+      if (id < 0)
+        return;
+      $display("INFO cycle %0d: the LSU returns a fill for thread %0d miss %0d of a discarded load",
+               cycle, t, id);
+      miss_busy[t][id]    = 1;
+      root_decided[t][id] = 1;
+      root_info[t][id]    = '{default: 0};
+      queue_fill(t, id, 1);
     endfunction
 
     // An entry retires only when every older load of its thread has completed
@@ -924,8 +1078,14 @@ package dq_bench_pkg;
           continue;
         if (cycle < replayed[t][0].cycle + retire_min)
           continue;
-        if (!free_miss_id(t, id))
+        if (!free_miss_id(t, id)) begin
+          id_wait[t]++;
+          if (id_wait[t] == REPLAY_ID_WAIT)
+            error($sformatf("replay miss of thread %0d position %0d has waited %0d cycles for a miss ID whose last root has been presented;%s",
+                            t, replayed[t][0].pos, REPLAY_ID_WAIT, id_state(t)));
           continue;
+        end
+        id_wait[t] = 0;
         miss_busy[t][id] = 1;
         i.miss_valid  = 1;
         i.miss_thread = 2'(t);
@@ -942,7 +1102,11 @@ package dq_bench_pkg;
           root_decided[t][id] = 1;
           root_owner[t][id]   = missed.name;
           root_info[t][id]    = '{valid: 1, age: replayed[t][0].pos, addr: missed.addr};
+          fetch_line(t, id, missed.addr);
         end
+        for (int k = 1; k < replayed[t].size(); k++)
+          if (replayed[t][k].ins.is_load && replayed[t][k].ins.replay_misses > 0)
+            drop_miss(t, id);
         discard_until[t] = cycle + 1;
         replayed[t].delete();
         replay_misses_sent++;
@@ -979,8 +1143,10 @@ package dq_bench_pkg;
           r = replayed[t].pop_front();
           deferred_at[t].delete(int'(r.pos));
           deferred_live[t]--;
-          if (r.ins.tag.store)
+          if (r.ins.tag.store) begin
             stores_live[t]--;
+            complete_store(r.ins);
+          end
           if (r.ins.tag.dest_valid)
             regval[t][r.ins.tag.dest] = rand64();
           retired_entries++;
@@ -1011,6 +1177,12 @@ package dq_bench_pkg;
       if (debug)
         $display("DEBUG cycle %0d queue fill thread %0d miss %0d delay %0d", cycle, t, m, delay);
       f = '{due: cycle + delay, thread: t, miss: m, data: rand64()};
+      // The line that the LSU holds, random in the bytes that no store wrote
+      if (line_valid[t][m]) begin
+        f.data = (f.data & ~byte_lanes(line_known[t][m])) |
+                 (line_data[t][m] & byte_lanes(line_known[t][m]));
+        line_valid[t][m] = 0;
+      end
       for (int k = 0; k <= fill_queue.size(); k++)
         if (k == fill_queue.size() || fill_queue[k].due > f.due) begin
           fill_queue.insert(k, f);
@@ -1102,6 +1274,8 @@ package dq_bench_pkg;
                         c.name, c.thread, o.rsp_data, c.expect_data));
       // A root's fill waits until its check finds no older store at all
       if ((o.rsp_hit && (c.name > 0 || c.fill_miss >= 0)) || (o.rsp_fwd && c.fill_miss >= 0)) begin
+        if (c.fill_miss >= 0)
+          fill_check_retries++;
         c.retries++;
         c.due = cycle + between(4, 12);
         check_queue.push_back(c);
@@ -1228,6 +1402,19 @@ package dq_bench_pkg;
       o     = now.o;
       i     = now.i;
 
+      // Edges of the core reset pin. After the rise, drain_ready waits for
+      // the configuration copy, which the fabric sends if it is running.
+      if (c >= 1 && !pin_low(c - 1) && pin_low(c)) begin
+        reset_fall_cycle = c;
+        rise_open        = 0;
+      end
+      if (c >= 1 && pin_low(c - 1) && !pin_low(c)) begin
+        reset_rise_cycle = c;
+        rise_open        = enables_known && fab_low_cycle < reset_fall_cycle;
+        for (int t = 0; t < THREADS; t++)
+          rise_seen[t] = 0;
+      end
+
       // Reset window
       if (in_reset(c)) begin
         model.reset_core();
@@ -1267,6 +1454,7 @@ package dq_bench_pkg;
 
       check_response(c, o);
       check_drain_ready(c, o);
+      check_ready_rise(c, o);
       check_fill_ready(c, o, i);
 
       for (int t = 0; t < THREADS; t++)
@@ -1296,6 +1484,12 @@ package dq_bench_pkg;
       seen     = '{defer: later.o.defer, hold: later.o.hold, poison: later.o.poison,
                    age: later.o.age};
       expected = '0;
+      if (drain_go != 0 && enables_known && !thread_enabled[dt]) begin
+        if (disabled_drains == 0)
+          error($sformatf("drain of thread %0d accepted while the thread is disabled (lanes %b)",
+                          dt, drain_go));
+        disabled_drains++;
+      end
       if (in_reset(c + VERDICT_LATENCY))
         drain_go = 0;
       else if (drain_go == 0) begin
@@ -1379,9 +1573,13 @@ package dq_bench_pkg;
       model.commit_entries(c, '{i.drain_entry[0], i.drain_entry[1]});
 
       if (i.fill_valid && o.fill_ready) begin
-        model.fill(i.fill_thread, i.fill_miss, i.fill_data, c);
+        string message;
+        message = model.fill(i.fill_thread, i.fill_miss, i.fill_data, c);
+        if (message != "")
+          error(message);
         open_probe(c, i.fill_thread, i.fill_miss, avail);
       end
+      check_fill_progress(c);
 
       record_counts(c);
       settle_counter_reads(c);
@@ -1422,10 +1620,21 @@ package dq_bench_pkg;
     // Ready outputs
     // ------------------------------------------------------------------------
 
+    // A core reset leaves the fabric's CTRL as it was, so a thread disabled
+    // there stays closed through the reset and the copy that follows it
     function void check_drain_ready(longint c, core_out_t o);
       for (int t = 0; t < THREADS; t++) begin
-        if (config_settled && !thread_enabled[t] && o.drain_ready[t])
-          error($sformatf("drain_ready[%0d] high while the thread is disabled", t));
+        if (enables_known && !thread_enabled[t] && o.drain_ready[t]) begin
+          if (!disabled_open[t])
+            error($sformatf("drain_ready[%0d] high while the thread is disabled", t));
+          disabled_open[t] = 1;
+          disabled_high[t]++;
+        end else if (disabled_open[t]) begin
+          $display("INFO drain_ready[%0d] was high for %0d cycles while the thread was disabled",
+                   t, disabled_high[t]);
+          disabled_open[t] = 0;
+          disabled_high[t] = 0;
+        end
         if (!o.drain_ready[t] && thread_enabled[t] && config_settled)
           drain_low_run[t]++;
         else
@@ -1433,6 +1642,43 @@ package dq_bench_pkg;
         if (drain_low_run[t] == 24)
           error($sformatf("drain_ready[%0d] low for 24 cycles", t));
       end
+    endfunction
+
+    function void check_ready_rise(longint c, core_out_t o);
+      if (!rise_open)
+        return;
+      if (fab_low_cycle >= reset_fall_cycle) begin
+        rise_open = 0;
+        return;
+      end
+      for (int t = 0; t < THREADS; t++)
+        if (o.drain_ready[t])
+          rise_seen[t] = 1;
+      if (c < reset_rise_cycle + CONFIG_AFTER_RESET)
+        return;
+      rise_open = 0;
+      rise_checks++;
+      for (int t = 0; t < THREADS; t++)
+        if (thread_enabled[t] && !rise_seen[t])
+          error($sformatf("drain_ready[%0d] still low %0d cycles after core_rst_n rose in cycle %0d",
+                          t, CONFIG_AFTER_RESET, reset_rise_cycle));
+    endfunction
+
+    // The head of the fill queue finds its root within two cycles, or the
+    // fill has no root and every fill behind it waits for ever
+    function void check_fill_progress(longint c);
+      pending_fill_t f;
+      if (model.fill_queue.size() == 0) begin
+        fill_stall_reported = 0;
+        return;
+      end
+      if (fill_stall_reported || c <= model.fill_head_cycle + FILL_ROOT_WAIT)
+        return;
+      f = model.fill_queue[0];
+      fill_stall_reported = 1;
+      error($sformatf("fill progress: the fill of thread %0d miss %0d from cycle %0d has found no unfilled root in %0d cycles at the head of the fill queue, %0d fills wait behind it",
+                      f.thread, f.miss, f.cycle, c - model.fill_head_cycle,
+                      model.fill_queue.size() - 1));
     endfunction
 
     function void check_fill_ready(longint c, core_out_t o, core_in_t i);
@@ -1509,6 +1755,7 @@ package dq_bench_pkg;
       yield_prev     = yield_count;
       yield_count    = 64;
       config_settled = 0;
+      enables_known  = 0;
       for (int t = 0; t < THREADS; t++)
         thread_enabled[t] = 1;
     endfunction
@@ -1750,6 +1997,7 @@ package dq_bench_pkg;
         $display("FAB %0d core %0d pin %b steps %0d hreadyout %b hresp %b data_phase %b", fab_cycle,
                  cycle, reset_pin, fab_reset_steps, o.hreadyout, o.hresp, ahb_data_phase);
       if (!reset_pin) begin
+        fab_low_cycle = cycle;
         // The fabric synchronizer may take up to three edges
         fab_reset_steps++;
         if (fab_reset_steps >= 4 && fab_cycle > 4 && (!o.hreadyout || o.hresp))
@@ -1950,6 +2198,8 @@ package dq_bench_pkg;
                cycle, drained_lanes, deferred_lanes, held_lanes, shadow_lanes, replay_entries, retired_entries,
                replay_misses_sent, fills_sent, checks_sent);
       $display("INFO store-check size seen between %0d and %0d entries", model.cam_lo, model.cam_hi);
+      $display("INFO root data compared with memory %0d times, %0d stores merged into held lines, %0d misses of discarded loads dropped, drain_ready timed after %0d core resets",
+               memory_checks, line_merges, dropped_misses, rise_checks);
       if (measure || capture_cycles > 0) begin
         capture  = capture_cycles  > 0 ? real'(capture_lanes)    / real'(capture_cycles)  : 0.0;
         reinsert = reinsert_cycles > 0 ? real'(reinsert_entries) / real'(reinsert_cycles) : 0.0;

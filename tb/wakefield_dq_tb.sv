@@ -160,6 +160,10 @@ module wakefield_dq_tb;
   real     period_arg;
   realtime time_limit;
 
+  // LSU rules broken on request, to see the checks fail
+  bit      orphan_fill_arg;
+  bit      old_ids_arg;
+
   // ==========================================================================
   // Clock generators
   // ==========================================================================
@@ -377,6 +381,7 @@ module wakefield_dq_tb;
   // CTRL write, then wait for the copy to reach the core
   task automatic set_ctrl(bit [31:0] value);
     bench.config_settled = 0;
+    bench.enables_known  = 0;
     bench.yield_prev     = bench.yield_count;
     bench.yield_count    = value[15:8];
     ahb_write(12'h004, value);
@@ -385,6 +390,13 @@ module wakefield_dq_tb;
       bench.thread_enabled[t] = value[4 + t];
     bench.yield_prev     = bench.yield_count;
     bench.config_settled = 1;
+    bench.enables_known  = 1;
+  endtask
+
+  // The default configuration after a fabric reset has reached the core
+  task automatic wait_default_config();
+    wait_core_ready(200);
+    bench.enables_known = 1;
   endtask
 
   task automatic read_counter(int t, int kind, output bit [31:0] value, output bit err);
@@ -437,6 +449,7 @@ module wakefield_dq_tb;
       n++;
       if (n > limit) begin
         bench.error($sformatf("thread %0d: work still outstanding after %0d cycles", t, limit));
+        bench.dump_state();
         $display("INFO thread %0d: stream %0d, deferred %0d, replayed %0d, walk %0d head %0d tail %0d",
                  t, bench.stream[t].size(), bench.deferred_live[t], bench.replayed[t].size(),
                  bench.model.walk[t], bench.model.head[t], bench.model.tail[t]);
@@ -1192,8 +1205,57 @@ module wakefield_dq_tb;
     cam_sweep(0);
     cam_sweep(2);
     cam_lane1_fill(1);
+    line_after_store(3);
     bench.fill_auto = 1;
     check_counters_exact();
+  endtask
+
+  // ld r1 (miss 0), st [r8],r1 with its data unknown, ld r4,[r8] (miss 1).
+  // The LSU fetches the line of miss 1 at its verdict, and the check of
+  // miss 1 hits the store until it retires. The fill must then carry r1.
+  task automatic line_after_store(int t);
+    instr_t    old_store, first, st, second;
+    bit [39:0] line;
+    longint    checks;
+    longint    retries;
+    bit [63:0] stored;
+    line = 40'h80_0007_3008;
+
+    // The old value of the line
+    old_store = bench.store(8, 9, line, 8'hFF, 64'h0DD0_0DD0_0DD0_0DD0);
+    old_store.expect_first = EXPECT_DEFER;
+    bench.push(t, old_store);
+    wait_thread_quiet(t, 200);
+
+    first = bench.root(1, 2, 40'h80_0007_3100);
+    bench.claim_miss(t, first, 0);
+    st = bench.store(8, 1, line, 8'hFF, 0);
+    st.expect_first  = EXPECT_DEFER;
+    st.expect_poison = 3'b010;
+    second = bench.root(4, 8, line);
+    bench.claim_miss(t, second, 1);
+    bench.push(t, first);
+    bench.push(t, st);
+    bench.push(t, second);
+    wait_sent(t, 50);
+
+    checks  = bench.memory_checks;
+    retries = bench.fill_check_retries;
+    bench.schedule_fill(t, 1, 1);
+    cycles(30);
+    bench.schedule_fill(t, 0, 1);
+    wait_thread_quiet(t, 600);
+    $display("INFO cycle %0d: the fill of miss 1 waited for %0d retried checks",
+             bench.cycle, bench.fill_check_retries - retries);
+    if (bench.fill_check_retries == retries)
+      bench.error("the check of miss 1 never hit the store ahead of it");
+    if (bench.memory_checks == checks)
+      bench.error("the root of miss 1 was not compared with the stored value");
+
+    // The value that miss 1 was compared with is r1's, not the old one
+    if (bench.model.memory_read(line, stored) != 8'hFF || stored != bench.replay_value[t][1])
+      bench.error($sformatf("the store left %h in the line, r1 replayed as %h", stored,
+                            bench.replay_value[t][1]));
   endtask
 
   task automatic cam_sweep(int t);
@@ -1590,7 +1652,163 @@ module wakefield_dq_tb;
       wait_quiet(2000);
     end
     bench.replay_ready_percent = 100;
+
+    reserved_id(0);
+    discarded_miss(3);
     check_counters_exact();
+  endtask
+
+  // Every miss ID of a thread waits on a root that cannot be presented when
+  // a replayed load ahead of them misses again: roots behind a store whose
+  // data is unknown, a filled root behind them, and new roots that reuse
+  // freed IDs. The LSU gives out the lowest free ID, and the reserved one
+  // stays for the replay miss. With +lsu_old_ids it keeps any one ID free.
+  task automatic reserved_id(int t);
+    instr_t    x, l, s, f, n1, n2;
+    instr_t    withheld [$];
+    bit [39:0] line;
+    longint    misses;
+    int        n;
+    line = 40'h80_0007_0000;
+    bench.fill_auto            = 0;
+    bench.check_percent        = 0;
+    bench.replay_check_percent = 0;
+    bench.lowest_id            = 1;
+    bench.old_ids              = old_ids_arg;
+    cycles(20);
+
+    x = bench.root(1, 2, 40'h80_0007_1000);
+    l = bench.load(2, 1, 40'h6_E000, 8'hFF);
+    l.replay_misses = 1;
+    s = bench.store(8, 2, line, 8'hFF, 0);
+    s.expect_first  = EXPECT_DEFER;
+    s.expect_poison = 3'b010;
+    bench.push(t, x);
+    bench.push(t, l);
+    bench.push(t, s);
+    for (int k = 0; k < 5; k++) begin
+      instr_t w;
+      w = bench.root(10 + k, 8, line);
+      withheld.push_back(w);
+      bench.push(t, w);
+    end
+    f = bench.root(20, 8, 40'h80_0007_2000);
+    bench.push(t, f);
+    wait_sent(t, 100);
+    if (root_miss(t, x.name) != 0 || root_miss(t, f.name) != 6)
+      bench.error($sformatf("the LSU gave miss IDs %0d and %0d, the case expects 0 and 6",
+                            root_miss(t, x.name), root_miss(t, f.name)));
+    foreach (withheld[k])
+      if (root_miss(t, withheld[k].name) != k + 1)
+        bench.error($sformatf("withheld root %0d has miss ID %0d", k,
+                              root_miss(t, withheld[k].name)));
+
+    // The roots behind the store wait for it. The last root's fill is
+    // written, and a new root follows at once.
+    foreach (withheld[k])
+      bench.schedule_fill(t, k + 1, 1);
+    bench.schedule_fill(t, 6, 1);
+    n = 0;
+    while (bench.miss_busy[t][6] && n < 100) begin
+      cycles(1);
+      n++;
+    end
+    n1 = bench.root(21, 8, line);
+    bench.push(t, n1);
+    wait_sent(t, 50);
+    bench.schedule_fill(t, root_miss(t, n1.name), 1);
+
+    // The first root is replayed and held back from retiring, and its ID
+    // goes to another new root once it is no longer recent
+    bench.retire_block[x.name] = 1;
+    bench.schedule_fill(t, 0, 1);
+    n = 0;
+    while ((bench.miss_busy[t][0] || !bench.root_shown[t][0]) && n < 200) begin
+      cycles(1);
+      n++;
+    end
+    cycles(16);
+    n2 = bench.root(22, 8, line);
+    bench.push(t, n2);
+    wait_sent(t, 50);
+    bench.schedule_fill(t, root_miss(t, n2.name), 1);
+    $display("INFO cycle %0d: new roots took miss IDs %0d and %0d;%s", bench.cycle, root_miss(t, n1.name),
+             root_miss(t, n2.name), bench.id_state(t));
+
+    // The replayed load misses again
+    misses = bench.replay_misses_sent;
+    bench.retire_block.delete(x.name);
+    wait_thread_quiet(t, 1500);
+    if (bench.replay_misses_sent != misses + 1)
+      bench.error("the replayed load did not report its miss");
+    bench.lowest_id = 0;
+    bench.old_ids   = 0;
+  endtask
+
+  // A replayed pair of loads that both miss. Issue reports the older one
+  // and discards the younger, so the LSU drops the younger's miss, and its
+  // ID later goes to a new root. With +lsu_orphan_fill the LSU returns the
+  // younger's fill as well.
+  task automatic discarded_miss(int t);
+    instr_t    st, r, older, younger, reuse;
+    bit [39:0] reuse_line;
+    longint    dropped;
+    longint    misses;
+    longint    checks;
+    reuse_line = 40'h80_0007_8000;
+    bench.fill_auto            = 0;
+    bench.check_percent        = 0;
+    bench.replay_check_percent = 0;
+
+    // A known value where the new root loads
+    st = bench.store(8, 9, reuse_line, 8'hFF, 64'h5EED_0000_0000_0006);
+    bench.push(t, st);
+    wait_thread_quiet(t, 200);
+
+    r = bench.root(1, 2, 40'h6_C000);
+    bench.claim_miss(t, r, 2);
+    older = bench.load(2, 1, 40'h6_C100, 8'hFF);
+    older.replay_misses = 1;
+    older.expect_first  = EXPECT_DEFER;
+    younger = bench.load(3, 1, 40'h6_C200, 8'hFF);
+    younger.replay_misses = 1;
+    younger.expect_first  = EXPECT_DEFER;
+    bench.push(t, r);
+    bench.push(t, bench.alu(9, 1));
+    bench.push(t, older);
+    bench.push(t, younger);
+    for (int k = 0; k < 6; k++)
+      bench.push(t, bench.alu(10 + k, 3));
+    wait_sent(t, 100);
+
+    dropped = bench.dropped_misses;
+    misses  = bench.replay_misses_sent;
+    bench.orphan_fill         = orphan_fill_arg;
+    bench.prefer_miss_id[t]   = 5;
+    bench.prefer_orphan_id[t] = 6;
+    bench.schedule_fill(t, 2, 1);
+    wait_thread_quiet(t, 800);
+    bench.orphan_fill = 0;
+    $display("INFO cycle %0d: replayed pair of missing loads, %0d replay misses, %0d misses of discarded loads",
+             bench.cycle, bench.replay_misses_sent - misses, bench.dropped_misses - dropped);
+    if (bench.dropped_misses != dropped + 1)
+      bench.error($sformatf("%0d misses of discarded loads, the case has one",
+                            bench.dropped_misses - dropped));
+    if (bench.replay_misses_sent != misses + 2)
+      bench.error($sformatf("%0d replay misses, the case has two", bench.replay_misses_sent - misses));
+
+    // The younger load's ID goes to a new root, which takes its own line
+    reuse = bench.root(4, 8, reuse_line);
+    bench.claim_miss(t, reuse, 6);
+    bench.push(t, reuse);
+    for (int k = 0; k < 3; k++)
+      bench.push(t, bench.alu(20 + k, 4));
+    wait_sent(t, 50);
+    checks = bench.memory_checks;
+    bench.schedule_fill(t, 6, 1);
+    wait_thread_quiet(t, 400);
+    if (bench.memory_checks == checks)
+      bench.error("the root that reused miss 6 was not compared with the stored value");
   endtask
 
   // ==========================================================================
@@ -1741,7 +1959,33 @@ module wakefield_dq_tb;
     bench.send_into_reset = 0;
     bench.fill_auto       = 1;
 
+    disabled_thread_reset(2);
     check_counters_exact();
+  endtask
+
+  // A core reset alone with a thread disabled in CTRL. Issue offers that
+  // thread a lane in every cycle after the reset, and the other threads'
+  // drain_ready must rise within the bound.
+  task automatic disabled_thread_reset(int t);
+    longint checks;
+    set_ctrl(32'h0000_40F0 & ~(32'h10 << t));
+    for (int k = 0; k < 16; k++)
+      bench.push(t, bench.alu(10 + k, 0));
+    bench.press_thread = t;
+    cycles(8);
+    checks = bench.rise_checks;
+    core_reset_pulse(32);
+    for (int k = 0; k < 160; k++)
+      bench.push(t, bench.alu(10 + k % 20, 0));
+    cycles(64);
+    bench.press_thread = -1;
+    bench.stream[t].delete();
+    if (bench.rise_checks == checks)
+      bench.error("drain_ready was not checked after the core reset");
+    wait_core_ready(200);
+    set_ctrl(32'h0000_40F0);
+    random_slice(t, 12, 1);
+    wait_quiet(1500);
   endtask
 
   // The lane goes out in the cycle after it is queued, and the synchronized
@@ -1818,7 +2062,7 @@ module wakefield_dq_tb;
     ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
     if (data != 32'h0000_40F0)
       bench.error($sformatf("CTRL %h after a fabric reset", data));
-    wait_core_ready(200);
+    wait_default_config();
 
     // The default configuration reached the core: thread 3 drains again
     random_slice(3, 12, 1);
@@ -1832,7 +2076,7 @@ module wakefield_dq_tb;
     fab_reset_pulse(16);
     bench.expect_default_config();
     fab_cycles(1);
-    wait_core_ready(200);
+    wait_default_config();
     random_slice(2, 10, 1);
     random_slice(3, 10, 1);
     wait_quiet(1500);
@@ -1889,7 +2133,7 @@ module wakefield_dq_tb;
       ahb_transfer(0, 12'h000, 0, 0, 0, data, err);
       if (data != 32'h5744_0001)
         bench.error($sformatf("ID %h after a reset of both domains", data));
-      wait_core_ready(200);
+      wait_default_config();
       wait_quiet(1500);
       check_counters_exact();
     end
@@ -2128,6 +2372,15 @@ module wakefield_dq_tb;
       store_entries = 32;
     bench = new(test, seed, store_entries);
     bench.debug = $test$plusargs("debug");
+    orphan_fill_arg  = $test$plusargs("lsu_orphan_fill");
+    old_ids_arg      = $test$plusargs("lsu_old_ids");
+    bench.stale_line = $test$plusargs("lsu_stale_line");
+    if (orphan_fill_arg)
+      $display("INFO the LSU returns the fills of discarded loads");
+    if (old_ids_arg)
+      $display("INFO the LSU keeps any one miss ID free, none reserved");
+    if (bench.stale_line)
+      $display("INFO the LSU sends lines without the stores completed since their fetch");
     if (!$value$plusargs("debug_from=%d", bench.debug_from))
       bench.debug_from = -1;
     if (!$value$plusargs("debug_to=%d", bench.debug_to))
