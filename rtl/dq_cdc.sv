@@ -24,7 +24,9 @@ module dq_cdc (
   input  logic [31:0] counter_value
 );
 
-  localparam logic [3:0] THREAD_ENABLE_RESET = 4'hF;
+  // The core copy starts with every thread disabled, so that a thread that
+  // CTRL disables is never drained before the first copy lands.
+  localparam logic [3:0] THREAD_ENABLE_RESET = 4'h0;
   localparam logic [7:0] YIELD_RESET         = 8'd64;
 
   // fabric side

@@ -799,6 +799,8 @@ module dq_sequencer
         else $error("fill queue overflow");
       assert (!fill_in_valid || from_queue || take || (queue_count < 3'(FILL_QUEUE)))
         else $error("fill input register lost");
+      assert (!fill_in_valid || miss_busy[fill_in_thread][fill_in_miss])
+        else $error("fill of thread %0d miss ID %0d has no root", fill_in_thread, fill_in_miss);
     end
   end
 

@@ -42,3 +42,26 @@ starting utilization                            54.06%
 
 Coverage has been part of CI since the freeze, at 99.7% of lines and of
 branches, with no exclusion.
+
+3. Changes after the freeze
+===========================
+
+Each change to ``rtl/`` after the freeze is listed below with the test
+that failed before it. The outline stays as frozen.
+
+=========== ====================== ============================================ ===========================
+Change      Unit                   Change and cause                             Failing test
+=========== ====================== ============================================ ===========================
+1           ``dq_cdc``             The core copy of the thread enables resets   ``+test=reset_core``:
+                                   to all disabled instead of all enabled, so   ``drain_ready[2] high while
+                                   ``drain_ready`` waits for the configuration   the thread is disabled``
+                                   copy after a core reset (review case R17).   for 10 cycles, and a drain
+                                                                                of thread 2 accepted
+2           ``dq_sequencer``       An assertion that a fill's miss ID is in     ``+lsu_orphan_fill``: a
+                                   use in the miss table when the fill enters   fill with no root stops
+                                   (review case R14). It adds no logic.         the fill queue
+=========== ====================== ============================================ ===========================
+
+Both changes are in one commit. After it every bench run passes in
+Verilator (``signoff run --only design,bench``), and the switch of the
+second change makes its assertion fire (``make bench-bad``).
