@@ -6,7 +6,7 @@ CI_OUT := $(BUILD)/ci
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them in the form that the landing checks read.
-CI_STEPS := function place equiv early floorplan floorplan-bad
+CI_STEPS := function bench-bad place equiv early floorplan floorplan-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -26,6 +26,10 @@ ci:
 # Bench, design and lock, with mutants and, from RTL freeze on, coverage
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+
+# The LSU cases that break the interface, each of which must fail
+ci-bench-bad:
+	$(MAKE) --no-print-directory bench-bad
 
 # The flow through global and detailed placement, with its own checks
 ci-place:
