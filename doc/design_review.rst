@@ -11,8 +11,9 @@ Wakefield-DQ Design Review
 
 The plan was read against the requirements and worked through concrete
 cases step by step, with its budgets recomputed, before any design work.
-Rows R1 to R13 are the findings on the first plan, and rows S1 to S6
-those of a second review of the revised plan. Each finding is listed
+Rows R1 to R13 are the findings on the first plan, rows S1 to S6
+those of a second review of the revised plan, and rows R14 to R17 those
+of a review of the revised protocol against the interface and the RTL. Each finding is listed
 below with the test or run that covers it. Bench runs are named by their
 ``+test`` argument, and the two protocol models are run by ``make
 model``.
@@ -219,6 +220,62 @@ model``.
        the address base is not counted as a ready source.
      - ``+test=stores`` (stores with both registers ready in a deferring
        thread)
+   * - R14
+     - A replayed pair of loads both miss (IDs 5 and 6). Issue reports
+       only the older and discards the younger, but the LSU still
+       returns the line for ID 6. That fill waits at the head of the
+       fill queue for ever and stops every walk, and a later root with
+       ID 6 takes its stale line.
+     - serious
+     - The interface rule: a fill is sent only for an unfilled root,
+       and issue tells the LSU of a discarded replayed load, whose miss
+       the LSU drops. The sequencer asserts that each fill's miss ID is
+       in use. With the bench's LSU breaking the rule, fill 5 stalled
+       behind the orphan and the new root with ID 6 took its data.
+     - ``+test=replay_miss`` (replayed pair of missing loads, the
+       younger discarded and its ID reused, fill rule and fill progress
+       checks), ``make bench-bad`` (``+lsu_orphan_fill``)
+   * - R15
+     - A thread has eight IDs in use, by roots behind a store with
+       unknown data, by a root behind an unfilled root and by new roots.
+       A replayed load ahead of them misses again, and no ID has had its
+       last root presented, so the miss cannot be reported.
+     - serious
+     - The LSU reserves one ID of each thread for replay misses and
+       never gives it to a drained root. The old rule, one ID kept
+       free, deadlocks here only when the kept ID can move, which the
+       bench's LSU does by passing over an ID freed in the last twelve
+       cycles. Lowest-first allocation alone did not reach the deadlock.
+     - ``+test=replay_miss`` (the eight-ID trace), ``make bench-bad``
+       (``+lsu_old_ids``)
+   * - R16
+     - Root ``ld r1`` (ID 0), ``st [r8],r1`` with its data unknown, and
+       ``ld r4,[r8]`` missing (ID 1) with its check hitting the store.
+       The LSU fetches the line of ``r8`` before the store retires and
+       sends it after the clean check, so ``r4`` gets the old value.
+     - serious
+     - The interface rule: load data, of a cache read or of a root's
+       fill, is read or merged with every completed store in or after
+       the cycle of the clean check. The unit holds no memory, so the
+       design is unchanged. The bench's LSU merges completed stores into
+       the lines it holds, and the model checks each root's data against
+       the memory that the retired stores leave.
+     - ``+test=stores`` (a root's line fetched before an older store
+       completes), ``make bench-bad`` (``+lsu_stale_line``)
+   * - R17
+     - Thread 2 is disabled in ``CTRL`` and the core domain alone is
+       reset. The core copy of the configuration came back with every
+       thread enabled, so ``drain_ready[2]`` was high for 10 cycles and
+       a drain of the disabled thread was accepted.
+     - moderate
+     - The core copy of the thread enables resets to all disabled, so
+       ``drain_ready`` stays low until the copy from the fabric lands,
+       within 20 core cycles after the reset when the fabric runs. The
+       test failed on the frozen RTL and passes after the change (RTL
+       Freeze, section 3).
+     - ``+test=reset_core`` (core reset with thread 2 disabled and a
+       drain of it offered in every cycle, drain_ready bound after each
+       core reset)
 
 2. Other results
 ================
@@ -242,4 +299,14 @@ Wakefield-DQ Protocol Models). Each led to a rule that the
 Wakefield-DQ Interface now states, among them the hold of the two cycles
 after a held drain, a fill only after its root's verdict and one miss ID
 kept for replay misses, and each has its bench case in the Wakefield-DQ
-Verification document.
+Verification document. Review cases R14 to R16 sharpened three of these
+rules, and R17 changed the RTL.
+
+The review of the revised protocol also worked through the following
+cases and found them correct: tracker reader indices against a retire in
+the same cycle, dependence within a pair, the hold shadow across
+threads, a replay miss with the walk two entries ahead and with
+``replay_ready`` low, two threads filling in consecutive cycles, fill
+against capture on one bank's write port, CAM pair allocation and age
+wrap, release at retire with forwarding from the write queue, and a full
+bank with the root reserve used up.
