@@ -99,6 +99,9 @@ Port group          Checked
 Verdict             ``drain_verdict_valid``, defer and hold exactly in D+2,
                     poison and age of every sent lane, and nothing when no
                     lane transferred
+Decision time       each verdict is paired with the oldest drain still
+                    waiting for one and must come by D+2, which leaves one
+                    cycle for the decision
 Hold shadow         every lane that issue cancelled after a hold comes back
                     held, checked by issue as well as by the model
 Fill order          the LSU never presents a fill before its root's verdict
@@ -167,9 +170,13 @@ Run                             Cycles Content
 ``+test=fill_latency``          700    root at the walk start of each thread with no other walk,
                                        dependents sent between a fill and its replay, a miss ID
                                        reused at once behind a filled root
-``+test=decision``              700    pair rules, write after write, holds, stores, accumulator
+``+test=decision``              760    pair rules, write after write, holds, stores, accumulator
                                        loop, write after read, retire and decision in one cycle,
-                                       the hold shadow on a full store check
+                                       the hold shadow on a full store check, one drain a cycle
+                                       on a register that the drain before made poisoned
+                                       (through ``src0``, ``src1``, ``src2`` and the
+                                       destination), two pairs whose lane 1 reads or writes the
+                                       destination of a deferred lane 0
 ``+test=stores``                1,500  store order across a miss, masks, ``x += y``, retry until
                                        retire, store pairs until the write queue fills,
                                        forwarding from the queue and from the SRAM, youngest
@@ -227,35 +234,77 @@ Switch                    Run                   LSU behaviour and the check that
                                                 after its fetch: load data
 ========================= ===================== ==================================================
 
+Two more switches act on the bench itself, for the same purpose. They are
+given in the table below.
+
+========================= ===================== ==================================================
+Switch                    Run                   Bench behaviour and the check that must fail
+========================= ===================== ==================================================
+``+late_verdict``         ``decision``          the scoreboard sees the verdict outputs one cycle
+                                                late while issue sees them on time: decision time
+                                                reports a decision of 2 cycles
+``+decision_figure``      ``ahb``               the decision figures are printed and checked in a
+                                                run with no back-to-back dependence: the run
+                                                fails on the empty counts
+========================= ===================== ==================================================
+
 5. Figures
 ==========
 
 The runs print the figures below.
 
-=========================== ===================================================
-Figure                      Measurement
-=========================== ===================================================
-``capture_per_cycle``       lanes accepted (deferred or executed) per cycle, over
-                            the cycles of the workload window in which issue
-                            offers two lanes and ``drain_ready`` is high
-``reinsert_per_cycle``      entries replayed per cycle, over the cycles of the
-                            workload window in which ``replay_ready`` is high and
-                            the walking thread has two entries that it can send,
-                            with gaps between walks of different threads left
-                            out
-``fill_to_replay_cycles``   worst count, from the fill transfer to the first
-                            cycle that presents the root, over the fills whose
-                            root was at its walk start with no other walk, no
-                            capture in the thread's bank and ``replay_ready``
-                            high; printed by every run that measured one
-``window_start_ns``         start and end of the steady window of the workload
-``window_end_ns``           and idle runs, for power
-=========================== ===================================================
+=================================== ===================================================
+Figure                              Measurement
+=================================== ===================================================
+``capture_per_cycle``               lanes accepted (deferred or executed) per cycle, over
+                                    the cycles of the workload window in which issue
+                                    offers two lanes and ``drain_ready`` is high
+``reinsert_per_cycle``              entries replayed per cycle, over the cycles of the
+                                    workload window in which ``replay_ready`` is high and
+                                    the walking thread has two entries that it can send,
+                                    with gaps between walks of different threads left
+                                    out
+``fill_to_replay_cycles``           worst count, from the fill transfer to the first
+                                    cycle that presents the root, over the fills whose
+                                    root was at its walk start with no other walk, no
+                                    capture in the thread's bank and ``replay_ready``
+                                    high; printed by every run that measured one
+``window_start_ns``                 start and end of the steady window of the workload
+``window_end_ns``                   and idle runs, for power
+``decision_latency_cycles``         worst count over every drain of the run, from the
+                                    drain cycle to its verdict, less the cycle of the
+                                    verdict register
+``back_to_back_dependent_drains``   drains that depend on the decision of their
+                                    thread's drain in the cycle before
+``back_to_back_sources``            sources (``src0``, ``src1``, ``src2``) through which
+                                    such a dependence was seen, at most 3
+``back_to_back_destinations``       lanes that such a dependence through the destination
+                                    alone defers
+``pair_dependent_drains``           pairs whose lane 1 reads or writes the destination
+                                    of a deferred lane 0
+=================================== ===================================================
 
 An entry counts as one that the walk can send eight cycles after its
 capture, and a root eight cycles after its fill transfer, which is the
 release bound. This keeps the read pipeline behind a walk that follows
 the written tail from counting against the rate.
+
+The last five figures are printed by the ``decision`` run. It fails when
+the decision takes more than one cycle, when a count is zero, or when
+fewer than three sources were seen. A drain depends on the one before
+when one of its lanes reads or writes a register that a deferred lane of
+the earlier drain made poisoned, that is, a register that was clear when
+the earlier drain was decided. A pair counts when lane 0 is deferred and
+its destination was clear. The tracker is taken as the decision sees it,
+before the retires and sets of the same cycle. A drain counts only when
+its verdict came in D+2 and matched the model.
+
+Note that random traffic seldom makes these dependences through ``src2``
+or the destination, because four threads share the link and a random
+slice rarely reads three registers. Seeds 0 to 10 of ``+test=random``
+give 25 to 50 back-to-back dependent drains each, but ``src2`` in one
+seed and the destination in four, so both rest on the directed case of
+the ``decision`` run.
 
 6. Review findings
 ==================

@@ -1,9 +1,9 @@
 # ============================================================================
-# bench.mk: testbench runs with an LSU that breaks the interface
+# bench.mk: testbench runs that break the interface or a figure
 # ============================================================================
 
 BENCH_BAD_OUT   ?= $(BUILD)/bench_bad
-BENCH_BAD_CASES := orphan_fill old_ids stale_line
+BENCH_BAD_CASES := orphan_fill old_ids stale_line late_verdict no_dependence
 
 # Plusargs of each case, and the message that its check must give
 bench_bad_args_orphan_fill   := +test=replay_miss +lsu_orphan_fill
@@ -12,6 +12,10 @@ bench_bad_args_old_ids       := +test=replay_miss +lsu_old_ids
 bench_bad_expect_old_ids     := has waited 64 cycles for a miss ID
 bench_bad_args_stale_line    := +test=stores +lsu_stale_line
 bench_bad_expect_stale_line  := the stores completed before it leave
+bench_bad_args_late_verdict    := +test=decision +late_verdict
+bench_bad_expect_late_verdict  := a decision of 2 cycles
+bench_bad_args_no_dependence   := +test=ahb +decision_figure
+bench_bad_expect_no_dependence := no drain depended on the decision of the cycle before
 
 # Each case must end the run with a failure, and with its own message. The
 # bench's own checks end it with BENCH FAIL, the design's assertions with
@@ -28,6 +32,8 @@ bench-bad:
 	        orphan_fill) args="$(bench_bad_args_orphan_fill)"; expect="$(bench_bad_expect_orphan_fill)";; \
 	        old_ids)     args="$(bench_bad_args_old_ids)";     expect="$(bench_bad_expect_old_ids)";; \
 	        stale_line)  args="$(bench_bad_args_stale_line)";  expect="$(bench_bad_expect_stale_line)";; \
+	        late_verdict)  args="$(bench_bad_args_late_verdict)";  expect="$(bench_bad_expect_late_verdict)";; \
+	        no_dependence) args="$(bench_bad_args_no_dependence)"; expect="$(bench_bad_expect_no_dependence)";; \
 	    esac; \
 	    $(call sim_run,$(BENCH_BAD_OUT)/files.f,$(BENCH_TOP),$(call sim_seed,1) $$args,$$log); status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \

@@ -426,6 +426,20 @@ package dq_bench_pkg;
     bit        disabled_open [THREADS];
     int        disabled_high [THREADS];
 
+    // Decision timing and the dependences that it resolves
+    bit        decision_figure;
+    bit        late_verdict;
+    core_out_t last_out;
+    longint    verdict_wait [$];
+    int        worst_decision_latency;
+    longint    fresh_cycle;
+    int        fresh_thread;
+    bit [63:0] fresh_poison;
+    longint    back_to_back_drains;
+    longint    back_to_back_source [3];
+    longint    back_to_back_destinations;
+    longint    pair_dependent_drains;
+
     // ------------------------------------------------------------------------
     // AHB master
     // ------------------------------------------------------------------------
@@ -491,6 +505,8 @@ package dq_bench_pkg;
       fab_reset_steps       = 0;
       worst_fill_latency    = -1;
       fill_latency_count    = 0;
+      worst_decision_latency = -1;
+      fresh_cycle           = -1;
       streak_thread         = -1;
       walk_thread           = -1;
       bubble_thread         = -1;
@@ -1350,6 +1366,18 @@ package dq_bench_pkg;
       end
 
       trace[cycle] = '{i: i, o: o, reset_pin: reset_pin};
+
+      // Scoreboard sees the verdict outputs one cycle late, so that the
+      // timing checks can be seen to fail. Issue still sees them on time.
+      if (late_verdict) begin
+        trace[cycle].o.verdict_valid = last_out.verdict_valid;
+        trace[cycle].o.defer         = last_out.defer;
+        trace[cycle].o.hold          = last_out.hold;
+        trace[cycle].o.poison        = last_out.poison;
+        trace[cycle].o.age           = last_out.age;
+      end
+      last_out = o;
+
       if (cycle >= VERDICT_LATENCY)
         process(cycle - VERDICT_LATENCY);
       if (trace.exists(cycle - 8))
@@ -1427,6 +1455,8 @@ package dq_bench_pkg;
         bubble_thread   = -1;
         pending_bubbles = 0;
         probe.open      = 0;
+        fresh_cycle     = -1;
+        verdict_wait.delete();
         for (int t = 0; t < THREADS; t++)
           drain_low_run[t] = 0;
         if (c >= 3 && reset_certain(c)) begin
@@ -1453,6 +1483,7 @@ package dq_bench_pkg;
         error("stchk_ready low outside reset");
 
       check_response(c, o);
+      time_decision(c, o);
       check_drain_ready(c, o);
       check_ready_rise(c, o);
       check_fill_ready(c, o, i);
@@ -1507,6 +1538,7 @@ package dq_bench_pkg;
         end
         if (!later.o.verdict_valid)
           error($sformatf("no verdict for the drain of thread %0d two cycles before", dt));
+        verdict_wait.push_back(c);
         found = model.match_verdict(dt, drain_go, tags, compare, c, expected);
         if (found == 0) begin
           error($sformatf("thread %0d verdict defer %b hold %b poison %b age %h, expected defer %b hold %b poison %b age %h (tags %h %h)",
@@ -1514,6 +1546,7 @@ package dq_bench_pkg;
                           expected.hold, expected.poison, expected.age, tags[0], tags[1]));
           expected = compare;
         end
+        count_dependences(c, dt, drain_go, tags, expected, found > 0 && later.o.verdict_valid);
         if (measure && i.drain_valid == 2'b11)
           count_capture(expected);
         if (debug)
@@ -1614,6 +1647,94 @@ package dq_bench_pkg;
       if (o.rsp_hit != r.hit || o.rsp_fwd != r.fwd)
         return 0;
       return !r.fwd || o.rsp_data == r.data;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Decision timing
+    // ------------------------------------------------------------------------
+
+    // Verdicts come in drain order, so each one is paired with the oldest
+    // drain still waiting, whatever its delay
+    function void time_decision(longint c, core_out_t o);
+      longint drain_cycle;
+      int     latency;
+      if (o.verdict_valid && verdict_wait.size() > 0) begin
+        drain_cycle = verdict_wait.pop_front();
+        latency     = int'(c - drain_cycle - 1);
+        if (latency > 1 && worst_decision_latency <= 1)
+          error($sformatf("drain of cycle %0d has its verdict in cycle %0d, a decision of %0d cycles",
+                          drain_cycle, c, latency));
+        if (latency > worst_decision_latency)
+          worst_decision_latency = latency;
+      end
+      if (verdict_wait.size() > 0) begin
+        drain_cycle = verdict_wait[0];
+        latency     = int'(c - drain_cycle - 1);
+        if (latency > 1 && worst_decision_latency <= 1)
+          error($sformatf("drain of cycle %0d has no verdict by cycle %0d, a decision of more than one cycle",
+                          drain_cycle, c));
+        if (latency > worst_decision_latency)
+          worst_decision_latency = latency;
+      end
+    endfunction
+
+    // Decisions that need the one before them, in the cycle before or in
+    // lane 0. The tracker is read before this cycle's retires and sets, so
+    // that a register counts only where the earlier lane made it poisoned.
+    function void count_dependences(longint c, int t, bit [1:0] lanes, drain_tag_t tags [2],
+                                    verdict_t v, bit counted);
+      bit [63:0] made;
+      bit        chained;
+      bit        paired;
+      bit        follows;
+
+      made    = 0;
+      chained = 0;
+      paired  = 0;
+      follows = fresh_cycle == c - 1 && fresh_thread == t;
+
+      for (int l = 0; l < 2; l++) begin
+        drain_tag_t lt;
+        if (!lanes[l])
+          continue;
+        lt = tags[l];
+
+        // On the drain of the cycle before
+        if (follows) begin
+          for (int k = 0; k < 3; k++)
+            if (tag_src_valid(lt)[k] && fresh_poison[tag_src(lt, k)]) begin
+              chained = 1;
+              if (counted)
+                back_to_back_source[k]++;
+            end
+          if (lt.dest_valid && fresh_poison[lt.dest]) begin
+            chained = 1;
+            // Counted where the destination alone defers the lane
+            if (counted && v.defer[l] && !lt.root && !lt.store && v.poison[l*3 +: 3] == 0)
+              back_to_back_destinations++;
+          end
+        end
+
+        // On lane 0 of the same pair
+        if (l == 1 && v.defer[0] && tags[0].dest_valid && !model.poison[t][tags[0].dest]) begin
+          for (int k = 0; k < 3; k++)
+            if (tag_src_valid(lt)[k] && tag_src(lt, k) == tags[0].dest)
+              paired = 1;
+          if (lt.dest_valid && lt.dest == tags[0].dest)
+            paired = 1;
+        end
+
+        if (v.defer[l] && lt.dest_valid && !model.poison[t][lt.dest])
+          made[lt.dest] = 1;
+      end
+
+      if (counted && chained)
+        back_to_back_drains++;
+      if (counted && paired)
+        pair_dependent_drains++;
+      fresh_cycle  = c;
+      fresh_thread = t;
+      fresh_poison = made;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -2210,6 +2331,38 @@ package dq_bench_pkg;
       end
       if (fill_latency_count > 0)
         $display("FIGURE fill_to_replay_cycles %0d", worst_fill_latency);
+      if (decision_figure)
+        report_decision();
+    endfunction
+
+    // The figures must not pass empty
+    function void report_decision();
+      int sources;
+      sources = 0;
+      for (int k = 0; k < 3; k++)
+        if (back_to_back_source[k] > 0)
+          sources++;
+      $display("INFO back-to-back lanes by source %0d %0d %0d, by destination %0d",
+               back_to_back_source[0], back_to_back_source[1], back_to_back_source[2],
+               back_to_back_destinations);
+      $display("FIGURE decision_latency_cycles %0d", worst_decision_latency);
+      $display("FIGURE back_to_back_dependent_drains %0d", back_to_back_drains);
+      $display("FIGURE back_to_back_sources %0d", sources);
+      $display("FIGURE back_to_back_destinations %0d", back_to_back_destinations);
+      $display("FIGURE pair_dependent_drains %0d", pair_dependent_drains);
+      if (worst_decision_latency < 0)
+        error("no drain decision was timed");
+      else if (worst_decision_latency > 1)
+        error($sformatf("drain decision took %0d cycles, the interface allows one",
+                        worst_decision_latency));
+      if (back_to_back_drains == 0)
+        error("no drain depended on the decision of the cycle before");
+      if (sources < 3)
+        error($sformatf("back-to-back dependences on %0d of the three sources", sources));
+      if (back_to_back_destinations == 0)
+        error("no back-to-back dependence on a destination");
+      if (pair_dependent_drains == 0)
+        error("no lane 1 depended on lane 0 of its pair");
     endfunction
 
   endclass

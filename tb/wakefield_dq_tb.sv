@@ -728,6 +728,7 @@ module wakefield_dq_tb;
     bench.check_percent        = 0;
     bench.replay_check_percent = 0;
     bench.early_valid_percent  = 0;
+    bench.decision_figure      = 1;
     t = 0;
 
     // Root, then the pair rules
@@ -999,6 +1000,70 @@ module wakefield_dq_tb;
         bench.error("independent lane not sent and held two cycles after the held drain");
       bench.retire_block.delete(cam_stores[1].name);
       wait_thread_quiet(u, 600);
+    end
+
+    // Back-to-back decisions, one drain a cycle. Each reads or writes a
+    // register that the drain of the cycle before made poisoned, through
+    // src0, src1, src2 and the destination, then two pairs whose lane 1
+    // reads or writes the destination of a deferred lane 0.
+    begin
+      instr_t chain [$];
+      instr_t chain_root;
+      instr_t pair_root;
+      longint first;
+      int     u;
+      u = 2;
+      chain_root = bench.root(10, 2, 40'h8000);
+      chain.push_back(chain_root);
+      a = bench.alu(11, 10);
+      a.expect_poison = 3'b001;
+      chain.push_back(a);
+      a = bench.alu(12, -1, 11);
+      a.expect_poison = 3'b010;
+      chain.push_back(a);
+      a = bench.alu(13, -1, -1, 12);
+      a.expect_poison = 3'b100;
+      chain.push_back(a);
+      a = bench.alu(13, 1);
+      a.expect_poison = 3'b000;
+      chain.push_back(a);
+      foreach (chain[k]) begin
+        chain[k].expect_first = EXPECT_DEFER;
+        chain[k].single       = 1;
+      end
+
+      pair_root = bench.root(14, 2, 40'h8100);
+      pair_root.expect_first = EXPECT_DEFER;
+      chain.push_back(pair_root);
+      a = bench.alu(15, 14);
+      a.expect_first  = EXPECT_DEFER;
+      a.expect_poison = 3'b001;
+      chain.push_back(a);
+      a = bench.alu(16, 15);
+      a.expect_first  = EXPECT_DEFER;
+      a.expect_poison = 3'b001;
+      chain.push_back(a);
+      a = bench.alu(16, 1);
+      a.expect_first  = EXPECT_DEFER;
+      a.expect_poison = 3'b000;
+      chain.push_back(a);
+
+      foreach (chain[k])
+        bench.push(u, chain[k]);
+      wait_sent(u, 50);
+
+      // One drain a cycle, the pairs on the last two
+      first = bench.send_cycles[chain[0].name][0];
+      foreach (chain[k]) begin
+        longint due;
+        due = first + (k < 5 ? k : 5 + (k - 5) / 2);
+        if (bench.send_cycles[chain[k].name][0] != due)
+          bench.error($sformatf("back-to-back case: instruction %0d of the chain sent in cycle %0d, not %0d",
+                                k, bench.send_cycles[chain[k].name][0], due));
+      end
+      bench.schedule_fill(u, root_miss(u, chain_root.name), 2);
+      bench.schedule_fill(u, root_miss(u, pair_root.name), 4);
+      wait_thread_quiet(u, 400);
     end
 
     // The hold for a miss ID in use ends once the fill is written
@@ -2375,12 +2440,16 @@ module wakefield_dq_tb;
     orphan_fill_arg  = $test$plusargs("lsu_orphan_fill");
     old_ids_arg      = $test$plusargs("lsu_old_ids");
     bench.stale_line = $test$plusargs("lsu_stale_line");
+    bench.late_verdict    = $test$plusargs("late_verdict");
+    bench.decision_figure = $test$plusargs("decision_figure");
     if (orphan_fill_arg)
       $display("INFO the LSU returns the fills of discarded loads");
     if (old_ids_arg)
       $display("INFO the LSU keeps any one miss ID free, none reserved");
     if (bench.stale_line)
       $display("INFO the LSU sends lines without the stores completed since their fetch");
+    if (bench.late_verdict)
+      $display("INFO the scoreboard sees the verdicts one cycle late");
     if (!$value$plusargs("debug_from=%d", bench.debug_from))
       bench.debug_from = -1;
     if (!$value$plusargs("debug_to=%d", bench.debug_to))
