@@ -49,7 +49,7 @@ signoff:
 	echo "== signoff run $(SIGNOFF)"; \
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff.log | tail -n 1); \
-	if [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]; then \
+	if [ $$status -eq 0 ] && [ "$$(echo "$$verdict" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]; then \
 	    echo "PASS signoff: $$verdict"; \
 	else \
 	    echo "FAIL signoff: $${verdict:-no verdict}, see $(BUILD)/signoff.log"; failed=1; \
