@@ -18,14 +18,14 @@ fill data merged into the missed load. The unit also tracks which
 architectural registers wait on a miss, and checks loads against the
 stores that it holds.
 
-The block is ``wakefield_dq``, built flat in ASAP7 from about 62,000
+The block is ``wakefield_dq``, built flat in ASAP7 from about 63,000
 standard cells and 18 SRAM macros. It is hardened once and placed in each
 of the 32 cores of the processor. The ports, registers and protocols are
 given in the Wakefield-DQ Interface, which this specification does not
 repeat.
 
 The main figures are listed below. The cell count is that of the
-synthesis at RTL freeze (RTL Freeze, section 2, in the runs).
+synthesis of the released RTL (RTL Freeze, section 3, in the runs).
 
 =================================== ========================================
 Figure                              Value
@@ -40,7 +40,7 @@ Entries reinserted                  2 a cycle within one walk, sustained
 Drain decision                      1 cycle
 Fill to first replayed entry        7 cycles at most
 Store-check entries                 32 (``STORE_ENTRIES``, 32 to 64)
-Standard cells                      62,302, of them 10,445 flops
+Standard cells                      63,115, of them 10,445 flops
 SRAM macros                         16 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
 =================================== ========================================
 
@@ -72,26 +72,26 @@ The plan of about 50,000 standard cells is replaced by the measured
 count. ``STORE_ENTRIES`` was set after the first synthesis to 32, the
 value in the range of 32 to 64 that brings the count nearest to 50,000,
 and each entry costs about 600 cells. The rest of the block takes about
-48,500 cells by itself, so the planned count cannot be reached with this
+49,000 cells by itself, so the planned count cannot be reached with this
 parameter. The cells and area of each unit at ``STORE_ENTRIES`` = 32 are
-listed below, from ``make synth-units``, a synthesis of the frozen RTL
-that keeps the borders of the six main units (commit c70ccc2). Its total
-is 557 cells above the 62,302 of the flat netlist, because no logic is shared
-across the kept borders. Areas are those of the standard cells, without
-the SRAMs.
+listed below, from ``make synth-units``, a synthesis of the released RTL
+(that of commit 71ff981) that keeps the borders of the six main units.
+Its total is 550 cells above the 63,115 of the flat netlist, because no
+logic is shared across the kept borders. Areas are those of the standard
+cells, without the SRAMs.
 
 =========================== ========== ======== ==============
 Unit                        Cells      Flops    Area (um2)
 =========================== ========== ======== ==============
-``dq_sequencer``            22,901     3,828    2,990.6
-``dq_tracker``              18,901     2,646    2,436.4
-``dq_store_check``          14,376     2,679    1,985.6
-``dq_regs``                 2,798      675      403.0
-``dq_capture``              2,619      613      355.8
-``dq_slice_buffer``         1,136      0        138.3
-top level                   128        4        15.6
-Total                       62,859     10,445   8,325.3
-Outside the store check     48,483     7,766    6,339.7
+``dq_sequencer``            23,097     3,828    2,999.0
+``dq_tracker``              19,185     2,646    2,464.9
+``dq_store_check``          14,667     2,679    2,036.3
+``dq_regs``                 2,801      675      402.5
+``dq_capture``              2,612      613      356.3
+``dq_slice_buffer``         1,136      0        138.2
+top level                   167        4        17.7
+Total                       63,665     10,445   8,414.8
+Outside the store check     48,998     7,766    6,378.6
 =========================== ========== ======== ==============
 
 2. Units
@@ -783,9 +783,10 @@ figures are estimates.
 The clock root is the ``core_clk`` pin at the middle of the north edge,
 and the root clock gates of section 6.4 stand in the north band beside
 it. Each gated branch runs on M6 and M7 from there to its region. The
-farthest sinks are flops at the south-west and south-east corners, 63.5
-um across and 190.5 um down, 254 um of wire from the pin. The farthest
-SRAM clock pins, on the store SRAMs, are about 210 um away.
+farthest sinks are flops at the south-west and south-east corners of
+the frozen core, about 66 um across and 199 um down, 265 um of wire from
+the pin. The farthest SRAM clock pins, on the store SRAMs, are about
+220 um away.
 
 Each flop and SRAM clock pin must see at most 350 ps of insertion delay
 at the slow corner, so that the block balances with its neighbours, and
@@ -804,10 +805,28 @@ Total                                           300 ps
 =============================================== ==========
 
 The ungated input registers near the west edge are delayed to match the
-gated branches. The SRAM clock pins are balanced toward the early side
-of the window, which helps hold into the macros' 50 ps hold time. Hold
-buffers must stay under 10% of the standard-cell area, 810 um2 at the
-estimated area.
+gated branches. The tree builder balances the 36 SRAM clock pins (a read
+and a write clock on each of the 18 macros) with the flops, in one
+window, and no SRAM pin is set early. Hold into the macros' 50 ps hold
+time is closed by hold buffers on the SRAM inputs instead. The measured
+arrivals are listed below (Clock and Power Reports, in the runs).
+
+=============================== =========== =========== ===========
+Figure                          Flops       SRAM pins   Both
+=============================== =========== =========== ===========
+earliest arrival, SS            253.5 ps    257.1 ps    253.5 ps
+latest arrival, SS              280.8 ps    276.4 ps    280.8 ps
+skew, SS                        27.3 ps     19.3 ps     27.3 ps
+earliest arrival, FF            142.4 ps    147.2 ps    142.4 ps
+latest arrival, FF              168.1 ps    162.1 ps    168.1 ps
+skew, FF                        25.7 ps     14.9 ps     25.7 ps
+=============================== =========== =========== ===========
+
+The worst hold slack at an SRAM input (address, data and enables) is
++15.0 ps at FF, and at a flop behind an SRAM output +183.2 ps.
+The hold buffers on those inputs count in the hold-buffer area. Hold
+buffers must stay under 10% of the standard-cell area, about 1,030 um2
+at the final area.
 
 10. Power
 =========
@@ -845,3 +864,20 @@ The estimated idle power is about 11% of full load, against the limit of
 15%. Leakage at the slow corner is the largest uncertainty, which is why
 RVT cells are preferred off the critical paths. SLVT cells are limited
 to 25% of cells.
+
+The power runs on the final netlist measure more than the plan at both
+loads, so the ratio stays well inside the limit. The measured split is
+listed below (Clock and Power Reports, in the runs). The figures are
+estimates, because the SRAMs are abstract models.
+
+=========================== ============= ===============
+Part                        Idle          Full load
+=========================== ============= ===============
+sequential                  0.502 mW      5.855 mW
+combinational               0.159 mW      6.434 mW
+clock tree and gates        0.428 mW      3.208 mW
+standard cells              1.088 mW      15.498 mW
+SRAMs, abstract model       2.320 mW      27.503 mW
+=========================== ============= ===============
+
+The standard-cell idle power is 7.0% of full load.
