@@ -19,19 +19,48 @@ The outline was fixed at RTL freeze (RTL Freeze, section 2, in the
 runs). The die is 134.352 um wide and 200.880 um tall (26,989 um2), with
 a core of 132.192 um by 198.720 um inside a margin of 1.08 um on each
 side, and the LEF view gives the same outline. The views are built for
-orientation R0. A
-core that is mirrored about its vertical axis can place the block MY,
-because its neighbours move with it. Orientations that move the north
-edge are not supported by the pin plan.
+orientation R0. A core that is mirrored about its vertical axis can
+place the block MY, because its neighbours move with it. Orientations
+that move the north edge are not supported by the pin plan.
 
-The block uses M1 to M7 for signals over its whole area and M8 and M9
-for its power grid. No chip signal can cross it, and chip routing must
-pass around it.
+The block uses M1 to M7 for signals over its whole area, M8 for its
+power straps and M9 for its supply pins. The LEF view blocks M1 to M8
+over the whole outline, and no chip signal is routed across the block.
 
-2. Clocks and resets
-====================
+Every figure in these notes is taken from the release run (Release 1.0,
+in the runs) unless another run is named.
 
-The clock and reset pins are listed below.
+2. Pins
+=======
+
+The 967 signal pins lie on three edges, as listed below. The east edge
+has no pins. Positions are the pin centres along the edge, measured
+from the south-west corner of the die. The LEF view gives the exact
+shape of each pin.
+
+======= ====================================== ======== ======= =====================
+Edge    Ports                                  Layers   Pins    Position
+======= ====================================== ======== ======= =====================
+West    ``replay_*``                           M4, M6   300     y = 2.0 to 100.4 um
+West    ``drain_*``                            M4, M6   361     y = 100.5 to 176.8 um
+South   ``fill_*``                             M5, M7   71      x = 30.7 to 40.2 um
+South   ``stchk_*``                            M5, M7   128     x = 40.3 to 100.8 um
+North   ``ahb_*``, ``fab_clk``, ``fab_rst_n``  M5, M7   88      x = 2.0 to 66.2 um
+North   ``core_clk``, ``core_rst_n``           M5       2       x = 67.2 and 68.2 um
+North   ``scan_in``, ``scan_en``               M5, M7   9       x = 68.2 to 85.4 um
+North   ``scan_out``                           M5, M7   8       x = 131.9 to 132.3 um
+======= ====================================== ======== ======= =====================
+
+The supply pins VDD and VSS are six M9 straps each, 1.6 um wide, over
+the whole height of the block.
+
+3. Clocks
+=========
+
+3.1 Clock pins
+--------------
+
+The clock pins are listed below.
 
 =============== ============================================================
 Pin             Requirement
@@ -40,81 +69,109 @@ Pin             Requirement
                 of the north edge
 ``fab_clk``     400 MHz in functional mode, asynchronous to ``core_clk``,
                 100 MHz in shift
-``core_rst_n``  active low, asynchronous, at least 40 ns
-``fab_rst_n``   active low, asynchronous, at least 40 ns
 =============== ============================================================
 
-Inside the block, each flop and SRAM clock pin is reached at most 350 ps
-after the ``core_clk`` pin at the slow corner, with at most 80 ps of
-skew. The chip's tree can therefore treat the pin as a sink with that
-latency and balance it against the neighbouring units. The clock
-reports of the routed block give the measured arrival at each sink.
+3.2 Insertion delay and skew
+----------------------------
 
-Each reset is taken into its domain by a synchronizer that samples the
-pin as data. Assertion and release are therefore both synchronized,
-and the clocks must run while a reset is held. Either reset can be
-asserted alone, and the release needs no relation to either clock. The
-outputs during each reset are given in the Wakefield-DQ Interface,
-section 8.1.
+The chip's clock tree treats each clock pin as a sink with the insertion
+delay below and balances it against the neighbouring units. The figures
+are the arrivals at the flop clock pins and at the 36 SRAM clock pins (a
+read and a write clock on each of the 18 macros), late derates included,
+from ``make clock-report`` on the released layout (Clock and Power
+Reports, in the runs). Shift mode gives the same arrivals.
 
-``scan_en`` must be low in functional mode. In shift mode there are
-eight chains, chain 0 in the fabric domain and chains 1 to 7 in the core
-domain.
+=============== ======== ============ ============ ============ ======
+Clock           Corner   Earliest     Latest       Skew         Sinks
+=============== ======== ============ ============ ============ ======
+``core_clk``    SS       253.5 ps     280.8 ps     27.3 ps      10,401
+``core_clk``    FF       142.4 ps     168.1 ps     25.7 ps      10,401
+``fab_clk``     SS       120.0 ps     122.2 ps     2.1 ps       80
+``fab_clk``     FF       65.3 ps      69.6 ps      4.3 ps       80
+=============== ======== ============ ============ ============ ======
 
-3. Pins
-=======
+The specification limits insertion to 350 ps and skew to 80 ps at SS.
 
-The pins lie on three edges, as listed below. The east edge has no
-pins. The LEF view gives the place of each pin.
+4. Resets
+=========
 
-======= ======================== ================================= ========
-Edge    Neighbour                Ports                             Layers
-======= ======================== ================================= ========
-West    issue/execute, adjacent  ``drain_*`` in the upper half,    M4, M6
-                                 ``replay_*`` in the lower half
-South   load-store unit          ``fill_*`` at the west end,       M5, M7
-                                 ``stchk_*`` beside them
-North   fabric                   ``core_clk`` at mid-edge,         M5, M7
-                                 ``fab_clk``, resets, ``ahb_*``,
-                                 ``scan_*``
-======= ======================== ================================= ========
+Both resets are active low and asynchronous at the pin. Each is taken
+into its domain by a two-stage synchronizer that samples the pin as
+data, so assertion and release are both synchronized, the clocks must
+run while a reset is held, and the release needs no relation to either
+clock. Each reset must be held low for at least 40 ns (16 fabric
+cycles, 32 core cycles), alone or together. What each reset alone does
+at the ports is listed below, from the Wakefield-DQ Interface, section
+8.1.
 
-4. Power
+=============== ==========================================================
+Reset           At the ports
+=============== ==========================================================
+``core_rst_n``  ``drain_ready``, ``fill_ready`` and ``stchk_ready`` low,
+                and every valid output low, from at most three core edges
+                after the fall until two or three edges after the rise.
+                ``drain_ready`` then stays low until the configuration
+                copy from the fabric lands, within 20 core cycles when
+                the fabric runs. Counter reads end with ERROR until the
+                fabric sees the core out of reset.
+``fab_rst_n``   the AHB-Lite slave takes no transfer (``ahb_hreadyout``
+                high, OKAY), ``CTRL`` returns to its reset value, and the
+                core keeps working with its copy until the fabric sends
+                the default configuration after the reset
+=============== ==========================================================
+
+5. Power
 ========
 
-VDD and VSS are pins on the block's M9 straps, which run over its whole
-height. The kit's nominal supply is 0.7 V. Timing is signed off at the
-slow corner (0.63 V, 100 C) and hold also at the fast corner (0.77 V,
-0 C).
+VDD and VSS are taken as ideal at the M9 pins. The kit's nominal supply
+is 0.7 V. Timing is signed off at the slow corner (0.63 V, 100 C) and
+hold also at the fast corner (0.77 V, 0 C).
 
-The block's static drop is held to 3% of the supply on each rail, with
-its M9 pins taken as ideal sources. The drop of the chip's grid up to
-those pins adds to it, so the chip must budget its share on top.
+The block's static drop was 2.38% (15.0 mV) of the supply at SS in the sign-off
+run, against a limit of 3% per rail. The analysis gives each SRAM the
+3 mW that the specification assumes at full load, since the macros are
+abstract models, so the figure is an estimate. The drop of the chip's
+grid up to the M9 pins adds to it, and the chip must budget its share
+on top.
 
-The power of one block is estimated below for full load. The SRAM figure
-is the assumption used for the drop analysis, since the macros are
-abstract. The standard-cell figure is an estimate until the power runs
-of the routed block.
+The power of one block is listed below, from the bench's sustained
+workload and idle runs on the final netlist at SS (Clock and Power
+Reports). Every figure is an estimate, because the SRAMs are abstract
+models, and the SRAM row of the drop analysis uses the assumption of 3
+mW a macro instead.
 
-=============================== ============= ================
-Part                            One block     32 blocks
-=============================== ============= ================
-SRAMs, 18 x 3 mW (assumed)      54 mW         1.7 W
-standard cells (estimate)       8 mW          0.26 W
-Total                           62 mW         2.0 W
-=============================== ============= ================
+=============================== ============ ============ ================
+Part                            Full load    Idle         32 blocks, full
+=============================== ============ ============ ================
+standard cells                  15.5 mW      1.09 mW      0.50 W
+SRAMs, abstract model           27.5 mW      2.32 mW      0.88 W
+SRAMs, 18 x 3 mW (assumed)      54 mW                     1.7 W
+=============================== ============ ============ ================
 
-At 0.63 V the 32 blocks draw about 3.2 A. With no outstanding miss the
-standard cells are estimated at under 1 mW a block.
+6. Scan
+=======
 
-5. Timing budgets
+``scan_en`` must be low in functional mode. In shift mode both clocks
+run at 100 MHz and every clock gate is open. The chains are listed
+below, from the scan check of ``make signoff-scripts`` on the released
+layout. Each SDFH scan flop has only an inverted output, so a chain
+inverts where it has an odd number of flops behind a point.
+
+======== ============ ============== ===========================================
+Chain    Domain       Flops          Pins
+======== ============ ============== ===========================================
+0        ``fab_clk``  80             ``scan_in[0]`` to ``scan_out[0]``
+1 to 7   ``core_clk`` 1,480 or 1,481 ``scan_in[n]`` to ``scan_out[n]``
+======== ============ ============== ===========================================
+
+7. Timing budgets
 =================
 
 All inputs are registered at the block's edge and all outputs come
 from flops, so no path passes through the block. The chip-side part of
-each port path is given as the input and output delays below, each
-measured from the launching or capturing clock edge. The driver and load
-are those the block was closed with.
+each port path is given below as the input and output delays, each
+measured from the launching or capturing clock edge at the block's
+registers. The driver and load are those the block was closed with.
 
 =============== ============ ========== ========== ================ =======
 Ports           Clock        Input      Output     Driver           Load
@@ -129,7 +186,12 @@ all ports,      either       2.5 ns     2.5 ns     BUFx2, RVT       5 fF
 shift mode
 =============== ============ ========== ========== ================ =======
 
-6. What the block expects of issue
+The Liberty views give the block's own side of each port. Their setup
+and clock-to-output arcs leave out the clock uncertainty (30 ps on the
+core clock, 75 ps on the fabric clock) and the 5% late derate, which the
+chip applies itself (Hand-off Views, in the runs).
+
+8. What the block expects of issue
 ==================================
 
 The rules that issue must follow are given in the Wakefield-DQ
@@ -150,10 +212,11 @@ Interface, sections 3 and 4. The main ones are:
 * It retires replayed entries in program order, and a store only once
   the LSU holds it where later loads see it.
 * It reports a replayed load that misses again only at the oldest entry
-  of the thread that has not retired, and then discards the younger
-  entries of the thread that it has taken.
+  of the thread that has not retired, discards the younger entries of
+  the thread that it has taken, and tells the LSU which replayed loads
+  it discarded.
 
-7. What the block expects of the load-store unit
+9. What the block expects of the load-store unit
 ================================================
 
 The rules for the LSU are given in the Wakefield-DQ Interface, sections
@@ -163,30 +226,60 @@ The rules for the LSU are given in the Wakefield-DQ Interface, sections
   it executes, as a check with the age returned by the load's verdict.
 * It retries a load whose check is a hit, as it would after a cache
   miss, and uses the forwarded data when the check forwards.
-* It returns each fill with its thread and miss ID, and may do so before
-  the root has reached the unit.
+* It returns a fill only for an unfilled root: a drained root after its
+  verdict and its own clean check, or a replay miss after it has been
+  reported. It drops the miss of a replayed load that issue discarded.
+* It reserves one miss ID of each thread for replay misses.
+* It reads load data, or merges it with every completed store, in or
+  after the cycle of the load's clean check, fills included.
 * It makes a replayed store visible to later loads before issue retires
   it.
 
-8. Views
-========
+10. Views
+=========
 
-The Makefile builds the views below from the final routed database.
+``make views`` builds the views below from the final (post-ECO)
+database into ``build/views``, and reads each one back with the tool
+that takes it. The build fails on a view that is missing or unreadable.
+It takes about two minutes after ``make signoff`` or ``make finish``.
 
 =========== ==================================================================
 View        Content
 =========== ==================================================================
-GDS         the routed block with the kit's cells. The abstract SRAM
-            macros are empty cells, and the chip merges macros of the same
-            footprint and pins.
-LEF         outline, pins with their layers, obstructions on M1 to M7 over
-            the whole block, VDD and VSS pins on M9
-Liberty     timing of all ports at the slow and fast corners, taken from
-            the routed block
-Netlist     final gate-level netlist, with the 18 macros as instances
-SPEF        parasitics of the routed block at each corner
-SDC         block constraints of the ``func`` and ``shift`` modes
+GDS         the routed block merged with the kit's cells. The abstract
+            SRAM macros are empty cells, and the chip merges macros of the
+            same footprint and pins.
+LEF         outline, the 967 signal pins where they were placed, VDD and
+            VSS on M9, obstructions on M1 to M8 over the whole block
+Liberty     the ``func`` mode at SS and FF, each written in a session with
+            that corner alone, from constraints without the port driver
+Netlist     the final gate-level netlist with the scan chains and the 18
+            macros as instances
+SPEF        parasitics of the routed block at SS and FF. The kit has one
+            set of extraction rules, so both files hold the same values.
+SDC         the ``func`` and ``shift`` modes at SS and FF, stand-alone,
+            with numeric port delays measured on the final layout
 =========== ==================================================================
 
-The SRAM timing in the Liberty view and all figures that depend on SRAM
-timing or power rest on the abstract macro models and are estimates.
+The SRAM timing in the Liberty views and every figure that depends on
+SRAM timing or power rest on the abstract macro models and are
+estimates.
+
+11. Limitations
+===============
+
+The known limitations of the released block are listed below.
+
+* Power and IR-drop figures rest on the abstract SRAM models and are
+  estimates.
+* The SRAM clock pins are balanced with the flops, not early in the
+  window. The worst hold slack at an SRAM input is +15.0 ps at FF,
+  closed with hold buffers (Clock and Power Reports).
+* The numeric SDC views count output budgets from the mean arrival
+  without the clock path shared by the launching register, which makes
+  them up to 21 ps pessimistic at the outputs (Hand-off Views).
+* The Liberty views carry no hold or early clock-to-output comparison
+  against flat timing, and no exception that ends at an inner pin.
+* M6 over the westernmost SRAM column is about 69% used, against the
+  35% that the specification aims for (Wakefield-DQ Specification,
+  section 7.2), so few chip-level wires could be added there.
