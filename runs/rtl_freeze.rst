@@ -49,18 +49,17 @@ branches, with no exclusion.
 Each change to ``rtl/`` after the freeze is listed below with the test
 that failed before it. The outline stays as frozen.
 
-=========== ====================== ============================================ ===========================
-Change      Unit                   Change and cause                             Failing test
-=========== ====================== ============================================ ===========================
-1           ``dq_cdc``             The core copy of the thread enables resets   ``+test=reset_core``:
-                                   to all disabled instead of all enabled, so   ``drain_ready[2] high while
-                                   ``drain_ready`` waits for the configuration   the thread is disabled``
-                                   copy after a core reset (review case R17).   for 10 cycles, and a drain
-                                                                                of thread 2 accepted
-2           ``dq_sequencer``       An assertion that a fill's miss ID is in     ``+lsu_orphan_fill``: a
-                                   use in the miss table when the fill enters   fill with no root stops
-                                   (review case R14). It adds no logic.         the fill queue
-=========== ====================== ============================================ ===========================
+=========== ================== ============================================ ================================
+Change      Unit               Change and cause                             Failing test
+=========== ================== ============================================ ================================
+1           ``dq_cdc``         The core copy of the thread enables resets   ``+test=reset_core``: drain
+                               to all disabled instead of all enabled, so   ready of thread 2 high for 10
+                               drain ready waits for the configuration      cycles while it is disabled,
+                               copy after a core reset (review case R17).   and a drain of it accepted
+2           ``dq_sequencer``   An assertion that a fill's miss ID is in     ``+lsu_orphan_fill``: a fill
+                               use in the miss table when the fill enters   with no root stops the fill
+                               (review case R14). It adds no logic.         queue
+=========== ================== ============================================ ================================
 
 Both changes are in one commit (71ff981). After it every bench run
 passes in Verilator (``signoff run --only design,bench``), and the switch
