@@ -14,7 +14,9 @@ The reports below were made on the layout of the closing run at commit
 clock_tree check and by the power check, both of ``make
 signoff-scripts``. The clock report reads the flow's own extraction of
 the final layout, and times each mode and corner in a session of its
-own. The power check reads the sign-off extraction.
+own. The power check reads the sign-off extraction. The release run at
+commit 71dfa08 (Release 1.0) built the same final DEF and gave the same
+clock and power reports, line for line.
 
 2. Clock arrivals
 =================

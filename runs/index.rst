@@ -34,4 +34,5 @@ eco_first           afefc697   ECO, routed layout    +121.4     0           +8.5
 eco_first           4d907589   ECO, damaged copy     +17.5      0           +2.5       0          0      10,154      74,382
 views_first         afa81dbc   hand-off views        +121.4     0           +8.9       n/a        n/a    10,155      74,387
 signoff_closing     14d5de8    sign-off, closing run +144.2     0           +9.0       0          0      10,152      74,792
+release_1_0         71dfa08    sign-off, release 1.0 +144.2     0           +9.0       0          0      10,152      74,792
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========

@@ -21,10 +21,13 @@ ports.
 
 ## Results
 
-The table gives the specification's targets against the closing run,
-`make signoff` from a clean checkout of commit 14d5de8 (Closing Sign-off
-Run, in runs/). The sign-off command gave SIGNOFF PASS, and every
-project check passed. The source of each figure is the sign-off command, a project
+The block is signed off. The table gives the specification's targets
+against the release run, `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of commit 71dfa08 (runs/release_1_0.rst). The sign-off
+command gave SIGNOFF PASS with the release bars (29 checks passed, five
+not applicable), and every project check passed. The closing run at
+commit 14d5de8 built the same layout, byte for byte, and gave the same
+figures (runs/signoff_closing.rst). The source of each figure is the sign-off command, a project
 check of `make signoff-scripts`, or the testbench run named.
 
 | Target | Limit | Measured | Source |
@@ -57,7 +60,8 @@ of the block alone takes about 49,000 cells, so the plan cannot be
 reached with this parameter (Wakefield-DQ Specification, section 1).
 
 The clock arrivals in both modes at SS and FF and the power split by
-group are in runs/clock_power.rst.
+group are in runs/clock_power.rst, and the integration notes
+(doc/integration.rst) give them for the chip.
 
 ## Status
 
@@ -78,8 +82,10 @@ the die's 294 windows.
 
 ## Release 1.0
 
-Release 1.0 is this commit, signed off by a release run of its own. It
-is rebuilt and signed off from a clean checkout with
+Release 1.0 is commit 71dfa08, signed off by the release run above.
+Later commits change only the documents, the run records and the layout
+picture, which was drawn again from the released layout. The block is
+rebuilt and signed off from a clean checkout with
 
     make signoff
 
