@@ -135,6 +135,10 @@ Readies             low inside a core reset, ``stchk_ready`` high outside
                     ``drain_ready`` of each enabled thread high within 20
                     cycles after ``core_rst_n`` rises, and no ready low
                     for 24 or more cycles without a cause
+Write queue         ``drain_ready`` low while the stores already deferred
+                    leave no room for a pair, and high for every enabled
+                    thread while the largest count that the unit can assume
+                    leaves room (section 7)
 Disabled drain      no lane of a thread disabled in ``CTRL`` transfers
 Fill to replay      at most 7 cycles, where the interface gives the bound
 Registers           reset values, read-back, ERROR cases with their two
@@ -155,8 +159,7 @@ run is given ``+store_entries=0``.
 =======
 
 The runs are given below with the core cycles that each simulates.
-Together they take about 2 s in the sign-off simulator, builds left out,
-and about 10 s in the project simulator with a warm build cache.
+Together they take about 3 s in the sign-off simulator, builds left out.
 
 =============================== ====== =========================================================
 Run                             Cycles Content
@@ -177,16 +180,20 @@ Run                             Cycles Content
                                        (through ``src0``, ``src1``, ``src2`` and the
                                        destination), two pairs whose lane 1 reads or writes the
                                        destination of a deferred lane 0
-``+test=stores``                1,500  store order across a miss, masks, ``x += y``, retry until
+``+test=stores``                1,700  store order across a miss, masks, ``x += y``, retry until
                                        retire, store pairs until the write queue fills,
                                        forwarding from the queue and from the SRAM, youngest
                                        match over every pair of CAM entries, lane 1 stores into
                                        reused entries, lane 1 stores into every entry of an
-                                       empty CAM from the top down, a root's line fetched
-                                       before an older store to it completes
-``+test=full``                  1,400  full store check shared by two threads, full bank with a
+                                       empty CAM from the top down and lane 0 stores from the
+                                       bottom up, each store checked at its own position and
+                                       just behind it, a root's line fetched before an older
+                                       store to it completes
+``+test=full``                  6,000  full store check shared by two threads, full bank with a
                                        walk in progress, roots in the last eight positions, a
-                                       fill before its held root, interleaved slices
+                                       fill before its held root, interleaved slices, every
+                                       position of every bank taken by a root on lane 0 and on
+                                       lane 1, each filled while the walk waits at it
 ``+test=replay_miss``           2,400  pointer chase with repeated replay misses, a replay miss
                                        that reuses the ID of the root just presented, a replay
                                        miss while every other ID waits on a forwarding store,
@@ -212,6 +219,19 @@ Run                             Cycles Content
 ``+test=random +seed=5``        9,500  random mix of all of the above with the yield count
                                        from 0 to 16 and threads disabled while idle
 =============================== ====== =========================================================
+
+In the root wrap of the ``full`` run every thread sends pairs of roots,
+with lane 0 on even positions until each of them has taken a root, then
+on odd positions. A single root moves a thread onto the wanted parity.
+The LSU checks each root at its verdict but sends the fill only when the
+walk waits at that root, so that a root that the unit marks filled too
+early, or takes for an ordinary entry, is presented before its fill. The
+run fails unless every position of every bank took a root on both lanes.
+
+The CAM fills of the ``stores`` run check each store twice, at its own
+position, where it must not match, and at the next one, where it must
+forward. An entry that kept the thread, position or address of another
+store fails one of the two.
 
 The three reset runs start from a random state of the design
 (``+verilator+rand+reset+2`` with a seed), with both resets held for the
@@ -426,6 +446,15 @@ reserved miss ID                    ID 7 of each thread
 drain_ready after a core reset      the 20 cycles count from the first core edge after
                                     ``core_rst_n`` rises, and are checked only when the fabric
                                     reset was high throughout the core reset and the 20 cycles
+write-queue room                    a pair sent in cycle C needs two places when its stores
+                                    arrive in C+4, and the SRAMs take one store a cycle. As
+                                    the ready of C is registered before the drains of C-2 and
+                                    C-1 are decided, the unit may count every store lane sent
+                                    in C-2 as deferred and a pair of stores in C-1 if a thread
+                                    was ready then
+fill that waited for its bank       the cycle is not visible, so a thread with a fill in the
+                                    last 64 cycles, or one waiting for its root, is exempt
+                                    from the high side of the write-queue check
 =================================== ==============================================================
 
 An earlier form of the hold shadow let a cancelled lane of D+1 or D+2
@@ -491,14 +520,42 @@ flops and the write row and data pins of the slice SRAMs while their
 write enables are low. The core outputs of all twelve runs were compared
 in every cycle with and without the mutant and are identical.
 
+A second draw (``--seed 2``) left six mutants alive before the root wrap,
+the lane 0 CAM fill, the own-entry checks and the write-queue check were
+added. They are listed in the table below. With these cases that draw is
+caught 30 of 30 times over all modules and 20 of 20 times in control
+logic.
+
+====== ====================================== ==============================================
+Mutant Change                                 Case
+====== ====================================== ==============================================
+12     the write-queue room rule always takes write-queue check, first failing in
+       a drain as open (``drain_open`` stuck  ``decision``: after a cycle with every thread
+       at 1), so ``drain_ready`` rises late   closed, ``drain_ready`` stays low with room
+                                              for a pair
+19     the filled flag of position 115 of     ``full``: the root wrap presents the root at
+       thread 3 is written inverted while no  that position before its fill
+       allocation writes it
+22     lane 1 allocating position 230 of      ``full``: the lane 1 root at that position is
+       thread 0 leaves the position's root    presented before its fill
+       and filled flags as they were
+28     lane 0 allocating position 104 of      ``full``: the lane 0 root at that position is
+       thread 2 marks it filled               presented before its fill
+100    a lane 0 store placed in CAM entry 25  ``stores``: lane 0 CAM fill, the check just
+       keeps the thread, position and age     behind store 25 does not forward
+       order of the entry's last store
+109    every lane 0 store also writes its     ``stores``: lane 0 CAM fill, the check just
+       address into CAM entry 21              behind store 21 does not forward
+====== ====================================== ==============================================
+
 9. Not checked
 ==============
 
 The scan ports are held at zero and ``scan_out`` is not read. ``STATUS``
 bit 1 is only polled, because the length of a copy is internal. A
-``drain_ready`` that falls for a cause that the bench cannot see (a full
-write queue, a waiting fill) is only held to its 24-cycle bound. No bound
-is checked for ``drain_ready`` after a core reset that overlaps a fabric
-reset. The data of an executing load never reaches the unit's ports, so
+``drain_ready`` that falls for a fill that waited for its bank is only
+held to its 24-cycle bound, because the wait is not visible at the
+ports. No bound is checked for ``drain_ready`` after a core reset that
+overlaps a fabric reset. The data of an executing load never reaches the unit's ports, so
 the rule that load data is read after the clean check is checked on the
 fills alone.

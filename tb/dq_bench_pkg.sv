@@ -95,9 +95,11 @@ package dq_bench_pkg;
     int         replay_misses;
     int         fill_delay;
     bit         fill_early;
+    bit         fill_parked;
     bit         check_on_execute;
     bit         single;
     int         defer_pos;
+    int         defer_lane;
     int         expect_poison;
     bit         check_now;
     bit         data_known;
@@ -380,6 +382,7 @@ package dq_bench_pkg;
     bit [63:0] line_data    [THREADS][MISS_IDS];
     bit [7:0]  line_known   [THREADS][MISS_IDS];
     fill_req_t fill_queue   [$];
+    bit        fill_waiting [THREADS][MISS_IDS];
     check_req_t check_queue [$];
     check_req_t check_sent  [$];
     longint    check_sent_cycle [$];
@@ -425,6 +428,15 @@ package dq_bench_pkg;
     longint    disabled_drains;
     bit        disabled_open [THREADS];
     int        disabled_high [THREADS];
+
+    // Store write queue, as the drains and verdicts fill it
+    int        queue_held;
+    int        queue_sent     [longint];
+    int        queue_deferred [longint];
+    bit        ready_up       [THREADS];
+    longint    last_fill_at   [THREADS];
+    longint    room_rises;
+    longint    room_falls;
 
     // Decision timing and the dependences that it resolves
     bit        decision_figure;
@@ -511,6 +523,8 @@ package dq_bench_pkg;
       walk_thread           = -1;
       bubble_thread         = -1;
       yield_seen_max        = 0;
+      for (int t = 0; t < THREADS; t++)
+        last_fill_at[t] = -1000;
 
       for (int t = 0; t < THREADS; t++)
         for (int r = 0; r < REGISTERS; r++)
@@ -544,6 +558,7 @@ package dq_bench_pkg;
           root_owner[t][m] = 0;
           root_info[t][m]  = '{default: 0};
           line_valid[t][m] = 0;
+          fill_waiting[t][m] = 0;
         end
         id_wait[t] = 0;
         pending_load[t].delete();
@@ -571,6 +586,7 @@ package dq_bench_pkg;
       ins.expect_later = EXPECT_ANY;
       ins.fill_delay    = -1;
       ins.defer_pos     = -1;
+      ins.defer_lane    = -1;
       ins.expect_poison = -1;
       return ins;
     endfunction
@@ -844,6 +860,7 @@ package dq_bench_pkg;
         case (kind)
           EXPECT_DEFER: begin
             ins.defer_pos  = age;
+            ins.defer_lane = l;
             ins.data_known = ins.tag.src1_valid && !o.poison[l*3 + 1];
             deferred_at[pair.thread][int'(age)] = ins;
             deferred_live[pair.thread]++;
@@ -859,7 +876,9 @@ package dq_bench_pkg;
             end
             // A fill that is ready early is kept until this verdict, since
             // the root's check needs its age
-            if (ins.tag.root && (fill_auto || ins.fill_early))
+            if (ins.tag.root && ins.fill_parked)
+              schedule_fill(pair.thread, ins.tag.miss, -1);
+            else if (ins.tag.root && (fill_auto || ins.fill_early))
               schedule_fill(pair.thread, ins.tag.miss,
                             ins.fill_delay >= 0 ? ins.fill_delay : between(fill_min, fill_max));
           end
@@ -1299,8 +1318,19 @@ package dq_bench_pkg;
       end
       if (c.gate >= 0)
         pending_load[c.thread].delete(c.gate);
-      if (c.fill_miss >= 0)
+      if (c.fill_miss >= 0 && c.fill_delay < 0)
+        fill_waiting[c.thread][c.fill_miss] = 1;
+      else if (c.fill_miss >= 0)
         queue_fill(c.thread, c.fill_miss, c.fill_delay);
+    endfunction
+
+    // A fill whose check has answered clean, kept until the case lets it go
+    function bit release_fill(int t, int m);
+      if (!fill_waiting[t][m])
+        return 0;
+      fill_waiting[t][m] = 0;
+      queue_fill(t, m, 0);
+      return 1;
     endfunction
 
     // ========================================================================
@@ -1457,8 +1487,13 @@ package dq_bench_pkg;
         probe.open      = 0;
         fresh_cycle     = -1;
         verdict_wait.delete();
-        for (int t = 0; t < THREADS; t++)
+        for (int t = 0; t < THREADS; t++) begin
           drain_low_run[t] = 0;
+          ready_up[t]      = 0;
+        end
+        queue_held = 0;
+        queue_sent.delete();
+        queue_deferred.delete();
         if (c >= 3 && reset_certain(c)) begin
           if (o.drain_ready != 0 || o.fill_ready || o.stchk_ready)
             error($sformatf("ready outputs high in reset: drain %b fill %b stchk %b",
@@ -1602,6 +1637,8 @@ package dq_bench_pkg;
 
       if (drain_go != 0)
         model.commit_drain(dt, drain_go, tags, expected, c);
+      record_stores(c, drain_go, tags, seen.defer);
+      check_queue_room(c, o);
 
       model.commit_entries(c, '{i.drain_entry[0], i.drain_entry[1]});
 
@@ -1611,6 +1648,7 @@ package dq_bench_pkg;
         if (message != "")
           error(message);
         open_probe(c, i.fill_thread, i.fill_miss, avail);
+        last_fill_at[i.fill_thread] = c;
       end
       check_fill_progress(c);
 
@@ -1783,6 +1821,86 @@ package dq_bench_pkg;
         if (thread_enabled[t] && !rise_seen[t])
           error($sformatf("drain_ready[%0d] still low %0d cycles after core_rst_n rose in cycle %0d",
                           t, CONFIG_AFTER_RESET, reset_rise_cycle));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Write queue room
+    // ------------------------------------------------------------------------
+
+    function void record_stores(longint c, bit [1:0] lanes, drain_tag_t tags [2], bit [1:0] defer);
+      int sent;
+      int deferred;
+      sent     = 0;
+      deferred = 0;
+      for (int l = 0; l < 2; l++)
+        if (lanes[l] && tags[l].store) begin
+          sent++;
+          if (defer[l])
+            deferred++;
+        end
+      queue_sent[c]     = sent;
+      queue_deferred[c] = deferred;
+      if (queue_sent.exists(c - 8))
+        queue_sent.delete(c - 8);
+      if (queue_deferred.exists(c - 8))
+        queue_deferred.delete(c - 8);
+    endfunction
+
+    function int stores_of(int stores [longint], longint c);
+      return stores.exists(c) ? stores[c] : 0;
+    endfunction
+
+    // One cycle of the queue: the SRAMs take one store, the stores deferred
+    // four cycles before arrive
+    function int queue_step(int held, int arriving);
+      return (held > 0 ? held - 1 : 0) + arriving;
+    endfunction
+
+    // A pair sent in cycle c arrives in c+4 and needs two places then. The
+    // unit registers drain_ready before it has decided the drains of c-2
+    // and c-1, so it may count every store lane sent in c-2 as deferred and
+    // a pair of stores in c-1 when it was ready then. drain_ready must be
+    // low when the stores really deferred leave no room, and high for an
+    // enabled thread when even that count leaves room, unless a fill of
+    // the thread may have waited for its bank.
+    function void check_queue_room(longint c, core_out_t o);
+      int at_two;
+      int exact;
+      int worst;
+      bit rise;
+      rise   = 0;
+      at_two = queue_step(queue_step(queue_held, stores_of(queue_deferred, c - 4)),
+                          stores_of(queue_deferred, c - 3));
+      exact  = queue_step(queue_step(at_two, stores_of(queue_deferred, c - 2)),
+                          stores_of(queue_deferred, c - 1));
+      worst  = queue_step(queue_step(at_two, stores_of(queue_sent, c - 2)),
+                          trace.exists(c - 1) && trace[c - 1].o.drain_ready != 0 ? 2 : 0);
+      if (exact > 3 && o.drain_ready != 0)
+        error($sformatf("drain_ready %b high while the write queue will hold %0d stores when a pair sent now arrives",
+                        o.drain_ready, exact));
+      for (int t = 0; t < THREADS; t++) begin
+        bit applies;
+        if (o.drain_ready[t])
+          ready_up[t] = 1;
+        if (!enables_known || !config_settled || !thread_enabled[t] || leaving_reset(c))
+          ready_up[t] = 0;
+        applies = ready_up[t] && c > last_fill_at[t] + FILL_RELEASE_BUSY + 16;
+        foreach (model.fill_queue[k])
+          if (model.fill_queue[k].thread == t)
+            applies = 0;
+        if (worst <= 3 && !o.drain_ready[t] && applies)
+          error($sformatf("drain_ready[%0d] low with room for a pair in the write queue (%0d stores at most when it arrives)",
+                          t, worst));
+        if (worst <= 3 && applies)
+          rise = 1;
+      end
+      // Rises after a cycle with every thread closed, and falls that the
+      // queue alone explains
+      if (rise && trace.exists(c - 1) && trace[c - 1].o.drain_ready == 0)
+        room_rises++;
+      if (exact > 3)
+        room_falls++;
+      queue_held = queue_step(queue_held, stores_of(queue_deferred, c - 4));
     endfunction
 
     // The head of the fill queue finds its root within two cycles, or the
@@ -2319,6 +2437,8 @@ package dq_bench_pkg;
                cycle, drained_lanes, deferred_lanes, held_lanes, shadow_lanes, replay_entries, retired_entries,
                replay_misses_sent, fills_sent, checks_sent);
       $display("INFO store-check size seen between %0d and %0d entries", model.cam_lo, model.cam_hi);
+      $display("INFO write queue: drain_ready required low in %0d cycles, required high after a closed cycle in %0d",
+               room_falls, room_rises);
       $display("INFO root data compared with memory %0d times, %0d stores merged into held lines, %0d misses of discarded loads dropped, drain_ready timed after %0d core resets",
                memory_checks, line_merges, dropped_misses, rise_checks);
       if (measure || capture_cycles > 0) begin

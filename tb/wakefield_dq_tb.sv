@@ -1270,6 +1270,7 @@ module wakefield_dq_tb;
     cam_sweep(0);
     cam_sweep(2);
     cam_lane1_fill(1);
+    cam_lane0_fill(2);
     line_after_store(3);
     bench.fill_auto = 1;
     check_counters_exact();
@@ -1435,9 +1436,54 @@ module wakefield_dq_tb;
       bench.queue_check(t, youngest, placed[k].addr, 8'hFF, 1, -1, 0, 1, placed[k].data);
     bench.queue_check(t, youngest, other_addr, 8'hFF, 1, -1, 0, 0);
     cycles(50);
+    own_entry_checks(t, placed);
 
     bench.schedule_fill(t, root_miss(t, sr.name), 1);
     wait_thread_quiet(t, 600);
+  endtask
+
+  // Lane 0 takes the lowest free entry, so single stores into an empty CAM
+  // use every entry from the bottom up, each with its own address
+  task automatic cam_lane0_fill(int t);
+    instr_t sr;
+    instr_t placed [$];
+    sr = bench.root(1, 2, 40'hEB00);
+    bench.push(t, sr);
+    wait_sent(t, 50);
+    for (int k = 0; k < 32; k++) begin
+      instr_t st;
+      st = bench.store(8, 9, 40'hF_4000 + 40'(8 * k), 8'hFF, bench.rand64());
+      st.expect_first = EXPECT_DEFER;
+      st.single       = 1;
+      placed.push_back(st);
+      bench.push(t, st);
+    end
+    wait_sent(t, 200);
+    cycles(10);
+    if (bench.stores_live[t] != 32)
+      bench.error($sformatf("%0d lane 0 stores deferred, expected 32", bench.stores_live[t]));
+    own_entry_checks(t, placed);
+    bench.schedule_fill(t, root_miss(t, sr.name), 1);
+    wait_thread_quiet(t, 600);
+  endtask
+
+  // A load at a store's own position must not see it, and one just behind it
+  // takes its data. An entry that kept another store's thread, position or
+  // address fails one of the two.
+  task automatic own_entry_checks(int t, instr_t placed [$]);
+    int n;
+    foreach (placed[k]) begin
+      bit [8:0] pos;
+      pos = age_of(placed[k].name);
+      bench.queue_check(t, pos, placed[k].addr, 8'hFF, 1, -1, 0, 0);
+      bench.queue_check(t, pos_add(pos, 1), placed[k].addr, 8'hFF, 1, -1, 0, 1, placed[k].data);
+    end
+    n = 0;
+    while ((bench.check_queue.size() > 0 || bench.check_sent.size() > 0) && n < 400) begin
+      cycles(1);
+      n++;
+    end
+    cycles(4);
   endtask
 
   task automatic test_full();
@@ -1575,8 +1621,99 @@ module wakefield_dq_tb;
       bench.reinsert_entries = 0;
       bench.reinsert_cycles  = 0;
     end
+
+    root_wrap();
     bench.fill_auto = 1;
     check_counters_exact();
+  endtask
+
+  // Every position of every bank takes a root from lane 0 and from lane 1.
+  // Pairs of roots go out with lane 0 on even positions, then on odd ones,
+  // and a single root moves the thread onto the wanted parity. Each fill is
+  // sent only once the walk waits at its root, so that a root that looks
+  // filled too early, or not a root at all, is presented before its fill.
+  task automatic root_wrap();
+    bit     seen [THREADS][BANK_ENTRIES][2];
+    int     roots [THREADS][$];
+    int     phase [THREADS];
+    int     covered [THREADS];
+    int     dest;
+    int     n;
+    bit     busy;
+    wait_quiet(400);
+    bench.pair_percent = 100;
+    dest = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      phase[t]   = 0;
+      covered[t] = 0;
+      for (int p = 0; p < BANK_ENTRIES; p++) begin
+        seen[t][p][0] = 0;
+        seen[t][p][1] = 0;
+      end
+    end
+
+    n    = 0;
+    busy = 1;
+    while (busy && n < 16000) begin
+      busy = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        bit [8:0] age;
+        instr_t   held;
+
+        // Fill the root that the walk waits at
+        if (roots[t].size() > 0 && bench.verdict_of(roots[t][0], age) == EXPECT_DEFER &&
+            bench.model.walk[t] == age && bench.model.slot[t][age[7:0]].captured &&
+            bench.deferred_at[t].exists(int'(age))) begin
+          held = bench.deferred_at[t][int'(age)];
+          if (bench.release_fill(t, held.tag.miss)) begin
+            void'(roots[t].pop_front());
+            if (!seen[t][age[7:0]][held.defer_lane]) begin
+              seen[t][age[7:0]][held.defer_lane] = 1;
+              covered[t]++;
+            end
+          end
+        end
+
+        // Next pair once the last verdicts are in, with at most four roots
+        // waiting for fills
+        if (phase[t] < 2) begin
+          bit [8:0] tail;
+          bit       done;
+          busy = 1;
+          done = 1;
+          for (int p = 0; p < BANK_ENTRIES; p++)
+            if (!seen[t][p][p % 2 == 0 ? phase[t] : 1 - phase[t]])
+              done = 0;
+          if (done)
+            phase[t]++;
+          else if (bench.stream[t].size() == 0 && bench.inflight_lanes(t) == 0 &&
+                   bench.held_back[t].size() == 0 && roots[t].size() <= 2) begin
+            tail = bench.tail_seen[t];
+            for (int k = 0; k < (tail[0] == phase[t][0] ? 2 : 1); k++) begin
+              instr_t r;
+              r = bench.root(1 + dest % 40, 50, 40'h5_0000 + 40'(8 * dest));
+              r.fill_parked = 1;
+              if (tail[0] != phase[t][0])
+                r.single = 1;
+              dest++;
+              roots[t].push_back(r.name);
+              bench.push(t, r);
+            end
+          end
+        end else if (roots[t].size() > 0)
+          busy = 1;
+      end
+      cycles(1);
+      n++;
+    end
+    for (int t = 0; t < THREADS; t++) begin
+      $display("INFO thread %0d: %0d of %0d position and lane pairs taken by a root", t,
+               covered[t], 2 * BANK_ENTRIES);
+      if (covered[t] != 2 * BANK_ENTRIES)
+        bench.error($sformatf("thread %0d: roots took %0d of the %0d position and lane pairs",
+                              t, covered[t], 2 * BANK_ENTRIES));
+    end
+    wait_quiet(1000);
   endtask
 
   task automatic test_replay_miss();
