@@ -157,3 +157,31 @@ clock-to-output arcs, and ``make views-bad`` and ``make bench-bad`` were
 not part of this run (``make bench-bad`` runs in CI). No sign-off fault
 is listed in the configuration, and the check of hierarchy levels does
 not apply to a flat block.
+
+6. Further draws
+================
+
+After the release run, the sign-off command drew other sampled points
+on the released layout (``--seed``, each with its own output folder).
+Four more draws of the DRC deck (seeds 2 to 5) each ran on 59 windows
+and passed, with 48,195 to 49,651 markers in the 13 rules that stock
+blocks also break. A second draw of mutants (seed 2) passed its limits
+but left six mutants alive, listed below.
+
+.. code-block:: text
+
+   survivor 12 (all): rtl/wakefield_dq.sv:600: u_store_check.drain_open stuck at 1
+   survivor 19 (all): rtl/dq_sequencer.sv:429: the value after 'filled_here[p] <= 1'b1;' inverted, in the logic of u_sequencer.g_thread[3].filled_here
+   survivor 22 (all): rtl/dq_sequencer.sv:414: 'verdict_pos[1][7:0] == p' stuck at 0 in 'placed_here & verdict_defer[1] & (verdict_pos[1][7:0] == p)', in the logic of u_sequencer.g_thread[0].g_pos[230].alloc1
+   survivor 28 (all): rtl/dq_sequencer.sv:425: bit 0 of a constant inverted in 'end else if (alloc0) begin', in the logic of u_sequencer.g_thread[2].filled_here
+   survivor 100 (control): rtl/dq_store_check.sv:298: u_store_check.placed_low[25] stuck at 0
+   survivor 109 (control): rtl/dq_store_check.sv:215: 'commit_index[0] == e' stuck at 1, in the logic of u_store_check.g_entry[21].commit0
+
+Commit 5fb3073 adds bench checks for them and changes nothing else: an
+exact check of ``drain_ready`` against the write-queue rule in every run,
+a root on every slice position of every thread on both lanes
+(``+test=full``), and a CAM filled by lane 0 stores with each one checked
+(``+test=stores``). With it the second draw is caught 30 of 30 and 20 of
+20, the default draw stays at 30 of 30 and 19 of 20, and coverage at
+99.7% of lines and branches. The recorded bench figures are unchanged.
+The release run itself was made with the bench of 71dfa08.

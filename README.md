@@ -30,7 +30,7 @@ commit 14d5de8 built the same layout, byte for byte, and gave the same
 figures (runs/signoff_closing.rst). The source of each figure is the sign-off command, a project
 check of `make signoff-scripts`, or the testbench run named.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured at 71dfa08 | Source in the release run |
 |---|---|---|---|
 | core_clk setup, func, SS | 0 ps or more | +144.2 ps | sign-off slack |
 | fab_clk and crossings, func, SS | 0 ps or more | met | sign-off slack |
@@ -78,13 +78,16 @@ hold into them (+15.0 ps at FF) is closed by hold buffers; M6 over the
 west bank column is about 69% used against the 35% that the
 specification aims for; one mutant (the walk clock-gate enable held
 open) changes no port and survives; the sign-off DRC deck runs on 59 of
-the die's 294 windows.
+the die's 294 windows, and four more draws of it passed.
 
 ## Release 1.0
 
 Release 1.0 is commit 71dfa08, signed off by the release run above.
-Later commits change only the documents, the run records and the layout
-picture, which was drawn again from the released layout. The block is
+Later commits change the documents, the run records, the layout
+picture, which was drawn again from the released layout, and the
+testbench, which gained checks that kill six mutants of a second draw
+(Release 1.0, section 6). The RTL, constraints and flow are those of the
+release. The block is
 rebuilt and signed off from a clean checkout with
 
     make signoff
