@@ -23,12 +23,13 @@ ports.
 
 The block is signed off. The table gives the specification's targets
 against the release run, `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of commit 71dfa08 (runs/release_1_0.rst). The sign-off
+clean checkout of commit 71dfa08 (Release 1.0, in the runs). The sign-off
 command gave SIGNOFF PASS with the release bars (29 checks passed, five
 not applicable), and every project check passed. The closing run at
 commit 14d5de8 built the same layout, byte for byte, and gave the same
-figures (runs/signoff_closing.rst). The source of each figure is the sign-off command, a project
-check of `make signoff-scripts`, or the testbench run named.
+figures (Closing Sign-off Run). The source of each figure is the
+sign-off command, a project check of `make signoff-scripts`, or the
+testbench run named.
 
 | Target | Limit | Measured at 71dfa08 | Source in the release run |
 |---|---|---|---|
@@ -60,8 +61,8 @@ of the block alone takes about 49,000 cells, so the plan cannot be
 reached with this parameter (Wakefield-DQ Specification, section 1).
 
 The clock arrivals in both modes at SS and FF and the power split by
-group are in runs/clock_power.rst, and the integration notes
-(doc/integration.rst) give them for the chip.
+group are in the Clock and Power Reports, and the Wakefield-DQ
+Integration Notes give them for the chip.
 
 ## Status
 
@@ -103,7 +104,7 @@ write the hand-off views and the clock reports into build/. The views
 are the merged GDS, the final netlist with scan, an abstract LEF, Liberty
 models of the functional mode at SS and FF, SPEF at SS and FF, and
 stand-alone SDC of both modes at both corners, each read back by the
-tool that takes it. The integration notes (doc/integration.rst) give
+tool that takes it. The Wakefield-DQ Integration Notes give
 the outline, pins, clocks, resets, power, scan chains and views.
 
 ## Use
