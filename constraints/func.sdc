@@ -8,7 +8,13 @@ set constraints [file dirname [info script]]
 # Mode values (ps, fF)
 # ----------------------------------------------------------------------------
 
-set core_period   1250
+# The core period is the speed grade's. Each sign-off configuration's func
+# mode sets CORE_PERIOD_PS, and the make files set it for synthesis, layout
+# and the project's checks. Without it the constraints stop.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "func.sdc: CORE_PERIOD_PS, the core clock period in ps, is not set"
+}
+set core_period   $::env(CORE_PERIOD_PS)
 set fab_period    2500
 
 set west_delay     440

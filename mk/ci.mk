@@ -39,9 +39,15 @@ ci-place:
 ci-equiv:
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_OUT)/placed.v
 
-# Constraints and taps of the placed layout, in every mode and corner
+# Constraints and taps of the placed layout, in every mode and corner, at
+# each speed grade
 ci-early:
-	signoff run $(SIGNOFF) --early $(FLOW_OUT)/placed.def --out $(CI_OUT)/early
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --early $(FLOW_OUT)/placed.def --out $(CI_OUT)/early_$$config \
+	        || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # Floorplan and scan targets, and the bad case that must fail
 ci-floorplan:

@@ -14,7 +14,8 @@ ECO_EDITS     ?=
 
 export SYNTH_NETLIST FUNC_SDC SHIFT_SDC FLOW_OUT FLOW_THREADS ECO_EDITS
 
-FLOW_COMMON := flow/setup.tcl flow/libraries.tcl flow/$(DESIGN).cfg.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/setup.tcl flow/libraries.tcl flow/$(DESIGN).cfg.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc) \
+               $(FLOW_OUT)/settings.txt
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -39,10 +40,17 @@ endef
 
 FORCE:
 
+# Settings that reach the stages through their environment, so that a new
+# core period redoes the layout
+$(FLOW_OUT)/settings.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "CORE_PERIOD_PS $(CORE_PERIOD_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
 	$(content_stamp)
 
-$(FLOW_OUT)/place.stamp: $(FLOW_COMMON) $(FLOW_OUT)/floorplan.stamp flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl FORCE
+$(FLOW_OUT)/place.stamp: $(FLOW_COMMON) $(FLOW_OUT)/floorplan.stamp flow/place.tcl flow/pins.tcl flow/pins_release_1_0.txt flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/cts.stamp: $(FLOW_COMMON) $(FLOW_OUT)/place.stamp flow/cts.tcl tools/pnr.mk FORCE

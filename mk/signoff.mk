@@ -4,7 +4,7 @@
 
 include tools/sim.mk
 
-SIGNOFF_OUT     ?= $(BUILD)/sigscripts
+SIGNOFF_OUT     ?= $(BUILD)/sigscripts/$(GRADE)
 SIGNOFF_ARGS    ?=
 BENCH_TOP       := $(DESIGN)_tb
 
@@ -46,16 +46,20 @@ signoff:
 	else \
 	    echo "FAIL layout: synthesis to GDS"; failed=1; \
 	fi; \
-	echo "== signoff run $(SIGNOFF)"; \
-	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; status=$$?; \
-	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff.log | tail -n 1); \
-	if [ $$status -eq 0 ] && [ "$$(echo "$$verdict" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]; then \
-	    echo "PASS signoff: $$verdict"; \
-	else \
-	    echo "FAIL signoff: $${verdict:-no verdict}, see $(BUILD)/signoff.log"; failed=1; \
-	fi; \
-	echo "== project checks"; \
-	$(MAKE) --no-print-directory signoff-scripts || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "== signoff run signoff/$$config.toml"; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$config.log 2>&1; status=$$?; \
+	    verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff_$$config.log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$(echo "$$verdict" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]; then \
+	        echo "PASS signoff $$config: $$verdict"; \
+	    else \
+	        echo "FAIL signoff $$config: $${verdict:-no verdict}, see $(BUILD)/signoff_$$config.log"; failed=1; \
+	    fi; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "== project checks at the grade of $$config"; \
+	    $(MAKE) --no-print-directory signoff-scripts GRADE=$$config || failed=1; \
+	done; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
@@ -215,13 +219,13 @@ signoff-check-power: $(SIGNOFF_FLAVORS)
 	    scripts/signoff/power_window.sv; } > $$dir/gate.f; \
 	for window in idle:$(POWER_IDLE_TEST) workload:$(POWER_LOAD_TEST); do \
 	    name=$${window%%:*}; test=$${window#*:}; \
-	    $(call sim_run,$$dir/rtl.f,$(BENCH_TOP),+test=$$test,$$dir/rtl_$$name.log); \
+	    $(call sim_run,$$dir/rtl.f,$(BENCH_TOP),+test=$$test +period_ns=$(GRADE_PERIOD_NS),$$dir/rtl_$$name.log); \
 	    start=$$(sed -n 's/^FIGURE window_start_ns //p' $$dir/rtl_$$name.log); \
 	    end=$$(sed -n 's/^FIGURE window_end_ns //p' $$dir/rtl_$$name.log); \
 	    if [ -z "$$start" ] || [ -z "$$end" ] || ! grep -q '^BENCH PASS' $$dir/rtl_$$name.log; then \
 	        echo "FAIL +test=$$test on the RTL gave no passing run with a window" >> $$dir/result.txt; exit 1; \
 	    fi; \
-	    $(call sim_run,$$dir/gate.f,$(BENCH_TOP) power_window,+test=$$test +window_end_ns=$$end \
+	    $(call sim_run,$$dir/gate.f,$(BENCH_TOP) power_window,+test=$$test +period_ns=$(GRADE_PERIOD_NS) +window_end_ns=$$end \
 	        $(call sim_two_state,1) $(call sim_activity,$$dir/$$name.saif,$(POWER_SCOPE),$$((start * 1000))),$$dir/gate_$$name.log); \
 	    if ! grep -q "^FIGURE window_start_ns $$start\$$" $$dir/gate_$$name.log || \
 	       ! grep -q '^POWER WINDOW END' $$dir/gate_$$name.log || \
@@ -231,10 +235,10 @@ signoff-check-power: $(SIGNOFF_FLAVORS)
 	    echo "$$name: +test=$$test, window $$start to $$end ns"; \
 	done; \
 	spef=; \
-	if [ $(BUILD)/signoff/$(DESIGN)/report.json -nt $(FLOW_OUT)/final.odb ]; then \
-	    spef=$$(find $(BUILD)/signoff/$(DESIGN) -name '*SS*.spef' -newer $(FLOW_OUT)/final.odb | head -n 1); \
+	if [ $(BUILD)/signoff/$(GRADE)/report.json -nt $(FLOW_OUT)/final.odb ]; then \
+	    spef=$$(find $(BUILD)/signoff/$(GRADE) -name '*SS*.spef' -newer $(FLOW_OUT)/final.odb | head -n 1); \
 	fi; \
-	POWER_SDC=$(FUNC_SDC) POWER_SPEF=$${spef:-$(FLOW_OUT)/final.spef} POWER_DIR=$$dir \
+	CORE_PERIOD_PS=$(GRADE_PERIOD_PS) POWER_SDC=$(FUNC_SDC) POWER_SPEF=$${spef:-$(FLOW_OUT)/final.spef} POWER_DIR=$$dir \
 	POWER_IDLE_SAIF=$$dir/idle.saif POWER_LOAD_SAIF=$$dir/workload.saif SIGNOFF_RESULT=$$dir/result.txt \
 	    $(call pnr_run,scripts/signoff/power.tcl,$$dir/power.log); \
 	status=$$?; grep -E '^(window|idle|workload|activity|PASS|FAIL)' $$dir/power.log; exit $$status
@@ -252,7 +256,7 @@ signoff-check-clock_slew:
 	$(call need_file,$(FLOW_OUT)/final.odb,$$dir); \
 	failed=0; \
 	for mode in func shift; do \
-	    SLEW_MODE=$$mode SLEW_SDC="constraints/$$mode.sdc $(CLOCK_SLEW_EXTRA_SDC)" SIGNOFF_RESULT=$$dir/result.txt \
+	    CORE_PERIOD_PS=$(GRADE_PERIOD_PS) SLEW_MODE=$$mode SLEW_SDC="constraints/$$mode.sdc $(CLOCK_SLEW_EXTRA_SDC)" SIGNOFF_RESULT=$$dir/result.txt \
 	        $(call pnr_run,scripts/signoff/clock_slew.tcl,$$dir/$$mode.log) || failed=1; \
 	    grep -E '^(core_clk|fab_clk|PASS|FAIL|N/A)' $$dir/$$mode.log; \
 	done; \

@@ -1,0 +1,73 @@
+# ============================================================================
+# wakefield_dq.common.toml: what both speed grades' configurations share
+# ============================================================================
+
+# One layout and one netlist are signed off at each grade. This file holds
+# the implementation's part, the same for every grade: files, macros, scan,
+# structure and crossings. Each grade's configuration includes it with its
+# own limits and sets the core period in its modes.
+
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/wakefield_dq.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan, added in layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the eight chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "SEQ is taken as NONSEQ, and CTRL uses write data bits 15:4 alone"
+
+[[allow]]
+what   = "unread_input"
+names  = ["stchk_addr[0]", "stchk_addr[1]", "stchk_addr[2]"]
+reason = "checks match whole doublewords, and stchk_mask gives the bytes within one"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_cdc.core_running", "u_regs.u_cdc.fab_running",
+          "u_regs.u_cdc.config_req", "u_regs.u_cdc.config_ack",
+          "u_regs.u_cdc.snap_req", "u_regs.u_cdc.snap_ack"]
+reason = "reset status and four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_cdc.config_word*", "u_regs.u_cdc.snap_index*", "u_regs.u_cdc.snap_value*"]
+reason = "held words, sampled only while the synchronized request or acknowledge says they are stable"
