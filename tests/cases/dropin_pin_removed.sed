@@ -1,0 +1,7 @@
+# ============================================================================
+# dropin_pin_removed.sed: scan_en left out
+# ============================================================================
+
+# expect: pin scan_en: missing from the new LEF
+
+/^  PIN scan_en$/,/^  END scan_en$/d
