@@ -40,6 +40,13 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width \
 add_pdn_stripe -grid core -layer M9 -width $m9_width \
     -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 
+# The east SRAM column lies past the last VSS strap of M7, so its ground
+# current ran west along M6 and the drop at its macros was 2.95% at 3.75 mW
+# a macro, against 1.1% at the other columns. One more VSS strap stands
+# over the column.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -nets VSS \
+    -offset $east_vss_offset -pitch $m7_pitch -number_of_straps 1
+
 # Cut pitches keep the via arrays to the kit's spacing of V6 and V8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,59 +1,42 @@
 # ============================================================================
-# pins.tcl: ports placed by edge and interface
+# pins.tcl: ports at the places of release 1.0
 # ============================================================================
 
-set block  [ord::get_db_block]
-set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
-set width  [expr {[[$block getDieArea] dx] / double($dbu)}]
-set height [expr {[[$block getDieArea] dy] / double($dbu)}]
-set middle [expr {$height / 2}]
+# Every core holds the block where release 1.0 left it, so each signal pin
+# keeps the layer and shape it had there. The table was written from that
+# release's final DEF; its pins were placed by edge and interface, as the
+# Integration Notes list them.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set table [open [file join $flow_dir pins_release_1_0.txt]]
+set placed 0
 
-proc port_names {pattern} {
-    set names {}
-    foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
     }
-    return $names
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pins: the design has no port $name"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus LOCKED
+    incr placed
 }
+close $table
 
-# ----------------------------------------------------------------------------
-# Core clock
-# ----------------------------------------------------------------------------
-
-# core_clk takes the M5 track nearest the middle of the north edge
-set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set clock_x    0
-foreach x [$track_grid getGridX] {
-    if {abs($x / double($dbu) - $width / 2) < abs($clock_x - $width / 2)} {
-        set clock_x [expr {$x / double($dbu)}]
+# A port that the table does not hold would be placed anew, so it stops the flow
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+        error "pins: port [$bterm getName] has no place in the table"
     }
 }
-place_pin -pin_name core_clk -layer M5 -location [list $clock_x $height] -force_to_die_boundary
-
-# ----------------------------------------------------------------------------
-# West edge: issue and execute
-# ----------------------------------------------------------------------------
-
-set_io_pin_constraint -pin_names [port_names drain_*]  -region left:$middle-$height
-set_io_pin_constraint -pin_names [port_names replay_*] -region left:0-$middle
-
-# ----------------------------------------------------------------------------
-# South edge: load-store unit
-# ----------------------------------------------------------------------------
-
-set fill_end  [expr {$fill_pins_end * $width}]
-set stchk_end [expr {$stchk_pins_end * $width}]
-set_io_pin_constraint -pin_names [port_names fill_*]  -region bottom:0-$fill_end
-set_io_pin_constraint -pin_names [port_names stchk_*] -region bottom:$fill_end-$stchk_end
-
-# ----------------------------------------------------------------------------
-# North edge: fabric, resets and test
-# ----------------------------------------------------------------------------
-
-set west_of_clock [expr {$clock_x - 1.0}]
-set east_of_clock [expr {$clock_x + 1.0}]
-set_io_pin_constraint -pin_names [concat [port_names ahb_*] fab_clk fab_rst_n] -region top:0-$west_of_clock
-set_io_pin_constraint -pin_names [concat [port_names scan_*] core_rst_n]       -region top:$east_of_clock-$width
-
-place_pins -hor_layers $west_layers -ver_layers $edge_layers \
-    -corner_avoidance $pin_corner_keep -exclude right:*
+puts "pins: $placed ports placed as in release 1.0"

@@ -38,16 +38,6 @@ set root_gate_pattern  u_gate_*
 set root_gate_pitch    1.3
 
 # ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-
-set west_layers        {M4 M6}
-set edge_layers        {M5 M7}
-set pin_corner_keep    2.0
-set fill_pins_end      0.30
-set stchk_pins_end     0.75
-
-# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
@@ -58,6 +48,7 @@ set m6_width           0.288
 set m6_pitch           5.4
 set m7_width           0.544
 set m7_pitch           10.8
+set east_vss_offset    129.9
 set m8_width           1.6
 set m8_pitch           10.8
 set m9_width           1.6
