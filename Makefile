@@ -43,6 +43,7 @@ all: place
 
 help:
 	@echo "make synth | equiv | floorplan | place | cts | route | eco | finish | gds | views | clock-report | signoff | model | ci"
+	@echo "make dropin | pin-table | pictures | signoff-scripts GRADE=$(DESIGN) or $(DESIGN)_1g"
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))

@@ -6,7 +6,7 @@ CI_OUT := $(BUILD)/ci
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them in the form that the landing checks read.
-CI_STEPS := function bench-bad place equiv early floorplan floorplan-bad
+CI_STEPS := function bench-bad place equiv early floorplan floorplan-bad pictures-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -55,3 +55,7 @@ ci-floorplan:
 
 ci-floorplan-bad:
 	$(MAKE) --no-print-directory check-floorplan-bad
+
+# The picture scripts stop on a layout without a clock tree or wires
+ci-pictures-bad:
+	$(MAKE) --no-print-directory pictures-bad

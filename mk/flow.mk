@@ -144,15 +144,6 @@ check-floorplan-bad: $(FLOW_OUT)/placed.odb
 	@echo "check_floorplan found every fault of the bad case"
 
 # ----------------------------------------------------------------------------
-# Picture
-# ----------------------------------------------------------------------------
-
-.PHONY: image
-image: $(FLOW_OUT)/final.odb flow/image.py
-	IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_FILE=doc/layout.png IMAGE_HEIGHT=480 \
-	    klayout -zz -r flow/image.py > $(FLOW_OUT)/image.log 2>&1 || (tail -n 20 $(FLOW_OUT)/image.log; false)
-
-# ----------------------------------------------------------------------------
 # ECO on a damaged copy
 # ----------------------------------------------------------------------------
 
