@@ -11,7 +11,8 @@
 # cells of the worst path, whose points follow at the end.
 #
 # Environment: TIMING_DB (.odb), TIMING_SPEF, TIMING_REPORT, FLOW_OUT,
-# FLOW_THREADS, FUNC_SDC, CORE_PERIOD_PS, TIMING_SLACK_MAX.
+# FLOW_THREADS, FUNC_SDC, CORE_PERIOD_PS, TIMING_SLACK_MAX, and
+# TIMING_ENDPOINTS for a list of every endpoint with its slack and class.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -87,6 +88,7 @@ proc path_split {path_end} {
 set bound [expr {[info exists ::env(TIMING_SLACK_MAX)] ? $::env(TIMING_SLACK_MAX) : 0}]
 set classes [dict create]
 set total 0
+set endpoints {}
 foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $bound \
                       -group_path_count 1000000 -endpoint_path_count 1] {
     set slack [get_property $path_end slack]
@@ -99,6 +101,7 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $bou
     set start_name [get_full_name $start]
     set end_name [get_full_name $end]
     set key [list [unit_of $start_name [pin_is_port $start]] [unit_of $end_name [pin_is_port $end]]]
+    lappend endpoints [format "%s %.1f %s" $end_name $slack [join $key |]]
     if {![dict exists $classes $key]} {
         dict set classes $key [dict create count 0 worst 1e9 path {} start {} end {}]
     }
@@ -139,4 +142,9 @@ foreach item $sorted {
 puts $out ""
 puts $out [join $details \n]
 close $out
+if {[info exists ::env(TIMING_ENDPOINTS)] && $::env(TIMING_ENDPOINTS) ne ""} {
+    set list [open $::env(TIMING_ENDPOINTS) w]
+    puts $list [join $endpoints \n]
+    close $list
+}
 puts "classes [dict size $classes], endpoints below $bound ps: $total"
