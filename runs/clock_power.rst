@@ -118,3 +118,106 @@ limit of 15%. The clock group is the tree's buffers and the 42 clock
 gates. At idle the gates of the slices, tracker, CAM and walk are
 closed, and the clock tree above them, the fabric-domain flops and the
 ungated input registers take most of the power.
+
+4. Leakage of the Idle and Workload Windows
+===========================================
+
+The power check of release 1.0 gives a standard-cell leakage of
+0.237 mW for the idle window and 0.177 mW for the workload window of the
+same netlist (section 3). Both figures were
+reproduced on the released final.odb with the activity files of that
+run, and they do not depend on the parasitics. Every cell pin is
+annotated in both windows, no pin spends time at X, and the 967 pins
+left unannotated are the block's ports, which carry no leakage.
+
+Each cell of the kit's SS Liberty gives one leakage value for every
+state of its pins (a ``when`` condition over inputs and outputs) and a
+state average. The timer weights each state by the product of the duties
+of the pins that its condition names, output pins included, as if they
+were independent. This product reproduces the timer's leakage of all
+74,792 cells in both windows to within 0.003 pW. For a cell whose pins
+stay at one level the weights are exact and add up to one. For a cell
+that switches they add up to less, because its output follows its
+inputs. A buffer whose input is high for a share p of the window gets
+p² + (1 − p)² of its leakage, which is half at p = 0.5. In the idle
+window 99.6% of the cell input pins stay at one level and the weights
+of a cell add up to 0.999 on average, against 24.0% and 0.796 in the
+workload window. The lost weight takes 54.0 µW off the workload figure
+and 1.8 µW off the idle one. Most of the difference is therefore an
+artifact of the weighting and not a property of the cells.
+
+When each state is weighted by the duties of the cell's inputs alone,
+with outputs derived from the cell function, the leakage is 0.239 mW
+for idle and 0.231 mW for the workload. The remaining 8.1 µW is genuine
+state dependence. In the idle window the closed clock gates hold 9,831
+of the 10,445 flop clock pins and 606 of the 702 clock buffers low. The
+kit's scan flop (SDFHx1, RVT) leaks 4.20 nW with its clock low against
+3.23 nW with it high, averaged over its other pin states, and a clock buffer leaks about 30%
+more with its input low (BUFx12f, LVT: 88.0 nW against 66.7 nW). The
+flops account for 2.7 µW of the difference, the clock tree for 3.3 µW
+and the logic for 2.1 µW.
+
+The contributors by master are listed below in µW, ordered by the
+difference between the timer's two figures. The weight column is the
+average sum of state weights in the workload window, and the last two
+columns hold the leakage with input-derived weights.
+
+====================== ======= ======== ======== ======= ======= ======== ========
+Master                   Cells     Idle Workload    Diff  Weight     Idle Workload
+====================== ======= ======== ======== ======= ======= ======== ========
+BUFx3_ASAP7_75t_L          986    20.43    11.39    9.04   0.583    20.70    19.35
+BUFx8_ASAP7_75t_L          344    18.28    10.08    8.20   0.592    18.49    16.41
+AO32x1_ASAP7_75t_R      11,695    19.89    12.52    7.37   0.689    19.89    18.49
+BUFx12f_ASAP7_75t_L        233    19.98    14.05    5.93   0.703    20.37    19.40
+SDFHx1_ASAP7_75t_R      10,014    37.64    34.89    2.75   1.000    37.64    34.89
+BUFx4_ASAP7_75t_R        1,743     5.82     3.48    2.34   0.612     5.82     5.72
+BUFx2_ASAP7_75t_R        3,444     6.46     4.12    2.34   0.669     6.47     6.27
+AO21x1_ASAP7_75t_R       2,878     5.79     3.95    1.84   0.703     5.79     5.67
+Other masters           43,455   102.67    82.22   20.46   0.808   103.62   104.51
+Total                   74,792   236.96   176.71   60.25   0.796   238.78   230.69
+====================== ======= ======== ======== ======= ======= ======== ========
+
+The same figures by unit follow. Cells without a hierarchical name are
+given to the unit of the nearest named cell that they drive. The LVT
+buffers of the clock tree (BUFx8, BUFx12f, BUFx16f) and of the ports
+(BUFx3) carry 24.4 µW of the difference, since they are static at idle
+and switch under the workload.
+
+====================== ======= ======== ======== ======= ======= ======== ========
+Unit                     Cells     Idle Workload    Diff  Weight     Idle Workload
+====================== ======= ======== ======== ======= ======= ======== ========
+Clock tree, root gates     725    44.40    29.04   15.37   0.639    45.94    42.64
+u_tracker               21,027    52.31    38.23   14.09   0.696    52.31    52.96
+u_sequencer             26,749    59.47    49.13   10.34   0.869    59.47    56.56
+Port buffers             1,544    20.97    11.66    9.31   0.594    21.25    19.82
+u_store_check           16,693    38.04    30.73    7.30   0.821    38.04    36.80
+u_capture                4,092    12.93     9.39    3.54   0.688    12.93    12.91
+u_regs                   2,921     8.73     8.42    0.31   0.942     8.73     8.87
+u_slice                  1,024     0.00     0.00    0.00   1.000     0.00     0.00
+Reset synchronizers         17     0.11     0.11    0.00   1.000     0.11     0.11
+Total                   74,792   236.96   176.71   60.25   0.796   238.78   230.69
+====================== ======= ======== ======== ======= ======= ======== ========
+
+As a check, the duty of every pin was set to 0.5 with
+``set_power_activity`` after reading the activity of each window, and
+once with no activity read. All three sessions give 0.1349 mW
+(40.87 µW sequential, 73.95 µW combinational, 20.04 µW clock), so the
+windows agree once their pin probabilities agree. That figure is below
+0.165 mW, the sum of the lowest state of every cell, which no
+assignment of states can reach. This confirms that the weighting, and
+not the activity, sets the drop.
+
+The idle figure, which the idle limit rests on, is within 1.8 µW of the
+input-weighted value, because the idle window is nearly static. The
+workload figure is low by 54.0 µW, which is 0.35% of the workload's
+standard-cell power. With both corrected, the idle share moves from
+7.02% to 7.01% of full load, so the check errs on the safe side. More
+LVT cells at 1.0 GHz scale the error with the leakage of switching cells
+in the workload, which stays in the denominator. The workload leakage
+of the power report must not be quoted as the block's leakage.
+
+The input-weighted figures treat the inputs of a cell as independent
+and take each flop's output as a free pin, as the timer does, so
+correlations between inputs are not captured. Only the SS corner was
+examined. The SRAM leakage (2.320 mW in both windows) comes from a
+single value in each macro model and is not affected.

@@ -35,4 +35,10 @@ eco_first           4d907589   ECO, damaged copy     +17.5      0           +2.5
 views_first         afa81dbc   hand-off views        +121.4     0           +8.9       n/a        n/a    10,155      74,387
 signoff_closing     14d5de8    sign-off, closing run +144.2     0           +9.0       0          0      10,152      74,792
 release_1_0         71dfa08    sign-off, release 1.0 +144.2     0           +9.0       0          0      10,152      74,792
+grade_1g            71dfa08    release 1.0 at 1.0 ns -114.3     -35,659.9   not timed  n/a        n/a    10,152      74,792
+grade_1g            c56472ac   synthesis at 1.0 ns   -151.4     -27,026.0   not timed  n/a        n/a    8,283       62,645
+grade_1g            ea65e136   placement at 1.0 ns   +8.9       0           not timed  0          n/a    9,806       69,866
+grade_1g            158363ca   ECO at 1.0 ns         +33.0      0           +7.4       n/a        n/a    10,250      74,295
+grade_1g            f75baa7    sign-off at 1.25 ns   +286.1     0           +6.8       0          0      10,081      74,295
+grade_1g            f75baa7    sign-off at 1.0 ns    +36.1      0           +6.8       0          0      10,081      74,295
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
