@@ -10,7 +10,9 @@ Wakefield-DQ Integration Notes
 ========
 
 ``wakefield_dq`` is hardened once and placed 32 times, once in each core.
-All instances use the same layout and views. In each core the block
+All instances use the same layout and views. One layout serves both
+speed grades of the processor: it is signed off with the core clock at
+0.8 GHz and at 1.0 GHz. In each core the block
 sits with its west edge against the issue/execute unit and its south
 edge facing the load-store unit across the core datapath. The register
 bus and both clocks arrive from the north.
@@ -27,8 +29,11 @@ The block uses M1 to M7 for signals over its whole area, M8 for its
 power straps and M9 for its supply pins. The LEF view blocks M1 to M8
 over the whole outline, and no chip signal is routed across the block.
 
-Every figure in these notes is taken from the release run (Release 1.0,
-in the runs) unless another run is named.
+Every figure in these notes is taken from the release run (Release 1.1,
+in the runs) unless another run is named. Release 1.1 keeps the
+outline, pins, layers and pin shapes of release 1.0: its LEF equals that
+of release 1.0 in all of them (``make dropin``), so a core that holds
+release 1.0 takes release 1.1 unchanged.
 
 2. Pins
 =======
@@ -65,8 +70,8 @@ The clock pins are listed below.
 =============== ============================================================
 Pin             Requirement
 =============== ============================================================
-``core_clk``    0.8 GHz in functional mode, 100 MHz in shift, at the middle
-                of the north edge
+``core_clk``    0.8 GHz, or 1.0 GHz in the faster grade, in functional
+                mode, 100 MHz in shift, at the middle of the north edge
 ``fab_clk``     400 MHz in functional mode, asynchronous to ``core_clk``,
                 100 MHz in shift
 =============== ============================================================
@@ -79,16 +84,20 @@ delay below and balances it against the neighbouring units. The figures
 are the arrivals at the flop clock pins and at the 36 SRAM clock pins (a
 read and a write clock on each of the 18 macros), late derates included,
 from ``make clock-report`` on the released layout (Clock and Power
-Reports, in the runs). Shift mode gives the same arrivals.
+Reports, in the runs). Shift mode gives the same arrivals, and so do
+both grades, because the tree does not depend on the period.
 
 =============== ======== ============ ============ ============ ======
 Clock           Corner   Earliest     Latest       Skew         Sinks
 =============== ======== ============ ============ ============ ======
-``core_clk``    SS       253.5 ps     280.8 ps     27.3 ps      10,401
-``core_clk``    FF       142.4 ps     168.1 ps     25.7 ps      10,401
-``fab_clk``     SS       120.0 ps     122.2 ps     2.1 ps       80
-``fab_clk``     FF       65.3 ps      69.6 ps      4.3 ps       80
+``core_clk``    SS       259.6 ps     288.8 ps     29.2 ps      10,401
+``core_clk``    FF       148.1 ps     174.2 ps     26.1 ps      10,401
+``fab_clk``     SS       119.5 ps     121.3 ps     1.9 ps       80
+``fab_clk``     FF       65.0 ps      69.3 ps      4.3 ps       80
 =============== ======== ============ ============ ============ ======
+
+The setup slack of the block's own paths at SS is +286.1 ps at 0.8 GHz
+and +36.1 ps at 1.0 GHz, and its hold slack at FF +6.8 ps.
 
 The specification limits insertion to 350 ps and skew to 80 ps at SS.
 
@@ -127,10 +136,11 @@ VDD and VSS are taken as ideal at the M9 pins. The kit's nominal supply
 is 0.7 V. Timing is signed off at the slow corner (0.63 V, 100 C) and
 hold also at the fast corner (0.77 V, 0 C).
 
-The block's static drop was 2.38% (15.0 mV) of the supply at SS in the sign-off
-run, against a limit of 3% per rail. The analysis gives each SRAM the
-3 mW that the specification assumes at full load, since the macros are
-abstract models, so the figure is an estimate. The drop of the chip's
+The block's static drop at SS in the sign-off runs was 1.50% (9.5 mV)
+of the supply at 0.8 GHz and 1.86% (11.7 mV) at 1.0 GHz, against a
+limit of 3% per rail. The analysis gives each SRAM the 3 mW that the
+specification assumes at full load at 0.8 GHz, and 3.75 mW at 1.0 GHz,
+since the macros are abstract models, so the figures are estimates. The drop of the chip's
 grid up to the M9 pins adds to it, and the chip must budget its share
 on top.
 
@@ -143,9 +153,12 @@ mW a macro instead.
 =============================== ============ ============ ================
 Part                            Full load    Idle         32 blocks, full
 =============================== ============ ============ ================
-standard cells                  15.5 mW      1.09 mW      0.50 W
-SRAMs, abstract model           27.5 mW      2.32 mW      0.88 W
+standard cells, 0.8 GHz         15.6 mW      1.10 mW      0.50 W
+SRAMs, abstract model, 0.8 GHz  27.5 mW      2.32 mW      0.88 W
 SRAMs, 18 x 3 mW (assumed)      54 mW                     1.7 W
+standard cells, 1.0 GHz         20.0 mW      1.30 mW      0.64 W
+SRAMs, abstract model, 1.0 GHz  36.8 mW      2.32 mW      1.18 W
+SRAMs, 18 x 3.75 mW (assumed)   67.5 mW                   2.2 W
 =============================== ============ ============ ================
 
 6. Scan
@@ -172,6 +185,8 @@ from flops, so no path passes through the block. The chip-side part of
 each port path is given below as the input and output delays, each
 measured from the launching or capturing clock edge at the block's
 registers. The driver and load are those the block was closed with.
+The budgets are the same in ns at both grades, so at 1.0 GHz the block
+keeps 0.56 ns of each west-edge cycle for its own side.
 
 =============== ============ ========== ========== ================ =======
 Ports           Clock        Input      Output     Driver           Load
@@ -240,7 +255,11 @@ The rules for the LSU are given in the Wakefield-DQ Interface, sections
 
 ``make views`` builds the views below from the final (post-ECO)
 database into ``build/views``, and reads each one back with the tool
-that takes it. The build fails on a view that is missing or unreadable.
+that takes it. The Liberty and SDC views are written with the core
+clock at 1.0 ns. The Liberty arcs hold for both grades, and a chip of
+the 0.8 GHz grade sets a core period of 1.25 ns in its own constraints,
+as the ``CORE_PERIOD_PS`` of the block's constraints does (1250 in
+signoff/wakefield_dq.toml, 1000 in signoff/wakefield_dq_1g.toml). The build fails on a view that is missing or unreadable.
 It takes about two minutes after ``make signoff`` or ``make finish``.
 
 =========== ==================================================================
@@ -273,13 +292,14 @@ The known limitations of the released block are listed below.
 * Power and IR-drop figures rest on the abstract SRAM models and are
   estimates.
 * The SRAM clock pins are balanced with the flops, not early in the
-  window. The worst hold slack at an SRAM input is +15.0 ps at FF,
+  window. The worst hold slack at an SRAM input is +13.5 ps at FF,
   closed with hold buffers (Clock and Power Reports).
 * The numeric SDC views count output budgets from the mean arrival
   without the clock path shared by the launching register, which makes
   them up to 21 ps pessimistic at the outputs (Hand-off Views).
 * The Liberty views carry no hold or early clock-to-output comparison
   against flat timing, and no exception that ends at an inner pin.
-* M6 over the westernmost SRAM column is about 69% used, against the
+* M6 over the westernmost SRAM column is 67.1% used (of its free
+  tracks, by ``make pictures``), against the
   35% that the specification aims for (Wakefield-DQ Specification,
   section 7.2), so few chip-level wires could be added there.

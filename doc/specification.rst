@@ -18,19 +18,21 @@ fill data merged into the missed load. The unit also tracks which
 architectural registers wait on a miss, and checks loads against the
 stores that it holds.
 
-The block is ``wakefield_dq``, built flat in ASAP7 from about 63,000
+The block is ``wakefield_dq``, built flat in ASAP7 from about 62,600
 standard cells and 18 SRAM macros. It is hardened once and placed in each
 of the 32 cores of the processor. The ports, registers and protocols are
 given in the Wakefield-DQ Interface, which this specification does not
 repeat.
 
 The main figures are listed below. The cell count is that of the
-synthesis of the released RTL (RTL Freeze, section 3, in the runs).
+synthesis of the released RTL at the 1.0 GHz grade's period (1.0 GHz
+Speed Grade, in the runs).
 
 =================================== ========================================
 Figure                              Value
 =================================== ========================================
-Core clock                          0.8 GHz (1.25 ns)
+Core clock                          0.8 GHz (1.25 ns), and 1.0 GHz (1.0 ns)
+                                    in the faster speed grade
 Fabric clock                        400 MHz, asynchronous to the core clock
 Threads                             4
 Architectural registers             64 a thread
@@ -40,7 +42,7 @@ Entries reinserted                  2 a cycle within one walk, sustained
 Drain decision                      1 cycle
 Fill to first replayed entry        7 cycles at most
 Store-check entries                 32 (``STORE_ENTRIES``, 32 to 64)
-Standard cells                      63,115, of them 10,445 flops
+Standard cells                      62,645, of them 10,445 flops
 SRAM macros                         16 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
 =================================== ========================================
 
@@ -73,25 +75,31 @@ count. ``STORE_ENTRIES`` was set after the first synthesis to 32, the
 value in the range of 32 to 64 that brings the count nearest to 50,000,
 and each entry costs about 600 cells. The rest of the block takes about
 49,000 cells by itself, so the planned count cannot be reached with this
-parameter. The cells and area of each unit at ``STORE_ENTRIES`` = 32 are
-listed below, from ``make synth-units``, a synthesis of the released RTL
-(that of commit 71ff981) that keeps the borders of the six main units.
-Its total is 550 cells above the 63,115 of the flat netlist, because no
-logic is shared across the kept borders. Areas are those of the standard
-cells, without the SRAMs.
+parameter.
+
+The count of 62,645 is that of the flat netlist that synthesis writes
+for the 1.0 ns period, as the sign-off command counts it (its figure
+``synth_cells``). The summary of the synthesis run gives 62,663 cells,
+because it counts the 18 SRAM macros as well. At the 1.25 ns period of
+release 1.0 the same RTL gave 63,115 standard cells (63,133 in the
+summary). The cells and area of each unit are listed below, from ``make
+synth-units``, a synthesis at 1.0 ns that keeps the borders of the six
+main units. Its total is 20 cells below that of the flat netlist, since
+each run optimizes on its own. Areas are those of the standard cells,
+without the SRAMs.
 
 =========================== ========== ======== ==============
 Unit                        Cells      Flops    Area (um2)
 =========================== ========== ======== ==============
-``dq_sequencer``            23,097     3,828    2,999.0
-``dq_tracker``              19,185     2,646    2,464.9
-``dq_store_check``          14,667     2,679    2,036.3
-``dq_regs``                 2,801      675      402.5
-``dq_capture``              2,612      613      356.3
-``dq_slice_buffer``         1,136      0        138.2
-top level                   167        4        17.7
-Total                       63,665     10,445   8,414.8
-Outside the store check     48,998     7,766    6,378.6
+``dq_sequencer``            23,017     3,828    2,994.8
+``dq_tracker``              18,946     2,646    2,430.3
+``dq_store_check``          13,699     2,679    1,949.7
+``dq_regs``                 3,010      675      410.6
+``dq_capture``              2,618      613      359.1
+``dq_slice_buffer``         1,136      0        138.1
+top level                   199        4        22.4
+Total                       62,625     10,445   8,304.9
+Outside the store check     48,926     7,766    6,355.2
 =========================== ========== ======== ==============
 
 2. Units
@@ -414,8 +422,10 @@ resource flags (free positions, free CAM entries, miss table entry in
 use), are formed from registers in parallel with the poison read. At
 about 25 ps a level in the slow corner, with 90 ps of clock to output,
 50 ps of wire across the tracker and 60 ps of setup and uncertainty, the
-path takes about 0.78 ns of the 1.25 ns cycle. This is an estimate until
-synthesis.
+path takes about 0.78 ns of the 1.25 ns cycle. In the layout of the
+1.0 GHz grade its worst path has 18 levels and 786 ps of cells, and
+meets 1.0 ns with 55.8 ps to spare in the flow's timing (1.0 GHz Speed
+Grade, in the runs).
 
 4.3 Fill to replay
 ------------------
@@ -545,10 +555,13 @@ Clock          Function   Shift      Setup        Hold         Pin
                                      uncertainty  uncertainty
 ============== ========== ========== ============ ============ ==========
 ``core_clk``   1.25 ns    10 ns      30 ps        10 ps        mid north
+               (1.0 ns)
 ``fab_clk``    2.5 ns     10 ns      75 ps        10 ps        north
 ============== ========== ========== ============ ============ ==========
 
-The clocks are asynchronous to each other. Each path between them
+The core period is 1.0 ns in the 1.0 GHz speed grade, and the block is
+built at that period and signed off at both. The clocks are
+asynchronous to each other. Each path between them
 passes a synchronizer or a word that is held stable under a four-phase
 handshake (section 2.6).
 
@@ -716,9 +729,12 @@ straps. If the thread select of the read data sits west of the columns,
 the read data of the three eastern banks (768 bits) and the write data
 (256 bits) cross it, which fills about 60% of the remaining tracks.
 Selecting each bank's read data on its way west, in the channels, brings
-this below about 35%. In the routed block about 69% of those tracks are
-taken (First Placement, section 4, in the runs), so the read select
-still sits west of the columns, and the routing is clean.
+this below about 35%. The router's plan after the first placement took
+about 69% of them (First Placement, section 4, in the runs), and the
+final wires of the released layouts take 64.2% of the free M6 tracks
+over that column in release 1.0 and 67.1% in release 1.1, measured per
+2 um tile by ``make pictures``. The read select therefore still sits
+west of the columns, and the routing is clean.
 
 7.3 Pins
 --------
@@ -746,7 +762,10 @@ M1 to M7 carry signals and M8 and M9 carry power. The grid has M1 and M2
 rails, M5 and M6 straps, M7 straps (0.544 um wide, 10.8 um apart) and M8
 and M9 straps (10.8 um and 21.6 um apart), with the block's VDD and VSS
 pins on the M9 straps. M6 reaches M8 through the M7 straps, because a
-via stack straight from M6 to M8 breaks the M6 width rule. Each macro's
+via stack straight from M6 to M8 breaks the M6 width rule. The M7
+straps alternate VDD and VSS every 5.4 um, which leaves the east SRAM
+column without a VSS strap above it, so one more VSS strap of M7 stands
+over that column. Each macro's
 M4 supply stripes are tied to M5 straps over the macro, 1.08 um apart.
 
 The static drop is held to 3% of 0.63 V, 18.9 mV, on each of VDD and
@@ -769,9 +788,12 @@ M1 and M2 rails between M5 straps (5.4 um)      0.4 uA per um          < 0.1 mV
 Total at a column                                                      6 mV
 =============================================== ====================== =========
 
-The routed block drops 2.30% (14.5 mV) in the sign-off analysis, with
-the M5 straps over the macros 1.08 um apart, which halved the drop on
-VSS against a pitch of 2.16 um. The estimate leaves about two thirds of the budget as margin, for the
+The 1.0 GHz grade takes each SRAM at 3.75 mW, its 3 mW scaled with the
+clock. The routed block drops 1.50% (9.5 mV) in the sign-off analysis
+at 3 mW a macro and 1.86% (11.7 mV) at 3.75 mW, with the M5 straps over
+the macros 1.08 um apart, which halved the drop on VSS against a pitch
+of 2.16 um, and with the VSS strap of M7 over the east column, without
+which the drop at 3.75 mW was 2.95%. The estimate leaves about two thirds of the budget as margin, for the
 via arrays and the spread of current that a line model leaves out. The
 final pitches are set by the flow, and the drop analysis of the routed
 block decides them. Since the SRAM power is an assumption, the drop
@@ -814,16 +836,18 @@ arrivals are listed below (Clock and Power Reports, in the runs).
 =============================== =========== =========== ===========
 Figure                          Flops       SRAM pins   Both
 =============================== =========== =========== ===========
-earliest arrival, SS            253.5 ps    257.1 ps    253.5 ps
-latest arrival, SS              280.8 ps    276.4 ps    280.8 ps
-skew, SS                        27.3 ps     19.3 ps     27.3 ps
-earliest arrival, FF            142.4 ps    147.2 ps    142.4 ps
-latest arrival, FF              168.1 ps    162.1 ps    168.1 ps
-skew, FF                        25.7 ps     14.9 ps     25.7 ps
+earliest arrival, SS            259.6 ps    261.2 ps    259.6 ps
+latest arrival, SS              288.8 ps    285.6 ps    288.8 ps
+skew, SS                        29.2 ps     24.4 ps     29.2 ps
+earliest arrival, FF            150.1 ps    148.1 ps    148.1 ps
+latest arrival, FF              174.2 ps    165.3 ps    174.2 ps
+skew, FF                        24.2 ps     17.2 ps     26.1 ps
 =============================== =========== =========== ===========
 
-The worst hold slack at an SRAM input (address, data and enables) is
-+15.0 ps at FF, and at a flop behind an SRAM output +183.2 ps.
+The arrivals are those of release 1.1, and do not depend on the speed
+grade. The worst hold slack at an SRAM input (address, data and
+enables) is +13.5 ps at FF, and at a flop behind an SRAM output
++173.4 ps.
 The hold buffers on those inputs count in the hold-buffer area. Hold
 buffers must stay under 10% of the standard-cell area, about 1,030 um2
 at the final area.
@@ -866,18 +890,27 @@ RVT cells are preferred off the critical paths. SLVT cells are limited
 to 25% of cells.
 
 The power runs on the final netlist measure more than the plan at both
-loads, so the ratio stays well inside the limit. The measured split is
-listed below (Clock and Power Reports, in the runs). The figures are
-estimates, because the SRAMs are abstract models.
+loads, so the ratio stays well inside the limit. The measured split of
+release 1.1 is listed below at each grade's clock (Release 1.1, in the
+runs). The figures are estimates, because the SRAMs are abstract
+models.
 
-=========================== ============= ===============
-Part                        Idle          Full load
-=========================== ============= ===============
-sequential                  0.502 mW      5.855 mW
-combinational               0.159 mW      6.434 mW
-clock tree and gates        0.428 mW      3.208 mW
-standard cells              1.088 mW      15.498 mW
-SRAMs, abstract model       2.320 mW      27.503 mW
-=========================== ============= ===============
+=========================== ========== =========== ========== ===========
+Part                        Idle,      Full load,  Idle,      Full load,
+                            0.8 GHz    0.8 GHz     1.0 GHz    1.0 GHz
+=========================== ========== =========== ========== ===========
+sequential                  0.505 mW   5.860 mW    0.616 mW   7.383 mW
+combinational               0.179 mW   6.530 mW    0.179 mW   8.566 mW
+clock tree and gates        0.415 mW   3.199 mW    0.503 mW   4.047 mW
+standard cells              1.099 mW   15.590 mW   1.298 mW   19.996 mW
+of which leakage            0.257 mW   0.191 mW    0.257 mW   0.191 mW
+SRAMs, abstract model       2.320 mW   27.531 mW   2.320 mW   36.811 mW
+=========================== ========== =========== ========== ===========
 
-The standard-cell idle power is 7.0% of full load.
+The standard-cell idle power is 7.1% of full load at 0.8 GHz and 6.5% at
+1.0 GHz. The faster grade has 9.6% LVT cells and no SLVT cell. The
+workload's leakage figure is not the block's leakage under load. The
+timer weights each leakage state by independent pin duties, which in
+release 1.0 put it 54 uW, about a quarter, low (Clock and Power
+Reports, section 4), while the nearly static idle figure was within
+2 uW.
