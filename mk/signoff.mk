@@ -17,8 +17,8 @@ SIGNOFF_MODELS  := $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                    $(SIGNOFF_KIT)/empty.v $(SIGNOFF_FLAVORS) \
                    tb/macros/fakeregfile_128x64.v tb/macros/fakeregfile_64x64.v
 
-SIGNOFF_CHECKS    := scan reset_x hold_area slvt_share utilization power clock_slew clock_tree
-SIGNOFF_BAD_CASES := scan_swapped scan_cut reset_skipped hold_area slvt_share utilization \
+SIGNOFF_CHECKS    := bench_clock scan reset_x hold_area slvt_share utilization power clock_slew clock_tree
+SIGNOFF_BAD_CASES := bench_clock scan_swapped scan_cut reset_skipped hold_area slvt_share utilization \
                      power clock_slew clock_tree
 
 # Folder of one check, moved by the bad cases
@@ -139,6 +139,40 @@ signoff-check-scan: $(SIGNOFF_FLAVORS)
 	else \
 	    echo "FAIL $$(grep -h '^FAIL' $$dir/trace.log $$dir/sim.log | head -n 3 | cut -d' ' -f2- | paste -sd';' - | sed 's/;/; /g')" >> $$dir/result.txt; \
 	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Testbench at the grade's clock
+# ----------------------------------------------------------------------------
+
+# The sign-off command runs the bench at the period of design.json, 1.25 ns.
+# Every run of it is repeated on the RTL with the core clock of the grade,
+# which also changes its ratio to the fabric clock.
+BENCH_CLOCK_EXTRA ?=
+
+.PHONY: signoff-check-bench_clock
+signoff-check-bench_clock:
+	@dir=$(call check_dir,bench_clock); mkdir -p $$dir; \
+	{ $(call design_files,rtl); $(call design_files,bench); printf '%s\n' tb/macros/*.v \
+	    $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $$dir/files.f; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $$dir/runs.txt; \
+	passed=0; failed=""; run=0; \
+	while read -r args; do \
+	    run=$$((run + 1)); log=$$dir/run_$$run.log; \
+	    if $(call sim_run,$$dir/files.f,$(BENCH_TOP),$(call sim_seed,1) $$args $(BENCH_CLOCK_EXTRA) +period_ns=$(GRADE_PERIOD_NS),$$log) \
+	        && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \
+	        && grep -q "core period $(GRADE_PERIOD_NS)" $$log; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed="$$failed $$(echo $$args | cut -d' ' -f1)"; \
+	    fi; \
+	done < $$dir/runs.txt; \
+	if [ $$run -eq 0 ]; then \
+	    echo "FAIL no bench run in design.json" >> $$dir/result.txt; exit 1; \
+	elif [ -z "$$failed" ]; then \
+	    echo "PASS $$passed of $$run bench runs pass on the RTL with the core clock at $(GRADE_PERIOD_NS) ns" >> $$dir/result.txt; \
+	else \
+	    echo "FAIL $$passed of $$run bench runs pass at $(GRADE_PERIOD_NS) ns, failing:$$failed" >> $$dir/result.txt; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -279,6 +313,9 @@ signoff-check-clock_tree:
 # ----------------------------------------------------------------------------
 
 .PHONY: $(addprefix signoff-bad-,$(SIGNOFF_BAD_CASES))
+signoff-bad-bench_clock:
+	$(MAKE) --no-print-directory signoff-check-bench_clock BENCH_CLOCK_EXTRA=+late_verdict
+
 signoff-bad-scan_swapped:
 	sed -f tests/cases/scan_swapped_inputs.sed $(FLOW_OUT)/final.v > $(CHECK_DIR)/netlist.v
 	$(MAKE) --no-print-directory signoff-check-scan SCAN_NETLIST=$(CHECK_DIR)/netlist.v
