@@ -8,7 +8,8 @@ set db    [ord::get_db]
 set count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> cell]} {
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch]
+        || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> cell]} {
         continue
     }
     set twin [$db findMaster ${cell}_ASAP7_75t_SL]
