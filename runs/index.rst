@@ -41,4 +41,6 @@ grade_1g            ea65e136   placement at 1.0 ns   +8.9       0           not 
 grade_1g            158363ca   ECO at 1.0 ns         +33.0      0           +7.4       n/a        n/a    10,250      74,295
 grade_1g            f75baa7    sign-off at 1.25 ns   +286.1     0           +6.8       0          0      10,081      74,295
 grade_1g            f75baa7    sign-off at 1.0 ns    +36.1      0           +6.8       0          0      10,081      74,295
+release_1_1         4320401    release 1.1, 1.25 ns  +286.1     0           +6.8       0          0      10,081      74,295
+release_1_1         4320401    release 1.1, 1.0 ns   +36.1      0           +6.8       0          0      10,081      74,295
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
