@@ -268,6 +268,13 @@ Switch                    Run                   Bench behaviour and the check th
                                                 fails on the empty counts
 ========================= ===================== ==================================================
 
+The sign-off command runs the twelve runs at the period of design.json,
+1.25 ns. At each speed grade the project check ``bench_clock`` of ``make
+signoff-scripts`` repeats them on the RTL with ``+period_ns`` of the
+grade, 1.25 or 1.0 ns. The fabric clock stays at 2.5 ns, so at 1.0 GHz
+the crossings see 2.5 core cycles to a fabric cycle instead of 2. Its
+bad case adds ``+late_verdict`` to every run, which must then fail.
+
 5. Figures
 ==========
 

@@ -103,7 +103,8 @@ synthesis and repair.
 -----------------
 
 The endpoints of each baseline class were timed again on the new layout
-(the one of section 5) at 1.0 ns with the same script, and the worst
+(the one of section 5) at 1.0 ns with the same script and its endpoint
+list (commit 1960c4f), and the worst
 slack over them is listed below. The levels, LVT cells and cell delay
 are those of the worst path of the class on the new layout.
 
