@@ -99,7 +99,7 @@ Release 1.1 is commit 4320401, signed off by the release run above. It
 adds the 1.0 GHz speed grade to the same block (1.0 GHz Speed Grade, in
 the runs). Synthesis and layout take the 1.0 ns period, which closed
 every class of path that failed when release 1.0 was timed at 1.0 ns
-(worst -114.3 ps) without an RTL or placement change. The pins are
+(worst -114.3 ps), with no RTL change and no new placement constraint. The pins are
 placed from a table of release 1.0's, and `make dropin` finds the LEF's
 outline and every pin equal to release 1.0's. One more VSS strap of M7
 over the east SRAM column took the drop at 3.75 mW a macro from 2.95% to
@@ -109,8 +109,8 @@ run records, the pictures and the SLVT bad case only.
 
 Release 1.0 is commit 71dfa08 (Release 1.0, in the runs), signed off at
 0.8 GHz alone. It is rebuilt by checking that commit out and running
-`make signoff` there; `make dropin-reference` does so in build/ for the
-comparison of the LEF.
+`make signoff` there; `make dropin-reference` builds its layout and LEF
+from that commit in build/ for the comparison of the LEF.
 
 The block is rebuilt and signed off from a clean checkout with
 
