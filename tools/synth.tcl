@@ -60,11 +60,16 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # Instantiated clock gates stay as written, also one that is always open.
 set_dont_touch [get_cells *.u_icg]
 
+# The revision field's tie cells stay, so that metal alone can move its bits.
+set_dont_touch [get_cells {*.u_high *.u_low}]
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+# The draw is pinned, because the netlist's size moves by about 2% from one
+# draw to the next with any change of the text.
+synthesize -stages $out/stages -seed $env(SYNTH_SEED)
 write_netlist $out/$env(SYNTH_TOP).v
 
 # ----------------------------------------------------------------------------

@@ -11,6 +11,7 @@ THREADS      ?= 4
 
 SYNTH        ?= gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_SEED   ?= 6
 
 # $(1) output folder; the settings reach the script through its environment
 synth_run = SYNTH_OUT=$(1) \
@@ -23,6 +24,7 @@ synth_run = SYNTH_OUT=$(1) \
             SYNTH_SDC=$(FUNC_SDC) \
             SYNTH_THREADS=$(THREADS) \
             SYNTH_KEEP="$(SYNTH_KEEP)" \
+            SYNTH_SEED=$(SYNTH_SEED) \
             $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
             || (tail -n 30 $(1)/synth.log; false)
 
