@@ -246,9 +246,10 @@ foreach name $gate_names {
 puts "floorplan: [llength $gate_names] root clock gates at the core_clk pin"
 
 # ----------------------------------------------------------------------------
-# Scan flops and power grid
+# Spare cells, scan flops and power grid
 # ----------------------------------------------------------------------------
 
+source [file join $flow_dir spares.tcl]
 source [file join $flow_dir scan_swap.tcl]
 source [file join $flow_dir pdn.tcl]
 

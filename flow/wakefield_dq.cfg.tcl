@@ -38,6 +38,24 @@ set root_gate_pattern  u_gate_*
 set root_gate_pitch    1.3
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group at each grid point: a scan flop, the gates of an enable, a
+# write mux and a read-back term, and two buffers for hold, all RVT.
+set spare_kinds        {SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+                        NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+                        AO21x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+                        AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+                        BUFx2_ASAP7_75t_R}
+set spare_tie          TIELOx1_ASAP7_75t_R
+set spare_pitch        19.44
+set spare_pitch_dense  8.64
+set spare_dense_region {1.08 156.0 31.32 199.8}
+set spare_fabric_line  184.0
+set revision_origin    {8.64 191.16}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 

@@ -24,7 +24,7 @@ bench_bad_expect_no_dependence := no drain depended on the decision of the cycle
 bench-bad:
 	@mkdir -p $(BENCH_BAD_OUT)
 	@{ $(call design_files,rtl); $(call design_files,bench); printf '%s\n' tb/macros/*.v \
-	    $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $(BENCH_BAD_OUT)/files.f
+	    $(RTL_CELL_MODELS); } > $(BENCH_BAD_OUT)/files.f
 	@passed=0; failed=0; \
 	for case in $(BENCH_BAD_CASES); do \
 	    log=$(BENCH_BAD_OUT)/$$case.log; \

@@ -47,7 +47,7 @@ $(FLOW_OUT)/settings.txt: FORCE
 	@echo "CORE_PERIOD_PS $(CORE_PERIOD_PS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_OUT)/floorplan.stamp: $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
+$(FLOW_OUT)/floorplan.stamp: $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/spares.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/place.stamp: $(FLOW_COMMON) $(FLOW_OUT)/floorplan.stamp flow/place.tcl flow/pins.tcl flow/pins_release_1_0.txt flow/scan_stitch.tcl FORCE

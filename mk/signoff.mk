@@ -17,6 +17,10 @@ SIGNOFF_MODELS  := $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                    $(SIGNOFF_KIT)/empty.v $(SIGNOFF_FLAVORS) \
                    tb/macros/fakeregfile_128x64.v tb/macros/fakeregfile_64x64.v
 
+# Models of the kit cells that the RTL instantiates (clock gates and ties)
+RTL_CELL_MODELS := $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(SIGNOFF_KIT)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
 SIGNOFF_CHECKS    := bench_clock scan reset_x hold_area slvt_share utilization power clock_slew clock_tree
 SIGNOFF_BAD_CASES := bench_clock scan_swapped scan_cut reset_skipped hold_area slvt_share utilization \
                      power clock_slew clock_tree
@@ -154,7 +158,7 @@ BENCH_CLOCK_EXTRA ?=
 signoff-check-bench_clock:
 	@dir=$(call check_dir,bench_clock); mkdir -p $$dir; \
 	{ $(call design_files,rtl); $(call design_files,bench); printf '%s\n' tb/macros/*.v \
-	    $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $$dir/files.f; \
+	    $(RTL_CELL_MODELS); } > $$dir/files.f; \
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $$dir/runs.txt; \
 	passed=0; failed=""; run=0; \
 	while read -r args; do \
@@ -185,7 +189,7 @@ RESET_X_OPTIONS ?=
 signoff-check-reset_x:
 	@dir=$(call check_dir,reset_x); mkdir -p $$dir; \
 	{ $(call design_files,rtl); printf '%s\n' tb/macros/*.v \
-	    $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v scripts/signoff/reset_x_tb.sv; } > $$dir/files.f; \
+	    $(RTL_CELL_MODELS) scripts/signoff/reset_x_tb.sv; } > $$dir/files.f; \
 	if $(call sim_run,$$dir/files.f,reset_x_tb,$(call sim_seed,1) $(RESET_X_OPTIONS),$$dir/sim.log); then sim=0; else sim=1; fi; \
 	grep -E '^(X at|traffic|RESET X|ERROR)' $$dir/sim.log; \
 	traffic=$$(sed -n 's/^traffic: //p' $$dir/sim.log); \
@@ -248,7 +252,7 @@ signoff-check-power: $(SIGNOFF_FLAVORS)
 	$(call need_file,$(FLOW_OUT)/final.v,$$dir); \
 	$(call need_file,$(FLOW_OUT)/final.odb,$$dir); \
 	{ $(call design_files,rtl); $(call design_files,bench); printf '%s\n' tb/macros/*.v \
-	    $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $$dir/rtl.f; \
+	    $(RTL_CELL_MODELS); } > $$dir/rtl.f; \
 	{ $(call design_files,bench); printf '%s\n' $(SIGNOFF_MODELS) $(FLOW_OUT)/final.v \
 	    scripts/signoff/power_window.sv; } > $$dir/gate.f; \
 	for window in idle:$(POWER_IDLE_TEST) workload:$(POWER_LOAD_TEST); do \

@@ -34,7 +34,8 @@ module dq_regs (
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [5:0]  PAGE_COUNT     = 6'b000001;
 
-  localparam logic [31:0] ID_VALUE            = 32'h5744_0001;
+  localparam logic [23:0] ID_BASE             = 24'h5744_00;
+  localparam logic [7:0]  REVISION            = 8'h01;
   localparam logic [3:0]  THREAD_ENABLE_RESET = 4'hF;
   localparam logic [7:0]  YIELD_RESET         = 8'd64;
 
@@ -50,6 +51,7 @@ module dq_regs (
   logic [7:0]  ctrl_yield;
   logic [31:0] ctrl_value;
   logic [31:0] status_value;
+  logic [7:0]  revision;
 
   logic        address_phase;
   logic        select_id;
@@ -98,6 +100,14 @@ module dq_regs (
   assign count_refused = select_count & ~core_running_fab;
   assign count_read    = address_phase & select_count & ~bad_access;
 
+  // The revision byte of ID comes from tie cells, so that a metal-only
+  // change can set it.
+  dq_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   assign ctrl_value   = {16'd0, ctrl_yield, ctrl_thread_enable, 4'd0};
   // A transfer right behind a CTRL write is decoded at the edge that performs
   // the write, so it takes the write data and sees the copy as busy.
@@ -108,7 +118,7 @@ module dq_regs (
     read_value = 32'd0;
     if (!ahb_hwrite && !bad_access) begin
       if (select_id) begin
-        read_value = ID_VALUE;
+        read_value = {ID_BASE, revision};
       end else if (select_ctrl && ctrl_write) begin
         read_value = {16'd0, ahb_hwdata[15:4], 4'd0};
       end else if (select_ctrl) begin
