@@ -64,6 +64,7 @@ Register block              ``dq_regs``             configuration, counters, AHB
 Clock crossing              ``dq_cdc``              four-phase handshakes, status
                                                     synchronizers
 Wrappers                    ``dq_clock_gate``,      kit cells and macros
+                            ``dq_revision``,
                             ``dq_sync``,
                             ``dq_reset_sync``,
                             ``dq_sram_128x64``,
@@ -285,6 +286,7 @@ configuration copy also runs each time the core domain leaves reset.
 
 Kit cells and macros are instantiated only in the wrappers.
 ``dq_clock_gate`` holds an ICG cell whose test enable takes ``scan_en``.
+``dq_revision`` holds the tie cells of the revision field (section 7.5).
 ``dq_sync`` is a two-stage synchronizer without reset. ``dq_reset_sync``
 takes the raw reset pin as data into a ``dq_sync``, because no scan flop
 of the kit has an asynchronous reset. ``dq_sram_128x64`` and
@@ -754,6 +756,69 @@ North       ``core_clk`` at mid-edge, ``fab_clk``, resets,        M5, M7   107
 
 The upper half of the west edge has about 2,000 M4 tracks and 1,500 M6
 tracks for 361 pins, so pins can be spread at eight tracks or more.
+
+7.4 Spare cells
+---------------
+
+The block is hardened once, so a functional change after tape-out can
+reach it only through the metal and via layers. Spare cells give such a
+change its gates. They stand in groups of 13 cells in one row, each group
+at a point of a fixed grid, and the floorplan places them before any
+logic, so that they never move. Every group holds the cells listed
+below, all RVT and none SLVT.
+
+=========================== ======== ===========================================
+Cell                        Count    Use in a patch
+=========================== ======== ===========================================
+``SDFHx1``                  1        a register bit (scan flop on a chain)
+``INVx1``                   1        polarity
+``NAND2x1``, ``NOR2x1``     1 each   enables and decodes
+``AND2x2``, ``OR2x2``       1 each   gated enables, read-back terms
+``AO21x1``, ``AOI21x1``,    1 each   enables with a reset or clear term
+``OAI21x1``
+``AO22x1``                  1        write multiplexer of a register bit
+``XOR2x1``                  1        compares and toggles
+``BUFx2``                   2        hold delay on the patch's own paths
+``TIELOx1``                 1        ties every input of the group
+=========================== ======== ===========================================
+
+The mix serves the patches that this block is likely to take: a
+register bit in either clock domain with its write, read-back and enable
+logic, a gated enable in any unit, and delay for the patch's own hold
+paths, since a metal-only change can add no cell. The grid pitch is
+19.44 um over the whole core. Over the register block's corner (x from
+1.08 to 31.32 um, y from 156.0 um to the top edge) the pitch is 8.64 um,
+because register patches land there and the rest of the core holds
+logic at an even density. A group that would reach a macro, its halo, a
+channel keep-out or the end of a row is left out. There are 40 groups,
+520 spare cells and 40 tie cells, 0.84% of the 61,644 standard cells of
+the synthesized netlist (0.91% with the ties), and 64.7 um2, 0.25
+points of utilization.
+
+Each input of a group, the flop's ``D`` among them, goes to the group's
+own ``TIELOx1``. The flop of the six groups above y = 184.0 um in the
+register block's corner is clocked by ``fab_clk``, the others by
+``core_clk``, directly from the clock port, so that the tree builder
+balances them with the other flops. The spare flops are scan flops: the
+floorplan ties ``SE`` to ``scan_en`` and the chains are stitched through
+them, chain 0 holding the six on ``fab_clk``. A used spare flop
+therefore keeps scan shift working, and its new logic is tested as the
+rest is. The gates, the ties and the tie nets are held with dont_touch,
+so that repair neither splits nor resizes them. The flops are not held,
+because the tree builder must connect them. Instances are named
+``spare_gCC_LL_NN`` on the coarse grid and ``spare_rCC_LL_NN`` in the
+register block's corner, with the column, the line and the cell's
+position in the group, and ``spare_*_tie`` for the tie cell.
+
+7.5 Revision field
+------------------
+
+The low byte of ``ID`` is the revision field. Each of its bits comes from
+a ``TIEHIx1`` and a ``TIELOx1`` in ``dq_revision``, and the bit's net is
+joined to the one that gives the revision. The 16 cells stand in pairs in
+one fixed row at (8.64 um, 191.16 um), beside the ``ID`` read logic, and
+they and their nets are held with dont_touch. A new revision moves a
+bit's net from one cell of its pair to the other in metal alone.
 
 8. Power grid
 =============

@@ -59,6 +59,11 @@ Change      Unit               Change and cause                             Fail
 2           ``dq_sequencer``   An assertion that a fill's miss ID is in     ``+lsu_orphan_fill``: a fill
                                use in the miss table when the fill enters   with no root stops the fill
                                (review case R14). It adds no logic.         queue
+3           ``dq_regs``,       The low byte of ``ID`` comes from a          none: ``ID`` still reads
+            ``dq_revision``    tie-high and a tie-low cell per bit, so      0x5744_0001. The block is
+                               that a change of metal alone can set the     hardened once, so a later
+                               revision (release 1.2 base).                 functional change can only be
+                                                                            a metal-only ECO
 =========== ================== ============================================ ================================
 
 Both changes are in one commit (71ff981). After it every bench run
@@ -71,3 +76,11 @@ gives the same count, so the reset value of the four enable flops moves
 the result of the optimization, not the logic of the change itself. At
 the floorplan the utilization is 54.17%, against 54.06% at the freeze,
 and the outline is unchanged.
+
+The third change (959de3a) gives the synthesis 16 tie cells to keep. With
+them the default draw of the synthesis gave 1.8% more cell area (8,429
+um2 against 8,283), enough to put the floorplan at 54.76% with the spare
+cells, so the draw is now pinned (seed 6, 8,238 um2 and 61,644 standard
+cells). Draws 0 to 6 ranged from 8,238 to 8,518 um2. At the floorplan
+the utilization is 54.03% with the spare cells, and the outline is
+unchanged.
