@@ -1,5 +1,5 @@
 # ============================================================================
-# pictures.mk: layout, clock tree and routing pictures of a DEF
+# pictures.mk: layout, clock tree, routing and spare-cell pictures
 # ============================================================================
 
 PICTURES_DEF    ?= $(FLOW_OUT)/final.def
@@ -34,6 +34,8 @@ pictures:
 	@cat $(PICTURES_LOG)/$(PICTURES_TAG)_clock.log
 	$(call picture_run,image_routing,routing,IMAGE_TABLE=$(PICTURES_DIR)/$(PICTURES_TAG)_routing.txt IMAGE_SOURCE="$(PICTURES_SOURCE)")
 	@cat $(PICTURES_DIR)/$(PICTURES_TAG)_routing.txt
+	@if grep -q '^ *- spare_' $(PICTURES_DEF); then \
+	    $(call picture_run,image_spares,spares) && cat $(PICTURES_LOG)/$(PICTURES_TAG)_spares.log; fi
 
 # ----------------------------------------------------------------------------
 # Bad case
