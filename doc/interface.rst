@@ -402,27 +402,38 @@ the value is fetched across the clock crossing.
 
 The register map is given below. Offsets are byte addresses.
 
-=========== ============ ====== ============ =================================================
+=========== ============ ====== ============ ========================================================
 Offset      Name         Access Reset        Function
-=========== ============ ====== ============ =================================================
-0x000       ``ID``       RO     0x5744_0001  identification
-0x004       ``CTRL``     RW     0x0000_40F0  thread enables in 7:4, yield count in 15:8
+=========== ============ ====== ============ ========================================================
+0x000       ``ID``       RO     0x5744_0002  identification, revision in 7:0
+0x004       ``CTRL``     RW     0x0000_40F0  freeze in 0, thread enables in 7:4, yield count in 15:8
 0x008       ``STATUS``   RO     0x0000_0000  core out of reset in 0, configuration busy in 1
 0x040+4n    ``COUNT``    RO     0            per-thread counters, n = 4 x thread + kind
-=========== ============ ====== ============ =================================================
+=========== ============ ====== ============ ========================================================
 
 The counter kinds are entries deferred (0), entries replayed (1), lanes
 held (2) and store-check hits (3). Each counter is 32 bits, counts its
 events of that thread in the core domain, and wraps. A core reset clears
 the counters.
 
+``CTRL.freeze`` stops all 16 counters. An event is counted only when the
+core domain's copy of freeze is 0 both in the core cycle of the event and
+in the core cycle after it. No counter changes while the copy is 1, and the
+events of the last cycle before a copy of 1 lands are not counted.
+Counting starts again with the events of the first cycle after a copy
+of 0 lands. Counter reads and the clearing by a core reset work in the
+same way whether the counters are frozen or not.
+
 Unused bits read as zero and ignore writes. A yield count of zero lets
 the walk give way in every cycle in which another thread can be walked.
+A read of ``CTRL`` returns its fields as last written, also when it
+directly follows the write. Bits 7:0 of ``ID`` hold the revision
+of the design, which is set in metal alone.
 
-``CTRL`` is held in the fabric domain and copied to the core domain by
-the configuration handshake, which also runs when the core domain leaves
-reset. ``STATUS`` bit 1 is high while a copy is in progress, and a write
-to ``CTRL`` during that time waits.
+``CTRL`` is held in the fabric domain, and its 13 defined bits are
+copied to the core domain by the configuration handshake, which also
+runs when the core domain leaves reset. ``STATUS`` bit 1 is high while a
+copy is in progress, and a write to ``CTRL`` during that time waits.
 
 8. Clocks and resets
 ====================
@@ -441,10 +452,10 @@ are low from at most three core clock edges after ``core_rst_n`` falls
 until two or three edges after it rises (the pin is sampled as data by
 the synchronizer), and every valid output is low in that time.
 
-A core reset also disables every thread in the core domain's copy of
-``CTRL``, so ``drain_ready`` stays low for every thread until the
-configuration handshake has delivered ``CTRL`` from the fabric. With
-the fabric domain running, ``drain_ready`` of each thread that the
+A core reset also disables every thread and clears freeze in the core
+domain's copy of ``CTRL``, so ``drain_ready`` stays low for every thread
+until the configuration handshake has delivered ``CTRL`` from the
+fabric. With the fabric domain running, ``drain_ready`` of each thread that the
 fabric's ``CTRL`` enables rises within 20 core clock edges after the
 first edge that follows the rise of ``core_rst_n``, and that of a
 disabled thread stays low. With the fabric domain in reset too, the copy follows
@@ -458,8 +469,8 @@ reset ends. ``ID``, ``CTRL`` and ``STATUS`` answer normally, with
 
 A fabric reset alone returns ``CTRL`` to its reset value, ends any AHB
 transfer and cancels any handshake in progress. The core keeps working
-with its copy of the configuration, and receives the default
-configuration once the fabric leaves reset.
+with its copy of the configuration, freeze included, and receives the
+default configuration, with freeze clear, once the fabric leaves reset.
 
 8.2 Minimum reset length
 ------------------------

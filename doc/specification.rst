@@ -262,13 +262,18 @@ loads are checked in the same way when they execute again.
 
 The register block is an AHB-Lite slave on ``fab_clk``. ``CTRL`` is held
 in the fabric domain and copied to the core domain. The counters count
-in the core domain and are read through a snapshot. The crossings are
+in the core domain and are read through a snapshot. While the core
+domain's copy of ``CTRL.freeze`` is set, the counter clock gates stay
+closed. Because an event reaches its counter one cycle after it, the
+gates also stay closed for one cycle after the copy clears, by a
+register of the copy (``freeze_q``), which gives the counting rule of
+the Interface, section 7.2. The crossings are
 listed below.
 
 ========================= =============== ======= ===========================================
 Crossing                  Direction       Bits    Scheme
 ========================= =============== ======= ===========================================
-configuration             fabric to core  12      data held stable, four-phase request and
+configuration             fabric to core  13      data held stable, four-phase request and
                                                   acknowledge
 counter select            fabric to core  4       held with the snapshot request
 counter snapshot          core to fabric  32      held in the core domain for the whole
