@@ -22,8 +22,8 @@ The files are listed below.
 File                      Contents
 ========================= ====================================================
 ``model/dq_model.sv``     reference model: tracker, slices, miss table, fill
-                          queue, store check, counters and the memory that
-                          the completed stores leave
+                          queue, store check, counters with their freeze, and
+                          the memory that the completed stores leave
 ``tb/dq_bench_pkg.sv``    port agents, scoreboard and figures
 ``tb/wakefield_dq_tb.sv`` clocks, resets, design instance and the runs
 ========================= ====================================================
@@ -141,10 +141,18 @@ Write queue         ``drain_ready`` low while the stores already deferred
                     leaves room (section 7)
 Disabled drain      no lane of a thread disabled in ``CTRL`` transfers
 Fill to replay      at most 7 cycles, where the interface gives the bound
-Registers           reset values, read-back, ERROR cases with their two
-                    cycles, wait states only on counters and busy writes
+Registers           reset values, read-back (freeze included, also right
+                    behind a write), ERROR cases with their two cycles, wait
+                    states only on counters and busy writes, and at least
+                    one on a ``CTRL`` write during a copy
 Counters            every counter against the model's count, exactly when
-                    the core is quiet, within the read's window otherwise
+                    the core is quiet, within the read's window otherwise,
+                    and within the model's range after a copy of freeze
+                    that landed among events
+Freeze              no counter moves while the copy of freeze is 1, with
+                    events of every kind on every thread counted by the
+                    model in that time, and counting exact from the first
+                    read after a copy of 0 is seen to land
 Fabric reset        ``ahb_hreadyout`` high and OKAY from the third edge
 =================== ==========================================================
 
@@ -202,20 +210,28 @@ Run                             Cycles Content
                                        root that cannot be presented, a replayed pair of
                                        missing loads with the younger discarded and its ID
                                        reused
-``+test=reset_core``            8,600  core reset in mid-traffic, registers read during it,
+``+test=reset_core``            9,900  core reset in mid-traffic, registers read during it,
                                        accesses in the first cycle after it, a reset with
                                        verdicts in flight and quiet inputs, a core reset in
                                        each cycle of a counter read, a core reset that lands
-                                       in each cycle from D+1 to D+5 of a deferred lane, and a
+                                       in each cycle from D+1 to D+5 of a deferred lane, a
                                        core reset with thread 2 disabled while issue offers it
-                                       a lane in every cycle
-``+test=reset_fabric``          1,100  fabric reset during a counter read and during a
+                                       a lane in every cycle, and a core reset of frozen
+                                       counters in mid-traffic, after which they read zero and
+                                       stay there once the copy of freeze lands again
+``+test=reset_fabric``          2,600  fabric reset during a counter read and during a
                                        configuration copy, first access after it, a write
-                                       during it
+                                       during it, and a fabric reset of frozen counters in
+                                       mid-traffic, after which ``CTRL`` reads its reset value
+                                       and counting is exact again
 ``+test=reset_both``            1,600  both resets together and overlapping in either order
-``+test=ahb``                   4,800  registers, ERROR cases with a counter read behind each,
+``+test=ahb``                   8,100  registers, ERROR cases with a counter read behind each,
                                        wait states, back-to-back transfers, thread enables,
-                                       every counter, yield counts of 255, 254, 3 and 0
+                                       every counter, yield counts of 255, 254, 3 and 0, then
+                                       ``CTRL.freeze`` set and cleared among events of every
+                                       kind, counters read while frozen, freeze read right
+                                       behind each write, and a write of freeze that waits for
+                                       the copy in progress
 ``+test=random +seed=5``        9,500  random mix of all of the above with the yield count
                                        from 0 to 16 and threads disabled while idle
 =============================== ====== =========================================================
@@ -440,6 +456,14 @@ fabric reset                        ``ahb_hreadyout`` high and OKAY from the thi
                                     as the synchronizer may take three edges
 replayed counter                    any value between the entries kept by issue and all
                                     transfers, discarded ones included
+landing of a ``CTRL`` copy          not visible, so an event may or may not count from the
+                                    cycle in which a ``CTRL`` write is queued, or a fabric
+                                    reset starts, to the read of ``STATUS`` that shows no
+                                    copy in progress, and from a core reset to that read. The
+                                    unit may count an event up to 3 cycles before or 5 after
+                                    the bench sees it, which widens the window. The model
+                                    keeps the counts that must and that may be taken, and a
+                                    read of every counter with the core quiet settles them
 store-check size                    32 entries, the value that the design now uses
 own hold of a lane in the shadow    does not matter, since a drain inside the shadow never
                                     extends it
@@ -559,7 +583,13 @@ Mutant Change                                 Case
 ==============
 
 The scan ports are held at zero and ``scan_out`` is not read. ``STATUS``
-bit 1 is only polled, because the length of a copy is internal. A
+bit 1 is only polled, because the length of a copy is internal. For the
+same reason the rule that an event counts only with freeze clear in its
+own cycle and the next is checked as a range around each copy of
+``CTRL``, and exactly only away from it. That a core reset clears the
+core domain's copy of freeze is not checked, because nothing can be
+counted between the end of the reset and the next copy, when no thread
+is enabled and the unit holds no entry. A
 ``drain_ready`` that falls for a fill that waited for its bank is only
 held to its 24-cycle bound, because the wait is not visible at the
 ports. No bound is checked for ``drain_ready`` after a core reset that

@@ -43,6 +43,16 @@ package dq_model_pkg;
   // drain_ready of an enabled thread after core_rst_n rises, fabric running
   localparam int CONFIG_AFTER_RESET = 20;
 
+  // CTRL at reset, and its defined bits
+  localparam bit [31:0] CTRL_RESET = 32'h0000_40F0;
+  localparam bit [31:0] CTRL_MASK  = 32'h0000_FFF1;
+
+  // The unit may count an event a few cycles before or after the cycle in
+  // which the bench sees it, and reads the copy of freeze in that cycle and
+  // the next. Every cycle of this window decides whether the event counts.
+  localparam int COUNT_EARLY = 3;
+  localparam int COUNT_LATE  = 5;
+
   typedef struct packed {
     bit [2:0] miss;
     bit       root;
@@ -98,6 +108,7 @@ package dq_model_pkg;
     bit [7:0]    mask;
     bit [63:0]   data;
     bit          sent;
+    bit          counted;
   } slot_t;
 
   typedef struct {
@@ -121,6 +132,13 @@ package dq_model_pkg;
     bit [2:0] poison;
     bit       src1_valid;
   } entry_due_t;
+
+  // Values that the core domain's copy of freeze may have, from a cycle on
+  typedef struct {
+    longint from;
+    bit     may_clear;
+    bit     may_set;
+  } freeze_span_t;
 
   // ==========================================================================
   // Position arithmetic
@@ -199,14 +217,25 @@ package dq_model_pkg;
     longint      held_sure  [THREADS];
     longint      held_maybe [THREADS];
 
-    // Counters, with replays split by whether issue kept them
-    longint unsigned count      [THREADS][COUNTER_KINDS];
-    longint unsigned count_kept [THREADS];
+    // Counters as a range. The high count takes every event that the unit
+    // may count, the low count only those that it must count and, for
+    // replays, that issue kept.
+    longint unsigned count     [THREADS][COUNTER_KINDS];
+    longint unsigned count_low [THREADS][COUNTER_KINDS];
+
+    // Events that no counter took, and events that it may have taken
+    longint unsigned frozen_events [THREADS][COUNTER_KINDS];
+    longint unsigned unsure_events [THREADS][COUNTER_KINDS];
+
+    // CTRL as the fabric holds it, and the core domain's copy of freeze
+    bit [31:0]    ctrl;
+    freeze_span_t freeze_spans [$];
 
     // A size of zero leaves it to be learned within the accepted range
     function new(int store_entries);
       cam_lo      = store_entries > 0 ? store_entries : CAM_MIN;
       cam_hi      = store_entries > 0 ? store_entries : CAM_MAX;
+      ctrl        = CTRL_RESET;
       reset_core();
     endfunction
 
@@ -235,15 +264,110 @@ package dq_model_pkg;
         held_maybe[t]    = -100;
         for (int m = 0; m < MISS_IDS; m++)
           miss_table[t][m] = '{state: MISS_FREE, pos: 0, bind_cycle: 0, busy: 0};
-        for (int k = 0; k < COUNTER_KINDS; k++)
-          count[t][k] = 0;
-        count_kept[t] = 0;
+        for (int k = 0; k < COUNTER_KINDS; k++) begin
+          count[t][k]     = 0;
+          count_low[t][k] = 0;
+        end
       end
       cam_used        = 0;
       last_fill_cycle = -100;
       fill_head_cycle = 0;
       fill_queue.delete();
       entry_due.delete();
+      freeze_reset();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Freeze
+    // ------------------------------------------------------------------------
+
+    function freeze_span_t freeze_last();
+      if (freeze_spans.size() == 0)
+        return '{from: 0, may_clear: 1, may_set: 0};
+      return freeze_spans[freeze_spans.size() - 1];
+    endfunction
+
+    function void freeze_push(longint from, bit may_clear, bit may_set);
+      while (freeze_spans.size() > 1 && freeze_spans[1].from < from - 64)
+        void'(freeze_spans.pop_front());
+      freeze_spans.push_back('{from: from, may_clear: may_clear, may_set: may_set});
+    endfunction
+
+    // A core reset clears the copy until the next one lands. A copy still
+    // in flight keeps its value possible.
+    function void freeze_reset();
+      freeze_span_t last;
+      last = freeze_last();
+      freeze_spans.delete();
+      freeze_spans.push_back('{from: -1000, may_clear: 1, may_set: last.may_set | ctrl[0]});
+    endfunction
+
+    // A copy of this value may land from this cycle on
+    function void freeze_copy(longint from, bit value);
+      freeze_span_t last;
+      last = freeze_last();
+      freeze_push(from, last.may_clear | !value, last.may_set | value);
+    endfunction
+
+    // Every copy has landed, so the core holds the fabric's freeze
+    function void freeze_settle(longint from);
+      freeze_push(from, !ctrl[0], ctrl[0]);
+    endfunction
+
+    // Values of the copy over the cycles that decide an event of this cycle
+    function void freeze_window(longint cycle, output bit may_clear, output bit may_set);
+      longint first;
+      longint last;
+      int     k;
+      first     = cycle - COUNT_EARLY;
+      last      = cycle + COUNT_LATE;
+      may_clear = 0;
+      may_set   = 0;
+      k         = 0;
+      for (int j = 0; j < freeze_spans.size(); j++)
+        if (freeze_spans[j].from <= first)
+          k = j;
+      for (int j = k; j < freeze_spans.size() && freeze_spans[j].from <= last; j++) begin
+        may_clear |= freeze_spans[j].may_clear;
+        may_set   |= freeze_spans[j].may_set;
+      end
+    endfunction
+
+    // Count n events of a kind. Returns 1 when they surely count.
+    function bit count_event(int t, int kind, longint cycle, int n = 1);
+      bit may_clear;
+      bit may_set;
+      freeze_window(cycle, may_clear, may_set);
+      if (may_clear)
+        count[t][kind] += n;
+      if (may_clear && !may_set) begin
+        if (kind != KIND_REPLAYED)
+          count_low[t][kind] += n;
+        return 1;
+      end
+      if (may_set && !may_clear)
+        frozen_events[t][kind] += n;
+      else
+        unsure_events[t][kind] += n;
+      return 0;
+    endfunction
+
+    // A counter read with the core quiet gives the count that the range
+    // left open
+    function bit learn_count(int t, int kind, longint unsigned value);
+      if (value < count_low[t][kind] || value > count[t][kind])
+        return 0;
+      count[t][kind]     = value;
+      count_low[t][kind] = value;
+      return 1;
+    endfunction
+
+    function void clear_event_tallies();
+      for (int t = 0; t < THREADS; t++)
+        for (int k = 0; k < COUNTER_KINDS; k++) begin
+          frozen_events[t][k] = 0;
+          unsure_events[t][k] = 0;
+        end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -520,13 +644,13 @@ package dq_model_pkg;
         if (!valid[lane])
           continue;
         if (v.hold[lane])
-          count[t][KIND_HELD]++;
+          void'(count_event(t, KIND_HELD, cycle));
         if (!v.defer[lane])
           continue;
         lt       = tag[lane];
         p        = tail[t];
         poisoned = v.poison[lane*3 +: 3];
-        count[t][KIND_DEFERRED]++;
+        void'(count_event(t, KIND_DEFERRED, cycle));
 
         slot[t][p[7:0]] = '{default: 0};
         slot[t][p[7:0]].live     = 1;
@@ -742,15 +866,19 @@ package dq_model_pkg;
     // A transferred pair advances the walk, unless issue discards it
     function void replay_transfer(int t, bit [1:0] valid, longint cycle);
       int n;
-      n = valid[1] ? 2 : 1;
-      count[t][KIND_REPLAYED] += n;
+      bit sure;
+      n    = valid[1] ? 2 : 1;
+      sure = count_event(t, KIND_REPLAYED, cycle, n);
       if (discard_open[t] && cycle == discard_cycle[t] + 1) begin
         discard_walk[t] = pos_add(discard_walk[t], n);
         return;
       end
-      count_kept[t] += n;
-      for (int i = 0; i < n; i++)
-        slot[t][pos_add(walk[t], i)[7:0]].sent = 1;
+      if (sure)
+        count_low[t][KIND_REPLAYED] += n;
+      for (int i = 0; i < n; i++) begin
+        slot[t][pos_add(walk[t], i)[7:0]].sent    = 1;
+        slot[t][pos_add(walk[t], i)[7:0]].counted = sure;
+      end
       walk[t] = pos_add(walk[t], n);
     endfunction
 
@@ -765,10 +893,11 @@ package dq_model_pkg;
       discard_cycle[t] = cycle;
       discard_walk[t]  = walk[t];
       for (bit [8:0] p = pos; p != walk[t]; p = pos_add(p, 1)) begin
-        count_kept[t]--;
-        slot[t][p[7:0]].sent = 0;
+        if (p != pos && slot[t][p[7:0]].counted)
+          count_low[t][KIND_REPLAYED]--;
+        slot[t][p[7:0]].sent    = 0;
+        slot[t][p[7:0]].counted = 0;
       end
-      count_kept[t]++;
       walk[t] = pos;
       slot[t][pos[7:0]].is_root = 1;
       slot[t][pos[7:0]].miss_id = 3'(m);

@@ -416,7 +416,7 @@ package dq_bench_pkg;
     longint    last_present_cycle [THREADS];
     counter_read_t counter_reads [$];
     longint unsigned count_history [longint][THREADS][COUNTER_KINDS];
-    longint unsigned kept_history  [longint][THREADS];
+    longint unsigned low_history   [longint][THREADS][COUNTER_KINDS];
     int        yield_seen_max;
     bit        fill_stall_reported;
     longint    reset_fall_cycle;
@@ -1678,7 +1678,7 @@ package dq_bench_pkg;
                         e.thread, o.rsp_hit, o.rsp_fwd, o.rsp_data, e.first.hit, e.first.fwd,
                         e.first.data));
       if (o.rsp_hit)
-        model.count[e.thread][KIND_HITS]++;
+        void'(model.count_event(e.thread, KIND_HITS, c));
     endfunction
 
     function bit same_result(core_out_t o, check_result_t r);
@@ -2148,19 +2148,19 @@ package dq_bench_pkg;
 
     function void counter_history_clear();
       count_history.delete();
-      kept_history.delete();
+      low_history.delete();
     endfunction
 
     function void record_counts(longint c);
-      for (int t = 0; t < THREADS; t++) begin
-        for (int k = 0; k < COUNTER_KINDS; k++)
+      for (int t = 0; t < THREADS; t++)
+        for (int k = 0; k < COUNTER_KINDS; k++) begin
           count_history[c][t][k] = model.count[t][k];
-        kept_history[c][t] = model.count_kept[t];
-      end
+          low_history[c][t][k]   = model.count_low[t][k];
+        end
       if (count_history.exists(c - 4000))
         count_history.delete(c - 4000);
-      if (kept_history.exists(c - 4000))
-        kept_history.delete(c - 4000);
+      if (low_history.exists(c - 4000))
+        low_history.delete(c - 4000);
       probe_timeout(c);
     endfunction
 
@@ -2184,7 +2184,7 @@ package dq_bench_pkg;
           // A core reset inside the read is left to the test that made it
           continue;
         end
-        low  = r.kind == KIND_REPLAYED ? kept_history[from][r.thread] : count_history[from][r.thread][r.kind];
+        low  = low_history[from][r.thread][r.kind];
         high = count_history[r.end_cycle][r.thread][r.kind];
         if (64'(r.value) < low || 64'(r.value) > high)
           error($sformatf("counter thread %0d kind %0d read %0d, the model counted %0d to %0d",
@@ -2210,7 +2210,28 @@ package dq_bench_pkg;
         r.counter_thread = (addr - 12'h040) >> 4;
         r.counter_kind   = ((addr - 12'h040) >> 2) & 3;
       end
+      // The copy of freeze may change from now until the bench sees it land
+      if (ctrl_write(r))
+        model.freeze_copy(cycle, wdata[0]);
       ahb_queue.push_back(r);
+    endfunction
+
+    function bit ctrl_write(ahb_req_t r);
+      return r.write && r.addr == 12'h004 && r.size == 2;
+    endfunction
+
+    function bit ctrl_write_outstanding();
+      foreach (ahb_queue[k])
+        if (ctrl_write(ahb_queue[k]))
+          return 1;
+      return (ahb_pending_valid && ctrl_write(ahb_pending)) ||
+             (ahb_data_phase && ctrl_write(ahb_current));
+    endfunction
+
+    // STATUS shows no copy in progress, so the core holds the fabric's CTRL
+    function void config_landed();
+      if (!ctrl_write_outstanding())
+        model.freeze_settle(cycle);
     endfunction
 
     // Expected response of a transfer, or -1 to leave it open
@@ -2239,6 +2260,10 @@ package dq_bench_pkg;
         fab_low_cycle = cycle;
         // The fabric synchronizer may take up to three edges
         fab_reset_steps++;
+        if (fab_reset_steps == 1) begin
+          model.ctrl = CTRL_RESET;
+          model.freeze_copy(cycle, 0);
+        end
         if (fab_reset_steps >= 4 && fab_cycle > 4 && (!o.hreadyout || o.hresp))
           error($sformatf("AHB in fabric reset: hreadyout %b hresp %b", o.hreadyout, o.hresp));
         ahb_pending_valid = 0;
@@ -2340,6 +2365,8 @@ package dq_bench_pkg;
 
     function void ahb_finish(bit err, bit [31:0] data);
       ahb_data_phase = 0;
+      if (!err && ctrl_write(ahb_current))
+        model.ctrl = ahb_current.wdata & CTRL_MASK;
       if (ahb_current.expect_error >= 0 && err != ahb_current.expect_error[0])
         error($sformatf("AHB %s %h: response %s, expected %s",
                         ahb_current.write ? "write" : "read", ahb_current.addr,

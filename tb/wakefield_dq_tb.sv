@@ -336,6 +336,7 @@ module wakefield_dq_tb;
     end while (err || status[1:0] != 2'b01);
     bench.yield_prev     = bench.yield_count;
     bench.config_settled = 1;
+    bench.config_landed();
   endtask
 
   task automatic ahb_transfer(bit write, bit [11:0] addr, bit [31:0] wdata, int expect_error,
@@ -412,10 +413,10 @@ module wakefield_dq_tb;
         read_counter(t, k, value, err);
         if (err)
           bench.error($sformatf("counter thread %0d kind %0d read ERROR", t, k));
-        else if (k == KIND_REPLAYED) begin
-          if (64'(value) < bench.model.count_kept[t] || 64'(value) > bench.model.count[t][k])
-            bench.error($sformatf("counter thread %0d replayed %0d, the model counted %0d to %0d",
-                                  t, value, bench.model.count_kept[t], bench.model.count[t][k]));
+        else if (k == KIND_REPLAYED || bench.model.count_low[t][k] != bench.model.count[t][k]) begin
+          if (64'(value) < bench.model.count_low[t][k] || 64'(value) > bench.model.count[t][k])
+            bench.error($sformatf("counter thread %0d kind %0d is %0d, the model counted %0d to %0d",
+                                  t, k, value, bench.model.count_low[t][k], bench.model.count[t][k]));
         end else if (64'(value) != bench.model.count[t][k])
           bench.error($sformatf("counter thread %0d kind %0d is %0d, the model counted %0d",
                                 t, k, value, bench.model.count[t][k]));
@@ -2077,7 +2078,7 @@ module wakefield_dq_tb;
     fork
       begin
         ahb_transfer(0, 12'h000, 0, 0, 0, data, err);
-        if (data != 32'h5744_0001)
+        if (data != 32'h5744_0002)
           bench.error($sformatf("ID read %h in a core reset", data));
         ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
         ahb_transfer(0, 12'h040, 0, 1, 64, data, err);
@@ -2163,6 +2164,8 @@ module wakefield_dq_tb;
 
     disabled_thread_reset(2);
     check_counters_exact();
+
+    freeze_core_reset();
   endtask
 
   // A core reset alone with a thread disabled in CTRL. Issue offers that
@@ -2301,6 +2304,8 @@ module wakefield_dq_tb;
       random_slice(t, 20, 1);
     wait_quiet(2000);
     check_counters_exact();
+
+    freeze_fabric_reset();
   endtask
 
   task automatic test_reset_both();
@@ -2333,7 +2338,7 @@ module wakefield_dq_tb;
       first_cycle_accesses();
       fab_cycles(2);
       ahb_transfer(0, 12'h000, 0, 0, 0, data, err);
-      if (data != 32'h5744_0001)
+      if (data != 32'h5744_0002)
         bench.error($sformatf("ID %h after a reset of both domains", data));
       wait_default_config();
       wait_quiet(1500);
@@ -2351,10 +2356,10 @@ module wakefield_dq_tb;
     power_on();
 
     // Reset values, with no wait state
-    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0001);
+    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0002);
     bench.ahb_push(0, 12'h004, 0, 0, 1, 32'h0000_40F0);
     bench.ahb_push(0, 12'h008, 0, 0, 1, 32'h0000_0001);
-    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0001);
+    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0002);
     bench.ahb_queue[bench.ahb_queue.size() - 1].seq = 1;
     for (int k = 0; k < 16; k++)
       bench.ahb_push(0, 12'h040 + 12'(4 * k), 0, 0, 1, 0, 32'hFFFF_FFFF, 3'd2, 64);
@@ -2376,7 +2381,7 @@ module wakefield_dq_tb;
     bench.ahb_push(1, 12'h000, 32'hFFFF_FFFF, 1);
     bench.ahb_push(1, 12'h008, 32'hFFFF_FFFF, 1);
     bench.ahb_push(1, 12'h048, 32'hFFFF_FFFF, 1);
-    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0001, 32'hFFFF_FFFF, 3'd2, 0, 3);
+    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0002, 32'hFFFF_FFFF, 3'd2, 0, 3);
     bench.ahb_push(0, 12'h008, 0, 0, 1, 32'h0000_0001, 32'h0000_0003, 3'd2, 0, 2);
     while (!bench.ahb_idle())
       fab_cycles(1);
@@ -2384,7 +2389,7 @@ module wakefield_dq_tb;
     // CTRL: fields written and read back, unused bits zero, threads disabled
     set_ctrl(32'hFFFF_FF0F);
     ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
-    if (data != 32'h0000_FF00)
+    if (data != 32'h0000_FF01)
       bench.error($sformatf("CTRL read %h after writing FFFFFF0F", data));
     for (int t = 0; t < THREADS; t++)
       random_slice(t, 6, 1);
@@ -2463,6 +2468,8 @@ module wakefield_dq_tb;
     yield_round(8'h00);
     set_ctrl(32'h0000_40F0);
     check_counters_exact();
+
+    counter_freeze();
   endtask
 
   // Three slices filled at once, so that the walk must share the lanes
@@ -2486,6 +2493,272 @@ module wakefield_dq_tb;
     $display("INFO yield %0d: longest run while another thread waited %0d entries", count,
              bench.yield_seen_max);
     bench.yield_seen_max = 0;
+  endtask
+
+  // ==========================================================================
+  // Counter freeze
+  // ==========================================================================
+
+  // Every kind of event on every thread. The hold and the hits repeat until
+  // the root's fill has been replayed and its readers have retired. The held
+  // lane reads r0 twice, because no slice writes r0.
+  task automatic thread_wave(int t, int fill_delay);
+    instr_t r, s, h, l;
+    r = bench.root(1, 2, 40'hA_0000 + 40'(t * 256));
+    r.fill_delay = fill_delay + 8 * t;
+    s = bench.store(1, 9, 40'hA_0100, 8'hFF, 64'h77);
+    h = bench.alu(1, 0, 0);
+    h.expect_first = EXPECT_HOLD;
+    l = bench.load(5, 8, 40'hA_0100, 8'hFF);
+    bench.push(t, r);
+    bench.push(t, s);
+    bench.push(t, l);
+    bench.push(t, h);
+    bench.push(t, bench.alu(6, 1));
+    bench.push(t, bench.alu(7, 6));
+    for (int k = 0; k < 6; k++)
+      bench.push(t, bench.alu(10 + k, 7));
+  endtask
+
+  task automatic counter_wave(int fill_delay);
+    for (int t = 0; t < THREADS; t++)
+      thread_wave(t, fill_delay);
+  endtask
+
+  // A root with a long run of dependents, which the walk replays close
+  // behind their capture once the fill is in
+  task automatic long_slice(int t, int fill_delay, int length);
+    instr_t r;
+    r = bench.root(1, 2, 40'hB_0000 + 40'(t * 256));
+    r.fill_delay = fill_delay;
+    bench.push(t, r);
+    for (int k = 0; k < length; k++)
+      bench.push(t, bench.alu(20 + k % 30, 1));
+  endtask
+
+  // Threads 0 and 1 hold and hit from the start while threads 2 and 3
+  // defer and replay long slices, so that every kind of event goes on for
+  // about 200 cycles. Each pair then takes the other's traffic.
+  task automatic landing_traffic();
+    thread_wave(0, 100);
+    thread_wave(1, 100);
+    long_slice(2, 50, 160);
+    long_slice(3, 20, 160);
+    for (int t = 0; t < THREADS; t++)
+      random_slice(t, bench.between(12, 24), 1);
+    thread_wave(2, 100);
+    thread_wave(3, 100);
+  endtask
+
+  // The model counts an event exactly only when the cycles around it are
+  // clear of the copy, so traffic starts a few cycles after it is seen
+  task automatic after_landing();
+    cycles(COUNT_EARLY + 1);
+  endtask
+
+  // Every counter read while none can move, and its value taken as the
+  // model's count. A copy of freeze that landed among events leaves the
+  // model a range.
+  task automatic learn_counters();
+    for (int t = 0; t < THREADS; t++)
+      for (int k = 0; k < COUNTER_KINDS; k++) begin
+        bit [31:0] value;
+        bit        err;
+        read_counter(t, k, value, err);
+        if (err)
+          bench.error($sformatf("counter thread %0d kind %0d read ERROR", t, k));
+        else if (!bench.model.learn_count(t, k, 64'(value)))
+          bench.error($sformatf("counter thread %0d kind %0d is %0d, the model counted %0d to %0d",
+                                t, k, value, bench.model.count_low[t][k], bench.model.count[t][k]));
+      end
+  endtask
+
+  task automatic check_frozen_events(string step);
+    longint unsigned frozen [COUNTER_KINDS];
+    for (int k = 0; k < COUNTER_KINDS; k++) begin
+      frozen[k] = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        frozen[k] += bench.model.frozen_events[t][k];
+        if (bench.model.frozen_events[t][k] == 0)
+          bench.error($sformatf("%s: no event of thread %0d kind %0d while the counters were frozen",
+                                step, t, k));
+      end
+    end
+    $display("INFO %s: events by kind while frozen %0d %0d %0d %0d", step, frozen[0], frozen[1],
+             frozen[2], frozen[3]);
+    bench.model.clear_event_tallies();
+  endtask
+
+  task automatic check_landing_events(string step);
+    longint unsigned unsure [COUNTER_KINDS];
+    for (int k = 0; k < COUNTER_KINDS; k++) begin
+      unsure[k] = 0;
+      for (int t = 0; t < THREADS; t++)
+        unsure[k] += bench.model.unsure_events[t][k];
+      if (unsure[k] == 0)
+        bench.error($sformatf("%s: no event of kind %0d while the copy was landing", step, k));
+    end
+    $display("INFO %s: events by kind while the copy was landing %0d %0d %0d %0d", step, unsure[0],
+             unsure[1], unsure[2], unsure[3]);
+    bench.model.clear_event_tallies();
+  endtask
+
+  task automatic save_counts(output longint unsigned saved [THREADS][COUNTER_KINDS]);
+    for (int t = 0; t < THREADS; t++)
+      for (int k = 0; k < COUNTER_KINDS; k++)
+        saved[t][k] = bench.model.count[t][k];
+  endtask
+
+  task automatic check_counted(string step, longint unsigned saved [THREADS][COUNTER_KINDS]);
+    for (int t = 0; t < THREADS; t++)
+      for (int k = 0; k < COUNTER_KINDS; k++)
+        if (bench.model.count[t][k] == saved[t][k])
+          bench.error($sformatf("%s: counter thread %0d kind %0d took no event", step, t, k));
+  endtask
+
+  task automatic check_ctrl(bit [31:0] expected, string step);
+    bit [31:0] data;
+    bit        err;
+    ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
+    if (data != expected)
+      bench.error($sformatf("CTRL read %h %s, expected %h", data, step, expected));
+  endtask
+
+  // Freeze set and cleared among events of every kind on every thread, a
+  // read right behind each write, and a write that waits for a copy
+  task automatic counter_freeze();
+    int              name;
+    longint unsigned saved [THREADS][COUNTER_KINDS];
+
+    bench.check_percent = 100;
+    wait_quiet(2000);
+    check_counters_exact();
+    bench.model.clear_event_tallies();
+
+    // Freeze lands among the events, then the counters hold under more
+    landing_traffic();
+    cycles(40);
+    set_ctrl(32'h0000_40F1);
+    check_ctrl(32'h0000_40F1, "with freeze set");
+    check_landing_events("freeze set among events");
+    learn_counters();
+    counter_wave(60);
+    wait_quiet(3000);
+    check_counters_exact();
+    check_frozen_events("counters frozen");
+
+    // Counting starts again with the copy of a clear freeze
+    set_ctrl(32'h0000_40F0);
+    check_counters_exact();
+    save_counts(saved);
+    counter_wave(40);
+    wait_quiet(3000);
+    check_counters_exact();
+    check_counted("after the freeze", saved);
+
+    // Each write read back at once. The last write comes while the copy of
+    // the one before is in progress and must wait for it.
+    bench.config_settled = 0;
+    bench.yield_prev     = bench.yield_count;
+    bench.ahb_push(1, 12'h004, 32'h0000_40F1, 0, 0, 0, 0, 3'd2, 64);
+    bench.ahb_push(0, 12'h004, 0, 0, 1, 32'h0000_40F1);
+    bench.ahb_push(1, 12'h004, 32'h0000_40F0, 0, 0, 0, 0, 3'd2, 64);
+    bench.ahb_push(0, 12'h004, 0, 0, 1, 32'h0000_40F0);
+    bench.ahb_push(1, 12'h004, 32'h0000_40F1, 0, 0, 0, 0, 3'd2, 64);
+    name = bench.ahb_name - 1;
+    bench.ahb_push(0, 12'h004, 0, 0, 1, 32'h0000_40F1);
+    while (!bench.ahb_idle())
+      fab_cycles(1);
+    foreach (bench.ahb_done[k])
+      if (bench.ahb_done[k].name == name) begin
+        $display("INFO CTRL write behind a copy in progress: %0d wait states",
+                 bench.ahb_done[k].waits);
+        if (bench.ahb_done[k].waits == 0)
+          bench.error("CTRL write during a copy ended without a wait state");
+      end
+    wait_core_ready(200);
+    after_landing();
+    counter_wave(60);
+    wait_quiet(3000);
+    check_counters_exact();
+    check_frozen_events("freeze by a write that waited");
+
+    // Freeze cleared among the events, then counted exactly
+    landing_traffic();
+    cycles(40);
+    set_ctrl(32'h0000_40F0);
+    check_ctrl(32'h0000_40F0, "with freeze clear");
+    counter_wave(40);
+    wait_quiet(3000);
+    learn_counters();
+    check_landing_events("freeze cleared among events");
+    save_counts(saved);
+    counter_wave(40);
+    wait_quiet(3000);
+    check_counters_exact();
+    check_counted("after a freeze cleared among events", saved);
+  endtask
+
+  // Frozen counters are cleared by a core reset, and stay at zero once the
+  // copy after the reset lands
+  task automatic freeze_core_reset();
+    longint unsigned saved [THREADS][COUNTER_KINDS];
+    bench.check_percent = 100;
+    save_counts(saved);
+    counter_wave(60);
+    wait_quiet(3000);
+    check_counters_exact();
+    check_counted("before the freeze", saved);
+    set_ctrl(32'h0000_40F1);
+    landing_traffic();
+    cycles(60);
+    core_reset_pulse(32);
+    wait_core_ready(200);
+    bench.model.clear_event_tallies();
+    after_landing();
+    counter_wave(60);
+    wait_quiet(3000);
+    check_counters_exact();
+    check_frozen_events("frozen after a core reset");
+
+    set_ctrl(32'h0000_40F0);
+    save_counts(saved);
+    counter_wave(40);
+    wait_quiet(3000);
+    check_counters_exact();
+    check_counted("after a core reset and the freeze", saved);
+  endtask
+
+  // A fabric reset clears freeze, and its default copy lets the counters
+  // count again
+  task automatic freeze_fabric_reset();
+    longint unsigned saved [THREADS][COUNTER_KINDS];
+    bench.check_percent = 100;
+    set_ctrl(32'h0000_40F1);
+    bench.model.clear_event_tallies();
+    after_landing();
+    counter_wave(60);
+    wait_quiet(3000);
+    check_counters_exact();
+    check_frozen_events("frozen before a fabric reset");
+
+    // Fabric reset among the events
+    landing_traffic();
+    cycles(40);
+    fab_reset_pulse(16);
+    bench.expect_default_config();
+    fab_cycles(2);
+    check_ctrl(32'h0000_40F0, "after a fabric reset with freeze set");
+    wait_default_config();
+    wait_quiet(3000);
+    learn_counters();
+    check_landing_events("fabric reset among events");
+
+    save_counts(saved);
+    counter_wave(40);
+    wait_quiet(3000);
+    check_counters_exact();
+    check_counted("after a fabric reset", saved);
   endtask
 
   task automatic test_random();
