@@ -9,7 +9,7 @@ module dq_cdc (
   input  logic        core_rst_n,
   input  logic        scan_en,
 
-  input  logic [11:0] config_value,
+  input  logic [12:0] config_value,
   input  logic        config_written,
   output logic        config_busy,
   output logic        core_running_fab,
@@ -20,6 +20,7 @@ module dq_cdc (
 
   output logic [3:0]  cfg_thread_enable,
   output logic [7:0]  cfg_yield,
+  output logic        cfg_freeze,
   output logic [3:0]  counter_select,
   input  logic [31:0] counter_value
 );
@@ -36,7 +37,7 @@ module dq_cdc (
   logic        send_pending;
   logic        config_start;
   logic        config_req;
-  logic [11:0] config_word;
+  logic [12:0] config_word;
   logic        snap_start;
   logic        snap_req;
   logic [3:0]  snap_index;
@@ -194,9 +195,11 @@ module dq_cdc (
     if (!core_rst_n) begin
       cfg_thread_enable <= THREAD_ENABLE_RESET;
       cfg_yield         <= YIELD_RESET;
+      cfg_freeze        <= 1'b0;
     end else if (config_capture) begin
       cfg_thread_enable <= config_word[3:0];
       cfg_yield         <= config_word[11:4];
+      cfg_freeze        <= config_word[12];
     end
   end
 

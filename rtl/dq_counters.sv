@@ -6,6 +6,7 @@ module dq_counters (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
+  input  logic        freeze,
   input  logic [31:0] count_increment,
   input  logic [3:0]  read_select,
   output logic [31:0] read_value
@@ -15,6 +16,7 @@ module dq_counters (
   logic [31:0] increment_q;
   logic        increment_enable;
   logic        increment_clk;
+  logic        freeze_q;
 
   // Events are registered before they are added, because they arrive late
   // in the cycle from the drain decision and the walk.
@@ -35,6 +37,16 @@ module dq_counters (
     end
   end
 
+  // An event reaches its counter in the cycle after it, so the counters are
+  // held while the copy of freeze is set in either cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      freeze_q <= 1'b0;
+    end else begin
+      freeze_q <= freeze;
+    end
+  end
+
   // Each counter has its own clock gate, because the counters are idle
   // whenever no thread is deferring. The gate opens during reset so that
   // the synchronous clear takes effect.
@@ -45,7 +57,7 @@ module dq_counters (
     logic [31:0] value;
 
     assign increment = increment_q[2*n +: 2];
-    assign enable = (increment != 2'd0) | ~core_rst_n;
+    assign enable = ((increment != 2'd0) & ~freeze & ~freeze_q) | ~core_rst_n;
 
     dq_clock_gate u_gate (
       .clk       (core_clk),

@@ -35,7 +35,7 @@ module dq_regs (
   localparam logic [5:0]  PAGE_COUNT     = 6'b000001;
 
   localparam logic [23:0] ID_BASE             = 24'h5744_00;
-  localparam logic [7:0]  REVISION            = 8'h01;
+  localparam logic [7:0]  REVISION            = 8'h02;
   localparam logic [3:0]  THREAD_ENABLE_RESET = 4'hF;
   localparam logic [7:0]  YIELD_RESET         = 8'd64;
 
@@ -49,6 +49,7 @@ module dq_regs (
   phase_t      phase;
   logic [3:0]  ctrl_thread_enable;
   logic [7:0]  ctrl_yield;
+  logic        ctrl_freeze;
   logic [31:0] ctrl_value;
   logic [31:0] status_value;
   logic [7:0]  revision;
@@ -74,6 +75,7 @@ module dq_regs (
   logic        config_busy;
   logic        copy_busy;
   logic        core_running_fab;
+  logic        cfg_freeze;
   logic        snap_request;
   logic        snap_done;
   logic [31:0] snap_data;
@@ -108,7 +110,7 @@ module dq_regs (
     .revision (revision)
   );
 
-  assign ctrl_value   = {16'd0, ctrl_yield, ctrl_thread_enable, 4'd0};
+  assign ctrl_value   = {16'd0, ctrl_yield, ctrl_thread_enable, 3'd0, ctrl_freeze};
   // A transfer right behind a CTRL write is decoded at the edge that performs
   // the write, so it takes the write data and sees the copy as busy.
   assign copy_busy    = config_busy | ctrl_write;
@@ -120,7 +122,7 @@ module dq_regs (
       if (select_id) begin
         read_value = {ID_BASE, revision};
       end else if (select_ctrl && ctrl_write) begin
-        read_value = {16'd0, ahb_hwdata[15:4], 4'd0};
+        read_value = {16'd0, ahb_hwdata[15:4], 3'd0, ahb_hwdata[0]};
       end else if (select_ctrl) begin
         read_value = ctrl_value;
       end else if (select_status) begin
@@ -206,9 +208,11 @@ module dq_regs (
     if (!fab_rst_n) begin
       ctrl_thread_enable <= THREAD_ENABLE_RESET;
       ctrl_yield         <= YIELD_RESET;
+      ctrl_freeze        <= 1'b0;
     end else if (ctrl_write) begin
       ctrl_thread_enable <= ahb_hwdata[7:4];
       ctrl_yield         <= ahb_hwdata[15:8];
+      ctrl_freeze        <= ahb_hwdata[0];
     end
   end
 
@@ -251,7 +255,7 @@ module dq_regs (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
-    .config_value      ({ctrl_yield, ctrl_thread_enable}),
+    .config_value      ({ctrl_freeze, ctrl_yield, ctrl_thread_enable}),
     .config_written    (ctrl_write),
     .config_busy       (config_busy),
     .core_running_fab  (core_running_fab),
@@ -261,6 +265,7 @@ module dq_regs (
     .snap_data         (snap_data),
     .cfg_thread_enable (cfg_thread_enable),
     .cfg_yield         (cfg_yield),
+    .cfg_freeze        (cfg_freeze),
     .counter_select    (counter_select),
     .counter_value     (counter_value)
   );
@@ -269,6 +274,7 @@ module dq_regs (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
+    .freeze          (cfg_freeze),
     .count_increment (count_increment),
     .read_select     (counter_select),
     .read_value      (counter_value)
