@@ -73,3 +73,16 @@ equiv_run = cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1 \
 
 PNR          ?= laypnr
 SIM          ?= poppy
+
+# ----------------------------------------------------------------------------
+# Metal-only patch
+# ----------------------------------------------------------------------------
+
+# $(1) patch folder, which holds patch.v and gets patch_mapped.v; $(2) the
+# cells of the spare groups. The spares are RVT, so only RVT views are read.
+patch_synth_run = PATCH_DIR=$(1) \
+                  PATCH_CELLS="$(2)" \
+                  PATCH_LIBS="$(foreach lib,$(SLOW_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib)))" \
+                  PATCH_THREADS=$(THREADS) \
+                  $(SYNTH) tools/patch_synth.tcl > $(1)/patch_synth.log 2>&1 \
+                  || (tail -n 30 $(1)/patch_synth.log; false)
