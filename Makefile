@@ -34,6 +34,10 @@ GRADE_PERIOD_NS  := $(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)')
 CORE_PERIOD_PS := $(LAYOUT_PERIOD_PS)
 export CORE_PERIOD_PS
 
+# A release after tape-out is a metal-only change of the layout of this
+# commit (metal.mk). Empty while the layout is built from the RTL.
+METAL_BASE :=
+
 # The kit is read where the flow installation keeps it
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -44,6 +48,7 @@ all: place
 help:
 	@echo "make synth | equiv | floorplan | place | cts | route | eco | finish | gds | views | clock-report | signoff | model | ci"
 	@echo "make dropin | pin-table | pictures | signoff-scripts GRADE=$(DESIGN) or $(DESIGN)_1g"
+	@echo "make metal-base | metal-bad (a release that changes metal alone)"
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))

@@ -31,13 +31,15 @@ ci-function:
 ci-bench-bad:
 	$(MAKE) --no-print-directory bench-bad
 
-# The flow through global and detailed placement, with its own checks
+# The flow through global and detailed placement, with its own checks. A
+# metal-only release rebuilds its base and applies the patch instead.
 ci-place:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory $(if $(METAL_BASE),metal-base finish) place
 
-# The last netlist of that flow against the RTL
+# The last netlist of that flow against the RTL, or the patched one, whose
+# spare flops take the names of the registers that they hold
 ci-equiv:
-	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_OUT)/placed.v
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_OUT)/$(if $(METAL_BASE),final_named.v,placed.v)
 
 # Constraints and taps of the placed layout, in every mode and corner, at
 # each speed grade

@@ -69,6 +69,12 @@ $(FLOW_OUT)/finish.stamp: $(FLOW_COMMON) $(FLOW_OUT)/eco.stamp flow/finish.tcl F
 # Stages
 # ----------------------------------------------------------------------------
 
+# A release that changes metal alone takes its floorplan, placement and
+# routing from its base (metal.mk) instead.
+ifeq ($(METAL_BASE),)
+
+LAYOUT_STAGES := floorplan place cts route eco finish gds
+
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.stamp
 	$(call pnr_run,flow/floorplan.tcl,$(FLOW_OUT)/floorplan.log)
 
@@ -86,6 +92,13 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/routed.odb
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/finish.stamp | $(FLOW_OUT)/eco.odb
 	$(call pnr_run,flow/finish.tcl,$(FLOW_OUT)/finish.log)
+
+.PHONY: cts route eco
+cts: $(FLOW_OUT)/cts.odb
+route: $(FLOW_OUT)/routed.odb
+eco: $(FLOW_OUT)/eco.odb
+
+endif
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -111,12 +124,9 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb $(FLOW_OUT)/asap7.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/gds.log 2>&1 \
 	    || (tail -n 20 $(FLOW_OUT)/gds.log; false)
 
-.PHONY: floorplan place cts route eco finish gds
+.PHONY: floorplan place finish gds
 floorplan: $(FLOW_OUT)/floorplan.odb
 place: $(FLOW_OUT)/placed.odb
-cts: $(FLOW_OUT)/cts.odb
-route: $(FLOW_OUT)/routed.odb
-eco: $(FLOW_OUT)/eco.odb
 finish: $(FLOW_OUT)/final.odb
 gds: $(FLOW_OUT)/final.gds
 

@@ -45,7 +45,7 @@ design_files = python3 -c 'import json; design = json.load(open("design.json"));
 signoff:
 	@failed=0; \
 	echo "== layout"; \
-	if $(MAKE) --no-print-directory synth floorplan place cts route eco finish gds; then \
+	if $(MAKE) --no-print-directory synth $(LAYOUT_STAGES); then \
 	    echo "PASS layout: synthesis to GDS"; \
 	else \
 	    echo "FAIL layout: synthesis to GDS"; failed=1; \
