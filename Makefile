@@ -36,7 +36,7 @@ export CORE_PERIOD_PS
 
 # A release after tape-out is a metal-only change of the layout of this
 # commit (metal.mk). Empty while the layout is built from the RTL.
-METAL_BASE :=
+METAL_BASE := 959de3a
 
 # The kit is read where the flow installation keeps it
 FLOW_HOME ?= /opt/orfs/flow
