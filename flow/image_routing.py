@@ -12,13 +12,24 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import picture
 
 
+# Nets of a patch (IMAGE_NETS, one name a line) keep their wires apart, so
+# that the use along each of them can be measured.
+patch_nets = set()
+if os.environ.get("IMAGE_NETS"):
+    patch_nets = set(open(os.environ["IMAGE_NETS"]).read().split())
+
+
 def group(name, use, rule):
-    return "power" if use in ("POWER", "GROUND", "SPECIAL") else rule or "signal"
+    if use in ("POWER", "GROUND", "SPECIAL"):
+        return "power"
+    if name in patch_nets:
+        return "patch " + name
+    return rule or "signal"
 
 
 definition = os.environ["IMAGE_DEF"]
 library = picture.Library(os.environ["IMAGE_LEF"].split())
-design = picture.Design(definition, library, choose=group, connections=False)
+design = picture.Design(definition, library, choose=group, connections=bool(patch_nets))
 layers = os.environ.get("IMAGE_LAYERS", "M2 M3 M4 M5 M6 M7").split()
 um = design.dbu
 left, bottom, right, top = design.die
@@ -80,7 +91,7 @@ def occupancy(layer):
         for low, high, start, end in zip(lows.tolist(), highs.tolist(), starts.tolist(), ends.tolist()):
             grid[low:high, start:end] = value
 
-    for name in ["signal"] + list(design.rules):
+    for name in ["signal"] + list(design.rules) + sorted("patch " + net for net in patch_nets):
         rule_spacing = design.rules.get(name, {}).get(layer, (None, None))[1]
         mark(design.wires.get((name, layer), ()), 1, rule_spacing or spacing)
     mark(design.wires.get(("power", layer), ()), 2, spacing)
@@ -121,9 +132,40 @@ def tiles(horizontal, tracks, grid):
     return ratio if horizontal else ratio.T
 
 
+# Spare groups, each with 5 um on every side, and the box of each patch
+# net's wires
+spare_boxes = {}
+for name, (cell, *_) in design.components.items():
+    if name.startswith("spare_") and name.count("_") == 3:
+        key = name.rsplit("_", 1)[0]
+        spare_boxes[key] = spare_boxes.get(key, pya.Box()) + design.cell_box(name)
+used_groups = set()
+for net in patch_nets:
+    for instance, pin in design.nets.get(net, {}).get("connections", []):
+        if instance.startswith("spare_") and instance.count("_") == 3:
+            used_groups.add(instance.rsplit("_", 1)[0])
+margin = 5 * um
+spare_windows = {key: box.enlarged(margin, margin) & core for key, box in spare_boxes.items()}
+net_windows = {}
+for net in patch_nets:
+    box = pya.Box()
+    for layer in layers:
+        boxes = numpy.array(design.wires.get(("patch " + net, layer), ()), numpy.int64).reshape(-1, 4)
+        for x1, y1, x2, y2 in boxes.tolist():
+            box += pya.Box(x1, y1, x2, y2)
+    if not box.empty():
+        net_windows[net] = box.enlarged(um // 2, um // 2) & core
+if patch_nets and not net_windows:
+    picture.stop("none of the patch nets has wires in the DEF")
+
 results = []
+window_use = []
 for layer in layers:
     horizontal, tracks, grid = occupancy(layer)
+    if spare_windows:
+        spare_use = {key: share(horizontal, tracks, grid, box)[0] for key, box in spare_windows.items()}
+        net_use = [share(horizontal, tracks, grid, box)[0] for box in net_windows.values()]
+        window_use.append((layer, spare_use, net_use))
     crossing = None
     if horizontal:
         middle = (column.center().x - left) // STEP
@@ -161,6 +203,18 @@ for layer, horizontal, _, _, crossing, _ in results:
         used, free, count = crossing
         lines.append(f"{layer} tracks at the middle of the west column: {count} in all, {free} free, "
                      f"{used} taken ({100 * used / free:.1f}% of the free ones)")
+if window_use:
+    lines += ["", f"Use around the {len(spare_windows)} spare groups (5 um on every side) and along the "
+              f"{len(net_windows)} patch nets (box of each net's wires), {len(used_groups)} groups used:", "",
+              f"{'Layer':<6} {'All groups':>11} {'Used groups':>12} {'Busiest group':>14} "
+              f"{'Patch nets':>11} {'Busiest net':>12}"]
+    for layer, spare_use, net_use in window_use:
+        values = list(spare_use.values())
+        used = [spare_use[key] for key in used_groups] or [0.0]
+        net_text = (f"{100 * sum(net_use) / len(net_use):10.1f}% {100 * max(net_use):11.1f}%"
+                    if net_use else f"{'-':>11} {'-':>12}")
+        lines.append(f"{layer:<6} {100 * sum(values) / len(values):10.1f}% {100 * sum(used) / len(used):11.1f}% "
+                     f"{100 * max(values):13.1f}% {net_text}")
 table = "\n".join(lines) + "\n"
 open(os.environ["IMAGE_TABLE"], "w").write(table)
 print(table, end="")

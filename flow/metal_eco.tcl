@@ -434,15 +434,23 @@ foreach name [lrange $moved_nets 0 19] {
 # Views
 # ----------------------------------------------------------------------------
 
-write_db      $flow_out/final.odb
-write_def     $flow_out/final.def
-write_verilog $flow_out/final.v
-
+# A patch that fails any check leaves its database under another name, so
+# that no later step takes it for the final layout.
 note "ECO run time: [expr {[clock seconds] - $started}] s"
 close $summary
-
 if {$changed_cells > 0 || $faults || $failing > 0 || [dict size $hold_misses] > 0} {
+    write_db $flow_out/failed.odb
     error "ECO: $changed_cells cell changes, routing faults $faults, $failing failing checks,\
         [dict size $hold_misses] patch ends missing hold; see $reports/metal_eco.rpt"
 }
+
+set touched [open $flow_out/touched_nets.txt w]
+foreach net $eco_touched {
+    puts $touched [$net getName]
+}
+close $touched
+
+write_db      $flow_out/final.odb
+write_def     $flow_out/final.def
+write_verilog $flow_out/final.v
 puts "ECO: metal-only patch done"

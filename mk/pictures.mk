@@ -9,6 +9,9 @@ PICTURES_SOURCE ?= $(PICTURES_DEF)
 PICTURES_LOG    ?= $(BUILD)/pictures
 PICTURES_HEIGHT ?= 1500
 
+# The nets of a metal-only patch, whose track use the routing table gives
+PICTURES_NETS   ?= $(wildcard $(dir $(PICTURES_DEF))touched_nets.txt)
+
 PICTURES_BAD_DEF    := tests/cases/pictures_bad.def.txt
 PICTURES_BAD_EXPECT := tests/cases/pictures_bad.expect
 
@@ -32,7 +35,7 @@ pictures:
 	$(call picture_run,image_layout,layout)
 	$(call picture_run,image_clock,clock)
 	@cat $(PICTURES_LOG)/$(PICTURES_TAG)_clock.log
-	$(call picture_run,image_routing,routing,IMAGE_TABLE=$(PICTURES_DIR)/$(PICTURES_TAG)_routing.txt IMAGE_SOURCE="$(PICTURES_SOURCE)")
+	$(call picture_run,image_routing,routing,IMAGE_TABLE=$(PICTURES_DIR)/$(PICTURES_TAG)_routing.txt IMAGE_SOURCE="$(PICTURES_SOURCE)" IMAGE_NETS=$(PICTURES_NETS))
 	@cat $(PICTURES_DIR)/$(PICTURES_TAG)_routing.txt
 	@if grep -q '^ *- spare_' $(PICTURES_DEF); then \
 	    $(call picture_run,image_spares,spares) && cat $(PICTURES_LOG)/$(PICTURES_TAG)_spares.log; fi
