@@ -131,6 +131,77 @@ foreach net $eco_touched {
 set eco_touched $kept
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port meets the logic through a buffer. An input that the base left
+# unread has none, so a patch that reads it gets the free spare buffer
+# nearest to the pin.
+proc free_buffers {} {
+    global block
+    set free {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]
+            || ![string match BUFx2_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            lappend free $inst
+        }
+    }
+    return $free
+}
+
+proc nearest_free_buffer {x y} {
+    set best ""
+    set best_distance 0
+    foreach inst [free_buffers] {
+        lassign [$inst getLocation] place_x place_y
+        set gap [expr {abs($place_x - $x) + abs($place_y - $y)}]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $inst
+            set best_distance $gap
+        }
+    }
+    return [list $best $best_distance]
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $net ni $eco_touched} {
+        continue
+    }
+    set loads [$net getITerms]
+    set buffered 0
+    foreach iterm $loads {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered || [llength $loads] == 0} {
+        continue
+    }
+    set box [$bterm getBBox]
+    lassign [nearest_free_buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        buffer distance
+    if {$buffer eq ""} {
+        error "ECO: no free spare buffer for the port [$bterm getName]"
+    }
+    incr port_buffers
+    eco_new_net eco_port_$port_buffers
+    set inner $::eco_net(eco_port_$port_buffers)
+    foreach iterm $loads {
+        eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $inner
+    }
+    eco_connect [$buffer getName] A $net
+    eco_connect [$buffer getName] Y $inner
+    note [format "ECO port: %s behind %s, %.2f um from the pin" [$buffer getName] [$bterm getName] \
+              [expr {$distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+
+# ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
@@ -298,34 +369,9 @@ lassign [time_patch routed] failing hold_misses
 # each 10 ps.
 set hold_step 10.0
 
-proc free_buffers {} {
-    global block
-    set free {}
-    foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]]
-            || ![string match BUFx2_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-            lappend free $inst
-        }
-    }
-    return $free
-}
-
 proc insert_hold_buffer {iterm index} {
-    set target [[$iterm getInst] getLocation]
-    set best ""
-    set best_distance 0
-    foreach inst [free_buffers] {
-        set place [$inst getLocation]
-        set gap [expr {abs([lindex $place 0] - [lindex $target 0]) + abs([lindex $place 1] - [lindex $target 1])}]
-        if {$best eq "" || $gap < $best_distance} {
-            set best $inst
-            set best_distance $gap
-        }
-    }
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [nearest_free_buffer $x $y] best best_distance
     if {$best eq ""} {
         error "ECO: no free spare buffer for the hold miss at [[$iterm getInst] getName]"
     }
