@@ -589,7 +589,13 @@ own cycle and the next is checked as a range around each copy of
 ``CTRL``, and exactly only away from it. That a core reset clears the
 core domain's copy of freeze is not checked, because nothing can be
 counted between the end of the reset and the next copy, when no thread
-is enabled and the unit holds no entry. A
+is enabled and the unit holds no entry. Of ten mutants of the freeze
+change made by hand (counters that ignore freeze, a freeze that is not
+copied, read-back of bit 0 stuck, a fabric reset that keeps freeze,
+revision 1, a CTRL write that never waits, and the three below), seven
+fail the bench. The three that survive count an event with freeze
+judged in its own cycle alone, or in the next cycle alone, or keep the
+core copy through a core reset, and differ only in the cases above. A
 ``drain_ready`` that falls for a fill that waited for its bank is only
 held to its 24-cycle bound, because the wait is not visible at the
 ports. No bound is checked for ``drain_ready`` after a core reset that
