@@ -29,11 +29,13 @@ The block uses M1 to M7 for signals over its whole area, M8 for its
 power straps and M9 for its supply pins. The LEF view blocks M1 to M8
 over the whole outline, and no chip signal is routed across the block.
 
-Every figure in these notes is taken from the release run (Release 1.1,
-in the runs) unless another run is named. Release 1.1 keeps the
-outline, pins, layers and pin shapes of release 1.0: its LEF equals that
-of release 1.0 in all of them (``make dropin``), so a core that holds
-release 1.0 takes release 1.1 unchanged.
+Every figure in these notes is taken from the release run (Release 1.2,
+in the runs) unless another run is named. Release 1.2 is a metal-only
+change of its base, which added spare cells and a revision field to
+release 1.1 (section 11). Releases 1.1 and 1.2 keep the outline, pins,
+layers and pin shapes of release 1.0: their LEF equals that of release
+1.0 in all of them (``make dropin``), so a core that holds release 1.0
+takes either unchanged.
 
 2. Pins
 =======
@@ -167,14 +169,15 @@ SRAMs, 18 x 3.75 mW (assumed)   67.5 mW                   2.2 W
 ``scan_en`` must be low in functional mode. In shift mode both clocks
 run at 100 MHz and every clock gate is open. The chains are listed
 below, from the scan check of ``make signoff-scripts`` on the released
-layout. Each SDFH scan flop has only an inverted output, so a chain
-inverts where it has an odd number of flops behind a point.
+layout. They hold the 40 spare flops, six of them on chain 0. Each SDFH
+scan flop has only an inverted output, so a chain inverts where it has
+an odd number of flops behind a point.
 
 ======== ============ ============== ===========================================
 Chain    Domain       Flops          Pins
 ======== ============ ============== ===========================================
-0        ``fab_clk``  80             ``scan_in[0]`` to ``scan_out[0]``
-1 to 7   ``core_clk`` 1,480 or 1,481 ``scan_in[n]`` to ``scan_out[n]``
+0        ``fab_clk``  86             ``scan_in[0]`` to ``scan_out[0]``
+1 to 7   ``core_clk`` 1,485 or 1,486 ``scan_in[n]`` to ``scan_out[n]``
 ======== ============ ============== ===========================================
 
 7. Timing budgets
@@ -284,7 +287,79 @@ The SRAM timing in the Liberty views and every figure that depends on
 SRAM timing or power rest on the abstract macro models and are
 estimates.
 
-11. Limitations
+11. Spare cells, revision and freeze
+====================================
+
+11.1 Spare cells
+----------------
+
+The block is hardened once, so any later change must be made in the
+metal and via layers alone. The layout holds 40 groups of spare cells
+for that purpose, set on a fixed grid before placement (Wakefield-DQ
+Specification, section 7.4). Each group is one row of 13 RVT cells and
+a ``TIELOx1`` that ties all of their inputs, as listed below.
+
+=========================== ========= ========================================
+Cell                        In a      Total
+                            group
+=========================== ========= ========================================
+``SDFHx1`` scan flop        1         40: 34 on ``core_clk``, 6 on ``fab_clk``
+``INVx1``, ``NAND2x1``,     1 each    40 each
+``NOR2x1``, ``AND2x2``,
+``OR2x2``, ``AO21x1``,
+``AOI21x1``, ``OAI21x1``,
+``AO22x1``, ``XOR2x1``
+``BUFx2``                   2         80
+``TIELOx1``                 1         40
+=========================== ========= ========================================
+
+The coarse grid has a pitch of 19.44 um over the whole core, and a finer
+one of 8.64 um covers the register block's corner (x from 1.08 to 31.32
+um, y from 156.0 um to the top), where 15 groups stand. The six groups
+of that corner above y = 184.0 um clock their flop on ``fab_clk``. No
+group stands over the SRAM columns or in their channels. Instances are
+named ``spare_gCC_LL_NN`` on the coarse grid and ``spare_rCC_LL_NN`` in
+the corner (column, line, and the cell's place in the group from 01,
+the flop, to 13), with ``spare_*_tie`` and its net ``spare_*_low``.
+
+A spare flop is a scan flop on one of the chains, clocked from its
+domain's clock tree, so a used one keeps scan shift working. To use a
+spare, its inputs are moved from the group's tie net to the patch's
+nets, and its output joins the loads. A patch that leaves a gate input
+unused keeps it on the tie net. The gates, ties and tie nets are held
+with dont_touch in the database, and the flops are not. ``make
+finish`` with ``METAL_BASE`` set in the Makefile builds such a patch
+from the RTL (section 11.3).
+
+11.2 Revision field
+-------------------
+
+Bits 7:0 of ``ID`` are the revision. Each bit has a ``TIEHIx1`` and a
+``TIELOx1`` standing side by side in one row at (8.64 um, 191.16 um),
+and the bit's net is on one of them. A new revision moves the net from
+one cell of its pair to the other in metal alone. Release 1.2 reads
+0x5744_0002, so bit 0 is on its ``TIELOx1`` and bit 1 on its
+``TIEHIx1``.
+
+11.3 Counter freeze
+-------------------
+
+``CTRL`` bit 0 (``freeze``) stops the 16 event counters, so that
+software can read a consistent set. It is copied to the core domain
+with the other ``CTRL`` fields, and a counter counts an event only when
+the copy is 0 both in the event's core cycle and in the next one
+(Wakefield-DQ Interface, section 7.2). Software sets freeze, waits for
+``STATUS`` bit 1 to fall, reads the counters and clears freeze again. A
+core reset still clears the counters, and after it the fabric's freeze
+is copied again.
+
+In release 1.2 the freeze is a metal-only change of the base layout of
+commit 959de3a: four spare flops hold ``CTRL.freeze``, bit 12 of the
+configuration word, the core copy and one register behind it, and spare
+gates close the counters' clock gates. The pins, the outline and the
+LEF are those of release 1.0.
+
+12. Limitations
 ===============
 
 The known limitations of the released block are listed below.
@@ -299,7 +374,14 @@ The known limitations of the released block are listed below.
   them up to 21 ps pessimistic at the outputs (Hand-off Views).
 * The Liberty views carry no hold or early clock-to-output comparison
   against flat timing, and no exception that ends at an inner pin.
-* M6 over the westernmost SRAM column is 67.1% used (of its free
-  tracks, by ``make pictures``), against the
+* M6 over the westernmost SRAM column is 62.5% used (of its free
+  tracks, by ``make pictures``; 67.1% in release 1.1), against the
   35% that the specification aims for (Wakefield-DQ Specification,
   section 7.2), so few chip-level wires could be added there.
+* The register block's corner holds 15 spare ``AO21x1``, and release
+  1.2 uses all of them and one from the coarse grid. A later change
+  that needs the same kind there takes spares from farther away.
+* The timing exception of the configuration copy names its registers,
+  so the spare flop that holds the copy of ``CTRL.freeze`` is timed as
+  an ordinary path between the two clocks, which the patch closed with
+  five spare buffers.

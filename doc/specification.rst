@@ -18,15 +18,16 @@ fill data merged into the missed load. The unit also tracks which
 architectural registers wait on a miss, and checks loads against the
 stores that it holds.
 
-The block is ``wakefield_dq``, built flat in ASAP7 from about 62,600
+The block is ``wakefield_dq``, built flat in ASAP7 from about 61,600
 standard cells and 18 SRAM macros. It is hardened once and placed in each
 of the 32 cores of the processor. The ports, registers and protocols are
 given in the Wakefield-DQ Interface, which this specification does not
 repeat.
 
 The main figures are listed below. The cell count is that of the
-synthesis of the released RTL at the 1.0 GHz grade's period (1.0 GHz
-Speed Grade, in the runs).
+synthesis from which the layout of release 1.2 was built, its base at
+commit 959de3a, at the 1.0 GHz grade's period (Release 1.2 Base, in the
+runs).
 
 =================================== ========================================
 Figure                              Value
@@ -42,7 +43,8 @@ Entries reinserted                  2 a cycle within one walk, sustained
 Drain decision                      1 cycle
 Fill to first replayed entry        7 cycles at most
 Store-check entries                 32 (``STORE_ENTRIES``, 32 to 64)
-Standard cells                      62,645, of them 10,445 flops
+Standard cells                      61,644, of them 10,445 flops, and
+                                    520 spare cells with 40 ties
 SRAM macros                         16 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
 =================================== ========================================
 
@@ -78,16 +80,38 @@ and each entry costs about 600 cells. The rest of the block takes about
 49,000 cells by itself, so the planned count cannot be reached with this
 parameter.
 
-The count of 62,645 is that of the flat netlist that synthesis writes
-for the 1.0 ns period, as the sign-off command counts it (its figure
-``synth_cells``). The summary of the synthesis run gives 62,663 cells,
-because it counts the 18 SRAM macros as well. At the 1.25 ns period of
-release 1.0 the same RTL gave 63,115 standard cells (63,133 in the
-summary). The cells and area of each unit are listed below, from ``make
-synth-units``, a synthesis at 1.0 ns that keeps the borders of the six
-main units. Its total is 20 cells below that of the flat netlist, since
-each run optimizes on its own. Areas are those of the standard cells,
-without the SRAMs.
+Three counts of cells are used, and the table below gives each for the
+base and for release 1.2. ``synth_cells`` of the sign-off command is the
+number of standard cells in the synthesized netlist (``files.synth``),
+and the summary of the synthesis run gives 18 more, because it counts
+the SRAM macros. ``logic_cells`` is the same netlist without its buffers
+and tie cells. The placed cells are the standard cells of the final
+layout without fill, decap and tap cells, so they include the clock
+tree, the repair and hold buffers, the spare cells and their ties.
+
+=============================================== ============ =================
+Count                                           Base         Release 1.2
+=============================================== ============ =================
+standard cells, synthesized netlist             61,644       63,066
+logic cells, same netlist without buffers       61,351       62,764
+and ties
+placed cells                                    74,231       74,231
+of them spare cells and ties                    560          560, 43 in use
+placed cells without spares and ties            73,671       73,671
+=============================================== ============ =================
+
+The layout of release 1.2 is that of the base with a patch in metal
+alone, so its placed cells are the base's. Its synthesized netlist is a
+new synthesis of the changed RTL, which the sign-off command proves
+equal to the patched layout; it is another draw of the synthesis and
+has 1,422 more cells than the base's, none of which is placed. Release
+1.1 had 62,645 standard cells in its synthesized netlist, 62,342 logic
+cells and 74,295 placed cells, and release 1.0 63,115 synthesized at
+1.25 ns. The cells and area of each unit are listed below, from ``make
+synth-units`` on the RTL of release 1.1, a synthesis at 1.0 ns that
+keeps the borders of the six main units. Its total is 20 cells below
+that of release 1.1's flat netlist, since each run optimizes on its
+own. Areas are those of the standard cells, without the SRAMs.
 
 =========================== ========== ======== ==============
 Unit                        Cells      Flops    Area (um2)
@@ -739,8 +763,8 @@ Selecting each bank's read data on its way west, in the channels, brings
 this below about 35%. The router's plan after the first placement took
 about 69% of them (First Placement, section 4, in the runs), and the
 final wires of the released layouts take 64.2% of the free M6 tracks
-over that column in release 1.0 and 67.1% in release 1.1, measured per
-2 um tile by ``make pictures``. The read select therefore still sits
+over that column in release 1.0, 67.1% in release 1.1 and 62.5% in
+release 1.2, measured per 2 um tile by ``make pictures``. The read select therefore still sits
 west of the columns, and the routing is clean.
 
 7.3 Pins
@@ -814,6 +838,9 @@ because the tree builder must connect them. Instances are named
 ``spare_gCC_LL_NN`` on the coarse grid and ``spare_rCC_LL_NN`` in the
 register block's corner, with the column, the line and the cell's
 position in the group, and ``spare_*_tie`` for the tie cell.
+
+Release 1.2 uses 43 of the spares for the counter freeze: 4 flops, 33
+gates and 6 buffers, in 18 groups (Metal-only ECO, in the runs).
 
 7.5 Revision field
 ------------------

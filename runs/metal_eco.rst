@@ -1,0 +1,185 @@
+.. ===========================================================================
+.. metal_eco.rst: the freeze change as a metal-only ECO
+.. ===========================================================================
+
+=================
+Metal-only ECO
+=================
+
+1. Stage
+========
+
+Release 1.2 adds ``CTRL.freeze`` and revision 2 of ``ID`` to the base
+layout of commit 959de3a without changing any base layer. With
+``METAL_BASE`` set in the Makefile, ``make finish`` rebuilds the base
+from that commit's own files in build/base (``make metal-base``, the
+same thread counts as the release) and then runs the patch in four
+steps:
+
+1. ``scripts/eco/patch.py extract`` reads the base's final netlist and
+   the synthesis of the new RTL, and simulates both with 8,192 random
+   and biased vectors. Registers pair by name, and the revision ties by
+   instance. A compare point (register input, clock-gate enable, SRAM
+   input or output port) differs when its signature differs. The patch
+   is the new netlist's cone of each differing point, cut at every net
+   whose signature equals one of the base's, at new registers and at
+   constants. A cut may reuse the old net of the point itself, so that
+   an enable becomes the old enable combined with the new term.
+2. Synthesis maps the patch onto the spare gate kinds alone (tools/).
+3. ``patch.py place`` sets each gate on the nearest free spare of its
+   kind to the centroid of the pins that it joins, and each new register
+   on the nearest free spare flop of its clock domain, and writes the
+   edits.
+4. flow/metal_eco.tcl makes the edits on the base's routed database,
+   removes the wires of the touched nets, routes them again
+   incrementally, and times both modes at 1.0 and 1.25 ns (setup at SS,
+   hold at FF). An input port that the patch reads and the base left
+   unread gets the free spare buffer nearest to its pin, since every
+   port must meet the logic through a buffer. A patch end that misses
+   hold gets spare buffers ahead of it, nearest first, and is routed
+   again. The stage compares every
+   instance's master, place, orientation and status with the base after
+   the edits and after routing, and stops if any differs. The patched
+   netlist is then simulated against the new synthesis at every compare
+   point.
+
+The figures below are those of the closing run at 08ccad2, whose layout
+is the same file as that of a second build of the commit. The stage ran
+in about three minutes after the base build (extraction 41 s, patch
+synthesis 1 s, spare choice 40 s, routing and timing 34 s, simulation
+40 s).
+
+2. Patch
+========
+
+The patch found 17 differing points and 4 new registers, and moved two
+revision bits.
+
+=============================================== ===========================================
+Item                                            Result
+=============================================== ===========================================
+differing points                                16 counter clock-gate enables,
+                                                ``u_regs.ahb_hrdata[0]``
+new registers                                   ``u_regs.ctrl_freeze`` and
+                                                ``u_regs.u_cdc.config_word[12]`` on
+                                                ``fab_clk``; ``u_regs.u_cdc.cfg_freeze``
+                                                and ``u_regs.u_counters.freeze_q`` on
+                                                ``core_clk``
+revision bits                                   bit 0 to its ``TIELOx1``, bit 1 to its
+                                                ``TIEHIx1``; the idle nets change places
+patch gates                                     33: 17 ``AO21x1``, 7 ``AND2x2``,
+                                                5 ``AO22x1``, 4 ``INVx1``
+spare flops                                     4: ``spare_r00_04_01`` (ctrl_freeze),
+                                                ``spare_r00_03_01`` (config_word[12]),
+                                                ``spare_r01_02_01`` (cfg_freeze),
+                                                ``spare_r00_02_01`` (freeze_q)
+spare buffers                                   5 ahead of ``spare_r01_02_01/D``
+                                                for hold, and ``spare_g03_09_12``
+                                                behind the pin ``ahb_hwdata[0]``
+spare groups used                               18 of 40
+nets touched, wires differing from the base     99, 99 (2 more moved by the router)
+pins of other cells reconnected                 17 (16 clock-gate enables and the
+                                                ``ahb_hrdata[0]`` data pin)
+cells added, removed, resized, moved            0, 0, 0, 0
+=============================================== ===========================================
+
+Each counter enable becomes one ``AO21x1`` on its old enable net, that
+is, the old enable and the new run term, or the reset. A first version
+of the extraction built each enable from its own inputs alone, took 44
+gates and missed setup at 1.0 ns by 69 ps. The register corner holds 15
+``AO21x1`` spares, so the sixteenth enable (counter 7) takes one 43.9 um
+away, on the coarse grid.
+
+The new core copy ``cfg_freeze`` samples bit 12 of the configuration
+word, which the constraints time as an ordinary path between the two
+clocks. The exception list of the configuration copy names its
+registers, and a spare flop has another name, so the constraints are
+left as they were and the path keeps its setup and hold checks. Its
+hold at FF was -42.5 ps after the first routing, and the five spare
+buffers bring it to +24.8 ps.
+
+The first closing run, at 938baa7, failed the sign-off electrical check
+at both grades on its port_buffers item: the patch read
+``ahb_hwdata[0]``, which the base left unread and therefore unbuffered.
+The stage now adds the spare buffer behind such a pin (08ccad2), and
+the check passes.
+
+3. Timing
+=========
+
+The worst slacks of the stage's own timing (flow extraction) are listed
+below, before and after the patch.
+
+=========================== =========== =========== =========== ===========
+Mode                        Setup, base Setup,      Hold, base  Hold,
+                                        patched                 patched
+=========================== =========== =========== =========== ===========
+func at 1.0 ns              +18.3 ps    +18.3 ps    +5.9 ps     +6.0 ps
+func at 1.25 ns             +268.3 ps   +268.3 ps   +5.9 ps     +6.0 ps
+shift                       +6.76 ns    +6.76 ns    +5.9 ps     +6.0 ps
+=========================== =========== =========== =========== ===========
+
+The patch ends at 1.0 ns are listed below (setup at SS, hold at FF).
+
+=============================================== ============ ============
+End                                             Setup        Hold
+=============================================== ============ ============
+counter clock-gate enables, worst (counter 7)   +21.5 ps     +150.0 ps
+counter clock-gate enables, others              +258.5 ps    +109.0 ps
+                                                or more      or more
+``spare_r01_02_01/D`` (cfg_freeze)              +36.9 ps     +24.8 ps
+``spare_r00_04_01/D`` (ctrl_freeze)             +1,048.2 ps  +57.6 ps
+``spare_r00_02_01/D`` (freeze_q)                +517.2 ps    +62.9 ps
+``spare_r00_03_01/D`` (config_word[12])         +1,891.6 ps  +73.7 ps
+``u_regs.ahb_hrdata[0]`` data pin               +717.3 ps    +42.8 ps
+=============================================== ============ ============
+
+4. Bad case
+===========
+
+``make metal-bad`` adds one buffer on a patch net to the edits
+(tests/cases/eco_metal_bad_cell.tcl). The stage stops at its comparison
+with the base, with ``ECO cells edits    1 added`` and no final views.
+
+The sign-off command's own ``[frozen]`` check was run once on a patched
+layout with one buffer added (build/frozen_bad, not committed): a copy
+of the final database with ``eco_bad_buffer`` created on the first free
+patch net and written as DEF, judged by ``signoff run --only frozen``
+with the files of the 1.0 GHz configuration pointed at it. It failed as
+below, with ``cells_added`` 1, and exit code 1.
+
+.. code-block:: text
+
+   FAIL  frozen       2 of 3 items passed, 221 s
+           fail base_layers: 1 changes: eco_bad_buffer (BUFx2_ASAP7_75t_R new at 15.552 177.39 R0)
+   SIGNOFF FAIL bad_1g (not signed off): 0 passed; failed: frozen; not run: ...
+
+5. Track use around the spares
+==============================
+
+The table below is the routing table of ``make pictures`` on the patched
+layout: the share of free track length that signal and clock wires take
+in a 5 um margin around each spare group, and over the box of each
+patch net's wires.
+
+=========== =========== ============ ============== ============ ============
+Layer       All groups  Used groups  Busiest group  Patch nets   Busiest net
+=========== =========== ============ ============== ============ ============
+M2          30.4%       28.8%        45.5%          28.3%        41.5%
+M3          35.3%       32.0%        44.2%          30.2%        53.8%
+M4          40.5%       33.0%        66.2%          30.9%        52.7%
+M5          29.3%       19.5%        52.3%          16.4%        44.1%
+M6          35.3%       23.1%        68.1%          22.4%        56.1%
+M7          20.6%       8.9%         53.1%          5.9%         26.5%
+=========== =========== ============ ============== ============ ============
+
+The groups that the patch used lie in the register block's corner and
+see a third of their tracks taken or less, and the patch nets routed
+without a violation and with three neighbouring nets moved. The 67%
+and 62.5% of M6 over the west SRAM column lie away from every spare
+group, since no group stands over the columns. Room for wires is
+therefore not what limits a patch near the spares. The limit this
+patch met is the number of gates of one kind in the corner: its 16
+enables used all 15 ``AO21x1`` there and one 44 um away. A base for
+later releases should give the register corner more groups, or more
+``AO21x1`` in each, rather than more free tracks.
