@@ -165,19 +165,20 @@ patch net's wires.
 =========== =========== ============ ============== ============ ============
 Layer       All groups  Used groups  Busiest group  Patch nets   Busiest net
 =========== =========== ============ ============== ============ ============
-M2          30.4%       28.8%        45.5%          28.3%        41.5%
-M3          35.3%       32.0%        44.2%          30.2%        53.8%
-M4          40.5%       33.0%        66.2%          30.9%        52.7%
-M5          29.3%       19.5%        52.3%          16.4%        44.1%
-M6          35.3%       23.1%        68.1%          22.4%        56.1%
-M7          20.6%       8.9%         53.1%          5.9%         26.5%
+M2          30.3%       29.4%        45.5%          28.4%        43.5%
+M3          35.3%       32.5%        44.2%          30.4%        53.8%
+M4          40.5%       34.6%        66.2%          31.9%        55.8%
+M5          29.3%       20.4%        52.3%          16.9%        44.6%
+M6          35.4%       25.2%        68.1%          23.2%        60.8%
+M7          20.6%       9.5%         53.1%          6.2%         26.5%
 =========== =========== ============ ============== ============ ============
 
-The groups that the patch used lie in the register block's corner and
-see a third of their tracks taken or less, and the patch nets routed
-without a violation and with three neighbouring nets moved. The 67%
-and 62.5% of M6 over the west SRAM column lie away from every spare
-group, since no group stands over the columns. Room for wires is
+The 18 groups that the patch used lie in the register block's corner,
+three of them aside, and see about a third of their tracks taken or
+less, and the 97 routed patch nets went in without a violation and with
+two neighbouring nets moved. M6 over the west SRAM column, 62.5% used
+(67.1% in release 1.1), lies away from every spare group, since no group
+stands over the columns. Room for wires is
 therefore not what limits a patch near the spares. The limit this
 patch met is the number of gates of one kind in the corner: its 16
 enables used all 15 ``AO21x1`` there and one 44 um away. A base for
