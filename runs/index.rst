@@ -45,4 +45,6 @@ release_1_1         4320401    release 1.1, 1.25 ns  +286.1     0           +6.8
 release_1_1         4320401    release 1.1, 1.0 ns   +36.1      0           +6.8       0          0      10,081      74,295
 release_1_2_base    959de3a    base, 1.25 ns         +270.1     0           +6.4       0          0      10,135      74,231
 release_1_2_base    959de3a    base, 1.0 ns          +20.1      0           +6.4       0          0      10,135      74,231
+metal_eco           08ccad2    closing, 1.25 ns      +270.1     0           +6.4       0          0      10,135      74,231
+metal_eco           08ccad2    closing, 1.0 ns       +20.1      0           +6.4       0          0      10,135      74,231
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========

@@ -184,3 +184,27 @@ patch met is the number of gates of one kind in the corner: its 16
 enables used all 15 ``AO21x1`` there and one 44 um away. A base for
 later releases should give the register corner more groups, or more
 ``AO21x1`` in each, rather than more free tracks.
+
+6. Closing runs
+===============
+
+The patched layout was signed off with ``--record`` before the release
+run, to write runs/signoff.csv. The layout was built once from a clean
+clone of 08ccad2 (base, synthesis and patch, 8 minutes), and each
+configuration then ran on it. The first try ran both side by side, and
+the 1.0 GHz run was stopped by the kernel's out-of-memory killer during
+its timing audits; it was run again alone on the same layout. Both
+passed, with the ``[frozen]`` figures below.
+
+.. code-block:: text
+
+   SIGNOFF PASS wakefield_dq: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS wakefield_dq_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       3 of 3 items passed
+   cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=99
+
+The equiv check proved the patched netlist equal to the new synthesis,
+and the rtl check to the RTL, with the spare flops under their own
+names. The project's equivalence tool proves it too, on a copy in which
+the four used spare flops take the names of the registers they hold
+(``make equiv NETLIST=build/flow/final_named.v``, run by CI).
