@@ -98,8 +98,8 @@ Clock           Corner   Earliest     Latest       Skew         Sinks
 ``fab_clk``     FF       65.0 ps      69.3 ps      4.3 ps       80
 =============== ======== ============ ============ ============ ======
 
-The setup slack of the block's own paths at SS is +286.1 ps at 0.8 GHz
-and +36.1 ps at 1.0 GHz, and its hold slack at FF +6.8 ps.
+The setup slack of the block's own paths at SS is +270.1 ps at 0.8 GHz
+and +20.1 ps at 1.0 GHz, and its hold slack at FF +6.4 ps.
 
 The specification limits insertion to 350 ps and skew to 80 ps at SS.
 
@@ -138,7 +138,7 @@ VDD and VSS are taken as ideal at the M9 pins. The kit's nominal supply
 is 0.7 V. Timing is signed off at the slow corner (0.63 V, 100 C) and
 hold also at the fast corner (0.77 V, 0 C).
 
-The block's static drop at SS in the sign-off runs was 1.50% (9.5 mV)
+The block's static drop at SS in the sign-off runs was 1.50% (9.4 mV)
 of the supply at 0.8 GHz and 1.86% (11.7 mV) at 1.0 GHz, against a
 limit of 3% per rail. The analysis gives each SRAM the 3 mW that the
 specification assumes at full load at 0.8 GHz, and 3.75 mW at 1.0 GHz,
