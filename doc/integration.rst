@@ -92,10 +92,10 @@ both grades, because the tree does not depend on the period.
 =============== ======== ============ ============ ============ ======
 Clock           Corner   Earliest     Latest       Skew         Sinks
 =============== ======== ============ ============ ============ ======
-``core_clk``    SS       259.6 ps     288.8 ps     29.2 ps      10,401
-``core_clk``    FF       148.1 ps     174.2 ps     26.1 ps      10,401
-``fab_clk``     SS       119.5 ps     121.3 ps     1.9 ps       80
-``fab_clk``     FF       65.0 ps      69.3 ps      4.3 ps       80
+``core_clk``    SS       278.4 ps     304.2 ps     25.9 ps      10,435
+``core_clk``    FF       159.6 ps     179.1 ps     19.5 ps      10,435
+``fab_clk``     SS       116.2 ps     122.9 ps     6.7 ps       86
+``fab_clk``     FF       64.6 ps      67.2 ps      2.6 ps       86
 =============== ======== ============ ============ ============ ======
 
 The setup slack of the block's own paths at SS is +270.1 ps at 0.8 GHz
@@ -155,10 +155,10 @@ mW a macro instead.
 =============================== ============ ============ ================
 Part                            Full load    Idle         32 blocks, full
 =============================== ============ ============ ================
-standard cells, 0.8 GHz         15.6 mW      1.10 mW      0.50 W
+standard cells, 0.8 GHz         15.6 mW      1.25 mW      0.50 W
 SRAMs, abstract model, 0.8 GHz  27.5 mW      2.32 mW      0.88 W
 SRAMs, 18 x 3 mW (assumed)      54 mW                     1.7 W
-standard cells, 1.0 GHz         20.0 mW      1.30 mW      0.64 W
+standard cells, 1.0 GHz         19.9 mW      1.49 mW      0.64 W
 SRAMs, abstract model, 1.0 GHz  36.8 mW      2.32 mW      1.18 W
 SRAMs, 18 x 3.75 mW (assumed)   67.5 mW                   2.2 W
 =============================== ============ ============ ================
@@ -367,7 +367,7 @@ The known limitations of the released block are listed below.
 * Power and IR-drop figures rest on the abstract SRAM models and are
   estimates.
 * The SRAM clock pins are balanced with the flops, not early in the
-  window. The worst hold slack at an SRAM input is +13.5 ps at FF,
+  window. The worst hold slack at an SRAM input is +16.4 ps at FF,
   closed with hold buffers (Clock and Power Reports).
 * The numeric SDC views count output budgets from the mean arrival
   without the clock path shared by the launching register, which makes

@@ -933,18 +933,18 @@ arrivals are listed below (Clock and Power Reports, in the runs).
 =============================== =========== =========== ===========
 Figure                          Flops       SRAM pins   Both
 =============================== =========== =========== ===========
-earliest arrival, SS            259.6 ps    261.2 ps    259.6 ps
-latest arrival, SS              288.8 ps    285.6 ps    288.8 ps
-skew, SS                        29.2 ps     24.4 ps     29.2 ps
-earliest arrival, FF            150.1 ps    148.1 ps    148.1 ps
-latest arrival, FF              174.2 ps    165.3 ps    174.2 ps
-skew, FF                        24.2 ps     17.2 ps     26.1 ps
+earliest arrival, SS            278.4 ps    282.7 ps    278.4 ps
+latest arrival, SS              304.2 ps    299.2 ps    304.2 ps
+skew, SS                        25.9 ps     16.5 ps     25.9 ps
+earliest arrival, FF            159.6 ps    160.9 ps    159.6 ps
+latest arrival, FF              179.1 ps    178.0 ps    179.1 ps
+skew, FF                        19.5 ps     17.1 ps     19.5 ps
 =============================== =========== =========== ===========
 
-The arrivals are those of release 1.1, and do not depend on the speed
-grade. The worst hold slack at an SRAM input (address, data and
-enables) is +13.5 ps at FF, and at a flop behind an SRAM output
-+173.4 ps.
+The arrivals are those of release 1.2, whose tree is the base's and
+reaches the 40 spare flops, and do not depend on the speed grade. The worst hold slack at an SRAM input (address, data and
+enables) is +16.4 ps at FF, and at a flop behind an SRAM output
++180.5 ps.
 The hold buffers on those inputs count in the hold-buffer area. Hold
 buffers must stay under 10% of the standard-cell area, about 1,030 um2
 at the final area.
@@ -988,24 +988,26 @@ to 25% of cells.
 
 The power runs on the final netlist measure more than the plan at both
 loads, so the ratio stays well inside the limit. The measured split of
-release 1.1 is listed below at each grade's clock (Release 1.1, in the
-runs). The figures are estimates, because the SRAMs are abstract
+release 1.2 is listed below at each grade's clock (Release 1.2, in the
+runs), with the spare cells' leakage and the clocks of the spare flops
+included. The figures are estimates, because the SRAMs are abstract
 models.
 
 =========================== ========== =========== ========== ===========
 Part                        Idle,      Full load,  Idle,      Full load,
                             0.8 GHz    0.8 GHz     1.0 GHz    1.0 GHz
 =========================== ========== =========== ========== ===========
-sequential                  0.505 mW   5.860 mW    0.616 mW   7.383 mW
-combinational               0.179 mW   6.530 mW    0.179 mW   8.566 mW
-clock tree and gates        0.415 mW   3.199 mW    0.503 mW   4.047 mW
-standard cells              1.099 mW   15.590 mW   1.298 mW   19.996 mW
-of which leakage            0.257 mW   0.191 mW    0.257 mW   0.191 mW
-SRAMs, abstract model       2.320 mW   27.531 mW   2.320 mW   36.811 mW
+sequential                  0.539 mW   5.885 mW    0.658 mW   7.413 mW
+combinational               0.164 mW   6.407 mW    0.164 mW   8.402 mW
+clock tree and gates        0.544 mW   3.261 mW    0.665 mW   4.123 mW
+standard cells              1.247 mW   15.553 mW   1.487 mW   19.937 mW
+of which leakage            0.238 mW   0.178 mW    0.239 mW   0.178 mW
+SRAMs, abstract model       2.320 mW   27.490 mW   2.320 mW   36.760 mW
 =========================== ========== =========== ========== ===========
 
-The standard-cell idle power is 7.1% of full load at 0.8 GHz and 6.5% at
-1.0 GHz. The faster grade has 9.6% LVT cells and no SLVT cell. The
+The standard-cell idle power is 8.0% of full load at 0.8 GHz and 7.5% at
+1.0 GHz (7.1% and 6.5% in release 1.1). The layout has 7.7% LVT cells and
+no SLVT cell. The
 workload's leakage figure is not the block's leakage under load. The
 timer weights each leakage state by independent pin duties, which in
 release 1.0 put it 54 uW, about a quarter, low (Clock and Power

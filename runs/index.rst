@@ -47,4 +47,6 @@ release_1_2_base    959de3a    base, 1.25 ns         +270.1     0           +6.4
 release_1_2_base    959de3a    base, 1.0 ns          +20.1      0           +6.4       0          0      10,135      74,231
 metal_eco           08ccad2    closing, 1.25 ns      +270.1     0           +6.4       0          0      10,135      74,231
 metal_eco           08ccad2    closing, 1.0 ns       +20.1      0           +6.4       0          0      10,135      74,231
+release_1_2         d865599    release 1.2, 1.25 ns  +270.1     0           +6.4       0          0      10,135      74,231
+release_1_2         d865599    release 1.2, 1.0 ns   +20.1      0           +6.4       0          0      10,135      74,231
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========

@@ -64,6 +64,9 @@ Change      Unit               Change and cause                             Fail
                                that a change of metal alone can set the     hardened once, so a later
                                revision (release 1.2 base).                 functional change can only be
                                                                             a metal-only ECO
+4           ``dq_regs``,       ``CTRL.freeze`` holds the counters, and      the new cases of the ahb,
+            ``dq_cdc``,        ``ID`` reads revision 2 (release 1.2,        reset_core and reset_fabric
+            ``dq_counters``    applied to the base in metal alone)          runs, written first
 =========== ================== ============================================ ================================
 
 Both changes are in one commit (71ff981). After it every bench run
