@@ -126,6 +126,9 @@ bits between their tie cells and reroutes 99 nets; no cell is added,
 removed, moved or resized, which the `[frozen]` check of both
 configurations confirms against the base's layout (Metal-only ECO, in
 the runs). Outline and pins are those of release 1.0 (`make dropin`).
+CI (`bash .ci/run` on a clean clone with an empty home folder) passed 8
+of 8 steps at d865599 in 28 minutes; later commits change documents,
+run records and pictures only.
 
 Release 1.1 is commit 4320401 (Release 1.1, in the runs), which added
 the 1.0 GHz grade, and release 1.0 is commit 71dfa08 (Release 1.0, in
