@@ -656,41 +656,49 @@ takes about 15 us.
 ----------------
 
 The slice buffer, tracker and store check are dark almost all the time,
-so their clocks are gated at the root. The gates are listed below by
-instance name in the top level, with t for the thread. Each gate also
-opens while ``scan_en`` is high, and each gate in front of registers
-with a reset opens while its domain is in reset.
+so their clocks are gated. The gates that the RTL instantiates are
+listed below by instance name, with t for the thread and b for the bank.
+Each gate also opens while ``scan_en`` is high, and each gate in front of
+registers with a reset opens while its domain is in reset.
 
-============================== ====================================== ========================================
-Gate                           Registers or pins                      Enable
-============================== ====================================== ========================================
-``u_gate_tracker0`` to         poison and index registers of thread t a decision or a retire of thread t
+====================================== ====================================== ========================================
+Gate                                   Registers or pins                      Enable
+====================================== ====================================== ========================================
+``u_gate_tracker0`` to                 poison and index registers of thread t a decision or a retire of thread t
 ``u_gate_tracker3``
-``u_gate_map0`` to             miss table, root and filled maps of    a decision, replay miss or fill write of
-``u_gate_map3``                thread t                               thread t
-``u_gate_bank0_write`` to      write clocks of bank t                 capture or the fill writes bank t
-``u_gate_bank3_write``
-``u_gate_bank0_read`` to       read clocks of bank t                  the walk can read thread t
-``u_gate_bank3_read``
-``u_gate_verdict``             verdict, entry and write-stage         a lane in the decision, verdict, entry
-                               registers                              or write stage
-``u_gate_walk``                fill queue, fill write stage, walk     a fill held, a thread that can be
-                               stages, replay outputs                 walked, a pair in the walk stages, or a
-                                                                      replay miss
-``u_gate_store_check``         CAM, write queue, check pipeline       a CAM entry valid, a store decided or
-                                                                      written, a queued store or a check in
-                                                                      flight
-``u_gate_store_data_write``,   write clocks of SRAM A and B           a store in the write queue
+``u_gate_map0`` to                     miss table of thread t                 a decision, replay miss or fill write of
+``u_gate_map3``                                                               thread t
+``u_sequencer.g_thread[t].g_group[g]`` root and filled flags of positions     a decision, replay miss or fill write
+(32)                                   32g to 32g+31 of thread t              into those positions
+``u_slice.g_bank[b].u_gate_even_read``, read clocks of the even or the odd    a read of that half of bank b
+``u_gate_odd_read``                    SRAMs of bank b
+``u_slice.g_bank[b].u_gate_even_lo_write`` write clock of one SRAM of bank b  a write of that SRAM
+and three more
+``u_gate_verdict``                     verdict, entry and write-stage         a lane in the decision, verdict, entry
+                                       registers                              or write stage
+``u_gate_walk``                        fill queue, fill write stage, walk     a fill held, a thread that can be
+                                       stages, replay outputs                 walked, a pair in the walk stages, or a
+                                                                              replay miss
+``u_gate_store_check``                 CAM, write queue, check pipeline       a CAM entry valid, a store decided or
+                                                                              written, a queued store or a check in
+                                                                              flight
+``u_store_check.u_gate_order``         age order of the CAM entries           a store decided
+``u_gate_store_data_write``,           write clocks of SRAM A and B           a store in the write queue
 ``u_gate_store_mask_write``
-``u_gate_store_data_read``,    read clocks of SRAM A and B            a check with a matching entry
+``u_gate_store_data_read``,            read clocks of SRAM A and B            a check with a matching entry
 ``u_gate_store_mask_read``
-counter gates (16)             one event counter each                 its increment is not zero
-read and snapshot gates        AHB read data, counter snapshot        a read, or the core taking a snapshot
-============================== ====================================== ========================================
+counter gates (16)                     one event counter each                 its increment is not zero
+read and snapshot gates                AHB read data, counter snapshot        a read, or the core taking a snapshot
+====================================== ====================================== ========================================
 
-Only the drain, store-check, fill, retire and replay-miss input
+Synthesis adds a gate for each register enable that holds its registers
+in most cycles of the sustained workload, such as a tracker row, a CAM
+entry or a queue slot (section 10.1). Its gates are the same cell, with
+``scan_en`` on their test enable, and may stand behind a gate of the
+table. Only the drain, store-check, fill, retire and replay-miss input
 registers, the ready outputs, the per-thread slice pointers and the
-other state that opens the gates are clocked without a gate. No other register may be clocked at idle.
+other state that opens the gates are clocked without a gate. No other
+register may be clocked at idle.
 
 7. Floorplan
 ============
@@ -1013,3 +1021,40 @@ timer weights each leakage state by independent pin duties, which in
 release 1.0 put it 54 uW, about a quarter, low (Clock and Power
 Reports, section 4), while the nearly static idle figure was within
 2 uW.
+
+10.1 Full-load power plan
+-------------------------
+
+Release 1.3 must bring the standard cells' power on the sustained
+workload to 80% of release 1.2's, at most 12.44 mW at 0.8 GHz and
+15.95 mW at 1.0 GHz, with the function, testbench and every other target
+of release 1.2. The split of release 1.2 (Power Baseline, in the runs)
+decides where the power is taken out. Clocking is half of it: the flops'
+clock pins take 28.7% and the tree 20.8%, because the gates of section
+6.4 each serve a whole unit or thread and open in most cycles under
+load, while the rows and entries behind them load in few. The measures
+are listed below.
+
+=================================== ============================================ ==============================
+Measure                             Registers or pins                            Reason in the baseline
+=================================== ============================================ ==============================
+Clock gates inferred by synthesis,  tracker rows, CAM entries, write-queue and   clock pins of groups that hold
+placed where the workload's         skid slots, pipeline words with an enable    in 77 to 85% of cycles (ratio
+activity shows that they pay                                                     0.15 to 0.23)
+A gate for each group of 32 root    ``root_here``, ``filled_here`` (2,048 flops) 0.33 mW of clock pins behind
+and filled flags of a thread                                                     the map gates, one bit enables
+A gate for the CAM's age order      ``later`` (496 flops)                        0.31 mW of clock pins, one bit
+                                                                                 enables, changes only when a
+                                                                                 store is decided
+A gate for each SRAM port, opened   the 16 slice-bank SRAMs                      51% of read edges and 10% of
+by that port's own access                                                        write edges carry no access
+=================================== ============================================ ==============================
+
+Hold buffers take 1.5% of the baseline's power, and the 3,615 that drive
+only a scan flop's SI pin toggle with their flop's output, so the scan
+chains are not restitched. The minimum input delay of 0 stays, and the
+flow keeps its hold margin of 10 ps at FF. Wide data paths are not held
+still when their valid is low, because under the sustained workload the
+captured instructions arrive two a cycle, so little logic toggles
+without a use. The measured effect of each measure is recorded in the
+runs (Release 1.3 Power, in the runs).
