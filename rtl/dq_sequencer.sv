@@ -8,11 +8,11 @@ module dq_sequencer
   input  logic                                 clk,
   input  logic                                 walk_clk,
   input  logic [THREADS-1:0]                   map_clk,
+  input  logic                                 scan_en,
   input  logic                                 rst_n,
   input  logic                                 assertion_enable,
   output logic                                 walk_gate_enable,
   output logic [THREADS-1:0]                   map_gate_enable,
-  output logic [THREADS-1:0]                   read_gate_enable,
 
   input  logic                                 fill_valid,
   input  logic [1:0]                           fill_thread,
@@ -342,6 +342,9 @@ module dq_sequencer
   // Miss table and slice maps
   // ==========================================================================
 
+  localparam int MAP_GROUP_LSB = 5;
+  localparam int MAP_GROUPS    = BANK_ENTRIES >> MAP_GROUP_LSB;
+
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
     logic                              placed_here;
     logic                              miss_here;
@@ -403,7 +406,27 @@ module dq_sequencer
 
     // Root and filled flags are written one cycle after the decision, which
     // is still well before the walk can reach the entry. They are written
-    // when a position is allocated, so they need no reset.
+    // when a position is allocated, so they need no reset. Positions are
+    // allocated in order, so each group of flags has a gate of its own that
+    // opens only for a write into the group.
+    logic [MAP_GROUPS-1:0] group_clk;
+
+    for (genvar g = 0; g < MAP_GROUPS; g++) begin : g_group
+      logic enable;
+
+      assign enable = (placed_here & verdict_defer[0] & (verdict_pos[0][7:MAP_GROUP_LSB] == g))
+                    | (placed_here & verdict_defer[1] & (verdict_pos[1][7:MAP_GROUP_LSB] == g))
+                    | (miss_here & (miss_pos_q[7:MAP_GROUP_LSB] == g))
+                    | (fill_here & (fw_pos[7:MAP_GROUP_LSB] == g));
+
+      dq_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk[g])
+      );
+    end
+
     for (genvar p = 0; p < BANK_ENTRIES; p++) begin : g_pos
       logic alloc0;
       logic alloc1;
@@ -415,7 +438,7 @@ module dq_sequencer
       assign missed     = miss_here & (miss_pos_q[7:0] == p);
       assign filled_now = fill_here & (fw_pos[7:0] == p);
 
-      always_ff @(posedge map_clk[t]) begin
+      always_ff @(posedge group_clk[p >> MAP_GROUP_LSB]) begin
         if (missed) begin
           root_here[p]   <= 1'b1;
           filled_here[p] <= 1'b0;
@@ -504,8 +527,6 @@ module dq_sequencer
     assign lane1_ok[t] = lane0_ok[t] & (|unsent_q[t][8:1]) & ~next_blocked;
 
     assign walk_root[t] = {look_root[t][look_shift[t] + 2'd1], look_root[t][look_shift[t]]};
-
-    assign read_gate_enable[t] = lane0_ok[t] & ~stall;
 
     assign written_here = (write_thread == t) ? {7'd0, {1'b0, write_even} + {1'b0, write_odd}} : 9'd0;
     assign unsent_base  = unsent_q[t] + written_here;

@@ -5,11 +5,10 @@
 module dq_slice_buffer
   import dq_pkg::*;
 (
+  input  logic                                 clk,
+  input  logic                                 scan_en,
   input  logic                                 rst_n,
   input  logic                                 assertion_enable,
-  input  logic [THREADS-1:0]                   write_clk,
-  input  logic [THREADS-1:0]                   read_clk,
-  output logic [THREADS-1:0]                   write_gate_enable,
 
   input  logic [1:0]                           write_thread,
   input  logic                                 write_even,
@@ -52,6 +51,12 @@ module dq_slice_buffer
   logic [THREADS-1:0][WORD_BITS-1:0]  even_hi_out;
   logic [THREADS-1:0][WORD_BITS-1:0]  odd_lo_out;
   logic [THREADS-1:0][WORD_BITS-1:0]  odd_hi_out;
+  logic [THREADS-1:0]                 even_read_clk;
+  logic [THREADS-1:0]                 odd_read_clk;
+  logic [THREADS-1:0]                 even_lo_write_clk;
+  logic [THREADS-1:0]                 even_hi_write_clk;
+  logic [THREADS-1:0]                 odd_lo_write_clk;
+  logic [THREADS-1:0]                 odd_hi_write_clk;
 
   // Capture owns the port in a cycle that it writes; the fill is only
   // issued into a half that capture leaves free.
@@ -68,9 +73,51 @@ module dq_slice_buffer
     assign even_lo_data[b]  = capture_even[b] ? write_even_data[WORD_BITS-1:0] : fill_write_data;
     assign odd_lo_data[b]   = capture_odd[b] ? write_odd_data[WORD_BITS-1:0] : fill_write_data;
 
-    assign write_gate_enable[b] = capture_even[b] | capture_odd[b] | fill_even[b] | fill_odd[b];
+    // Each SRAM port has a gate of its own, opened only by its access, so
+    // no macro sees an edge that it does not use.
+    dq_clock_gate u_gate_even_read (
+      .clk       (clk),
+      .enable    (read_even[b]),
+      .scan_en   (scan_en),
+      .gated_clk (even_read_clk[b])
+    );
 
-    always_ff @(posedge write_clk[b]) begin
+    dq_clock_gate u_gate_odd_read (
+      .clk       (clk),
+      .enable    (read_odd[b]),
+      .scan_en   (scan_en),
+      .gated_clk (odd_read_clk[b])
+    );
+
+    dq_clock_gate u_gate_even_lo_write (
+      .clk       (clk),
+      .enable    (even_lo_write[b]),
+      .scan_en   (scan_en),
+      .gated_clk (even_lo_write_clk[b])
+    );
+
+    dq_clock_gate u_gate_even_hi_write (
+      .clk       (clk),
+      .enable    (capture_even[b]),
+      .scan_en   (scan_en),
+      .gated_clk (even_hi_write_clk[b])
+    );
+
+    dq_clock_gate u_gate_odd_lo_write (
+      .clk       (clk),
+      .enable    (odd_lo_write[b]),
+      .scan_en   (scan_en),
+      .gated_clk (odd_lo_write_clk[b])
+    );
+
+    dq_clock_gate u_gate_odd_hi_write (
+      .clk       (clk),
+      .enable    (capture_odd[b]),
+      .scan_en   (scan_en),
+      .gated_clk (odd_hi_write_clk[b])
+    );
+
+    always_ff @(posedge clk) begin
       if (rst_n && assertion_enable) begin
         assert (!(capture_even[b] && fill_even[b]) && !(capture_odd[b] && fill_odd[b]))
           else $error("bank %0d: capture and fill write one half", b);
@@ -96,44 +143,44 @@ module dq_slice_buffer
   // bank 0
 
   dq_sram_128x64 u_bank0_even_lo (
-    .read_clk     (read_clk[0]),
+    .read_clk     (even_read_clk[0]),
     .read_enable  (read_even[0]),
     .read_addr    (read_even_row[0]),
     .read_data    (even_lo_out[0]),
-    .write_clk    (write_clk[0]),
+    .write_clk    (even_lo_write_clk[0]),
     .write_enable (even_lo_write[0]),
     .write_addr   (even_lo_row[0]),
     .write_data   (even_lo_data[0])
   );
 
   dq_sram_128x64 u_bank0_even_hi (
-    .read_clk     (read_clk[0]),
+    .read_clk     (even_read_clk[0]),
     .read_enable  (read_even[0]),
     .read_addr    (read_even_row[0]),
     .read_data    (even_hi_out[0]),
-    .write_clk    (write_clk[0]),
+    .write_clk    (even_hi_write_clk[0]),
     .write_enable (capture_even[0]),
     .write_addr   (write_even_row),
     .write_data   (write_even_data[ENTRY_BITS-1:WORD_BITS])
   );
 
   dq_sram_128x64 u_bank0_odd_lo (
-    .read_clk     (read_clk[0]),
+    .read_clk     (odd_read_clk[0]),
     .read_enable  (read_odd[0]),
     .read_addr    (read_odd_row[0]),
     .read_data    (odd_lo_out[0]),
-    .write_clk    (write_clk[0]),
+    .write_clk    (odd_lo_write_clk[0]),
     .write_enable (odd_lo_write[0]),
     .write_addr   (odd_lo_row[0]),
     .write_data   (odd_lo_data[0])
   );
 
   dq_sram_128x64 u_bank0_odd_hi (
-    .read_clk     (read_clk[0]),
+    .read_clk     (odd_read_clk[0]),
     .read_enable  (read_odd[0]),
     .read_addr    (read_odd_row[0]),
     .read_data    (odd_hi_out[0]),
-    .write_clk    (write_clk[0]),
+    .write_clk    (odd_hi_write_clk[0]),
     .write_enable (capture_odd[0]),
     .write_addr   (write_odd_row),
     .write_data   (write_odd_data[ENTRY_BITS-1:WORD_BITS])
@@ -142,44 +189,44 @@ module dq_slice_buffer
   // bank 1
 
   dq_sram_128x64 u_bank1_even_lo (
-    .read_clk     (read_clk[1]),
+    .read_clk     (even_read_clk[1]),
     .read_enable  (read_even[1]),
     .read_addr    (read_even_row[1]),
     .read_data    (even_lo_out[1]),
-    .write_clk    (write_clk[1]),
+    .write_clk    (even_lo_write_clk[1]),
     .write_enable (even_lo_write[1]),
     .write_addr   (even_lo_row[1]),
     .write_data   (even_lo_data[1])
   );
 
   dq_sram_128x64 u_bank1_even_hi (
-    .read_clk     (read_clk[1]),
+    .read_clk     (even_read_clk[1]),
     .read_enable  (read_even[1]),
     .read_addr    (read_even_row[1]),
     .read_data    (even_hi_out[1]),
-    .write_clk    (write_clk[1]),
+    .write_clk    (even_hi_write_clk[1]),
     .write_enable (capture_even[1]),
     .write_addr   (write_even_row),
     .write_data   (write_even_data[ENTRY_BITS-1:WORD_BITS])
   );
 
   dq_sram_128x64 u_bank1_odd_lo (
-    .read_clk     (read_clk[1]),
+    .read_clk     (odd_read_clk[1]),
     .read_enable  (read_odd[1]),
     .read_addr    (read_odd_row[1]),
     .read_data    (odd_lo_out[1]),
-    .write_clk    (write_clk[1]),
+    .write_clk    (odd_lo_write_clk[1]),
     .write_enable (odd_lo_write[1]),
     .write_addr   (odd_lo_row[1]),
     .write_data   (odd_lo_data[1])
   );
 
   dq_sram_128x64 u_bank1_odd_hi (
-    .read_clk     (read_clk[1]),
+    .read_clk     (odd_read_clk[1]),
     .read_enable  (read_odd[1]),
     .read_addr    (read_odd_row[1]),
     .read_data    (odd_hi_out[1]),
-    .write_clk    (write_clk[1]),
+    .write_clk    (odd_hi_write_clk[1]),
     .write_enable (capture_odd[1]),
     .write_addr   (write_odd_row),
     .write_data   (write_odd_data[ENTRY_BITS-1:WORD_BITS])
@@ -188,44 +235,44 @@ module dq_slice_buffer
   // bank 2
 
   dq_sram_128x64 u_bank2_even_lo (
-    .read_clk     (read_clk[2]),
+    .read_clk     (even_read_clk[2]),
     .read_enable  (read_even[2]),
     .read_addr    (read_even_row[2]),
     .read_data    (even_lo_out[2]),
-    .write_clk    (write_clk[2]),
+    .write_clk    (even_lo_write_clk[2]),
     .write_enable (even_lo_write[2]),
     .write_addr   (even_lo_row[2]),
     .write_data   (even_lo_data[2])
   );
 
   dq_sram_128x64 u_bank2_even_hi (
-    .read_clk     (read_clk[2]),
+    .read_clk     (even_read_clk[2]),
     .read_enable  (read_even[2]),
     .read_addr    (read_even_row[2]),
     .read_data    (even_hi_out[2]),
-    .write_clk    (write_clk[2]),
+    .write_clk    (even_hi_write_clk[2]),
     .write_enable (capture_even[2]),
     .write_addr   (write_even_row),
     .write_data   (write_even_data[ENTRY_BITS-1:WORD_BITS])
   );
 
   dq_sram_128x64 u_bank2_odd_lo (
-    .read_clk     (read_clk[2]),
+    .read_clk     (odd_read_clk[2]),
     .read_enable  (read_odd[2]),
     .read_addr    (read_odd_row[2]),
     .read_data    (odd_lo_out[2]),
-    .write_clk    (write_clk[2]),
+    .write_clk    (odd_lo_write_clk[2]),
     .write_enable (odd_lo_write[2]),
     .write_addr   (odd_lo_row[2]),
     .write_data   (odd_lo_data[2])
   );
 
   dq_sram_128x64 u_bank2_odd_hi (
-    .read_clk     (read_clk[2]),
+    .read_clk     (odd_read_clk[2]),
     .read_enable  (read_odd[2]),
     .read_addr    (read_odd_row[2]),
     .read_data    (odd_hi_out[2]),
-    .write_clk    (write_clk[2]),
+    .write_clk    (odd_hi_write_clk[2]),
     .write_enable (capture_odd[2]),
     .write_addr   (write_odd_row),
     .write_data   (write_odd_data[ENTRY_BITS-1:WORD_BITS])
@@ -234,44 +281,44 @@ module dq_slice_buffer
   // bank 3
 
   dq_sram_128x64 u_bank3_even_lo (
-    .read_clk     (read_clk[3]),
+    .read_clk     (even_read_clk[3]),
     .read_enable  (read_even[3]),
     .read_addr    (read_even_row[3]),
     .read_data    (even_lo_out[3]),
-    .write_clk    (write_clk[3]),
+    .write_clk    (even_lo_write_clk[3]),
     .write_enable (even_lo_write[3]),
     .write_addr   (even_lo_row[3]),
     .write_data   (even_lo_data[3])
   );
 
   dq_sram_128x64 u_bank3_even_hi (
-    .read_clk     (read_clk[3]),
+    .read_clk     (even_read_clk[3]),
     .read_enable  (read_even[3]),
     .read_addr    (read_even_row[3]),
     .read_data    (even_hi_out[3]),
-    .write_clk    (write_clk[3]),
+    .write_clk    (even_hi_write_clk[3]),
     .write_enable (capture_even[3]),
     .write_addr   (write_even_row),
     .write_data   (write_even_data[ENTRY_BITS-1:WORD_BITS])
   );
 
   dq_sram_128x64 u_bank3_odd_lo (
-    .read_clk     (read_clk[3]),
+    .read_clk     (odd_read_clk[3]),
     .read_enable  (read_odd[3]),
     .read_addr    (read_odd_row[3]),
     .read_data    (odd_lo_out[3]),
-    .write_clk    (write_clk[3]),
+    .write_clk    (odd_lo_write_clk[3]),
     .write_enable (odd_lo_write[3]),
     .write_addr   (odd_lo_row[3]),
     .write_data   (odd_lo_data[3])
   );
 
   dq_sram_128x64 u_bank3_odd_hi (
-    .read_clk     (read_clk[3]),
+    .read_clk     (odd_read_clk[3]),
     .read_enable  (read_odd[3]),
     .read_addr    (read_odd_row[3]),
     .read_data    (odd_hi_out[3]),
-    .write_clk    (write_clk[3]),
+    .write_clk    (odd_hi_write_clk[3]),
     .write_enable (capture_odd[3]),
     .write_addr   (write_odd_row),
     .write_data   (write_odd_data[ENTRY_BITS-1:WORD_BITS])

@@ -13,6 +13,7 @@ module dq_store_check
   input  logic                                 data_read_clk,
   input  logic                                 mask_write_clk,
   input  logic                                 mask_read_clk,
+  input  logic                                 scan_en,
   input  logic                                 rst_n,
   input  logic                                 assertion_enable,
   output logic                                 check_gate_enable,
@@ -84,6 +85,7 @@ module dq_store_check
   logic [N-1:0]                placed_any;
   logic [1:0]                  allocate;
   logic [1:0]                  placed;
+  logic                        order_clk;
   pos_t                        retire_next;
 
   // write queue
@@ -199,6 +201,15 @@ module dq_store_check
   assign allocate    = defer & lane_store & lane_valid;
   assign retire_next = retire_pos + 9'd1;
 
+  // The age order changes only when a store is placed, which also keeps
+  // the check clock running, so it has a gate of its own on the core clock.
+  dq_clock_gate u_gate_order (
+    .clk       (clk),
+    .enable    (|placed),
+    .scan_en   (scan_en),
+    .gated_clk (order_clk)
+  );
+
   // ==========================================================================
   // CAM entries
   // ==========================================================================
@@ -275,7 +286,7 @@ module dq_store_check
     for (genvar j = e + 1; j < N; j++) begin : g_pair
       logic later;
 
-      always_ff @(posedge check_clk) begin
+      always_ff @(posedge order_clk) begin
         if (placed_high[e]) begin
           later <= 1'b0;
         end else if (placed_high[j]) begin

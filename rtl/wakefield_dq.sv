@@ -90,10 +90,6 @@ module wakefield_dq
   logic [THREADS-1:0]                   tracker_enable;
   logic [THREADS-1:0]                   map_clk;
   logic [THREADS-1:0]                   map_enable;
-  logic [THREADS-1:0]                   bank_write_clk;
-  logic [THREADS-1:0]                   bank_write_enable;
-  logic [THREADS-1:0]                   bank_read_clk;
-  logic [THREADS-1:0]                   bank_read_enable;
   logic                                 verdict_clk;
   logic                                 verdict_enable;
   logic                                 walk_clk;
@@ -253,62 +249,6 @@ module wakefield_dq
     .gated_clk (map_clk[3])
   );
 
-  dq_clock_gate u_gate_bank0_write (
-    .clk       (core_clk),
-    .enable    (bank_write_enable[0]),
-    .scan_en   (scan_en),
-    .gated_clk (bank_write_clk[0])
-  );
-
-  dq_clock_gate u_gate_bank1_write (
-    .clk       (core_clk),
-    .enable    (bank_write_enable[1]),
-    .scan_en   (scan_en),
-    .gated_clk (bank_write_clk[1])
-  );
-
-  dq_clock_gate u_gate_bank2_write (
-    .clk       (core_clk),
-    .enable    (bank_write_enable[2]),
-    .scan_en   (scan_en),
-    .gated_clk (bank_write_clk[2])
-  );
-
-  dq_clock_gate u_gate_bank3_write (
-    .clk       (core_clk),
-    .enable    (bank_write_enable[3]),
-    .scan_en   (scan_en),
-    .gated_clk (bank_write_clk[3])
-  );
-
-  dq_clock_gate u_gate_bank0_read (
-    .clk       (core_clk),
-    .enable    (bank_read_enable[0]),
-    .scan_en   (scan_en),
-    .gated_clk (bank_read_clk[0])
-  );
-
-  dq_clock_gate u_gate_bank1_read (
-    .clk       (core_clk),
-    .enable    (bank_read_enable[1]),
-    .scan_en   (scan_en),
-    .gated_clk (bank_read_clk[1])
-  );
-
-  dq_clock_gate u_gate_bank2_read (
-    .clk       (core_clk),
-    .enable    (bank_read_enable[2]),
-    .scan_en   (scan_en),
-    .gated_clk (bank_read_clk[2])
-  );
-
-  dq_clock_gate u_gate_bank3_read (
-    .clk       (core_clk),
-    .enable    (bank_read_enable[3]),
-    .scan_en   (scan_en),
-    .gated_clk (bank_read_clk[3])
-  );
-
   dq_clock_gate u_gate_verdict (
     .clk       (core_clk),
     .enable    (verdict_enable),
@@ -463,11 +403,10 @@ module wakefield_dq
   // ==========================================================================
 
   dq_slice_buffer u_slice (
+    .clk               (core_clk),
+    .scan_en           (scan_en),
     .rst_n             (core_rst_sync_n),
     .assertion_enable  (core_rst_n),
-    .write_clk         (bank_write_clk),
-    .read_clk          (bank_read_clk),
-    .write_gate_enable (bank_write_enable),
     .write_thread      (write_thread),
     .write_even        (write_even),
     .write_odd         (write_odd),
@@ -497,11 +436,11 @@ module wakefield_dq
     .clk                (core_clk),
     .walk_clk           (walk_clk),
     .map_clk            (map_clk),
+    .scan_en            (scan_en),
     .rst_n              (core_rst_sync_n),
     .assertion_enable   (core_rst_n),
     .walk_gate_enable   (walk_enable),
     .map_gate_enable    (map_enable),
-    .read_gate_enable   (bank_read_enable),
     .fill_valid         (fill_valid),
     .fill_thread        (fill_thread),
     .fill_miss          (fill_miss),
@@ -562,6 +501,7 @@ module wakefield_dq
     .data_read_clk          (store_data_read_clk),
     .mask_write_clk         (store_mask_write_clk),
     .mask_read_clk          (store_mask_read_clk),
+    .scan_en                (scan_en),
     .rst_n                  (core_rst_sync_n),
     .assertion_enable       (core_rst_n),
     .check_gate_enable      (store_check_enable),

@@ -67,6 +67,19 @@ Change      Unit               Change and cause                             Fail
 4           ``dq_regs``,       ``CTRL.freeze`` holds the counters, and      the new cases of the ahb,
             ``dq_cdc``,        ``ID`` reads revision 2 (release 1.2,        reset_core and reset_fabric
             ``dq_counters``    applied to the base in metal alone)          runs, written first
+5           ``dq_slice_buffer``, Each slice-bank SRAM port gets a clock gate none: the function is
+            ``wakefield_dq``,  opened by its own access, in place of one    unchanged. Reason: half of
+            ``dq_sequencer``   read and one write gate per bank (release    the bank read edges and a
+                               1.3)                                         tenth of the write edges
+                                                                            carry no access (Power
+                                                                            Baseline, section 4)
+6           ``dq_sequencer``   Root and filled flags get a gate for each    none. Reason: 0.33 mW of
+                               group of 32 positions of a thread, opened    clock pins behind the map
+                               by a write into the group (release 1.3)      gates (Power Baseline,
+                                                                            section 3)
+7           ``dq_store_check`` The CAM's age order gets a gate opened only  none. Reason: 0.31 mW of
+                               when a store is decided (release 1.3)        clock pins on one-bit enables
+                                                                            (Power Baseline, section 3)
 =========== ================== ============================================ ================================
 
 Both changes are in one commit (71ff981). After it every bench run
@@ -87,3 +100,10 @@ cells, so the draw is now pinned (seed 6, 8,238 um2 and 61,644 standard
 cells). Draws 0 to 6 ranged from 8,238 to 8,518 um2. At the floorplan
 the utilization is 54.03% with the spare cells, and the outline is
 unchanged.
+
+Changes 5 to 7 change no function. Each new gate's enable is the union
+of the write conditions of the registers behind it, and the registers
+keep their own enables, so a register loads in exactly the cycles in
+which it loaded before. The new netlist is proved equal to the RTL by the
+equivalence check and by sign-off, and every bench run passes on the RTL
+at both grades' clocks.
