@@ -668,12 +668,11 @@ Gate                                   Registers or pins                      En
 ``u_gate_tracker3``
 ``u_gate_map0`` to                     miss table of thread t                 a decision, replay miss or fill write of
 ``u_gate_map3``                                                               thread t
-``u_sequencer.g_thread[t].g_group[g]`` root and filled flags of positions     a decision, replay miss or fill write
-(32)                                   32g to 32g+31 of thread t              into those positions
-``u_slice.g_bank[b].u_gate_even_read``, read clocks of the even or the odd    a read of that half of bank b
-``u_gate_odd_read``                    SRAMs of bank b
-``u_slice.g_bank[b].u_gate_even_lo_write`` write clock of one SRAM of bank b  a write of that SRAM
-and three more
+map group gates (32)                   root and filled flags of positions     a decision, replay miss or fill write
+                                       32g to 32g+31 of thread t              into those positions
+SRAM read gates (8)                    read clocks of the even or the odd     a read of that half of the bank
+                                       SRAMs of a bank
+SRAM write gates (16)                  write clock of one SRAM                a write of that SRAM
 ``u_gate_verdict``                     verdict, entry and write-stage         a lane in the decision, verdict, entry
                                        registers                              or write stage
 ``u_gate_walk``                        fill queue, fill write stage, walk     a fill held, a thread that can be
@@ -695,7 +694,10 @@ Synthesis adds a gate for each register enable that holds its registers
 in most cycles of the sustained workload, such as a tracker row, a CAM
 entry or a queue slot (section 10.1). Its gates are the same cell, with
 ``scan_en`` on their test enable, and may stand behind a gate of the
-table. Only the drain, store-check, fill, retire and replay-miss input
+table. The map group gates are ``u_sequencer.g_thread[t].g_group[g].u_gate``,
+and the SRAM gates ``u_slice.g_bank[b].u_gate_even_read`` and
+``u_gate_odd_read`` and one write gate per SRAM
+(``u_gate_even_lo_write`` and so on). Only the drain, store-check, fill, retire and replay-miss input
 registers, the ready outputs, the per-thread slice pointers and the
 other state that opens the gates are clocked without a gate. No other
 register may be clocked at idle.

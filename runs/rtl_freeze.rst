@@ -49,38 +49,38 @@ branches, with no exclusion.
 Each change to ``rtl/`` after the freeze is listed below with the test
 that failed before it. The outline stays as frozen.
 
-=========== ================== ============================================ ================================
-Change      Unit               Change and cause                             Failing test
-=========== ================== ============================================ ================================
-1           ``dq_cdc``         The core copy of the thread enables resets   ``+test=reset_core``: drain
-                               to all disabled instead of all enabled, so   ready of thread 2 high for 10
-                               drain ready waits for the configuration      cycles while it is disabled,
-                               copy after a core reset (review case R17).   and a drain of it accepted
-2           ``dq_sequencer``   An assertion that a fill's miss ID is in     ``+lsu_orphan_fill``: a fill
-                               use in the miss table when the fill enters   with no root stops the fill
-                               (review case R14). It adds no logic.         queue
-3           ``dq_regs``,       The low byte of ``ID`` comes from a          none: ``ID`` still reads
-            ``dq_revision``    tie-high and a tie-low cell per bit, so      0x5744_0001. The block is
-                               that a change of metal alone can set the     hardened once, so a later
-                               revision (release 1.2 base).                 functional change can only be
-                                                                            a metal-only ECO
-4           ``dq_regs``,       ``CTRL.freeze`` holds the counters, and      the new cases of the ahb,
-            ``dq_cdc``,        ``ID`` reads revision 2 (release 1.2,        reset_core and reset_fabric
-            ``dq_counters``    applied to the base in metal alone)          runs, written first
-5           ``dq_slice_buffer``, Each slice-bank SRAM port gets a clock gate none: the function is
-            ``wakefield_dq``,  opened by its own access, in place of one    unchanged. Reason: half of
-            ``dq_sequencer``   read and one write gate per bank (release    the bank read edges and a
-                               1.3)                                         tenth of the write edges
-                                                                            carry no access (Power
-                                                                            Baseline, section 4)
-6           ``dq_sequencer``   Root and filled flags get a gate for each    none. Reason: 0.33 mW of
-                               group of 32 positions of a thread, opened    clock pins behind the map
-                               by a write into the group (release 1.3)      gates (Power Baseline,
-                                                                            section 3)
-7           ``dq_store_check`` The CAM's age order gets a gate opened only  none. Reason: 0.31 mW of
-                               when a store is decided (release 1.3)        clock pins on one-bit enables
-                                                                            (Power Baseline, section 3)
-=========== ================== ============================================ ================================
+=========== ==================== ============================================ ================================
+Change      Unit                 Change and cause                             Failing test
+=========== ==================== ============================================ ================================
+1           ``dq_cdc``           The core copy of the thread enables resets   ``+test=reset_core``: drain
+                                 to all disabled instead of all enabled, so   ready of thread 2 high for 10
+                                 drain ready waits for the configuration      cycles while it is disabled,
+                                 copy after a core reset (review case R17).   and a drain of it accepted
+2           ``dq_sequencer``     An assertion that a fill's miss ID is in     ``+lsu_orphan_fill``: a fill
+                                 use in the miss table when the fill enters   with no root stops the fill
+                                 (review case R14). It adds no logic.         queue
+3           ``dq_regs``,         The low byte of ``ID`` comes from a          none: ``ID`` still reads
+            ``dq_revision``      tie-high and a tie-low cell per bit, so      0x5744_0001. The block is
+                                 that a change of metal alone can set the     hardened once, so a later
+                                 revision (release 1.2 base).                 functional change can only be
+                                                                              a metal-only ECO
+4           ``dq_regs``,         ``CTRL.freeze`` holds the counters, and      the new cases of the ahb,
+            ``dq_cdc``,          ``ID`` reads revision 2 (release 1.2,        reset_core and reset_fabric
+            ``dq_counters``      applied to the base in metal alone)          runs, written first
+5           ``dq_slice_buffer``, Each slice-bank SRAM port gets a clock gate  none: the function is
+            ``wakefield_dq``,    opened by its own access, in place of one    unchanged. Reason: half of
+            ``dq_sequencer``     read and one write gate per bank (release    the bank read edges and a
+                                 1.3)                                         tenth of the write edges
+                                                                              carry no access (Power
+                                                                              Baseline, section 4)
+6           ``dq_sequencer``     Root and filled flags get a gate for each    none. Reason: 0.33 mW of
+                                 group of 32 positions of a thread, opened    clock pins behind the map
+                                 by a write into the group (release 1.3)      gates (Power Baseline,
+                                                                              section 3)
+7           ``dq_store_check``   The CAM's age order gets a gate opened only  none. Reason: 0.31 mW of
+                                 when a store is decided (release 1.3)        clock pins on one-bit enables
+                                                                              (Power Baseline, section 3)
+=========== ==================== ============================================ ================================
 
 Both changes are in one commit (71ff981). After it every bench run
 passes in Verilator (``signoff run --only design,bench``), and the switch
