@@ -17,3 +17,6 @@ sim_two_state = --two-state=random:$(1) --two-state-module $(DESIGN)
 
 # Options: SAIF activity of scope $(2) into $(1), from time $(3) in ps
 sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
+
+# Option: every signal of the design to the value change dump $(1)
+sim_dump = -vcd $(1) --public-depth 2

@@ -19,8 +19,9 @@ flow_source $env(SYNTH_RC)
 
 # Flops are swapped for SDFH scan flops after the floorplan, so cells
 # without a scan twin are barred (Q-only and asynchronous flops, latches).
-# Scan flops and clock gates come only from the layout and the RTL, and
-# the first two patterns are the kit's own barred cells.
+# Scan flops come only from the layout, and the first two patterns are the
+# kit's own barred cells. Clock gates are the RTL's and the ones that clock
+# gating below infers.
 set_dont_use {
     *x1p*_ASAP7*
     *xp*_ASAP7*
@@ -30,7 +31,6 @@ set_dont_use {
     DHLx*
     DLLx*
     SDF*
-    ICG*
 }
 
 # ----------------------------------------------------------------------------
@@ -63,13 +63,19 @@ set_dont_touch [get_cells *.u_icg]
 # The revision field's tie cells stay, so that metal alone can move its bits.
 set_dont_touch [get_cells {*.u_high *.u_low}]
 
+# Enables of registers become clock gates on the smallest gate cell, and
+# power is weighed on the activity of the workload run, so that a gate is
+# only put where its registers hold in most cycles.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+read_activity -scope $env(SYNTH_ACTIVITY_SCOPE) $env(SYNTH_ACTIVITY)
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 
 # The draw is pinned, because the netlist's size moves by about 2% from one
 # draw to the next with any change of the text.
-synthesize -stages $out/stages -seed $env(SYNTH_SEED)
+synthesize -stages $out/stages -seed $env(SYNTH_SEED) -power $env(SYNTH_POWER)
 write_netlist $out/$env(SYNTH_TOP).v
 
 # ----------------------------------------------------------------------------

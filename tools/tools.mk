@@ -12,6 +12,7 @@ THREADS      ?= 4
 SYNTH        ?= gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_SEED   ?= 6
+SYNTH_POWER  ?= 1
 
 # $(1) output folder; the settings reach the script through its environment
 synth_run = SYNTH_OUT=$(1) \
@@ -25,6 +26,9 @@ synth_run = SYNTH_OUT=$(1) \
             SYNTH_THREADS=$(THREADS) \
             SYNTH_KEEP="$(SYNTH_KEEP)" \
             SYNTH_SEED=$(SYNTH_SEED) \
+            SYNTH_POWER=$(SYNTH_POWER) \
+            SYNTH_ACTIVITY=$(SYNTH_ACTIVITY) \
+            SYNTH_ACTIVITY_SCOPE=$(SYNTH_ACTIVITY_SCOPE) \
             $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
             || (tail -n 30 $(1)/synth.log; false)
 
