@@ -35,8 +35,9 @@ CORE_PERIOD_PS := $(LAYOUT_PERIOD_PS)
 export CORE_PERIOD_PS
 
 # A release after tape-out is a metal-only change of the layout of this
-# commit (metal.mk). Empty while the layout is built from the RTL.
-METAL_BASE := 959de3a
+# commit (metal.mk). Empty while the layout is built from the RTL, as in
+# release 1.3, a new base of all layers.
+METAL_BASE :=
 
 # The kit is read where the flow installation keeps it
 FLOW_HOME ?= /opt/orfs/flow

@@ -9,6 +9,12 @@ SYNTH_DIR     ?= $(BUILD)/synth
 EQUIV_DIR     ?= $(BUILD)/equiv
 NETLIST       ?= $(SYNTH_DIR)/$(DESIGN).v
 
+# Synthesis weighs power on the testbench's sustained workload, run on the
+# RTL at the layout's core period
+SYNTH_ACTIVITY       = $(SYNTH_DIR)/activity/workload.vcd
+SYNTH_ACTIVITY_SCOPE = $(DESIGN)_tb/dut
+ACTIVITY_BENCH      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
 # Synthesis and the equivalence reference read one copy of the RTL, so an
 # edit during a run cannot split them.
 RTL_COPY      := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL)))
@@ -52,11 +58,28 @@ endef
 
 FORCE:
 
-$(SYNTH_DIR)/inputs.stamp: $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) FORCE
+$(SYNTH_DIR)/inputs.stamp: $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) $(SYNTH_ACTIVITY) FORCE
 	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SYNTH_KEEP) seed=$(SYNTH_SEED) $(SLOW_LIBS) $(KIT_LEFS) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(EQUIV_DIR)/inputs.stamp: $(RTL) $(NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(EQUIV_JOB) FORCE
 	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SLOW_LIBS) $(NETLIST))
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+# The workload run must pass, or synthesis has no activity to weigh.
+
+$(SYNTH_DIR)/activity/inputs.stamp: $(RTL) $(ACTIVITY_BENCH) $(wildcard tb/macros/*.v) FORCE
+	$(call hash_stamp,workload CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+
+$(SYNTH_ACTIVITY): $(SYNTH_DIR)/activity/inputs.stamp
+	@rm -f $@
+	@printf '%s\n' $(RTL) $(ACTIVITY_BENCH) tb/macros/*.v $(RTL_CELL_MODELS) > $(@D)/files.f
+	@$(call sim_run,$(@D)/files.f,$(DESIGN)_tb,$(call sim_seed,1) +test=workload \
+	    +period_ns=$(shell python3 -c 'print($(CORE_PERIOD_PS) / 1000)') $(call sim_dump,$@),$(@D)/workload.log) \
+	    && grep -q '^BENCH PASS' $(@D)/workload.log \
+	    || { echo "activity: the workload run on the RTL failed, see $(@D)/workload.log"; rm -f $@; false; }
 
 # ----------------------------------------------------------------------------
 # Synthesis
