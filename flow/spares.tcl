@@ -70,8 +70,8 @@ proc row_at {y} {
 # Cells are set west to east from the grid point, stepping past taps and
 # earlier groups. A group that would reach a macro, a channel or the end of
 # its row is left out.
-proc place_group {name x y domain} {
-    global block db dbu site_dbu hard taps spare_kinds tie_master scan_enable
+proc place_group {name x y domain kinds} {
+    global block db dbu site_dbu hard taps tie_master scan_enable
 
     set row [row_at $y]
     if {$row eq "NULL"} {
@@ -82,7 +82,7 @@ proc place_group {name x y domain} {
     set x [expr {$origin + (($x - $origin) / $site_dbu) * $site_dbu}]
 
     set masters [list $tie_master]
-    foreach kind $spare_kinds {
+    foreach kind $kinds {
         lappend masters [$db findMaster $kind]
     }
 
@@ -151,8 +151,9 @@ proc place_group {name x y domain} {
 # ----------------------------------------------------------------------------
 
 # A coarse grid covers the core, and a finer one the register block's
-# corner, where register patches land. Groups there above the fabric line
-# clock their flop on fab_clk, all others on core_clk.
+# corner, where register patches land. Groups there hold the corner's own
+# list of kinds, and those above the fabric line clock their flop on
+# fab_clk. All others clock it on core_clk.
 proc to_dbu {value} {
     global dbu
     return [expr {round($value * $dbu)}]
@@ -160,6 +161,7 @@ proc to_dbu {value} {
 
 lassign $spare_dense_region dense_x1 dense_y1 dense_x2 dense_y2
 set groups [dict create core_clk 0 fab_clk 0]
+set spare_count 0
 foreach {pitch x1 y1 x2 y2 dense} [list \
         $spare_pitch_dense $dense_x1 $dense_y1 $dense_x2 $dense_y2 1 \
         $spare_pitch [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
@@ -175,9 +177,11 @@ foreach {pitch x1 y1 x2 y2 dense} [list \
                                 $y >= [to_dbu $dense_y1] && $y < [to_dbu $dense_y2]}]
             if {$in_dense == $dense} {
                 set domain [expr {$dense && $y >= [to_dbu $spare_fabric_line] ? "fab_clk" : "core_clk"}]
-                set name [format "spare_%s%02d_%02d" [expr {$dense ? "r" : "g"}] $column $line]
-                if {[place_group $name $x $y $domain]} {
+                set name  [format "spare_%s%02d_%02d" [expr {$dense ? "r" : "g"}] $column $line]
+                set kinds [expr {$dense ? $spare_kinds_dense : $spare_kinds}]
+                if {[place_group $name $x $y $domain $kinds]} {
                     dict incr groups $domain
+                    incr spare_count [llength $kinds]
                 }
             }
             incr line
@@ -229,5 +233,4 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
 }
 
-set spare_count [expr {([dict get $groups core_clk] + [dict get $groups fab_clk]) * [llength $spare_kinds]}]
 puts "spares: [dict get $groups core_clk] groups on core_clk, [dict get $groups fab_clk] on fab_clk, $spare_count spare cells, $revision_ties revision ties"

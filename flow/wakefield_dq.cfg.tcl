@@ -48,6 +48,9 @@ set spare_kinds        {SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
                         AO21x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
                         AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
                         BUFx2_ASAP7_75t_R}
+# Every counter enable of a register patch takes one AO21x1, so groups in
+# the register block's corner hold a second one.
+set spare_kinds_dense  [concat $spare_kinds AO21x1_ASAP7_75t_R]
 set spare_tie          TIELOx1_ASAP7_75t_R
 set spare_pitch        19.44
 set spare_pitch_dense  8.64

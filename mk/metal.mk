@@ -5,13 +5,8 @@
 # Once the base layers are fixed, a release changes metal alone. The base
 # layout is rebuilt from the base commit's own files in a clean
 # environment, and the patch of the current RTL goes onto its spare cells.
-ifneq ($(METAL_BASE),)
+# The patch steps also serve the metal-only test of metal_test.mk.
 
-METAL_DIR    := $(BUILD)/base
-METAL_SRC    := $(METAL_DIR)/src
-METAL_BUILD  := $(abspath $(METAL_DIR)/build)
-METAL_FLOW   := $(METAL_BUILD)/flow
-METAL_PATCH  := $(FLOW_OUT)/patch
 METAL_LEFS   := $(foreach flavor,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                 $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
@@ -19,6 +14,57 @@ METAL_LEFS   := $(foreach flavor,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_
 SPARE_GATES  := INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R \
                 OR2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
                 AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+# The patch with one cell added must stop at the comparison with the base
+METAL_BAD_EDITS := tests/cases/eco_metal_bad_cell.tcl
+
+# ----------------------------------------------------------------------------
+# Patch steps
+# ----------------------------------------------------------------------------
+
+# The patch is the new netlist's cone of each changed point, cut where the
+# base computes the same function, synthesized onto the spare gate kinds
+# and set on the nearest free spares. Only the touched nets are routed
+# again, and the result is simulated against the new netlist.
+
+# $(1) flow folder of the base, $(2) new netlist, $(3) flow folder of the
+# patched layout
+metal_args = --base $(1)/final.v --new $(2) --layout $(1)/final.def --lef $(METAL_LEFS) --out $(3)/patch
+
+define metal_patch
+	@rm -rf $(3)/patch && mkdir -p $(3)/patch
+	python3 scripts/eco/patch.py extract $(call metal_args,$(1),$(2),$(3)) > $(3)/patch/extract.log
+	$(call patch_synth_run,$(3)/patch,$(SPARE_GATES))
+	python3 scripts/eco/patch.py place $(call metal_args,$(1),$(2),$(3)) --kinds $(SPARE_GATES) > $(3)/patch/place.log
+	FLOW_OUT=$(3) ECO_BASE_DB=$(1)/final.odb ECO_PATCH=$(3)/patch/edits.tcl \
+	    $(call pnr_run,flow/metal_eco.tcl,$(3)/metal_eco.log)
+	python3 scripts/eco/patch.py check --base $(3)/final.v --new $(2) --out $(3)/patch --seed 31
+	python3 scripts/eco/patch.py rename --base $(3)/final.v --new $(2) --out $(3)/patch \
+	    --to $(3)/final_named.v
+	python3 scripts/eco/patch.py usage --base $(1)/final.v --new $(2) --patched $(3)/final.v \
+	    --layout $(3)/final.def --lef $(METAL_LEFS) --eco-report $(3)/reports/metal_eco.rpt --out $(3)/patch
+	@sed -n '1,2p;3,/^$$/p' $(3)/patch/patch_report.txt
+endef
+
+# $(1) flow folder of the base, $(2) flow folder of the patched layout,
+# $(3) output folder, $(4) name of the target
+define metal_bad_run
+	@rm -rf $(3) && mkdir -p $(3)
+	@if FLOW_OUT=$(3) ECO_BASE_DB=$(1)/final.odb \
+	    ECO_PATCH="$(2)/patch/edits.tcl $(METAL_BAD_EDITS)" \
+	    $(call pnr_run,flow/metal_eco.tcl,$(3)/metal_eco.log) > /dev/null; then \
+	    echo "$(4): a patch that adds a cell passed"; false; fi
+	@grep -q '^ECO cells edits    1 added' $(3)/reports/metal_eco.rpt \
+	    || { echo "$(4): the comparison with the base did not name the added cell"; false; }
+	@echo "$(4): the added cell was found"
+endef
+
+ifneq ($(METAL_BASE),)
+
+METAL_DIR    := $(BUILD)/base
+METAL_SRC    := $(METAL_DIR)/src
+METAL_BUILD  := $(abspath $(METAL_DIR)/build)
+METAL_FLOW   := $(METAL_BUILD)/flow
 
 LAYOUT_STAGES := metal-base floorplan place finish gds
 
@@ -64,42 +110,17 @@ $(FLOW_OUT)/metal.stamp: $(FLOW_COMMON) $(METAL_FLOW)/final.odb $(METAL_FLOW)/fi
                          $(wildcard scripts/eco/*.py) tools/patch_synth.tcl flow/metal_eco.tcl FORCE
 	$(content_stamp)
 
-# The patch is the new netlist's cone of each changed point, cut where the
-# base computes the same function, synthesized onto the spare gate kinds
-# and set on the nearest free spares. Only the touched nets are routed
-# again, and the result is simulated against the new netlist.
-metal_args = --base $(METAL_FLOW)/final.v --new $(SYNTH_NETLIST) --layout $(METAL_FLOW)/final.def \
-             --lef $(METAL_LEFS) --out $(METAL_PATCH)
-
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/metal.stamp
-	@rm -rf $(METAL_PATCH) && mkdir -p $(METAL_PATCH)
-	python3 scripts/eco/patch.py extract $(metal_args) > $(METAL_PATCH)/extract.log
-	$(call patch_synth_run,$(METAL_PATCH),$(SPARE_GATES))
-	python3 scripts/eco/patch.py place $(metal_args) --kinds $(SPARE_GATES) > $(METAL_PATCH)/place.log
-	ECO_BASE_DB=$(METAL_FLOW)/final.odb ECO_PATCH=$(METAL_PATCH)/edits.tcl \
-	    $(call pnr_run,flow/metal_eco.tcl,$(FLOW_OUT)/metal_eco.log)
-	python3 scripts/eco/patch.py check --base $(FLOW_OUT)/final.v --new $(SYNTH_NETLIST) --out $(METAL_PATCH) --seed 31
-	python3 scripts/eco/patch.py rename --base $(FLOW_OUT)/final.v --new $(SYNTH_NETLIST) --out $(METAL_PATCH) \
-	    --to $(FLOW_OUT)/final_named.v
-	@sed -n '1,/^$$/p' $(METAL_PATCH)/patch_report.txt
+	$(call metal_patch,$(METAL_FLOW),$(SYNTH_NETLIST),$(FLOW_OUT))
 
 # ----------------------------------------------------------------------------
 # Bad case
 # ----------------------------------------------------------------------------
 
-# The patch with one cell added must stop at the comparison with the base
-METAL_BAD_OUT   := $(BUILD)/metal_bad
-METAL_BAD_EDITS := tests/cases/eco_metal_bad_cell.tcl
+METAL_BAD_OUT := $(BUILD)/metal_bad
 
 .PHONY: metal-bad
 metal-bad: $(FLOW_OUT)/final.odb
-	@rm -rf $(METAL_BAD_OUT) && mkdir -p $(METAL_BAD_OUT)
-	@if FLOW_OUT=$(METAL_BAD_OUT) ECO_BASE_DB=$(METAL_FLOW)/final.odb \
-	    ECO_PATCH="$(METAL_PATCH)/edits.tcl $(METAL_BAD_EDITS)" \
-	    $(call pnr_run,flow/metal_eco.tcl,$(METAL_BAD_OUT)/metal_eco.log) > /dev/null; then \
-	    echo "metal-bad: a patch that adds a cell passed"; false; fi
-	@grep -q '^ECO cells edits    1 added' $(METAL_BAD_OUT)/reports/metal_eco.rpt \
-	    || { echo "metal-bad: the comparison with the base did not name the added cell"; false; }
-	@echo "metal-bad: the added cell was found"
+	$(call metal_bad_run,$(METAL_FLOW),$(FLOW_OUT),$(METAL_BAD_OUT),metal-bad)
 
 endif
