@@ -393,7 +393,7 @@ module dq_sequencer
         end
       end
 
-      always_ff @(posedge map_clk[t]) begin
+      always_ff @(posedge clk) begin
         if (set_miss) begin
           pos_here[m] <= miss_pos_q;
         end else if (set1) begin

@@ -244,8 +244,9 @@ module dq_store_check
 
     // Only the valid bit is set in the decision cycle. The rest of the
     // entry follows one cycle later, and the match takes the new store from
-    // the verdict registers meanwhile.
-    always_ff @(posedge check_clk) begin
+    // the verdict registers meanwhile. Its fields load only while the check
+    // clock runs, so they take the core clock and gates of their own.
+    always_ff @(posedge clk) begin
       if (placed_low[e] || placed_high[e]) begin
         cam_thread[e]     <= verdict_thread;
         cam_pos[e]        <= placed_high[e] ? verdict_pos[1] : verdict_pos[0];
@@ -257,7 +258,7 @@ module dq_store_check
       end
     end
 
-    always_ff @(posedge check_clk) begin
+    always_ff @(posedge clk) begin
       if (commit1) begin
         cam_addr[e] <= commit_entry[1][ENTRY_ADDR_MSB:ENTRY_ADDR_LSB];
       end else if (commit0) begin
@@ -328,7 +329,7 @@ module dq_store_check
     assign push1         = commit_store[1] & (offset == {1'b0, commit_store[0]});
     assign queue_live[q] = {1'b0, 2'(2'(q) - queue_read)} < queue_count;
 
-    always_ff @(posedge check_clk) begin
+    always_ff @(posedge clk) begin
       if (push1) begin
         queue_index[q] <= commit_index[1];
         queue_data[q]  <= commit_entry[1][WORD_BITS-1:0];

@@ -249,7 +249,10 @@ module dq_tracker
         end
       end
 
-      always_ff @(posedge thread_clk[t]) begin
+      // The index loads only with the thread's gate open, so it takes the
+      // core clock and a gate of its own from synthesis, not one behind the
+      // thread's gate.
+      always_ff @(posedge clk) begin
         if (late_here && touch_late[1][r]) begin
           index_here[r] <= late_pos[1];
         end else if (late_here && touch_late[0][r]) begin

@@ -80,6 +80,12 @@ Change      Unit                 Change and cause                             Fa
 7           ``dq_store_check``   The CAM's age order gets a gate opened only  none. Reason: 0.31 mW of
                                  when a store is decided (release 1.3)        clock pins on one-bit enables
                                                                               (Power Baseline, section 3)
+8           ``dq_tracker``,      The tracker's index rows, the CAM entries'   none. Reason: synthesis put
+            ``dq_store_check``,  fields, the write-queue slots and the miss   366 of its gates behind these
+            ``dq_sequencer``     table's positions take the core clock in     unit gates, and the two gates
+                                 place of their unit's gate. Each loads only  in series took the clock's
+                                 while that gate is open, and synthesis       insertion delay to 370 ps at
+                                 gives it a gate of its own (release 1.3)     SS against the limit of 350
 =========== ==================== ============================================ ================================
 
 Both changes are in one commit (71ff981). After it every bench run
@@ -101,9 +107,11 @@ cells). Draws 0 to 6 ranged from 8,238 to 8,518 um2. At the floorplan
 the utilization is 54.03% with the spare cells, and the outline is
 unchanged.
 
-Changes 5 to 7 change no function. Each new gate's enable is the union
+Changes 5 to 8 change no function. Each new gate's enable is the union
 of the write conditions of the registers behind it, and the registers
 keep their own enables, so a register loads in exactly the cycles in
-which it loaded before. The new netlist is proved equal to the RTL by the
+which it loaded before. The registers of change 8 load only under
+conditions that also open the gate they leave, so the core clock adds no
+load. The new netlist is proved equal to the RTL by the
 equivalence check and by sign-off, and every bench run passes on the RTL
 at both grades' clocks.
