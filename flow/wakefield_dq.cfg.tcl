@@ -99,7 +99,10 @@ set place_density      0.60
 # ----------------------------------------------------------------------------
 
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer  BUFx16f_ASAP7_75t_L
+# Every tree's root, also the one behind each clock gate, is a BUFx8. A
+# BUFx16f at each of the 400 or so gates that synthesis infers cost 0.1 mW
+# under load, for 4 ps of insertion delay.
+set clock_root_buffer  BUFx8_ASAP7_75t_L
 set clock_wire_layer   M6
 set sink_cluster_size  24
 set sink_cluster_span  40
