@@ -11,8 +11,6 @@ design  = "design.json"
 patience = 3
 
 [files]
-# The layout is the base's with the metal-only patch of the current RTL,
-# and synth the synthesis of that RTL.
 synth = "build/synth/wakefield_dq.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
@@ -71,15 +69,5 @@ reason = "reset status and four-phase request and acknowledge levels"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.u_cdc.config_word*", "spare_r00_03_01", "u_regs.u_cdc.snap_index*", "u_regs.u_cdc.snap_value*"]
-reason = "held words, sampled only while the synchronized request or acknowledge says they are stable; the spare flop holds bit 12 of the configuration word (freeze)"
-
-# ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-
-# Release 1.2 is the base layout of 959de3a, rebuilt by the same make run,
-# with the patch in metal and via layers alone.
-[frozen]
-start = "build/base/build/flow/final.def"
-keep  = ["base_layers", "pins", "outline"]
+from   = ["u_regs.u_cdc.config_word*", "u_regs.u_cdc.snap_index*", "u_regs.u_cdc.snap_value*"]
+reason = "held words, sampled only while the synchronized request or acknowledge says they are stable"
