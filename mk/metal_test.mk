@@ -24,7 +24,7 @@ METAL_TEST_NETLIST := $(METAL_TEST_SYNTH)/$(DESIGN).v
 # an edit of the RTL that it no longer fits stops the run.
 $(METAL_TEST_SYNTH)/inputs.stamp: $(RTL) $(METAL_TEST_CHANGE) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) \
                                   $(SYNTH_ACTIVITY) FORCE
-	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SYNTH_KEEP) seed=$(SYNTH_SEED) $(SLOW_LIBS) $(KIT_LEFS) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SYNTH_KEEP) seed=$(SYNTH_SEED) power=$(SYNTH_POWER) $(SLOW_LIBS) $(KIT_LEFS) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(METAL_TEST_NETLIST): RTL_COPY = $(addprefix $(METAL_TEST_SYNTH)/rtl/,$(notdir $(RTL)))
 $(METAL_TEST_NETLIST): $(METAL_TEST_SYNTH)/inputs.stamp

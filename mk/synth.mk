@@ -59,7 +59,7 @@ endef
 FORCE:
 
 $(SYNTH_DIR)/inputs.stamp: $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) $(SYNTH_ACTIVITY) FORCE
-	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SYNTH_KEEP) seed=$(SYNTH_SEED) $(SLOW_LIBS) $(KIT_LEFS) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SYNTH_KEEP) seed=$(SYNTH_SEED) power=$(SYNTH_POWER) $(SLOW_LIBS) $(KIT_LEFS) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(EQUIV_DIR)/inputs.stamp: $(RTL) $(NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(EQUIV_JOB) FORCE
 	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SLOW_LIBS) $(NETLIST))
