@@ -21,9 +21,9 @@ SIGNOFF_MODELS  := $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 RTL_CELL_MODELS := $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                    $(SIGNOFF_KIT)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-SIGNOFF_CHECKS    := bench_clock scan reset_x hold_area slvt_share utilization power clock_slew clock_tree
+SIGNOFF_CHECKS    := bench_clock scan reset_x hold_area slvt_share utilization power clock_gates clock_slew clock_tree
 SIGNOFF_BAD_CASES := bench_clock scan_swapped scan_cut reset_skipped hold_area slvt_share utilization \
-                     power clock_slew clock_tree
+                     power power_gates_open clock_gates clock_slew clock_tree
 
 # Folder of one check, moved by the bad cases
 check_dir = $(or $(CHECK_DIR),$(SIGNOFF_OUT)/$(1))
@@ -245,15 +245,20 @@ signoff-check-utilization:
 POWER_IDLE_TEST ?= idle
 POWER_LOAD_TEST ?= workload
 POWER_SCOPE     := $(BENCH_TOP).dut
+POWER_NETLIST   ?= $(FLOW_OUT)/final.v
+
+# Full-load bound of each grade, 80% of release 1.2's standard cells
+POWER_LOAD_LIMIT_MW_$(DESIGN)    := 12.44
+POWER_LOAD_LIMIT_MW_$(DESIGN)_1g := 15.95
 
 .PHONY: signoff-check-power
 signoff-check-power: $(SIGNOFF_FLAVORS)
 	@dir=$(call check_dir,power); mkdir -p $$dir; \
-	$(call need_file,$(FLOW_OUT)/final.v,$$dir); \
+	$(call need_file,$(POWER_NETLIST),$$dir); \
 	$(call need_file,$(FLOW_OUT)/final.odb,$$dir); \
 	{ $(call design_files,rtl); $(call design_files,bench); printf '%s\n' tb/macros/*.v \
 	    $(RTL_CELL_MODELS); } > $$dir/rtl.f; \
-	{ $(call design_files,bench); printf '%s\n' $(SIGNOFF_MODELS) $(FLOW_OUT)/final.v \
+	{ $(call design_files,bench); printf '%s\n' $(SIGNOFF_MODELS) $(POWER_NETLIST) \
 	    scripts/signoff/power_window.sv; } > $$dir/gate.f; \
 	for window in idle:$(POWER_IDLE_TEST) workload:$(POWER_LOAD_TEST); do \
 	    name=$${window%%:*}; test=$${window#*:}; \
@@ -277,9 +282,26 @@ signoff-check-power: $(SIGNOFF_FLAVORS)
 	    spef=$$(find $(BUILD)/signoff/$(GRADE) -name '*SS*.spef' -newer $(FLOW_OUT)/final.odb | head -n 1); \
 	fi; \
 	CORE_PERIOD_PS=$(GRADE_PERIOD_PS) POWER_SDC=$(FUNC_SDC) POWER_SPEF=$${spef:-$(FLOW_OUT)/final.spef} POWER_DIR=$$dir \
+	POWER_LOAD_LIMIT_MW=$(POWER_LOAD_LIMIT_MW_$(GRADE)) \
 	POWER_IDLE_SAIF=$$dir/idle.saif POWER_LOAD_SAIF=$$dir/workload.saif SIGNOFF_RESULT=$$dir/result.txt \
 	    $(call pnr_run,scripts/signoff/power.tcl,$$dir/power.log); \
 	status=$$?; grep -E '^(window|idle|workload|activity|PASS|FAIL)' $$dir/power.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock gates that close
+# ----------------------------------------------------------------------------
+
+# Every clock gate of the final netlist must close in the idle or the
+# workload run (gates.mk). Only the verdict line goes to the result.
+CLOCK_GATES_NETLIST ?= $(FLOW_OUT)/final.v
+
+.PHONY: signoff-check-clock_gates
+signoff-check-clock_gates:
+	@dir=$(call check_dir,clock_gates); mkdir -p $$dir/run; \
+	$(MAKE) --no-print-directory clock-gates GATES_NETLIST=$(CLOCK_GATES_NETLIST) GATES_OUT=$$dir/run; status=$$?; \
+	grep -E '^(PASS|FAIL) clock gates' $$dir/run/result.txt | sed 's/^\(PASS\|FAIL\) clock gates: /\1 /' > $$dir/result.txt; \
+	test -s $$dir/result.txt || echo "FAIL the gate check wrote no verdict" > $$dir/result.txt; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Clock-tree slew and arrivals
@@ -342,6 +364,18 @@ signoff-bad-utilization:
 
 signoff-bad-power:
 	$(MAKE) --no-print-directory signoff-check-power POWER_IDLE_TEST=workload
+
+# The RTL's gates in front of registers that keep their own enables, held
+# open in a copy of the final netlist: the function stays and the power
+# under load must break its bound
+signoff-bad-power_gates_open:
+	awk -v gates="$$(awk -f tests/cases/power_gates_open.awk $(POWER_NETLIST) | paste -sd' ' -)" \
+	    -f tests/gates/tie_enable.awk $(POWER_NETLIST) > $(CHECK_DIR)/netlist.v
+	$(MAKE) --no-print-directory signoff-check-power POWER_NETLIST=$(CHECK_DIR)/netlist.v
+
+signoff-bad-clock_gates:
+	awk -v gates='$(GATES_BAD_RTL)' -f tests/gates/tie_enable.awk $(CLOCK_GATES_NETLIST) > $(CHECK_DIR)/netlist.v
+	$(MAKE) --no-print-directory signoff-check-clock_gates CLOCK_GATES_NETLIST=$(CHECK_DIR)/netlist.v
 
 signoff-bad-clock_slew:
 	$(MAKE) --no-print-directory signoff-check-clock_slew CLOCK_SLEW_EXTRA_SDC=tests/cases/clock_slew_bad.sdc

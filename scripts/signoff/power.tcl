@@ -181,11 +181,22 @@ set limit 0.15
 set idle [lindex [dict get $runs idle groups Cells] 3]
 set load [lindex [dict get $runs workload groups Cells] 3]
 set share [expr {$idle / $load}]
-set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
-set line [format "idle %.1f %% of full load, %.3f mW against %.3f mW (limit %.0f %%, parasitics %s)" \
-              [expr {100 * $share}] $idle $load [expr {100 * $limit}] $::env(POWER_SPEF)]
-puts "$verdict power: $line"
+set load_limit $::env(POWER_LOAD_LIMIT_MW)
+set lines [list \
+    [list [expr {$share <= $limit ? "PASS" : "FAIL"}] \
+         [format "idle %.1f %% of full load, %.3f mW against %.3f mW (limit %.0f %%, parasitics %s)" \
+              [expr {100 * $share}] $idle $load [expr {100 * $limit}] $::env(POWER_SPEF)]] \
+    [list [expr {$load <= $load_limit ? "PASS" : "FAIL"}] \
+         [format "full load %.3f mW against the limit of %.2f mW" $load $load_limit]]]
+set failed 0
 set result [open $::env(SIGNOFF_RESULT) a]
-puts $result "$verdict $line"
+foreach entry $lines {
+    lassign $entry verdict line
+    puts "$verdict power: $line"
+    puts $result "$verdict $line"
+    if {$verdict ne "PASS"} {
+        set failed 1
+    }
+}
 close $result
-exit [expr {$verdict ne "PASS"}]
+exit $failed
