@@ -6,7 +6,7 @@ CI_OUT := $(BUILD)/ci
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them in the form that the landing checks read.
-CI_STEPS := function bench-bad place equiv early floorplan floorplan-bad pictures-bad
+CI_STEPS := function bench-bad unit gates place equiv early floorplan floorplan-bad pictures-bad metal
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -31,6 +31,17 @@ ci-function:
 ci-bench-bad:
 	$(MAKE) --no-print-directory bench-bad
 
+# The counters and CTRL copy at their own ports, and the hand-made mutants
+# of the freeze that the top-level bench cannot see
+ci-unit:
+	$(MAKE) --no-print-directory unit-bench unit-bench-mutants
+
+# Every clock gate of the synthesized netlist closes, and two tied open are
+# named
+ci-gates:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory clock-gates clock-gates-bad
+
 # The flow through global and detailed placement, with its own checks. A
 # metal-only release rebuilds its base and applies the patch instead.
 ci-place:
@@ -50,6 +61,11 @@ ci-early:
 	        || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# The test patch in metal on this layout and its bad case, or a metal-only
+# release's own bad case
+ci-metal:
+	$(MAKE) --no-print-directory $(if $(METAL_BASE),metal-bad,metal-test metal-test-bad)
 
 # Floorplan and scan targets, and the bad case that must fail
 ci-floorplan:
