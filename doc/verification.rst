@@ -579,23 +579,112 @@ Mutant Change                                 Case
        address into CAM entry 21              behind store 21 does not forward
 ====== ====================================== ==============================================
 
-9. Not checked
-==============
+9. Unit testbench
+=================
+
+The unit testbench ``dq_regs_unit_tb`` (tests/unit) drives ``dq_regs``,
+which contains the configuration crossing and the counters, at its own
+ports. The three fields of ``CTRL`` reach the core domain in one
+handshake word, so a copy lands in the cycle in which
+``cfg_thread_enable`` and ``cfg_yield`` change. Every ``CTRL`` write of
+the bench has a yield count of its own and at least one thread enabled,
+so every landing is seen at these ports.
+
+The bench keeps its own copy of freeze from the Interface, sections 7.2
+and 8.1. A core reset clears it, and a landing takes the freeze bit of
+the written value. Events are driven on all 16 counters in every core
+cycle, and an event counts only when the copy is 0 in its own cycle and
+in the next. Counters read with no events running, or while frozen, must
+match exactly, and reads in mid-traffic must return a value that the
+counter held during the read. ``make unit-bench`` runs the sections below
+with seeds 1 to 3 at core periods of 1.25 and 1.0 ns. Each run takes
+under a second, and CI runs it.
+
+======================= ======================================================
+Section                 Checked
+======================= ======================================================
+registers               reset values of ``ID``, ``CTRL`` and ``STATUS``,
+                        read-back right behind a write, and a wait state on a
+                        ``CTRL`` write during a copy
+freeze_landing          eight copies of 1 and eight of 0 landing among events,
+                        with counts exact after each
+core_reset_frozen       a core reset of frozen counters in mid-traffic, a
+                        counter read during it ending with ERROR, and the
+                        events between the reset and the next copy counted
+core_reset_counting     the same with freeze clear
+fabric_reset_frozen     a fabric reset while the core copy is frozen, after
+                        which the copy of the reset value clears freeze
+======================= ======================================================
+
+``make unit-bench-mutants`` applies each hand-made mutant of the freeze
+change (tests/unit/mutants) to a copy of the RTL and requires the bench
+to fail. A mutant that survives must be listed with its reason in
+tests/unit/survivors.txt, which is empty. The first section that fails on
+each mutant is given below.
+
+============================= ==========================================
+Mutant                        First failing section
+============================= ==========================================
+freeze judged in the event's  freeze_landing
+own cycle alone
+freeze judged in the next     freeze_landing
+cycle alone
+core copy of freeze kept      core_reset_frozen
+through a core reset
+counters that ignore freeze   freeze_landing
+freeze never copied           freeze_landing
+read-back of freeze stuck     registers
+fabric reset keeps freeze     registers
+revision 1                    registers
+``CTRL`` write never waits    registers
+============================= ==========================================
+
+The bench rests on the reading that the three fields of a copy land in
+one cycle, which the Interface implies but does not state. The mutants
+are rebuilt from their description, because the first ones were not
+kept. The reset synchronizers, counter wrap and the scan ports are
+outside the bench, and it drives events during a core reset, which the
+top-level testbench never does.
+
+10. Clock gates
+===============
+
+Most clock gates of the netlist are inserted by synthesis, and the
+others are instantiated in the RTL (``dq_clock_gate``). A gate that is
+held open changes no output, as sign-off mutant 91 shows, so ``make
+clock-gates`` binds a monitor (tests/gates) to every gate cell of a
+netlist and runs the ``idle`` and ``workload`` tests on it in four states.
+From the release of both reset pins the monitor takes the gated clock
+just before each falling edge of the cell's clock, which is the enable
+that the cell's latch holds, and counts the edge as open or closed.
+
+The check fails when a gate closes in neither run, when a run does not
+end with ``BENCH PASS``, when it sees fewer gates than the netlist holds,
+or when an enable is unknown after reset. CI runs it on the synthesized
+netlist, and the project checks of ``make signoff`` on the final one
+(``clock_gates``). Its bad cases tie the enable of ``u_gate_walk`` and of
+one inferred gate high in a copy of the netlist, and pass only when the
+check names them. The pass rule is weak by design: a gate that closes
+once passes, so the check finds a gate stuck open, not one that opens
+more often than it should. The power check's full-load bound covers
+that, and its own bad case holds every gate open.
+
+Every gate also opens in shift mode, because ``scan_en`` drives its test
+enable. The scan check shifts every chain through the final netlist, so
+a gate that stayed shut in shift mode would break a chain there.
+
+11. Not checked
+===============
 
 The scan ports are held at zero and ``scan_out`` is not read. ``STATUS``
 bit 1 is only polled, because the length of a copy is internal. For the
-same reason the rule that an event counts only with freeze clear in its
-own cycle and the next is checked as a range around each copy of
-``CTRL``, and exactly only away from it. That a core reset clears the
-core domain's copy of freeze is not checked, because nothing can be
-counted between the end of the reset and the next copy, when no thread
-is enabled and the unit holds no entry. Of ten mutants of the freeze
-change made by hand (counters that ignore freeze, a freeze that is not
-copied, read-back of bit 0 stuck, a fabric reset that keeps freeze,
-revision 1, a CTRL write that never waits, and the three below), seven
-fail the bench. The three that survive count an event with freeze
-judged in its own cycle alone, or in the next cycle alone, or keep the
-core copy through a core reset, and differ only in the cases above. A
+same reason the top-level testbench checks the rule that an event counts
+only with freeze clear in its own cycle and the next as a range around
+each copy of ``CTRL``, and exactly only away from it, and cannot see that
+a core reset clears the core domain's copy of freeze, because nothing
+can be counted between the end of the reset and the next copy. Three
+hand-made mutants of the freeze change survive it for that reason. The
+unit testbench of section 9 checks both rules exactly and kills them. A
 ``drain_ready`` that falls for a fill that waited for its bank is only
 held to its 24-cycle bound, because the wait is not visible at the
 ports. No bound is checked for ``drain_ready`` after a core reset that
