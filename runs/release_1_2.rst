@@ -126,7 +126,9 @@ clock at 1.0 ns, and read each back.
    PASS sdc shift slow: 2 clocks, 1930 numeric port delays, no unmatched object
    PASS sdc shift fast: 2 clocks, 1930 numeric port delays, no unmatched object
 
-``make clock-report`` gave the arrivals below (func mode).
+``make clock-report`` gave the arrivals below (func mode). The first
+version of this record printed each line twice. The report holds each
+line once.
 
 .. code-block:: text
 
@@ -141,18 +143,6 @@ clock at 1.0 ns, and read each back.
    core_clk   FF     all     10435     159.6     179.1      19.5
    fab_clk    FF     flops      86      64.6      67.2       2.6
    fab_clk    FF     all        86      64.6      67.2       2.6
-   core_clk   SS     flops   10399     278.4     304.2      25.9
-   core_clk   SS     srams      36     282.7     299.2      16.5
-   core_clk   SS     all     10435     278.4     304.2      25.9
-   fab_clk    SS     flops      86     116.2     122.9       6.7
-   fab_clk    SS     all        86     116.2     122.9       6.7
-   core_clk   FF     flops   10399     159.6     179.1      19.5
-   core_clk   FF     srams      36     160.9     178.0      17.1
-   core_clk   FF     all     10435     159.6     179.1      19.5
-   fab_clk    FF     flops      86      64.6      67.2       2.6
-   fab_clk    FF     all        86      64.6      67.2       2.6
-   SRAM inputs                FF       2588      16.4  u_capture.v4_thread[0]$_DFF_P_/QN to u_slice.u_bank0_odd_lo.u_macro/wen_in
-   flops after SRAMs          FF        322     180.5  u_slice.u_bank0_even_lo.u_macro/rdata_out[7] to u_sequencer.s3_even[7]$_DFFE_PP_/D
    SRAM inputs                FF       2588      16.4  u_capture.v4_thread[0]$_DFF_P_/QN to u_slice.u_bank0_odd_lo.u_macro/wen_in
    flops after SRAMs          FF        322     180.5  u_slice.u_bank0_even_lo.u_macro/rdata_out[7] to u_sequencer.s3_even[7]$_DFFE_PP_/D
 
