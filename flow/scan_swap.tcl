@@ -38,6 +38,22 @@ foreach flop $flops {
 }
 puts "scan_swap: [llength $flops] flops rebuilt as scan flops"
 
+# Synthesis ties the test enable of the clock gates that it infers low.
+# Each gate gets scan_en instead, so that every gate opens in shift mode
+# and the registers behind it shift.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set test_enable [$inst findITerm SE]
+        if {[$test_enable getNet] ne $scan_enable} {
+            $test_enable disconnect
+            $test_enable connect $scan_enable
+            incr gates
+        }
+    }
+}
+puts "scan_swap: test enable of $gates clock gates moved to scan_en"
+
 # Any other storage cell has no scan twin and would be left out of the chains
 set left {}
 foreach inst [$block getInsts] {
