@@ -138,10 +138,10 @@ gds: $(FLOW_OUT)/final.gds
 check-floorplan: $(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/placed.odb
 	CHECK_DB=$(FLOW_OUT)/floorplan.odb CHECK_STAGE=floorplan \
 	    $(call pnr_run,scripts/check_floorplan.tcl,$(FLOW_OUT)/check_floorplan.log)
-	@grep -E "^(PASS|FAIL|[0-9]+ passed)" $(FLOW_OUT)/check_floorplan.log
+	@grep -E "^(PASS|FAIL|MISS|[0-9]+ passed)" $(FLOW_OUT)/check_floorplan.log
 	CHECK_DB=$(FLOW_OUT)/placed.odb CHECK_STAGE=placed \
 	    $(call pnr_run,scripts/check_floorplan.tcl,$(FLOW_OUT)/check_placed.log)
-	@grep -E "^(PASS|FAIL|scan chain|[0-9]+ passed)" $(FLOW_OUT)/check_placed.log
+	@grep -E "^(PASS|FAIL|MISS|scan chain|[0-9]+ passed)" $(FLOW_OUT)/check_placed.log
 
 # The check must see each fault that the bad case puts into the placed design
 check-floorplan-bad: $(FLOW_OUT)/placed.odb

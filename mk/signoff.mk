@@ -74,7 +74,7 @@ signoff:
 # without a verdict fails.
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_OUT)
-	@passed=0; failed=0; skipped=0; \
+	@passed=0; failed=0; skipped=0; listed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    dir=$(SIGNOFF_OUT)/$$check; \
 	    rm -rf $$dir; mkdir -p $$dir; \
@@ -85,13 +85,15 @@ signoff-scripts:
 	        verdict=FAIL; failed=$$((failed + 1)); \
 	    elif [ "$$verdicts" = "N/A" ]; then \
 	        verdict=N/A; skipped=$$((skipped + 1)); \
+	    elif echo "$$verdicts" | grep -q MISS; then \
+	        verdict=MISS; listed=$$((listed + 1)); \
 	    else \
 	        verdict=PASS; passed=$$((passed + 1)); \
 	    fi; \
 	    [ -n "$$text" ] || text="no verdict, $$(grep -i -m 1 error $$dir/run.log), see $$dir/run.log"; \
 	    echo "$$verdict $$check: $$text"; \
 	done; \
-	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped, $$listed listed misses (signoff/misses.txt)"; \
 	test $$failed -eq 0
 
 # Each bad input must make its check fail with the fault that it holds

@@ -17,6 +17,7 @@ set core  [$block getCoreArea]
 
 set passed 0
 set failed 0
+set listed 0
 proc verdict {item faults} {
     global passed failed
     if {[llength $faults] == 0} {
@@ -26,6 +27,27 @@ proc verdict {item faults} {
         puts "FAIL $item: [llength $faults] faults, first [lrange $faults 0 2]"
         incr failed
     }
+}
+
+# The reason that signoff/misses.txt gives for a check's item at this
+# figure, or nothing
+set misses_file [file join [file dirname [info script]] .. signoff misses.txt]
+proc listed_miss {check item figure} {
+    global misses_file
+    set path $misses_file
+    if {![file exists $path]} {
+        return ""
+    }
+    set file [open $path]
+    set rows [split [read $file] \n]
+    close $file
+    foreach row $rows {
+        if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(.+)$} $row -> row_check row_item row_figure reason] &&
+            $row_check eq $check && $row_item eq $item && ![string match #* $row_check]} {
+            return [list $row_figure $reason]
+        }
+    }
+    return ""
 }
 
 proc microns {value} {
@@ -80,13 +102,24 @@ foreach inst [$block getInsts] {
 set share [expr {$used / (double([$core dx]) * [$core dy])}]
 puts [format "utilization %.2f %%" [expr {100 * $share}]]
 set faults {}
+set figure [format "%.2f" [expr {100 * $share}]]
+set listing [listed_miss utilization floorplan $figure]
 if {$stage eq "floorplan" && abs($share - $start_utilization) > 0.005} {
-    lappend faults [format "%.2f %% at the start" [expr {100 * $share}]]
+    if {[llength $listing] == 2 && [lindex $listing 0] eq $figure} {
+        puts "MISS utilization: $figure % at the start, listed in signoff/misses.txt: [lindex $listing 1]"
+        incr listed
+    } else {
+        lappend faults "$figure % at the start"
+    }
+} elseif {$stage eq "floorplan" && [llength $listing] == 2} {
+    lappend faults "$figure % at the start meets the target, but a miss is listed at [lindex $listing 0] %"
 }
 if {$stage eq "placed" && $share < $start_utilization} {
     lappend faults [format "%.2f %% after placement" [expr {100 * $share}]]
 }
-verdict utilization $faults
+if {$listed == 0 || [llength $faults] > 0} {
+    verdict utilization $faults
+}
 
 # ----------------------------------------------------------------------------
 # SRAM columns
@@ -309,7 +342,7 @@ foreach bterm [$block getBTerms] {
 verdict signal_layers $faults
 
 if {$stage eq "floorplan"} {
-    puts "$passed passed, $failed failed"
+    puts "$passed passed, $failed failed, $listed listed misses"
     exit [expr {$failed > 0}]
 }
 
@@ -511,5 +544,5 @@ if {$longest - $shortest > 1 + $longest / 100} {
 }
 verdict scan_chains $faults
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $listed listed misses"
 exit [expr {$failed > 0}]

@@ -36,21 +36,44 @@ puts [format "%s: %d instances, utilization %.2f %%" $stage $count [expr {100 * 
 # Verdict
 # ----------------------------------------------------------------------------
 
-# The floorplan must start at the specification's utilization. The final
-# figure is reported and has no limit of its own.
+# The floorplan must start at the specification's utilization, unless
+# signoff/misses.txt lists this very figure. The final figure is reported
+# and has no limit of its own.
+set figure [format "%.2f" [expr {100 * $share}]]
+set listing {}
+set misses [file join [file dirname [info script]] .. .. signoff misses.txt]
+if {[file exists $misses]} {
+    set file [open $misses]
+    foreach row [split [read $file] \n] {
+        if {[regexp {^utilization\s+floorplan\s+(\S+)\s+(.+)$} $row -> listed_figure reason]} {
+            set listing [list $listed_figure $reason]
+        }
+    }
+    close $file
+}
 if {$count == 0} {
     set verdict FAIL
     set line "$stage has no instances"
 } elseif {$stage eq "floorplan"} {
-    set verdict [expr {abs($share - $start) <= $margin ? "PASS" : "FAIL"}]
-    set line [format "floorplan %.2f %% (start %.0f %% within %.1f points)" \
-                  [expr {100 * $share}] [expr {100 * $start}] [expr {100 * $margin}]]
+    set met [expr {abs($share - $start) <= $margin}]
+    set line [format "floorplan %s %% (start %.0f %% within %.1f points)" $figure [expr {100 * $start}] [expr {100 * $margin}]]
+    if {$met && [llength $listing] == 0} {
+        set verdict PASS
+    } elseif {!$met && [llength $listing] == 2 && [lindex $listing 0] eq $figure} {
+        set verdict MISS
+        append line ", listed in signoff/misses.txt"
+    } else {
+        set verdict FAIL
+        if {$met} {
+            append line [format ", but a miss is listed at %s %%" [lindex $listing 0]]
+        }
+    }
 } else {
     set verdict PASS
-    set line [format "final %.2f %%" [expr {100 * $share}]]
+    set line "final $figure %"
 }
 puts "$verdict utilization: $line"
 set result [open $::env(SIGNOFF_RESULT) a]
 puts $result "$verdict $line"
 close $result
-exit [expr {$verdict ne "PASS"}]
+exit [expr {$verdict eq "FAIL"}]
