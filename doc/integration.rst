@@ -29,13 +29,14 @@ The block uses M1 to M7 for signals over its whole area, M8 for its
 power straps and M9 for its supply pins. The LEF view blocks M1 to M8
 over the whole outline, and no chip signal is routed across the block.
 
-Every figure in these notes is taken from the release run (Release 1.2,
-in the runs) unless another run is named. Release 1.2 is a metal-only
-change of its base, which added spare cells and a revision field to
-release 1.1 (section 11). Releases 1.1 and 1.2 keep the outline, pins,
-layers and pin shapes of release 1.0: their LEF equals that of release
-1.0 in all of them (``make dropin``), so a core that holds release 1.0
-takes either unchanged.
+Every figure in these notes is taken from the release run (Release 1.3,
+in the runs) unless another run is named. Release 1.3 has the function
+of release 1.2 and is a new layout of all layers, with clock gating
+that lowers its power under load (section 5) and spare cells for later
+metal-only changes (section 11). Releases 1.1 to 1.3 keep the outline,
+pins, layers and pin shapes of release 1.0: their LEF equals that of
+release 1.0 (``make dropin``), so a core that holds release 1.0 takes
+any of them unchanged.
 
 2. Pins
 =======
@@ -92,14 +93,17 @@ both grades, because the tree does not depend on the period.
 =============== ======== ============ ============ ============ ======
 Clock           Corner   Earliest     Latest       Skew         Sinks
 =============== ======== ============ ============ ============ ======
-``core_clk``    SS       278.4 ps     304.2 ps     25.9 ps      10,435
-``core_clk``    FF       159.6 ps     179.1 ps     19.5 ps      10,435
-``fab_clk``     SS       116.2 ps     122.9 ps     6.7 ps       86
-``fab_clk``     FF       64.6 ps      67.2 ps      2.6 ps       86
+``core_clk``    SS       303.1 ps     337.9 ps     34.8 ps      10,437
+``core_clk``    FF       170.9 ps     204.3 ps     33.4 ps      10,437
+``fab_clk``     SS       118.2 ps     121.8 ps     3.6 ps       88
+``fab_clk``     FF       66.2 ps      69.7 ps      3.5 ps       88
 =============== ======== ============ ============ ============ ======
 
-The setup slack of the block's own paths at SS is +270.1 ps at 0.8 GHz
-and +20.1 ps at 1.0 GHz, and its hold slack at FF +6.4 ps.
+The setup slack of the block's own paths at SS is +272.4 ps at 0.8 GHz
+and +22.4 ps at 1.0 GHz, and its hold slack at FF +8.0 ps. The arrivals
+are 34 ps later than in release 1.2, because most registers now sit
+behind a clock gate; a top balanced to release 1.2's figures must take
+the new ones.
 
 The specification limits insertion to 350 ps and skew to 80 ps at SS.
 
@@ -138,8 +142,8 @@ VDD and VSS are taken as ideal at the M9 pins. The kit's nominal supply
 is 0.7 V. Timing is signed off at the slow corner (0.63 V, 100 C) and
 hold also at the fast corner (0.77 V, 0 C).
 
-The block's static drop at SS in the sign-off runs was 1.50% (9.4 mV)
-of the supply at 0.8 GHz and 1.86% (11.7 mV) at 1.0 GHz, against a
+The block's static drop at SS in the sign-off runs was 1.35% (8.5 mV)
+of the supply at 0.8 GHz and 1.66% (10.5 mV) at 1.0 GHz, against a
 limit of 3% per rail. The analysis gives each SRAM the 3 mW that the
 specification assumes at full load at 0.8 GHz, and 3.75 mW at 1.0 GHz,
 since the macros are abstract models, so the figures are estimates. The drop of the chip's
@@ -155,28 +159,36 @@ mW a macro instead.
 =============================== ============ ============ ================
 Part                            Full load    Idle         32 blocks, full
 =============================== ============ ============ ================
-standard cells, 0.8 GHz         15.6 mW      1.25 mW      0.50 W
-SRAMs, abstract model, 0.8 GHz  27.5 mW      2.32 mW      0.88 W
+standard cells, 0.8 GHz         11.6 mW      1.48 mW      0.37 W
+SRAMs, abstract model, 0.8 GHz  18.5 mW      2.32 mW      0.59 W
 SRAMs, 18 x 3 mW (assumed)      54 mW                     1.7 W
-standard cells, 1.0 GHz         19.9 mW      1.49 mW      0.64 W
-SRAMs, abstract model, 1.0 GHz  36.8 mW      2.32 mW      1.18 W
+standard cells, 1.0 GHz         15.1 mW      1.78 mW      0.48 W
+SRAMs, abstract model, 1.0 GHz  23.4 mW      2.32 mW      0.75 W
 SRAMs, 18 x 3.75 mW (assumed)   67.5 mW                   2.2 W
 =============================== ============ ============ ================
+
+Release 1.2 took 15.6 and 19.9 mW in its standard cells under load, and
+27.5 and 36.8 mW in the SRAMs' abstract model. Release 1.3 gates most
+register groups, and each SRAM port, on its own access, so the SRAM
+model sees no clock edge without an access. The drop analysis above
+keeps the assumption of 3 and 3.75 mW a macro, which does not follow
+that change.
 
 6. Scan
 =======
 
 ``scan_en`` must be low in functional mode. In shift mode both clocks
-run at 100 MHz and every clock gate is open. The chains are listed
-below, from the scan check of ``make signoff-scripts`` on the released
-layout. They hold the 40 spare flops, six of them on chain 0. Each SDFH
+run at 100 MHz and every clock gate is open, since ``scan_en`` drives
+the test enable of all 494. The chains are listed below, from the scan
+check of ``make signoff-scripts`` on the released layout. They hold the
+40 spare flops, six of them on chain 0. Each SDFH
 scan flop has only an inverted output, so a chain inverts where it has
 an odd number of flops behind a point.
 
 ======== ============ ============== ===========================================
 Chain    Domain       Flops          Pins
 ======== ============ ============== ===========================================
-0        ``fab_clk``  86             ``scan_in[0]`` to ``scan_out[0]``
+0        ``fab_clk``  88             ``scan_in[0]`` to ``scan_out[0]``
 1 to 7   ``core_clk`` 1,485 or 1,486 ``scan_in[n]`` to ``scan_out[n]``
 ======== ============ ============== ===========================================
 
@@ -296,8 +308,9 @@ estimates.
 The block is hardened once, so any later change must be made in the
 metal and via layers alone. The layout holds 40 groups of spare cells
 for that purpose, set on a fixed grid before placement (Wakefield-DQ
-Specification, section 7.4). Each group is one row of 13 RVT cells and
-a ``TIELOx1`` that ties all of their inputs, as listed below.
+Specification, section 7.4). Each group is one row of 13 RVT cells, 14
+in the register block's corner, and a ``TIELOx1`` that ties all of their
+inputs, as listed below.
 
 =========================== ========= ========================================
 Cell                        In a      Total
@@ -306,9 +319,12 @@ Cell                        In a      Total
 ``SDFHx1`` scan flop        1         40: 34 on ``core_clk``, 6 on ``fab_clk``
 ``INVx1``, ``NAND2x1``,     1 each    40 each
 ``NOR2x1``, ``AND2x2``,
-``OR2x2``, ``AO21x1``,
-``AOI21x1``, ``OAI21x1``,
-``AO22x1``, ``XOR2x1``
+``OR2x2``, ``AOI21x1``,
+``OAI21x1``, ``AO22x1``,
+``XOR2x1``
+``AO21x1``                  1, 2 in   55
+                            the
+                            corner
 ``BUFx2``                   2         80
 ``TIELOx1``                 1         40
 =========================== ========= ========================================
@@ -320,7 +336,8 @@ of that corner above y = 184.0 um clock their flop on ``fab_clk``. No
 group stands over the SRAM columns or in their channels. Instances are
 named ``spare_gCC_LL_NN`` on the coarse grid and ``spare_rCC_LL_NN`` in
 the corner (column, line, and the cell's place in the group from 01,
-the flop, to 13), with ``spare_*_tie`` and its net ``spare_*_low``.
+the flop, to 13, or 14 in the corner), with ``spare_*_tie`` and its net
+``spare_*_low``.
 
 A spare flop is a scan flop on one of the chains, clocked from its
 domain's clock tree, so a used one keeps scan shift working. To use a
@@ -329,7 +346,13 @@ nets, and its output joins the loads. A patch that leaves a gate input
 unused keeps it on the tie net. The gates, ties and tie nets are held
 with dont_touch in the database, and the flops are not. ``make
 finish`` with ``METAL_BASE`` set in the Makefile builds such a patch
-from the RTL (section 11.3).
+from the RTL, as release 1.2 did (section 11.3). On release 1.3's
+layout a test patch of the same shape, a ``CTRL`` bit copied into the
+core domain and held with the 16 counter enables, used 38 spares, 37 of
+them in the register block's corner (``make metal-test``; Metal-only
+ECO, section 7, in the runs). A patch that adds a register between the
+two clocks needs no new timing constraint, because the constraints
+bound every path between them.
 
 11.2 Revision field
 -------------------
@@ -337,9 +360,10 @@ from the RTL (section 11.3).
 Bits 7:0 of ``ID`` are the revision. Each bit has a ``TIEHIx1`` and a
 ``TIELOx1`` standing side by side in one row at (8.64 um, 191.16 um),
 and the bit's net is on one of them. A new revision moves the net from
-one cell of its pair to the other in metal alone. Release 1.2 reads
-0x5744_0002, so bit 0 is on its ``TIELOx1`` and bit 1 on its
-``TIEHIx1``.
+one cell of its pair to the other in metal alone. Releases 1.2 and 1.3
+read 0x5744_0002, so bit 0 is on its ``TIELOx1`` and bit 1 on its
+``TIEHIx1``. In release 1.3 the RTL sets the ties, and none of them has
+moved in metal.
 
 11.3 Counter freeze
 -------------------
@@ -353,10 +377,9 @@ the copy is 0 both in the event's core cycle and in the next one
 core reset still clears the counters, and after it the fabric's freeze
 is copied again.
 
-In release 1.2 the freeze is a metal-only change of the base layout of
-commit 959de3a: four spare flops hold ``CTRL.freeze``, bit 12 of the
-configuration word, the core copy and one register behind it, and spare
-gates close the counters' clock gates. The pins, the outline and the
+In release 1.2 the freeze was a metal-only change of the base layout of
+commit 959de3a, on four spare flops and 33 spare gates. Release 1.3 has
+it in the RTL and in its ordinary cells. The pins, the outline and the
 LEF are those of release 1.0.
 
 12. Limitations
@@ -367,21 +390,23 @@ The known limitations of the released block are listed below.
 * Power and IR-drop figures rest on the abstract SRAM models and are
   estimates.
 * The SRAM clock pins are balanced with the flops, not early in the
-  window. The worst hold slack at an SRAM input is +16.4 ps at FF,
+  window. The worst hold slack at an SRAM input is +17.2 ps at FF,
   closed with hold buffers (Clock and Power Reports).
 * The numeric SDC views count output budgets from the mean arrival
   without the clock path shared by the launching register, which makes
   them up to 21 ps pessimistic at the outputs (Hand-off Views).
 * The Liberty views carry no hold or early clock-to-output comparison
   against flat timing, and no exception that ends at an inner pin.
-* M6 over the westernmost SRAM column is 62.5% used (of its free
-  tracks, by ``make pictures``; 67.1% in release 1.1), against the
+* M6 over the westernmost SRAM column is 66.9% used (of its free
+  tracks, by ``make pictures``; 62.5% in release 1.2), against the
   35% that the specification aims for (Wakefield-DQ Specification,
   section 7.2), so few chip-level wires could be added there.
-* The register block's corner holds 15 spare ``AO21x1``, and release
-  1.2 uses all of them and one from the coarse grid. A later change
-  that needs the same kind there takes spares from farther away.
-* The timing exception of the configuration copy names its registers,
-  so the spare flop that holds the copy of ``CTRL.freeze`` is timed as
-  an ordinary path between the two clocks, which the patch closed with
-  five spare buffers.
+* The floorplan starts at 52.71% utilization with the spare cells,
+  against the specification's 54% within 0.5 points, because the
+  outline is release 1.0's and the clock gating of release 1.3 took
+  4.2% of the cell area out of the synthesized netlist. The miss is
+  listed in signoff/misses.txt.
+* Idle power is 12.7% of full load at 0.8 GHz, against a limit of 15%
+  and 8.0% in release 1.2, because 366 gates that synthesis infers on
+  the tracker, store check and miss table hang on the free-running
+  clock tree, whose buffers toggle at idle too.

@@ -18,16 +18,15 @@ fill data merged into the missed load. The unit also tracks which
 architectural registers wait on a miss, and checks loads against the
 stores that it holds.
 
-The block is ``wakefield_dq``, built flat in ASAP7 from about 61,600
+The block is ``wakefield_dq``, built flat in ASAP7 from about 56,400
 standard cells and 18 SRAM macros. It is hardened once and placed in each
 of the 32 cores of the processor. The ports, registers and protocols are
 given in the Wakefield-DQ Interface, which this specification does not
 repeat.
 
 The main figures are listed below. The cell count is that of the
-synthesis from which the layout of release 1.2 was built, its base at
-commit 959de3a, at the 1.0 GHz grade's period (Release 1.2 Base, in the
-runs).
+synthesis from which the layout of release 1.3 was built, at the
+1.0 GHz grade's period (Release 1.3, in the runs).
 
 =================================== ========================================
 Figure                              Value
@@ -43,8 +42,9 @@ Entries reinserted                  2 a cycle within one walk, sustained
 Drain decision                      1 cycle
 Fill to first replayed entry        7 cycles at most
 Store-check entries                 32 (``STORE_ENTRIES``, 32 to 64)
-Standard cells                      61,644, of them 10,445 flops, and
-                                    520 spare cells with 40 ties
+Standard cells                      56,400, of them 10,449 flops and
+                                    494 clock gates, and 535 spare cells
+                                    with 40 ties
 SRAM macros                         16 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
 =================================== ========================================
 
@@ -78,10 +78,11 @@ count. ``STORE_ENTRIES`` was set after the first synthesis to 32, the
 value in the range of 32 to 64 that brings the count nearest to 50,000,
 and each entry costs about 600 cells. The rest of the block takes about
 49,000 cells by itself, so the planned count cannot be reached with this
-parameter.
+parameter. Release 1.3 comes nearest, at 56,400, because the clock
+gating that synthesis infers takes most enable multiplexers out.
 
 Three counts of cells are used, and the table below gives each for the
-base and for release 1.2. ``synth_cells`` of the sign-off command is the
+base of release 1.2, for release 1.2 and for release 1.3. ``synth_cells`` of the sign-off command is the
 number of standard cells in the synthesized netlist (``files.synth``),
 and the summary of the synthesis run gives 18 more, because it counts
 the SRAM macros. ``logic_cells`` is the same netlist without its buffers
@@ -89,16 +90,16 @@ and tie cells. The placed cells are the standard cells of the final
 layout without fill, decap and tap cells, so they include the clock
 tree, the repair and hold buffers, the spare cells and their ties.
 
-=============================================== ============ =================
-Count                                           Base         Release 1.2
-=============================================== ============ =================
-standard cells, synthesized netlist             61,644       63,066
-logic cells, same netlist without buffers       61,351       62,764
+=============================================== ============ ================= ============
+Count                                           Base of 1.2  Release 1.2       Release 1.3
+=============================================== ============ ================= ============
+standard cells, synthesized netlist             61,644       63,066            56,400
+logic cells, same netlist without buffers       61,351       62,764            56,157
 and ties
-placed cells                                    74,231       74,231
-of them spare cells and ties                    560          560, 43 in use
-placed cells without spares and ties            73,671       73,671
-=============================================== ============ =================
+placed cells                                    74,231       74,231            67,953
+of them spare cells and ties                    560          560, 43 in use    575
+placed cells without spares and ties            73,671       73,671            67,378
+=============================================== ============ ================= ============
 
 The layout of release 1.2 is that of the base with a patch in metal
 alone, so its placed cells are the base's. Its synthesized netlist is a
@@ -801,10 +802,10 @@ tracks for 361 pins, so pins can be spread at eight tracks or more.
 
 The block is hardened once, so a functional change after tape-out can
 reach it only through the metal and via layers. Spare cells give such a
-change its gates. They stand in groups of 13 cells in one row, each group
-at a point of a fixed grid, and the floorplan places them before any
-logic, so that they never move. Every group holds the cells listed
-below, all RVT and none SLVT.
+change its gates. They stand in groups of 13 cells in one row, 14 in the
+register block's corner, each group at a point of a fixed grid, and the
+floorplan places them before any logic, so that they never move. Every
+group holds the cells listed below, all RVT and none SLVT.
 
 =========================== ======== ===========================================
 Cell                        Count    Use in a patch
@@ -813,8 +814,9 @@ Cell                        Count    Use in a patch
 ``INVx1``                   1        polarity
 ``NAND2x1``, ``NOR2x1``     1 each   enables and decodes
 ``AND2x2``, ``OR2x2``       1 each   gated enables, read-back terms
-``AO21x1``, ``AOI21x1``,    1 each   enables with a reset or clear term
-``OAI21x1``
+``AO21x1``, ``AOI21x1``,    1 each   enables with a reset or clear term; the
+``OAI21x1``                          corner's groups hold a second ``AO21x1``,
+                                     one for each counter enable of a patch
 ``AO22x1``                  1        write multiplexer of a register bit
 ``XOR2x1``                  1        compares and toggles
 ``BUFx2``                   2        hold delay on the patch's own paths
@@ -830,9 +832,13 @@ paths, since a metal-only change can add no cell. The grid pitch is
 because register patches land there and the rest of the core holds
 logic at an even density. A group that would reach a macro, its halo, a
 channel keep-out or the end of a row is left out. There are 40 groups,
-520 spare cells and 40 tie cells, 0.84% of the 61,644 standard cells of
-the synthesized netlist (0.91% with the ties), and 64.7 um2, 0.25
-points of utilization.
+15 of them in the corner, with 535 spare cells and 40 tie cells, 0.95%
+of the 56,418 standard cells of release 1.3's synthesized netlist (1.02%
+with the ties). Release 1.2's patch used all 15 ``AO21x1`` of the
+corner and took the sixteenth 44 um away, so release 1.3's base holds 30
+there (Metal-only ECO, in the runs). ``make metal-test`` applies a test
+change of the same shape to the layout of the current commit: on release
+1.3's layout it used 38 spares, 37 of them in the corner.
 
 Each input of a group, the flop's ``D`` among them, goes to the group's
 own ``TIELOx1``. The flop of the six groups above y = 184.0 um in the
@@ -849,8 +855,10 @@ because the tree builder must connect them. Instances are named
 register block's corner, with the column, the line and the cell's
 position in the group, and ``spare_*_tie`` for the tie cell.
 
-Release 1.2 uses 43 of the spares for the counter freeze: 4 flops, 33
-gates and 6 buffers, in 18 groups (Metal-only ECO, in the runs).
+Release 1.2 used 43 of its base's spares for the counter freeze: 4
+flops, 33 gates and 6 buffers, in 18 groups (Metal-only ECO, in the
+runs). Release 1.3 is a new base of all layers with the freeze in the
+RTL, and none of its spares is in use.
 
 7.5 Revision field
 ------------------
@@ -943,18 +951,25 @@ arrivals are listed below (Clock and Power Reports, in the runs).
 =============================== =========== =========== ===========
 Figure                          Flops       SRAM pins   Both
 =============================== =========== =========== ===========
-earliest arrival, SS            278.4 ps    282.7 ps    278.4 ps
-latest arrival, SS              304.2 ps    299.2 ps    304.2 ps
-skew, SS                        25.9 ps     16.5 ps     25.9 ps
-earliest arrival, FF            159.6 ps    160.9 ps    159.6 ps
-latest arrival, FF              179.1 ps    178.0 ps    179.1 ps
-skew, FF                        19.5 ps     17.1 ps     19.5 ps
+earliest arrival, SS            303.1 ps    306.8 ps    303.1 ps
+latest arrival, SS              337.9 ps    332.6 ps    337.9 ps
+skew, SS                        34.8 ps     25.8 ps     34.8 ps
+earliest arrival, FF            170.9 ps    175.6 ps    170.9 ps
+latest arrival, FF              204.3 ps    196.6 ps    204.3 ps
+skew, FF                        33.4 ps     21.0 ps     33.4 ps
 =============================== =========== =========== ===========
 
-The arrivals are those of release 1.2, whose tree is the base's and
-reaches the 40 spare flops, and do not depend on the speed grade. The worst hold slack at an SRAM input (address, data and
-enables) is +16.4 ps at FF, and at a flop behind an SRAM output
-+180.5 ps.
+The arrivals are those of release 1.3 and do not depend on the speed
+grade. They are 34 ps later than release 1.2's (304.2 ps at SS),
+because most registers now sit behind a clock gate, and the tree is
+balanced to the gated branches. Synthesis had first put 366 of its gates
+behind the RTL's unit gates, and two gates in series took the latest
+arrival to 370 ps. RTL change 8 (RTL Freeze, in the runs) moved those
+registers onto the core clock, so that no register stands behind more
+than one gate. The tree's root buffers, also the one behind each gate,
+are ``BUFx8``. The worst hold slack at an SRAM input (address, data and
+enables) is +17.2 ps at FF, and at a flop behind an SRAM output
++173.6 ps.
 The hold buffers on those inputs count in the hold-buffer area. Hold
 buffers must stay under 10% of the standard-cell area, about 1,030 um2
 at the final area.
@@ -996,33 +1011,40 @@ The estimated idle power is about 11% of full load, against the limit of
 RVT cells are preferred off the critical paths. SLVT cells are limited
 to 25% of cells.
 
-The power runs on the final netlist measure more than the plan at both
-loads, so the ratio stays well inside the limit. The measured split of
-release 1.2 is listed below at each grade's clock (Release 1.2, in the
-runs), with the spare cells' leakage and the clocks of the spare flops
-included. The figures are estimates, because the SRAMs are abstract
-models.
+The power runs on the final netlist measure more than the plan under
+load. The measured split of release 1.3 is listed below at each grade's
+clock, beside release 1.2's, from the power check of each release run
+(Release 1.3 and Release 1.2, in the runs), with the spare cells'
+leakage and the clocks of the spare flops included. The figures are
+estimates, because the SRAMs are abstract models.
 
 =========================== ========== =========== ========== ===========
 Part                        Idle,      Full load,  Idle,      Full load,
                             0.8 GHz    0.8 GHz     1.0 GHz    1.0 GHz
 =========================== ========== =========== ========== ===========
-sequential                  0.539 mW   5.885 mW    0.658 mW   7.413 mW
-combinational               0.164 mW   6.407 mW    0.164 mW   8.402 mW
-clock tree and gates        0.544 mW   3.261 mW    0.665 mW   4.123 mW
-standard cells              1.247 mW   15.553 mW   1.487 mW   19.937 mW
-of which leakage            0.238 mW   0.178 mW    0.239 mW   0.178 mW
-SRAMs, abstract model       2.320 mW   27.490 mW   2.320 mW   36.760 mW
+sequential, 1.2             0.539 mW   5.885 mW    0.658 mW   7.413 mW
+sequential, 1.3             0.233 mW   2.906 mW    0.278 mW   3.759 mW
+combinational, 1.2          0.164 mW   6.407 mW    0.164 mW   8.402 mW
+combinational, 1.3          0.139 mW   6.431 mW    0.139 mW   8.479 mW
+clock tree and gates, 1.2   0.544 mW   3.261 mW    0.665 mW   4.123 mW
+clock tree and gates, 1.3   1.103 mW   2.301 mW    1.358 mW   2.894 mW
+standard cells, 1.2         1.247 mW   15.553 mW   1.487 mW   19.937 mW
+standard cells, 1.3         1.475 mW   11.637 mW   1.775 mW   15.133 mW
+SRAMs, abstract model, 1.2  2.320 mW   27.490 mW   2.320 mW   36.760 mW
+SRAMs, abstract model, 1.3  2.320 mW   18.524 mW   2.320 mW   23.412 mW
 =========================== ========== =========== ========== ===========
 
-The standard-cell idle power is 8.0% of full load at 0.8 GHz and 7.5% at
-1.0 GHz (7.1% and 6.5% in release 1.1). The layout has 7.7% LVT cells and
-no SLVT cell. The
-workload's leakage figure is not the block's leakage under load. The
-timer weights each leakage state by independent pin duties, which in
-release 1.0 put it 54 uW, about a quarter, low (Clock and Power
-Reports, section 4), while the nearly static idle figure was within
-2 uW.
+Under load release 1.3 takes 74.8% of release 1.2's standard-cell power
+at 0.8 GHz and 75.9% at 1.0 GHz, against the limit of 80%. Its idle power
+is 12.7% of full load at 0.8 GHz and 11.7% at 1.0 GHz (8.0% and 7.5% in
+release 1.2): the 366 gates that synthesis infers on the tracker rows,
+the CAM entries and the miss table hang on the free-running tree, whose
+buffers and the gates' clock pins toggle at idle too. The layout has no
+SLVT cell. The workload's leakage figure is not the block's leakage
+under load. The timer weights each leakage state by independent pin
+duties, which in release 1.0 put it 54 uW, about a quarter, low (Clock
+and Power Reports, section 4), while the nearly static idle figure was
+within 2 uW.
 
 10.1 Full-load power plan
 -------------------------

@@ -12,7 +12,9 @@ Wakefield-DQ Runs
 Each run that decided something is listed below with its record. The id
 is the first eight digits of the hash that ``make`` keeps of the run's
 inputs (RTL, constraints, script and settings), so a run can be told
-apart without a date. Synthesis times setup only, with ideal clocks and
+apart without a date, or the commit of a clean-clone run, or the name of
+a power trial of Release 1.3 Power, whose area is that of its synthesis
+(syn) and whose slack is the flow's own at the final stage. Synthesis times setup only, with ideal clocks and
 wire loads by fan-out, and its area is that of the standard cells
 without the 18 SRAMs.
 
@@ -49,4 +51,19 @@ metal_eco           08ccad2    closing, 1.25 ns      +270.1     0           +6.4
 metal_eco           08ccad2    closing, 1.0 ns       +20.1      0           +6.4       0          0      10,135      74,231
 release_1_2         d865599    release 1.2, 1.25 ns  +270.1     0           +6.4       0          0      10,135      74,231
 release_1_2         d865599    release 1.2, 1.0 ns   +20.1      0           +6.4       0          0      10,135      74,231
+release_1_3_power   power_e1   final, 1.0 ns, flow   +7.6       0           +5.3       0          n/a    8,021 syn   56,729
+release_1_3_power   power_e2   final, 1.0 ns, flow   +44.9      0           +7.1       0          n/a    7,873 syn   56,640
+release_1_3_power   power_e3   final, 1.0 ns, flow   +27.6      0           +3.5       0          n/a    7,913 syn   56,616
+release_1_3_power   power_e4   final, 1.0 ns, flow   +23.9      0           +6.9       0          n/a    7,873 syn   56,640
+release_1_3_power   power_e6   final, 1.0 ns, flow   +47.4      0           +6.3       0          n/a    7,890 syn   56,400
+release_1_3_power   power_e7   final, 1.0 ns, flow   +42.3      0           +4.5       0          n/a    7,890 syn   56,400
+release_1_3_power   power_e8   final, 1.0 ns, flow   +8.0       0           +6.3       0          n/a    7,890 syn   56,400
+release_1_3         774047b    record, 1.25 ns       +272.4     0           +8.0       0          0      9,736       67,953
+release_1_3         774047b    record, 1.0 ns        +22.4      0           +8.0       0          0      9,736       67,953
+release_1_3         5316619    release 1.3, 1.25 ns  @R08@
+release_1_3         5316619    release 1.3, 1.0 ns   @R10@
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
+
+The record power_baseline splits the power of release 1.2's release run
+by unit and component, and release_1_3_power gives each power measure of
+release 1.3 with its saving at each grade.

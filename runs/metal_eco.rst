@@ -208,3 +208,53 @@ and the rtl check to the RTL, with the spare flops under their own
 names. The project's equivalence tool proves it too, on a copy in which
 the four used spare flops take the names of the registers they hold
 (``make equiv NETLIST=build/flow/final_named.v``, run by CI).
+
+7. The base of release 1.3
+==========================
+
+Release 1.3 is a new base of all layers, so its Makefile leaves
+``METAL_BASE`` empty and the metal-only stage is exercised by a test
+patch instead (``make metal-test``, in CI with ``metal-test-bad``). The
+test change (tests/cases/metal_patch.patch) has the shape of release
+1.2's: a new ``CTRL`` bit copied into the core domain like freeze and
+held with the 16 counter enables, and a new revision. It is applied to a
+copy of the RTL, synthesized with the main run's settings and activity,
+and put onto the spares of the current commit's own layout by the steps
+of section 1, which the two make files now share.
+
+Release 1.2 used every ``AO21x1`` of the register corner, so the
+corner's 15 groups now hold a second one (14 cells a group, 535 spare
+cells in all). On release 1.3's layout the test patch used 38 spares in
+11 groups, 37 of them in 10 groups of the corner, all 19 of its
+``AO21x1`` among them. The one spare outside the corner is the port
+buffer of ``ahb_hwdata[1]``, placed nearest its pin. The stage's own
+timing after the patch is given below (``make metal-test`` on the
+release 1.3 layout, whose final DEF equals the release run's). The worst
+setup path at 1.0 ns is one of the base's own; the patch's ends have
++265.4 ps or more.
+
+.. code-block:: text
+
+   ECO cells edits    0 added, 0 removed, 0 resized, 0 moved
+   func@1000   slow   setup         8.1          0.0        0
+   func@1000   fast   hold          6.3          0.0        0
+   func@1250   slow   setup       258.1          0.0        0
+   shift       slow   setup      6803.1          0.0        0
+   patch: patched netlist equals the new one at all 14481 points on 8192 fresh vectors
+
+With the clock gates that synthesis now infers, the test change's new
+registers came out of synthesis behind gates, while a spare flop is
+clocked straight from its clock port. The patch builder gives such a
+register a hold multiplexer on the ungated clock (``patch.py``), so the
+patch stays a metal-only change, at the cost of three flops clocked in
+every cycle.
+
+A patch that adds a crossing register needs no new constraint: the
+constraints bound every path between the two clocks, whatever its
+registers are named (``constraints/crossings.sdc``). Release 1.2's
+constraints named the configuration copy's registers, so the freeze
+bit's spare flop was timed as an ordinary path and needed five spare
+buffers for hold. What a patch does bring is the register's entry in
+the sign-off configuration's crossing list: a spare flop keeps its spare
+name in the layout, so its name joins the scheme that the new register
+follows, as ``spare_r00_03_01`` did in release 1.2.
