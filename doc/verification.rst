@@ -668,8 +668,10 @@ check names them. The pass rule is weak by design: a gate that closes
 once passes, so the check finds a gate stuck open, not one that opens
 more often than it should. The power check's full-load bound covers
 that, and its own bad case holds open the 65 RTL gates whose registers
-keep their own enables, which on a trial layout raised the full load
-at 0.8 GHz to 15.8 mW. On the final netlist of release 1.3 every one of the 494 gates
+keep their own enables, which on the release 1.3 layout raised the full
+load at 0.8 GHz from 11.9 to 15.6 mW with the flow's parasitics
+(``make signoff-scripts-bad``, 12 of 12 bad cases failing as they
+must). On the final netlist of release 1.3 every one of the 494 gates
 closes in both runs, and the gates are open on 0.9% of the clock edges
 at idle and 6.1% under load.
 
