@@ -693,9 +693,11 @@ read and snapshot gates                AHB read data, counter snapshot        a 
 
 Synthesis adds a gate for each register enable that holds its registers
 in most cycles of the sustained workload, such as a tracker row, a CAM
-entry or a queue slot (section 10.1). Its gates are the same cell, with
-``scan_en`` on their test enable, and may stand behind a gate of the
-table. The map group gates are ``u_sequencer.g_thread[t].g_group[g].u_gate``,
+entry or a queue slot (section 10.1). Its gates are the same cell.
+Synthesis ties their test enable low, and the scan swap after the
+floorplan moves it to ``scan_en``, so that every gate opens in shift
+mode. Ten of them stand behind a gate of the table, and none behind
+two. The map group gates are ``u_sequencer.g_thread[t].g_group[g].u_gate``,
 and the SRAM gates ``u_slice.g_bank[b].u_gate_even_read`` and
 ``u_gate_odd_read`` and one write gate per SRAM
 (``u_gate_even_lo_write`` and so on). Only the drain, store-check, fill, retire and replay-miss input
