@@ -60,8 +60,8 @@ release_1_3_power   power_e7   final, 1.0 ns, flow   +42.3      0           +4.5
 release_1_3_power   power_e8   final, 1.0 ns, flow   +8.0       0           +6.3       0          n/a    7,890 syn   56,400
 release_1_3         774047b    record, 1.25 ns       +272.4     0           +8.0       0          0      9,736       67,953
 release_1_3         774047b    record, 1.0 ns        +22.4      0           +8.0       0          0      9,736       67,953
-release_1_3         5316619    release 1.3, 1.25 ns  @R08@
-release_1_3         5316619    release 1.3, 1.0 ns   @R10@
+release_1_3         5316619    release 1.3, 1.25 ns  +272.4     0           +8.0       0          0      9,736       67,953
+release_1_3         5316619    release 1.3, 1.0 ns   +22.4      0           +8.0       0          0      9,736       67,953
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
 
 The record power_baseline splits the power of release 1.2's release run
