@@ -67,6 +67,9 @@ set_dont_touch [get_cells {*.u_high *.u_low}]
 # power is weighed on the activity of the workload run, so that a gate is
 # only put where its registers hold in most cycles.
 set_clock_gating -cells ICGx1_ASAP7_75t_R
+if {[info exists env(SYNTH_GATE_EXCEPT)] && $env(SYNTH_GATE_EXCEPT) ne ""} {
+    set_clock_gating -except $env(SYNTH_GATE_EXCEPT)
+}
 read_activity -scope $env(SYNTH_ACTIVITY_SCOPE) $env(SYNTH_ACTIVITY)
 
 # ----------------------------------------------------------------------------

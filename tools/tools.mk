@@ -27,6 +27,7 @@ synth_run = SYNTH_OUT=$(1) \
             SYNTH_KEEP="$(SYNTH_KEEP)" \
             SYNTH_SEED=$(SYNTH_SEED) \
             SYNTH_POWER=$(SYNTH_POWER) \
+            SYNTH_GATE_EXCEPT="$(SYNTH_GATE_EXCEPT)" \
             SYNTH_ACTIVITY=$(SYNTH_ACTIVITY) \
             SYNTH_ACTIVITY_SCOPE=$(SYNTH_ACTIVITY_SCOPE) \
             $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
