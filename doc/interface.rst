@@ -9,15 +9,21 @@ Wakefield-DQ Interface
 1. Conventions
 ==============
 
-Every port of ``wakefield_dq`` is listed here, with the behaviour that a
-testbench needs to check it. Cycles are counted in ``core_clk`` unless a
+Every port of ``wakefield_dq`` and of its deep derivative
+``wakefield_dq_deep`` is listed here, with the behaviour that a testbench
+needs to check it. The two blocks have the same ports and function. The
+deep one holds 512 entries in each thread bank instead of 256, and 64
+stores in the store check instead of 32, so the ports that carry a slice
+position are one bit wider. Cycles are counted in ``core_clk`` unless a
 port belongs to the fabric. Cycle D is the cycle in which a transfer is
 presented, and it completes at the rising edge that ends cycle D. Lane 0
 of a pair is always older than lane 1 in program order, and lane 1 is
-valid only when lane 0 is. A slice position is nine bits: a wrap bit
-(bit 8) and an index into the thread's bank (bits 7:0). Positions of one
-thread are compared in age as nine-bit values modulo 512, and at most
-256 positions of a thread are live at once.
+valid only when lane 0 is. A slice position holds an index into the
+thread's bank and, above it, a wrap bit. It is P bits wide, with P = 9
+on ``wakefield_dq`` (index in 7:0) and P = 10 on ``wakefield_dq_deep``
+(index in 8:0). Positions of one thread are compared in age as P-bit
+values modulo 2^P, and at most as many positions as the bank has entries
+(256 or 512) are live at once.
 
 All outputs are driven from flip-flops. No output depends combinationally
 on an input.
@@ -36,7 +42,8 @@ queue holds nothing else and no capture uses that half of the bank.
 2. Port list
 ============
 
-The ports are grouped by edge and interface in the table below.
+The ports are grouped by edge and interface in the table below. Where the
+blocks differ, the width is given as base / deep.
 
 ========================= ===== ======= ======= ==============================================
 Port                      Dir   Width   Clock   Function
@@ -56,19 +63,19 @@ Port                      Dir   Width   Clock   Function
 ``drain_defer``           out   2       core    lane deferred into the slice
 ``drain_hold``            out   2       core    lane not accepted, issue sends it again
 ``drain_poison``          out   6       core    source poison bits, three per lane
-``drain_age``             out   18      core    lane 0 age in 8:0, lane 1 age in 17:9
+``drain_age``             out   18 / 20 core    lane 0 age in P-1:0, lane 1 age above it
 ``replay_valid``          out   2       core    lane valid bits
 ``replay_thread``         out   2       core    thread of both lanes
 ``replay_entry0``         out   128     core    lane 0 entry
 ``replay_entry1``         out   128     core    lane 1 entry
-``replay_tag0``           out   10      core    lane 0 position and fill flag
-``replay_tag1``           out   10      core    lane 1 position and fill flag
+``replay_tag0``           out   10 / 11 core    lane 0 position and fill flag
+``replay_tag1``           out   10 / 11 core    lane 1 position and fill flag
 ``replay_ready``          in    1       core    issue takes the presented pair
 ``replay_retire_valid``   in    2       core    replayed entries that completed
 ``replay_retire_thread``  in    2       core    thread of the retired entries
 ``replay_miss_valid``     in    1       core    a replayed load missed again
 ``replay_miss_thread``    in    2       core    its thread
-``replay_miss_pos``       in    9       core    its slice position
+``replay_miss_pos``       in    9 / 10  core    its slice position
 ``replay_miss_id``        in    3       core    its new miss ID
 ``fill_valid``            in    1       core    fill return
 ``fill_thread``           in    2       core    thread of the missed load
@@ -77,7 +84,7 @@ Port                      Dir   Width   Clock   Function
 ``fill_ready``            out   1       core    the fill queue takes a fill
 ``stchk_valid``           in    1       core    load check from the LSU
 ``stchk_thread``          in    2       core    thread of the load
-``stchk_age``             in    9       core    age returned with the load's verdict
+``stchk_age``             in    9 / 10  core    age returned with the load's verdict
 ``stchk_addr``            in    40      core    byte address of the load
 ``stchk_mask``            in    8       core    bytes read within the doubleword
 ``stchk_ready``           out   1       core    a check is taken
@@ -266,7 +273,7 @@ every output of the interface stay unchanged, an empty pair included,
 except that a replay miss removes its thread's pair as section 4.3
 states. Issue must not make ``replay_ready`` wait for ``drain_ready`` or
 for the state of the thread's younger instructions. ``replay_tag`` holds the
-position in bits 8:0 and, in bit 9, a flag that marks a root whose bits
+position in bits P-1:0 and, in bit P, a flag that marks a root whose bits
 63:0 are the fill data.
 
 4.2 Retire
@@ -405,11 +412,16 @@ The register map is given below. Offsets are byte addresses.
 =========== ============ ====== ============ ========================================================
 Offset      Name         Access Reset        Function
 =========== ============ ====== ============ ========================================================
-0x000       ``ID``       RO     0x5744_0002  identification, revision in 7:0
+0x000       ``ID``       RO     see below    identification, variant in 15:8, revision in 7:0
 0x004       ``CTRL``     RW     0x0000_40F0  freeze in 0, thread enables in 7:4, yield count in 15:8
 0x008       ``STATUS``   RO     0x0000_0000  core out of reset in 0, configuration busy in 1
 0x040+4n    ``COUNT``    RO     0            per-thread counters, n = 4 x thread + kind
 =========== ============ ====== ============ ========================================================
+
+``ID`` reads 0x5744_0002 on ``wakefield_dq`` and 0x5744_0101 on
+``wakefield_dq_deep``. The variant in bits 15:8 (0x00 base, 0x01 deep) is
+set in the RTL, and the revision in bits 7:0 is set in metal, so that a
+metal-only release can change it.
 
 The counter kinds are entries deferred (0), entries replayed (1), lanes
 held (2) and store-check hits (3). Each counter is 32 bits, counts its

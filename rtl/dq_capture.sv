@@ -4,7 +4,11 @@
 
 module dq_capture
   import dq_pkg::*;
-(
+#(
+  parameter  int SLICE_ENTRIES = 256,
+  localparam int POS_BITS      = $clog2(SLICE_ENTRIES) + 1,
+  localparam int ROW_BITS      = $clog2(SLICE_ENTRIES / 2)
+) (
   input  logic                                 clk,
   input  logic                                 verdict_clk,
   input  logic                                 rst_n,
@@ -22,7 +26,7 @@ module dq_capture
   output logic [1:0]                           drain_defer,
   output logic [1:0]                           drain_hold,
   output logic [5:0]                           drain_poison,
-  output logic [17:0]                          drain_age,
+  output logic [2*POS_BITS-1:0]                drain_age,
 
   input  logic [1:0]                           replay_retire_valid,
   input  logic [1:0]                           replay_retire_thread,
@@ -35,7 +39,7 @@ module dq_capture
   output logic [1:0]                           lane_thread,
   output drain_tag_t                           lane_tag0,
   output drain_tag_t                           lane_tag1,
-  output pos_t                                 lane_tail,
+  output logic [POS_BITS-1:0]                  lane_tail,
   output logic                                 room_one,
   output logic                                 room_two,
   output logic                                 space_one,
@@ -48,15 +52,15 @@ module dq_capture
 
   output logic [1:0]                           retire_valid,
   output logic [1:0]                           retire_thread,
-  output pos_t                                 retire_pos,
-  output pos_t [THREADS-1:0]                   head,
-  output pos_t [THREADS-1:0]                   written_tail,
+  output logic [POS_BITS-1:0]                  retire_pos,
+  output logic [THREADS-1:0][POS_BITS-1:0]     head,
+  output logic [THREADS-1:0][POS_BITS-1:0]     written_tail,
 
   output logic [1:0]                           write_thread,
   output logic                                 write_even,
   output logic                                 write_odd,
-  output logic [6:0]                           write_even_row,
-  output logic [6:0]                           write_odd_row,
+  output logic [ROW_BITS-1:0]                  write_even_row,
+  output logic [ROW_BITS-1:0]                  write_odd_row,
   output logic [ENTRY_BITS-1:0]                write_even_data,
   output logic [ENTRY_BITS-1:0]                write_odd_data,
 
@@ -69,7 +73,7 @@ module dq_capture
   output logic [1:0]                           verdict_thread,
   output logic [1:0]                           verdict_defer,
   output logic [1:0]                           verdict_hold,
-  output pos_t [1:0]                           verdict_pos,
+  output logic [1:0][POS_BITS-1:0]             verdict_pos,
   output logic [1:0]                           verdict_root,
   output logic [1:0]                           verdict_store,
   output logic [1:0][2:0]                      verdict_miss,
@@ -86,13 +90,16 @@ module dq_capture
   logic [TAG_BITS-1:0]         in_tag0;
   logic [TAG_BITS-1:0]         in_tag1;
 
-  pos_t [THREADS-1:0]          tail_q;
-  pos_t [THREADS-1:0]          head_q;
-  pos_t [THREADS-1:0]          wtail_q;
-  logic [THREADS-1:0][8:0]     used_q;
-  logic [8:0]                  used_now;
-  pos_t                        lane_pos0;
-  pos_t                        lane_pos1;
+  // Slice occupancy runs from 0 to SLICE_ENTRIES
+  localparam int USED_BITS = $clog2(SLICE_ENTRIES + 1);
+
+  logic [THREADS-1:0][POS_BITS-1:0]  tail_q;
+  logic [THREADS-1:0][POS_BITS-1:0]  head_q;
+  logic [THREADS-1:0][POS_BITS-1:0]  wtail_q;
+  logic [THREADS-1:0][USED_BITS-1:0] used_q;
+  logic [USED_BITS-1:0]              used_now;
+  logic [POS_BITS-1:0]               lane_pos0;
+  logic [POS_BITS-1:0]               lane_pos1;
 
   logic [1:0]                  retire_valid_q;
   logic [1:0]                  retire_thread_q;
@@ -107,7 +114,7 @@ module dq_capture
   logic [1:0]                  v2_defer;
   logic [1:0]                  v2_hold;
   logic [5:0]                  v2_poison;
-  pos_t [1:0]                  v2_age;
+  logic [1:0][POS_BITS-1:0]    v2_age;
   logic [1:0]                  v2_thread;
   logic [1:0]                  v2_store;
   logic [1:0]                  v2_root;
@@ -119,7 +126,7 @@ module dq_capture
   // entry stage, cycle D+3
   logic [1:0]                  v3_lane;
   logic [1:0]                  v3_thread;
-  pos_t [1:0]                  v3_pos;
+  logic [1:0][POS_BITS-1:0]    v3_pos;
   logic [1:0]                  v3_store;
   logic [1:0][STORE_INDEX-1:0] v3_index;
   logic [1:0]                  v3_addr_known;
@@ -128,7 +135,7 @@ module dq_capture
   // write stage, cycle D+4
   logic [1:0]                  v4_lane;
   logic [1:0]                  v4_thread;
-  pos_t [1:0]                  v4_pos;
+  logic [1:0][POS_BITS-1:0]    v4_pos;
   logic [1:0]                  v4_store;
   logic [1:0][STORE_INDEX-1:0] v4_index;
   logic [1:0]                  v4_addr_known;
@@ -180,13 +187,13 @@ module dq_capture
   // ==========================================================================
 
   assign used_now  = used_q[in_thread];
-  assign room_one  = used_now <= 9'(BANK_ENTRIES - ROOT_RESERVE - 1);
-  assign room_two  = used_now <= 9'(BANK_ENTRIES - ROOT_RESERVE - 2);
-  assign space_one = used_now <= 9'(BANK_ENTRIES - 1);
-  assign space_two = used_now <= 9'(BANK_ENTRIES - 2);
+  assign room_one  = used_now <= USED_BITS'(SLICE_ENTRIES - ROOT_RESERVE - 1);
+  assign room_two  = used_now <= USED_BITS'(SLICE_ENTRIES - ROOT_RESERVE - 2);
+  assign space_one = used_now <= USED_BITS'(SLICE_ENTRIES - 1);
+  assign space_two = used_now <= USED_BITS'(SLICE_ENTRIES - 2);
 
   assign lane_pos0 = tail_q[in_thread];
-  assign lane_pos1 = defer[0] ? lane_pos0 + 9'd1 : lane_pos0;
+  assign lane_pos1 = defer[0] ? lane_pos0 + POS_BITS'(1) : lane_pos0;
   assign lane_tail = lane_pos0;
 
   // ==========================================================================
@@ -220,24 +227,24 @@ module dq_capture
 
   // The allocation count arrives last, so both sums are formed ahead of it.
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
-    logic       decide_here;
-    logic [1:0] retired_here;
-    logic [1:0] written_here;
-    pos_t       tail_one;
-    pos_t       tail_two;
-    logic [8:0] used_base;
-    logic [8:0] used_one;
-    logic [8:0] used_two;
+    logic                 decide_here;
+    logic [1:0]           retired_here;
+    logic [1:0]           written_here;
+    logic [POS_BITS-1:0]  tail_one;
+    logic [POS_BITS-1:0]  tail_two;
+    logic [USED_BITS-1:0] used_base;
+    logic [USED_BITS-1:0] used_one;
+    logic [USED_BITS-1:0] used_two;
 
     assign decide_here  = in_thread == t;
     assign retired_here = (retire_thread_q == t) ? retired : 2'd0;
     assign written_here = (v4_thread == t) ? written : 2'd0;
 
-    assign tail_one  = tail_q[t] + 9'd1;
-    assign tail_two  = tail_q[t] + 9'd2;
-    assign used_base = used_q[t] - {7'd0, retired_here};
-    assign used_one  = used_base + 9'd1;
-    assign used_two  = used_base + 9'd2;
+    assign tail_one  = tail_q[t] + POS_BITS'(1);
+    assign tail_two  = tail_q[t] + POS_BITS'(2);
+    assign used_base = used_q[t] - {(USED_BITS - 2)'(0), retired_here};
+    assign used_one  = used_base + USED_BITS'(1);
+    assign used_two  = used_base + USED_BITS'(2);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -246,8 +253,8 @@ module dq_capture
         wtail_q[t] <= '0;
         used_q[t]  <= '0;
       end else begin
-        head_q[t]  <= head_q[t] + {7'd0, retired_here};
-        wtail_q[t] <= wtail_q[t] + {7'd0, written_here};
+        head_q[t]  <= head_q[t] + {(POS_BITS - 2)'(0), retired_here};
+        wtail_q[t] <= wtail_q[t] + {(POS_BITS - 2)'(0), written_here};
         if (decide_here && (defer == 2'b11)) begin
           tail_q[t] <= tail_two;
           used_q[t] <= used_two;
@@ -381,8 +388,8 @@ module dq_capture
   assign write_thread    = v4_thread;
   assign write_even      = even_from_lane0 | (v4_lane[1] & ~v4_pos[1][0]);
   assign write_odd       = odd_from_lane0 | (v4_lane[1] & v4_pos[1][0]);
-  assign write_even_row  = even_from_lane0 ? v4_pos[0][7:1] : v4_pos[1][7:1];
-  assign write_odd_row   = odd_from_lane0 ? v4_pos[0][7:1] : v4_pos[1][7:1];
+  assign write_even_row  = even_from_lane0 ? v4_pos[0][ROW_BITS:1] : v4_pos[1][ROW_BITS:1];
+  assign write_odd_row   = odd_from_lane0 ? v4_pos[0][ROW_BITS:1] : v4_pos[1][ROW_BITS:1];
   assign write_even_data = even_from_lane0 ? entry_q[0] : entry_q[1];
   assign write_odd_data  = odd_from_lane0 ? entry_q[0] : entry_q[1];
 
@@ -406,10 +413,10 @@ module dq_capture
         else $error("lane 0 memory access with a second address register");
       assert (!lane_valid[1] || !lane_tag1.mem_base || !lane_tag1.src2_valid)
         else $error("lane 1 memory access with a second address register");
-      assert (!v4_lane[1] || !v4_lane[0] || (v4_pos[1] == v4_pos[0] + 9'd1))
+      assert (!v4_lane[1] || !v4_lane[0] || (v4_pos[1] == v4_pos[0] + POS_BITS'(1)))
         else $error("deferred pair not at adjacent positions");
       for (int t = 0; t < THREADS; t++) begin
-        assert (used_q[t] <= 9'(BANK_ENTRIES))
+        assert (used_q[t] <= USED_BITS'(SLICE_ENTRIES))
           else $error("bank %0d over-allocated", t);
       end
     end

@@ -11,17 +11,19 @@ package dq_pkg;
   localparam int THREADS       = 4;
   localparam int REGS          = 64;
   localparam int MISS_IDS      = 8;
-  localparam int POS_BITS      = 9;
-  localparam int BANK_ENTRIES  = 256;
   localparam int ROOT_RESERVE  = 8;
   localparam int TAG_BITS      = 34;
   localparam int ENTRY_BITS    = 128;
   localparam int WORD_BITS     = 64;
-  localparam int STORE_INDEX   = 6;
   localparam int WRITE_QUEUE   = 4;
   localparam int FILL_QUEUE    = 4;
 
-  typedef logic [POS_BITS-1:0] pos_t;
+  // Rows of the SRAM macros
+  localparam int SLICE_SRAM_ROWS = 128;
+  localparam int STORE_SRAM_ROWS = 64;
+
+  // Store-check entries index the rows of the store SRAMs, one row each.
+  localparam int STORE_INDEX = $clog2(STORE_SRAM_ROWS);
 
   // ==========================================================================
   // Drain tag
@@ -54,16 +56,5 @@ package dq_pkg;
   // Store SRAM B row
   localparam int STORE_MASK_LSB  = 0;
   localparam int STORE_KNOWN_BIT = 8;
-
-  // ==========================================================================
-  // Position arithmetic
-  // ==========================================================================
-
-  // An older position lies 1 to 256 places behind the reference, modulo 512.
-  function automatic logic pos_before(input pos_t pos, input pos_t reference);
-    pos_t distance;
-    distance = reference - pos;
-    return (distance != '0) && (!distance[POS_BITS-1] || (distance[POS_BITS-2:0] == '0));
-  endfunction
 
 endpackage

@@ -2,7 +2,10 @@
 // dq_regs.sv: AHB-Lite register block
 // ============================================================================
 
-module dq_regs (
+module dq_regs #(
+  parameter logic [7:0] VARIANT  = 8'h00,
+  parameter logic [7:0] REVISION = 8'h02
+) (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
   input  logic        core_clk,
@@ -34,8 +37,7 @@ module dq_regs (
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [5:0]  PAGE_COUNT     = 6'b000001;
 
-  localparam logic [23:0] ID_BASE             = 24'h5744_00;
-  localparam logic [7:0]  REVISION            = 8'h02;
+  localparam logic [15:0] ID_DESIGN           = 16'h5744;
   localparam logic [3:0]  THREAD_ENABLE_RESET = 4'hF;
   localparam logic [7:0]  YIELD_RESET         = 8'd64;
 
@@ -120,7 +122,7 @@ module dq_regs (
     read_value = 32'd0;
     if (!ahb_hwrite && !bad_access) begin
       if (select_id) begin
-        read_value = {ID_BASE, revision};
+        read_value = {ID_DESIGN, VARIANT, revision};
       end else if (select_ctrl && ctrl_write) begin
         read_value = {16'd0, ahb_hwdata[15:4], 3'd0, ahb_hwdata[0]};
       end else if (select_ctrl) begin

@@ -4,7 +4,11 @@
 
 module dq_sequencer
   import dq_pkg::*;
-(
+#(
+  parameter  int SLICE_ENTRIES = 256,
+  localparam int POS_BITS      = $clog2(SLICE_ENTRIES) + 1,
+  localparam int ROW_BITS      = $clog2(SLICE_ENTRIES / 2)
+) (
   input  logic                                 clk,
   input  logic                                 walk_clk,
   input  logic [THREADS-1:0]                   map_clk,
@@ -24,12 +28,12 @@ module dq_sequencer
   output logic [1:0]                           replay_thread,
   output logic [ENTRY_BITS-1:0]                replay_entry0,
   output logic [ENTRY_BITS-1:0]                replay_entry1,
-  output logic [9:0]                           replay_tag0,
-  output logic [9:0]                           replay_tag1,
+  output logic [POS_BITS:0]                    replay_tag0,
+  output logic [POS_BITS:0]                    replay_tag1,
   input  logic                                 replay_ready,
   input  logic                                 replay_miss_valid,
   input  logic [1:0]                           replay_miss_thread,
-  input  pos_t                                 replay_miss_pos,
+  input  logic [POS_BITS-1:0]                  replay_miss_pos,
   input  logic [2:0]                           replay_miss_id,
 
   input  logic [7:0]                           cfg_yield,
@@ -38,12 +42,12 @@ module dq_sequencer
 
   input  logic [1:0]                           verdict_thread,
   input  logic [1:0]                           verdict_defer,
-  input  pos_t [1:0]                           verdict_pos,
+  input  logic [1:0][POS_BITS-1:0]             verdict_pos,
   input  logic [1:0]                           verdict_root,
   input  logic [1:0][2:0]                      verdict_miss,
 
-  input  pos_t [THREADS-1:0]                   head,
-  input  pos_t [THREADS-1:0]                   written_tail,
+  input  logic [THREADS-1:0][POS_BITS-1:0]     head,
+  input  logic [THREADS-1:0][POS_BITS-1:0]     written_tail,
   input  logic [1:0]                           retire_valid,
   input  logic [1:0]                           retire_thread,
 
@@ -54,14 +58,14 @@ module dq_sequencer
   output logic                                 fill_write,
   output logic [1:0]                           fill_write_thread,
   output logic                                 fill_write_odd,
-  output logic [6:0]                           fill_write_row,
+  output logic [ROW_BITS-1:0]                  fill_write_row,
   output logic [WORD_BITS-1:0]                 fill_write_data,
   output logic [THREADS-1:0]                   fill_guard,
 
   output logic [THREADS-1:0]                   read_even,
   output logic [THREADS-1:0]                   read_odd,
-  output logic [THREADS-1:0][6:0]              read_even_row,
-  output logic [THREADS-1:0][6:0]              read_odd_row,
+  output logic [THREADS-1:0][ROW_BITS-1:0]     read_even_row,
+  output logic [THREADS-1:0][ROW_BITS-1:0]     read_odd_row,
   output logic [1:0]                           data_thread,
   input  logic [ENTRY_BITS-1:0]                read_even_data,
   input  logic [ENTRY_BITS-1:0]                read_odd_data,
@@ -74,10 +78,15 @@ module dq_sequencer
   // Declarations
   // ==========================================================================
 
+  // Index into a bank, and the count of a thread's unsent entries, which
+  // runs from 0 to SLICE_ENTRIES
+  localparam int INDEX_BITS  = POS_BITS - 1;
+  localparam int UNSENT_BITS = $clog2(SLICE_ENTRIES + 1);
+
   // replay miss input registers
   logic                                  miss_valid_q;
   logic [1:0]                            miss_thread_q;
-  pos_t                                  miss_pos_q;
+  logic [POS_BITS-1:0]                   miss_pos_q;
   logic [2:0]                            miss_id_q;
 
   // fill input register and queue
@@ -101,7 +110,7 @@ module dq_sequencer
   logic [2:0]                            pending_miss;
   logic [WORD_BITS-1:0]                  pending_data;
   logic                                  root_known;
-  pos_t                                  root_pos;
+  logic [POS_BITS-1:0]                   root_pos;
   logic                                  root_written;
   logic                                  take;
   logic                                  queue_pop;
@@ -110,7 +119,7 @@ module dq_sequencer
   // fill write stage
   logic                                  fw_valid;
   logic [1:0]                            fw_thread;
-  pos_t                                  fw_pos;
+  logic [POS_BITS-1:0]                   fw_pos;
   logic [2:0]                            fw_miss;
   logic [WORD_BITS-1:0]                  fw_data;
   logic                                  fw_waited;
@@ -121,12 +130,12 @@ module dq_sequencer
   // miss table and slice maps
   logic [THREADS-1:0][MISS_IDS-1:0]               table_valid;
   logic [THREADS-1:0][MISS_IDS-1:0][POS_BITS-1:0] table_pos;
-  logic [THREADS-1:0][BANK_ENTRIES-1:0]           root_map;
-  logic [THREADS-1:0][BANK_ENTRIES-1:0]           filled_map;
+  logic [THREADS-1:0][SLICE_ENTRIES-1:0]          root_map;
+  logic [THREADS-1:0][SLICE_ENTRIES-1:0]          filled_map;
 
   // walk
-  pos_t [THREADS-1:0]                    send_q;
-  pos_t [THREADS-1:0]                    send_copy;
+  logic [THREADS-1:0][POS_BITS-1:0]      send_q;
+  logic [THREADS-1:0][POS_BITS-1:0]      send_copy;
   logic [1:0]                            walk_thread_q;
   logic [7:0]                            yield_count_q;
   logic [THREADS-1:0]                    lane0_ok;
@@ -142,7 +151,7 @@ module dq_sequencer
   logic [2:0]                            pick_switch;
   logic                                  yield_due;
   logic                                  switch_thread;
-  logic [THREADS-1:0][8:0]               unsent_q;
+  logic [THREADS-1:0][UNSENT_BITS-1:0]   unsent_q;
   logic [THREADS-1:0]                    walk_onehot;
   logic [THREADS-1:0]                    candidate_onehot;
   logic [THREADS-1:0]                    select_onehot;
@@ -153,7 +162,7 @@ module dq_sequencer
   logic [1:0]                            select;
   logic                                  go;
   logic [1:0]                            walk_lanes;
-  pos_t                                  walk_pos;
+  logic [POS_BITS-1:0]                   walk_pos;
   logic [1:0]                            walk_count;
   logic [7:0]                            yield_one;
   logic [7:0]                            yield_two;
@@ -163,13 +172,13 @@ module dq_sequencer
   // read stage
   logic [1:0]                            s2_lane;
   logic [1:0]                            s2_thread;
-  pos_t                                  s2_pos;
+  logic [POS_BITS-1:0]                   s2_pos;
   logic [1:0]                            s2_root;
 
   // data stage
   logic [1:0]                            s3_lane;
   logic [1:0]                            s3_thread;
-  pos_t                                  s3_pos;
+  logic [POS_BITS-1:0]                   s3_pos;
   logic [1:0]                            s3_root;
   logic [ENTRY_BITS-1:0]                 s3_even;
   logic [ENTRY_BITS-1:0]                 s3_odd;
@@ -180,12 +189,12 @@ module dq_sequencer
   logic [1:0]                            skid_thread;
   logic [ENTRY_BITS-1:0]                 skid_entry0;
   logic [ENTRY_BITS-1:0]                 skid_entry1;
-  logic [9:0]                            skid_tag0;
-  logic [9:0]                            skid_tag1;
+  logic [POS_BITS:0]                     skid_tag0;
+  logic [POS_BITS:0]                     skid_tag1;
   logic [ENTRY_BITS-1:0]                 format_entry0;
   logic [ENTRY_BITS-1:0]                 format_entry1;
-  logic [9:0]                            format_tag0;
-  logic [9:0]                            format_tag1;
+  logic [POS_BITS:0]                     format_tag0;
+  logic [POS_BITS:0]                     format_tag1;
   logic                                  s2_kill;
   logic                                  s3_kill;
   logic                                  out_kill;
@@ -335,7 +344,7 @@ module dq_sequencer
   assign fill_write        = fw_done;
   assign fill_write_thread = fw_thread;
   assign fill_write_odd    = fw_pos[0];
-  assign fill_write_row    = fw_pos[7:1];
+  assign fill_write_row    = fw_pos[ROW_BITS:1];
   assign fill_write_data   = fw_data;
 
   // ==========================================================================
@@ -343,7 +352,7 @@ module dq_sequencer
   // ==========================================================================
 
   localparam int MAP_GROUP_LSB = 5;
-  localparam int MAP_GROUPS    = BANK_ENTRIES >> MAP_GROUP_LSB;
+  localparam int MAP_GROUPS    = SLICE_ENTRIES >> MAP_GROUP_LSB;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
     logic                              placed_here;
@@ -352,8 +361,8 @@ module dq_sequencer
     logic [MISS_IDS-1:0]               valid_here;
     logic [MISS_IDS-1:0]               busy_here;
     logic [MISS_IDS-1:0][POS_BITS-1:0] pos_here;
-    logic [BANK_ENTRIES-1:0]           root_here;
-    logic [BANK_ENTRIES-1:0]           filled_here;
+    logic [SLICE_ENTRIES-1:0]          root_here;
+    logic [SLICE_ENTRIES-1:0]          filled_here;
 
     assign placed_here = (|verdict_defer) & (verdict_thread == t);
     assign miss_here   = miss_valid_q & (miss_thread_q == t);
@@ -414,10 +423,10 @@ module dq_sequencer
     for (genvar g = 0; g < MAP_GROUPS; g++) begin : g_group
       logic enable;
 
-      assign enable = (placed_here & verdict_defer[0] & (verdict_pos[0][7:MAP_GROUP_LSB] == g))
-                    | (placed_here & verdict_defer[1] & (verdict_pos[1][7:MAP_GROUP_LSB] == g))
-                    | (miss_here & (miss_pos_q[7:MAP_GROUP_LSB] == g))
-                    | (fill_here & (fw_pos[7:MAP_GROUP_LSB] == g));
+      assign enable = (placed_here & verdict_defer[0] & (verdict_pos[0][INDEX_BITS-1:MAP_GROUP_LSB] == g))
+                    | (placed_here & verdict_defer[1] & (verdict_pos[1][INDEX_BITS-1:MAP_GROUP_LSB] == g))
+                    | (miss_here & (miss_pos_q[INDEX_BITS-1:MAP_GROUP_LSB] == g))
+                    | (fill_here & (fw_pos[INDEX_BITS-1:MAP_GROUP_LSB] == g));
 
       dq_clock_gate u_gate (
         .clk       (clk),
@@ -427,16 +436,16 @@ module dq_sequencer
       );
     end
 
-    for (genvar p = 0; p < BANK_ENTRIES; p++) begin : g_pos
+    for (genvar p = 0; p < SLICE_ENTRIES; p++) begin : g_pos
       logic alloc0;
       logic alloc1;
       logic missed;
       logic filled_now;
 
-      assign alloc0     = placed_here & verdict_defer[0] & (verdict_pos[0][7:0] == p);
-      assign alloc1     = placed_here & verdict_defer[1] & (verdict_pos[1][7:0] == p);
-      assign missed     = miss_here & (miss_pos_q[7:0] == p);
-      assign filled_now = fill_here & (fw_pos[7:0] == p);
+      assign alloc0     = placed_here & verdict_defer[0] & (verdict_pos[0][INDEX_BITS-1:0] == p);
+      assign alloc1     = placed_here & verdict_defer[1] & (verdict_pos[1][INDEX_BITS-1:0] == p);
+      assign missed     = miss_here & (miss_pos_q[INDEX_BITS-1:0] == p);
+      assign filled_now = fill_here & (fw_pos[INDEX_BITS-1:0] == p);
 
       always_ff @(posedge group_clk[p >> MAP_GROUP_LSB]) begin
         if (missed) begin
@@ -466,16 +475,16 @@ module dq_sequencer
   // moves the pointer elsewhere, so its lookup is redone before the thread
   // can be walked again.
   for (genvar t = 0; t < THREADS; t++) begin : g_look
-    logic [5:0] group;
-    logic [5:0] group_next;
-    logic [7:0] root_pair;
-    logic [7:0] waiting_pair;
-    logic [3:0] root_window;
-    logic [3:0] waiting_window;
-    logic [3:0] filling;
+    logic [INDEX_BITS-3:0] group;
+    logic [INDEX_BITS-3:0] group_next;
+    logic [7:0]            root_pair;
+    logic [7:0]            waiting_pair;
+    logic [3:0]            root_window;
+    logic [3:0]            waiting_window;
+    logic [3:0]            filling;
 
-    assign group          = send_copy[t][7:2];
-    assign group_next     = group + 6'd1;
+    assign group          = send_copy[t][INDEX_BITS-1:2];
+    assign group_next     = group + (INDEX_BITS - 2)'(1);
     assign root_pair      = {root_map[t][4*group_next +: 4], root_map[t][4*group +: 4]};
     assign waiting_pair   = {root_map[t][4*group_next +: 4] & ~filled_map[t][4*group_next +: 4],
                              root_map[t][4*group +: 4] & ~filled_map[t][4*group +: 4]};
@@ -483,7 +492,9 @@ module dq_sequencer
     assign waiting_window = 4'(waiting_pair >> send_copy[t][1:0]);
 
     for (genvar k = 0; k < 4; k++) begin : g_offset
-      assign filling[k] = fw_done & (fw_thread == t) & (fw_pos[7:0] == 8'(send_copy[t][7:0] + 8'(k)));
+      assign filling[k] = fw_done
+                        & (fw_thread == t)
+                        & (fw_pos[INDEX_BITS-1:0] == INDEX_BITS'(send_copy[t][INDEX_BITS-1:0] + INDEX_BITS'(k)));
     end
 
     always_ff @(posedge clk) begin
@@ -506,37 +517,37 @@ module dq_sequencer
   // miss stops it in the cycle it is applied. The written entries not yet
   // sent are counted, which keeps a pointer compare off the walk loop.
   for (genvar t = 0; t < THREADS; t++) begin : g_walk
-    logic [6:0] next_row;
-    logic       here_blocked;
-    logic       next_blocked;
-    logic [8:0] written_here;
-    logic [8:0] unsent_base;
-    logic [8:0] unsent_one;
-    logic [8:0] unsent_two;
-    logic [8:0] unsent_reset;
+    logic [ROW_BITS-1:0]    next_row;
+    logic                   here_blocked;
+    logic                   next_blocked;
+    logic [UNSENT_BITS-1:0] written_here;
+    logic [UNSENT_BITS-1:0] unsent_base;
+    logic [UNSENT_BITS-1:0] unsent_one;
+    logic [UNSENT_BITS-1:0] unsent_two;
+    logic [UNSENT_BITS-1:0] unsent_reset;
 
-    assign next_row = send_q[t][7:1] + 7'd1;
+    assign next_row = send_q[t][ROW_BITS:1] + ROW_BITS'(1);
 
     assign here_blocked = look_waiting[t][look_shift[t]];
     assign next_blocked = look_waiting[t][look_shift[t] + 2'd1];
 
     assign lane0_ok[t] = look_valid[t]
-                       & (unsent_q[t] != 9'd0)
+                       & (unsent_q[t] != UNSENT_BITS'(0))
                        & ~here_blocked
                        & ~(miss_valid_q & (miss_thread_q == t));
-    assign lane1_ok[t] = lane0_ok[t] & (|unsent_q[t][8:1]) & ~next_blocked;
+    assign lane1_ok[t] = lane0_ok[t] & (|unsent_q[t][UNSENT_BITS-1:1]) & ~next_blocked;
 
     assign walk_root[t] = {look_root[t][look_shift[t] + 2'd1], look_root[t][look_shift[t]]};
 
-    assign written_here = (write_thread == t) ? {7'd0, {1'b0, write_even} + {1'b0, write_odd}} : 9'd0;
+    assign written_here = (write_thread == t) ? {(UNSENT_BITS - 2)'(0), {1'b0, write_even} + {1'b0, write_odd}} : UNSENT_BITS'(0);
     assign unsent_base  = unsent_q[t] + written_here;
-    assign unsent_one   = unsent_base - 9'd1;
-    assign unsent_two   = unsent_base - 9'd2;
+    assign unsent_one   = unsent_base - UNSENT_BITS'(1);
+    assign unsent_two   = unsent_base - UNSENT_BITS'(2);
     assign unsent_reset = written_tail[t] + written_here - miss_pos_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        unsent_q[t] <= 9'd0;
+        unsent_q[t] <= UNSENT_BITS'(0);
       end else if (miss_valid_q && (miss_thread_q == t)) begin
         unsent_q[t] <= unsent_reset;
       end else if (chosen[t]) begin
@@ -606,9 +617,9 @@ module dq_sequencer
   // A copy of each send pointer drives the lookups, which keeps their
   // fanout off the walk loop.
   for (genvar t = 0; t < THREADS; t++) begin : g_send
-    pos_t advanced;
+    logic [POS_BITS-1:0] advanced;
 
-    assign advanced = send_q[t] + (lane1_ok[t] ? 9'd2 : 9'd1);
+    assign advanced = send_q[t] + (lane1_ok[t] ? POS_BITS'(2) : POS_BITS'(1));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -631,8 +642,8 @@ module dq_sequencer
   for (genvar t = 0; t < THREADS; t++) begin : g_read
     assign read_even[t]     = chosen[t] & (send_q[t][0] ? lane1_ok[t] : 1'b1);
     assign read_odd[t]      = chosen[t] & (send_q[t][0] ? 1'b1 : lane1_ok[t]);
-    assign read_even_row[t] = send_q[t][0] ? g_walk[t].next_row : send_q[t][7:1];
-    assign read_odd_row[t]  = send_q[t][7:1];
+    assign read_even_row[t] = send_q[t][0] ? g_walk[t].next_row : send_q[t][ROW_BITS:1];
+    assign read_odd_row[t]  = send_q[t][ROW_BITS:1];
   end
 
   // ==========================================================================
@@ -690,7 +701,7 @@ module dq_sequencer
   assign format_entry0 = s3_pos[0] ? s3_odd : s3_even;
   assign format_entry1 = s3_pos[0] ? s3_even : s3_odd;
   assign format_tag0   = {s3_root[0], s3_pos};
-  assign format_tag1   = {s3_root[1], s3_pos + 9'd1};
+  assign format_tag1   = {s3_root[1], s3_pos + POS_BITS'(1)};
 
   // ==========================================================================
   // Replay output, cycle 4
@@ -783,6 +794,18 @@ module dq_sequencer
   assign replayed_thread = replayed_thread_q;
 
   // ==========================================================================
+  // Position order
+  // ==========================================================================
+
+  // An older position lies 1 to SLICE_ENTRIES places behind the reference,
+  // modulo twice that.
+  function automatic logic pos_before(input logic [POS_BITS-1:0] pos, input logic [POS_BITS-1:0] reference);
+    logic [POS_BITS-1:0] distance;
+    distance = reference - pos;
+    return (distance != '0) && (!distance[POS_BITS-1] || (distance[POS_BITS-2:0] == '0));
+  endfunction
+
+  // ==========================================================================
   // Round robin
   // ==========================================================================
 
@@ -809,11 +832,11 @@ module dq_sequencer
       assert (!miss_valid_q || !table_valid[miss_thread_q][miss_id_q])
         else $error("replay miss reuses miss ID %0d while in use", miss_id_q);
       assert (!retire_valid[0]
-              || ({7'd0, retire_valid[0]} + {7'd0, retire_valid[1]}
-                  <= 9'(send_q[retire_thread] - head[retire_thread])))
+              || ({(POS_BITS - 2)'(0), retire_valid[0]} + {(POS_BITS - 2)'(0), retire_valid[1]}
+                  <= POS_BITS'(send_q[retire_thread] - head[retire_thread])))
         else $error("retire passes the send pointer of thread %0d", retire_thread);
       for (int t = 0; t < THREADS; t++) begin
-        assert (unsent_q[t] == 9'(written_tail[t] - send_q[t]))
+        assert (unsent_q[t] == UNSENT_BITS'(written_tail[t] - send_q[t]))
           else $error("thread %0d: unsent count out of step with the pointers", t);
       end
       assert (queue_count + {2'b00, queue_push} - {2'b00, queue_pop} <= 3'(FILL_QUEUE))

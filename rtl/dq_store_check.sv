@@ -5,7 +5,9 @@
 module dq_store_check
   import dq_pkg::*;
 #(
-  parameter int STORE_ENTRIES = 32
+  parameter  int SLICE_ENTRIES = 256,
+  parameter  int STORE_ENTRIES = 32,
+  localparam int POS_BITS      = $clog2(SLICE_ENTRIES) + 1
 ) (
   input  logic                                 clk,
   input  logic                                 check_clk,
@@ -22,7 +24,7 @@ module dq_store_check
 
   input  logic                                 stchk_valid,
   input  logic [1:0]                           stchk_thread,
-  input  pos_t                                 stchk_age,
+  input  logic [POS_BITS-1:0]                  stchk_age,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]                          stchk_addr,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -38,7 +40,7 @@ module dq_store_check
   input  logic [1:0]                           defer,
   input  logic [1:0]                           verdict_thread,
   input  logic [1:0]                           verdict_defer,
-  input  pos_t [1:0]                           verdict_pos,
+  input  logic [1:0][POS_BITS-1:0]             verdict_pos,
   input  logic [1:0]                           verdict_store,
   input  logic [1:0][STORE_INDEX-1:0]          verdict_index,
   output logic                                 cam_free_one,
@@ -54,7 +56,7 @@ module dq_store_check
 
   input  logic [1:0]                           retire_valid,
   input  logic [1:0]                           retire_thread,
-  input  pos_t                                 retire_pos,
+  input  logic [POS_BITS-1:0]                  retire_pos,
 
   input  logic                                 drain_open,
   output logic                                 queue_room,
@@ -65,6 +67,10 @@ module dq_store_check
 
   localparam int N = STORE_ENTRIES;
 
+  if (STORE_ENTRIES > STORE_SRAM_ROWS) begin : g_size_check
+    $error("%0d store-check entries do not fit the %0d rows of the store SRAMs", STORE_ENTRIES, STORE_SRAM_ROWS);
+  end
+
   // ==========================================================================
   // Declarations
   // ==========================================================================
@@ -72,7 +78,7 @@ module dq_store_check
   // CAM
   logic [N-1:0]                cam_valid;
   logic [N-1:0][1:0]           cam_thread;
-  pos_t [N-1:0]                cam_pos;
+  logic [N-1:0][POS_BITS-1:0]  cam_pos;
   logic [N-1:0][36:0]          cam_addr;
   logic [N-1:0]                cam_addr_known;
   logic [N-1:0][N-1:0]         younger;
@@ -86,7 +92,7 @@ module dq_store_check
   logic [1:0]                  allocate;
   logic [1:0]                  placed;
   logic                        order_clk;
-  pos_t                        retire_next;
+  logic [POS_BITS-1:0]         retire_next;
 
   // write queue
   logic [WRITE_QUEUE-1:0][STORE_INDEX-1:0] queue_index;
@@ -107,7 +113,7 @@ module dq_store_check
   // check input registers, cycle C+1
   logic                        c1_valid;
   logic [1:0]                  c1_thread;
-  pos_t                        c1_age;
+  logic [POS_BITS-1:0]         c1_age;
   logic [36:0]                 c1_addr;
   logic [7:0]                  c1_mask;
   logic [N-1:0]                older;
@@ -199,7 +205,7 @@ module dq_store_check
   assign cam_index1   = encode(free_high);
 
   assign allocate    = defer & lane_store & lane_valid;
-  assign retire_next = retire_pos + 9'd1;
+  assign retire_next = retire_pos + POS_BITS'(1);
 
   // The age order changes only when a store is placed, which also keeps
   // the check clock running, so it has a gate of its own on the core clock.
@@ -545,6 +551,18 @@ module dq_store_check
 
   assign hit_valid  = rsp_valid_q & rsp_hit_q;
   assign hit_thread = rsp_thread;
+
+  // ==========================================================================
+  // Position order
+  // ==========================================================================
+
+  // An older position lies 1 to SLICE_ENTRIES places behind the reference,
+  // modulo twice that.
+  function automatic logic pos_before(input logic [POS_BITS-1:0] pos, input logic [POS_BITS-1:0] reference);
+    logic [POS_BITS-1:0] distance;
+    distance = reference - pos;
+    return (distance != '0) && (!distance[POS_BITS-1] || (distance[POS_BITS-2:0] == '0));
+  endfunction
 
   // ==========================================================================
   // One-hot to index

@@ -4,7 +4,10 @@
 
 module dq_tracker
   import dq_pkg::*;
-(
+#(
+  parameter  int SLICE_ENTRIES = 256,
+  localparam int POS_BITS      = $clog2(SLICE_ENTRIES) + 1
+) (
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              verdict_clk,
@@ -15,7 +18,7 @@ module dq_tracker
   input  logic [1:0]                        lane_thread,
   input  drain_tag_t                        lane_tag0,
   input  drain_tag_t                        lane_tag1,
-  input  pos_t                              tail,
+  input  logic [POS_BITS-1:0]               tail,
   input  logic                              room_one,
   input  logic                              room_two,
   input  logic                              space_one,
@@ -26,7 +29,7 @@ module dq_tracker
 
   input  logic [1:0]                        retire_valid,
   input  logic [1:0]                        retire_thread,
-  input  pos_t                              retire_pos,
+  input  logic [POS_BITS-1:0]               retire_pos,
 
   output logic [1:0]                        defer,
   output logic [1:0]                        hold,
@@ -57,18 +60,18 @@ module dq_tracker
   logic                 want1;
   logic                 blocked1;
 
-  pos_t                 pos0;
-  pos_t                 pos1;
-  pos_t                 retire_next;
+  logic [POS_BITS-1:0]  pos0;
+  logic [POS_BITS-1:0]  pos1;
+  logic [POS_BITS-1:0]  retire_next;
 
-  logic [1:0][REGS-1:0] touch_now;
-  logic [1:0][REGS-1:0] touch_late;
-  logic [1:0]           late_defer;
-  logic [1:0]           late_thread;
-  pos_t [1:0]           late_pos;
-  logic [1:0][6:0]      late_dest;
-  logic [1:0][17:0]     late_src;
-  logic [5:0]           late_poisoned;
+  logic [1:0][REGS-1:0]     touch_now;
+  logic [1:0][REGS-1:0]     touch_late;
+  logic [1:0]               late_defer;
+  logic [1:0]               late_thread;
+  logic [1:0][POS_BITS-1:0] late_pos;
+  logic [1:0][6:0]          late_dest;
+  logic [1:0][17:0]         late_src;
+  logic [5:0]               late_poisoned;
 
   // ==========================================================================
   // Lookup
@@ -188,8 +191,8 @@ module dq_tracker
   // The indices follow one cycle later from the registered decision, which
   // still keeps them ahead of any retire of the new entries.
   assign pos0        = tail;
-  assign pos1        = defer[0] ? tail + 9'd1 : tail;
-  assign retire_next = retire_pos + 9'd1;
+  assign pos1        = defer[0] ? tail + POS_BITS'(1) : tail;
+  assign retire_next = retire_pos + POS_BITS'(1);
 
   assign touch_now[0] = {REGS{defer[0]}} & touched(lane_tag0.dest, lane_tag0.dest_valid, lane_tag0.src0,
                                                    lane_tag0.src1, lane_tag0.src2, poisoned0);

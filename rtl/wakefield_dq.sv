@@ -5,7 +5,11 @@
 module wakefield_dq
   import dq_pkg::*;
 #(
-  parameter int STORE_ENTRIES = 32
+  parameter  int         SLICE_ENTRIES = 256,
+  parameter  int         STORE_ENTRIES = 32,
+  parameter  logic [7:0] VARIANT       = 8'h00,
+  parameter  logic [7:0] REVISION      = 8'h02,
+  localparam int         POS_BITS      = $clog2(SLICE_ENTRIES) + 1
 ) (
   input  logic                  core_clk,
   input  logic                  fab_clk,
@@ -23,20 +27,20 @@ module wakefield_dq
   output logic [1:0]            drain_defer,
   output logic [1:0]            drain_hold,
   output logic [5:0]            drain_poison,
-  output logic [17:0]           drain_age,
+  output logic [2*POS_BITS-1:0] drain_age,
 
   output logic [1:0]            replay_valid,
   output logic [1:0]            replay_thread,
   output logic [ENTRY_BITS-1:0] replay_entry0,
   output logic [ENTRY_BITS-1:0] replay_entry1,
-  output logic [9:0]            replay_tag0,
-  output logic [9:0]            replay_tag1,
+  output logic [POS_BITS:0]     replay_tag0,
+  output logic [POS_BITS:0]     replay_tag1,
   input  logic                  replay_ready,
   input  logic [1:0]            replay_retire_valid,
   input  logic [1:0]            replay_retire_thread,
   input  logic                  replay_miss_valid,
   input  logic [1:0]            replay_miss_thread,
-  input  logic [8:0]            replay_miss_pos,
+  input  logic [POS_BITS-1:0]   replay_miss_pos,
   input  logic [2:0]            replay_miss_id,
 
   input  logic                  fill_valid,
@@ -47,7 +51,7 @@ module wakefield_dq
 
   input  logic                  stchk_valid,
   input  logic [1:0]            stchk_thread,
-  input  logic [8:0]            stchk_age,
+  input  logic [POS_BITS-1:0]   stchk_age,
   input  logic [39:0]           stchk_addr,
   input  logic [7:0]            stchk_mask,
   output logic                  stchk_ready,
@@ -77,6 +81,8 @@ module wakefield_dq
   // ==========================================================================
   // Declarations
   // ==========================================================================
+
+  localparam int ROW_BITS = $clog2(SLICE_ENTRIES / 2);
 
   logic                                 core_rst_sync_n;
   logic                                 fab_rst_sync_n;
@@ -108,7 +114,7 @@ module wakefield_dq
   logic [1:0]                           lane_thread;
   drain_tag_t                           lane_tag0;
   drain_tag_t                           lane_tag1;
-  pos_t                                 tail;
+  logic [POS_BITS-1:0]                  tail;
   logic                                 room_one;
   logic                                 room_two;
   logic                                 space_one;
@@ -125,16 +131,16 @@ module wakefield_dq
   // retire and slice pointers
   logic [1:0]                           retire_valid;
   logic [1:0]                           retire_thread;
-  pos_t                                 retire_pos;
-  pos_t [THREADS-1:0]                   head;
-  pos_t [THREADS-1:0]                   written_tail;
+  logic [POS_BITS-1:0]                  retire_pos;
+  logic [THREADS-1:0][POS_BITS-1:0]     head;
+  logic [THREADS-1:0][POS_BITS-1:0]     written_tail;
 
   // capture writes
   logic [1:0]                           write_thread;
   logic                                 write_even;
   logic                                 write_odd;
-  logic [6:0]                           write_even_row;
-  logic [6:0]                           write_odd_row;
+  logic [ROW_BITS-1:0]                  write_even_row;
+  logic [ROW_BITS-1:0]                  write_odd_row;
   logic [ENTRY_BITS-1:0]                write_even_data;
   logic [ENTRY_BITS-1:0]                write_odd_data;
   logic [1:0]                           commit_store;
@@ -148,13 +154,13 @@ module wakefield_dq
   logic                                 fill_write;
   logic [1:0]                           fill_write_thread;
   logic                                 fill_write_odd;
-  logic [6:0]                           fill_write_row;
+  logic [ROW_BITS-1:0]                  fill_write_row;
   logic [WORD_BITS-1:0]                 fill_write_data;
   logic [THREADS-1:0]                   fill_guard;
   logic [THREADS-1:0]                   read_even;
   logic [THREADS-1:0]                   read_odd;
-  logic [THREADS-1:0][6:0]              read_even_row;
-  logic [THREADS-1:0][6:0]              read_odd_row;
+  logic [THREADS-1:0][ROW_BITS-1:0]     read_even_row;
+  logic [THREADS-1:0][ROW_BITS-1:0]     read_odd_row;
   logic [1:0]                           data_thread;
   logic [ENTRY_BITS-1:0]                read_even_data;
   logic [ENTRY_BITS-1:0]                read_odd_data;
@@ -163,7 +169,7 @@ module wakefield_dq
   logic [1:0]                           verdict_thread;
   logic [1:0]                           verdict_defer;
   logic [1:0]                           verdict_hold;
-  pos_t [1:0]                           verdict_pos;
+  logic [1:0][POS_BITS-1:0]             verdict_pos;
   logic [1:0]                           verdict_root;
   logic [1:0]                           verdict_store;
   logic [1:0][2:0]                      verdict_miss;
@@ -304,7 +310,9 @@ module wakefield_dq
 
   // Assertions also wait for the reset pin, because from a random start
   // the synchronized reset is not valid until the pin has been sampled.
-  dq_capture u_capture (
+  dq_capture #(
+    .SLICE_ENTRIES (SLICE_ENTRIES)
+  ) u_capture (
     .clk                  (core_clk),
     .verdict_clk          (verdict_clk),
     .rst_n                (core_rst_sync_n),
@@ -372,7 +380,9 @@ module wakefield_dq
   // Tracker
   // ==========================================================================
 
-  dq_tracker u_tracker (
+  dq_tracker #(
+    .SLICE_ENTRIES (SLICE_ENTRIES)
+  ) u_tracker (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .verdict_clk        (verdict_clk),
@@ -402,7 +412,9 @@ module wakefield_dq
   // Slice buffer
   // ==========================================================================
 
-  dq_slice_buffer u_slice (
+  dq_slice_buffer #(
+    .SLICE_ENTRIES (SLICE_ENTRIES)
+  ) u_slice (
     .clk               (core_clk),
     .scan_en           (scan_en),
     .rst_n             (core_rst_sync_n),
@@ -432,7 +444,9 @@ module wakefield_dq
   // Sequencer
   // ==========================================================================
 
-  dq_sequencer u_sequencer (
+  dq_sequencer #(
+    .SLICE_ENTRIES (SLICE_ENTRIES)
+  ) u_sequencer (
     .clk                (core_clk),
     .walk_clk           (walk_clk),
     .map_clk            (map_clk),
@@ -493,6 +507,7 @@ module wakefield_dq
   // ==========================================================================
 
   dq_store_check #(
+    .SLICE_ENTRIES (SLICE_ENTRIES),
     .STORE_ENTRIES (STORE_ENTRIES)
   ) u_store_check (
     .clk                    (core_clk),
@@ -561,7 +576,10 @@ module wakefield_dq
     assign count_increment[8*t + 6 +: 2] = {1'b0, hit_valid & (hit_thread == t)};
   end
 
-  dq_regs u_regs (
+  dq_regs #(
+    .VARIANT  (VARIANT),
+    .REVISION (REVISION)
+  ) u_regs (
     .fab_clk           (fab_clk),
     .fab_rst_n         (fab_rst_sync_n),
     .core_clk          (core_clk),

@@ -86,6 +86,29 @@ Change      Unit                 Change and cause                             Fa
                                  place of their unit's gate. Each loads only  in series took the clock's
                                  while that gate is open, and synthesis       insertion delay to 370 ps at
                                  gives it a gate of its own (release 1.3)     SS against the limit of 350
+9           every unit,          ``SLICE_ENTRIES`` and ``STORE_ENTRIES``      none: the base keeps its
+            ``wakefield_dq``     become parameters of the top, and every      function. Reason: the deep
+                                 width that follows from them is derived:     block is built from the same
+                                 positions, ages, rows, root and filled       RTL at 512 and 64 entries
+                                 maps, tracker index, miss-table positions,
+                                 walk pointers and capture counters.
+                                 ``VARIANT`` and ``REVISION`` set ``ID``
+                                 (release 1.4)
+10          ``dq_slice_buffer``  Each half-row group of a bank takes one      none on the base, which has one
+                                 macro per 128 rows, enabled only for its     range of rows. Reason: 256
+                                 own rows, with a gate per port. The read     rows do not fit one macro
+                                 data is selected by the registered row
+                                 range beside the bank, and the thread by a
+                                 chain from bank 3 westward (release 1.4)
+11          deep top             ``wakefield_dq_deep``, the top of the deep   new block
+                                 block: the ports of the base, 512 and 64
+                                 entries, variant 1, revision 1 (release 1.4)
+12          ``dq_slice_buffer``  Where a bank has two ranges of rows, each    none: the function is
+                                 link of the thread chain is a kept net, so   unchanged. Reason: synthesis
+                                 that synthesis builds it beside its bank     rebuilt the chain as one
+                                 (release 1.4)                                select at the west end, and
+                                                                              every bank's read data
+                                                                              crossed the columns west of it
 =========== ==================== ============================================ ================================
 
 Both changes are in one commit (71ff981). After it every bench run
@@ -115,3 +138,22 @@ conditions that also open the gate they leave, so the core clock adds no
 load. The new netlist is proved equal to the RTL by the
 equivalence check and by sign-off, and every bench run passes on the RTL
 at both grades' clocks.
+
+Changes 9 to 12 are release 1.4's. With them the base's RTL at 256 and
+32 entries synthesizes to release 1.3's netlist byte for byte, once 40
+instance names are mapped (16 SRAMs and 24 port gates, whose bank
+generate gained a level for the row ranges). ``make equiv-release``
+rebuilds release 1.3's netlist from its commit, maps the names
+(scripts/release_1_3_names.sed) and proves it equal to the RTL of the
+current commit.
+
+4. Freeze of the deep block
+===========================
+
+The deep block's RTL was frozen with its outline, after its first
+synthesis gave 94,037 cells with the SRAMs (Specification, section 11).
+Its core is 171.504 um by 257.040 um, set from that synthesis at 54%
+utilization with the spare cells and 1.5 times as tall as wide. Changes
+to the RTL after this point are listed in section 3 with the deep block
+as the reason.
+
