@@ -311,7 +311,12 @@ proc time_patch {stage} {
     }
     set report $reports/metal_eco_$stage.rpt
     file delete $report
-    foreach {mode period} {func 1000 func 1250 shift ""} {
+    set modes {}
+    foreach period $::env(GRADE_PERIODS_PS) {
+        lappend modes func $period
+    }
+    lappend modes shift ""
+    foreach {mode period} $modes {
         set label [expr {$period eq "" ? $mode : "$mode@$period"}]
         read_parasitics $spef
         read_mode $mode $period

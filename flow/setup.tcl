@@ -2,7 +2,7 @@
 # setup.tcl: libraries, corners and wire parasitics
 # ============================================================================
 
-source [file join [file dirname [info script]] wakefield_dq.cfg.tcl]
+source [file join [file dirname [info script]] $::env(FLOW_DESIGN).cfg.tcl]
 
 set flow_dir  [file dirname [info script]]
 set flow_out  $::env(FLOW_OUT)

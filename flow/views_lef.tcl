@@ -2,7 +2,7 @@
 # views_lef.tcl: abstract LEF of the final layout
 # ============================================================================
 
-source [file join [file dirname [info script]] wakefield_dq.cfg.tcl]
+source [file join [file dirname [info script]] $::env(FLOW_DESIGN).cfg.tcl]
 
 set flow_out  $::env(FLOW_OUT)
 set views_out $::env(VIEWS_OUT)

@@ -2,7 +2,7 @@
 # views_setup.tcl: one corner's libraries for the hand-off views
 # ============================================================================
 
-source [file join [file dirname [info script]] wakefield_dq.cfg.tcl]
+source [file join [file dirname [info script]] $::env(FLOW_DESIGN).cfg.tcl]
 
 set flow_out  $::env(FLOW_OUT)
 set views_out $::env(VIEWS_OUT)

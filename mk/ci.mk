@@ -6,7 +6,7 @@ CI_OUT := $(BUILD)/ci
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them in the form that the landing checks read.
-CI_STEPS := function bench-bad unit gates place equiv early floorplan floorplan-bad pictures-bad metal
+CI_STEPS := function function-deep bench-bad unit gates place equiv early floorplan floorplan-bad pictures-bad metal
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -26,6 +26,10 @@ ci:
 # Bench, design and lock, with mutants and, from RTL freeze on, coverage
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+
+# The deep block's bench, from its own design file, with coverage
+ci-function-deep:
+	signoff run signoff/wakefield_dq_deep.toml --only design,bench,coverage --out $(CI_OUT)/function_deep
 
 # The LSU cases that break the interface, each of which must fail
 ci-bench-bad:

@@ -110,3 +110,10 @@ dropin-bad: dropin-reference
 .PHONY: pin-table
 pin-table: dropin-reference
 	python3 scripts/pin_table.py $(DROPIN_BUILD)/flow/final.def $(RELEASE_1_0) > flow/pins_release_1_0.txt
+
+# The deep block keeps the base's pins in their order along each edge, on
+# its own outline
+.PHONY: pin-table-deep
+pin-table-deep:
+	python3 scripts/pin_table_deep.py flow/pins_release_1_0.txt flow/wakefield_dq.cfg.tcl \
+	    flow/wakefield_dq_deep.cfg.tcl > flow/pins_wakefield_dq_deep.txt

@@ -12,7 +12,9 @@ FLOW_OUT      ?= $(BUILD)/flow
 FLOW_THREADS  ?= $(PNR_THREADS)
 ECO_EDITS     ?=
 
-export SYNTH_NETLIST FUNC_SDC SHIFT_SDC FLOW_OUT FLOW_THREADS ECO_EDITS
+FLOW_DESIGN   := $(DESIGN)
+
+export SYNTH_NETLIST FUNC_SDC SHIFT_SDC FLOW_OUT FLOW_THREADS ECO_EDITS FLOW_DESIGN
 
 FLOW_COMMON := flow/setup.tcl flow/libraries.tcl flow/$(DESIGN).cfg.tcl $(FUNC_SDC) $(wildcard constraints/*.sdc) \
                $(FLOW_OUT)/settings.txt
@@ -50,7 +52,8 @@ $(FLOW_OUT)/settings.txt: FORCE
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl flow/spares.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
 	$(content_stamp)
 
-$(FLOW_OUT)/place.stamp: $(FLOW_COMMON) $(FLOW_OUT)/floorplan.stamp flow/place.tcl flow/pins.tcl flow/pins_release_1_0.txt flow/scan_stitch.tcl FORCE
+$(FLOW_OUT)/place.stamp: $(FLOW_COMMON) $(FLOW_OUT)/floorplan.stamp flow/place.tcl flow/pins.tcl flow/pins_release_1_0.txt \
+                          $(wildcard flow/pins_$(DESIGN).txt) flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/cts.stamp: $(FLOW_COMMON) $(FLOW_OUT)/place.stamp flow/cts.tcl tools/pnr.mk FORCE

@@ -6,7 +6,7 @@ include tools/sim.mk
 
 SIGNOFF_OUT     ?= $(BUILD)/sigscripts/$(GRADE)
 SIGNOFF_ARGS    ?=
-BENCH_TOP       := $(DESIGN)_tb
+BENCH_TOP       := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 
 # The kit's RVT cell models are read in place, storage cells first since
 # their file defines the table primitives, then the copies for LVT and SLVT.
@@ -31,35 +31,88 @@ check_dir = $(or $(CHECK_DIR),$(SIGNOFF_OUT)/$(1))
 # $(1) file that must exist, $(2) folder of the check
 need_file = test -f $(1) || { echo "FAIL no $(1)" >> $(2)/result.txt; exit 1; }
 
-# $(1) key of design.json's file lists, RTL or bench
-design_files = python3 -c 'import json; design = json.load(open("design.json")); \
-               print("\n".join(design["files"] if "$(1)" == "rtl" else design["bench"]["files"]))'
+# $(1) key of the design file's lists, RTL or bench. The bench's defines
+# come first in its list, since they pick the block and its sizes.
+design_files = python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
+               bench = design["bench"]; \
+               defines = ["+define+%s=%s" % item for item in bench.get("defines", {}).items()]; \
+               print("\n".join(design["files"] if "$(1)" == "rtl" else defines + bench["files"]))'
 
 # ----------------------------------------------------------------------------
 # Full run
 # ----------------------------------------------------------------------------
 
 # Every step runs even when one before it failed, and the run ends non-zero
-# if any did.
-.PHONY: signoff signoff-scripts signoff-scripts-bad
-signoff:
+# if any did. Without a DESIGN on the command line, every block is signed
+# off. Their layouts are built side by side. A sign-off run of the deep
+# block takes most of the memory, so it runs alone, beside the base's
+# project checks, once the base's two grades have run together.
+.PHONY: signoff signoff-design signoff-all signoff-runs signoff-checks signoff-scripts signoff-scripts-bad
+ifeq ($(origin DESIGN),command line)
+signoff: signoff-design
+else
+signoff: signoff-all
+endif
+
+signoff-all:
 	@failed=0; \
-	echo "== layout"; \
+	echo "== layouts of $(DESIGNS)"; \
+	for design in $(DESIGNS); do \
+	    { $(MAKE) --no-print-directory DESIGN=$$design synth $(LAYOUT_STAGES) > build/layout_$$design.log 2>&1; \
+	      echo $$? > build/layout_$$design.status; } & \
+	done; \
+	wait; \
+	for design in $(DESIGNS); do \
+	    if [ "$$(cat build/layout_$$design.status)" = 0 ]; then \
+	        echo "PASS layout $$design: synthesis to GDS"; \
+	    else \
+	        echo "FAIL layout $$design: synthesis to GDS, see build/layout_$$design.log"; \
+	        tail -n 20 build/layout_$$design.log; failed=1; \
+	    fi; \
+	done; \
+	$(MAKE) --no-print-directory DESIGN=wakefield_dq signoff-runs || failed=1; \
+	$(MAKE) --no-print-directory DESIGN=wakefield_dq_deep signoff-runs > build/signoff_runs_deep.log 2>&1 & deep=$$!; \
+	$(MAKE) --no-print-directory DESIGN=wakefield_dq signoff-checks || failed=1; \
+	wait $$deep || failed=1; \
+	cat build/signoff_runs_deep.log; \
+	$(MAKE) --no-print-directory DESIGN=wakefield_dq_deep signoff-checks || failed=1; \
+	test $$failed -eq 0
+
+signoff-design:
+	@failed=0; \
+	echo "== layout of $(DESIGN)"; \
 	if $(MAKE) --no-print-directory synth $(LAYOUT_STAGES); then \
 	    echo "PASS layout: synthesis to GDS"; \
 	else \
 	    echo "FAIL layout: synthesis to GDS"; failed=1; \
 	fi; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	$(MAKE) --no-print-directory signoff-runs || failed=1; \
+	$(MAKE) --no-print-directory signoff-checks || failed=1; \
+	test $$failed -eq 0
+
+# The configurations of one block run side by side, each into its own
+# folder under the block's build folder. Runs that write the record take
+# turns, since each rewrites the one file.
+signoff-runs:
+	@for config in $(SIGNOFF_CONFIGS); do \
 	    echo "== signoff run signoff/$$config.toml"; \
-	    signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$config.log 2>&1; status=$$?; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config \
+	        > $(BUILD)/signoff_$$config.log 2>&1 $(if $(findstring --record,$(SIGNOFF_ARGS)),;,&) \
+	done; \
+	wait; \
+	failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
 	    verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff_$$config.log | tail -n 1); \
-	    if [ $$status -eq 0 ] && [ "$$(echo "$$verdict" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]; then \
+	    if [ "$$(echo "$$verdict" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]; then \
 	        echo "PASS signoff $$config: $$verdict"; \
 	    else \
 	        echo "FAIL signoff $$config: $${verdict:-no verdict}, see $(BUILD)/signoff_$$config.log"; failed=1; \
 	    fi; \
 	done; \
+	test $$failed -eq 0
+
+signoff-checks:
+	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    echo "== project checks at the grade of $$config"; \
 	    $(MAKE) --no-print-directory signoff-scripts GRADE=$$config || failed=1; \
@@ -69,6 +122,16 @@ signoff:
 # ----------------------------------------------------------------------------
 # Project checks on the existing layout
 # ----------------------------------------------------------------------------
+
+# The deep block wraps wakefield_dq as u_dq, so the RTL's instance paths
+# take that prefix in its netlists. Each SRAM macro has two clock pins, on
+# 18 macros in the base block and 34 in the deep one.
+DQ_PATH := $(if $(filter wakefield_dq,$(DESIGN)),,u_dq.)
+SRAM_CLOCK_PINS_wakefield_dq      := 36
+SRAM_CLOCK_PINS_wakefield_dq_deep := 68
+
+# The design file's defines, which pick the block in the testbenches
+design_defines = $(call design_files,bench) | sed -n '/^+define+/p'
 
 # One line a check. A check that fails gives its figure, and one that stops
 # without a verdict fails.
@@ -96,14 +159,17 @@ signoff-scripts:
 	echo "$$passed passed, $$failed failed, $$skipped skipped, $$listed listed misses (signoff/misses.txt)"; \
 	test $$failed -eq 0
 
-# Each bad input must make its check fail with the fault that it holds
+# Each bad input must make its check fail with the fault that it holds. A
+# row of the expect file under the block's name and the case replaces the
+# row of the case alone.
 signoff-scripts-bad:
 	@mkdir -p $(SIGNOFF_OUT)/bad
 	@passed=0; failed=0; \
 	for case in $(SIGNOFF_BAD_CASES); do \
 	    dir=$(SIGNOFF_OUT)/bad/$$case; \
 	    rm -rf $$dir; mkdir -p $$dir; \
-	    expected=$$(sed -n "s/^$$case  *//p" tests/cases/signoff_scripts_bad.expect); \
+	    expected=$$(sed -n "s/^$(DESIGN):$$case  *//p" tests/cases/signoff_scripts_bad.expect); \
+	    [ -n "$$expected" ] || expected=$$(sed -n "s/^$$case  *//p" tests/cases/signoff_scripts_bad.expect); \
 	    if $(MAKE) --no-print-directory signoff-bad-$$case CHECK_DIR=$$dir > $$dir/run.log 2>&1; then \
 	        echo "FAIL bad $$case: the check passed"; failed=$$((failed + 1)); \
 	    elif [ -n "$$expected" ] && grep '^FAIL' $$dir/result.txt 2>/dev/null | grep -Eq "$$expected"; then \
@@ -137,7 +203,7 @@ signoff-check-scan: $(SIGNOFF_FLAVORS)
 	$(call need_file,$(SCAN_NETLIST),$$dir); \
 	if SCAN_NETLIST=$(SCAN_NETLIST) SCAN_PLUSARGS=$$dir/chains.f \
 	    $(call pnr_run,scripts/signoff/scan_chains.tcl,$$dir/trace.log); then trace=0; else trace=1; fi; \
-	printf '%s\n' $(SIGNOFF_MODELS) $(SCAN_NETLIST) scripts/signoff/scan_shift_tb.sv > $$dir/files.f; \
+	{ $(design_defines); printf '%s\n' $(SIGNOFF_MODELS) $(SCAN_NETLIST) scripts/signoff/scan_shift_tb.sv; } > $$dir/files.f; \
 	if $(call sim_run,$$dir/files.f,scan_shift_tb,-f $$dir/chains.f,$$dir/sim.log); then sim=0; else sim=1; fi; \
 	cat $$dir/trace.log $$dir/sim.log | grep -E '^(chain|scan flops|PASS|FAIL|SCAN)'; \
 	if [ $$trace -eq 0 ] && [ $$sim -eq 0 ] && grep -q '^SCAN PASS' $$dir/sim.log; then \
@@ -151,7 +217,8 @@ signoff-check-scan: $(SIGNOFF_FLAVORS)
 # Testbench at the grade's clock
 # ----------------------------------------------------------------------------
 
-# The sign-off command runs the bench at the period of design.json, 1.25 ns.
+# The sign-off command runs the bench at the period of the design file,
+# 1.25 ns.
 # Every run of it is repeated on the RTL with the core clock of the grade,
 # which also changes its ratio to the fabric clock.
 BENCH_CLOCK_EXTRA ?=
@@ -161,7 +228,7 @@ signoff-check-bench_clock:
 	@dir=$(call check_dir,bench_clock); mkdir -p $$dir; \
 	{ $(call design_files,rtl); $(call design_files,bench); printf '%s\n' tb/macros/*.v \
 	    $(RTL_CELL_MODELS); } > $$dir/files.f; \
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $$dir/runs.txt; \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $$dir/runs.txt; \
 	passed=0; failed=""; run=0; \
 	while read -r args; do \
 	    run=$$((run + 1)); log=$$dir/run_$$run.log; \
@@ -174,7 +241,7 @@ signoff-check-bench_clock:
 	    fi; \
 	done < $$dir/runs.txt; \
 	if [ $$run -eq 0 ]; then \
-	    echo "FAIL no bench run in design.json" >> $$dir/result.txt; exit 1; \
+	    echo "FAIL no bench run in $(DESIGN_JSON)" >> $$dir/result.txt; exit 1; \
 	elif [ -z "$$failed" ]; then \
 	    echo "PASS $$passed of $$run bench runs pass on the RTL with the core clock at $(GRADE_PERIOD_NS) ns" >> $$dir/result.txt; \
 	else \
@@ -190,7 +257,7 @@ RESET_X_OPTIONS ?=
 .PHONY: signoff-check-reset_x
 signoff-check-reset_x:
 	@dir=$(call check_dir,reset_x); mkdir -p $$dir; \
-	{ $(call design_files,rtl); printf '%s\n' tb/macros/*.v \
+	{ $(design_defines); $(call design_files,rtl); printf '%s\n' tb/macros/*.v \
 	    $(RTL_CELL_MODELS) scripts/signoff/reset_x_tb.sv; } > $$dir/files.f; \
 	if $(call sim_run,$$dir/files.f,reset_x_tb,$(call sim_seed,1) $(RESET_X_OPTIONS),$$dir/sim.log); then sim=0; else sim=1; fi; \
 	grep -E '^(X at|traffic|RESET X|ERROR)' $$dir/sim.log; \
@@ -249,9 +316,12 @@ POWER_LOAD_TEST ?= workload
 POWER_SCOPE     := $(BENCH_TOP).dut
 POWER_NETLIST   ?= $(FLOW_OUT)/final.v
 
-# Full-load bound of each grade, 80% of release 1.2's standard cells
-POWER_LOAD_LIMIT_MW_$(DESIGN)    := 12.44
-POWER_LOAD_LIMIT_MW_$(DESIGN)_1g := 15.95
+# Full-load bound of each grade, 80% of release 1.2's standard cells. The
+# deep block has none, so its check reports full load and judges idle alone.
+POWER_LOAD_LIMIT_MW_wakefield_dq      := 12.44
+POWER_LOAD_LIMIT_MW_wakefield_dq_1g   := 15.95
+POWER_LOAD_LIMIT_MW_wakefield_dq_deep := none
+POWER_LOAD_LIMIT_MW ?= $(POWER_LOAD_LIMIT_MW_$(GRADE))
 
 .PHONY: signoff-check-power
 signoff-check-power: $(SIGNOFF_FLAVORS)
@@ -284,10 +354,10 @@ signoff-check-power: $(SIGNOFF_FLAVORS)
 	    spef=$$(find $(BUILD)/signoff/$(GRADE) -name '*SS*.spef' -newer $(FLOW_OUT)/final.odb | head -n 1); \
 	fi; \
 	CORE_PERIOD_PS=$(GRADE_PERIOD_PS) POWER_SDC=$(FUNC_SDC) POWER_SPEF=$${spef:-$(FLOW_OUT)/final.spef} POWER_DIR=$$dir \
-	POWER_LOAD_LIMIT_MW=$(POWER_LOAD_LIMIT_MW_$(GRADE)) \
+	POWER_LOAD_LIMIT_MW=$(POWER_LOAD_LIMIT_MW) POWER_BENCH=$(BENCH_TOP) \
 	POWER_IDLE_SAIF=$$dir/idle.saif POWER_LOAD_SAIF=$$dir/workload.saif SIGNOFF_RESULT=$$dir/result.txt \
 	    $(call pnr_run,scripts/signoff/power.tcl,$$dir/power.log); \
-	status=$$?; grep -E '^(window|idle|workload|activity|PASS|FAIL)' $$dir/power.log; exit $$status
+	status=$$?; grep -E '^(window|idle|workload|activity|PASS|FAIL|N/A)' $$dir/power.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Clock gates that close
@@ -333,7 +403,7 @@ signoff-check-clock_tree:
 	    rm -f $(FLOW_OUT)/reports/clock_func.rpt $(FLOW_OUT)/reports/clock_shift.rpt; \
 	    $(MAKE) --no-print-directory clock-report -o $(FLOW_OUT)/final.odb > $$dir/clock_report.log 2>&1; \
 	fi; \
-	tclsh scripts/signoff/clock_tree.tcl $$dir/result.txt \
+	tclsh scripts/signoff/clock_tree.tcl $$dir/result.txt $(SRAM_CLOCK_PINS_$(DESIGN)) \
 	    $(or $(CLOCK_REPORTS),$(FLOW_OUT)/reports/clock_func.rpt $(FLOW_OUT)/reports/clock_shift.rpt)
 
 # ----------------------------------------------------------------------------
@@ -369,9 +439,10 @@ signoff-bad-power:
 
 # The RTL's gates in front of registers that keep their own enables, held
 # open in a copy of the final netlist: the function stays and the power
-# under load must break its bound
+# under load must break its bound. The deep block has no such bound, and
+# its idle share must fail instead.
 signoff-bad-power_gates_open:
-	awk -v gates="$$(awk -f tests/cases/power_gates_open.awk $(POWER_NETLIST) | paste -sd' ' -)" \
+	awk -v gates="$$(awk -v path='$(DQ_PATH)' -f tests/cases/power_gates_open.awk $(POWER_NETLIST) | paste -sd' ' -)" \
 	    -f tests/gates/tie_enable.awk $(POWER_NETLIST) > $(CHECK_DIR)/netlist.v
 	$(MAKE) --no-print-directory signoff-check-power POWER_NETLIST=$(CHECK_DIR)/netlist.v
 

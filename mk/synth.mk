@@ -12,12 +12,20 @@ NETLIST       ?= $(SYNTH_DIR)/$(DESIGN).v
 # Synthesis weighs power on the testbench's sustained workload, run on the
 # RTL at the layout's core period
 SYNTH_ACTIVITY       = $(SYNTH_DIR)/activity/workload.vcd
-SYNTH_ACTIVITY_SCOPE = $(DESIGN)_tb/dut
-ACTIVITY_BENCH      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SYNTH_ACTIVITY_SCOPE = $(BENCH_TOP)/dut
+ACTIVITY_BENCH      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 # Synthesis and the equivalence reference read one copy of the RTL, so an
 # edit during a run cannot split them.
 RTL_COPY      := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL)))
+
+# Registers whose clock already passes a gate of the RTL get no second gate
+# from synthesis on the deep block, whose tree has no room for two gates in
+# series (Specification, section 11).
+SYNTH_GATE_EXCEPT_wakefield_dq_deep := u_dq.u_sequencer.queue_* u_dq.u_sequencer.s3_* u_dq.u_sequencer.skid_* \
+                                       u_dq.u_capture.entry_q* u_dq.u_store_check.rsp_thread* \
+                                       u_dq.u_store_check.stchk_rsp_data*
+SYNTH_GATE_EXCEPT := $(SYNTH_GATE_EXCEPT_$(DESIGN))
 
 # The RTL default of STORE_ENTRIES holds unless a trial names another
 STORE_ENTRIES ?=
@@ -59,7 +67,7 @@ endef
 FORCE:
 
 $(SYNTH_DIR)/inputs.stamp: $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) $(SYNTH_ACTIVITY) FORCE
-	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SYNTH_KEEP) seed=$(SYNTH_SEED) power=$(SYNTH_POWER) $(SLOW_LIBS) $(KIT_LEFS) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SYNTH_KEEP) seed=$(SYNTH_SEED) power=$(SYNTH_POWER) except=$(SYNTH_GATE_EXCEPT) $(SLOW_LIBS) $(KIT_LEFS) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(EQUIV_DIR)/inputs.stamp: $(RTL) $(NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(EQUIV_JOB) FORCE
 	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SLOW_LIBS) $(NETLIST))
@@ -70,13 +78,13 @@ $(EQUIV_DIR)/inputs.stamp: $(RTL) $(NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(EQUIV_JO
 
 # The workload run must pass, or synthesis has no activity to weigh.
 
-$(SYNTH_DIR)/activity/inputs.stamp: $(RTL) $(ACTIVITY_BENCH) $(wildcard tb/macros/*.v) FORCE
+$(SYNTH_DIR)/activity/inputs.stamp: $(RTL) $(ACTIVITY_BENCH) $(DESIGN_JSON) $(wildcard tb/macros/*.v) FORCE
 	$(call hash_stamp,workload CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(SYNTH_ACTIVITY): $(SYNTH_DIR)/activity/inputs.stamp
 	@rm -f $@
-	@printf '%s\n' $(RTL) $(ACTIVITY_BENCH) tb/macros/*.v $(RTL_CELL_MODELS) > $(@D)/files.f
-	@$(call sim_run,$(@D)/files.f,$(DESIGN)_tb,$(call sim_seed,1) +test=workload \
+	@{ printf '%s\n' $(RTL); $(call design_files,bench); printf '%s\n' tb/macros/*.v $(RTL_CELL_MODELS); } > $(@D)/files.f
+	@$(call sim_run,$(@D)/files.f,$(BENCH_TOP),$(call sim_seed,1) +test=workload \
 	    +period_ns=$(shell python3 -c 'print($(CORE_PERIOD_PS) / 1000)') $(call sim_dump,$@),$(@D)/workload.log) \
 	    && grep -q '^BENCH PASS' $(@D)/workload.log \
 	    || { echo "activity: the workload run on the RTL failed, see $(@D)/workload.log"; rm -f $@; false; }

@@ -2,7 +2,7 @@
 # hold_area.tcl: hold-buffer share of standard-cell area
 # ============================================================================
 
-source [file join [file dirname [info script]] .. .. flow wakefield_dq.cfg.tcl]
+source [file join [file dirname [info script]] .. .. flow $::env(FLOW_DESIGN).cfg.tcl]
 
 read_db $::env(SIGNOFF_DB)
 if {[info exists ::env(SIGNOFF_EDITS)] && $::env(SIGNOFF_EDITS) ne ""} {

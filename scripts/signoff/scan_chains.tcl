@@ -10,7 +10,7 @@ foreach flavor {R L SL} {
 read_lef $kit/lef/fakeregfile_128x64.lef
 read_lef $kit/lef/fakeregfile_64x64.lef
 read_verilog $::env(SCAN_NETLIST)
-link_design wakefield_dq
+link_design $::env(FLOW_DESIGN)
 
 set block  [ord::get_db_block]
 set chains 8
