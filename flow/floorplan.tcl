@@ -115,32 +115,92 @@ set sram_bottom [expr {$core_margin + 4 * $row_height}]
 # that phase, the router's vias on the M4 pins touch the SRAMs' own supply
 # stripes, which start 48 nm inside the edge.
 set track_period  0.144
-set column_pitch  [expr {round(($slice_width + $channel_width) / $track_period) * $track_period}]
-set column_x {}
-for {set column 0} {$column < $column_count} {incr column} {
-    lappend column_x [expr {$core_right - $slice_width - ($column_count - 1 - $column) * $column_pitch}]
+set column_x      {}
+set column_orient {}
+if {![info exists column_pairs]} {
+    set column_pitch [expr {round(($slice_width + $channel_width) / $track_period) * $track_period}]
+    for {set column 0} {$column < $column_count} {incr column} {
+        lappend column_x [expr {$core_right - $slice_width - ($column_count - 1 - $column) * $column_pitch}]
+        lappend column_orient R0
+    }
+} else {
+    # Pairs of columns face each other, the west one mirrored (MY) so that
+    # its pins lie on its east edge. That edge stands 3 nm short of the
+    # phase of the R0 columns' pin edge, where pin access finds the most
+    # access points on a mirrored macro, and a third fewer 1 nm further east.
+    set pair_pitch   [expr {ceil((2 * $slice_width + $channel_width) / $track_period) * $track_period}]
+    set mirror_shift [expr {fmod($slice_width, $track_period) + 0.003}]
+    set mirror_step  [expr {round(($slice_width + $channel_width - $mirror_shift) / $track_period) * $track_period + $mirror_shift}]
+    set pair_count   [expr {$column_count / 2}]
+    for {set pair 0} {$pair < $pair_count} {incr pair} {
+        set east_x [expr {$core_right - $slice_width - ($pair_count - 1 - $pair) * $pair_pitch}]
+        lappend column_x [expr {$east_x - $mirror_step}] $east_x
+        lappend column_orient MY R0
+    }
 }
+set parts_per_column [expr {[llength $slice_macros] / $column_count}]
 
 # The columns start above the store SRAMs on a row boundary that is also an
-# M4 track.
+# M4 track. Where the outline leaves more height, a share of it goes south
+# of the columns, to the store check and the sequencer.
 set column_bottom [expr {ceil(($sram_bottom + $store_height + $store_band_gap) / $height_step) * $height_step}]
-
-# One column for each thread bank, west to east, four parts stacked
-set parts_per_column [expr {[llength $slice_macros] / $column_count}]
-set index 0
-foreach name $slice_macros {
-    set column [expr {$index / $parts_per_column}]
-    set part   [expr {$index % $parts_per_column}]
-    set x [lindex $column_x $column]
-    set y [expr {$column_bottom + $part * $slice_height}]
-    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-    incr index
+if {[info exists south_band_share]} {
+    set free_height  [expr {$core_height - $parts_per_column * $slice_height}]
+    set shared       [expr {round(($core_margin + $south_band_share * $free_height) / $height_step) * $height_step}]
+    set column_bottom [expr {max($column_bottom, $shared)}]
 }
 
+# One column for each thread bank, west to east, four parts stacked. A bank
+# of two columns holds row half 0 in the west one, and each half-row group
+# stands at the same height in both, so that its two macros face each
+# other.
+set slice_places {}
+if {![info exists slice_name_fields]} {
+    set index 0
+    foreach name $slice_macros {
+        lappend slice_places $name [expr {$index / $parts_per_column}] [expr {$index % $parts_per_column}]
+        incr index
+    }
+} else {
+    set groups {}
+    set halves {}
+    foreach name $slice_macros {
+        if {![regexp $slice_name_fields $name -> first second third]} {
+            error "floorplan: no bank, group and row half in the name $name"
+        }
+        lassign [list $first $second $third] {*}$slice_field_order
+        lappend groups $group
+        lappend halves $half
+    }
+    set groups [lsort -dictionary -unique $groups]
+    set halves [lsort -dictionary -unique $halves]
+    if {[llength $groups] != $parts_per_column || [llength $halves] != 2} {
+        error "floorplan: [llength $groups] half-row groups and [llength $halves] row halves in the slice macro names"
+    }
+    foreach name $slice_macros {
+        regexp $slice_name_fields $name -> first second third
+        lassign [list $first $second $third] {*}$slice_field_order
+        lappend slice_places $name [expr {2 * $bank + [lsearch $halves $half]}] [lsearch $groups $group]
+    }
+}
+
+foreach {name column part} $slice_places {
+    set x [lindex $column_x $column]
+    set y [expr {$column_bottom + $part * $slice_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [lindex $column_orient $column] -exact
+}
+
+# The store SRAMs stand below the east columns that face west
+set west_facing {}
+foreach x $column_x orient $column_orient {
+    if {$orient eq "R0"} {
+        lappend west_facing $x
+    }
+}
 set index 0
 foreach name $store_macros {
-    set column [expr {$column_count - [llength $store_macros] + $index}]
-    place_macro -macro_name $name -location [list [lindex $column_x $column] $sram_bottom] -orientation R0 -exact
+    set x [lindex $west_facing [expr {[llength $west_facing] - [llength $store_macros] + $index}]]
+    place_macro -macro_name $name -location [list $x $sram_bottom] -orientation R0 -exact
     incr index
 }
 
@@ -150,25 +210,37 @@ foreach name [concat $slice_macros $store_macros] {
 
 set column_top [expr {$column_bottom + $parts_per_column * $slice_height}]
 puts [format "floorplan: columns %.2f to %.2f um, north band %.2f um" $column_bottom $column_top [expr {$core_top - $column_top}]]
+foreach x $column_x orient $column_orient {
+    puts [format "floorplan: column at x %.3f to %.3f um, %s" $x [expr {$x + $slice_width}] $orient]
+}
 
 # ----------------------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------------------
 
-# The channels west of the SRAM pins are kept from global placement for the
+# The channels beside the SRAM pins are kept from global placement for the
 # pin escapes and the wires that cross the columns. Logic let into them
 # drew more wires across the columns. The blockages are soft, so repair
-# and hold buffers can still be set next to the pins.
-proc channel_blockage {x y1 y2} {
+# and hold buffers can still be set next to the pins. Between two facing
+# columns the middle of the channel stays open for the logic that joins
+# their pins.
+proc channel_blockage {x y1 y2 {side west}} {
     global block dbu pin_escape_width macro_halo
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    set near [expr {$x + $sign * $macro_halo}]
+    set far  [expr {$near + $sign * $pin_escape_width}]
     set blockage [odb::dbBlockage_create $block \
-        [expr {round(($x - $macro_halo - $pin_escape_width) * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round(($x - $macro_halo) * $dbu)}] [expr {round($y2 * $dbu)}]]
+        [expr {round(min($near, $far) * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round(max($near, $far) * $dbu)}] [expr {round($y2 * $dbu)}]]
     $blockage setSoft
 }
 
-foreach x $column_x {
-    channel_blockage $x $column_bottom $column_top
+foreach x $column_x orient $column_orient {
+    if {$orient eq "R0"} {
+        channel_blockage $x $column_bottom $column_top
+    } else {
+        channel_blockage [expr {$x + $slice_width}] $column_bottom $column_top east
+    }
 }
 foreach name $store_macros {
     set box [[$block findInst $name] getBBox]

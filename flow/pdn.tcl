@@ -43,9 +43,52 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width \
 # The east SRAM column lies past the last VSS strap of M7, so its ground
 # current ran west along M6 and the drop at its macros was 2.95% at 3.75 mW
 # a macro, against 1.1% at the other columns. One more VSS strap stands
-# over the column.
-add_pdn_stripe -grid core -layer M7 -width $m7_width -nets VSS \
-    -offset $east_vss_offset -pitch $m7_pitch -number_of_straps 1
+# over the column, and in the deep block over each column that has none.
+if {![info exists column_vss_straps]} {
+    set vss_offsets [list $east_vss_offset]
+} else {
+    set block  [ord::get_db_block]
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set spans  {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend spans [list [expr {[$box xMin] / double($dbu) - $core_x}] [expr {[$box xMax] / double($dbu) - $core_x}]]
+        }
+    }
+
+    # The regular VSS straps stand a quarter pitch into the core and VDD
+    # half a pitch beyond. A column that no VSS strap covers gets one a
+    # quarter pitch beside the VDD strap over it.
+    set vss_offsets {}
+    foreach span [lsort -unique -real -index 0 $spans] {
+        lassign $span x1 x2
+        set covered 0
+        set vdd ""
+        for {set centre [expr {$m7_pitch / 4}]} {$centre < $x2} {set centre [expr {$centre + $m7_pitch / 2}]} {
+            if {$centre - $m7_width / 2 >= $x1 && $centre + $m7_width / 2 <= $x2} {
+                if {round(($centre - $m7_pitch / 4) / ($m7_pitch / 2)) % 2 == 0} {
+                    set covered 1
+                } else {
+                    set vdd $centre
+                }
+            }
+        }
+        if {!$covered && $vdd ne ""} {
+            set offset [expr {$vdd + $m7_pitch / 4}]
+            if {$offset + $m7_width / 2 > $x2} {
+                set offset [expr {$vdd - $m7_pitch / 4}]
+            }
+            lappend vss_offsets $offset
+        }
+    }
+    puts "pdn: [llength $vss_offsets] more VSS straps of M7 over SRAM columns"
+}
+foreach offset $vss_offsets {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -nets VSS \
+        -offset $offset -pitch $m7_pitch -number_of_straps 1
+}
 
 # Cut pitches keep the via arrays to the kit's spacing of V6 and V8
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,14 +1,18 @@
 # ============================================================================
-# pins.tcl: ports at the places of release 1.0
+# pins.tcl: ports at the places of the pin table
 # ============================================================================
 
 # Every core holds the block where release 1.0 left it, so each signal pin
 # keeps the layer and shape it had there. The table was written from that
 # release's final DEF; its pins were placed by edge and interface, as the
-# Integration Notes list them.
+# Integration Notes list them. The deep block has a table of its own,
+# generated from that one for its outline.
+if {![info exists pin_table]} {
+    set pin_table pins_release_1_0.txt
+}
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
-set table [open [file join $flow_dir pins_release_1_0.txt]]
+set table [open [file join $flow_dir $pin_table]]
 set placed 0
 
 foreach line [split [read $table] \n] {
@@ -39,4 +43,4 @@ foreach bterm [$block getBTerms] {
         error "pins: port [$bterm getName] has no place in the table"
     }
 }
-puts "pins: $placed ports placed as in release 1.0"
+puts "pins: $placed ports placed as in $pin_table"

@@ -37,6 +37,16 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 
 global_route -start_incremental
+if {[info exists slew_margin]} {
+    # Case analysis holds scan_en in both modes, which hides the slew of its
+    # buffer tree from repair. The case is lifted for one repair of slew and
+    # load, and the constraints are read again after it.
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    read_constraints
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -global_routing
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

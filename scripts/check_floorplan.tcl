@@ -2,7 +2,7 @@
 # check_floorplan.tcl: layout held to the floorplan and scan plan
 # ============================================================================
 
-source [file join [file dirname [info script]] .. flow wakefield_dq.cfg.tcl]
+source [file join [file dirname [info script]] .. flow $::env(FLOW_DESIGN).cfg.tcl]
 
 read_db $::env(CHECK_DB)
 set stage $::env(CHECK_STAGE)
@@ -29,11 +29,11 @@ proc verdict {item faults} {
     }
 }
 
-# The reason that signoff/misses.txt gives for a check's item at this
-# figure, or nothing
+# The figure and reason that signoff/misses.txt gives for a check's item
+# of this block, or nothing
 set misses_file [file join [file dirname [info script]] .. signoff misses.txt]
 proc listed_miss {check item figure} {
-    global misses_file
+    global misses_file design_name
     set path $misses_file
     if {![file exists $path]} {
         return ""
@@ -42,8 +42,8 @@ proc listed_miss {check item figure} {
     set rows [split [read $file] \n]
     close $file
     foreach row $rows {
-        if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(.+)$} $row -> row_check row_item row_figure reason] &&
-            $row_check eq $check && $row_item eq $item && ![string match #* $row_check]} {
+        if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(.+)$} $row -> row_check row_item row_figure row_block reason] &&
+            $row_check eq $check && $row_item eq $item && $row_block eq $design_name && ![string match #* $row_check]} {
             return [list $row_figure $reason]
         }
     }
@@ -125,23 +125,35 @@ if {$listed == 0 || [llength $faults] > 0} {
 # SRAM columns
 # ----------------------------------------------------------------------------
 
+# Pins face west (R0). In facing pairs of columns the west one of each
+# pair is mirrored (MY), with its pins on its east edge.
 set slice_boxes {}
 set store_boxes {}
+set macro_orients [dict create]
 set faults {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    if {[$inst getOrient] ne "R0"} {
-        lappend faults "[$inst getName] [$inst getOrient]"
-    }
+    dict set macro_orients [$inst getBBox] [list [$inst getName] [$inst getOrient]]
     if {![$inst isFixed]} {
         lappend faults "[$inst getName] [$inst getPlacementStatus]"
     }
     switch $master \
         $slice_sram {lappend slice_boxes [$inst getBBox]} \
         $store_sram {lappend store_boxes [$inst getBBox]}
+}
+set slice_lefts [lsort -integer -unique [lmap box $slice_boxes {$box xMin}]]
+foreach box [concat $slice_boxes $store_boxes] {
+    set expected R0
+    if {[info exists column_pairs] && $box in $slice_boxes && [lsearch $slice_lefts [$box xMin]] % 2 == 0} {
+        set expected MY
+    }
+    lassign [dict get $macro_orients $box] name orient
+    if {$orient ne $expected} {
+        lappend faults "$name $orient"
+    }
 }
 verdict macro_orientation $faults
 
@@ -161,7 +173,7 @@ foreach box $macro_boxes {
 }
 verdict macro_legal $faults
 
-# Four columns of equal x and no gap, the east one flush with the core
+# Columns of equal x and no gap, the east one flush with the core
 set faults {}
 set columns [dict create]
 foreach box $slice_boxes {
@@ -185,6 +197,18 @@ foreach x [lsort -integer [dict keys $columns]] {
 set east [lindex [lsort -integer [dict keys $columns]] end]
 if {[[lindex [dict get $columns $east] 0] xMax] != [$core xMax]} {
     lappend faults "east column not at the core edge"
+}
+
+# Two columns of a pair face each other across one channel
+if {[info exists column_pairs]} {
+    set lefts [lsort -integer [dict keys $columns]]
+    for {set column 0} {$column + 1 < [llength $lefts]} {incr column 2} {
+        set west_right [[lindex [dict get $columns [lindex $lefts $column]] 0] xMax]
+        set gap [microns [expr {[lindex $lefts [expr {$column + 1}]] - $west_right}]]
+        if {abs($gap - $channel_width) > 0.5} {
+            lappend faults "channel of [format %.3f $gap] um east of the column at [microns [lindex $lefts $column]] um"
+        }
+    }
 }
 verdict sram_columns $faults
 
@@ -214,10 +238,15 @@ foreach row [$block getRows] {
 }
 foreach box [concat $slice_boxes $store_boxes] {
     set covered 0
+    set mirrored [expr {[lindex [dict get $macro_orients $box] 1] eq "MY"}]
     foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
-        if {[$area xMax] >= [$box xMin] - $halo && [$area xMin] <= [$box xMin] - $halo - round($pin_escape_width * $dbu) &&
-            [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+        if {$mirrored} {
+            set open_side [expr {[$area xMin] > [$box xMax] + $halo || [$area xMax] < [$box xMax] + $halo + round($pin_escape_width * $dbu)}]
+        } else {
+            set open_side [expr {[$area xMax] < [$box xMin] - $halo || [$area xMin] > [$box xMin] - $halo - round($pin_escape_width * $dbu)}]
+        }
+        if {!$open_side && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
             set covered 1
         }
     }
