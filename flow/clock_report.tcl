@@ -2,7 +2,7 @@
 # clock_report.tcl: clock arrivals and hold of one mode and corner
 # ============================================================================
 
-source [file join [file dirname [info script]] wakefield_dq.cfg.tcl]
+source [file join [file dirname [info script]] $::env(FLOW_DESIGN).cfg.tcl]
 
 set flow_out $::env(FLOW_OUT)
 set mode     $::env(CLOCK_MODE)
@@ -81,50 +81,14 @@ proc spread {names} {
 }
 
 # ----------------------------------------------------------------------------
-# Arrivals by clock and sink kind
+# Sinks under each clock gate
 # ----------------------------------------------------------------------------
 
-puts $report [format "%-10s %-6s %-6s %6s %9s %9s %9s" clock corner sinks count earliest latest skew]
-set failed 0
-foreach clock {core_clk fab_clk} {
-    set kinds [dict create flops {} srams {}]
-    dict for {name owner} $sink_clock {
-        if {$owner eq $clock} {
-            dict lappend kinds [expr {$name in $sram_names ? "srams" : "flops"}] $name
-        }
-    }
-    set every [concat [dict get $kinds flops] [dict get $kinds srams]]
-    if {[llength $every] == 0} {
-        puts $report "$clock reaches no flop or SRAM"
-        incr failed
-        continue
-    }
-    foreach kind {flops srams all} {
-        set names [expr {$kind eq "all" ? $every : [dict get $kinds $kind]}]
-        if {[llength $names] > 0} {
-            puts $report [format "%-10s %-6s %-6s %6d %9.1f %9.1f %9.1f" $clock $kit_corner $kind {*}[spread $names]]
-        }
-    }
-    lassign [spread $every] count earliest latest skew
-    if {$latest > $max_insertion || $skew > $max_skew} {
-        incr failed
-    }
-}
-puts $report [format "%-10s %-6s %-6s %6d" unclocked $kit_corner - [dict size $unclocked]]
-if {$corner eq "slow"} {
-    puts $report "insertion limit $max_insertion ps, skew limit $max_skew ps at $kit_corner: [expr {$failed || [dict size $unclocked] ? "FAIL" : "PASS"}]"
-}
-puts $report ""
-
-# ----------------------------------------------------------------------------
-# Arrivals under each clock gate
-# ----------------------------------------------------------------------------
-
-# The root gates each get a row, with the arrival at their clock input. The
-# gates inside the register block share a row for each clock, and so do
-# the sinks that pass no gate.
-puts $report [format "%-26s %-6s %6s %6s %9s %9s %9s" gate corner input sinks earliest latest skew]
+# A sink is gated when a clock gate's output reaches it. The root gates are
+# those that the floorplan places by name, and the others sit inside the
+# units.
 set gated [dict create]
+set root_gates {}
 foreach gate [get_cells -filter "is_clock_gate" *] {
     set output [get_pins -of_objects $gate -filter "direction == output"]
     set names {}
@@ -139,10 +103,62 @@ foreach gate [get_cells -filter "is_clock_gate" *] {
     foreach name $names {
         dict set gated $name $kind
     }
-    if {$kind eq "other"} {
+    if {$kind eq "root"} {
+        set input [get_property [get_pins -of_objects $gate -filter "is_clock"] arrival_max_rise]
+        lappend root_gates [list $top $input $names]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals by clock and sink group
+# ----------------------------------------------------------------------------
+
+# The rows of all the sinks of a clock carry the limits. The flop and SRAM
+# rows split them by kind, and the gated and ungated rows by clock gate.
+puts $report [format "%-10s %-6s %-8s %6s %9s %9s %9s" clock corner sinks count earliest latest skew]
+set failed 0
+foreach clock {core_clk fab_clk} {
+    set groups [dict create flops {} srams {} gated {} ungated {}]
+    dict for {name owner} $sink_clock {
+        if {$owner eq $clock} {
+            dict lappend groups [expr {$name in $sram_names ? "srams" : "flops"}] $name
+            dict lappend groups [expr {[dict exists $gated $name] ? "gated" : "ungated"}] $name
+        }
+    }
+    set every [concat [dict get $groups flops] [dict get $groups srams]]
+    if {[llength $every] == 0} {
+        puts $report "$clock reaches no flop or SRAM"
+        incr failed
         continue
     }
-    set input [get_property [get_pins -of_objects $gate -filter "is_clock"] arrival_max_rise]
+    dict set groups all $every
+    foreach group {flops srams gated ungated all} {
+        set names [dict get $groups $group]
+        if {[llength $names] > 0} {
+            puts $report [format "%-10s %-6s %-8s %6d %9.1f %9.1f %9.1f" $clock $kit_corner $group {*}[spread $names]]
+        }
+    }
+    lassign [spread $every] count earliest latest skew
+    if {$latest > $max_insertion || $skew > $max_skew} {
+        incr failed
+    }
+}
+puts $report [format "%-10s %-6s %-8s %6d" unclocked $kit_corner - [dict size $unclocked]]
+if {$corner eq "slow"} {
+    puts $report "insertion limit $max_insertion ps, skew limit $max_skew ps at $kit_corner: [expr {$failed || [dict size $unclocked] ? "FAIL" : "PASS"}]"
+}
+puts $report ""
+
+# ----------------------------------------------------------------------------
+# Arrivals under each root gate
+# ----------------------------------------------------------------------------
+
+# The root gates each get a row, with the arrival at their clock input. The
+# gates inside the units share a row for each clock, and so do the sinks
+# that pass no gate.
+puts $report [format "%-26s %-6s %6s %6s %9s %9s %9s" gate corner input sinks earliest latest skew]
+foreach gate [lsort -index 0 $root_gates] {
+    lassign $gate top input names
     if {[llength $names] == 0} {
         puts $report [format "%-26s %-6s %6.1f %6d" $top $kit_corner $input 0]
         continue

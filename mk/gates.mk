@@ -11,8 +11,9 @@ GATES_OPTIONS ?= $(call sim_seed,1)
 GATES_FLAVORS = $(GATES_OUT)/cells/kit_flavors.v
 GATES_MODELS  = $(subst $(SIGNOFF_FLAVORS),$(GATES_FLAVORS),$(SIGNOFF_MODELS))
 
-# Gates held open by the bad case, one from the RTL and one from synthesis
-GATES_BAD_RTL      ?= u_gate_walk.u_icg
+# Gates held open by the bad case, one from the RTL and one from synthesis.
+# In the deep block the RTL's gates are under u_dq.
+GATES_BAD_RTL      ?= $(DQ_PATH)u_gate_walk.u_icg
 GATES_BAD_INFERRED ?= $(shell awk '$$1 ~ /^ICG[A-Za-z0-9]*_ASAP7_75t_/ && $$2 !~ /u_icg$$/ { print $$2; exit }' \
                                $(GATES_NETLIST) 2>/dev/null)
 

@@ -6,7 +6,8 @@
 # onto the spare cells of this commit's own layout by the steps of a
 # metal-only release (metal.mk). The change is that of release 1.2 in
 # shape: a CTRL bit copied into the core domain and held with the 16
-# counter enables, and a new revision.
+# counter enables, and a new revision, one above the block's own. It
+# serves both blocks, since it edits only files that they share.
 ifeq ($(METAL_BASE),)
 
 METAL_TEST         := $(BUILD)/metal_test
@@ -21,9 +22,12 @@ METAL_TEST_NETLIST := $(METAL_TEST_SYNTH)/$(DESIGN).v
 
 # The copy is synthesized with the settings, seed and activity of the main
 # run. The change is a patch rather than a list of substitutions, so that
-# an edit of the RTL that it no longer fits stops the run.
-$(METAL_TEST_SYNTH)/inputs.stamp: $(RTL) $(METAL_TEST_CHANGE) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) \
-                                  $(SYNTH_ACTIVITY) FORCE
+# an edit of the RTL that it no longer fits stops the run. The RTL and the
+# activity are named in synth.mk, which make reads after this file, so
+# they are expanded a second time.
+.SECONDEXPANSION:
+$(METAL_TEST_SYNTH)/inputs.stamp: $$(RTL) $(METAL_TEST_CHANGE) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) \
+                                  $$(SYNTH_ACTIVITY) FORCE
 	$(call hash_stamp,$(DESIGN) $(SYNTH_PARAMETERS) $(SYNTH_KEEP) seed=$(SYNTH_SEED) power=$(SYNTH_POWER) $(SLOW_LIBS) $(KIT_LEFS) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(METAL_TEST_NETLIST): RTL_COPY = $(addprefix $(METAL_TEST_SYNTH)/rtl/,$(notdir $(RTL)))
@@ -48,6 +52,8 @@ $(METAL_TEST_FLOW)/metal.stamp: $(FLOW_COMMON) $(FLOW_OUT)/final.odb $(METAL_TES
                                 $(wildcard scripts/eco/*.py) tools/patch_synth.tcl flow/metal_eco.tcl FORCE
 	$(content_stamp)
 
+# The revision ties of the deep block are under u_dq.
+$(METAL_TEST_FLOW)/final.odb: metal_args += --revision $(DQ_PATH)u_regs.u_revision
 $(METAL_TEST_FLOW)/final.odb: $(METAL_TEST_FLOW)/metal.stamp
 	$(call metal_patch,$(FLOW_OUT),$(METAL_TEST_NETLIST),$(METAL_TEST_FLOW))
 
@@ -61,6 +67,7 @@ metal-test-bad: $(METAL_TEST_FLOW)/final.odb
 
 # The sign-off command's own comparison of the patched layout with its base
 metal-test-frozen: $(METAL_TEST_FLOW)/final.odb
-	signoff run tests/cases/metal_test.toml --only frozen --out $(METAL_TEST)/signoff
+	signoff run tests/cases/metal_test.toml --only frozen -D block=$(DESIGN) -D design_file=$(DESIGN_JSON) \
+	    -D build=$(BUILD) --out $(METAL_TEST)/signoff
 
 endif

@@ -11,8 +11,9 @@ UNIT_MUTANTS   := $(sort $(wildcard tests/unit/mutants/*.sed))
 UNIT_SURVIVORS := tests/unit/survivors.txt
 UNIT_VERILATOR ?= verilator
 
-# $(1) folder that stands for rtl/, $(2) file list to write
-unit_files = { $(call design_files,rtl) | sed "s|^rtl/|$(1)/|"; \
+# $(1) folder that stands for rtl/, $(2) file list to write. The design
+# file's defines come first, since they pick the block's ID.
+unit_files = { $(design_defines); $(call design_files,rtl) | sed "s|^rtl/|$(1)/|"; \
                printf '%s\n' tb/macros/*.v $(RTL_CELL_MODELS) $(UNIT_BENCH); } > $(2)
 
 .PHONY: unit-bench unit-bench-mutants unit-bench-verilator

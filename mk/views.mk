@@ -188,7 +188,9 @@ views:
 # ----------------------------------------------------------------------------
 
 # Each check must fail on a broken copy of its view. The copies are made
-# from the good views, which must be there.
+# from the good views, which must be there. Two netlist copies each leave
+# one SE pin open: the first in the netlist, which is now a clock gate's
+# test enable, and the first of a scan flop.
 VIEW_BAD := $(VIEWS_OUT)/bad
 
 # $(1) check, $(2) its bad view
@@ -209,6 +211,8 @@ views-bad:
 	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
 	@head -c 2000000 $(VIEWS_OUT)/$(DESIGN).gds > $(VIEW_BAD)/cut.gds
 	@sed -e '0,/\.SE([^)]*)/s//.SE()/' $(VIEW_NETLIST) > $(VIEW_BAD)/unscanned.v
+	@awk '/^ *SDF/ { flop = 1 } flop && !done && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE()"); done = 1 } { print }' \
+	    $(VIEW_NETLIST) > $(VIEW_BAD)/unscanned_flop.v
 	@awk '/^  OBS/ { obs = 1 } obs && /LAYER M3 ;/ { getline; next } { print }' \
 	    $(VIEWS_OUT)/$(DESIGN).lef > $(VIEW_BAD)/open_m3.lef
 	@awk '!done && /^        RECT/ { $$2 += 0.144; $$4 += 0.144; done = 1 } { print }' \
@@ -223,6 +227,7 @@ views-bad:
 	@missed=0; \
 	$(call view_bad_case,gds,$(VIEW_BAD)/cut.gds) \
 	$(call view_bad_case,netlist,$(VIEW_BAD)/unscanned.v) \
+	$(call view_bad_case,netlist,$(VIEW_BAD)/unscanned_flop.v) \
 	$(call view_bad_case,lef,$(VIEW_BAD)/open_m3.lef) \
 	$(call view_bad_case,lef_pins,$(VIEW_BAD)/moved_pin/lef_pins.txt) \
 	$(call view_bad_case,liberty_slow,$(VIEW_BAD)/renamed_pin.lib) \

@@ -4,16 +4,30 @@
 
 # Each report holds, for each corner and clock, a row over all its flop and
 # SRAM clock pins with the earliest and latest arrival and their spread, in
-# ps, and a count of the clock pins that no clock reaches. The limits apply
-# at the slow corner, and the fast corner's rows must be there too.
+# ps, rows that split them into flops and SRAM pins and into gated and
+# ungated sinks, and a count of the clock pins that no clock reaches. The
+# limits apply at the slow corner, and the fast corner's rows must be there
+# too. Every SRAM clock pin of the block must be on the core clock.
 set max_insertion 350.0
 set max_skew      80.0
-lassign $argv result_file
-set reports [lrange $argv 1 end]
+lassign $argv result_file sram_pins
+set reports [lrange $argv 2 end]
+
+# Count of a group, zero when the report gives it no row
+proc group_count {rows corner clock group} {
+    if {[dict exists $rows $corner $clock $group]} {
+        return [lindex [dict get $rows $corner $clock $group] 0]
+    }
+    return 0
+}
 
 set faults {}
 set worst_insertion {0 ""}
 set worst_skew {0 ""}
+set sinks ""
+if {![string is integer -strict $sram_pins] || $sram_pins <= 0} {
+    lappend faults "no count of the block's SRAM clock pins given"
+}
 foreach report $reports {
     set mode [regsub {^clock_(.*)\.rpt$} [file tail $report] {\1}]
     if {[catch {open $report} file]} {
@@ -23,16 +37,16 @@ foreach report $reports {
     set rows [dict create]
     set unclocked [dict create]
     foreach line [split [read $file] \n] {
-        if {[regexp {^(\S+)\s+(SS|FF)\s+(flops|srams|all)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$} $line -> clock corner sinks count earliest latest spread]} {
-            dict set rows $corner $clock $sinks [list $count $latest $spread]
+        if {[regexp {^(\S+)\s+(SS|FF)\s+(flops|srams|gated|ungated|all)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$} $line -> clock corner group count earliest latest spread]} {
+            dict set rows $corner $clock $group [list $count $latest $spread]
         } elseif {[regexp {^unclocked\s+(SS|FF)\s+-\s+(\d+)\s*$} $line -> corner count]} {
             dict set unclocked $corner $count
         }
     }
     close $file
 
-    # Both clocks must appear at both corners, and the core clock must reach
-    # the SRAMs
+    # Both clocks must appear at both corners, their groups must add up to
+    # all their sinks, and the core clock must reach every SRAM clock pin
     foreach corner {SS FF} {
         foreach clock {core_clk fab_clk} {
             if {![dict exists $rows $corner $clock all]} {
@@ -40,9 +54,29 @@ foreach report $reports {
                 continue
             }
             lassign [dict get $rows $corner $clock all] count latest spread
-            puts [format "%-6s %-9s %-2s %6d pins, insertion %6.1f ps, skew %5.1f ps" $mode $clock $corner $count $latest $spread]
+            set line [format "%-6s %-9s %-2s %6d pins, insertion %6.1f ps, skew %5.1f ps" $mode $clock $corner $count $latest $spread]
+            foreach group {flops srams gated ungated} {
+                if {[dict exists $rows $corner $clock $group]} {
+                    lassign [dict get $rows $corner $clock $group] size group_latest group_spread
+                    append line [format "; %s %d, %.1f and %.1f ps" $group $size $group_latest $group_spread]
+                }
+            }
+            puts $line
+            set flops [group_count $rows $corner $clock flops]
+            set srams [group_count $rows $corner $clock srams]
+            set gated [group_count $rows $corner $clock gated]
+            set ungated [group_count $rows $corner $clock ungated]
+            if {$flops + $srams != $count} {
+                lappend faults "$mode $clock at $corner: $flops flops and $srams SRAM pins against $count sinks"
+            }
+            if {$gated + $ungated != $count} {
+                lappend faults "$mode $clock at $corner: $gated gated and $ungated ungated against $count sinks"
+            }
             if {$corner ne "SS"} {
                 continue
+            }
+            if {$mode eq "func"} {
+                dict set sinks $clock [list $flops $srams]
             }
             if {$latest > [lindex $worst_insertion 0]} {
                 set worst_insertion [list $latest "$clock $mode"]
@@ -57,8 +91,11 @@ foreach report $reports {
                 lappend faults "$mode $clock skew $spread ps at SS"
             }
         }
-        if {![dict exists $rows $corner core_clk srams] || [lindex [dict get $rows $corner core_clk srams] 0] == 0} {
+        set core_srams [group_count $rows $corner core_clk srams]
+        if {$core_srams == 0} {
             lappend faults "$mode: no SRAM clock pins on core_clk at $corner"
+        } elseif {$core_srams != $sram_pins} {
+            lappend faults "$mode: $core_srams SRAM clock pins on core_clk at $corner, not $sram_pins"
         }
         if {![dict exists $unclocked $corner]} {
             lappend faults "$mode: no count of unclocked pins at $corner"
@@ -73,6 +110,11 @@ if {[llength $reports] == 0} {
 
 set line [format "insertion at most %.1f ps (%s), skew at most %.1f ps (%s) at SS, limits %.0f and %.0f ps" \
               {*}$worst_insertion {*}$worst_skew $max_insertion $max_skew]
+if {[dict exists $sinks core_clk] && [dict exists $sinks fab_clk]} {
+    lassign [dict get $sinks core_clk] core_flops core_srams
+    lassign [dict get $sinks fab_clk] fab_flops
+    append line [format ", over %d flops and %d SRAM clock pins" [expr {$core_flops + $fab_flops}] $core_srams]
+}
 if {[llength $faults] > 0} {
     set verdict FAIL
     set line "[join $faults {, }]; $line"

@@ -44,7 +44,7 @@ proc pin_saif {saif copy} {
 
     set out [open $copy w]
     puts $out "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )\n(TIMESCALE 1 ps)\n(DURATION $duration)"
-    puts $out "(INSTANCE wakefield_dq_tb\n(INSTANCE dut"
+    puts $out "(INSTANCE $::env(POWER_BENCH)\n(INSTANCE dut"
     set pins 0
     set found 0
     foreach inst [$block getInsts] {
@@ -112,7 +112,7 @@ proc window_power {name saif} {
     if {$covered < 0.95} {
         error [format "power: %s activity covers %.1f %% of the cell pins" $name [expr {100 * $covered}]]
     }
-    read_saif -scope wakefield_dq_tb/dut $work/$name.pins.saif
+    read_saif -scope $::env(POWER_BENCH)/dut $work/$name.pins.saif
     report_activity_annotation
     report_power -corner slow -digits 4 > $work/$name.power.rpt
     set file [open $work/$name.power.rpt]
@@ -177,6 +177,8 @@ close $report
 # Verdict
 # ----------------------------------------------------------------------------
 
+# The idle share is judged on every block. A block without a full-load
+# bound (none) gets its full load reported and not judged.
 set limit 0.15
 set idle [lindex [dict get $runs idle groups Cells] 3]
 set load [lindex [dict get $runs workload groups Cells] 3]
@@ -185,16 +187,22 @@ set load_limit $::env(POWER_LOAD_LIMIT_MW)
 set lines [list \
     [list [expr {$share <= $limit ? "PASS" : "FAIL"}] \
          [format "idle %.1f %% of full load, %.3f mW against %.3f mW (limit %.0f %%, parasitics %s)" \
-              [expr {100 * $share}] $idle $load [expr {100 * $limit}] $::env(POWER_SPEF)]] \
-    [list [expr {$load <= $load_limit ? "PASS" : "FAIL"}] \
-         [format "full load %.3f mW against the limit of %.2f mW" $load $load_limit]]]
+              [expr {100 * $share}] $idle $load [expr {100 * $limit}] $::env(POWER_SPEF)]]]
+if {$load_limit eq "none"} {
+    lappend lines [list N/A [format "full load %.3f mW, not judged: the block has no full-load bound, so idle is judged alone" $load]]
+} elseif {[string is double -strict $load_limit]} {
+    lappend lines [list [expr {$load <= $load_limit ? "PASS" : "FAIL"}] \
+                       [format "full load %.3f mW against the limit of %.2f mW" $load $load_limit]]
+} else {
+    lappend lines [list FAIL [format "full load %.3f mW, and no full-load bound is set for this grade" $load]]
+}
 set failed 0
 set result [open $::env(SIGNOFF_RESULT) a]
 foreach entry $lines {
     lassign $entry verdict line
     puts "$verdict power: $line"
     puts $result "$verdict $line"
-    if {$verdict ne "PASS"} {
+    if {$verdict eq "FAIL"} {
         set failed 1
     }
 }

@@ -16,6 +16,18 @@ module reset_x_tb;
   // Block, with every input unknown until the resets start
   // --------------------------------------------------------------------------
 
+  // A slice position with its wrap bit takes 9 bits in the base block and
+  // 10 in the deep one, whose thread banks hold 512 entries.
+`ifdef DQ_DEEP
+  localparam int POSITION_BITS = 10;
+`else
+  localparam int POSITION_BITS = 9;
+`endif
+
+  typedef logic [POSITION_BITS-1:0]   position_t;
+  typedef logic [2*POSITION_BITS-1:0] age_pair_t;
+  typedef logic [POSITION_BITS:0]     replay_tag_t;
+
   logic         core_clk = 1'b0;
   logic         fab_clk = 1'b0;
   logic         core_rst_n;
@@ -31,19 +43,19 @@ module reset_x_tb;
   logic [1:0]   drain_defer;
   logic [1:0]   drain_hold;
   logic [5:0]   drain_poison;
-  logic [17:0]  drain_age;
+  age_pair_t    drain_age;
   logic [1:0]   replay_valid;
   logic [1:0]   replay_thread;
   logic [127:0] replay_entry0;
   logic [127:0] replay_entry1;
-  logic [9:0]   replay_tag0;
-  logic [9:0]   replay_tag1;
+  replay_tag_t  replay_tag0;
+  replay_tag_t  replay_tag1;
   logic         replay_ready;
   logic [1:0]   replay_retire_valid;
   logic [1:0]   replay_retire_thread;
   logic         replay_miss_valid;
   logic [1:0]   replay_miss_thread;
-  logic [8:0]   replay_miss_pos;
+  position_t    replay_miss_pos;
   logic [2:0]   replay_miss_id;
   logic         fill_valid;
   logic [1:0]   fill_thread;
@@ -52,7 +64,7 @@ module reset_x_tb;
   logic         fill_ready;
   logic         stchk_valid;
   logic [1:0]   stchk_thread;
-  logic [8:0]   stchk_age;
+  position_t    stchk_age;
   logic [39:0]  stchk_addr;
   logic [7:0]   stchk_mask;
   logic         stchk_ready;
@@ -74,7 +86,11 @@ module reset_x_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
+`ifdef DQ_DEEP
+  wakefield_dq_deep dut (.*);
+`else
   wakefield_dq dut (.*);
+`endif
 
   always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   always #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
@@ -202,7 +218,7 @@ module reset_x_tb;
     core_idle();
     stchk_valid = 1'b1;
     stchk_thread = 2'(thread);
-    stchk_age = 9'(age);
+    stchk_age = position_t'(age);
     stchk_addr = address;
     stchk_mask = 8'hFF;
   endtask

@@ -14,6 +14,18 @@ module scan_shift_tb;
   // Block and its functional inputs at rest
   // --------------------------------------------------------------------------
 
+  // A slice position with its wrap bit takes 9 bits in the base block and
+  // 10 in the deep one, whose thread banks hold 512 entries.
+`ifdef DQ_DEEP
+  localparam int POSITION_BITS = 10;
+`else
+  localparam int POSITION_BITS = 9;
+`endif
+
+  typedef logic [POSITION_BITS-1:0]   position_t;
+  typedef logic [2*POSITION_BITS-1:0] age_pair_t;
+  typedef logic [POSITION_BITS:0]     replay_tag_t;
+
   logic         core_clk = 1'b0;
   logic         fab_clk = 1'b0;
   logic         core_rst_n = 1'b1;
@@ -29,19 +41,19 @@ module scan_shift_tb;
   logic [1:0]   drain_defer;
   logic [1:0]   drain_hold;
   logic [5:0]   drain_poison;
-  logic [17:0]  drain_age;
+  age_pair_t    drain_age;
   logic [1:0]   replay_valid;
   logic [1:0]   replay_thread;
   logic [127:0] replay_entry0;
   logic [127:0] replay_entry1;
-  logic [9:0]   replay_tag0;
-  logic [9:0]   replay_tag1;
+  replay_tag_t  replay_tag0;
+  replay_tag_t  replay_tag1;
   logic         replay_ready = 1'b0;
   logic [1:0]   replay_retire_valid = '0;
   logic [1:0]   replay_retire_thread = '0;
   logic         replay_miss_valid = 1'b0;
   logic [1:0]   replay_miss_thread = '0;
-  logic [8:0]   replay_miss_pos = '0;
+  position_t    replay_miss_pos = '0;
   logic [2:0]   replay_miss_id = '0;
   logic         fill_valid = 1'b0;
   logic [1:0]   fill_thread = '0;
@@ -50,7 +62,7 @@ module scan_shift_tb;
   logic         fill_ready;
   logic         stchk_valid = 1'b0;
   logic [1:0]   stchk_thread = '0;
-  logic [8:0]   stchk_age = '0;
+  position_t    stchk_age = '0;
   logic [39:0]  stchk_addr = '0;
   logic [7:0]   stchk_mask = '0;
   logic         stchk_ready;
@@ -72,7 +84,11 @@ module scan_shift_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+`ifdef DQ_DEEP
+  wakefield_dq_deep dut (.*);
+`else
   wakefield_dq dut (.*);
+`endif
 
   // --------------------------------------------------------------------------
   // Chains as traced in the netlist

@@ -37,15 +37,18 @@ puts [format "%s: %d instances, utilization %.2f %%" $stage $count [expr {100 * 
 # ----------------------------------------------------------------------------
 
 # The floorplan must start at the specification's utilization, unless
-# signoff/misses.txt lists this very figure. The final figure is reported
-# and has no limit of its own.
+# signoff/misses.txt lists this very figure for this block, which is the
+# top cell of the database. The final figure is reported and has no limit
+# of its own.
 set figure [format "%.2f" [expr {100 * $share}]]
+set design [$block getName]
 set listing {}
 set misses [file join [file dirname [info script]] .. .. signoff misses.txt]
 if {[file exists $misses]} {
     set file [open $misses]
     foreach row [split [read $file] \n] {
-        if {[regexp {^utilization\s+floorplan\s+(\S+)\s+(.+)$} $row -> listed_figure reason]} {
+        if {[regexp {^utilization\s+floorplan\s+(\S+)\s+(\S+)\s+(.+)$} $row -> listed_figure listed_design reason] &&
+            $listed_design eq $design} {
             set listing [list $listed_figure $reason]
         }
     }
@@ -61,7 +64,7 @@ if {$count == 0} {
         set verdict PASS
     } elseif {!$met && [llength $listing] == 2 && [lindex $listing 0] eq $figure} {
         set verdict MISS
-        append line ", listed in signoff/misses.txt"
+        append line ", listed in signoff/misses.txt for $design"
     } else {
         set verdict FAIL
         if {$met} {

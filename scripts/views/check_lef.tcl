@@ -2,7 +2,7 @@
 # check_lef.tcl: abstract LEF read with the kit's technology LEF
 # ============================================================================
 
-source [file join [file dirname [info script]] .. .. flow wakefield_dq.cfg.tcl]
+source [file join [file dirname [info script]] .. .. flow $::env(FLOW_DESIGN).cfg.tcl]
 source [file join [file dirname [info script]] verdict.tcl]
 set lef  $::env(CHECK_LEF)
 set def  $::env(CHECK_DEF)

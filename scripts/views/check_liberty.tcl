@@ -2,7 +2,7 @@
 # check_liberty.tcl: timing model read by the timer, pins against the ports
 # ============================================================================
 
-source [file join [file dirname [info script]] .. .. flow wakefield_dq.cfg.tcl]
+source [file join [file dirname [info script]] .. .. flow $::env(FLOW_DESIGN).cfg.tcl]
 source [file join [file dirname [info script]] verdict.tcl]
 set liberty $::env(CHECK_LIBERTY)
 set ports   $::env(CHECK_PORTS)

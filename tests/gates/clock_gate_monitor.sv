@@ -81,9 +81,17 @@ module clock_gate_summary;
 
 endmodule
 
+// The reset pins are those of the netlist's top, which the design file's
+// define names
+`ifdef DQ_DEEP
+`define CLOCK_GATE_TOP wakefield_dq_deep
+`else
+`define CLOCK_GATE_TOP wakefield_dq
+`endif
+
 bind ICGx1_ASAP7_75t_R clock_gate_monitor monitor (
   .CLK        (CLK),
   .GCLK       (GCLK),
-  .core_rst_n (wakefield_dq.core_rst_n),
-  .fab_rst_n  (wakefield_dq.fab_rst_n)
+  .core_rst_n (`CLOCK_GATE_TOP.core_rst_n),
+  .fab_rst_n  (`CLOCK_GATE_TOP.fab_rst_n)
 );

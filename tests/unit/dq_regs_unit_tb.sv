@@ -19,8 +19,19 @@ module dq_regs_unit_tb;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_COUNT  = 12'h040;
 
-  localparam logic [31:0] ID_VALUE   = 32'h5744_0002;
   localparam logic [31:0] CTRL_RESET = 32'h0000_40F0;
+
+  // The block's variant and revision, as its top sets them, and the ID that
+  // they give
+`ifdef DQ_DEEP
+  localparam logic [7:0]  VARIANT  = 8'h01;
+  localparam logic [7:0]  REVISION = 8'h01;
+  localparam logic [31:0] ID_VALUE = 32'h5744_0101;
+`else
+  localparam logic [7:0]  VARIANT  = 8'h00;
+  localparam logic [7:0]  REVISION = 8'h02;
+  localparam logic [31:0] ID_VALUE = 32'h5744_0002;
+`endif
 
   logic    core_clk = 1'b0;
   logic    fab_clk  = 1'b0;
@@ -70,7 +81,10 @@ module dq_regs_unit_tb;
   logic [31:0] count_increment = '0;
 
   // The slave is alone on the bus, so its own hreadyout is hready.
-  dq_regs dut (
+  dq_regs #(
+    .VARIANT  (VARIANT),
+    .REVISION (REVISION)
+  ) dut (
     .fab_clk           (fab_clk),
     .fab_rst_n         (fab_rst_n),
     .core_clk          (core_clk),

@@ -1,5 +1,5 @@
 # ============================================================================
-# dq_regs.revision_one.sed: revision 1 in ID
+# dq_regs.revision_plus_one.sed: revision one higher in ID
 # ============================================================================
 
-s/REVISION            = 8'h02;/REVISION            = 8'h01;/
+s/\.REVISION (REVISION)/.REVISION (REVISION + 8'h01)/
