@@ -138,4 +138,4 @@ SYNTH_UNITS := dq_capture dq_tracker dq_slice_buffer dq_store_check dq_sequencer
 synth-units:
 	@$(MAKE) --no-print-directory $(BUILD)/synth_units/$(DESIGN).v \
 	    SYNTH_DIR=$(BUILD)/synth_units SYNTH_KEEP="$(SYNTH_UNITS)"
-	@python3 scripts/unit_cells.py $(BUILD)/synth_units/cells_by_module.txt $(SYNTH_UNITS)
+	@python3 scripts/unit_cells.py $(BUILD)/synth_units/cells_by_module.txt $(DESIGN) $(SYNTH_UNITS)

@@ -35,15 +35,16 @@ def read_modules(path):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: unit_cells.py CELLS_BY_MODULE UNIT...")
+    if len(sys.argv) < 4:
+        sys.exit("usage: unit_cells.py CELLS_BY_MODULE TOP UNIT...")
     modules = read_modules(sys.argv[1])
-    units = sys.argv[2:]
+    top = sys.argv[2]
+    units = sys.argv[3:]
     rows = []
-    for unit in units + ["wakefield_dq"]:
+    for unit in units + [top]:
         if unit not in modules:
             sys.exit(f"FAIL no module {unit} in {sys.argv[1]}")
-        rows.append((unit if unit != "wakefield_dq" else "top level", modules[unit]))
+        rows.append((unit if unit != top else "top level", modules[unit]))
     if "design hierarchy" not in modules:
         sys.exit(f"FAIL no total in {sys.argv[1]}")
     total = modules["design hierarchy"]
