@@ -402,7 +402,8 @@ accepted. IDLE and BUSY transfers get a zero-wait OKAY, and SEQ is
 treated as NONSEQ. Any other transfer, a transfer to a core-side register while the core domain
 is in reset, or a write to a read-only register, gets the two-cycle
 ERROR response. Reads of core-side registers insert wait states while
-the value is fetched across the clock crossing.
+the value is fetched across the clock crossing. In the data phase of a
+write that gets OKAY, ``ahb_hrdata`` is zero.
 
 7.2 Register map
 ----------------

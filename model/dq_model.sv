@@ -10,7 +10,6 @@ package dq_model_pkg;
 
   localparam int THREADS       = 4;
   localparam int REGISTERS     = 64;
-  localparam int BANK_ENTRIES  = 256;
   localparam int MISS_IDS      = 8;
   localparam int ROOT_RESERVE  = 8;
   localparam int COUNTER_KINDS = 4;
@@ -30,6 +29,26 @@ package dq_model_pkg;
   // Accepted store-check sizes
   localparam int CAM_MIN = 32;
   localparam int CAM_MAX = 64;
+
+  // Sizes of the simulated block, which DQ_DEEP selects
+`ifdef DQ_DEEP
+  localparam int        BANK_ENTRIES  = 512;
+  localparam int        STORE_ENTRIES = 64;
+  localparam bit [31:0] ID_RESET      = 32'h5744_0101;
+`else
+  localparam int        BANK_ENTRIES  = 256;
+  localparam int        STORE_ENTRIES = 32;
+  localparam bit [31:0] ID_RESET      = 32'h5744_0002;
+`endif
+
+  // A slice position is a bank index with a wrap bit above it
+  localparam int INDEX_BITS = $clog2(BANK_ENTRIES);
+  localparam int POS_BITS   = INDEX_BITS + 1;
+  localparam int POS_RANGE  = 2 * BANK_ENTRIES;
+
+  typedef bit [INDEX_BITS-1:0] index_t;
+  typedef bit [POS_BITS-1:0]   pos_t;
+  typedef bit [POS_BITS:0]     replay_tag_t;
 
   // Release bound for a fill that met other fills or captures, where the
   // interface gives none. It covers a full fill queue that waits for the
@@ -69,10 +88,10 @@ package dq_model_pkg;
   } drain_tag_t;
 
   typedef struct packed {
-    bit [1:0]  defer;
-    bit [1:0]  hold;
-    bit [5:0]  poison;
-    bit [17:0] age;
+    bit [1:0]            defer;
+    bit [1:0]            hold;
+    bit [5:0]            poison;
+    bit [2*POS_BITS-1:0] age;
   } verdict_t;
 
   typedef struct packed {
@@ -113,7 +132,7 @@ package dq_model_pkg;
 
   typedef struct {
     miss_state_t state;
-    bit [8:0]    pos;
+    pos_t        pos;
     longint      bind_cycle;
     bit          busy;
   } miss_entry_t;
@@ -128,7 +147,7 @@ package dq_model_pkg;
   typedef struct {
     int       thread;
     int       lane;
-    bit [8:0] pos;
+    pos_t     pos;
     bit [2:0] poison;
     bit       src1_valid;
   } entry_due_t;
@@ -144,16 +163,17 @@ package dq_model_pkg;
   // Position arithmetic
   // ==========================================================================
 
-  function automatic bit [8:0] pos_add(bit [8:0] pos, int n);
-    return 9'((int'(pos) + n) & 511);
+  function automatic pos_t pos_add(pos_t pos, int n);
+    return pos_t'((int'(pos) + n) & (POS_RANGE - 1));
   endfunction
 
-  function automatic int pos_distance(bit [8:0] from_pos, bit [8:0] to_pos);
-    return (int'(to_pos) - int'(from_pos)) & 511;
+  function automatic int pos_distance(pos_t from_pos, pos_t to_pos);
+    return (int'(to_pos) - int'(from_pos)) & (POS_RANGE - 1);
   endfunction
 
-  // A position is older than an age when it lies up to 256 positions before it
-  function automatic bit pos_older(bit [8:0] pos, bit [8:0] age);
+  // A position is older than an age when it lies up to a bank's entries
+  // before it
+  function automatic bit pos_older(pos_t pos, pos_t age);
     int distance;
     distance = pos_distance(pos, age);
     return distance >= 1 && distance <= BANK_ENTRIES;
@@ -179,18 +199,18 @@ package dq_model_pkg;
 
     // Tracker
     bit          poison [THREADS][REGISTERS];
-    bit [8:0]    index  [THREADS][REGISTERS];
+    pos_t        index  [THREADS][REGISTERS];
 
     // Slices
     slot_t       slot [THREADS][BANK_ENTRIES];
-    bit [8:0]    tail [THREADS];
-    bit [8:0]    head [THREADS];
-    bit [8:0]    walk [THREADS];
+    pos_t        tail [THREADS];
+    pos_t        head [THREADS];
+    pos_t        walk [THREADS];
 
     // Replay miss window
     bit          discard_open  [THREADS];
     longint      discard_cycle [THREADS];
-    bit [8:0]    discard_walk  [THREADS];
+    pos_t        discard_walk  [THREADS];
 
     // Miss table, and the fill queue in order
     miss_entry_t   miss_table [THREADS][MISS_IDS];
@@ -382,7 +402,7 @@ package dq_model_pkg;
       return BANK_ENTRIES - live_count(t);
     endfunction
 
-    function bit pos_live(int t, bit [8:0] pos);
+    function bit pos_live(int t, pos_t pos);
       return pos_distance(head[t], pos) < live_count(t);
     endfunction
 
@@ -417,7 +437,7 @@ package dq_model_pkg;
                               int cam_size, bit [1:0] released, bit shadow, longint cycle,
                               output bit [1:0] own_hold);
       verdict_t   verdict;
-      bit [8:0]   next_pos;
+      pos_t       next_pos;
       int         free_after;
       int         cam_after;
       bit         lane0_deferred;
@@ -493,16 +513,16 @@ package dq_model_pkg;
         own_hold[lane] = hold;
         if (hold || shadow) begin
           verdict.hold[lane] = 1;
-          verdict.age[lane*9 +: 9] = next_pos;
+          verdict.age[lane*POS_BITS +: POS_BITS] = next_pos;
         end else if (wants) begin
           verdict.defer[lane] = 1;
-          verdict.age[lane*9 +: 9] = next_pos;
+          verdict.age[lane*POS_BITS +: POS_BITS] = next_pos;
           next_pos = pos_add(next_pos, 1);
           free_after--;
           if (lt.store)
             cam_after++;
         end else begin
-          verdict.age[lane*9 +: 9] = next_pos;
+          verdict.age[lane*POS_BITS +: POS_BITS] = next_pos;
         end
 
         // Lane 1 sees lane 0 as it was decided, and a shadow hold of lane 0
@@ -621,12 +641,12 @@ package dq_model_pkg;
     // Retire: positions freed, CAM entries freed, poison cleared
     function void retire(int t, int n);
       for (int i = 0; i < n; i++) begin
-        bit [8:0] q;
+        pos_t q;
         q = head[t];
-        if (slot[t][q[7:0]].in_cam)
+        if (slot[t][index_t'(q)].in_cam)
           cam_used--;
-        slot[t][q[7:0]].live   = 0;
-        slot[t][q[7:0]].in_cam = 0;
+        slot[t][index_t'(q)].live   = 0;
+        slot[t][index_t'(q)].in_cam = 0;
         for (int r = 0; r < REGISTERS; r++)
           if (poison[t][r] && index[t][r] == q)
             poison[t][r] = 0;
@@ -639,7 +659,7 @@ package dq_model_pkg;
                                verdict_t v, longint cycle);
       for (int lane = 0; lane < 2; lane++) begin
         drain_tag_t lt;
-        bit [8:0]   p;
+        pos_t       p;
         bit [2:0]   poisoned;
         if (!valid[lane])
           continue;
@@ -652,15 +672,15 @@ package dq_model_pkg;
         poisoned = v.poison[lane*3 +: 3];
         void'(count_event(t, KIND_DEFERRED, cycle));
 
-        slot[t][p[7:0]] = '{default: 0};
-        slot[t][p[7:0]].live     = 1;
-        slot[t][p[7:0]].tag      = lt;
-        slot[t][p[7:0]].is_root  = lt.root;
-        slot[t][p[7:0]].miss_id  = lt.miss;
-        slot[t][p[7:0]].is_store = lt.store;
+        slot[t][index_t'(p)] = '{default: 0};
+        slot[t][index_t'(p)].live     = 1;
+        slot[t][index_t'(p)].tag      = lt;
+        slot[t][index_t'(p)].is_root  = lt.root;
+        slot[t][index_t'(p)].miss_id  = lt.miss;
+        slot[t][index_t'(p)].is_store = lt.store;
         if (lt.store) begin
-          slot[t][p[7:0]].in_cam    = 1;
-          slot[t][p[7:0]].cam_cycle = cycle;
+          slot[t][index_t'(p)].in_cam    = 1;
+          slot[t][index_t'(p)].cam_cycle = cycle;
           cam_used++;
         end
         tail[t] = pos_add(tail[t], 1);
@@ -690,9 +710,9 @@ package dq_model_pkg;
         return;
       for (int i = 0; i < entry_due[cycle].size(); i++) begin
         entry_due_t d;
-        bit [7:0]   s;
+        index_t     s;
         d = entry_due[cycle][i];
-        s = d.pos[7:0];
+        s = index_t'(d.pos);
         if (!slot[d.thread][s].live || slot[d.thread][s].captured)
           continue;
         slot[d.thread][s].captured      = 1;
@@ -710,11 +730,11 @@ package dq_model_pkg;
         for (int m = 0; m < MISS_IDS; m++)
           if (miss_table[d.thread][m].state == MISS_FILLED &&
               cycle <= miss_table[d.thread][m].bind_cycle + FILL_RELEASE_CYCLES) begin
-            bit [8:0] q;
+            pos_t q;
             q = miss_table[d.thread][m].pos;
             miss_table[d.thread][m].busy = 1;
-            slot[d.thread][q[7:0]].fill_visible = miss_table[d.thread][m].bind_cycle +
-                                                  FILL_RELEASE_BUSY + 1;
+            slot[d.thread][index_t'(q)].fill_visible = miss_table[d.thread][m].bind_cycle +
+                                                       FILL_RELEASE_BUSY + 1;
           end
       end
       entry_due.delete(cycle);
@@ -725,12 +745,12 @@ package dq_model_pkg;
     // ------------------------------------------------------------------------
 
     function void bind_fill(int t, int m, bit [63:0] data, longint cycle, bit busy);
-      bit [8:0] p;
+      pos_t p;
       p = miss_table[t][m].pos;
-      slot[t][p[7:0]].filled       = 1;
-      slot[t][p[7:0]].fill_data    = data;
-      slot[t][p[7:0]].fill_cycle   = cycle;
-      slot[t][p[7:0]].fill_visible = cycle + (busy ? FILL_RELEASE_BUSY : FILL_RELEASE_CYCLES) + 1;
+      slot[t][index_t'(p)].filled       = 1;
+      slot[t][index_t'(p)].fill_data    = data;
+      slot[t][index_t'(p)].fill_cycle   = cycle;
+      slot[t][index_t'(p)].fill_visible = cycle + (busy ? FILL_RELEASE_BUSY : FILL_RELEASE_CYCLES) + 1;
       miss_table[t][m].state      = MISS_FILLED;
       miss_table[t][m].bind_cycle = cycle;
       miss_table[t][m].busy       = busy;
@@ -741,7 +761,7 @@ package dq_model_pkg;
     function bit fill_can_bind(pending_fill_t f);
       miss_entry_t e;
       e = miss_table[f.thread][f.miss];
-      return e.state == MISS_USED && slot[f.thread][e.pos[7:0]].captured;
+      return e.state == MISS_USED && slot[f.thread][index_t'(e.pos)].captured;
     endfunction
 
     function void drain_fills(longint cycle);
@@ -782,11 +802,11 @@ package dq_model_pkg;
     // ------------------------------------------------------------------------
 
     // An entry may be presented once it was captured and, for a root, filled
-    function bit presentable(int t, bit [8:0] pos, longint cycle);
+    function bit presentable(int t, pos_t pos, longint cycle);
       slot_t s;
       if (!pos_live(t, pos))
         return 0;
-      s = slot[t][pos[7:0]];
+      s = slot[t][index_t'(pos)];
       if (!s.captured || s.capture_cycle >= cycle)
         return 0;
       if (s.is_root && (!s.filled || s.fill_cycle >= cycle))
@@ -798,13 +818,13 @@ package dq_model_pkg;
     // A fill counts after its release bound, and a captured entry after the
     // same bound, which covers the read pipeline behind a walk at the tail.
     function int available(int t, longint cycle);
-      bit [8:0] pos;
+      pos_t     pos;
       int       n;
       n   = 0;
       pos = walk[t];
       while (n < 2 && pos_distance(walk[t], pos) < pos_distance(walk[t], tail[t])) begin
         slot_t s;
-        s = slot[t][pos[7:0]];
+        s = slot[t][index_t'(pos)];
         if (!s.captured || cycle < s.capture_cycle + FILL_RELEASE_CYCLES)
           break;
         if (s.is_root && (!s.filled || cycle < s.fill_visible))
@@ -816,38 +836,38 @@ package dq_model_pkg;
     endfunction
 
     // The content a presented lane must carry
-    function void expected_lane(int t, bit [8:0] pos, output bit [127:0] entry, output bit [9:0] tag);
+    function void expected_lane(int t, pos_t pos, output bit [127:0] entry, output replay_tag_t tag);
       slot_t s;
-      s     = slot[t][pos[7:0]];
+      s     = slot[t][index_t'(pos)];
       entry = s.entry;
       tag   = {1'b0, pos};
       if (s.is_root) begin
-        entry[63:0] = s.fill_data;
-        tag[9]      = 1;
+        entry[63:0]   = s.fill_data;
+        tag[POS_BITS] = 1;
       end
     endfunction
 
     // Check one presented pair, with an empty string when it is legal
-    function string check_present(int t, bit [1:0] valid, bit [9:0] tag [2],
+    function string check_present(int t, bit [1:0] valid, replay_tag_t tag [2],
                                   bit [127:0] entry [2], longint cycle);
-      bit [8:0] start;
+      pos_t     start;
       bit       in_discard;
       if (valid == 2'b10)
         return "replay lane 1 valid without lane 0";
       in_discard = discard_open[t] && cycle == discard_cycle[t] + 1;
       start      = in_discard ? discard_walk[t] : walk[t];
       for (int lane = 0; lane < 2; lane++) begin
-        bit [8:0]   pos;
-        bit [127:0] want_entry;
-        bit [9:0]   want_tag;
+        pos_t        pos;
+        bit [127:0]  want_entry;
+        replay_tag_t want_tag;
         if (!valid[lane])
           continue;
         pos = pos_add(start, lane);
-        if (tag[lane][8:0] != pos)
+        if (pos_t'(tag[lane]) != pos)
           return $sformatf("replay lane %0d thread %0d position %0d, expected %0d",
-                           lane, t, tag[lane][8:0], pos);
+                           lane, t, pos_t'(tag[lane]), pos);
         if (!presentable(t, pos, cycle)) begin
-          if (pos_live(t, pos) && slot[t][pos[7:0]].is_root && !slot[t][pos[7:0]].filled)
+          if (pos_live(t, pos) && slot[t][index_t'(pos)].is_root && !slot[t][index_t'(pos)].filled)
             return $sformatf("replay lane %0d thread %0d position %0d is an unfilled root",
                              lane, t, pos);
           return $sformatf("replay lane %0d thread %0d position %0d not captured", lane, t, pos);
@@ -876,14 +896,14 @@ package dq_model_pkg;
       if (sure)
         count_low[t][KIND_REPLAYED] += n;
       for (int i = 0; i < n; i++) begin
-        slot[t][pos_add(walk[t], i)[7:0]].sent    = 1;
-        slot[t][pos_add(walk[t], i)[7:0]].counted = sure;
+        slot[t][index_t'(pos_add(walk[t], i))].sent    = 1;
+        slot[t][index_t'(pos_add(walk[t], i))].counted = sure;
       end
       walk[t] = pos_add(walk[t], n);
     endfunction
 
     // The load at the thread's oldest position missed again
-    function string replay_miss(int t, bit [8:0] pos, int m, longint cycle);
+    function string replay_miss(int t, pos_t pos, int m, longint cycle);
       if (pos != head[t] || !pos_live(t, pos))
         return $sformatf("replay miss thread %0d position %0d is not the oldest entry %0d",
                          t, pos, head[t]);
@@ -892,16 +912,16 @@ package dq_model_pkg;
       discard_open[t]  = 1;
       discard_cycle[t] = cycle;
       discard_walk[t]  = walk[t];
-      for (bit [8:0] p = pos; p != walk[t]; p = pos_add(p, 1)) begin
-        if (p != pos && slot[t][p[7:0]].counted)
+      for (pos_t p = pos; p != walk[t]; p = pos_add(p, 1)) begin
+        if (p != pos && slot[t][index_t'(p)].counted)
           count_low[t][KIND_REPLAYED]--;
-        slot[t][p[7:0]].sent    = 0;
-        slot[t][p[7:0]].counted = 0;
+        slot[t][index_t'(p)].sent    = 0;
+        slot[t][index_t'(p)].counted = 0;
       end
       walk[t] = pos;
-      slot[t][pos[7:0]].is_root = 1;
-      slot[t][pos[7:0]].miss_id = 3'(m);
-      slot[t][pos[7:0]].filled  = 0;
+      slot[t][index_t'(pos)].is_root = 1;
+      slot[t][index_t'(pos)].miss_id = 3'(m);
+      slot[t][index_t'(pos)].filled  = 0;
       miss_table[t][m] = '{state: MISS_USED, pos: pos, bind_cycle: 0, busy: 0};
       drain_fills(cycle + 1);
       return "";
@@ -941,7 +961,7 @@ package dq_model_pkg;
 
     // Match against older stores of the thread. With skip_from set, stores
     // that took their CAM entry in that cycle or later are left out.
-    function check_result_t lookup(int t, bit [8:0] age, bit [39:0] addr, bit [7:0] mask,
+    function check_result_t lookup(int t, pos_t age, bit [39:0] addr, bit [7:0] mask,
                                    longint skip_from);
       check_result_t result;
       bit            unknown;
@@ -955,10 +975,10 @@ package dq_model_pkg;
       youngest_distance = BANK_ENTRIES + 1;
       youngest          = '{default: 0};
       for (int i = 0; i < live_count(t); i++) begin
-        bit [8:0] p;
+        pos_t     p;
         slot_t    s;
         p = pos_add(head[t], i);
-        s = slot[t][p[7:0]];
+        s = slot[t][index_t'(p)];
         if (!s.in_cam || !pos_older(p, age) || s.cam_cycle >= skip_from)
           continue;
         if (!s.addr_known) begin

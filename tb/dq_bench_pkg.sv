@@ -11,23 +11,23 @@ package dq_bench_pkg;
   // ==========================================================================
 
   typedef struct {
-    bit [3:0]        drain_ready;
-    bit              verdict_valid;
-    bit [1:0]        defer;
-    bit [1:0]        hold;
-    bit [5:0]        poison;
-    bit [17:0]       age;
-    bit [1:0]        replay_valid;
-    bit [1:0]        replay_thread;
-    bit [1:0][127:0] replay_entry;
-    bit [1:0][9:0]   replay_tag;
-    bit              fill_ready;
-    bit              stchk_ready;
-    bit              rsp_valid;
-    bit              rsp_hit;
-    bit              rsp_fwd;
-    bit [63:0]       rsp_data;
-    bit              unknown;
+    bit [3:0]             drain_ready;
+    bit                   verdict_valid;
+    bit [1:0]             defer;
+    bit [1:0]             hold;
+    bit [5:0]             poison;
+    bit [2*POS_BITS-1:0]  age;
+    bit [1:0]             replay_valid;
+    bit [1:0]             replay_thread;
+    bit [1:0][127:0]      replay_entry;
+    bit [1:0][POS_BITS:0] replay_tag;
+    bit                   fill_ready;
+    bit                   stchk_ready;
+    bit                   rsp_valid;
+    bit                   rsp_hit;
+    bit                   rsp_fwd;
+    bit [63:0]            rsp_data;
+    bit                   unknown;
   } core_out_t;
 
   typedef struct {
@@ -40,7 +40,7 @@ package dq_bench_pkg;
     bit [1:0]        retire_thread;
     bit              miss_valid;
     bit [1:0]        miss_thread;
-    bit [8:0]        miss_pos;
+    pos_t            miss_pos;
     bit [2:0]        miss_id;
     bit              fill_valid;
     bit [1:0]        fill_thread;
@@ -48,7 +48,7 @@ package dq_bench_pkg;
     bit [63:0]       fill_data;
     bit              stchk_valid;
     bit [1:0]        stchk_thread;
-    bit [8:0]        stchk_age;
+    pos_t            stchk_age;
     bit [39:0]       stchk_addr;
     bit [7:0]        stchk_mask;
   } core_in_t;
@@ -122,7 +122,7 @@ package dq_bench_pkg;
 
   typedef struct {
     int      thread;
-    bit [8:0] pos;
+    pos_t    pos;
     longint  cycle;
     instr_t  ins;
   } replayed_t;
@@ -136,14 +136,14 @@ package dq_bench_pkg;
 
   typedef struct {
     bit       valid;
-    bit [8:0] age;
+    pos_t     age;
     bit [39:0] addr;
   } root_info_t;
 
   typedef struct {
     longint   due;
     int       thread;
-    bit [8:0] age;
+    pos_t     age;
     bit [39:0] addr;
     bit [7:0] mask;
     int       retries;
@@ -214,7 +214,7 @@ package dq_bench_pkg;
   typedef struct {
     bit      open;
     int      thread;
-    bit [8:0] pos;
+    pos_t    pos;
     longint  fill_cycle;
   } latency_probe_t;
 
@@ -320,7 +320,7 @@ package dq_bench_pkg;
     bit        send_into_reset;
     int        press_thread;
     bit        enables_known;
-    bit [8:0]  last_age       [THREADS];
+    pos_t      last_age       [THREADS];
 
     // ------------------------------------------------------------------------
     // Issue agent
@@ -344,7 +344,7 @@ package dq_bench_pkg;
     int        last_thread;
     int        verdict_log_name [$];
     int        verdict_log_kind [$];
-    bit [8:0]  verdict_log_age  [$];
+    pos_t      verdict_log_age  [$];
     longint    drained_lanes;
     longint    deferred_lanes;
     longint    held_lanes;
@@ -374,9 +374,9 @@ package dq_bench_pkg;
     bit        root_shown   [THREADS][MISS_IDS];
     int        root_owner   [THREADS][MISS_IDS];
     root_info_t root_info   [THREADS][MISS_IDS];
-    bit [8:0]  pending_load [THREADS][int];
+    pos_t      pending_load [THREADS][int];
     int        gate_name;
-    bit [8:0]  tail_seen    [THREADS];
+    pos_t      tail_seen    [THREADS];
     bit        line_valid   [THREADS][MISS_IDS];
     bit [39:0] line_addr    [THREADS][MISS_IDS];
     bit [63:0] line_data    [THREADS][MISS_IDS];
@@ -428,6 +428,15 @@ package dq_bench_pkg;
     longint    disabled_drains;
     bit        disabled_open [THREADS];
     int        disabled_high [THREADS];
+
+    // Largest slice, counted once the walk has replayed all of its entries,
+    // and largest store check
+    bit        slice_figure;
+    bit        store_figure;
+    int        slice_peak      [THREADS];
+    pos_t      slice_peak_head [THREADS];
+    int        slice_entries_max;
+    int        store_entries_max;
 
     // Store write queue, as the drains and verdicts fill it
     int        queue_held;
@@ -795,7 +804,7 @@ package dq_bench_pkg;
       endcase
     endfunction
 
-    function void record_verdict(int name, int kind, bit [8:0] age);
+    function void record_verdict(int name, int kind, pos_t age);
       verdict_log_name.push_back(name);
       verdict_log_kind.push_back(kind);
       verdict_log_age.push_back(age);
@@ -822,7 +831,7 @@ package dq_bench_pkg;
             error($sformatf("instruction %0d thread %0d sent %0d cycles after a hold: defer %b hold %b, expected hold",
                             pair.lane[l].name, pair.thread, pair.cycle - held_cycle[pair.thread],
                             o.defer, o.hold));
-          record_verdict(pair.lane[l].name, EXPECT_HOLD, o.age[l*9 +: 9]);
+          record_verdict(pair.lane[l].name, EXPECT_HOLD, o.age[l*POS_BITS +: POS_BITS]);
           cancelled_names[pair.lane[l].name] = 1;
           held_lanes++;
           shadow_lanes++;
@@ -832,10 +841,10 @@ package dq_bench_pkg;
 
       for (int l = 0; l < pair.lanes; l++) begin
         instr_t   ins;
-        bit [8:0] age;
+        pos_t     age;
         int       kind;
         ins  = pair.lane[l];
-        age  = o.age[l*9 +: 9];
+        age  = o.age[l*POS_BITS +: POS_BITS];
         kind = !o.verdict_valid ? EXPECT_HOLD :
                o.defer[l]       ? EXPECT_DEFER :
                o.hold[l]        ? EXPECT_HOLD : EXPECT_EXECUTE;
@@ -949,12 +958,12 @@ package dq_bench_pkg;
         return;
       t = o.replay_thread;
       for (int l = 0; l < 2; l++) begin
-        bit [8:0]  pos;
+        pos_t      pos;
         replayed_t r;
         if (!o.replay_valid[l])
           continue;
         replay_entries++;
-        pos = o.replay_tag[l][8:0];
+        pos = pos_t'(o.replay_tag[l]);
         if (cycle <= discard_until[t])
           continue;
         if (!deferred_at[t].exists(int'(pos))) begin
@@ -1000,7 +1009,7 @@ package dq_bench_pkg;
 
     // A root's data holds every store that completed before the root was
     // replayed, in the bytes that the load reads
-    function void check_load_data(int t, bit [8:0] pos, instr_t ins, bit [63:0] data);
+    function void check_load_data(int t, pos_t pos, instr_t ins, bit [63:0] data);
       bit [63:0] expected;
       bit [7:0]  known;
       known = model.memory_read(ins.addr, expected) & ins.mask;
@@ -1075,8 +1084,8 @@ package dq_bench_pkg;
     endfunction
 
     // An entry retires only when every older load of its thread has completed
-    function bit older_than_pending(int t, bit [8:0] pos);
-      bit [8:0] ages [int];
+    function bit older_than_pending(int t, pos_t pos);
+      pos_t ages [int];
       ages = pending_load[t];
       foreach (ages[k])
         if (!pos_older(pos, ages[k]))
@@ -1225,7 +1234,7 @@ package dq_bench_pkg;
         end
     endfunction
 
-    function void queue_check(int t, bit [8:0] age, bit [39:0] addr, bit [7:0] mask,
+    function void queue_check(int t, pos_t age, bit [39:0] addr, bit [7:0] mask,
                               int delay, int name, int expect_hit = -1, int expect_fwd = -1,
                               bit [63:0] expect_data = 0);
       check_req_t c;
@@ -1236,7 +1245,7 @@ package dq_bench_pkg;
     endfunction
 
     // A load check that younger replayed entries wait for
-    function void queue_load_check(int t, bit [8:0] age, bit [39:0] addr, bit [7:0] mask,
+    function void queue_load_check(int t, pos_t age, bit [39:0] addr, bit [7:0] mask,
                                    int delay, int name);
       check_req_t c;
       c = '{due: cycle + delay, thread: t, age: age, addr: addr, mask: mask, retries: 0,
@@ -1348,7 +1357,7 @@ package dq_bench_pkg;
       i.retire_thread = 2'(below(4));
       i.miss_valid    = 0;
       i.miss_thread   = 2'(below(4));
-      i.miss_pos      = 9'(below(512));
+      i.miss_pos      = pos_t'(below(POS_RANGE));
       i.miss_id       = 3'(below(8));
       i.fill_valid    = 0;
       i.fill_thread   = 2'(below(4));
@@ -1356,7 +1365,7 @@ package dq_bench_pkg;
       i.fill_data     = rand64();
       i.stchk_valid   = 0;
       i.stchk_thread  = 2'(below(4));
-      i.stchk_age     = 9'(below(512));
+      i.stchk_age     = pos_t'(below(POS_RANGE));
       i.stchk_addr    = 40'(rand64());
       i.stchk_mask    = 8'(below(256));
     endfunction
@@ -1490,6 +1499,7 @@ package dq_bench_pkg;
         for (int t = 0; t < THREADS; t++) begin
           drain_low_run[t] = 0;
           ready_up[t]      = 0;
+          slice_peak[t]    = 0;
         end
         queue_held = 0;
         queue_sent.delete();
@@ -1569,7 +1579,7 @@ package dq_bench_pkg;
         // Poison and age of a lane that was not sent are not compared
         if (!drain_go[1]) begin
           compare.poison[5:3] = 0;
-          compare.age[17:9]   = 0;
+          compare.age[POS_BITS +: POS_BITS] = 0;
         end
         if (!later.o.verdict_valid)
           error($sformatf("no verdict for the drain of thread %0d two cycles before", dt));
@@ -1598,9 +1608,9 @@ package dq_bench_pkg;
       replay_go = o.replay_valid != 0 && i.replay_ready;
       if (debug && c >= debug_from && c <= debug_to) begin
         slot_t sd;
-        sd = model.slot[debug_thread][model.walk[debug_thread][7:0]];
+        sd = model.slot[debug_thread][index_t'(model.walk[debug_thread])];
         $display("TRACE %0d valid %b thread %0d pos %0d ready %b | walk %0d tail %0d avail %0d root %0d filled %0d fillc %0d capc %0d | fill %b t%0d m%0d rdy %b | drain %b t%0d rdy %b",
-                 c, o.replay_valid, o.replay_thread, o.replay_tag[0][8:0], i.replay_ready,
+                 c, o.replay_valid, o.replay_thread, pos_t'(o.replay_tag[0]), i.replay_ready,
                  model.walk[debug_thread], model.tail[debug_thread], avail[debug_thread],
                  sd.is_root, sd.filled, sd.fill_cycle, sd.capture_cycle,
                  i.fill_valid, i.fill_thread, i.fill_miss, o.fill_ready,
@@ -1629,7 +1639,7 @@ package dq_bench_pkg;
         n = i.retire_valid[1] ? 2 : 1;
         for (int k = 0; k < n; k++)
           if (!model.pos_live(i.retire_thread, model.head[i.retire_thread]) ||
-              !model.slot[i.retire_thread][model.head[i.retire_thread][7:0]].sent)
+              !model.slot[i.retire_thread][index_t'(model.head[i.retire_thread])].sent)
             error($sformatf("bench retires thread %0d position %0d before it was replayed",
                             i.retire_thread, model.head[i.retire_thread]));
         model.retire(i.retire_thread, n);
@@ -1651,9 +1661,32 @@ package dq_bench_pkg;
         last_fill_at[i.fill_thread] = c;
       end
       check_fill_progress(c);
+      measure_capacity();
 
       record_counts(c);
       settle_counter_reads(c);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Capacity
+    // ------------------------------------------------------------------------
+
+    // Every entry of a slice has been replayed, in order and checked against
+    // the model, once the walk has passed the tail that the slice had
+    function void measure_capacity();
+      if (model.cam_used > store_entries_max)
+        store_entries_max = model.cam_used;
+      for (int t = 0; t < THREADS; t++) begin
+        if (model.live_count(t) > slice_peak[t]) begin
+          slice_peak[t]      = model.live_count(t);
+          slice_peak_head[t] = model.head[t];
+        end
+        if (slice_peak[t] > 0 && pos_distance(slice_peak_head[t], model.walk[t]) >= slice_peak[t]) begin
+          if (slice_peak[t] > slice_entries_max)
+            slice_entries_max = slice_peak[t];
+          slice_peak[t] = 0;
+        end
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -2002,12 +2035,12 @@ package dq_bench_pkg;
     // First cycle in which the walk could send the oldest unsent entry of a
     // thread: its capture or, for a root, its fill plus the release bound
     function longint sendable_from(int t);
-      bit [8:0] p;
+      pos_t     p;
       longint   r;
       p = model.walk[t];
-      r = model.slot[t][p[7:0]].capture_cycle + FILL_RELEASE_CYCLES;
-      if (model.slot[t][p[7:0]].is_root && model.slot[t][p[7:0]].fill_visible > r)
-        r = model.slot[t][p[7:0]].fill_visible;
+      r = model.slot[t][index_t'(p)].capture_cycle + FILL_RELEASE_CYCLES;
+      if (model.slot[t][index_t'(p)].is_root && model.slot[t][index_t'(p)].fill_visible > r)
+        r = model.slot[t][index_t'(p)].fill_visible;
       return r;
     endfunction
 
@@ -2075,7 +2108,7 @@ package dq_bench_pkg;
         if (avail[t] >= 2) begin
           if (debug && (o.replay_valid != 2'b11 || pending_bubbles > 0))
             $display("DEBUG cycle %0d replay thread %0d valid %b bubbles %0d pos %0d", c, t,
-                     o.replay_valid, pending_bubbles, o.replay_tag[0][8:0]);
+                     o.replay_valid, pending_bubbles, pos_t'(o.replay_tag[0]));
           reinsert_entries += o.replay_valid[1] ? 2 : 1;
           reinsert_cycles  += 1 + pending_bubbles;
         end
@@ -2089,12 +2122,12 @@ package dq_bench_pkg;
     // ------------------------------------------------------------------------
 
     function void open_probe(longint c, int t, int m, int avail [THREADS]);
-      bit [8:0] pos;
+      pos_t     pos;
       bit       quiet;
       if (model.miss_table[t][m].state != MISS_FILLED || model.miss_table[t][m].bind_cycle != c)
         return;
       pos = model.miss_table[t][m].pos;
-      if (pos != model.walk[t] || !model.slot[t][pos[7:0]].captured)
+      if (pos != model.walk[t] || !model.slot[t][index_t'(pos)].captured)
         return;
       quiet = 1;
       for (int u = 0; u < THREADS; u++)
@@ -2112,7 +2145,7 @@ package dq_bench_pkg;
         probe.open = 0;
         return;
       end
-      if (o.replay_tag[0][8:0] == probe.pos) begin
+      if (pos_t'(o.replay_tag[0]) == probe.pos) begin
         int n;
         n = int'(c - probe.fill_cycle);
         probe.open = 0;
@@ -2371,6 +2404,8 @@ package dq_bench_pkg;
         error($sformatf("AHB %s %h: response %s, expected %s",
                         ahb_current.write ? "write" : "read", ahb_current.addr,
                         err ? "ERROR" : "OKAY", ahb_current.expect_error ? "ERROR" : "OKAY"));
+      if (!err && ahb_current.write && data != 0)
+        error($sformatf("AHB write %h: hrdata %h in its data phase, expected zero", ahb_current.addr, data));
       if (!err && !ahb_current.write && ahb_current.check_data &&
           ((data ^ ahb_current.expect_data) & ahb_current.data_mask) != 0)
         error($sformatf("AHB read %h: data %h, expected %h under mask %h", ahb_current.addr,
@@ -2399,12 +2434,12 @@ package dq_bench_pkg;
     function void dump_state();
       for (int t = 0; t < THREADS; t++) begin
         slot_t ws;
-        ws = model.slot[t][model.walk[t][7:0]];
+        ws = model.slot[t][index_t'(model.walk[t])];
         $display("INFO thread %0d walk %0d head %0d tail %0d: walk slot root %0d filled %0d captured %0d miss %0d; pending loads %0d",
                  t, model.walk[t], model.head[t], model.tail[t], ws.is_root, ws.filled, ws.captured,
                  ws.miss_id, pending_load[t].size());
         begin
-          bit [8:0] ages [int];
+          pos_t ages [int];
           ages = pending_load[t];
           foreach (ages[k])
             $display("INFO   pending load %0d age %0d", k, ages[k]);
@@ -2446,7 +2481,7 @@ package dq_bench_pkg;
              entry_queue.size() == 0;
     endfunction
 
-    function int verdict_of(int name, output bit [8:0] age);
+    function int verdict_of(int name, output pos_t age);
       for (int k = verdict_log_name.size() - 1; k >= 0; k--)
         if (verdict_log_name[k] == name) begin
           age = verdict_log_age[k];
@@ -2478,6 +2513,12 @@ package dq_bench_pkg;
       end
       if (fill_latency_count > 0)
         $display("FIGURE fill_to_replay_cycles %0d", worst_fill_latency);
+      $display("INFO largest slice replayed %0d entries of %0d, largest store check %0d stores of %0d",
+               slice_entries_max, BANK_ENTRIES, store_entries_max, STORE_ENTRIES);
+      if (slice_figure && errors == 0)
+        $display("FIGURE slice_entries %0d", slice_entries_max);
+      if (store_figure && errors == 0)
+        $display("FIGURE store_entries %0d", store_entries_max);
       if (decision_figure)
         report_decision();
     endfunction

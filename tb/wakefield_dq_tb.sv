@@ -33,63 +33,67 @@ module wakefield_dq_tb;
   // Design under test
   // ==========================================================================
 
-  logic [1:0]   drain_valid;
-  logic [1:0]   drain_thread;
-  logic [33:0]  drain_tag0;
-  logic [33:0]  drain_tag1;
-  logic [127:0] drain_entry0;
-  logic [127:0] drain_entry1;
-  logic [3:0]   drain_ready;
-  logic         drain_verdict_valid;
-  logic [1:0]   drain_defer;
-  logic [1:0]   drain_hold;
-  logic [5:0]   drain_poison;
-  logic [17:0]  drain_age;
+  logic [1:0]            drain_valid;
+  logic [1:0]            drain_thread;
+  logic [33:0]           drain_tag0;
+  logic [33:0]           drain_tag1;
+  logic [127:0]          drain_entry0;
+  logic [127:0]          drain_entry1;
+  logic [3:0]            drain_ready;
+  logic                  drain_verdict_valid;
+  logic [1:0]            drain_defer;
+  logic [1:0]            drain_hold;
+  logic [5:0]            drain_poison;
+  logic [2*POS_BITS-1:0] drain_age;
 
-  logic [1:0]   replay_valid;
-  logic [1:0]   replay_thread;
-  logic [127:0] replay_entry0;
-  logic [127:0] replay_entry1;
-  logic [9:0]   replay_tag0;
-  logic [9:0]   replay_tag1;
-  logic         replay_ready;
-  logic [1:0]   replay_retire_valid;
-  logic [1:0]   replay_retire_thread;
-  logic         replay_miss_valid;
-  logic [1:0]   replay_miss_thread;
-  logic [8:0]   replay_miss_pos;
-  logic [2:0]   replay_miss_id;
+  logic [1:0]            replay_valid;
+  logic [1:0]            replay_thread;
+  logic [127:0]          replay_entry0;
+  logic [127:0]          replay_entry1;
+  logic [POS_BITS:0]     replay_tag0;
+  logic [POS_BITS:0]     replay_tag1;
+  logic                  replay_ready;
+  logic [1:0]            replay_retire_valid;
+  logic [1:0]            replay_retire_thread;
+  logic                  replay_miss_valid;
+  logic [1:0]            replay_miss_thread;
+  logic [POS_BITS-1:0]   replay_miss_pos;
+  logic [2:0]            replay_miss_id;
 
-  logic         fill_valid;
-  logic [1:0]   fill_thread;
-  logic [2:0]   fill_miss;
-  logic [63:0]  fill_data;
-  logic         fill_ready;
+  logic                  fill_valid;
+  logic [1:0]            fill_thread;
+  logic [2:0]            fill_miss;
+  logic [63:0]           fill_data;
+  logic                  fill_ready;
 
-  logic         stchk_valid;
-  logic [1:0]   stchk_thread;
-  logic [8:0]   stchk_age;
-  logic [39:0]  stchk_addr;
-  logic [7:0]   stchk_mask;
-  logic         stchk_ready;
-  logic         stchk_rsp_valid;
-  logic         stchk_rsp_hit;
-  logic         stchk_rsp_fwd;
-  logic [63:0]  stchk_rsp_data;
+  logic                  stchk_valid;
+  logic [1:0]            stchk_thread;
+  logic [POS_BITS-1:0]   stchk_age;
+  logic [39:0]           stchk_addr;
+  logic [7:0]            stchk_mask;
+  logic                  stchk_ready;
+  logic                  stchk_rsp_valid;
+  logic                  stchk_rsp_hit;
+  logic                  stchk_rsp_fwd;
+  logic [63:0]           stchk_rsp_data;
 
-  logic         ahb_hsel;
-  logic [11:0]  ahb_haddr;
-  logic [1:0]   ahb_htrans;
-  logic         ahb_hwrite;
-  logic [2:0]   ahb_hsize;
-  logic [31:0]  ahb_hwdata;
-  logic [31:0]  ahb_hrdata;
-  logic         ahb_hreadyout;
-  logic         ahb_hresp;
+  logic                  ahb_hsel;
+  logic [11:0]           ahb_haddr;
+  logic [1:0]            ahb_htrans;
+  logic                  ahb_hwrite;
+  logic [2:0]            ahb_hsize;
+  logic [31:0]           ahb_hwdata;
+  logic [31:0]           ahb_hrdata;
+  logic                  ahb_hreadyout;
+  logic                  ahb_hresp;
 
-  logic [7:0]   scan_out;
+  logic [7:0]            scan_out;
 
+`ifdef DQ_DEEP
+  wakefield_dq_deep dut (
+`else
   wakefield_dq dut (
+`endif
     .core_clk             (core_clk),
     .fab_clk              (fab_clk),
     .core_rst_n           (core_rst_n),
@@ -461,7 +465,7 @@ module wakefield_dq_tb;
 
   // The miss ID that the LSU gave a deferred root
   function automatic int root_miss(int t, int name);
-    bit [8:0] age;
+    pos_t age;
     if (bench.verdict_of(name, age) != EXPECT_DEFER || !bench.deferred_at[t].exists(int'(age))) begin
       bench.error($sformatf("instruction %0d of thread %0d is not a deferred root", name, t));
       return 0;
@@ -483,14 +487,14 @@ module wakefield_dq_tb;
   endtask
 
   // The first verdict of an instruction, and its age
-  function automatic bit [8:0] age_of(int name);
-    bit [8:0] age;
+  function automatic pos_t age_of(int name);
+    pos_t age;
     void'(bench.verdict_of(name, age));
     return age;
   endfunction
 
   // A directed check with its expected response
-  task automatic directed_check(int t, bit [8:0] age, bit [39:0] addr, bit [7:0] mask,
+  task automatic directed_check(int t, pos_t age, bit [39:0] addr, bit [7:0] mask,
                                 int expect_hit, int expect_fwd, bit [63:0] expect_data = 0,
                                 int delay = 1);
     bench.queue_check(t, age, addr, mask, delay, -1, expect_hit, expect_fwd, expect_data);
@@ -960,7 +964,7 @@ module wakefield_dq_tb;
       u = 1;
       cam_root = bench.root(50, 2, 40'hA_0000);
       bench.push(u, cam_root);
-      for (int k = 0; k < CAM_MIN; k++) begin
+      for (int k = 0; k < STORE_ENTRIES; k++) begin
         s = bench.store(8, 9, 40'hA_1000 + 40'(8 * k), 8'hFF, bench.rand64());
         s.expect_first = EXPECT_DEFER;
         cam_stores.push_back(s);
@@ -1085,6 +1089,7 @@ module wakefield_dq_tb;
     bit [63:0] data3;
     int t;
     power_on();
+    bench.store_figure         = 1;
     bench.fill_auto            = 0;
     bench.check_percent        = 0;
     bench.replay_check_percent = 0;
@@ -1273,8 +1278,113 @@ module wakefield_dq_tb;
     cam_lane1_fill(1);
     cam_lane0_fill(2);
     line_after_store(3);
+    wrap_store_age(1);
+    cam_one_address(2, 1);
+    cam_one_address(3, 0);
     bench.fill_auto = 1;
     check_counters_exact();
+  endtask
+
+  // Stores to one address fill an empty store check from one lane, so each
+  // store is younger than every store before it. A check just behind each
+  // store must forward that store and none of the older ones.
+  task automatic cam_one_address(int t, int lane);
+    instr_t    sr;
+    instr_t    placed [$];
+    bit [39:0] addr;
+    int        n;
+    addr = 40'hF_C000 + 40'(t * 64);
+    sr = bench.root(1, 2, 40'hEC00);
+    bench.push(t, sr);
+    wait_sent(t, 50);
+    bench.pair_percent = 100;
+    for (int k = 0; k < STORE_ENTRIES; k++) begin
+      instr_t first, st;
+      st = bench.store(8, 9, addr, 8'hFF, bench.rand64());
+      st.expect_first = EXPECT_DEFER;
+      if (lane == 1) begin
+        first = bench.alu(10, 8);
+        first.expect_first = EXPECT_EXECUTE;
+        bench.push(t, first);
+      end else
+        st.single = 1;
+      placed.push_back(st);
+      bench.push(t, st);
+    end
+    wait_sent(t, 400);
+    cycles(10);
+    if (bench.stores_live[t] != STORE_ENTRIES)
+      bench.error($sformatf("%0d lane %0d stores to one address deferred, expected %0d",
+                            bench.stores_live[t], lane, STORE_ENTRIES));
+    foreach (placed[k])
+      bench.queue_check(t, pos_add(age_of(placed[k].name), 1), addr, 8'hFF, 1, -1, 0, 1,
+                        placed[k].data);
+    n = 0;
+    while ((bench.check_queue.size() > 0 || bench.check_sent.size() > 0) && n < 400) begin
+      cycles(1);
+      n++;
+    end
+    cycles(4);
+    bench.schedule_fill(t, root_miss(t, sr.name), 1);
+    wait_thread_quiet(t, 600);
+  endtask
+
+  // Slices of at most half a bank move the thread's tail to a position, so
+  // that no lane is held on the way
+  task automatic advance_tail(int t, pos_t target);
+    while (bench.model.tail[t] != target) begin
+      instr_t r;
+      int     length;
+      length = pos_distance(bench.model.tail[t], target);
+      if (length > BANK_ENTRIES / 2)
+        length = BANK_ENTRIES / 2;
+      r = bench.root(1, 2, 40'hC_0000);
+      r.expect_first = EXPECT_DEFER;
+      bench.push(t, r);
+      for (int k = 1; k < length; k++)
+        bench.push(t, bench.alu(10 + k % 20, 1));
+      wait_sent(t, BANK_ENTRIES);
+      bench.schedule_fill(t, root_miss(t, r.name), 1);
+      wait_thread_quiet(t, 4 * BANK_ENTRIES);
+    end
+  endtask
+
+  // A store deferred on lane 0 at a position with its wrap bit set, and a
+  // load on lane 1 of the same pair. The load's age is the position after
+  // the store, so its check must forward the store's data, and a check at
+  // the store's own position must not see it.
+  task automatic wrap_store_age(int t);
+    instr_t    r, st, ld;
+    pos_t      store_pos;
+    bit [39:0] addr;
+    bit [63:0] data;
+    store_pos = pos_t'(BANK_ENTRIES + 5);
+    addr      = 40'hC_2000;
+    data      = bench.rand64();
+    advance_tail(t, pos_add(store_pos, -1));
+
+    bench.pair_percent = 100;
+    r = bench.root(1, 2, 40'hC_1000);
+    r.expect_first = EXPECT_DEFER;
+    r.single       = 1;
+    st = bench.store(8, 9, addr, 8'hFF, data);
+    st.expect_first = EXPECT_DEFER;
+    ld = bench.load(11, 8, addr, 8'hFF);
+    ld.expect_first     = EXPECT_EXECUTE;
+    ld.check_on_execute = 0;
+    bench.push(t, r);
+    bench.push(t, st);
+    bench.push(t, ld);
+    wait_sent(t, 50);
+    cycles(6);
+    if (age_of(st.name) != store_pos || age_of(ld.name) != pos_add(store_pos, 1) ||
+        bench.send_cycles[ld.name][0] != bench.send_cycles[st.name][0])
+      bench.error($sformatf("wrapped store case: store at %0d and load of age %0d, expected one pair at %0d and %0d",
+                            age_of(st.name), age_of(ld.name), store_pos, pos_add(store_pos, 1)));
+    directed_check(t, age_of(ld.name), addr, 8'hFF, 0, 1, data);
+    directed_check(t, store_pos, addr, 8'hFF, 0, 0);
+    bench.schedule_fill(t, root_miss(t, r.name), 1);
+    wait_thread_quiet(t, 400);
   endtask
 
   // ld r1 (miss 0), st [r8],r1 with its data unknown, ld r4,[r8] (miss 1).
@@ -1334,7 +1444,7 @@ module wakefield_dq_tb;
     bench.push(t, sr);
     wait_sent(t, 50);
     bench.pair_percent = 100;
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < STORE_ENTRIES; k++) begin
       instr_t st;
       st = bench.store(8, 9, addr, 8'hFF, {32'(t), 32'(k)} ^ bench.rand64());
       st.expect_first = EXPECT_DEFER;
@@ -1343,18 +1453,18 @@ module wakefield_dq_tb;
     end
     wait_sent(t, 200);
     cycles(8);
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < STORE_ENTRIES; k++)
       bench.queue_check(t, pos_add(age_of(sweep[k].name), 1), addr, 8'hFF, 1, -1, 0, 1,
                         sweep[k].data);
     cycles(50);
 
     // Retire the first half, so that the next stores take their entries
-    bench.retire_block[sweep[16].name] = 1;
+    bench.retire_block[sweep[STORE_ENTRIES / 2].name] = 1;
     bench.schedule_fill(t, root_miss(t, sr.name), 1);
-    while (bench.model.head[t] != age_of(sweep[16].name))
+    while (bench.model.head[t] != age_of(sweep[STORE_ENTRIES / 2].name))
       cycles(1);
     cycles(4);
-    for (int k = 32; k < 48; k++) begin
+    for (int k = STORE_ENTRIES; k < STORE_ENTRIES * 3 / 2; k++) begin
       instr_t st;
       st = bench.store(8, 9, addr, 8'hFF, {32'(t), 32'(k)} ^ bench.rand64());
       st.expect_first = EXPECT_DEFER;
@@ -1363,11 +1473,11 @@ module wakefield_dq_tb;
     end
     wait_sent(t, 200);
     cycles(8);
-    for (int k = 16; k < 48; k++)
+    for (int k = STORE_ENTRIES / 2; k < STORE_ENTRIES * 3 / 2; k++)
       bench.queue_check(t, pos_add(age_of(sweep[k].name), 1), addr, 8'hFF, 1, -1, 0, 1,
                         sweep[k].data);
     cycles(50);
-    bench.retire_block.delete(sweep[16].name);
+    bench.retire_block.delete(sweep[STORE_ENTRIES / 2].name);
     wait_thread_quiet(t, 400);
 
     // Lane 1 stores into entries whose last store had a known address. A
@@ -1375,7 +1485,7 @@ module wakefield_dq_tb;
     sr = bench.root(1, 2, 40'hE900);
     bench.push(t, sr);
     wait_sent(t, 50);
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < STORE_ENTRIES / 2; k++) begin
       instr_t first, st, ld, second;
       first  = bench.alu(10, 8);
       st   = bench.store(8, 9, addr, 8'hFF, bench.rand64());
@@ -1401,7 +1511,7 @@ module wakefield_dq_tb;
   task automatic cam_lane1_fill(int t);
     instr_t    sr;
     instr_t    placed [$];
-    bit [8:0]  youngest;
+    pos_t      youngest;
     bit [39:0] other_addr;
     other_addr = 40'hF_8000;
     sr = bench.root(1, 2, 40'hEA00);
@@ -1410,7 +1520,7 @@ module wakefield_dq_tb;
 
     // Stores on lane 1, each with a younger load
     bench.pair_percent = 100;
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < STORE_ENTRIES; k++) begin
       instr_t first, st, ld, second;
       first = bench.alu(10, 8);
       first.expect_first = EXPECT_EXECUTE;
@@ -1428,12 +1538,13 @@ module wakefield_dq_tb;
     end
     wait_sent(t, 400);
     cycles(10);
-    if (bench.stores_live[t] != 32)
-      bench.error($sformatf("%0d lane 1 stores deferred, expected 32", bench.stores_live[t]));
+    if (bench.stores_live[t] != STORE_ENTRIES)
+      bench.error($sformatf("%0d lane 1 stores deferred, expected %0d", bench.stores_live[t],
+                            STORE_ENTRIES));
 
     // Every store forwards to a load behind all of them
-    youngest = pos_add(age_of(placed[31].name), 1);
-    for (int k = 0; k < 32; k++)
+    youngest = pos_add(age_of(placed[STORE_ENTRIES - 1].name), 1);
+    for (int k = 0; k < STORE_ENTRIES; k++)
       bench.queue_check(t, youngest, placed[k].addr, 8'hFF, 1, -1, 0, 1, placed[k].data);
     bench.queue_check(t, youngest, other_addr, 8'hFF, 1, -1, 0, 0);
     cycles(50);
@@ -1451,7 +1562,7 @@ module wakefield_dq_tb;
     sr = bench.root(1, 2, 40'hEB00);
     bench.push(t, sr);
     wait_sent(t, 50);
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < STORE_ENTRIES; k++) begin
       instr_t st;
       st = bench.store(8, 9, 40'hF_4000 + 40'(8 * k), 8'hFF, bench.rand64());
       st.expect_first = EXPECT_DEFER;
@@ -1461,8 +1572,9 @@ module wakefield_dq_tb;
     end
     wait_sent(t, 200);
     cycles(10);
-    if (bench.stores_live[t] != 32)
-      bench.error($sformatf("%0d lane 0 stores deferred, expected 32", bench.stores_live[t]));
+    if (bench.stores_live[t] != STORE_ENTRIES)
+      bench.error($sformatf("%0d lane 0 stores deferred, expected %0d", bench.stores_live[t],
+                            STORE_ENTRIES));
     own_entry_checks(t, placed);
     bench.schedule_fill(t, root_miss(t, sr.name), 1);
     wait_thread_quiet(t, 600);
@@ -1474,7 +1586,7 @@ module wakefield_dq_tb;
   task automatic own_entry_checks(int t, instr_t placed [$]);
     int n;
     foreach (placed[k]) begin
-      bit [8:0] pos;
+      pos_t pos;
       pos = age_of(placed[k].name);
       bench.queue_check(t, pos, placed[k].addr, 8'hFF, 1, -1, 0, 0);
       bench.queue_check(t, pos_add(pos, 1), placed[k].addr, 8'hFF, 1, -1, 0, 1, placed[k].data);
@@ -1487,8 +1599,38 @@ module wakefield_dq_tb;
     cycles(4);
   endtask
 
+  // With the store check shared by two threads, and a lane of the other
+  // thread decided last, each store of the thread forwards to a check of
+  // its own thread just behind it and is not seen by the other thread
+  task automatic shared_cam_checks(int t, int other);
+    instr_t x;
+    instr_t held [int];
+    int     n;
+    x = bench.alu(30, 8);
+    x.expect_first = EXPECT_EXECUTE;
+    x.single       = 1;
+    bench.push(other, x);
+    wait_sent(other, 50);
+    cycles(4);
+    held = bench.deferred_at[t];
+    foreach (held[pos])
+      if (held[pos].tag.store) begin
+        bench.queue_check(t, pos_add(pos_t'(pos), 1), held[pos].addr, 8'hFF, 1, -1, 0, 1,
+                          held[pos].data);
+        bench.queue_check(other, bench.last_age[other], held[pos].addr, 8'hFF, 1, -1, 0, 0);
+      end
+    n = 0;
+    while ((bench.check_queue.size() > 0 || bench.check_sent.size() > 0) && n < 800) begin
+      cycles(1);
+      n++;
+    end
+    cycles(4);
+  endtask
+
   task automatic test_full();
     power_on();
+    bench.slice_figure         = 1;
+    bench.store_figure         = 1;
     bench.fill_auto            = 0;
     bench.check_percent        = 0;
     bench.replay_check_percent = 0;
@@ -1505,7 +1647,7 @@ module wakefield_dq_tb;
       wait_sent(0, 50);
       wait_sent(1, 50);
       bench.pair_percent = 50;
-      for (int k = 0; k < 36; k++) begin
+      for (int k = 0; k < STORE_ENTRIES + 4; k++) begin
         bench.push(0, bench.store(8, 9, 40'h1_0100 + 40'(8 * k), 8'hFF, bench.rand64()));
         bench.push(1, bench.store(8, 9, 40'h1_8100 + 40'(8 * k), 8'hFF, bench.rand64()));
       end
@@ -1527,6 +1669,8 @@ module wakefield_dq_tb;
       bench.stream[1].delete();
       bench.send_enabled[0] = 1;
       bench.send_enabled[1] = 1;
+      shared_cam_checks(0, 1);
+      shared_cam_checks(1, 0);
       bench.schedule_fill(0, root_miss(0, r0.name), 2);
       bench.schedule_fill(1, root_miss(1, r1.name), 4);
       wait_thread_quiet(0, 800);
@@ -1545,9 +1689,10 @@ module wakefield_dq_tb;
       bench.pair_percent = 100;
       a = bench.root(1, 2, 40'h2_0000);
       bench.push(u, a);
-      for (int k = 0; k < 262; k++)
+      for (int k = 0; k < BANK_ENTRIES + 6; k++)
         bench.push(u, bench.alu(2 + (k % 40), 1));
-      cycles(400);
+      // Two lanes a cycle fill the bank, and its last lanes are held
+      cycles(BANK_ENTRIES + 144);
       bench.send_enabled[u] = 0;
       cycles(6);
       live = bench.deferred_live[u];
@@ -1624,6 +1769,7 @@ module wakefield_dq_tb;
     end
 
     root_wrap();
+    full_banks();
     bench.fill_auto = 1;
     check_counters_exact();
   endtask
@@ -1658,18 +1804,18 @@ module wakefield_dq_tb;
     while (busy && n < 16000) begin
       busy = 0;
       for (int t = 0; t < THREADS; t++) begin
-        bit [8:0] age;
+        pos_t     age;
         instr_t   held;
 
         // Fill the root that the walk waits at
         if (roots[t].size() > 0 && bench.verdict_of(roots[t][0], age) == EXPECT_DEFER &&
-            bench.model.walk[t] == age && bench.model.slot[t][age[7:0]].captured &&
+            bench.model.walk[t] == age && bench.model.slot[t][index_t'(age)].captured &&
             bench.deferred_at[t].exists(int'(age))) begin
           held = bench.deferred_at[t][int'(age)];
           if (bench.release_fill(t, held.tag.miss)) begin
             void'(roots[t].pop_front());
-            if (!seen[t][age[7:0]][held.defer_lane]) begin
-              seen[t][age[7:0]][held.defer_lane] = 1;
+            if (!seen[t][index_t'(age)][held.defer_lane]) begin
+              seen[t][index_t'(age)][held.defer_lane] = 1;
               covered[t]++;
             end
           end
@@ -1678,7 +1824,7 @@ module wakefield_dq_tb;
         // Next pair once the last verdicts are in, with at most four roots
         // waiting for fills
         if (phase[t] < 2) begin
-          bit [8:0] tail;
+          pos_t     tail;
           bit       done;
           busy = 1;
           done = 1;
@@ -1713,6 +1859,48 @@ module wakefield_dq_tb;
       if (covered[t] != 2 * BANK_ENTRIES)
         bench.error($sformatf("thread %0d: roots took %0d of the %0d position and lane pairs",
                               t, covered[t], 2 * BANK_ENTRIES));
+    end
+    wait_quiet(1000);
+  endtask
+
+  // Every thread's bank is kept full for three banks' worth of entries,
+  // roots and other entries on both lanes, while issue takes a replayed
+  // pair in a quarter of the cycles, so that the walk sets the pace. Each
+  // entry then waits, with its root and filled flags, while its own thread
+  // and the others allocate nearly every other position of their banks.
+  task automatic full_banks();
+    int most [THREADS];
+    int n;
+    wait_quiet(400);
+    bench.pair_percent         = 100;
+    bench.replay_ready_percent = 25;
+    for (int t = 0; t < THREADS; t++) begin
+      most[t] = 0;
+      for (int k = 0; k < 3 * BANK_ENTRIES; k++) begin
+        instr_t ins;
+        if (k == 0 || bench.chance(40)) begin
+          ins = bench.root(1, 2, 40'h6_0000 + 40'(8 * k));
+          ins.fill_early = 1;
+          ins.fill_delay = bench.between(1, 6);
+        end else
+          ins = bench.alu(20 + k % 30, 1);
+        bench.push(t, ins);
+      end
+    end
+
+    n = 0;
+    while (!bench.all_quiet() && n < 40 * BANK_ENTRIES) begin
+      cycles(1);
+      n++;
+      for (int t = 0; t < THREADS; t++)
+        if (bench.model.live_count(t) > most[t])
+          most[t] = bench.model.live_count(t);
+    end
+    bench.replay_ready_percent = 100;
+    for (int t = 0; t < THREADS; t++) begin
+      $display("INFO banks kept full: thread %0d held up to %0d entries", t, most[t]);
+      if (most[t] < BANK_ENTRIES - 2 * ROOT_RESERVE)
+        bench.error($sformatf("banks kept full: thread %0d held at most %0d entries", t, most[t]));
     end
     wait_quiet(1000);
   endtask
@@ -1858,7 +2046,39 @@ module wakefield_dq_tb;
 
     reserved_id(0);
     discarded_miss(3);
+    wrap_replay_miss(2);
     check_counters_exact();
+  endtask
+
+  // A replayed load at a position with its wrap bit set misses again. The
+  // walk must restart at that full position after the new fill.
+  task automatic wrap_replay_miss(int t);
+    instr_t r, l;
+    pos_t   load_pos;
+    longint misses;
+    load_pos = pos_t'(BANK_ENTRIES + 5);
+    bench.fill_auto            = 0;
+    bench.check_percent        = 0;
+    bench.replay_check_percent = 0;
+    advance_tail(t, pos_add(load_pos, -1));
+
+    r = bench.root(1, 2, 40'hC_3000);
+    l = bench.load(2, 1, 40'hC_3100, 8'hFF);
+    l.replay_misses = 1;
+    l.expect_first  = EXPECT_DEFER;
+    bench.push(t, r);
+    bench.push(t, l);
+    for (int k = 0; k < 8; k++)
+      bench.push(t, bench.alu(10 + k, 2));
+    wait_sent(t, 100);
+    if (age_of(l.name) != load_pos)
+      bench.error($sformatf("wrapped replay miss case: load at %0d, expected %0d", age_of(l.name),
+                            load_pos));
+    misses = bench.replay_misses_sent;
+    bench.schedule_fill(t, root_miss(t, r.name), 1);
+    wait_thread_quiet(t, 800);
+    if (bench.replay_misses_sent != misses + 1)
+      bench.error("the replayed load at the wrapped position did not report its miss");
   endtask
 
   // Every miss ID of a thread waits on a root that cannot be presented when
@@ -2053,7 +2273,7 @@ module wakefield_dq_tb;
     f.expect_first  = EXPECT_DEFER;
     bench.push(1, f);
     bench.push(1, bench.alu(6, 4));
-    bench.queue_check(2, 9'd0, 40'h8_2000, 8'hFF, 0, -1, 0, 0);
+    bench.queue_check(2, '0, 40'h8_2000, 8'hFF, 0, -1, 0, 0);
     cycles(4);
     if (bench.checks_sent == 0)
       bench.error("no check taken in the first cycles after the reset");
@@ -2078,7 +2298,7 @@ module wakefield_dq_tb;
     fork
       begin
         ahb_transfer(0, 12'h000, 0, 0, 0, data, err);
-        if (data != 32'h5744_0002)
+        if (data != ID_RESET)
           bench.error($sformatf("ID read %h in a core reset", data));
         ahb_transfer(0, 12'h004, 0, 0, 0, data, err);
         ahb_transfer(0, 12'h040, 0, 1, 64, data, err);
@@ -2166,6 +2386,77 @@ module wakefield_dq_tb;
     check_counters_exact();
 
     freeze_core_reset();
+    reset_before_read();
+  endtask
+
+  // A core reset whose pin falls up to a dozen cycles before a counter read
+  // starts. A read whose data phase starts six or more cycles after the pin
+  // fell finds the core domain in reset before it can request a snapshot,
+  // so it must end with ERROR. Any other read may also end with OKAY and
+  // the count from before the reset.
+  task automatic reset_before_read();
+    int waited_errors;
+    int refused;
+    int late_reads;
+    bench.check_percent = 0;
+    waited_errors = 0;
+    refused       = 0;
+    late_reads    = 0;
+    for (int lead = 0; lead < 12; lead++) begin
+      longint unsigned count_before;
+      longint          fall;
+      longint          start;
+      bit [31:0]       value;
+      bit              err;
+      int              waits;
+      random_slice(0, 3 + lead % 4, 0);
+      wait_quiet(600);
+      count_before = bench.model.count[0][KIND_DEFERRED];
+      fall  = bench.cycle;
+      start = -1;
+      fork
+        core_reset_pulse(32);
+        begin
+          int name;
+          int n;
+          bit done;
+          cycles(lead);
+          bench.ahb_push(0, 12'h040, 0, -1, 0, 0, 0, 3'd2, 200);
+          name = bench.ahb_name - 1;
+          done = 0;
+          err  = 1;
+          for (n = 0; n < 400 && !done; n++) begin
+            @(core_tick);
+            if (start < 0 && bench.ahb_data_phase)
+              start = bench.cycle;
+            foreach (bench.ahb_done[k])
+              if (bench.ahb_done[k].name == name) begin
+                done  = 1;
+                value = bench.ahb_done[k].data;
+                err   = bench.ahb_done[k].error;
+                waits = bench.ahb_done[k].waits;
+              end
+          end
+          if (!done)
+            bench.error("counter read behind a core reset never ended");
+        end
+      join
+      if (err && waits > 0)
+        waited_errors++;
+      else if (err)
+        refused++;
+      if (start - fall >= 6)
+        late_reads++;
+      if (!err && 64'(value) != count_before)
+        bench.error($sformatf("counter read %0d cycles after a core reset began: OKAY with %0d, the count was %0d",
+                              start - fall, value, count_before));
+      if (!err && start - fall >= 6)
+        bench.error($sformatf("counter read %0d cycles after a core reset began ended with OKAY",
+                              start - fall));
+      wait_core_ready(200);
+    end
+    $display("INFO counter reads behind a core reset: %0d ended with ERROR after wait states, %0d refused at once, %0d started six or more cycles after the pin fell",
+             waited_errors, refused, late_reads);
   endtask
 
   // A core reset alone with a thread disabled in CTRL. Issue offers that
@@ -2338,7 +2629,7 @@ module wakefield_dq_tb;
       first_cycle_accesses();
       fab_cycles(2);
       ahb_transfer(0, 12'h000, 0, 0, 0, data, err);
-      if (data != 32'h5744_0002)
+      if (data != ID_RESET)
         bench.error($sformatf("ID %h after a reset of both domains", data));
       wait_default_config();
       wait_quiet(1500);
@@ -2356,10 +2647,10 @@ module wakefield_dq_tb;
     power_on();
 
     // Reset values, with no wait state
-    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0002);
+    bench.ahb_push(0, 12'h000, 0, 0, 1, ID_RESET);
     bench.ahb_push(0, 12'h004, 0, 0, 1, 32'h0000_40F0);
     bench.ahb_push(0, 12'h008, 0, 0, 1, 32'h0000_0001);
-    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0002);
+    bench.ahb_push(0, 12'h000, 0, 0, 1, ID_RESET);
     bench.ahb_queue[bench.ahb_queue.size() - 1].seq = 1;
     for (int k = 0; k < 16; k++)
       bench.ahb_push(0, 12'h040 + 12'(4 * k), 0, 0, 1, 0, 32'hFFFF_FFFF, 3'd2, 64);
@@ -2381,7 +2672,7 @@ module wakefield_dq_tb;
     bench.ahb_push(1, 12'h000, 32'hFFFF_FFFF, 1);
     bench.ahb_push(1, 12'h008, 32'hFFFF_FFFF, 1);
     bench.ahb_push(1, 12'h048, 32'hFFFF_FFFF, 1);
-    bench.ahb_push(0, 12'h000, 0, 0, 1, 32'h5744_0002, 32'hFFFF_FFFF, 3'd2, 0, 3);
+    bench.ahb_push(0, 12'h000, 0, 0, 1, ID_RESET, 32'hFFFF_FFFF, 3'd2, 0, 3);
     bench.ahb_push(0, 12'h008, 0, 0, 1, 32'h0000_0001, 32'h0000_0003, 3'd2, 0, 2);
     while (!bench.ahb_idle())
       fab_cycles(1);
@@ -2844,7 +3135,7 @@ module wakefield_dq_tb;
     fab_phase   = 0.31 + 0.01 * (seed % 50);
     time_limit  = 200000.0;
     if (!$value$plusargs("store_entries=%d", store_entries))
-      store_entries = 32;
+      store_entries = STORE_ENTRIES;
     bench = new(test, seed, store_entries);
     bench.debug = $test$plusargs("debug");
     orphan_fill_arg  = $test$plusargs("lsu_orphan_fill");
@@ -2867,6 +3158,8 @@ module wakefield_dq_tb;
     if (!$value$plusargs("debug_thread=%d", bench.debug_thread))
       bench.debug_thread = 0;
     $display("INFO test %s seed %0d core period %0.3f ns", test, seed, core_period);
+    $display("INFO banks of %0d entries, %0d store-check entries, ID %h", BANK_ENTRIES,
+             STORE_ENTRIES, ID_RESET);
 
     drain_valid          = 0;
     replay_ready         = 0;
