@@ -277,6 +277,72 @@ model``.
        drain of it offered in every cycle, drain_ready bound after each
        core reset)
 
+1.1 Deep derivative
+-------------------
+
+Rows D1 to D5 are the findings of the review of the plan for
+``wakefield_dq_deep``, each with the test or run that covers it. The
+figures are those of release 1.4's run (Release 1.4, in the runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - D1
+     - Two clock gates in series on a die 60 um taller, with 5,500
+       more sinks, would take insertion to about 400 ps against 350.
+     - serious
+     - At most one gate above every flop and SRAM pin. Synthesis gives
+       no gate to registers behind an RTL gate on the deep block, and
+       the budget of the farthest path was written before placement
+       (Specification, section 11.6).
+     - clock-tree trial on the first placement (Deep Block, First
+       Layouts, section 3); clock_tree check on the deep layout, over
+       every flop and the 68 SRAM clock pins, with the most gates above
+       a sink
+   * - D2
+     - Read data selected west of the columns would put 2,304 signals
+       over the westmost of eight columns, 128% of its M6 tracks.
+     - serious
+     - The row range is selected beside each bank and the thread by a
+       chain from bank 3 westward, whose links are kept nets, so that
+       synthesis cannot rebuild it as one select.
+     - M6 use over each column in the routing table of the deep layout
+       (doc/release_1_4_deep_routing.txt); setup of the read paths at
+       SS in sign-off
+   * - D3
+     - With the first port table, a lane-1 load behind a lane-0 store
+       at position 517 and a replay miss at head 517 lost the wrap bit.
+     - serious
+     - Every port that carries a position widens by one bit
+       (Wakefield-DQ Interface, section 2).
+     - ``+test=stores`` (store at 517 on lane 0, load on lane 1 of the
+       pair) and ``+test=replay_miss`` (replay miss at head 517), on
+       both blocks at 517 and 261; positions wrap at 512 in
+       ``+test=full``
+   * - D4
+     - The estimate of 75,000 cells left out the filled map, the age
+       order's growth and the tracker's wider index.
+     - minor
+     - Size planned at about 80,000 cells, ceiling 160,000, outline from
+       synthesis at the deep block's freeze.
+     - first synthesis of the deep block, cells by unit (``make
+       synth-units DESIGN=wakefield_dq_deep``, Specification, section
+       11.1)
+   * - D5
+     - Making the sizes parameters edits the base's RTL, which is then
+       laid out again at 1.0 GHz with little margin.
+     - minor
+     - The base RTL at 256 and 32 entries is proved equal to release
+       1.3's netlist, and the base is signed off again at both grades.
+     - ``make equiv-release``; sign-off of both base configurations in
+       the release run
+
 2. Other results
 ================
 

@@ -697,3 +697,206 @@ ports. No bound is checked for ``drain_ready`` after a core reset that
 overlaps a fabric reset. The data of an executing load never reaches the unit's ports, so
 the rule that load data is read after the clean check is checked on the
 fills alone.
+
+12. Changes for release 1.4
+===========================
+
+One testbench and one reference model serve ``wakefield_dq`` and
+``wakefield_dq_deep``. The define ``DQ_DEEP`` selects the deep block, and
+without it the base block is simulated. The define sets three values in
+the model package, and every other size of the bench and model is
+derived from them, as listed below. No parameter of the design is
+overridden.
+
+=========================== ================ ================ ==============================
+Value                       ``wakefield_dq`` Deep block       Derived from it
+=========================== ================ ================ ==============================
+``BANK_ENTRIES``            256              512              index and position width,
+                                                              position range, port widths
+``STORE_ENTRIES``           32               64               store cases, ``+store_entries``
+``ID_RESET``                0x5744_0002      0x5744_0101      ``ID`` reads
+=========================== ================ ================ ==============================
+
+12.1 Changes
+------------
+
+The changes to the testbench and the model since release 1.3 are given
+in the table below with their reasons.
+
+=========================== =========================================== ===========================================
+File                        Change                                      Reason
+=========================== =========================================== ===========================================
+``model/dq_model.sv``       bank entries, store-check entries and       both blocks take their sizes from one
+                            ``ID`` set by ``DQ_DEEP``; index bits,      define, and no size is written twice
+                            position bits and position range derived,
+                            with the types ``index_t``, ``pos_t`` and
+                            ``replay_tag_t``
+``model/dq_model.sv``       positions added and compared modulo the     the deep block's positions are 10 bits,
+                            position range, older stores taken up to    a 9-bit index and a wrap bit
+                            a bank's entries back, slots indexed by
+                            the low position bits, the verdict age
+                            two positions wide, the filled flag
+                            above the position in the replay tag
+``tb/dq_bench_pkg.sv``      pin bundles and every position variable     the ports ``drain_age``, ``replay_tag0/1``,
+                            sized from the position width, idle         ``replay_miss_pos`` and ``stchk_age``
+                            inputs drawn over the position range        widen with the position
+``tb/dq_bench_pkg.sv``      ``slice_entries`` and ``store_entries``     the deep block's limits require 512 and
+                            measured in every run and printed by the    64, and both blocks report them
+                            runs that fill the bank or the store check
+``tb/wakefield_dq_tb.sv``   design instance ``wakefield_dq_deep`` under the bench instantiates either block as
+                            ``DQ_DEEP``, port widths from the position  ``dut`` without overriding a parameter
+                            width, ``ID`` compared with ``ID_RESET``
+``tb/wakefield_dq_tb.sv``   store-check cases sized by the store-check  each case fills the deep block's store
+                            entries: the full store check of the        check as it fills the base block's
+                            ``decision`` run, the sweeps and lane 0
+                            and lane 1 fills of ``stores``, and
+                            ``STORE_ENTRIES + 4`` stores a thread in
+                            the shared fill of ``full``
+``tb/wakefield_dq_tb.sv``   full bank case of ``full`` sends            one thread's bank is filled to all of its
+                            ``BANK_ENTRIES + 6`` lanes and waits        entries and replayed in order
+                            ``BANK_ENTRIES + 144`` cycles; the root
+                            wrap covers every position of the bank
+``tb/wakefield_dq_tb.sv``   ``+store_entries`` defaults to the block's  the check of the store-check size follows
+                            store-check entries                         the block
+``tb/wakefield_dq_tb.sv``   ``stores`` ends with a store deferred on    review finding D3: a load must carry its
+                            lane 0 at position ``BANK_ENTRIES + 5``     store's age with the wrap bit
+                            (517 or 261) and a load on lane 1 of the
+                            same pair. The load's check must forward
+                            the store, and a check at the store's own
+                            position must not see it
+``tb/wakefield_dq_tb.sv``   ``replay_miss`` ends with a replay miss at  review finding D3: the replay miss must
+                            the head position ``BANK_ENTRIES + 5``,     carry the whole position, or the walk
+                            after which the walk must restart there     restarts at a position never written
+``tb/wakefield_dq_tb.sv``   slices of at most half a bank move a        the two cases above need a thread's tail
+                            thread's tail to a given position           at a wrapped position
+``tb/wakefield_dq_tb.sv``   ``stores`` fills an empty store check with  the deep block's first mutant draw: an age
+                            stores to one address, once on lane 1 and   order between two entries written wrong
+                            once on lane 0, and checks just behind      was never consulted, because the lane
+                            each store that it forwards that store      fills used one address a store
+``tb/wakefield_dq_tb.sv``   the shared store check of ``full`` is       the deep block's first mutant draw: an
+                            checked after a lane of the other thread    entry whose thread follows the last verdict
+                            was decided: each store forwards to its     was not seen, because every check came
+                            own thread just behind it and is not seen   from the thread that drained last
+                            by the other thread
+``tb/wakefield_dq_tb.sv``   ``full`` ends with every thread's bank      the deep block's first mutant draw: a
+                            kept full for three banks of entries, 40%   position whose flags were rewritten by an
+                            of them roots filled at once, while issue   allocation elsewhere was walked before any
+                            takes a replayed pair in a quarter of the   later allocation could reach it
+                            cycles
+``tb/wakefield_dq_tb.sv``   ``reset_core`` ends with twelve core        the R11 case lands every reset after the
+                            resets whose pin falls up to a dozen        read's data phase, when the snapshot has
+                            cycles before a counter read. A read whose  always been taken, so no read ended with
+                            data phase starts six or more cycles        ERROR after wait states. That response
+                            after the pin fell must end with ERROR      was reached only from the random start
+                                                                        state of the ``reset_fabric`` run
+``tb/wakefield_dq_tb.sv``   each run prints the block's sizes and       the log shows which block was simulated
+                            ``ID``, and the largest slice and store
+                            check that it reached
+=========================== =========================================== ===========================================
+
+The wrapped positions of the two D3 cases are 517 on the deep block and
+261 on the base block, so both blocks run them. Copies of release 1.3's
+RTL and of the deep block's RTL were made with the top bit of
+``stchk_age``, or of ``replay_miss_pos``, tied to zero at the top. Each
+copy fails the new case of ``stores`` or ``replay_miss``, and no earlier
+case of that run. The reset case fails on a copy of release 1.3's RTL in
+which a counter read ignores a core reset while it waits.
+
+12.2 Figures
+------------
+
+The new figures are defined in the table below.
+
+=================== ===================================================================
+Figure              Measurement
+=================== ===================================================================
+``slice_entries``   most entries of one thread's slice held at once, counted when the
+                    walk has passed the tail that the slice had, so that every entry
+                    was captured and then replayed in order and checked against the
+                    model; printed by ``full`` when the run has no error
+``store_entries``   most stores held in the store check at once, as the model counts
+                    them from the verdicts; printed by ``full`` and ``stores`` when the
+                    run has no error
+=================== ===================================================================
+
+12.3 Runs
+---------
+
+The base block's workload run is unchanged. Its ports carry the same
+values in every cycle as with release 1.3's testbench, at 1.25 ns and at
+1.0 ns, and so do those of the idle run. Every other run is unchanged
+apart from the cases added at the end of ``stores``, ``full``,
+``replay_miss`` and ``reset_core``. The core cycles of each run on both
+blocks are given below. The twelve runs take 3.5 s on the base block and
+6.6 s on the deep block in the sign-off simulator.
+
+=================== ================ ================
+Run                 ``wakefield_dq`` Deep block
+=================== ================ ================
+``workload``        7,062            7,062
+``idle``            2,744            2,744
+``fill_latency``    666              666
+``decision``        760              810
+``stores``          2,260            3,166
+``full``            12,474           23,400
+``replay_miss``     2,630            2,884
+``reset_core``      12,018           12,018
+``reset_fabric``    2,570            2,570
+``reset_both``      1,690            1,690
+``ahb``             8,146            8,146
+``random``          9,532            9,532
+=================== ================ ================
+
+12.4 Mutants of the deep block
+------------------------------
+
+The first sign-off draw on the deep block caught 23 of 30 mutants over
+all modules and 17 of 20 in control logic. The cases of section 12.1
+catch five of the survivors, as given in the table below, and the draw
+is then caught 27 of 30 times over all modules and 18 of 20 times in
+control logic.
+
+====== ====================================== ==============================================
+Mutant Change                                 Case
+====== ====================================== ==============================================
+16     one bit of the store check's age       ``stores``: stores to one address on lane 0
+       order inverted (entries 49 and 54)     and on lane 1
+18     every lane 1 allocation of thread 0    ``full``: banks kept full
+       also writes the flags of position 65
+22     entry 3 placed by lane 1 is taken as   ``stores``: stores to one address on lane 1
+       older than entry 6
+27     entry 57 placed by lane 0 keeps its    ``stores``: stores to one address on lane 0
+       age order against entry 11
+90     the thread of one store-check entry    ``full``: the shared store check checked
+       follows the last verdict               after a lane of the other thread
+====== ====================================== ==============================================
+
+Five mutants survive. Mutants 24 and 29 make an allocation at one other
+index, or by another thread, write the flags of one position (position
+319 of thread 3, position 495 of thread 2). The write takes effect only
+in a cycle in which that position's group of flags is clocked for a
+fill or an allocation of its own, so it needs two events of the one
+cycle that no case at the ports aims at. The banks kept full in ``full``
+give it many chances, and did not meet it. Mutant 28 changes the thread
+from which the walk starts after a core reset, which the Wakefield-DQ
+Interface leaves open. Mutant 101 loads the configuration word in every
+fabric cycle, and mutant 105 the lane 1 entry register in every core
+cycle. Both registers change only where the Interface lets the unit
+ignore them, because ``CTRL`` does not change while a copy is in
+progress and an entry is read only for a deferred lane.
+
+12.5 Mutants of the base block
+------------------------------
+
+On release 1.3's RTL the base block's draw is caught 30 of 30 times
+over all modules and 19 of 20 times in control logic, as before, with
+mutant 91 surviving. On the release 1.4 RTL the draw changes, because
+the parameters change the expressions, and mutant 31 first survived. It
+computes ``ahb_hrdata`` for a write as if the transfer were a read, so
+it shows only in the data phase of a write. The Wakefield-DQ Interface
+now states that ``ahb_hrdata`` is zero there, as the register block
+drives it, and the bench checks it on every write that gets OKAY. The
+check fails on mutant 31, and the draw on the release 1.4 RTL is then
+caught 30 of 30 times over all modules and 19 of 20 times in control
+logic, mutant 91 surviving (``signoff run --only mutants``). Coverage is
+99.70% of lines and branches on both blocks.

@@ -36,15 +36,18 @@ ci-bench-bad:
 	$(MAKE) --no-print-directory bench-bad
 
 # The counters and CTRL copy at their own ports, and the hand-made mutants
-# of the freeze that the top-level bench cannot see
+# of the freeze that the top-level bench cannot see, on both blocks
 ci-unit:
 	$(MAKE) --no-print-directory unit-bench unit-bench-mutants
+	$(MAKE) --no-print-directory unit-bench unit-bench-mutants DESIGN=wakefield_dq_deep
 
-# Every clock gate of the synthesized netlist closes, and two tied open are
-# named
+# Every clock gate of each block's synthesized netlist closes, and two tied
+# open are named
 ci-gates:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory clock-gates clock-gates-bad
+	$(MAKE) --no-print-directory synth DESIGN=wakefield_dq_deep
+	$(MAKE) --no-print-directory clock-gates clock-gates-bad DESIGN=wakefield_dq_deep
 
 # The flow through global and detailed placement, with its own checks. A
 # metal-only release rebuilds its base and applies the patch instead.
