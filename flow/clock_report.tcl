@@ -84,10 +84,11 @@ proc spread {names} {
 # Sinks under each clock gate
 # ----------------------------------------------------------------------------
 
-# A sink is gated when a clock gate's output reaches it. The root gates are
-# those that the floorplan places by name, and the others sit inside the
-# units.
+# A sink is gated when a clock gate's output reaches it, and counts every
+# gate whose output reaches it. The root gates are those that the floorplan
+# places by name, and the others sit inside the units.
 set gated [dict create]
+set gates_above [dict create]
 set root_gates {}
 foreach gate [get_cells -filter "is_clock_gate" *] {
     set output [get_pins -of_objects $gate -filter "direction == output"]
@@ -102,6 +103,7 @@ foreach gate [get_cells -filter "is_clock_gate" *] {
     set kind [expr {[string match $root_gate_pattern $top] ? "root" : "other"}]
     foreach name $names {
         dict set gated $name $kind
+        dict incr gates_above $name
     }
     if {$kind eq "root"} {
         set input [get_property [get_pins -of_objects $gate -filter "is_clock"] arrival_max_rise]
@@ -144,6 +146,21 @@ foreach clock {core_clk fab_clk} {
     }
 }
 puts $report [format "%-10s %-6s %-8s %6d" unclocked $kit_corner - [dict size $unclocked]]
+
+# Most clock gates in series above one sink, with the sinks behind that many
+set most 0
+set deepest {}
+dict for {name count} $gates_above {
+    if {$count > $most} {
+        set most $count
+        set deepest {}
+    }
+    if {$count == $most} {
+        lappend deepest $name
+    }
+}
+puts $report [format "%-10s %-6s %-8s %6d  %d sinks, such as %s" gates_above $kit_corner most $most \
+    [llength $deepest] [expr {[llength $deepest] ? [lindex [lsort $deepest] 0] : "none"}]]
 if {$corner eq "slow"} {
     puts $report "insertion limit $max_insertion ps, skew limit $max_skew ps at $kit_corner: [expr {$failed || [dict size $unclocked] ? "FAIL" : "PASS"}]"
 }

@@ -23,6 +23,17 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_span \
     -balance_levels {*}$::env(PNR_CTS_ARGS)
+
+# Buffer at the core_clk pin
+if {[info exists clock_pin_buffer]} {
+    foreach iterm [[[ord::get_db_block] findNet core_clk] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $clock_pin_buffer]
+        }
+    }
+}
+
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

@@ -121,12 +121,22 @@ set place_density      0.60
 # BUFx4 and BUFx8 in the list as well, and 363 and 367 ps without them.
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer  BUFx8_ASAP7_75t_L
+
+# The root buffer at the core_clk pin, which every sink stands behind, is
+# then made a BUFx12f. On the first placement of the netlist without
+# nested gates that took every arrival 8 ps earlier (latest 354 to 346 ps).
+# A BUFx12f at the root of every tree made it 361 ps.
+set clock_pin_buffer   BUFx12f_ASAP7_75t_L
 set clock_wire_layer   M6
 set sink_cluster_size  24
 set sink_cluster_span  40
 set hold_margin        10
 set max_insertion      350
 set max_skew           80
+
+# Two gates in series put a branch over the insertion limit on this die,
+# so no sink may stand behind more than one.
+set max_gates_in_series 1
 
 # ----------------------------------------------------------------------------
 # Routing

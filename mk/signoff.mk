@@ -24,6 +24,9 @@ RTL_CELL_MODELS := $(SIGNOFF_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 SIGNOFF_CHECKS    := bench_clock scan reset_x hold_area slvt_share utilization power clock_gates clock_slew clock_tree
 SIGNOFF_BAD_CASES := bench_clock scan_swapped scan_cut reset_skipped hold_area slvt_share utilization \
                      power power_gates_open clock_gates clock_slew clock_tree
+# The deep block allows one clock gate above a sink, and a report of its
+# first layout had two above 1,148 of them
+SIGNOFF_BAD_CASES += $(if $(filter wakefield_dq_deep,$(DESIGN)),clock_tree_nested)
 
 # Folder of one check, moved by the bad cases
 check_dir = $(or $(CHECK_DIR),$(SIGNOFF_OUT)/$(1))
@@ -449,6 +452,9 @@ signoff-bad-power_gates_open:
 signoff-bad-clock_gates:
 	awk -v gates='$(GATES_BAD_RTL)' -f tests/gates/tie_enable.awk $(CLOCK_GATES_NETLIST) > $(CHECK_DIR)/netlist.v
 	$(MAKE) --no-print-directory signoff-check-clock_gates CLOCK_GATES_NETLIST=$(CHECK_DIR)/netlist.v
+
+signoff-bad-clock_tree_nested:
+	$(MAKE) --no-print-directory signoff-check-clock_tree CLOCK_REPORTS=tests/cases/clock_report_nested.rpt
 
 signoff-bad-clock_slew:
 	$(MAKE) --no-print-directory signoff-check-clock_slew CLOCK_SLEW_EXTRA_SDC=tests/cases/clock_slew_bad.sdc

@@ -13,6 +13,26 @@ set max_skew      80.0
 lassign $argv result_file sram_pins
 set reports [lrange $argv 2 end]
 
+# A block whose layout settings bound the clock gates in series above a
+# sink (max_gates_in_series) is judged on the reports' count of them too.
+set faults {}
+set max_gates ""
+if {![info exists env(FLOW_DESIGN)]} {
+    lappend faults "no FLOW_DESIGN to find the block's layout settings"
+} else {
+    set settings [file join [file dirname [info script]] .. .. flow $env(FLOW_DESIGN).cfg.tcl]
+    set config [interp create]
+    if {[catch {$config eval [list source $settings]} message]} {
+        lappend faults "layout settings $settings unread: $message"
+    } elseif {[$config eval {info exists max_gates_in_series}]} {
+        set max_gates [$config eval {set max_gates_in_series}]
+        if {![string is integer -strict $max_gates] || $max_gates < 0} {
+            lappend faults "max_gates_in_series '$max_gates' is no count"
+        }
+    }
+    interp delete $config
+}
+
 # Count of a group, zero when the report gives it no row
 proc group_count {rows corner clock group} {
     if {[dict exists $rows $corner $clock $group]} {
@@ -21,10 +41,10 @@ proc group_count {rows corner clock group} {
     return 0
 }
 
-set faults {}
 set worst_insertion {0 ""}
 set worst_skew {0 ""}
 set sinks ""
+set most_gates {-1 ""}
 if {![string is integer -strict $sram_pins] || $sram_pins <= 0} {
     lappend faults "no count of the block's SRAM clock pins given"
 }
@@ -36,11 +56,14 @@ foreach report $reports {
     }
     set rows [dict create]
     set unclocked [dict create]
+    set gates_above [dict create]
     foreach line [split [read $file] \n] {
         if {[regexp {^(\S+)\s+(SS|FF)\s+(flops|srams|gated|ungated|all)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$} $line -> clock corner group count earliest latest spread]} {
             dict set rows $corner $clock $group [list $count $latest $spread]
         } elseif {[regexp {^unclocked\s+(SS|FF)\s+-\s+(\d+)\s*$} $line -> corner count]} {
             dict set unclocked $corner $count
+        } elseif {[regexp {^gates_above\s+(SS|FF)\s+most\s+(\d+)\s+(\d+) sinks, such as (\S+)$} $line -> corner count behind example]} {
+            dict set gates_above $corner [list $count $behind $example]
         }
     }
     close $file
@@ -102,6 +125,21 @@ foreach report $reports {
         } elseif {[dict get $unclocked $corner] > 0} {
             lappend faults "$mode: [dict get $unclocked $corner] clock pins unclocked at $corner"
         }
+
+        # Clock gates in series, judged where the block sets a bound
+        if {![dict exists $gates_above $corner]} {
+            if {$max_gates ne ""} {
+                lappend faults "$mode: no count of clock gates above a sink at $corner"
+            }
+            continue
+        }
+        lassign [dict get $gates_above $corner] count behind example
+        if {$count > [lindex $most_gates 0]} {
+            set most_gates [list $count "$behind sinks in $mode, such as $example"]
+        }
+        if {$max_gates ne "" && $count > $max_gates} {
+            lappend faults "$mode: $count clock gates in series above $behind sinks at $corner, such as $example, limit $max_gates"
+        }
     }
 }
 if {[llength $reports] == 0} {
@@ -114,6 +152,10 @@ if {[dict exists $sinks core_clk] && [dict exists $sinks fab_clk]} {
     lassign [dict get $sinks core_clk] core_flops core_srams
     lassign [dict get $sinks fab_clk] fab_flops
     append line [format ", over %d flops and %d SRAM clock pins" [expr {$core_flops + $fab_flops}] $core_srams]
+}
+if {[lindex $most_gates 0] >= 0} {
+    append line [format ", clock gates in series at most %d (%s, limit %s)" [lindex $most_gates 0] [lindex $most_gates 1] \
+                     [expr {$max_gates eq "" ? "none" : $max_gates}]]
 }
 if {[llength $faults] > 0} {
     set verdict FAIL

@@ -26,7 +26,7 @@ odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] $left 0 [expr {$left + 
 
 # A root clock gate moved to the south-west corner
 foreach inst [$block getInsts] {
-    if {[string match u_gate_* [$inst getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match $root_gate_pattern [$inst getName]]} {
         set core [$block getCoreArea]
         $inst setPlacementStatus PLACED
         $inst setLocation [$core xMin] [$core yMin]
