@@ -49,6 +49,16 @@ for name in macros:
         column += design.cell_box(name)
 core = design.core()
 
+# Every bank column, west to east, from the macros of the most common kind
+kinds = [design.components[name][0] for name in macros]
+bank_kind = max(set(kinds), key=kinds.count)
+bank_columns = {}
+for name in macros:
+    if design.components[name][0] == bank_kind:
+        x = design.components[name][1]
+        bank_columns[x] = bank_columns.get(x, pya.Box()) + design.cell_box(name)
+bank_columns = [bank_columns[x] for x in sorted(bank_columns)]
+
 # ----------------------------------------------------------------------------
 # Track occupancy
 # ----------------------------------------------------------------------------
@@ -160,6 +170,7 @@ if patch_nets and not net_windows:
 
 results = []
 window_use = []
+column_use = []
 for layer in layers:
     horizontal, tracks, grid = occupancy(layer)
     if spare_windows:
@@ -174,6 +185,8 @@ for layer in layers:
         crossing = (numpy.count_nonzero(line == 1), numpy.count_nonzero(line != 2), len(line))
     results.append((layer, horizontal, share(horizontal, tracks, grid, core),
                     share(horizontal, tracks, grid, column), crossing, tiles(horizontal, tracks, grid)))
+    if horizontal:
+        column_use.append((layer, [share(horizontal, tracks, grid, box) for box in bank_columns]))
 
 # ----------------------------------------------------------------------------
 # Table
@@ -197,6 +210,12 @@ for layer, horizontal, (core_used, core_blocked), (column_used, column_blocked),
     column_text = f"{100 * column_used:10.1f}%" if column_blocked < 0.9 else f"{'-':>11}"
     lines.append(f"{layer:<6} {'horizontal' if horizontal else 'vertical':<11} {100 * core_used:8.1f}% "
                  f"{100 * core_blocked:12.1f}% {column_text} {100 * column_blocked:14.1f}%")
+lines += ["", f"Use over each bank column, west to east, at x = "
+          + ", ".join(f"{box.left / um:.1f}" for box in bank_columns) + " um:", ""]
+for layer, shares in column_use:
+    if any(blocked < 0.9 for _, blocked in shares):
+        lines.append(f"{layer:<6} " + " ".join(f"{100 * used:6.1f}%" if blocked < 0.9 else f"{'-':>7}"
+                                              for used, blocked in shares))
 lines.append("")
 for layer, horizontal, _, _, crossing, _ in results:
     if crossing and crossing[1]:
