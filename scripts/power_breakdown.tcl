@@ -85,9 +85,10 @@ proc component {inst master} {
     return logic
 }
 
+# The deep block's units stand one level down, in u_dq
 proc unit {name} {
     set clean [string map {\\ ""} $name]
-    if {[regexp {^(u_[A-Za-z0-9_]+)\.} $clean -> unit]} {
+    if {[regexp {^(?:u_dq\.)?(u_[A-Za-z0-9_]+)\.} $clean -> unit]} {
         return $unit
     }
     return top
