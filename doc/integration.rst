@@ -410,3 +410,59 @@ The known limitations of the released block are listed below.
   and 8.0% in release 1.2, because 366 gates that synthesis infers on
   the tracker, store check and miss table hang on the free-running
   clock tree, whose buffers toggle at idle too.
+
+13. Deep derivative
+===================
+
+``wakefield_dq_deep`` is a second block from the same RTL, with thread
+banks of 512 entries and a store check of 64 entries, for a core whose
+misses take longer (Wakefield-DQ Specification, section 11). It is
+hardened once on its own outline and signed off at 0.8 GHz alone. It
+has the base block's port names, edges, clocks, resets, modes, budgets,
+scan chains, register map and layers. Its ``ID`` reads 0x5744_0101, and
+the ports that carry a slice position are one bit wider
+(Wakefield-DQ Interface, section 2). Its outline and pins differ from
+release 1.0's, so a core must be built for it.
+
+The figures below are those of the deep layout of the recording run
+(Deep Block, First Layouts, in the runs). Release 1.4 is not yet signed
+off, and the release run will give the figures that stand.
+
+=============================== ========================================
+Item                            ``wakefield_dq_deep``
+=============================== ========================================
+die                             173.664 um x 259.200 um (45,014 um2)
+core                            171.504 um x 257.040 um, 1.08 um margin
+SRAM macros                     32 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
+standard cells, synthesized     95,184, of them 16,054 flops
+pins                            973 (west 666, south 200, north 107)
+insertion delay, SS             298.2 to 340.2 ps, skew 42.0 ps
+insertion delay, FF             168.1 to 201.4 ps, skew 33.2 ps
+static drop, 3 mW a macro       1.02% on VDD and 1.14% on VSS (flow)
+spare cells                     1,068 in 81 groups, with 81 ties
+=============================== ========================================
+
+Pins stand on the base's edges and layers, in the base's order, each at
+its share of the longer edge. The chip must therefore route to another
+pin table, given by flow/pins_wakefield_dq_deep.txt, and budget its own
+wires for a block 1.29 times as tall and as wide as the base.
+
+Power of one deep block at SS, from the bench's sustained workload and
+idle runs on the final netlist with the flow's parasitics, is listed
+below. The sign-off analysis takes 3 mW a macro, 102 mW for the 34, and
+the SRAM figures are estimates.
+
+=============================== ============ ============ ================
+Part                            Full load    Idle         32 blocks, full
+=============================== ============ ============ ================
+standard cells, 0.8 GHz         16.2 mW      2.25 mW      0.52 W
+SRAMs, abstract model, 0.8 GHz  20.5 mW      4.38 mW      0.65 W
+SRAMs, 34 x 3 mW (assumed)      102 mW                    3.3 W
+=============================== ============ ============ ================
+
+The spare groups and the revision field follow section 11 of these
+notes, on the deep block's own grid. The register block's corner (x from
+1.08 to 31.32 um, y from 214.32 to 258.12 um) holds 15 dense groups
+with a second ``AO21x1`` each, and the revision's tie cells stand at
+(8.64, 249.48) um under ``u_dq.u_regs.u_revision``. A metal-only change
+of the deep block names that instance.

@@ -20,7 +20,9 @@ stores that it holds.
 
 The block is ``wakefield_dq``, built flat in ASAP7 from about 56,400
 standard cells and 18 SRAM macros. It is hardened once and placed in each
-of the 32 cores of the processor. The ports, registers and protocols are
+of the 32 cores of the processor. A derivative from the same RTL,
+``wakefield_dq_deep``, holds twice the entries in its thread banks and
+store check for a core whose misses take longer (section 11). The ports, registers and protocols are
 given in the Wakefield-DQ Interface, which this specification does not
 repeat.
 
@@ -967,8 +969,10 @@ because most registers now sit behind a clock gate, and the tree is
 balanced to the gated branches. Synthesis had first put 366 of its gates
 behind the RTL's unit gates, and two gates in series took the latest
 arrival to 370 ps. RTL change 8 (RTL Freeze, in the runs) moved those
-registers onto the core clock, so that no register stands behind more
-than one gate. The tree's root buffers, also the one behind each gate,
+registers onto the core clock. A few inferred gates still stand behind
+an RTL gate, and 1,423 sinks of release 1.3 have two gates above them,
+as the clock report's count of gates above a sink shows; their branches
+end within the window. The tree's root buffers, also the one behind each gate,
 are ``BUFx8``. The worst hold slack at an SRAM input (address, data and
 enables) is +17.2 ps at FF, and at a flop behind an SRAM output
 +173.6 ps.
@@ -1084,3 +1088,217 @@ still when their valid is low, because under the sustained workload the
 captured instructions arrive two a cycle, so little logic toggles
 without a use. The measured effect of each measure is recorded in the
 runs (Release 1.3 Power, in the runs).
+
+11. Deep derivative
+===================
+
+``wakefield_dq_deep`` is built from the same RTL for a core whose misses
+take longer. Each thread bank holds 512 entries instead of 256 and the
+store check 64 stores instead of 32, so that a thread can defer twice as
+far. The function, clocks, modes, port names and budgets, pin edges and
+every target of this specification apply unchanged, at the core clock of
+0.8 GHz alone. The ports that carry a slice position are one bit wider
+(Wakefield-DQ Interface, section 2), and ``ID`` reads 0x5744_0101.
+
+11.1 Sizes and cell count
+-------------------------
+
+The sizes are the top's parameters ``SLICE_ENTRIES`` and
+``STORE_ENTRIES``, and every width that follows from them is derived.
+The figures that change are listed below.
+
+=================================== ===================== =====================
+Item                                ``wakefield_dq``      ``wakefield_dq_deep``
+=================================== ===================== =====================
+entries a thread bank               256 (128 rows)        512 (256 rows)
+128 x 64 macros a bank              4                     8, for rows 0 to 127
+                                                          and 128 to 255
+store-check entries                 32                    64
+SRAM macros, clock pins             18, 36                34, 68
+slice position with the wrap bit    9 bits                10 bits
+root and filled flags               1,024 each            2,048 each
+standard cells, synthesized         56,400                95,184
+flops                               10,449                16,054
+clock gates                         494                   596
+=================================== ===================== =====================
+
+The plan put the deep block at about 80,000 cells. Synthesis gives
+95,184 standard cells with the 34 SRAMs beside them, within the ceiling
+of 160,000, and the count is taken as it comes. A synthesis that keeps
+the units' borders (``make synth-units DESIGN=wakefield_dq_deep``)
+splits them as below. Its total is lower, because the kept borders keep
+inferred gates' enable logic apart.
+
+=================== ========= ======== ============
+Unit                Cells     Flops    Area (um2)
+=================== ========= ======== ============
+sequencer           36,855    5,928    4,834.6
+store check         26,538    5,896    4,080.7
+tracker             17,448    2,904    2,475.6
+register block      2,729     679      403.3
+capture             2,421     635      360.5
+slice buffer        1,822     8        255.8
+top level           128       4        13.7
+total               87,941    16,054   12,424.1
+=================== ========= ======== ============
+
+The growth over the plan is the store check's 64 by 64 age order with
+its youngest-match logic, and the sequencer's 4,096 root and filled
+flags with their look-ahead windows.
+
+11.2 Outline
+------------
+
+The outline is 1.5 times as tall as wide and was fixed at the deep
+block's RTL freeze from its first synthesis at 54% utilization with the
+spare cells. The derivation is given below. The core was widened by
+eight sites from the derived width, to bring the utilization nearer
+54%.
+
+=============================================== ========================
+Item                                            Value
+=============================================== ========================
+slice SRAMs, 32 x 8.36 um x 33.6 um             8,988.6 um2
+store SRAMs, 2 x 8.36 um x 28.0 um              468.2 um2
+standard cells with scan flops, first synthesis 14,071.7 um2
+taps                                            243.4 um2
+core area at 54%                                44,022 um2
+core, derived                                   171.072 um x 257.040 um
+core, fixed                                     171.504 um x 257.040 um
+die, with a 1.08 um margin on each side         173.664 um x 259.200 um
+die area                                        45,014 um2
+utilization at the floorplan, with the spares   54.35%
+=============================================== ========================
+
+11.3 Macros and columns
+-----------------------
+
+A column of eight bank macros (269 um) does not fit the core's height,
+so each bank stands as two columns of four, one for each range of rows.
+The west column of a pair is mirrored (MY) and the east one is not, so
+the two face each other across one channel of 11.955 um, which takes
+both columns' pins and the logic that selects the row range and the
+thread. The pairs stand back to back on the east side in bank order,
+28.8 um apart, and the last column is flush with the core's east edge.
+The eight columns and four channels take 115.1 um of the width, and
+the logic region west of them is about 56 um wide. The columns run from
+62.64 um to 197.04 um, and within each column the groups are even high,
+even low, odd high and odd low from the south, at the same heights in
+both columns of a pair. The store SRAMs stand at the south-east, below
+bank 2 and bank 3. Soft blockages 3.5 um wide keep global placement off
+each pin face.
+
+Signals cross a column only on M6. If the thread were selected west of
+the columns, four banks' read data (2,048 bits) and the write data
+(256 bits) would cross the westmost column, 128% of its free M6 tracks.
+The row range is therefore selected beside each bank and the thread by
+a chain of multiplexers from bank 3 westward, whose links are kept as
+nets of their own, because synthesis otherwise rebuilds the chain as one
+select at the west end. One entry pair of read data and one of write
+data then cross each column. The routed layout uses 44% to 51% of the
+free M6 tracks over each column, against 66.9% over the base block's
+west column (doc/release_1_4_deep_routing.txt).
+
+11.4 Pins
+---------
+
+Pins keep the base block's edges, order and layers, each at its share
+of the longer edge, and each bit that the deep block adds stands beside
+the top bit of its bus. The table is generated from the base's table
+(``make pin-table-deep``).
+
+=========== ===================================================== ======== ======
+Edge        Ports                                                 Layers   Pins
+=========== ===================================================== ======== ======
+West        ``drain_*`` in the upper half                         M4, M6   363
+West        ``replay_*`` in the lower half                        M4, M6   303
+South       ``fill_*`` at the west end, ``stchk_*`` beside them   M5, M7   200
+North       ``core_clk`` at mid-edge, ``fab_clk``, resets,        M5, M7   107
+            ``ahb_*`` and ``scan_*`` either side
+=========== ===================================================== ======== ======
+
+11.5 Power grid
+---------------
+
+The grid has the base block's layers, widths and pitches (section 8).
+Over a column pair the alternating M7 straps leave some columns without
+a VSS strap, and one VSS strap of M7 is added over each such column
+(three in all). The flow's drop analysis at 3 mW a macro gave 1.02% on
+VDD and 1.14% on VSS.
+
+11.6 Clock tree
+---------------
+
+The farthest sinks are flops at the south-west corner of the core,
+about 86 um across and 258 um down from the ``core_clk`` pin, some
+344 um of wire, and 16,115 sinks share the windows of 350 ps and 80 ps.
+The base block already reaches 337.9 ps with one gate level, so every
+flop and SRAM pin of the deep block stands behind at most one clock
+gate. The budget of the farthest path, written before the first
+placement, is given below.
+
+=============================================== ========= ==========
+Stage                                           Wire      Delay
+=============================================== ========= ==========
+pin, root buffer and one BUFx12f to the root    15 um     60 ps
+gates in the north band
+root clock gate (ICGx1)                                   30 ps
+buffer behind the gate                                    35 ps
+trunk along the north band and down the         200 um    100 ps
+boundary of the logic and the bank columns,
+three BUFx12f about 65 um apart
+branch to the corner cluster, one BUFx12f       80 um     35 ps
+leaf buffer to about 24 sinks, and wire         50 um     40 ps
+Total                                           345 um    300 ps
+=============================================== ========= ==========
+
+A clock-tree trial on the first placement read 364.9 ps at the latest
+sink (Deep Block, First Layouts, in the runs). The tree was deeper than
+the budget, 8 to 11 levels, and that sink stood behind a second gate
+that synthesis had inferred behind an RTL gate. Synthesis therefore
+infers no gate for the registers behind the RTL's walk, verdict and
+store-check gates on the deep block, and the tree's buffer at the pin is
+a BUFx12f. The routed arrivals are given below.
+
+=============================== =========== =========== ===========
+Figure                          Flops       SRAM pins   Both
+=============================== =========== =========== ===========
+earliest arrival, SS            298.4 ps    298.2 ps    298.2 ps
+latest arrival, SS              340.2 ps    334.6 ps    340.2 ps
+skew, SS                        41.8 ps     36.4 ps     42.0 ps
+earliest arrival, FF            168.1 ps    169.8 ps    168.1 ps
+latest arrival, FF              200.5 ps    201.4 ps    201.4 ps
+skew, FF                        32.4 ps     31.5 ps     33.2 ps
+=============================== =========== =========== ===========
+
+The latest arrivals are those of the long branches below the root gates
+(walk, 1,216 sinks, and store check, 250 um south), five to six buffer
+stages after the gate, where the wire sets each stage's delay. The tree
+builder balances every other branch to them. 15,888 sinks stand behind
+one gate and none behind two.
+
+11.7 Power
+----------
+
+The deep block has no full-load target, and its idle power must stay
+within 15% of its full-load standard-cell power. The idle case has the
+same toggling registers as the base block's (section 10), and more
+gates on the free-running tree, since each CAM entry, tracker row and
+group of flags has one. Idle is held down by three measures of release
+1.3, which carry over: the gates that synthesis infers from the
+workload's activity, a gate for each SRAM port and ``BUFx8`` tree roots.
+The registers behind an RTL gate keep their enable multiplexers instead
+of a second gate, which costs no idle power, since their RTL gate is
+closed at idle. The figures, with the flow's parasitics, are 2.247 mW
+at idle against 16.189 mW under the sustained workload, 13.9%, of which
+the clock tree takes 1.677 mW at idle and leakage 0.415 mW.
+
+11.8 Spare cells and revision
+-----------------------------
+
+The spare groups of section 7.4 stand on the same grids, sized to the
+deep block's core: 81 groups, 66 on the coarse grid and 15 in the
+register block's corner (x from 1.08 to 31.32 um, y from 214.32 to
+258.12 um), 6 of them on the fabric clock, with 1,068 spare cells and 81
+ties. The register block lies in that corner. The revision's 16 tie
+cells stand at (8.64, 249.48) um, and the revision reads 1.

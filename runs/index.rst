@@ -62,8 +62,14 @@ release_1_3         774047b    record, 1.25 ns       +272.4     0           +8.0
 release_1_3         774047b    record, 1.0 ns        +22.4      0           +8.0       0          0      9,736       67,953
 release_1_3         5316619    release 1.3, 1.25 ns  +272.4     0           +8.0       0          0      9,736       67,953
 release_1_3         5316619    release 1.3, 1.0 ns   +22.4      0           +8.0       0          0      9,736       67,953
+deep_first          35abc894   synthesis, deep       -225.4     -69,554.5   not timed  n/a        n/a    12,971 syn  95,184
+deep_first          4ad2c985   final, deep, flow     +137.3     0           +10.7      0          0      16,164      113,376
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
 
 The record power_baseline splits the power of release 1.2's release run
 by unit and component, and release_1_3_power gives each power measure of
 release 1.3 with its saving at each grade.
+
+The record deep_first gives the deep block's first synthesis by unit,
+its first layouts, the clock-tree budget against the trial on the first
+placement, and the attempts that closed the tree.

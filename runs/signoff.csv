@@ -8,6 +8,8 @@ wakefield_dq,bench_decision_latency_cycles,1
 wakefield_dq,bench_fill_to_replay_cycles,6
 wakefield_dq,bench_pair_dependent_drains,7
 wakefield_dq,bench_reinsert_per_cycle,2
+wakefield_dq,bench_slice_entries,256
+wakefield_dq,bench_store_entries,32
 wakefield_dq,bench_window_end_ns,8080
 wakefield_dq,bench_window_start_ns,580
 wakefield_dq,cell_area_um2,9736.04
@@ -32,6 +34,8 @@ wakefield_dq_1g,bench_decision_latency_cycles,1
 wakefield_dq_1g,bench_fill_to_replay_cycles,6
 wakefield_dq_1g,bench_pair_dependent_drains,7
 wakefield_dq_1g,bench_reinsert_per_cycle,2
+wakefield_dq_1g,bench_slice_entries,256
+wakefield_dq_1g,bench_store_entries,32
 wakefield_dq_1g,bench_window_end_ns,8080
 wakefield_dq_1g,bench_window_start_ns,580
 wakefield_dq_1g,cell_area_um2,9736.04
