@@ -17,6 +17,15 @@ GATES_BAD_RTL      ?= $(DQ_PATH)u_gate_walk.u_icg
 GATES_BAD_INFERRED ?= $(shell awk '$$1 ~ /^ICG[A-Za-z0-9]*_ASAP7_75t_/ && $$2 !~ /u_icg$$/ { print $$2; exit }' \
                                $(GATES_NETLIST) 2>/dev/null)
 
+# On the deep block the first inferred gate clocks the walk's send words,
+# which load unknown data when held open, and the bench then stops before
+# the gate check can name them. There the gate in front of the store
+# check's write-queue data is held open instead.
+ifeq ($(DESIGN),wakefield_dq_deep)
+GATES_BAD_INFERRED = $(shell awk -v registers=u_store_check.queue_data -f tests/gates/pick_gate.awk \
+                               $(GATES_NETLIST) $(GATES_NETLIST) 2>/dev/null)
+endif
+
 .PHONY: clock-gates clock-gates-bad
 
 # Each run is judged on its own, and a gate fails when no run closes it.
