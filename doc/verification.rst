@@ -635,9 +635,15 @@ counters that ignore freeze   freeze_landing
 freeze never copied           freeze_landing
 read-back of freeze stuck     registers
 fabric reset keeps freeze     registers
-revision 1                    registers
+revision one higher           registers
+variant bits inverted         registers
 ``CTRL`` write never waits    registers
 ============================= ==========================================
+
+The unit testbench runs on both blocks. The design file's define sets
+``VARIANT`` and ``REVISION`` of ``dq_regs`` and the ``ID`` that the
+registers section expects, 0x5744_0002 on the base block and
+0x5744_0101 on the deep one, and the ten mutants are killed on each.
 
 The bench rests on the reading that the three fields of a copy land in
 one cycle, which the Interface implies but does not state. The mutants
@@ -678,6 +684,14 @@ at idle and 6.1% under load.
 Every gate also opens in shift mode, because ``scan_en`` drives its test
 enable. The scan check shifts every chain through the final netlist, so
 a gate that stayed shut in shift mode would break a chain there.
+
+On the deep block every one of its 596 gates closes in both runs. Its
+failing case holds open the walk gate of the RTL and the inferred gate
+in front of the store check's write-queue data
+(tests/gates/pick_gate.awk). The first inferred gate, which the base
+block's case takes, clocks the walk's send words on the deep block; held
+open, those load unknown data and the bench stops at cycle 77 before the
+check can name a gate.
 
 11. Not checked
 ===============

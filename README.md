@@ -13,7 +13,10 @@ program order once the miss is filled. It is one flat ASAP7 block,
 `wakefield_dq`, of 56,400 synthesized standard cells, 535 spare cells
 and 18 SRAM macros, hardened once and placed in each of 32 cores. One
 layout is signed off at two speed grades, with the core clock at 0.8 GHz
-and at 1.0 GHz.
+and at 1.0 GHz. A derivative from the same RTL, `wakefield_dq_deep`,
+doubles the thread banks (512 entries in 32 SRAMs) and the store check
+(64 entries) for a core whose misses take longer, on its own outline at
+0.8 GHz; it is release 1.4's, which is not yet signed off (below).
 
 <img src="doc/release_1_3_clock.png" alt="wakefield_dq clock trees and clock gates, release 1.3" width="520">
 
@@ -120,6 +123,45 @@ assumption of the configurations, 3.0 mW a macro at 0.8 GHz and 3.75 mW
 at 1.0 GHz (54 and 67.5 mW for the 18). Both rest on the abstract SRAM
 models (Release 1.3, in the runs).
 
+## Release 1.4 in progress: the deep block
+
+Release 1.4 adds `wakefield_dq_deep` beside the base and is not signed
+off yet: its release run, `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout at one commit, which builds both layouts and signs off
+all three configurations, has not been run. Until it has, the base's
+release stays 1.3 (commit 5316619) and the deep block has no signed-off
+layout. What stands at commit 1ba74f8 and after is listed here.
+
+<img src="doc/release_1_4_deep_layout.png" alt="wakefield_dq_deep placement, recording run" width="520">
+
+| Item | `wakefield_dq` | `wakefield_dq_deep` | Source |
+|---|---|---|---|
+| Entries a thread bank, store check | 256, 32 | 512, 64 | RTL parameters |
+| SRAM macros, clock pins | 18, 36 | 34, 68 | synthesis |
+| Standard cells, synthesized | 56,400 | 95,184 (plan about 80,000) | synthesis |
+| `ID` | 0x5744_0002 | 0x5744_0101 | bench +test=ahb, reset_x check |
+| Die | 134.352 x 200.880 um | 173.664 x 259.200 um | floorplan |
+| Utilization at the floorplan, spares counted | 52.71% (listed miss) | 54.35% | utilization check |
+| Insertion delay, skew, SS | 337.9 ps, 34.8 ps | 340.2 ps, 42.0 ps | clock_tree check |
+| Clock gates above a sink, most | 2 (1,423 sinks) | 1 | clock report |
+| Setup, hold at 1.25 ns | +272.4 ps, +8.0 ps | +148 ps, +10.0 ps | sign-off slack, electrical |
+| Idle over full load, standard cells | 12.7% | 13.9% (2.247 against 16.189 mW) | power check, flow parasitics |
+| Hold buffers, SLVT | 3.03%, 0% | 2.31%, 0% | project checks |
+| M6 use over the bank columns, west to east | 67.2, 44.6, 31.5% | 41.7 to 50.9% | routing table |
+| Bench: slice and store entries held | 256, 32 | 512, 64 | bench figures |
+| Coverage, mutants | 99.7%, 30 of 30 and 19 of 20 | 99.7%, 27 of 30 and 18 of 20 | sign-off coverage, mutants |
+
+The base's figures are release 1.3's; its RTL at 256 and 32 entries
+synthesizes to release 1.3's netlist with 40 instance names mapped, and
+`make equiv-release` proves the RTL equal to that netlist rebuilt from
+its commit (review finding D5). The deep block's figures come from its
+layout in build/deep at commit 2c959a3, on which sign-off's timing and
+electrical checks and every project check passed (Deep Block, First
+Layouts, in the runs); its margins are thin, 9.8 ps to the insertion
+limit and about one point of idle share. The recording run of the deep
+block's sign-off figures (runs/signoff.csv) and the release run itself
+are still to come.
+
 ## Status
 
 Closed: the RTL, frozen at commit d06c2eb with eight changes since, each
@@ -211,15 +253,21 @@ The test command, which CI runs:
 
     make ci
 
-It runs the testbench with mutants and coverage, the bench with an LSU
-that breaks each interface rule (`make bench-bad`), the unit testbench
-of the counters and the `CTRL` copy with its hand-made mutants, the
-check that every clock gate of the synthesized netlist closes with its
-failing case, the flow to placement, equivalence of the placed netlist,
+It runs the testbench with mutants and coverage on the base block and
+with coverage on the deep block, the bench with an LSU that breaks each
+interface rule (`make bench-bad`), the unit testbench of the counters
+and the `CTRL` copy with its hand-made mutants on both blocks, the check
+that every clock gate of each block's synthesized netlist closes with
+its failing case, the flow to placement, equivalence of the placed netlist,
 the early sign-off of both grades on the placed layout, the floorplan
 check with its failing case, the pictures' failing case, and the
 metal-only test patch on this commit's layout with its failing case.
 `make model` runs the two protocol models (Murphi, outside CI).
+
+`make X DESIGN=wakefield_dq_deep` builds and checks the deep block in
+build/deep, from design_deep.json and signoff/wakefield_dq_deep.toml;
+without a DESIGN, `make signoff` builds both layouts and signs off all
+three configurations.
 
 Required tools: the sign-off command `signoff`, which is the project's
 sign-off, and the tools listed in tools/README.rst, which also says
