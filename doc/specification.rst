@@ -1290,8 +1290,29 @@ workload's activity, a gate for each SRAM port and ``BUFx8`` tree roots.
 The registers behind an RTL gate keep their enable multiplexers instead
 of a second gate, which costs no idle power, since their RTL gate is
 closed at idle. The figures, with the flow's parasitics, are 2.247 mW
-at idle against 16.189 mW under the sustained workload, 13.9%, of which
-the clock tree takes 1.677 mW at idle and leakage 0.415 mW.
+at idle against 16.189 mW under the sustained workload, 13.9%. They are
+split by component below (``scripts/power_breakdown.tcl``), beside the
+base block's of release 1.3 at 0.8 GHz with the sign-off parasitics.
+
+=================================== ============ ============ ============ ============
+Part, mW at SS, 0.8 GHz             Base, load   Base, idle   Deep, load   Deep, idle
+=================================== ============ ============ ============ ============
+clock tree                          2.146                     3.190        1.538
+clock gates                         0.155                     0.175        0.139
+flop clock pins                     1.288                     1.926        0.279
+flop data                           1.618                     1.909        0.048
+logic                               5.398                     8.032        0.199
+hold buffers                        0.419                     0.384        0.013
+port buffers and spares             0.614                     0.571        0.026
+standard cells                      11.637       1.475        16.188       2.243
+SRAMs, abstract model               18.524       2.320        20.454       4.383
+=================================== ============ ============ ============ ============
+
+At idle the free-running part of the tree takes two thirds of the deep
+block's standard-cell power, since 596 gates and 293 ungated flops hang
+on it. Every SRAM clock edge carries an access: 21,460 read and 23,006
+write edges in the workload's window against 21,464 and 23,010
+accesses (``scripts/sram_edges.py``), as in the base block.
 
 11.8 Spare cells and revision
 -----------------------------

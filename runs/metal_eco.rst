@@ -258,3 +258,31 @@ buffers for hold. What a patch does bring is the register's entry in
 the sign-off configuration's crossing list: a spare flop keeps its spare
 name in the layout, so its name joins the scheme that the new register
 follows, as ``spare_r00_03_01`` did in release 1.2.
+
+8. The deep block
+=================
+
+``make metal-test DESIGN=wakefield_dq_deep`` put the same test change
+onto the deep block's layout of the recording run once (build/deep at
+commit 2c959a3, with the test change's new revision taken one above the
+RTL's, so that one patch serves both blocks). It used 38 spares in 15
+groups, 37 of them in the 14 groups of the register corner, and again
+the port buffer of ``ahb_hwdata[1]`` outside it, 46.1 um from the
+corner. The patched netlist equals the synthesized one at all 22,630
+points on 8,192 fresh vectors. The stage's own timing after routing is
+given below; the patch's ends have +353.6 ps of setup or more, and their
+hold is +34.0 ps or more.
+
+.. code-block:: text
+
+   ECO cells routed   0 added, 0 removed, 0 resized, 0 moved
+   func@1250   slow   setup       137.3          0.0        0
+   func@1250   fast   hold         10.6          0.0        0
+   shift       slow   setup      6864.6          0.0        0
+   shift       fast   hold         10.6          0.0        0
+
+The stage now times each of the block's grades, which the Makefile
+passes as ``GRADE_PERIODS_PS``; the deep block has 1.25 ns alone. The
+failing case ``make metal-test-bad DESIGN=wakefield_dq_deep``, which adds
+a cell to the patched layout, failed as it must ("the added cell was
+found").

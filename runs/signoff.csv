@@ -51,3 +51,29 @@ wakefield_dq_1g,setup_slack_ns,0.022354
 wakefield_dq_1g,synth_cells,56400
 wakefield_dq_1g,timed_endpoints,46458
 wakefield_dq_1g,wire_length_um,617853
+wakefield_dq_deep,bench_back_to_back_dependent_drains,6
+wakefield_dq_deep,bench_back_to_back_destinations,1
+wakefield_dq_deep,bench_back_to_back_sources,3
+wakefield_dq_deep,bench_capture_per_cycle,2
+wakefield_dq_deep,bench_cycles,7062
+wakefield_dq_deep,bench_decision_latency_cycles,1
+wakefield_dq_deep,bench_fill_to_replay_cycles,6
+wakefield_dq_deep,bench_pair_dependent_drains,7
+wakefield_dq_deep,bench_reinsert_per_cycle,2
+wakefield_dq_deep,bench_slice_entries,512
+wakefield_dq_deep,bench_store_entries,64
+wakefield_dq_deep,bench_window_end_ns,8080
+wakefield_dq_deep,bench_window_start_ns,580
+wakefield_dq_deep,cell_area_um2,15930.8
+wakefield_dq_deep,core_area_um2,44083.4
+wakefield_dq_deep,die_area_um2,45013.7
+wakefield_dq_deep,excepted_endpoints,336
+wakefield_dq_deep,exceptions,10
+wakefield_dq_deep,hold_slack_ns,0.010009
+wakefield_dq_deep,max_delays_ns,13.75
+wakefield_dq_deep,period_ns,1.25
+wakefield_dq_deep,power_mw,135.95
+wakefield_dq_deep,setup_slack_ns,0.147961
+wakefield_dq_deep,synth_cells,95184
+wakefield_dq_deep,timed_endpoints,71740
+wakefield_dq_deep,wire_length_um,1.00821e+06
