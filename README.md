@@ -144,7 +144,9 @@ layout. What stands at commit 1ba74f8 and after is listed here.
 | Utilization at the floorplan, spares counted | 52.71% (listed miss) | 54.35% | utilization check |
 | Insertion delay, skew, SS | 337.9 ps, 34.8 ps | 340.2 ps, 42.0 ps | clock_tree check |
 | Clock gates above a sink, most | 2 (1,423 sinks) | 1 | clock report |
-| Setup, hold at 1.25 ns | +272.4 ps, +8.0 ps | +148 ps, +10.0 ps | sign-off slack, electrical |
+| Setup, hold at 1.25 ns | +272.4 ps, +8.0 ps | +148.0 ps, +10.0 ps | sign-off slack |
+| Static IR drop, 3 mW a macro | 1.35% | 1.11% (6.99 mV) | sign-off ir |
+| Sign-off `power_mw` (cells, SRAM model and 3 mW a macro) | 81.9 mW | 135.95 mW | sign-off power |
 | Idle over full load, standard cells | 12.7% | 13.9% (2.247 against 16.189 mW) | power check, flow parasitics |
 | Hold buffers, SLVT | 3.03%, 0% | 2.31%, 0% | project checks |
 | M6 use over the bank columns, west to east | 67.2, 44.6, 31.5% | 41.7 to 50.9% | routing table |
@@ -154,13 +156,19 @@ layout. What stands at commit 1ba74f8 and after is listed here.
 The base's figures are release 1.3's; its RTL at 256 and 32 entries
 synthesizes to release 1.3's netlist with 40 instance names mapped, and
 `make equiv-release` proves the RTL equal to that netlist rebuilt from
-its commit (review finding D5). The deep block's figures come from its
-layout in build/deep at commit 2c959a3, on which sign-off's timing and
-electrical checks and every project check passed (Deep Block, First
-Layouts, in the runs); its margins are thin, 9.8 ps to the insertion
-limit and about one point of idle share. The recording run of the deep
-block's sign-off figures (runs/signoff.csv) and the release run itself
-are still to come.
+its commit (review finding D5). The base's layout does change: the
+renamed instances come in another order, and placement follows it
+(Release 1.4, in the runs). A rebuild of it at commit 76dfeb0 by CI
+reads an insertion delay of 343.6 ps, 6.4 ps inside the limit, and a
+setup slack of +32.8 ps at 1.0 ns in the flow's own timing.
+
+The deep block's figures come from its layout in build/deep at commit
+2c959a3. The sign-off command's recording run on it gave SIGNOFF PASS
+(28 passed) and wrote its figures to runs/signoff.csv, and every project
+check passed on it (Deep Block, First Layouts, and Release 1.4, in the
+runs). Its margins are thin: 9.8 ps to the insertion limit and about one
+point of idle share. The release run itself, one clean checkout for all
+three configurations, is still to come.
 
 ## Status
 
