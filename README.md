@@ -172,9 +172,9 @@ three configurations, is still to come.
 
 ## Status
 
-Closed: the RTL, frozen at commit d06c2eb with eight changes since, each
-listed with its reason (RTL Freeze, section 3); the reference model and
-testbench of release 1.2, locked; the unit testbench of the counters and
+Closed for release 1.3: the RTL, frozen at commit d06c2eb with eight
+changes since, each listed with its reason (RTL Freeze, section 3); the
+reference model and testbench of release 1.2, then locked; the unit testbench of the counters and
 the `CTRL` copy; the check that every clock gate closes; the protocol
 models; constraints in both modes, with the core period of each speed
 grade and crossing bounds by clock; synthesis with clock gating and
@@ -182,6 +182,15 @@ equivalence; floorplan, spare cells, power grid, scan, clock tree,
 routing, the ECO stage and GDS; the metal-only stage and its test patch;
 the hand-off views; the drop-in check against release 1.0; and the whole
 sign-off at both grades. signoff/pending is empty.
+
+Release 1.4 so far: the sizes as parameters of one RTL with the deep
+top (RTL changes 9 to 12), one testbench and model for both blocks, which
+left the lock and take their sizes from the design file's define, the
+deep block's flow, floorplan, clock tree and project checks, its
+recording sign-off run (SIGNOFF PASS), the metal test patch on its
+layout, and the base RTL's equivalence to release 1.3's netlist. Open
+for release 1.4: the release run of all three configurations from one
+clean checkout, and the deep block's views read back on that layout.
 
 Open, as recorded in the documents: the floorplan starts at 52.71%
 utilization against 54% within 0.5 points, because the outline is
