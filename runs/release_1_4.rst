@@ -38,7 +38,28 @@ does not: the 40 SRAM and gate instances that the bank generate renamed
 come in another order, and the placer's result follows the order of the
 instances. Its floorplan is release 1.3's, and from placement on the
 layout differs. The base was therefore recorded at both grades on a
-layout built from a clean clone of commit 4bd5a1e with eight threads.
+layout built from a clean clone of commit 4bd5a1e with eight threads,
+one clone a grade, and the two clones' rows were copied into
+runs/signoff.csv. Both gave SIGNOFF PASS, 28 passed. The figures that
+moved against release 1.3 are given below.
+
+=============================== ============== ============== ==============
+Figure                          Release 1.3    0.8 GHz        1.0 GHz
+=============================== ============== ============== ==============
+setup slack                     +272.4, +22.4  +280.0 ps      +30.0 ps
+hold slack                      +8.0 ps        +8.9 ps        +8.9 ps
+cell area, um2                  9,736.0        9,720.9        9,720.9
+sign-off ``power_mw``           81.9, 101.8    82.07          101.97
+IR drop, VSS                    1.35, 1.66%    1.35%          1.66%
+insertion delay, SS             337.9 ps       343.6 ps       343.6 ps
+=============================== ============== ============== ==============
+
+The insertion delay is that of the clock report on the same layout; a
+rebuild by CI with four threads gave the same 343.6 ps, 6.4 ps inside
+the limit. The first start of the 0.8 GHz recording run was stopped by
+the machine's memory limit (exit 137) while the 1.0 GHz run and CI ran
+beside it, and it was started again alone. Mutants were caught 30 of 30
+and 19 of 20 times, and coverage was 99.70% of lines and branches.
 
 2. Release run
 ==============

@@ -158,9 +158,10 @@ synthesizes to release 1.3's netlist with 40 instance names mapped, and
 `make equiv-release` proves the RTL equal to that netlist rebuilt from
 its commit (review finding D5). The base's layout does change: the
 renamed instances come in another order, and placement follows it
-(Release 1.4, in the runs). A rebuild of it at commit 76dfeb0 by CI
-reads an insertion delay of 343.6 ps, 6.4 ps inside the limit, and a
-setup slack of +32.8 ps at 1.0 ns in the flow's own timing.
+(Release 1.4, in the runs). Its recording runs at commit 4bd5a1e gave
+SIGNOFF PASS at both grades, with setup +280.0 ps at 0.8 GHz and
++30.0 ps at 1.0 GHz (release 1.3: +22.4 ps), hold +8.9 ps, and an
+insertion delay of 343.6 ps, 6.4 ps inside its limit.
 
 The deep block's figures come from its layout in build/deep at commit
 2c959a3. The sign-off command's recording run on it gave SIGNOFF PASS
