@@ -4,11 +4,13 @@
 
 include tools/pnr.mk
 
-# The netlist path is that of the synthesis target
-SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+# The netlist path is that of the synthesis target. The block's own paths
+# are set here and not taken from the environment, because a make of the
+# other block exports its paths to the make that it starts for this one.
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 FUNC_SDC      ?= constraints/func.sdc
 SHIFT_SDC     ?= constraints/shift.sdc
-FLOW_OUT      ?= $(BUILD)/flow
+FLOW_OUT      := $(BUILD)/flow
 FLOW_THREADS  ?= $(PNR_THREADS)
 ECO_EDITS     ?=
 
