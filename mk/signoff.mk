@@ -47,9 +47,9 @@ design_files = python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)"
 
 # Every step runs even when one before it failed, and the run ends non-zero
 # if any did. Without a DESIGN on the command line, every block is signed
-# off. Their layouts are built side by side. A sign-off run of the deep
-# block takes most of the memory, so it runs alone, beside the base's
-# project checks, once the base's two grades have run together.
+# off. Their layouts are built side by side. Two sign-off runs together
+# took more than the machine's 47 GB, so every run and every set of
+# project checks goes alone.
 .PHONY: signoff signoff-design signoff-all signoff-runs signoff-checks signoff-scripts signoff-scripts-bad
 ifeq ($(origin DESIGN),command line)
 signoff: signoff-design
@@ -73,12 +73,12 @@ signoff-all:
 	        tail -n 20 build/layout_$$design.log; failed=1; \
 	    fi; \
 	done; \
-	$(MAKE) --no-print-directory DESIGN=wakefield_dq signoff-runs || failed=1; \
-	$(MAKE) --no-print-directory DESIGN=wakefield_dq_deep signoff-runs > build/signoff_runs_deep.log 2>&1 & deep=$$!; \
-	$(MAKE) --no-print-directory DESIGN=wakefield_dq signoff-checks || failed=1; \
-	wait $$deep || failed=1; \
-	cat build/signoff_runs_deep.log; \
-	$(MAKE) --no-print-directory DESIGN=wakefield_dq_deep signoff-checks || failed=1; \
+	for design in $(DESIGNS); do \
+	    $(MAKE) --no-print-directory DESIGN=$$design signoff-runs || failed=1; \
+	done; \
+	for design in $(DESIGNS); do \
+	    $(MAKE) --no-print-directory DESIGN=$$design signoff-checks || failed=1; \
+	done; \
 	test $$failed -eq 0
 
 signoff-design:
@@ -93,16 +93,14 @@ signoff-design:
 	$(MAKE) --no-print-directory signoff-checks || failed=1; \
 	test $$failed -eq 0
 
-# The configurations of one block run side by side, each into its own
-# folder under the block's build folder. Runs that write the record take
-# turns, since each rewrites the one file.
+# The configurations of one block run one after another, each into its
+# own folder under the block's build folder.
 signoff-runs:
 	@for config in $(SIGNOFF_CONFIGS); do \
 	    echo "== signoff run signoff/$$config.toml"; \
 	    signoff run signoff/$$config.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config \
-	        > $(BUILD)/signoff_$$config.log 2>&1 $(if $(findstring --record,$(SIGNOFF_ARGS)),;,&) \
+	        > $(BUILD)/signoff_$$config.log 2>&1; \
 	done; \
-	wait; \
 	failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff_$$config.log | tail -n 1); \
