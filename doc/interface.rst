@@ -266,6 +266,10 @@ another thread that can be walked after ``CTRL.yield`` entries. A walk
 that stops at an unfilled root or at the written tail passes at once to
 another thread that can be walked, and the count starts again with each
 walk. A root can be walked from the cycle after its fill is written.
+After a core reset the walk is on thread 0 until it first presents a
+pair or a fill is written, so an entry of thread 0 that can be walked no
+later than one cycle after an entry of another thread is presented
+first.
 
 A pair transfers when ``replay_valid`` and ``replay_ready`` are high at
 the rising edge. While ``replay_ready`` is low the presented pair and
@@ -402,8 +406,10 @@ accepted. IDLE and BUSY transfers get a zero-wait OKAY, and SEQ is
 treated as NONSEQ. Any other transfer, a transfer to a core-side register while the core domain
 is in reset, or a write to a read-only register, gets the two-cycle
 ERROR response. Reads of core-side registers insert wait states while
-the value is fetched across the clock crossing. In the data phase of a
-write that gets OKAY, ``ahb_hrdata`` is zero.
+the value is fetched across the clock crossing. A read of ``STATUS``
+returns the value that the register holds in the cycle of the read's
+address phase. In the data phase of a write that
+gets OKAY, ``ahb_hrdata`` is zero.
 
 7.2 Register map
 ----------------
@@ -538,4 +544,7 @@ AHB access during a fabric reset            the slave is in reset and takes no t
 replay miss and walk of the same thread     the walk's entries of that thread in flight
                                             are dropped, and the walk restarts at the
                                             reported position after its fill
+``CTRL`` write whose data phase ends in the the copy carries ``CTRL`` from before the
+first cycle of the copy that the end of a   write, and the write is copied by the next
+core reset starts                           handshake
 =========================================== ==============================================

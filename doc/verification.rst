@@ -803,6 +803,19 @@ File                        Change                                      Reason
                             data phase starts six or more cycles        ERROR after wait states. That response
                             after the pin fell must end with ERROR      was reached only from the random start
                                                                         state of the ``reset_fabric`` run
+``tb/wakefield_dq_tb.sv``   ``full`` ends with a root filled while      the deep block's mutants 24 and 29
+                            another thread's verdicts name its index,
+                            and with a root filled in the cycle in
+                            which its thread allocates one group of
+                            flags below it (section 12.4)
+``tb/wakefield_dq_tb.sv``   ``reset_core`` ends with six core resets    the deep block's mutant 28, with the
+                            after which a store of thread 0 and one of  walk's first thread after a core reset
+                            another thread are drained in consecutive   now stated in the Interface, section 4.1
+                            cycles; thread 0 must be presented first
+``tb/wakefield_dq_tb.sv``   ``reset_core`` ends with 20 core resets,    the deep block's mutant 101, with the
+                            each followed by a ``CTRL`` write a little  outcome now stated in the Interface,
+                            later, one of which must land in the first  section 10
+                            cycle of the copy after the reset
 ``tb/wakefield_dq_tb.sv``   each run prints the block's sizes and       the log shows which block was simulated
                             ``ID``, and the largest slice and store
                             check that it reached
@@ -841,8 +854,8 @@ values in every cycle as with release 1.3's testbench, at 1.25 ns and at
 1.0 ns, and so do those of the idle run. Every other run is unchanged
 apart from the cases added at the end of ``stores``, ``full``,
 ``replay_miss`` and ``reset_core``. The core cycles of each run on both
-blocks are given below. The twelve runs take 3.5 s on the base block and
-6.6 s on the deep block in the sign-off simulator.
+blocks are given below. The twelve runs take 6.3 s on each block in the
+sign-off simulator, on a loaded machine.
 
 =================== ================ ================
 Run                 ``wakefield_dq`` Deep block
@@ -852,9 +865,9 @@ Run                 ``wakefield_dq`` Deep block
 ``fill_latency``    666              666
 ``decision``        760              810
 ``stores``          2,260            3,166
-``full``            12,474           23,400
+``full``            13,414           25,154
 ``replay_miss``     2,630            2,884
-``reset_core``      12,018           12,018
+``reset_core``      16,049           16,049
 ``reset_fabric``    2,570            2,570
 ``reset_both``      1,690            1,690
 ``ahb``             8,146            8,146
@@ -885,19 +898,79 @@ Mutant Change                                 Case
        follows the last verdict               after a lane of the other thread
 ====== ====================================== ==============================================
 
-Five mutants survive. Mutants 24 and 29 make an allocation at one other
-index, or by another thread, write the flags of one position (position
-319 of thread 3, position 495 of thread 2). The write takes effect only
-in a cycle in which that position's group of flags is clocked for a
-fill or an allocation of its own, so it needs two events of the one
-cycle that no case at the ports aims at. The banks kept full in ``full``
-give it many chances, and did not meet it. Mutant 28 changes the thread
-from which the walk starts after a core reset, which the Wakefield-DQ
-Interface leaves open. Mutant 101 loads the configuration word in every
-fabric cycle, and mutant 105 the lane 1 entry register in every core
-cycle. Both registers change only where the Interface lets the unit
-ignore them, because ``CTRL`` does not change while a copy is in
-progress and an entry is read only for a deferred lane.
+Four more cases were added for the survivors 24, 28, 29 and 101, at the
+end of the ``full`` and ``reset_core`` runs. They are given in the table
+below. Each runs on both blocks, with its positions taken from the bank
+size (the base block's positions in parentheses).
+
+====== ====================================== ==============================================
+Mutant Change                                 Case
+====== ====================================== ==============================================
+24     any lane 0 verdict whose age has index ``full``: two roots of thread 3 at indexes 318
+       319 writes the flags of position 319   and 319 (158 and 159). The younger root is
+       of thread 3 when that position's       filled while thread 0 drains 40 lanes that
+       group of flags is clocked              execute at a tail of index 319, and the older
+                                              root after them. The younger root must be
+                                              presented with its fill flag
+29     a lane 1 allocation of thread 2 at     ``full``: three roots of thread 2 at indexes
+       index 463 also writes the flags of     493 to 495 (237 to 239), then a slice that
+       position 495 when that position's      reaches, one lap later, a pair whose lane 1
+       group of flags is clocked              takes index 463 (207). The three fills are
+                                              sent in consecutive cycles, the middle one
+                                              with the pair. Every root must be presented
+                                              with its fill flag
+28     the walk starts on thread 2 after a    ``reset_core``: after each of six core resets
+       core reset instead of thread 0         a store of thread 0 and a store of thread 1,
+                                              2 or 3 are drained in consecutive cycles, in
+                                              either order. Thread 0 must be the first
+                                              thread presented on the replay lanes
+101    the fabric copy of ``CTRL`` is loaded  ``reset_core``: after each of 20 core resets
+       in every fabric cycle instead of at    a ``CTRL`` write that disables thread 3 is
+       the start of a copy                    sent 0 to 19 core cycles later, between two
+                                              reads of ``STATUS``. When the write takes no
+                                              wait state and the read behind it is the
+                                              first to show the core out of reset,
+                                              ``drain_ready[3]`` must rise with the copy
+                                              after the reset and fall with the write's
+                                              own copy
+====== ====================================== ==============================================
+
+Mutants 24 and 29 change a position's flags only in a cycle in which the
+position's group of flags is clocked for a fill or an allocation of its
+own thread, and the change must reach a root that the walk has not yet
+looked up. A fill of the root that holds the walk is not enough, because
+the walk takes the root's flag from a lookup registered in the cycle of
+the fill. Both cases therefore fill a root while an older root of the
+same thread still holds the walk. The middle fill of the mutant 29 case
+is written together with the allocation for a fill latency of one to
+three cycles.
+
+Mutant 28 follows from the Wakefield-DQ Interface, section 4.1, which
+states that after a core reset the walk stays on thread 0 until it first
+presents a pair or a fill is written. A store is always deferred and
+needs no fill, so thread 0's entry can be walked one cycle before or
+after the other thread's. On the mutant, the other thread is presented
+first in four of the six resets: both orders with thread 2, and the order
+with thread 0 second for threads 1 and 3.
+
+Mutant 101 changes the core's copy only when a ``CTRL`` write ends in the
+first fabric cycle of the copy that the end of a core reset starts, which
+the Interface, section 10, now decides. The case takes ``STATUS`` as the
+register holds it in the read's address phase, the cycle that the
+Interface, section 7.1, now gives. The write met the cycle in 2 of the 20 resets at
+1.25 ns, and in 3 at 1.0 ns. The case fails when it never meets it.
+
+After these cases the draw is caught 30 of 30 times over all modules and
+19 of 20 times in control logic (``signoff run --only mutants``), and
+mutant 105 survives. It loads the lane 1 entry register in every cycle of
+the verdict clock instead of only for a deferred lane 1. The register is
+read only by the slice write and the store check of a deferred lane 1, in
+the cycle after that lane's entry stage. The verdict clock runs in every
+cycle in which a deferred lane 1 is in the entry stage, so the register
+holds the same entry on the design and on the mutant whenever it is read,
+and no output can differ. The sign-off command's proof of this reached
+no verdict within its time limit. Coverage is 99.706% of lines and
+branches, as before.
 
 12.5 Mutants of the base block
 ------------------------------
@@ -912,5 +985,6 @@ now states that ``ahb_hrdata`` is zero there, as the register block
 drives it, and the bench checks it on every write that gets OKAY. The
 check fails on mutant 31, and the draw on the release 1.4 RTL is then
 caught 30 of 30 times over all modules and 19 of 20 times in control
-logic, mutant 91 surviving (``signoff run --only mutants``). Coverage is
-99.70% of lines and branches on both blocks.
+logic, mutant 91 surviving (``signoff run --only mutants``), also with
+the cases of section 12.4. Coverage is 99.70% of lines and branches on
+the base block and 99.706% on the deep block.

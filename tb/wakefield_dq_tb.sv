@@ -1770,8 +1770,134 @@ module wakefield_dq_tb;
 
     root_wrap();
     full_banks();
+    fill_beside_verdicts(3, 0, BANK_ENTRIES * 5 / 8 - 1);
+    fill_beside_allocation(2, BANK_ENTRIES - 17);
     bench.fill_auto = 1;
     check_counters_exact();
+  endtask
+
+  // The first position from the thread's tail on that has the given index
+  function automatic pos_t at_index(int t, int index);
+    return pos_add(bench.model.tail[t],
+                   (index - int'(index_t'(bench.model.tail[t]))) & (BANK_ENTRIES - 1));
+  endfunction
+
+  // A root is filled while an older root of its thread waits, and while
+  // another thread drains pairs that execute at a tail with the root's
+  // index, so that the age of every verdict in those cycles names that
+  // index. The verdicts allocate nothing and must leave the filled root's
+  // flags alone until the walk reaches it, once the older root is filled.
+  task automatic fill_beside_verdicts(int t, int other, int index);
+    instr_t roots [2];
+    instr_t last;
+    int     misses [2];
+    int     n;
+    bit     ready;
+    wait_quiet(400);
+    advance_tail(t, at_index(t, index - 1));
+    advance_tail(other, at_index(other, index));
+    bench.pair_percent = 100;
+    for (int k = 0; k < 2; k++) begin
+      roots[k] = bench.root(1 + 2 * k, 2, 40'hC_4000 + 40'(8 * k));
+      roots[k].expect_first = EXPECT_DEFER;
+      roots[k].fill_parked  = 1;
+      bench.push(t, roots[k]);
+    end
+    bench.push(t, bench.alu(4, 3));
+    wait_sent(t, 50);
+    foreach (roots[k])
+      misses[k] = root_miss(t, roots[k].name);
+    n     = 0;
+    ready = 0;
+    while (!ready && n < 100) begin
+      cycles(1);
+      n++;
+      ready = bench.fill_waiting[t][misses[0]] && bench.fill_waiting[t][misses[1]];
+    end
+
+    // Forty lanes that execute, the younger root's fill once their
+    // verdicts flow, and the older root's fill after them
+    for (int k = 0; k < 40; k++) begin
+      last = bench.alu(40 + k % 10, 30);
+      last.expect_first = EXPECT_EXECUTE;
+      bench.push(other, last);
+    end
+    cycles(6);
+    if (bench.stream[other].size() < 16)
+      bench.error($sformatf("fill beside verdicts: %0d lanes of thread %0d left to drain at the fill",
+                            bench.stream[other].size(), other));
+    if (!bench.release_fill(t, misses[1]))
+      bench.error($sformatf("fill beside verdicts: the fill of thread %0d miss %0d was not ready",
+                            t, misses[1]));
+    wait_sent(other, 100);
+    cycles(8);
+    void'(bench.release_fill(t, misses[0]));
+    wait_quiet(400);
+    if (int'(index_t'(age_of(roots[1].name))) != index || int'(index_t'(age_of(last.name))) != index)
+      bench.error($sformatf("fill beside verdicts: root at %0d and verdict age %0d, expected index %0d",
+                            age_of(roots[1].name), age_of(last.name), index));
+  endtask
+
+  // A root's fill is written in the cycle in which the same thread allocates
+  // the index one map group below the root on lane 1, one lap later. Three
+  // roots side by side, the given index last, are filled in consecutive
+  // cycles with the pair's drain in the middle, so that one fill is written
+  // with the allocation for any fill latency of one to three cycles. The
+  // allocation must leave every root's flags alone.
+  task automatic fill_beside_allocation(int t, int index);
+    instr_t roots [3];
+    instr_t pair [2];
+    int     misses [3];
+    pos_t   first;
+    int     n;
+    bit     ready;
+    wait_quiet(400);
+    first = at_index(t, index - 2);
+    advance_tail(t, first);
+    bench.pair_percent = 100;
+    for (int k = 0; k < 3; k++) begin
+      roots[k] = bench.root(k == 0 ? 1 : 2 + k, 2, 40'hC_5000 + 40'(8 * k));
+      roots[k].expect_first = EXPECT_DEFER;
+      roots[k].fill_parked  = 1;
+      bench.push(t, roots[k]);
+    end
+    for (int k = 0; k < BANK_ENTRIES - 34; k++)
+      bench.push(t, bench.alu(10 + k % 20, 1));
+    wait_sent(t, BANK_ENTRIES);
+    cycles(8);
+    foreach (roots[k])
+      misses[k] = root_miss(t, roots[k].name);
+    n     = 0;
+    ready = 0;
+    while (!ready && n < 100) begin
+      cycles(1);
+      n++;
+      ready = bench.fill_waiting[t][misses[0]] && bench.fill_waiting[t][misses[1]] &&
+              bench.fill_waiting[t][misses[2]];
+    end
+    if (bench.model.tail[t] != pos_add(first, BANK_ENTRIES - 31))
+      bench.error($sformatf("fill beside allocation: tail at %0d, expected %0d", bench.model.tail[t],
+                            pos_add(first, BANK_ENTRIES - 31)));
+
+    // Fills one cycle before the pair, with it and one cycle after it
+    for (int k = 0; k < 2; k++) begin
+      pair[k] = bench.alu(40 + k, 1);
+      pair[k].expect_first = EXPECT_DEFER;
+    end
+    void'(bench.release_fill(t, misses[0]));
+    cycles(1);
+    bench.push(t, pair[0]);
+    bench.push(t, pair[1]);
+    void'(bench.release_fill(t, misses[1]));
+    cycles(1);
+    void'(bench.release_fill(t, misses[2]));
+    wait_thread_quiet(t, 4 * BANK_ENTRIES);
+    if (age_of(pair[1].name) != pos_add(first, BANK_ENTRIES - 30) ||
+        bench.send_cycles[pair[1].name][0] != bench.send_cycles[pair[0].name][0] ||
+        bench.miss_freed[t][misses[1]] != bench.send_cycles[pair[0].name][0])
+      bench.error($sformatf("fill beside allocation: lane 1 at %0d, pair sent in cycles %0d and %0d, middle fill in %0d",
+                            age_of(pair[1].name), bench.send_cycles[pair[0].name][0],
+                            bench.send_cycles[pair[1].name][0], bench.miss_freed[t][misses[1]]));
   endtask
 
   // Every position of every bank takes a root from lane 0 and from lane 1.
@@ -2387,6 +2513,136 @@ module wakefield_dq_tb;
 
     freeze_core_reset();
     reset_before_read();
+    ctrl_write_at_core_start();
+
+    // Walk start with thread 0 drained first or second
+    for (int other = 1; other < THREADS; other++)
+      for (int zero_last = 0; zero_last < 2; zero_last++)
+        walk_start_after_reset(other, zero_last);
+  endtask
+
+  // After a core reset the walk waits on thread 0 until it first presents a
+  // pair or a fill is written. One store of thread 0 and one of another
+  // thread are drained in consecutive cycles, in either order, so that
+  // thread 0's entry can be walked at most one cycle after the other's.
+  // Thread 0 must be the first thread presented after the reset.
+  task automatic walk_start_after_reset(int other, bit zero_last);
+    instr_t stores [2];
+    int     threads [2];
+    int     first_thread;
+    longint first_cycle;
+    longint sent [2];
+    int     n;
+    wait_quiet(400);
+    threads      = zero_last ? '{other, 0} : '{0, other};
+    first_thread = -1;
+    first_cycle  = -1;
+    core_reset_pulse(32);
+    fork
+      begin
+        for (int k = 0; k < 600 && first_thread < 0; k++) begin
+          @(core_tick);
+          if (replay_valid != 0) begin
+            first_thread = replay_thread;
+            first_cycle  = bench.cycle - 1;
+          end
+        end
+      end
+      begin
+        wait_core_ready(200);
+        n = 0;
+        while (!(drain_ready[0] && drain_ready[other]) && n < 40) begin
+          cycles(1);
+          n++;
+        end
+        cycles(2);
+        for (int k = 0; k < 2; k++) begin
+          stores[k] = bench.store(8, 9, 40'h8_6000 + 40'(8 * k), 8'hFF, 64'(k + 1));
+          stores[k].single       = 1;
+          stores[k].expect_first = EXPECT_DEFER;
+          bench.push(threads[k], stores[k]);
+          cycles(1);
+        end
+        wait_quiet(400);
+      end
+    join
+
+    // The two drains must be one cycle apart, in the order asked for
+    for (int k = 0; k < 2; k++)
+      sent[k] = bench.send_cycles.exists(stores[k].name) ? bench.send_cycles[stores[k].name][0] : -1;
+    if (sent[0] < 0 || sent[1] != sent[0] + 1)
+      bench.error($sformatf("walk start after a core reset: stores of threads %0d and %0d drained in cycles %0d and %0d",
+                            threads[0], threads[1], sent[0], sent[1]));
+    if (first_thread != 0)
+      bench.error($sformatf("walk start after a core reset: thread %0d presented first in cycle %0d, thread %0d drained in cycle %0d and thread 0 in cycle %0d",
+                            first_thread, first_cycle, other, sent[zero_last ? 0 : 1],
+                            sent[zero_last ? 1 : 0]));
+  endtask
+
+  // A CTRL write that disables thread 3 is sent a little later after each
+  // core reset, between two reads of STATUS. When the write takes no wait
+  // state and the read behind it is the first to show the core out of
+  // reset, the write's data phase is the first cycle of the copy that the
+  // end of the reset starts. The write then counts as made during that copy,
+  // which carries CTRL from before the write, so thread 3 is opened by that
+  // copy and closed again by the write's own.
+  task automatic ctrl_write_at_core_start();
+    int met;
+    met = 0;
+    for (int lead = 0; lead < 20; lead++) begin
+      int        name;
+      int        waits;
+      bit [31:0] status [2];
+      bit        done [3];
+      bit        opened;
+      bit        failed;
+      wait_quiet(400);
+      bench.enables_known = 0;
+      core_reset_pulse(32);
+      cycles(lead);
+      bench.ahb_push(0, 12'h008, 0, 0);
+      bench.ahb_push(1, 12'h004, 32'h0000_4070, 0, 0, 0, 32'hFFFF_FFFF, 3'd2, 64);
+      bench.ahb_push(0, 12'h008, 0, 0);
+      name   = bench.ahb_name - 3;
+      opened = 0;
+      failed = 0;
+      done   = '{0, 0, 0};
+      for (int n = 0; n < 200 && !(done[2] && n >= 100); n++) begin
+        @(core_tick);
+        if (drain_ready[3])
+          opened = 1;
+        foreach (bench.ahb_done[k])
+          for (int j = 0; j < 3; j++)
+            if (bench.ahb_done[k].name == name + j && !done[j]) begin
+              done[j] = 1;
+              failed |= bench.ahb_done[k].error;
+              if (j == 1)
+                waits = bench.ahb_done[k].waits;
+              else
+                status[j / 2] = bench.ahb_done[k].data;
+            end
+      end
+      if (!done[0] || !done[1] || !done[2] || failed)
+        bench.error($sformatf("CTRL write at lead %0d after a core reset: transfers ended %b, with ERROR %b",
+                              lead, {done[2], done[1], done[0]}, failed));
+      wait_core_ready(200);
+      for (int t = 0; t < THREADS; t++)
+        bench.thread_enabled[t] = t != 3;
+      bench.enables_known = 1;
+      cycles(4);
+      if (drain_ready[3])
+        bench.error($sformatf("CTRL write at lead %0d after a core reset: thread 3 still open", lead));
+      if (waits == 0 && !status[0][0] && status[1][0]) begin
+        met++;
+        if (!opened)
+          bench.error($sformatf("CTRL write at lead %0d in the first cycle of the copy after a core reset: thread 3 never opened",
+                                lead));
+      end
+      set_ctrl(32'h0000_40F0);
+    end
+    $display("INFO CTRL writes in the first cycle of the copy after a core reset: %0d of 20", met);
+    if (met == 0)
+      bench.error("no CTRL write fell in the first cycle of the copy after a core reset");
   endtask
 
   // A core reset whose pin falls up to a dozen cycles before a counter read
