@@ -29,14 +29,15 @@ The block uses M1 to M7 for signals over its whole area, M8 for its
 power straps and M9 for its supply pins. The LEF view blocks M1 to M8
 over the whole outline, and no chip signal is routed across the block.
 
-Every figure in these notes is taken from the release run (Release 1.3,
-in the runs) unless another run is named. Release 1.3 has the function
-of release 1.2 and is a new layout of all layers, with clock gating
-that lowers its power under load (section 5) and spare cells for later
-metal-only changes (section 11). Releases 1.1 to 1.3 keep the outline,
-pins, layers and pin shapes of release 1.0: their LEF equals that of
-release 1.0 (``make dropin``), so a core that holds release 1.0 takes
-any of them unchanged.
+Every figure in these notes is taken from the release run of release
+1.4 (Release 1.4, in the runs) unless another run is named. Release 1.4
+has the base block's function and netlist of release 1.3 in a layout
+built again, and adds the deep block of section 13. Release 1.3 added
+clock gating that lowers the power under load (section 5), and release
+1.2 spare cells for later metal-only changes (section 11). Releases 1.1
+to 1.4 keep the base block's outline, pins, layers and pin shapes of
+release 1.0: their LEF equals that of release 1.0 (``make dropin``), so
+a core that holds release 1.0 takes any of them unchanged.
 
 2. Pins
 =======
@@ -86,24 +87,25 @@ The chip's clock tree treats each clock pin as a sink with the insertion
 delay below and balances it against the neighbouring units. The figures
 are the arrivals at the flop clock pins and at the 36 SRAM clock pins (a
 read and a write clock on each of the 18 macros), late derates included,
-from ``make clock-report`` on the released layout (Clock and Power
-Reports, in the runs). Shift mode gives the same arrivals, and so do
+from ``make clock-report`` on the released layout. Shift mode gives the same arrivals, and so do
 both grades, because the tree does not depend on the period.
 
 =============== ======== ============ ============ ============ ======
 Clock           Corner   Earliest     Latest       Skew         Sinks
 =============== ======== ============ ============ ============ ======
-``core_clk``    SS       303.1 ps     337.9 ps     34.8 ps      10,437
-``core_clk``    FF       170.9 ps     204.3 ps     33.4 ps      10,437
-``fab_clk``     SS       118.2 ps     121.8 ps     3.6 ps       88
-``fab_clk``     FF       66.2 ps      69.7 ps      3.5 ps       88
+``core_clk``    SS       308.7 ps     343.6 ps     34.9 ps      10,437
+``core_clk``    FF       175.5 ps     200.8 ps     25.4 ps      10,437
+``fab_clk``     SS       119.7 ps     125.1 ps     5.4 ps       88
+``fab_clk``     FF       66.9 ps      69.2 ps      2.3 ps       88
 =============== ======== ============ ============ ============ ======
 
-The setup slack of the block's own paths at SS is +272.4 ps at 0.8 GHz
-and +22.4 ps at 1.0 GHz, and its hold slack at FF +8.0 ps. The arrivals
-are 34 ps later than in release 1.2, because most registers now sit
-behind a clock gate; a top balanced to release 1.2's figures must take
-the new ones.
+The setup slack of the block's own paths at SS is +280.0 ps at 0.8 GHz
+and +30.0 ps at 1.0 GHz, and its hold slack at FF +8.9 ps. The arrivals
+are about 40 ps later than in release 1.2, because most registers sit
+behind a clock gate since release 1.3, and up to 6 ps later than in
+release 1.3, whose layout was built from the same netlist with the
+instances in another order; a top balanced to an earlier release's
+figures must take the new ones.
 
 The specification limits insertion to 350 ps and skew to 80 ps at SS.
 
@@ -143,7 +145,7 @@ is 0.7 V. Timing is signed off at the slow corner (0.63 V, 100 C) and
 hold also at the fast corner (0.77 V, 0 C).
 
 The block's static drop at SS in the sign-off runs was 1.35% (8.5 mV)
-of the supply at 0.8 GHz and 1.66% (10.5 mV) at 1.0 GHz, against a
+of the supply at 0.8 GHz and 1.66% (10.5 mV) at 1.0 GHz, on VSS, against a
 limit of 3% per rail. The analysis gives each SRAM the 3 mW that the
 specification assumes at full load at 0.8 GHz, and 3.75 mW at 1.0 GHz,
 since the macros are abstract models, so the figures are estimates. The drop of the chip's
@@ -151,24 +153,24 @@ grid up to the M9 pins adds to it, and the chip must budget its share
 on top.
 
 The power of one block is listed below, from the bench's sustained
-workload and idle runs on the final netlist at SS (Clock and Power
-Reports). Every figure is an estimate, because the SRAMs are abstract
+workload and idle runs on the final netlist at SS. Every figure is an estimate, because the SRAMs are abstract
 models, and the SRAM row of the drop analysis uses the assumption of 3
 mW a macro instead.
 
 =============================== ============ ============ ================
 Part                            Full load    Idle         32 blocks, full
 =============================== ============ ============ ================
-standard cells, 0.8 GHz         11.6 mW      1.48 mW      0.37 W
+standard cells, 0.8 GHz         11.8 mW      1.66 mW      0.38 W
 SRAMs, abstract model, 0.8 GHz  18.5 mW      2.32 mW      0.59 W
 SRAMs, 18 x 3 mW (assumed)      54 mW                     1.7 W
-standard cells, 1.0 GHz         15.1 mW      1.78 mW      0.48 W
+standard cells, 1.0 GHz         15.3 mW      2.00 mW      0.49 W
 SRAMs, abstract model, 1.0 GHz  23.4 mW      2.32 mW      0.75 W
 SRAMs, 18 x 3.75 mW (assumed)   67.5 mW                   2.2 W
 =============================== ============ ============ ================
 
 Release 1.2 took 15.6 and 19.9 mW in its standard cells under load, and
-27.5 and 36.8 mW in the SRAMs' abstract model. Release 1.3 gates most
+27.5 and 36.8 mW in the SRAMs' abstract model, and release 1.3 11.6 and
+15.1 mW, with 1.48 and 1.78 mW at idle. Since release 1.3 the block gates most
 register groups, and each SRAM port, on its own access, so the SRAM
 model sees no clock edge without an access. The drop analysis above
 keeps the assumption of 3 and 3.75 mW a macro, which does not follow
@@ -390,14 +392,14 @@ The known limitations of the released block are listed below.
 * Power and IR-drop figures rest on the abstract SRAM models and are
   estimates.
 * The SRAM clock pins are balanced with the flops, not early in the
-  window. The worst hold slack at an SRAM input is +17.2 ps at FF,
-  closed with hold buffers (Clock and Power Reports).
+  window. The worst hold slack at an SRAM input is +16.1 ps at FF,
+  closed with hold buffers (``make clock-report``).
 * The numeric SDC views count output budgets from the mean arrival
   without the clock path shared by the launching register, which makes
   them up to 21 ps pessimistic at the outputs (Hand-off Views).
 * The Liberty views carry no hold or early clock-to-output comparison
   against flat timing, and no exception that ends at an inner pin.
-* M6 over the westernmost SRAM column is 66.9% used (of its free
+* M6 over the westernmost SRAM column is 67.4% used (of its free
   tracks, by ``make pictures``; 62.5% in release 1.2), against the
   35% that the specification aims for (Wakefield-DQ Specification,
   section 7.2), so few chip-level wires could be added there.
@@ -406,10 +408,12 @@ The known limitations of the released block are listed below.
   outline is release 1.0's and the clock gating of release 1.3 took
   4.2% of the cell area out of the synthesized netlist. The miss is
   listed in signoff/misses.txt.
-* Idle power is 12.7% of full load at 0.8 GHz, against a limit of 15%
-  and 8.0% in release 1.2, because 366 gates that synthesis infers on
-  the tracker, store check and miss table hang on the free-running
-  clock tree, whose buffers toggle at idle too.
+* Idle power is 14.1% of full load at 0.8 GHz, against a limit of 15%,
+  12.7% in release 1.3 and 8.0% in release 1.2, because 366 gates that
+  synthesis infers on the tracker, store check and miss table hang on
+  the free-running clock tree, whose buffers toggle at idle too. The
+  tree of the layout built for release 1.4 takes 0.14 mW more at idle
+  than release 1.3's.
 
 13. Deep derivative
 ===================
@@ -424,9 +428,12 @@ the ports that carry a slice position are one bit wider
 (Wakefield-DQ Interface, section 2). Its outline and pins differ from
 release 1.0's, so a core must be built for it.
 
-The figures below are those of the deep layout of the recording run
-(Deep Block, First Layouts, in the runs). Release 1.4 is not yet signed
-off, and the release run will give the figures that stand.
+The figures below are those of the release run of release 1.4, whose
+deep layout equals that of the first layouts' closing run (Deep Block,
+First Layouts, in the runs). Its views are those of section 10: merged
+GDS, netlist with scan, abstract LEF, Liberty and SPEF at SS and FF and
+SDC of both modes, each read back by ``make views
+DESIGN=wakefield_dq_deep``.
 
 =============================== ========================================
 Item                            ``wakefield_dq_deep``
@@ -436,9 +443,13 @@ core                            171.504 um x 257.040 um, 1.08 um margin
 SRAM macros                     32 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
 standard cells, synthesized     95,184, of them 16,054 flops
 pins                            973 (west 666, south 200, north 107)
+LEF                             973 signal pins on M1 to M7, VDD and
+                                VSS on M9, M1 to M8 blocked
 insertion delay, SS             298.2 to 340.2 ps, skew 42.0 ps
 insertion delay, FF             168.1 to 201.4 ps, skew 33.2 ps
-static drop, 3 mW a macro       1.02% on VDD and 1.14% on VSS (flow)
+fab_clk insertion, SS           109.7 to 118.6 ps
+setup slack, SS; hold slack     +148.0 ps at 1.25 ns; +10.0 ps
+static drop, 3 mW a macro       0.88% on VDD and 1.11% on VSS
 spare cells                     1,068 in 81 groups, with 81 ties
 =============================== ========================================
 
@@ -448,14 +459,14 @@ pin table, given by flow/pins_wakefield_dq_deep.txt, and budget its own
 wires for a block 1.29 times as tall and as wide as the base.
 
 Power of one deep block at SS, from the bench's sustained workload and
-idle runs on the final netlist with the flow's parasitics, is listed
+idle runs on the final netlist with the sign-off parasitics, is listed
 below. The sign-off analysis takes 3 mW a macro, 102 mW for the 34, and
 the SRAM figures are estimates.
 
 =============================== ============ ============ ================
 Part                            Full load    Idle         32 blocks, full
 =============================== ============ ============ ================
-standard cells, 0.8 GHz         16.2 mW      2.25 mW      0.52 W
+standard cells, 0.8 GHz         15.9 mW      2.24 mW      0.51 W
 SRAMs, abstract model, 0.8 GHz  20.5 mW      4.38 mW      0.65 W
 SRAMs, 34 x 3 mW (assumed)      102 mW                    3.3 W
 =============================== ============ ============ ================

@@ -64,6 +64,12 @@ release_1_3         5316619    release 1.3, 1.25 ns  +272.4     0           +8.0
 release_1_3         5316619    release 1.3, 1.0 ns   +22.4      0           +8.0       0          0      9,736       67,953
 deep_first          35abc894   synthesis, deep       -225.4     -69,554.5   not timed  n/a        n/a    12,971 syn  95,184
 deep_first          4ad2c985   final, deep, flow     +137.3     0           +10.7      0          0      16,164      113,376
+release_1_4         4bd5a1e    record, 1.25 ns       +280.0     0           +8.9       0          0      9,721       68,254
+release_1_4         4bd5a1e    record, 1.0 ns        +30.0      0           +8.9       0          0      9,721       68,254
+release_1_4         2c959a3    record, deep          +148.0     0           +10.0      0          0      15,931      113,376
+release_1_4         1195b10    release 1.4, 1.25 ns  +280.0     0           +8.9       0          0      9,721       68,254
+release_1_4         1195b10    release 1.4, 1.0 ns   +30.0      0           +8.9       0          0      9,721       68,254
+release_1_4         1195b10    release 1.4, deep     +148.0     0           +10.0      0          0      15,931      113,376
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
 
 The record power_baseline splits the power of release 1.2's release run
@@ -73,3 +79,7 @@ release 1.3 with its saving at each grade.
 The record deep_first gives the deep block's first synthesis by unit,
 its first layouts, the clock-tree budget against the trial on the first
 placement, and the attempts that closed the tree.
+
+The record release_1_4 gives the recording runs of the three
+configurations, the release run of release 1.4 with every project
+check's line, and its two starts that did not finish.
