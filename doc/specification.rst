@@ -950,7 +950,10 @@ gated branches. The tree builder balances the 36 SRAM clock pins (a read
 and a write clock on each of the 18 macros) with the flops, in one
 window, and no SRAM pin is set early. Hold into the macros' 50 ps hold
 time is closed by hold buffers on the SRAM inputs instead. The measured
-arrivals are listed below (Clock and Power Reports, in the runs).
+arrivals of release 1.3 are listed below (Clock and Power Reports, in
+the runs). Release 1.4 builds the layout again from the same netlist,
+and its latest arrival at SS is 343.6 ps, with 34.9 ps of skew (Release
+1.4, in the runs).
 
 =============================== =========== =========== ===========
 Figure                          Flops       SRAM pins   Both
@@ -1045,8 +1048,11 @@ at 0.8 GHz and 75.9% at 1.0 GHz, against the limit of 80%. Its idle power
 is 12.7% of full load at 0.8 GHz and 11.7% at 1.0 GHz (8.0% and 7.5% in
 release 1.2): the 366 gates that synthesis infers on the tracker rows,
 the CAM entries and the miss table hang on the free-running tree, whose
-buffers and the gates' clock pins toggle at idle too. The layout has no
-SLVT cell. The workload's leakage figure is not the block's leakage
+buffers and the gates' clock pins toggle at idle too. The layout of
+release 1.4, built again from the same netlist, takes 11.787 and
+15.318 mW under load (75.8% and 76.8% of release 1.2's) and 14.1% and
+13.0% at idle, its free-running tree taking 0.14 mW more at idle
+(Release 1.4, in the runs). The layout has no SLVT cell. The workload's leakage figure is not the block's leakage
 under load. The timer weights each leakage state by independent pin
 duties, which in release 1.0 put it 54 uW, about a quarter, low (Clock
 and Power Reports, section 4), while the nearly static idle figure was
@@ -1196,8 +1202,9 @@ a chain of multiplexers from bank 3 westward, whose links are kept as
 nets of their own, because synthesis otherwise rebuilds the chain as one
 select at the west end. One entry pair of read data and one of write
 data then cross each column. The routed layout uses 44% to 51% of the
-free M6 tracks over each column, against 66.9% over the base block's
-west column (doc/release_1_4_deep_routing.txt).
+free M6 tracks over each column, against 67.4% over the base block's
+west column (doc/release_1_4_deep_routing.txt and
+doc/release_1_4_routing.txt).
 
 11.4 Pins
 ---------
@@ -1289,23 +1296,25 @@ group of flags has one. Idle is held down by three measures of release
 workload's activity, a gate for each SRAM port and ``BUFx8`` tree roots.
 The registers behind an RTL gate keep their enable multiplexers instead
 of a second gate, which costs no idle power, since their RTL gate is
-closed at idle. The figures, with the flow's parasitics, are 2.247 mW
-at idle against 16.189 mW under the sustained workload, 13.9%. They are
-split by component below (``scripts/power_breakdown.tcl``), beside the
-base block's of release 1.3 at 0.8 GHz with the sign-off parasitics.
+closed at idle. The figures of the release run, with the sign-off
+parasitics, are 2.237 mW at idle against 15.916 mW under the sustained
+workload, 14.1% (13.9% with the flow's parasitics on the same layout).
+They are split by component below (``scripts/power_breakdown.tcl``),
+beside the base block's of the same run at 0.8 GHz (Release 1.4, in
+the runs).
 
 =================================== ============ ============ ============ ============
 Part, mW at SS, 0.8 GHz             Base, load   Base, idle   Deep, load   Deep, idle
 =================================== ============ ============ ============ ============
-clock tree                          2.146                     3.190        1.538
-clock gates                         0.155                     0.175        0.139
-flop clock pins                     1.288                     1.926        0.279
-flop data                           1.618                     1.909        0.048
-logic                               5.398                     8.032        0.199
-hold buffers                        0.419                     0.384        0.013
-port buffers and spares             0.614                     0.571        0.026
-standard cells                      11.637       1.475        16.188       2.243
-SRAMs, abstract model               18.524       2.320        20.454       4.383
+clock tree                          2.229        1.130        3.148        1.527
+clock gates                         0.155        0.112        0.175        0.139
+flop clock pins                     1.293        0.203        1.927        0.279
+flop data                           1.636        0.035        1.899        0.048
+logic                               5.432        0.139        7.822        0.199
+hold buffers                        0.427        0.011        0.380        0.013
+port buffers and spares             0.615        0.026        0.563        0.026
+standard cells                      11.787       1.661        15.916       2.237
+SRAMs, abstract model               18.508       2.320        20.453       4.383
 =================================== ============ ============ ============ ============
 
 At idle the free-running part of the tree takes two thirds of the deep
