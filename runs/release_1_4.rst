@@ -302,3 +302,34 @@ and mutants of the base run at 1.25 ns in both configurations; at
 the power check runs the netlist. Sign-off mutant 91 (the walk
 clock-gate enable held open) survives the base bench; the clock-gate
 check on the netlist catches that fault.
+
+7. After the release
+====================
+
+Two changes followed the release commit, and neither changes a layout.
+
+Commit f4bfe78 adds the bench cases of the Wakefield-DQ Verification,
+section 12.4, which catch the deep block's surviving mutants 24, 28, 29
+and 101, and states in the Interface the outcomes that they check. On
+that commit the deep block's draw is caught 30 of 30 and 19 of 20 times,
+mutant 105 surviving, and the base block's is unchanged at 30 of 30 and
+19 of 20 (``signoff run --only mutants``). The bench_clock check passes
+12 of 12 runs on each configuration, and CI passed 12 of 12 steps in 31
+minutes.
+
+The netlist view check of the release run counted scan flops and scan
+ports but not the clock gates' test enables, so it passed the first
+netlist case of ``make views-bad``, which unwires the first test enable
+in the netlist, a clock gate's. That miss was listed since release 1.3. The check now
+traces each gate's test enable through buffers to ``scan_en``. On the
+release run's views it passes both blocks (494 and 596 gates enabled by
+``scan_en``), and ``make views-bad`` on the base block's views ends with
+every view check failing on its bad view, the gate case included.
+
+.. code-block:: text
+
+   PASS netlist: 155559 cells, 967 ports, 10489 of 10489 flops are scan flops, 17 scan ports, 494 clock gates enabled by scan_en
+   PASS netlist: 269758 cells, 973 ports, 16135 of 16135 flops are scan flops, 17 scan ports, 596 clock gates enabled by scan_en
+   caught netlist: FAIL netlist: 1 faults, clockgate$_1/SE not driven from scan_en
+   caught netlist: FAIL netlist: 1 faults, spare_g00_00_01/SE unconnected
+

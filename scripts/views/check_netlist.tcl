@@ -1,5 +1,5 @@
 # ============================================================================
-# check_netlist.tcl: final netlist linked, with its scan ports and flops
+# check_netlist.tcl: final netlist with its scan ports, flops and gates
 # ============================================================================
 
 set flow_dir [file join [file dirname [info script]] .. .. flow]
@@ -68,5 +68,49 @@ if {$scan_flops == 0} {
     lappend faults "no scan flops"
 }
 
-verdict netlist $faults [format "%d cells, %d ports, %d of %d flops are scan flops, %d scan ports" \
-    [llength [get_cells *]] [llength $ports] $scan_flops [llength $flops] [llength $scan_ports]]
+# ----------------------------------------------------------------------------
+# Clock-gate test enables
+# ----------------------------------------------------------------------------
+
+# Every gate's test enable comes from scan_en through buffers alone, so
+# that shift clocks every register
+proc from_scan_enable {net} {
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set input [$driver findITerm A]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    return 0
+}
+
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set iterm [$inst findITerm SE]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {![from_scan_enable $net]} {
+        lappend faults "[$inst getName]/SE not driven from scan_en"
+    }
+}
+if {$gates == 0} {
+    lappend faults "no clock gates"
+}
+
+verdict netlist $faults [format "%d cells, %d ports, %d of %d flops are scan flops, %d scan ports, %d clock gates enabled by scan_en" \
+    [llength [get_cells *]] [llength $ports] $scan_flops [llength $flops] [llength $scan_ports] $gates]

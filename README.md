@@ -185,9 +185,10 @@ Open, as recorded in the documents:
   but 105, which no output can show (Wakefield-DQ Verification, section 12.4).
 * The check that every clock gate closes passes a gate that closes
   once, so it finds a gate stuck open, not one that opens too often; the
-  power bound covers that. The views' bad netlist case that drops a gate
-  test enable is not caught, because the netlist check does not read
-  gate test enables.
+  power bound covers that. The release run's netlist view check did not
+  read the gates' test enables, so `make views-bad` missed its case that
+  unwires one; the check reads them after the release (Release 1.4,
+  section 7, in the runs).
 * The sign-off DRC deck runs on sampled windows (59 of 294 on the base,
   94 of 468 on the deep block); the clock_slew check does not apply,
   since the constraints set no clock-path slew limit; power and IR rest
@@ -200,8 +201,9 @@ Open, as recorded in the documents:
 Release 1.4 is commit 1195b10, signed off by the release run above. It
 adds the deep block beside the base. Commit f4bfe78, after it, adds
 bench cases that catch four of the deep block's surviving mutants and
-states three outcomes in the Interface that those cases check; later
-commits change documents, run records and pictures only. CI (`bash
+states three outcomes in the Interface that those cases check. A later
+commit makes the netlist view check trace every clock gate's test enable
+to `scan_en`; the rest change documents, run records and pictures only. CI (`bash
 .ci/run` on a clean clone with an empty home folder) passed 12 of 12
 steps at f4bfe78 in 31 minutes. The changes of release 1.4 are listed
 below.
