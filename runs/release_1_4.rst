@@ -67,14 +67,15 @@ and 19 of 20 times, and coverage was 99.70% of lines and branches.
 Release 1.4 is commit 1195b10. ``make signoff SIGNOFF_ARGS=--release
 THREADS=8 FLOW_THREADS=8``, without a DESIGN, ran from a clean clone of
 that commit, with an empty build folder and an empty home folder, from
-12:56 to 15:38 (162 minutes) and ended with exit code 0. It synthesized both blocks and built both layouts side by
-side, ran the sign-off command with the release bars for the three
-configurations one after another, and then ran the project checks of
-each at its grade's clock. ``make dropin-reference`` and ``make
-release-1-3-netlist`` then rebuilt release 1.0's layout and release
-1.3's netlist from their commits, and ``make views clock-report dropin``
-for the base, ``make views clock-report DESIGN=wakefield_dq_deep`` and
-``make equiv-release`` followed in the same clone.
+12:56 to 15:38 (162 minutes) and ended with exit code 0. It synthesized
+both blocks and built both layouts side by side, ran the sign-off
+command with the release bars for the three configurations one after
+another, and then ran the project checks of each at its grade's clock.
+``make dropin-reference`` and ``make release-1-3-netlist`` then rebuilt
+release 1.0's layout and release 1.3's netlist from their commits, and
+``make views clock-report dropin`` for the base, ``make views
+clock-report DESIGN=wakefield_dq_deep`` and ``make equiv-release``
+followed in the same clone.
 
 Two earlier starts did not finish, and neither is the release run.
 
