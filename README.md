@@ -201,11 +201,12 @@ Open, as recorded in the documents:
 Release 1.4 is commit 1195b10, signed off by the release run above. It
 adds the deep block beside the base. Commit f4bfe78, after it, adds
 bench cases that catch four of the deep block's surviving mutants and
-states three outcomes in the Interface that those cases check. A later
-commit makes the netlist view check trace every clock gate's test enable
-to `scan_en`; the rest change documents, run records and pictures only. CI (`bash
-.ci/run` on a clean clone with an empty home folder) passed 12 of 12
-steps at f4bfe78 in 31 minutes. The changes of release 1.4 are listed
+states three outcomes in the Interface that those cases check.
+Commit e6bf199 makes the netlist view check trace every clock gate's
+test enable to `scan_en`, and the other commits after the release
+change documents, run records and pictures only. CI (`bash .ci/run` on
+a clean clone with an empty home folder) passed 12 of 12 steps at
+e6bf199 in 33 minutes. The changes of release 1.4 are listed
 below.
 
 * The sizes `SLICE_ENTRIES` and `STORE_ENTRIES` are parameters of the
