@@ -123,3 +123,9 @@ min    = 512
 [[goal]]
 figure = "bench_max_store_entries"
 min    = 64
+
+# Outline fixed at the deep block's RTL freeze from the 54% starting utilization:
+# die 173.664 x 259.200 um
+[[goal]]
+figure = "die_area_um2"
+max    = 45014
