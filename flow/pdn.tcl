@@ -40,51 +40,50 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width \
 add_pdn_stripe -grid core -layer M9 -width $m9_width \
     -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 
-# The east SRAM column lies past the last VSS strap of M7, so its ground
-# current ran west along M6 and the drop at its macros was 2.95% at 3.75 mW
-# a macro, against 1.1% at the other columns. One more VSS strap stands
-# over the column, and in the deep block over each column that has none.
-if {![info exists column_vss_straps]} {
-    set vss_offsets [list $east_vss_offset]
-} else {
-    set block  [ord::get_db_block]
-    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
-    set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-    set spans  {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend spans [list [expr {[$box xMin] / double($dbu) - $core_x}] [expr {[$box xMax] / double($dbu) - $core_x}]]
-        }
+# An SRAM column that no regular VSS strap of M7 covers draws its ground
+# current along M6 to the next one. At release 1.0 that took the drop at
+# the east column's macros to 2.95% at 3.75 mW a macro, against 1.1% at the
+# others, so each such column gets a VSS strap of its own.
+set block  [ord::get_db_block]
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set spans  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend spans [list [expr {[$box xMin] / double($dbu) - $core_x}] [expr {[$box xMax] / double($dbu) - $core_x}]]
     }
-
-    # The regular VSS straps stand a quarter pitch into the core and VDD
-    # half a pitch beyond. A column that no VSS strap covers gets one a
-    # quarter pitch beside the VDD strap over it.
-    set vss_offsets {}
-    foreach span [lsort -unique -real -index 0 $spans] {
-        lassign $span x1 x2
-        set covered 0
-        set vdd ""
-        for {set centre [expr {$m7_pitch / 4}]} {$centre < $x2} {set centre [expr {$centre + $m7_pitch / 2}]} {
-            if {$centre - $m7_width / 2 >= $x1 && $centre + $m7_width / 2 <= $x2} {
-                if {round(($centre - $m7_pitch / 4) / ($m7_pitch / 2)) % 2 == 0} {
-                    set covered 1
-                } else {
-                    set vdd $centre
-                }
-            }
-        }
-        if {!$covered && $vdd ne ""} {
-            set offset [expr {$vdd + $m7_pitch / 4}]
-            if {$offset + $m7_width / 2 > $x2} {
-                set offset [expr {$vdd - $m7_pitch / 4}]
-            }
-            lappend vss_offsets $offset
-        }
-    }
-    puts "pdn: [llength $vss_offsets] more VSS straps of M7 over SRAM columns"
 }
+
+# The regular VSS straps stand a quarter pitch into the core and VDD
+# half a pitch beyond. A column that no VSS strap covers gets one a
+# quarter pitch beside the VDD strap over it.
+set vss_offsets {}
+foreach span [lsort -unique -real -index 0 $spans] {
+    lassign $span x1 x2
+    set covered 0
+    set vdd ""
+    for {set centre [expr {$m7_pitch / 4}]} {$centre < $x2} {set centre [expr {$centre + $m7_pitch / 2}]} {
+        if {$centre - $m7_width / 2 >= $x1 && $centre + $m7_width / 2 <= $x2} {
+            if {round(($centre - $m7_pitch / 4) / ($m7_pitch / 2)) % 2 == 0} {
+                set covered 1
+            } else {
+                set vdd $centre
+            }
+        }
+    }
+    if {$vdd eq ""} {
+        error [format "pdn: no VDD strap of M7 over the SRAM column at %.3f um" [expr {$core_x + $x1}]]
+    }
+    if {!$covered} {
+        set offset [expr {$vdd + $m7_pitch / 4}]
+        if {$offset + $m7_width / 2 > $x2} {
+            set offset [expr {$vdd - $m7_pitch / 4}]
+        }
+        lappend vss_offsets $offset
+    }
+}
+puts "pdn: [llength $vss_offsets] more VSS straps of M7 over SRAM columns"
 foreach offset $vss_offsets {
     add_pdn_stripe -grid core -layer M7 -width $m7_width -nets VSS \
         -offset $offset -pitch $m7_pitch -number_of_straps 1

@@ -24,11 +24,14 @@ set store_sram         fakeregfile_64x64
 # ----------------------------------------------------------------------------
 
 set utilization        0.54
+set utilization_margin 0.002
 set aspect_ratio       1.5
 set core_margin        1.08
 
-# Core outline fixed at RTL freeze, from the synthesized area at 54%
-set frozen_core_size   {132.192 198.720}
+# Core outline fixed again at release 1.5 from the content of the release
+# 1.4 floorplan (cells after the scan swap, spares, taps and SRAMs) at 54%,
+# on the grid of 0.432 um by 2.16 um (Specification, section 7.1)
+set frozen_core_size   {130.464 196.560}
 set column_count       4
 set channel_width      12.0
 set store_band_gap     2.16
@@ -36,6 +39,7 @@ set macro_halo         1.0
 set pin_escape_width   11.0
 set root_gate_pattern  u_gate_*
 set root_gate_pitch    1.3
+set pin_table          pins_wakefield_dq.txt
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -54,9 +58,15 @@ set spare_kinds_dense  [concat $spare_kinds AO21x1_ASAP7_75t_R]
 set spare_tie          TIELOx1_ASAP7_75t_R
 set spare_pitch        19.44
 set spare_pitch_dense  8.64
-set spare_dense_region {1.08 156.0 31.32 199.8}
-set spare_fabric_line  184.0
-set revision_origin    {8.64 191.16}
+
+# The register block's corner at the north-west, and within it the fabric
+# line and the revision field, stand at fixed distances from the core's
+# top-left corner.
+lassign $frozen_core_size core_width core_height
+set core_top           [expr {$core_margin + $core_height}]
+set spare_dense_region [list $core_margin [expr {$core_top - 43.8}] [expr {$core_margin + 30.24}] $core_top]
+set spare_fabric_line  [expr {$core_top - 15.8}]
+set revision_origin    [list [expr {$core_margin + 7.56}] [expr {$core_top - 8.64}]]
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -69,7 +79,6 @@ set m6_width           0.288
 set m6_pitch           5.4
 set m7_width           0.544
 set m7_pitch           10.8
-set east_vss_offset    129.9
 set m8_width           1.6
 set m8_pitch           10.8
 set m9_width           1.6

@@ -24,6 +24,7 @@ set store_sram         fakeregfile_64x64
 # ----------------------------------------------------------------------------
 
 set utilization        0.54
+set utilization_margin 0.005
 set aspect_ratio       1.5
 set core_margin        1.08
 
@@ -72,9 +73,11 @@ set spare_pitch_dense  8.64
 
 # The register block's corner has the base block's size at the north-west
 # of this outline, so a patch of release 1.2's shape finds the same groups.
-set spare_dense_region {1.08 214.32 31.32 258.12}
-set spare_fabric_line  242.32
-set revision_origin    {8.64 249.48}
+lassign $frozen_core_size core_width core_height
+set core_top           [expr {$core_margin + $core_height}]
+set spare_dense_region [list $core_margin [expr {$core_top - 43.8}] [expr {$core_margin + 30.24}] $core_top]
+set spare_fabric_line  [expr {$core_top - 15.8}]
+set revision_origin    [list [expr {$core_margin + 7.56}] [expr {$core_top - 8.64}]]
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -87,7 +90,6 @@ set m6_width           0.288
 set m6_pitch           5.4
 set m7_width           0.544
 set m7_pitch           10.8
-set column_vss_straps  1
 set m8_width           1.6
 set m8_pitch           10.8
 set m9_width           1.6

@@ -291,6 +291,13 @@ signoff-check-slvt_share:
 	SIGNOFF_DB=$(FLOW_OUT)/final.odb SIGNOFF_EDITS=$(SLVT_EDITS) SIGNOFF_RESULT=$$dir/result.txt \
 	    $(call pnr_run,scripts/signoff/slvt_share.tcl,$$dir/check.log)
 
+# The base block's outline was fixed again at release 1.5 to start within
+# 0.2 points of the target, so that a rebuild stays inside the
+# specification's half point. The deep block's, fixed at its freeze, keeps
+# the half point.
+UTILIZATION_MARGIN_wakefield_dq      := 0.2
+UTILIZATION_MARGIN_wakefield_dq_deep := 0.5
+
 signoff-check-utilization:
 	@dir=$(call check_dir,utilization); mkdir -p $$dir; \
 	$(call need_file,$(FLOW_OUT)/floorplan.odb,$$dir); \
@@ -298,7 +305,7 @@ signoff-check-utilization:
 	failed=0; \
 	for stage in floorplan final; do \
 	    SIGNOFF_DB=$(FLOW_OUT)/$$stage.odb SIGNOFF_STAGE=$$stage SIGNOFF_EDITS=$(UTILIZATION_EDITS) \
-	    SIGNOFF_RESULT=$$dir/result.txt \
+	    SIGNOFF_MARGIN=$(UTILIZATION_MARGIN_$(DESIGN)) SIGNOFF_RESULT=$$dir/result.txt \
 	        $(call pnr_run,scripts/signoff/utilization.tcl,$$dir/$$stage.log) || failed=1; \
 	done; \
 	test $$failed -eq 0

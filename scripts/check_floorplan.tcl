@@ -104,7 +104,7 @@ puts [format "utilization %.2f %%" [expr {100 * $share}]]
 set faults {}
 set figure [format "%.2f" [expr {100 * $share}]]
 set listing [listed_miss utilization floorplan $figure]
-if {$stage eq "floorplan" && abs($share - $start_utilization) > 0.005} {
+if {$stage eq "floorplan" && abs($share - $start_utilization) > $utilization_margin} {
     if {[llength $listing] == 2 && [lindex $listing 0] eq $figure} {
         puts "MISS utilization: $figure % at the start, listed in signoff/misses.txt: [lindex $listing 1]"
         incr listed

@@ -6,7 +6,11 @@
 import re
 import sys
 
-base_table, base_config, deep_config = sys.argv[1:4]
+base_table, deep_config = sys.argv[1:3]
+
+# Release 1.0's die, where the pins of the table stand. The base block's
+# own outline has changed since.
+RELEASE_1_0_DIE = (134352, 200880)
 
 # Ports that carry a slice position grow by one bit in each lane. Widths
 # are given lane by lane from bit 0, in the base block and in the deep one.
@@ -31,7 +35,7 @@ def die_size(path):
     return [round((float(side) + 2 * float(margin.group(1))) * 1000) for side in core.groups()]
 
 
-base_width, base_height = die_size(base_config)
+base_width, base_height = RELEASE_1_0_DIE
 deep_width, deep_height = die_size(deep_config)
 
 # ----------------------------------------------------------------------------

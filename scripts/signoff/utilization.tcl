@@ -10,7 +10,11 @@ if {[info exists ::env(SIGNOFF_EDITS)] && $::env(SIGNOFF_EDITS) ne ""} {
 set block [ord::get_db_block]
 set stage $::env(SIGNOFF_STAGE)
 set start 0.54
-set margin 0.005
+if {![info exists ::env(SIGNOFF_MARGIN)] || ![string is double -strict $::env(SIGNOFF_MARGIN)]} {
+    puts "FAIL utilization: no margin in points for this block"
+    exit 1
+}
+set margin [expr {$::env(SIGNOFF_MARGIN) / 100.0}]
 
 # ----------------------------------------------------------------------------
 # Cells, taps and macros over the core
