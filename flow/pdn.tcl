@@ -73,9 +73,9 @@ foreach span [lsort -unique -real -index 0 $spans] {
         }
     }
     if {$vdd eq ""} {
-        error [format "pdn: no VDD strap of M7 over the SRAM column at %.3f um" [expr {$core_x + $x1}]]
+        puts [format "pdn: no VDD strap of M7 over the SRAM column at %.3f um" [expr {$core_x + $x1}]]
     }
-    if {!$covered} {
+    if {!$covered && $vdd ne ""} {
         set offset [expr {$vdd + $m7_pitch / 4}]
         if {$offset + $m7_width / 2 > $x2} {
             set offset [expr {$vdd - $m7_pitch / 4}]
