@@ -2,13 +2,12 @@
 # pins.tcl: ports at the places of the pin table
 # ============================================================================
 
-# Every core holds the block where release 1.0 left it, so each signal pin
-# keeps the layer and shape it had there. The table was written from that
-# release's final DEF; its pins were placed by edge and interface, as the
-# Integration Notes list them. The deep block has a table of its own,
-# generated from that one for its outline.
+# Each signal pin keeps the layer and shape that it had in release 1.0.
+# Both blocks' tables are generated from that release's pins: the base's
+# moved onto its outline of release 1.5, the deep block's spread over its
+# own outline.
 if {![info exists pin_table]} {
-    set pin_table pins_release_1_0.txt
+    error "pins: the block's settings name no pin table"
 }
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

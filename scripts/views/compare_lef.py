@@ -2,6 +2,7 @@
 # compare_lef.py: abstract LEF outline and pins against a reference
 # ============================================================================
 
+import os
 import sys
 from collections import Counter
 from decimal import Decimal, InvalidOperation
@@ -397,17 +398,391 @@ def compare(reference, candidate):
     return changes, notes, grid, new_attributes.get("SIZE"), len(new_pins)
 
 
+# ----------------------------------------------------------------------------
+# Moved pins
+# ----------------------------------------------------------------------------
+
+class CompareError(Exception):
+    pass
+
+
+EDGES = ("north", "east", "south", "west")
+
+# Order of two pins along each edge, which runs from the south-west corner
+EARLIER = {"north": "west of", "south": "west of", "west": "below", "east": "below"}
+LATER = {"north": "east of", "south": "east of", "west": "above", "east": "above"}
+
+
+def pin_shapes(pin):
+    return sorted(item for _, shapes in pin["ports"] for item in shapes)
+
+
+def bounds(shapes):
+    xs = [value for item in shapes for value in item[3::2]]
+    ys = [value for item in shapes for value in item[4::2]]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def touched_edges(box, size):
+    x1, y1, x2, y2 = box
+    width, height = size
+    hits = {"north": y2 == height, "east": x2 == width, "south": y1 == 0, "west": x1 == 0}
+    return [edge for edge in EDGES if hits[edge]]
+
+
+def outside(box, size):
+    x1, y1, x2, y2 = box
+    return x1 < 0 or y1 < 0 or x2 > size[0] or y2 > size[1]
+
+
+def outlines(shapes):
+    """Shapes without their layer, moved to the corner of their bounding box"""
+    x0, y0, _, _ = bounds(shapes)
+    origin = (x0, y0)
+    return sorted(item[1:3] + tuple(value - origin[index % 2] for index, value in enumerate(item[3:]))
+                  for item in shapes)
+
+
+def size_text(shapes, grid):
+    texts = []
+    for item in shapes:
+        layer, mask, kind, *values = item
+        if kind == "RECT":
+            texts.append(f"{layer} {microns(values[2] - values[0], grid)} x {microns(values[3] - values[1], grid)}")
+        else:
+            texts.append(shape_text(item, grid))
+    return "; ".join(texts)
+
+
+def along(edge, box):
+    """Twice the centre of a pin along its edge"""
+    x1, y1, x2, y2 = box
+    return x1 + x2 if edge in ("north", "south") else y1 + y2
+
+
+def extent(edge, box):
+    x1, y1, x2, y2 = box
+    return (x1, x2) if edge in ("north", "south") else (y1, y2)
+
+
+def edge_text(edges):
+    if not edges:
+        return "no edge"
+    if len(edges) == 1:
+        return f"edge {edges[0]}"
+    return "edges " + " and ".join(edges)
+
+
+def pin_attributes(name, old, new):
+    changes = []
+    for key in ("DIRECTION", "USE", "SHAPE"):
+        if old.get(key) != new.get(key):
+            changes.append(f"pin {name}: {key}, old {old.get(key) or 'none'}, new {new.get(key) or 'none'}")
+    old_classes = [port_class or "none" for port_class, _ in old["ports"]]
+    new_classes = [port_class or "none" for port_class, _ in new["ports"]]
+    if sorted(old_classes) != sorted(new_classes):
+        changes.append(f"pin {name}: ports, old {len(old_classes)} ({' '.join(old_classes)}), "
+                       f"new {len(new_classes)} ({' '.join(new_classes)})")
+    return changes
+
+
+def moved_signal(name, old, new, old_size, new_size, grid):
+    """Differences of one signal pin, and its place on both outlines when there are none"""
+    changes = pin_attributes(name, old, new)
+    old_shapes, new_shapes = pin_shapes(old), pin_shapes(new)
+    old_box, new_box = bounds(old_shapes), bounds(new_shapes)
+    old_layers = " ".join(sorted({item[0] for item in old_shapes}))
+    new_layers = " ".join(sorted({item[0] for item in new_shapes}))
+    if old_layers != new_layers:
+        changes.append(f"pin {name}: layer, old {old_layers}, new {new_layers}")
+    if outlines(old_shapes) != outlines(new_shapes):
+        changes.append(f"pin {name}: shape, old {size_text(old_shapes, grid)}, new {size_text(new_shapes, grid)}")
+
+    old_edges = touched_edges(old_box, old_size)
+    new_edges = touched_edges(new_box, new_size)
+    if outside(old_box, old_size) or len(old_edges) != 1:
+        changes.append(f"pin {name}: on {edge_text(old_edges)} of the reference's outline"
+                       + (", partly outside it" if outside(old_box, old_size) else ""))
+    elif outside(new_box, new_size):
+        changes.append(f"pin {name}: outside the new outline, at "
+                       + " ".join(microns(value, grid) for value in new_box))
+    elif len(new_edges) != 1:
+        changes.append(f"pin {name}: on {edge_text(new_edges)} of the new outline, old {old_edges[0]}")
+    elif old_edges != new_edges:
+        changes.append(f"pin {name}: edge, old {old_edges[0]}, new {new_edges[0]}")
+    if changes:
+        return changes, None
+    edge = old_edges[0]
+    return changes, (edge, old_layers, along(edge, old_box), along(edge, new_box),
+                     extent(edge, old_box), extent(edge, new_box))
+
+
+def relation(edge, first, second):
+    if first == second:
+        return "level with"
+    return EARLIER[edge] if first < second else LATER[edge]
+
+
+def order_changes(edge, label, places):
+    """Neighbours in the reference's order must keep their relation"""
+    changes = []
+    ranked = sorted(places, key=lambda item: (item[1], item[0]))
+    for (first, old_first, new_first), (second, old_second, new_second) in zip(ranked, ranked[1:]):
+        before = relation(edge, old_first, old_second)
+        after = relation(edge, new_first, new_second)
+        if before != after:
+            changes.append(f"edge {label}: order, {first} {before} {second} in the reference, "
+                           f"{after} it in the new LEF")
+    return changes
+
+
+def overlap_changes(label, places):
+    """Pins of one layer that touch in the new LEF and did not in the reference"""
+    changes = []
+    ranked = sorted(places, key=lambda item: (item[2][0], item[0]))
+    for (first, old_first, new_first), (second, old_second, new_second) in zip(ranked, ranked[1:]):
+        if new_first[1] >= new_second[0] and not (old_first[1] >= old_second[0] and old_second[1] >= old_first[0]):
+            changes.append(f"edge {label}: {first} touches {second} in the new LEF")
+    return changes
+
+
+def stripes(name, layer, shapes, size):
+    """Direction, width, ends and offsets of one layer's power stripes"""
+    where = f"pin {name} {layer}"
+    if any(item[2] != "RECT" for item in shapes):
+        raise CompareError(f"{where}: a polygon among the stripes")
+    vertical = {item[5] - item[3] < item[6] - item[4] for item in shapes}
+    if len(vertical) != 1 or any(item[5] - item[3] == item[6] - item[4] for item in shapes):
+        raise CompareError(f"{where}: not a set of parallel stripes")
+    vertical = vertical.pop()
+    across, length = (size[0], size[1]) if vertical else (size[1], size[0])
+    lows = sorted(item[3] if vertical else item[4] for item in shapes)
+    widths = {item[5] - item[3] if vertical else item[6] - item[4] for item in shapes}
+    ends = {(item[4], length - item[6]) if vertical else (item[3], length - item[5]) for item in shapes}
+    if len(widths) != 1:
+        raise CompareError(f"{where}: stripes of {len(widths)} widths")
+    if len(ends) != 1:
+        raise CompareError(f"{where}: stripes of {len(ends)} lengths")
+    pitches = {second - first for first, second in zip(lows, lows[1:])}
+    if len(pitches) > 1 or 0 in pitches:
+        raise CompareError(f"{where}: stripes at uneven pitch")
+    width = widths.pop()
+    pitch = pitches.pop() if pitches else None
+    return {"direction": "vertical" if vertical else "horizontal", "axis": "x" if vertical else "y",
+            "width": width, "pitch": pitch, "offset": lows[0], "count": len(lows), "ends": ends.pop(),
+            "length": length, "fit": fitting(lows[0], pitch, width, across)}
+
+
+def fitting(offset, pitch, width, across):
+    """Stripes at this offset and pitch that lie within the outline"""
+    if offset + width > across:
+        return 0
+    if pitch is None:
+        return 1
+    return (across - offset - width) // pitch + 1
+
+
+def moved_power(name, old, new, old_size, new_size, grid):
+    """Differences of one power pin, and a line on its stripes"""
+    changes = pin_attributes(name, old, new)
+    old_layers = {}
+    new_layers = {}
+    for item in pin_shapes(old):
+        old_layers.setdefault(item[0], []).append(item)
+    for item in pin_shapes(new):
+        new_layers.setdefault(item[0], []).append(item)
+    if sorted(old_layers) != sorted(new_layers):
+        changes.append(f"pin {name}: layer, old {' '.join(sorted(old_layers))}, new {' '.join(sorted(new_layers))}")
+
+    lines = []
+    for layer in sorted(set(old_layers) & set(new_layers)):
+        before = stripes(name, layer, old_layers[layer], old_size)
+        if before["count"] != before["fit"]:
+            raise CompareError(f"pin {name} {layer}: the reference has {before['count']} stripes where "
+                               f"{before['fit']} fit its outline")
+        try:
+            after = stripes(name, layer, new_layers[layer], new_size)
+        except CompareError as error:
+            changes.append(f"{error} in the new LEF")
+            continue
+        where = f"pin {name} {layer}"
+        if before["direction"] != after["direction"]:
+            changes.append(f"{where}: direction, old {before['direction']}, new {after['direction']}")
+        for key in ("width", "pitch", "offset"):
+            if before[key] != after[key]:
+                old_text = "none" if before[key] is None else microns(before[key], grid)
+                new_text = "none" if after[key] is None else microns(after[key], grid)
+                changes.append(f"{where}: {key}, old {old_text}, new {new_text}")
+        if before["ends"] != after["ends"]:
+            changes.append(f"{where}: ends inside the outline, old "
+                           + " and ".join(microns(value, grid) for value in before["ends"]) + ", new "
+                           + " and ".join(microns(value, grid) for value in after["ends"]))
+        expected = fitting(before["offset"], before["pitch"], before["width"],
+                           new_size[0] if before["axis"] == "x" else new_size[1])
+        if after["count"] != expected:
+            changes.append(f"{where}: {after['count']} stripes, {expected} fit the new outline "
+                           f"(reference {before['count']})")
+        pitch = "" if after["pitch"] is None else f" at {microns(after['pitch'], grid)} um pitch"
+        start, end = after["ends"][0], after["length"] - after["ends"][1]
+        lines.append(f"power {name} {layer}: {after['count']} {after['direction']} stripes "
+                     f"{microns(after['width'], grid)} um wide{pitch} from {after['axis']} "
+                     f"{microns(after['offset'], grid)}, running {microns(start, grid)} to {microns(end, grid)} "
+                     f"(was {microns(before['length'] - before['ends'][1], grid)})")
+    return changes, lines
+
+
+def compare_moved(reference, candidate):
+    """Same pins, edges, order and power pins on an outline of another size"""
+    grid = lcm(reference.dbu, candidate.dbu)
+    old_attributes, old_pins, old_obstructions = scaled(reference, grid)
+    new_attributes, new_pins, new_obstructions = scaled(candidate, grid)
+    changes = []
+    notes = []
+    lines = []
+
+    # Outline
+    if reference.dbu != candidate.dbu:
+        notes.append(f"note units: old {reference.dbu}, new {candidate.dbu} a micron, compared on {grid}")
+    for key in ("BUSBITCHARS", "DIVIDERCHAR"):
+        if reference.header.get(key) != candidate.header.get(key):
+            changes.append(f"library: {key}, old {reference.header.get(key) or 'none'}, "
+                           f"new {candidate.header.get(key) or 'none'}")
+    if reference.macro != candidate.macro:
+        changes.append(f"outline: MACRO, old {reference.macro}, new {candidate.macro}")
+    for key in ("CLASS", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE"):
+        old, new = old_attributes.get(key), new_attributes.get(key)
+        if old != new:
+            changes.append(f"outline: {key}, old {attribute_text(key, old, grid)}, new {attribute_text(key, new, grid)}")
+    for attributes, which in ((old_attributes, "the reference"), (new_attributes, "the new LEF")):
+        if "SIZE" not in attributes:
+            raise CompareError(f"no SIZE in {which}")
+        if attributes.get("ORIGIN", (0, 0)) != (0, 0):
+            raise CompareError(f"ORIGIN of {which} is not 0 0")
+    old_size, new_size = old_attributes["SIZE"], new_attributes["SIZE"]
+    old_area, new_area = old_size[0] * old_size[1], new_size[0] * new_size[1]
+    given = Decimal(old_area - new_area) / grid ** 2
+    lines.append(f"outline: old {attribute_text('SIZE', old_size, grid)}, new {attribute_text('SIZE', new_size, grid)}")
+    lines.append(f"area given back: {given.quantize(Decimal('0.01'))} um2 per instance, "
+                 f"{(100 * Decimal(old_area - new_area) / old_area).quantize(Decimal('0.01'))}% of the old outline")
+
+    # Pin set, with a renamed pin matched by its kind, shapes and edge
+    removed = sorted(set(old_pins) - set(new_pins))
+    added = sorted(set(new_pins) - set(old_pins))
+
+    def kind(pins, name, size):
+        pin = pins[name]
+        shapes = pin_shapes(pin)
+        return (pin.get("DIRECTION"), pin.get("USE"), pin.get("SHAPE"), tuple(sorted({item[0] for item in shapes})),
+                tuple(outlines(shapes)), tuple(touched_edges(bounds(shapes), size)))
+
+    for name in list(removed):
+        twins = [other for other in added if kind(new_pins, other, new_size) == kind(old_pins, name, old_size)]
+        if len(twins) == 1:
+            changes.append(f"pin {name}: renamed, old {name}, new {twins[0]}")
+            removed.remove(name)
+            added.remove(twins[0])
+    for name in removed:
+        changes.append(f"pin {name}: missing from the new LEF")
+    for name in added:
+        changes.append(f"pin {name}: not in the reference")
+
+    # Signal pins on their edges
+    places = {}
+    power = []
+    for name in sorted(set(old_pins) & set(new_pins)):
+        if old_pins[name].get("USE") in ("POWER", "GROUND"):
+            power.append(name)
+            continue
+        pin_changes, place = moved_signal(name, old_pins[name], new_pins[name], old_size, new_size, grid)
+        changes.extend(pin_changes)
+        if place:
+            places[name] = place
+
+    for edge in EDGES:
+        on_edge = {name: place for name, place in places.items() if place[0] == edge}
+        changes.extend(order_changes(edge, edge, [(name, place[2], place[3]) for name, place in on_edge.items()]))
+        for layers in sorted({place[1] for place in on_edge.values()}):
+            changes.extend(order_changes(edge, f"{edge} {layers}",
+                                         [(name, place[2], place[3]) for name, place in on_edge.items()
+                                          if place[1] == layers]))
+            changes.extend(overlap_changes(f"{edge} {layers}",
+                                           [(name, place[4], place[5]) for name, place in on_edge.items()
+                                            if place[1] == layers]))
+
+    # Power pins
+    for name in power:
+        pin_changes, power_lines = moved_power(name, old_pins[name], new_pins[name], old_size, new_size, grid)
+        changes.extend(pin_changes)
+        lines.extend(power_lines)
+
+    # Shift of each pin along its edge
+    rows = []
+    largest = []
+    for edge in EDGES:
+        on_edge = sorted((place[2], name, place) for name, place in places.items() if place[0] == edge)
+        if not on_edge:
+            lines.append(f"edge {edge}: no pins")
+            continue
+        shifts = [(place[3] - place[2], name) for _, name, place in on_edge]
+        moved = sum(1 for shift, _ in shifts if shift)
+        shift, name = max(shifts, key=lambda item: abs(item[0]))
+        layers = ", ".join(f"{count} on {layer}" for layer, count in
+                           sorted(Counter(place[1] for _, _, place in on_edge).items()))
+        biggest = f"{microns(shift, 2 * grid)} um ({name})" if shift else "0 um"
+        lines.append(f"edge {edge}: {len(on_edge)} pins ({layers}), {moved} moved along it, largest shift {biggest}")
+        largest.append(f"{edge} {biggest}")
+        for _, pin, place in on_edge:
+            rows.append((pin, edge, place[1], microns(place[2], 2 * grid), microns(place[3], 2 * grid),
+                         microns(place[3] - place[2], 2 * grid)))
+
+    # Obstructions are only noted
+    for layer in sorted(set(old_obstructions) | set(new_obstructions)):
+        old = old_obstructions.get(layer)
+        new = new_obstructions.get(layer)
+        if Counter(old or []) != Counter(new or []):
+            old_text = obstruction_summary(old, grid) if old else "none"
+            new_text = obstruction_summary(new, grid) if new else "none"
+            notes.append(f"note OBS {layer}: old {old_text}, new {new_text}")
+
+    summary = (f"LEF MOVED: {len(new_pins)} pins, outline {attribute_text('SIZE', new_size, grid)} "
+               f"(was {attribute_text('SIZE', old_size, grid)}), largest shift " + ", ".join(largest))
+    return changes, notes, lines, rows, summary
+
+
+def write_table(path, rows):
+    header = ("pin", "edge", "layer", "old_um", "new_um", "shift_um")
+    widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
+    with open(path, "w") as file:
+        file.write("# Pin centres along each edge from the south-west corner, shift = new - old\n")
+        for row in [header] + rows:
+            file.write("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
+
+
 def main():
-    if len(sys.argv) != 3:
-        print("usage: compare_lef.py REFERENCE.lef NEW.lef", file=sys.stderr)
+    arguments = sys.argv[1:]
+    moved = arguments[:1] == ["--moved"]
+    table = None
+    if moved:
+        arguments = arguments[1:]
+        if arguments[:1] == ["--table"] and len(arguments) > 1:
+            table = arguments[1]
+            arguments = arguments[2:]
+    if len(arguments) != 2 or any(word.startswith("--") for word in arguments):
+        print("usage: compare_lef.py [--moved [--table SHIFTS.txt]] REFERENCE.lef NEW.lef", file=sys.stderr)
         sys.exit(2)
     try:
-        reference = Lef(sys.argv[1])
-        candidate = Lef(sys.argv[2])
+        reference = Lef(arguments[0])
+        candidate = Lef(arguments[1])
     except (OSError, UnicodeDecodeError, LefError) as error:
         print(f"LEF ERROR: {error}")
         sys.exit(2)
+    if moved:
+        main_moved(reference, candidate, table)
+    else:
+        main_exact(reference, candidate)
 
+
+def main_exact(reference, candidate):
     changes, notes, grid, size, pins = compare(reference, candidate)
     for line in notes + changes:
         print(line)
@@ -418,6 +793,32 @@ def main():
         print("LEF ERROR: no SIZE in either LEF")
         sys.exit(2)
     print(f"LEF MATCH: {pins} pins, outline {microns(size[0], grid)} x {microns(size[1], grid)}")
+
+
+def main_moved(reference, candidate, table):
+    # A table left from an earlier run must not pass for this one
+    if table and os.path.exists(table):
+        os.remove(table)
+    try:
+        changes, notes, lines, rows, summary = compare_moved(reference, candidate)
+    except CompareError as error:
+        print(f"LEF ERROR: {error}")
+        sys.exit(2)
+    for line in notes + changes:
+        print(line)
+    if changes:
+        print(f"LEF DIFFER: {len(changes)} differences")
+        sys.exit(1)
+    for line in lines:
+        print(line)
+    if table:
+        try:
+            write_table(table, rows)
+        except OSError as error:
+            print(f"LEF ERROR: {error}")
+            sys.exit(2)
+        print(f"shifts: {len(rows)} pins in {table}")
+    print(summary)
 
 
 main()
