@@ -22,12 +22,24 @@ define_corners $corner
 source [file join [file dirname [info script]] libraries.tcl]
 read_corner_libraries $kit_corner
 
-read_db $flow_out/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-read_spef $flow_out/final.spef
+# A trial reads the database of the clock tree stage, with wires estimated
+# from the placement
+if {[info exists ::env(CLOCK_DB)]} {
+    read_db $::env(CLOCK_DB)
+    set ::clock_tree_built 1
+    read_sdc $::env(CLOCK_SDC)
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+} else {
+    read_db $flow_out/final.odb
+    set ::clock_tree_built 1
+    read_sdc $::env(CLOCK_SDC)
+    read_spef $flow_out/final.spef
+}
 
-set report [open $flow_out/reports/clock_${mode}_$corner.rpt w]
+set report_dir [expr {[info exists ::env(CLOCK_REPORT_DIR)] ? $::env(CLOCK_REPORT_DIR) : "$flow_out/reports"}]
+set report [open $report_dir/clock_${mode}_$corner.rpt w]
 puts $report "mode $mode, corner $kit_corner: latest rising arrivals in ps, late derates included"
 puts $report ""
 

@@ -159,6 +159,23 @@ check-floorplan-bad: $(FLOW_OUT)/placed.odb
 	@echo "check_floorplan found every fault of the bad case"
 
 # ----------------------------------------------------------------------------
+# Clock-tree trial
+# ----------------------------------------------------------------------------
+
+# Arrivals, slack and the global route's use of M6 over the SRAM columns,
+# read on the clock tree's database before anything is routed
+TRIAL_OUT ?= $(FLOW_OUT)/trial
+
+.PHONY: trial
+trial: $(FLOW_OUT)/cts.odb
+	@mkdir -p $(TRIAL_OUT)
+	TRIAL_OUT=$(TRIAL_OUT) $(call pnr_run,flow/trial.tcl,$(TRIAL_OUT)/trial.log)
+	CLOCK_DB=$(FLOW_OUT)/cts.odb CLOCK_REPORT_DIR=$(TRIAL_OUT) CLOCK_MODE=func CLOCK_SDC=$(FUNC_SDC) CLOCK_CORNER=slow \
+	    $(call pnr_run,flow/clock_report.tcl,$(TRIAL_OUT)/clock_func_slow.log)
+	@sed -n '1,/^insertion/p' $(TRIAL_OUT)/clock_func_slow.rpt
+	@cat $(TRIAL_OUT)/summary.rpt $(TRIAL_OUT)/columns.rpt
+
+# ----------------------------------------------------------------------------
 # ECO on a damaged copy
 # ----------------------------------------------------------------------------
 
