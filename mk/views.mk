@@ -28,6 +28,33 @@ clock-report: $(FLOW_OUT)/final.odb
 	@cat $(CLOCK_REPORTS_DIR)/clock_func.rpt $(CLOCK_REPORTS_DIR)/clock_shift.rpt
 
 # ----------------------------------------------------------------------------
+# Clock stages
+# ----------------------------------------------------------------------------
+
+# The core clock paths to the latest and earliest sinks and to the latest
+# SRAM clock pin, stage by stage, in func mode at the slow corner. Another
+# release's layout is read with STAGES_DB, STAGES_SPEF and STAGES_OUT, and
+# STAGES_SINKS adds clock pins by name. Pass STAGES_SINKS in the
+# environment, because make expands the $ of a flop name such as
+# entry_q[10]$_DFFE_PP_ when it is given on the command line. The database
+# is no prerequisite, so that this report never rebuilds a layout.
+STAGES_DB   ?= $(FLOW_OUT)/final.odb
+STAGES_SPEF ?= $(FLOW_OUT)/final.spef
+STAGES_OUT  ?= $(CLOCK_REPORTS_DIR)/clock_stages.txt
+
+.PHONY: clock-stages
+clock-stages:
+	@for file in $(STAGES_DB) $(STAGES_SPEF); do \
+	    test -f $$file || { echo "no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(STAGES_OUT))
+	rm -f $(STAGES_OUT)
+	CLOCK_DB=$(STAGES_DB) CLOCK_SPEF=$(STAGES_SPEF) STAGES_OUT=$(STAGES_OUT) \
+	    $(call pnr_run,scripts/clock_stages.tcl,$(basename $(STAGES_OUT)).log) \
+	    || { test -f $(STAGES_OUT) && cat $(STAGES_OUT); false; }
+	@cat $(STAGES_OUT)
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
