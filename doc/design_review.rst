@@ -343,6 +343,78 @@ figures are those of release 1.4's run (Release 1.4, in the runs).
      - ``make equiv-release``; sign-off of both base configurations in
        the release run
 
+1.2 Area recovery
+-----------------
+
+Rows A1 to A5 are the findings of the review of the plan to fix the base
+block's outline again at 54% starting utilization, each with the test or
+run that covers it. The figures are those of release 1.5's runs
+(Release 1.5, in the runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A1
+     - Every core holds release 1.0's abstract, and the new outline
+       moves pins, so a comparison of names, layers, edges and order
+       alone would also pass a moved pin or another outline.
+     - serious
+     - The exact comparison stays, with its bad cases. Release 1.5 is
+       compared with release 1.4's abstract, rebuilt from its commit,
+       for names, directions, layers, shape sizes, edges, order and
+       power stripes, and every pin's shift is listed. Release 1.5's
+       abstract is the exact reference after it.
+     - ``make dropin`` against release 1.4 with its shift table;
+       ``make dropin-bad``, whose eleven exact cases fail and thirteen
+       moved-mode cases fail or pass as stated
+   * - A2
+     - Pins scaled by 0.987 and snapped to tracks leave pairs one track
+       apart, and ``replay_entry0[116]`` lands above the new mid-edge.
+     - serious
+     - Pins are moved by whole track periods, never scaled, and only as
+       far as the outline needs. The height comes out of the gaps
+       between groups, and each half of the west edge keeps its ports
+       (Specification, section 7.3).
+     - ``scripts/pin_table_base.py`` stops on a pin off its tracks,
+       less than two tracks from its neighbour, out of order or out of
+       its half; the floorplan check's pin_edges item; the LEF pins
+       against the DEF in ``make views``
+   * - A3
+     - A core width snapped to single sites puts every macro column off
+       the M4 track phase, with the router's vias on the SRAM pins
+       against the macros' supply stripes.
+     - serious
+     - The core is 130.464 um by 196.560 um, in steps of 0.432 um and
+       2.16 um, at 53.99% (Specification, section 7.1).
+     - floorplan check (sram_columns, utilization within 0.2 points);
+       sign-off routing with no violation after detailed routing
+   * - A4
+     - A rebuild moved insertion and idle power by as much as the
+       margins left, and setup read with ideal clocks at placement
+       hides the binding 1.0 GHz path.
+     - serious
+     - A clock-tree trial on the first placement reads arrivals, slack
+       at 1.0 GHz with propagated clocks and M6 over the columns before
+       routing. The aim is 340 ps and 14%.
+     - ``make trial`` (Release 1.5, section 3); clock_tree, power and
+       sign-off slack at both grades in the runs of release 1.5
+   * - A5
+     - The deep block's pin-table generator read release 1.0's die
+       height from the base block's frozen core, so the refit would
+       stop it or move the deep block's pins.
+     - serious
+     - The generator takes release 1.0's outline as its own constant,
+       and the base block's table is a file of its own.
+     - ``make pin-table-deep`` gives the committed table byte for byte;
+       the deep block's floorplan DEF and its final DEF in the release
+       run equal release 1.4's
+
 2. Other results
 ================
 

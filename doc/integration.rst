@@ -17,10 +17,13 @@ sits with its west edge against the issue/execute unit and its south
 edge facing the load-store unit across the core datapath. The register
 bus and both clocks arrive from the north.
 
-The outline was fixed at RTL freeze (RTL Freeze, section 2, in the
-runs). The die is 134.352 um wide and 200.880 um tall (26,989 um2), with
-a core of 132.192 um by 198.720 um inside a margin of 1.08 um on each
-side, and the LEF view gives the same outline. The views are built for
+The outline of release 1.5 was fixed again from the content of the
+floorplan at 54% starting utilization (Wakefield-DQ Specification,
+section 7.1). The die is 132.624 um wide and 198.720 um tall (26,355
+um2), with a core of 130.464 um by 196.560 um inside a margin of 1.08 um
+on each side, and the LEF view gives the same outline. Releases 1.0 to
+1.4 had a die of 134.352 um by 200.880 um (26,989 um2). Each core gets
+633.6 um2 back, 2.35% of the block, and the 32 cores 20,275 um2. The views are built for
 orientation R0. A core that is mirrored about its vertical axis can
 place the block MY, because its neighbours move with it. Orientations
 that move the north edge are not supported by the pin plan.
@@ -29,15 +32,19 @@ The block uses M1 to M7 for signals over its whole area, M8 for its
 power straps and M9 for its supply pins. The LEF view blocks M1 to M8
 over the whole outline, and no chip signal is routed across the block.
 
-Every figure in these notes is taken from the release run of release
-1.4 (Release 1.4, in the runs) unless another run is named. Release 1.4
-has the base block's function and netlist of release 1.3 in a layout
-built again, and adds the deep block of section 13. Release 1.3 added
-clock gating that lowers the power under load (section 5), and release
-1.2 spare cells for later metal-only changes (section 11). Releases 1.1
-to 1.4 keep the base block's outline, pins, layers and pin shapes of
-release 1.0: their LEF equals that of release 1.0 (``make dropin``), so
-a core that holds release 1.0 takes any of them unchanged.
+Every figure of the base block in these notes is taken from the
+recording runs of release 1.5 (Release 1.5, in the runs) unless another
+run is named, and every figure of the deep block from the release run of
+release 1.4. Release 1.5 has the base block's function and netlist of
+releases 1.3 and 1.4 on a smaller outline. Release 1.4 added the deep
+block of section 13, release 1.3 clock gating that lowers the power
+under load (section 5), and release 1.2 spare cells for later
+metal-only changes (section 11). Releases 1.1 to 1.4 kept the base
+block's outline, pins, layers and pin shapes of release 1.0: their LEF
+equals that of release 1.0. Release 1.5 keeps every pin's name, edge,
+layer, shape and order along its edge, and moves 113 pins along their
+edges (section 2.1). A core that holds an earlier release takes release
+1.5 with the new outline and those pin positions.
 
 2. Pins
 =======
@@ -50,18 +57,41 @@ shape of each pin.
 ======= ====================================== ======== ======= =====================
 Edge    Ports                                  Layers   Pins    Position
 ======= ====================================== ======== ======= =====================
-West    ``replay_*``                           M4, M6   300     y = 2.0 to 100.4 um
+West    ``replay_*``                           M4, M6   300     y = 2.0 to 99.3 um
 West    ``drain_*``                            M4, M6   361     y = 100.5 to 176.8 um
 South   ``fill_*``                             M5, M7   71      x = 30.7 to 40.2 um
 South   ``stchk_*``                            M5, M7   128     x = 40.3 to 100.8 um
 North   ``ahb_*``, ``fab_clk``, ``fab_rst_n``  M5, M7   88      x = 2.0 to 66.2 um
-North   ``core_clk``, ``core_rst_n``           M5       2       x = 67.2 and 68.2 um
+North   ``core_clk``, ``core_rst_n``           M5       2       x = 66.3 and 68.2 um
 North   ``scan_in``, ``scan_en``               M5, M7   9       x = 68.2 to 85.4 um
-North   ``scan_out``                           M5, M7   8       x = 131.9 to 132.3 um
+North   ``scan_out``                           M5, M7   8       x = 130.2 to 130.6 um
 ======= ====================================== ======== ======= =====================
 
 The supply pins VDD and VSS are six M9 straps each, 1.6 um wide, over
-the whole height of the block.
+the whole height of the block, at the same offsets from the west edge as
+in release 1.4.
+
+2.1 Pin moves from release 1.4
+------------------------------
+
+Release 1.5 moves pins along their edges, never across them, and only
+as far as its outline needs. Every moved pin moves toward the south-west
+corner by whole track periods, so it stays on the tracks that it used.
+The moves by edge are listed below; ``make dropin`` writes the shift of
+every pin against release 1.4's abstract.
+
+======= ======= ======== =============== ============================================
+Edge    Pins    Moved    Largest shift   Pins moved
+======= ======= ======== =============== ============================================
+West    661     104      1.152 um south  ``replay_*`` pins from y = 94.76 to 100.43 um
+South   199     0        none            none
+North   107     9        1.728 um west   ``scan_out[7:0]`` by 1.728 um, ``core_clk``
+                                         by 0.864 um
+======= ======= ======== =============== ============================================
+
+``core_clk`` stays 12 nm west of the middle of the north edge.
+``drain_*`` keeps the upper half of the west edge and ``replay_*`` the
+lower half. ``scan_out`` keeps its 2.0 um from the north-east corner.
 
 3. Clocks
 =========
@@ -93,18 +123,18 @@ both grades, because the tree does not depend on the period.
 =============== ======== ============ ============ ============ ======
 Clock           Corner   Earliest     Latest       Skew         Sinks
 =============== ======== ============ ============ ============ ======
-``core_clk``    SS       308.7 ps     343.6 ps     34.9 ps      10,437
-``core_clk``    FF       175.5 ps     200.8 ps     25.4 ps      10,437
-``fab_clk``     SS       119.7 ps     125.1 ps     5.4 ps       88
-``fab_clk``     FF       66.9 ps      69.2 ps      2.3 ps       88
+``core_clk``    SS       290.6 ps     325.5 ps     34.9 ps      10,437
+``core_clk``    FF       164.5 ps     191.7 ps     27.1 ps      10,437
+``fab_clk``     SS       128.8 ps     132.0 ps     3.2 ps       88
+``fab_clk``     FF       70.3 ps      74.3 ps      4.0 ps       88
 =============== ======== ============ ============ ============ ======
 
-The setup slack of the block's own paths at SS is +280.0 ps at 0.8 GHz
-and +30.0 ps at 1.0 GHz, and its hold slack at FF +8.9 ps. The arrivals
-are about 40 ps later than in release 1.2, because most registers sit
-behind a clock gate since release 1.3, and up to 6 ps later than in
-release 1.3, whose layout was built from the same netlist with the
-instances in another order; a top balanced to an earlier release's
+The setup slack of the block's own paths at SS is +278.9 ps at 0.8 GHz
+and +28.9 ps at 1.0 GHz, and its hold slack at FF +8.7 ps. The
+``core_clk`` arrivals are 18 ps earlier than in release 1.4, whose
+layout was built from the same netlist on the larger outline, and about
+20 ps later than in release 1.2, because most registers sit behind a
+clock gate since release 1.3. A top balanced to an earlier release's
 figures must take the new ones.
 
 The specification limits insertion to 350 ps and skew to 80 ps at SS.
@@ -333,8 +363,8 @@ Cell                        In a      Total
 
 The coarse grid has a pitch of 19.44 um over the whole core, and a finer
 one of 8.64 um covers the register block's corner (x from 1.08 to 31.32
-um, y from 156.0 um to the top), where 15 groups stand. The six groups
-of that corner above y = 184.0 um clock their flop on ``fab_clk``. No
+um, y from 153.84 um to the top), where 15 groups stand. The six groups
+of that corner above y = 181.84 um clock their flop on ``fab_clk``. No
 group stands over the SRAM columns or in their channels. Instances are
 named ``spare_gCC_LL_NN`` on the coarse grid and ``spare_rCC_LL_NN`` in
 the corner (column, line, and the cell's place in the group from 01,
@@ -360,7 +390,7 @@ bound every path between them.
 -------------------
 
 Bits 7:0 of ``ID`` are the revision. Each bit has a ``TIEHIx1`` and a
-``TIELOx1`` standing side by side in one row at (8.64 um, 191.16 um),
+``TIELOx1`` standing side by side in one row at (8.64 um, 189.0 um),
 and the bit's net is on one of them. A new revision moves the net from
 one cell of its pair to the other in metal alone. Releases 1.2 and 1.3
 read 0x5744_0002, so bit 0 is on its ``TIELOx1`` and bit 1 on its
@@ -403,11 +433,6 @@ The known limitations of the released block are listed below.
   tracks, by ``make pictures``; 62.5% in release 1.2), against the
   35% that the specification aims for (Wakefield-DQ Specification,
   section 7.2), so few chip-level wires could be added there.
-* The floorplan starts at 52.71% utilization with the spare cells,
-  against the specification's 54% within 0.5 points, because the
-  outline is release 1.0's and the clock gating of release 1.3 took
-  4.2% of the cell area out of the synthesized netlist. The miss is
-  listed in signoff/misses.txt.
 * Idle power is 14.1% of full load at 0.8 GHz, against a limit of 15%,
   12.7% in release 1.3 and 8.0% in release 1.2, because 366 gates that
   synthesis infers on the tracker, store check and miss table hang on

@@ -714,23 +714,45 @@ register may be clocked at idle.
 -----------
 
 The outline is a rectangle 1.5 times as tall as wide, at a starting
-utilization of 54% (standard cells, taps and macros over the core area).
-It was first derived from an estimate of 8,100 um2 of standard cells
-and taps, which assumed about 10,600 scan flops, and was fixed at RTL
-freeze from the synthesized area. The fixed outline is given below
-(RTL Freeze, section 2, in the runs).
+utilization of 54% (standard cells, spare cells, taps and macros over the
+core area). It was first derived from an estimate of 8,100 um2 of
+standard cells and taps, which assumed about 10,600 scan flops, and was
+fixed at RTL freeze from the synthesized area (RTL Freeze, section 2, in
+the runs). Release 1.3's clock gating then took 4.2% of the cell area
+out of the netlist, and the floorplan of releases 1.3 and 1.4 started at
+52.71%. Release 1.5 fixes the outline again from the content of that
+floorplan, whose netlist is unchanged since release 1.3. The core is
+sized at 54.0% and then snapped to the floorplan's grid, a width in
+steps of 0.432 um (eight sites, which keeps the macro columns on the
+phase of the M4 tracks, section 7.2) and a height in steps of 2.16 um
+(eight rows). The content is measured again on the new floorplan, and
+the utilization check holds it within 0.2 points of 54.0%, so that a
+rebuild stays inside the half point that the requirements allow. The
+derivation is given below, beside the outline of releases 1.0 to 1.4.
 
-=============================================== ==================
-Item                                            Value
-=============================================== ==================
-standard cells with scan flops, synthesized     9,071.7 um2
-taps                                            154.9 um2
-macros                                          4,962.5 um2
-starting utilization                            54.06%
-core                                            132.192 um x 198.720 um
-die, with a 1.08 um margin on each side         134.352 um x 200.880 um
-die area                                        26,989 um2
-=============================================== ==================
+=============================================== ================== ==================
+Item                                            Release 1.4        Release 1.5
+=============================================== ================== ==================
+standard cells after the scan swap, 56,400      8,651.9 um2        8,651.9 um2
+spare and tie cells, 575                        64.3 um2           64.3 um2
+taps                                            168.1 um2          167.1 um2
+macros, 18                                      4,962.5 um2        4,962.5 um2
+content of the core                             13,846.8 um2       13,845.8 um2
+core area at 54.0%                                                 25,640 um2
+width and height of the die at 1.5:1                               132.54 um x 198.81 um
+core, snapped to 0.432 um and 2.16 um           132.192 x 198.720  130.464 x 196.560
+core area                                       26,269.2 um2       25,644.0 um2
+starting utilization                            52.71%             53.99%
+die, with a 1.08 um margin on each side         134.352 x 200.880  132.624 x 198.720
+die area                                        26,988.6 um2       26,355.0 um2
+=============================================== ================== ==================
+
+The core keeps the arrangement of section 7.2. The width given up comes
+out of the west region, since the columns stand against the east edge,
+and the height out of the north band, since the store SRAMs fix the
+bottom of the columns. The north band is 30.84 um tall against 33.00 um.
+Each core gives back 633.6 um2, 2.35% of the block, and the 32 cores
+20,275 um2. The deep block keeps its own outline (section 11.2).
 
 The plan's derivation from the estimate is kept below, since the regions
 and channels of section 7.2 were sized from it.
@@ -778,8 +800,12 @@ Selecting each bank's read data on its way west, in the channels, brings
 this below about 35%. The router's plan after the first placement took
 about 69% of them (First Placement, section 4, in the runs), and the
 final wires of the released layouts take 64.2% of the free M6 tracks
-over that column in release 1.0, 67.1% in release 1.1 and 62.5% in
-release 1.2, measured per 2 um tile by ``make pictures``. The read select therefore still sits
+over that column in release 1.0, 67.1% in release 1.1, 62.5% in
+release 1.2, 67.4% in release 1.4 and 67.5% on the narrower core of
+release 1.5, measured per 2 um tile by ``make pictures``. The global
+route of the clock-tree trial, read before detailed routing, takes 62.2%
+of all M6 track length over that column on release 1.5's layout and
+63.2% on release 1.4's (Release 1.5, in the runs). The read select therefore still sits
 west of the columns, and the routing is clean.
 
 7.3 Pins
@@ -800,6 +826,32 @@ North       ``core_clk`` at mid-edge, ``fab_clk``, resets,        M5, M7   107
 
 The upper half of the west edge has about 2,000 M4 tracks and 1,500 M6
 tracks for 361 pins, so pins can be spread at eight tracks or more.
+
+Every pin keeps the name, edge, layer, shape and order along its edge
+that it has had since release 1.0. On release 1.5's smaller outline the
+pins are moved, not scaled. Along each edge, pins less than 0.5 um apart
+form a group that moves as a whole, toward the south-west corner and by
+whole periods of its layers' tracks (0.192 um where a group holds both
+layers of an edge). A group moves only as far as the new outline needs,
+and pushes the groups below it only where their gap would close below
+two tracks. Three constraints move pins. The cluster of ``replay_*``
+pins from y = 94.76 um to 100.43 um must stay below the new mid-edge at
+99.36 um, so it moves 1.152 um down. ``core_clk`` moves 0.864 um west to
+the M5 track 12 nm west of the new mid-edge, as before. ``scan_out``
+keeps 2.0 um from the east corner and moves 1.728 um west. The height
+and width given up thus come out of the gaps between groups and at the
+ends of the edges. The table is generated by
+``scripts/pin_table_base.py``, which stops on a pin off its tracks, out
+of order, nearer than two tracks to a pin of its layer, within 2 um of a
+corner or outside its half of the west edge.
+
+=========== ======= ======== ==================== =====================================
+Edge        Pins    Moved    Largest shift        Pins moved
+=========== ======= ======== ==================== =====================================
+West        661     104      1.152 um down        ``replay_*`` from y = 94.76 um up
+South       199     0        0                    none
+North       107     9        1.728 um west        ``scan_out[7:0]``; ``core_clk`` 0.864 um
+=========== ======= ======== ==================== =====================================
 
 7.4 Spare cells
 ---------------
@@ -831,12 +883,14 @@ The mix serves the patches that this block is likely to take: a
 register bit in either clock domain with its write, read-back and enable
 logic, a gated enable in any unit, and delay for the patch's own hold
 paths, since a metal-only change can add no cell. The grid pitch is
-19.44 um over the whole core. Over the register block's corner (x from
-1.08 to 31.32 um, y from 156.0 um to the top edge) the pitch is 8.64 um,
+19.44 um over the whole core. Over the register block's corner, 30.24
+um wide and 43.8 um tall at the core's north-west corner (x from 1.08 to
+31.32 um, y from 153.84 um to the top edge on release 1.5's outline),
+the pitch is 8.64 um,
 because register patches land there and the rest of the core holds
 logic at an even density. A group that would reach a macro, its halo, a
-channel keep-out or the end of a row is left out. There are 40 groups,
-15 of them in the corner, with 535 spare cells and 40 tie cells, 0.95%
+channel keep-out or the end of a row is left out. There are 40 groups
+on release 1.5's outline, as on release 1.4's, 15 of them in the corner, with 535 spare cells and 40 tie cells, 0.95%
 of the 56,418 standard cells of release 1.3's synthesized netlist (1.02%
 with the ties). Release 1.2's patch used all 15 ``AO21x1`` of the
 corner and took the sixteenth 44 um away, so release 1.3's base holds 30
@@ -845,8 +899,10 @@ change of the same shape to the layout of the current commit: on release
 1.3's layout it used 38 spares, 37 of them in the corner.
 
 Each input of a group, the flop's ``D`` among them, goes to the group's
-own ``TIELOx1``. The flop of the six groups above y = 184.0 um in the
-register block's corner is clocked by ``fab_clk``, the others by
+own ``TIELOx1``. The flop of the six groups above the fabric line,
+15.8 um below the core's top edge (y = 181.84 um on release 1.5's
+outline, 184.0 um on release 1.4's), in the register block's corner is
+clocked by ``fab_clk``, the others by
 ``core_clk``, directly from the clock port, so that the tree builder
 balances them with the other flops. The spare flops are scan flops: the
 floorplan ties ``SE`` to ``scan_en`` and the chains are stitched through
@@ -870,7 +926,9 @@ RTL, and none of its spares is in use.
 The low byte of ``ID`` is the revision field. Each of its bits comes from
 a ``TIEHIx1`` and a ``TIELOx1`` in ``dq_revision``, and the bit's net is
 joined to the one that gives the revision. The 16 cells stand in pairs in
-one fixed row at (8.64 um, 191.16 um), beside the ``ID`` read logic, and
+one fixed row starting 7.56 um east of the core's west edge and 8.64 um
+below its top edge, at (8.64 um, 189.0 um) on release 1.5's outline,
+beside the ``ID`` read logic, and
 they and their nets are held with dont_touch. A new revision moves a
 bit's net from one cell of its pair to the other in metal alone.
 
@@ -882,9 +940,12 @@ rails, M5 and M6 straps, M7 straps (0.544 um wide, 10.8 um apart) and M8
 and M9 straps (10.8 um and 21.6 um apart), with the block's VDD and VSS
 pins on the M9 straps. M6 reaches M8 through the M7 straps, because a
 via stack straight from M6 to M8 breaks the M6 width rule. The M7
-straps alternate VDD and VSS every 5.4 um, which leaves the east SRAM
-column without a VSS strap above it, so one more VSS strap of M7 stands
-over that column. Each macro's
+straps alternate VDD and VSS every 5.4 um from the core's west edge, and
+an SRAM column 8.36 um wide that no VSS strap covers gets one more VSS
+strap of M7, a quarter pitch beside the VDD strap over it. On release
+1.4's outline that was the east column alone. On release 1.5's, which
+moves the columns 1.728 um west, banks 2 and 3 take one each, and every
+bank column then has its own VDD and VSS straps of M7. Each macro's
 M4 supply stripes are tied to M5 straps over the macro, 1.08 um apart.
 
 The static drop is held to 3% of 0.63 V, 18.9 mV, on each of VDD and
@@ -953,7 +1014,8 @@ time is closed by hold buffers on the SRAM inputs instead. The measured
 arrivals of release 1.3 are listed below (Clock and Power Reports, in
 the runs). Release 1.4 builds the layout again from the same netlist,
 and its latest arrival at SS is 343.6 ps, with 34.9 ps of skew (Release
-1.4, in the runs).
+1.4, in the runs). Release 1.5's smaller outline gives 325.5 ps and
+34.9 ps (Release 1.5, in the runs).
 
 =============================== =========== =========== ===========
 Figure                          Flops       SRAM pins   Both
@@ -982,6 +1044,143 @@ enables) is +17.2 ps at FF, and at a flop behind an SRAM output
 The hold buffers on those inputs count in the hold-buffer area. Hold
 buffers must stay under 10% of the standard-cell area, about 1,030 um2
 at the final area.
+
+9.1 Clock budget by stage
+-------------------------
+
+The clock path of a sink is divided into stages at its clock gates. The
+first stage runs from the ``core_clk`` pin to the first buffer. It holds
+the BUFx2 that the constraints set as the port's driver together with the
+wire, because the timer computes the two as one delay. The trunk runs
+from there to the first clock gate, each gate is a stage of its own, a
+branch runs from a gate's output to the next gate or to the leaf buffer,
+and the last stage is the leaf buffer with its wire to the sink.
+``make clock-stages`` reads these stages from the final layout at SS in
+func mode, with late derates, for the latest sink, the earliest sink and
+the latest SRAM clock pin, and splits each stage into cell and wire
+delay. The stages of a path add up to the arrival in the clock report.
+Figures are rounded to 0.1 ps, so a sum can differ from its total by
+0.1 ps.
+
+Release 1.4 is the layout of the release run (Release 1.4, in the runs).
+Release 1.5 is the layout of its recording runs on the outline of
+section 7.1, built from the same synthesized netlist (Release 1.5, in
+the runs). The latest path of each is set against
+the estimate of section 9 below. The stage rows give cell delays, and the
+wire row gives every wire delay of the path, the port's stage included.
+
+=============================================== ========== ============ ============
+Stage                                           Estimate   Release 1.4  Release 1.5
+=============================================== ========== ============ ============
+pin to the first clock gate                     30 ps      30.0 ps      197.7 ps
+clock gates                                     40 ps      53.2 ps      44.3 ps
+branch to the leaf clusters                     120 ps     97.5 ps      0.0 ps
+fan-out to the sinks                            90 ps      127.1 ps     34.6 ps
+wire, port included                             20 ps      35.9 ps      48.9 ps
+latest arrival                                  300 ps     343.6 ps     325.5 ps
+buffers and gates on the path                              9            8
+=============================================== ========== ============ ============
+
+The latest sink of release 1.4 is a capture entry register
+(``u_capture.entry_q[10]``) behind ``u_gate_verdict`` and behind a gate
+that synthesis inferred below it. Its path has the estimate's form with
+one gate more. One buffer leads to the root gate, three buffers cover
+the 179 um to the inferred gate, and three buffers (BUFx8, BUFx8 and
+BUFx4, 39 to 46 ps each) fan out to the sink. Against the estimate, the
+two gates take 13.2 ps more than its one, the fan-out 37.1 ps more and
+the wire 15.9 ps more, and the branch takes 22.5 ps less. The latest
+sink of release 1.5 is the write clock of the slice SRAM
+``u_slice.g_bank[3].g_rows[0].u_even_hi``, whose gate stands beside the
+macro. Its path runs through six buffers of the free-running tree and
+273 um of wire to that gate, and one buffer follows it. The cells of the
+two paths take 307.7 ps and 276.6 ps, against 280 ps in the estimate,
+and their wires 35.9 ps and 48.9 ps, against 20 ps.
+
+The earliest sink and the latest SRAM clock pin of each layout are given
+below.
+
+========================== =============================================== ======== ========
+Path                       Sink                                            Arrival  Cells
+========================== =============================================== ======== ========
+latest, 1.4                ``u_capture.entry_q[10]``                       343.6 ps 9
+latest SRAM pin, 1.4       write clock, ``g_bank[3].g_rows[0].u_odd_hi``   337.0 ps 11
+earliest, 1.4              ``u_capture.tail_q[5]``                         308.7 ps 10
+latest, 1.5                write clock, ``g_bank[3].g_rows[0].u_even_hi``  325.5 ps 8
+latest SRAM pin, 1.5       the latest sink                                 325.5 ps 8
+earliest, 1.5              ``u_tracker.g_thread[1].poison_here[62]``       290.6 ps 7
+========================== =============================================== ======== ========
+
+9.2 Spread of a rebuild
+-----------------------
+
+The layout of one netlist changes with each placement, and the tree
+builder draws a new tree on it. A build from the same inputs repeats its
+layout (Release 1.4, in the runs), so the spread comes from changes of
+placement, such as the order of the instances or the outline. Three
+placements of the base block's netlist have been measured. Release 1.4
+kept release 1.3's floorplan with the SRAM and gate instances in another
+order, and release 1.5 has the smaller outline of section
+7.1. Their arrivals at SS are given below.
+
+=============================== ============== ============== ==============
+Figure                          Release 1.3    Release 1.4    Release 1.5
+=============================== ============== ============== ==============
+core, um                        132.192 x      132.192 x      130.464 x
+                                198.720        198.720        196.560
+earliest arrival                303.1 ps       308.7 ps       290.6 ps
+latest arrival                  337.9 ps       343.6 ps       325.5 ps
+skew                            34.8 ps        34.9 ps        34.9 ps
+margin to the 350 ps limit      12.1 ps        6.4 ps         24.5 ps
+=============================== ============== ============== ==============
+
+The window of about 35 ps moves as a whole. Its earliest and latest
+arrivals moved by 5.6 ps and 5.7 ps from release 1.3 to release 1.4, and
+both by -18.1 ps from release 1.4 to release 1.5. A rebuild
+therefore moves the insertion delay but not the skew. Single sinks move
+much further within the window. The stages of the same sinks in release
+1.4 and release 1.5 are given below, each stage with its
+cells and wires, and the number of buffers in parentheses.
+
+=============================================== ============ ============ ==========
+Stage                                           Release 1.4  Release 1.5  Change
+=============================================== ============ ============ ==========
+``u_capture.entry_q[10]``
+pin to ``u_gate_verdict``                       37.5 ps (1)  39.2 ps (1)  +1.7 ps
+``u_gate_verdict``                              26.0 ps      32.0 ps      +6.0 ps
+branch to the inferred gate                     116.8 ps (3) 98.7 ps (2)  -18.1 ps
+inferred gate                                   27.2 ps      26.1 ps      -1.1 ps
+fan-out to the sink                             136.1 ps (3) 107.4 ps (3) -28.7 ps
+arrival                                         343.6 ps     303.5 ps     -40.1 ps
+write clock, ``g_bank[3].g_rows[0].u_even_hi``
+pin to the SRAM write gate                      245.6 ps (7) 242.1 ps (6) -3.5 ps
+SRAM write gate                                 36.5 ps      44.3 ps      +7.8 ps
+gate to the SRAM clock pin                      40.0 ps (1)  39.0 ps (1)  -1.0 ps
+arrival                                         322.1 ps     325.5 ps     +3.4 ps
+write clock, ``g_bank[3].g_rows[0].u_odd_hi``
+pin to the SRAM write gate                      262.4 ps (9) 231.1 ps (6) -31.3 ps
+SRAM write gate                                 34.3 ps      40.5 ps      +6.2 ps
+gate to the SRAM clock pin                      40.2 ps (1)  38.7 ps (1)  -1.5 ps
+arrival                                         337.0 ps     310.4 ps     -26.6 ps
+=============================================== ============ ============ ==========
+
+A rebuild changes the number of buffers in the free-running trunk and in
+the branches, by up to three on one path, and each buffer with its wire
+takes 19 to 58 ps on the paths read in both layouts, 36 ps on average.
+It also changes the delay of a clock gate by up to 8 ps, with the slew
+and load that the new tree gives the gate. The port stage moves by 2.5
+ps and a leaf stage by up to 7.5 ps. The tree builder then balances
+every sink again, so the skew stays near 35 ps while the latest arrival
+moves.
+
+The latest arrival of this netlist has moved by up to 18.1 ps between two
+builds. It is therefore kept at least 18 ps inside the limit, at 332 ps or
+less at SS, so that a rebuild after a change of placement can be
+expected to stay within 350 ps. Three builds give only a lower bound of
+the spread, and one more buffer on the latest path, about 36 ps, is
+larger than that margin. Release 1.4 kept 6.4 ps on the base block and
+9.8 ps on the deep block, less than the movement of one rebuild.
+Release 1.5 keeps 24.5 ps on the base block, which meets the aim of 340
+ps or less that its outline was fixed with.
 
 10. Power
 =========
@@ -1052,7 +1251,10 @@ buffers and the gates' clock pins toggle at idle too. The layout of
 release 1.4, built again from the same netlist, takes 11.787 and
 15.318 mW under load (75.8% and 76.8% of release 1.2's) and 14.1% and
 13.0% at idle, its free-running tree taking 0.14 mW more at idle
-(Release 1.4, in the runs). The layout has no SLVT cell. The workload's leakage figure is not the block's leakage
+(Release 1.4, in the runs). Release 1.5's layout on the smaller outline
+takes 11.673 and 15.173 mW under load (75.1% and 76.1%) and 12.5% and
+11.5% at idle, with a clock tree about 18 ps shorter (Release 1.5, in
+the runs). The layout has no SLVT cell. The workload's leakage figure is not the block's leakage
 under load. The timer weights each leakage state by independent pin
 duties, which in release 1.0 put it 54 uW, about a quarter, low (Clock
 and Power Reports, section 4), while the nearly static idle figure was
@@ -1278,11 +1480,55 @@ latest arrival, FF              200.5 ps    201.4 ps    201.4 ps
 skew, FF                        32.4 ps     31.5 ps     33.2 ps
 =============================== =========== =========== ===========
 
-The latest arrivals are those of the long branches below the root gates
-(walk, 1,216 sinks, and store check, 250 um south), five to six buffer
-stages after the gate, where the wire sets each stage's delay. The tree
-builder balances every other branch to them. 15,888 sinks stand behind
-one gate and none behind two.
+The stages of the deep block's release 1.4 layout (Release 1.4, in the
+runs), read by ``make clock-stages`` as in section 9.1, are given below
+for the store-check branch, the longest branch below a root gate, beside
+the budget above. Wire is given as the sum of the distances between the
+pins along the path, which is at most the routed length.
+
+=============================================== ========= ========== ========= ==========
+Stage                                           Budget    Budget     Measured  Measured
+                                                wire      delay      wire      delay
+=============================================== ========= ========== ========= ==========
+pin and root buffer to the root gates           15 um     60 ps      34.9 um   52.3 ps
+root clock gate (ICGx1)                                   30 ps                28.3 ps
+gate to the corner cluster, five buffers        280 um    170 ps     358.0 um  214.9 ps
+leaf buffer to the sinks, and wire              50 um     40 ps      15.8 um   30.2 ps
+Total                                           345 um    300 ps     408.6 um  325.7 ps
+=============================================== ========= ========== ========= ==========
+
+The branch has the budget's form: one buffer to the root gate, a BUFx8
+behind it and four BUFx12f to the corner cluster. Its wire is 78 um
+longer than budgeted and holds one unbuffered run of 150 um with 29.5 ps
+of wire delay, and the branch ends 25.7 ps after the budget. The walk
+branch ends at 316.6 ps.
+
+The latest sinks do not stand on the root gates' branches. The latest
+sink, at 340.2 ps, is a tracker register
+(``u_dq.u_tracker.g_thread[0].index_here[425]``) behind a gate that
+synthesis inferred, which stands at the end of seven buffers of the
+free-running tree. The latest SRAM clock pin (334.6 ps, the write clock of
+``g_bank[0].g_rows[0].u_odd_hi``) has the same form, with six buffers
+before its write gate. The stages of the latest sink are given below.
+
+=============================================== ========= ==========
+Stage                                           Wire      Delay
+=============================================== ========= ==========
+pin to the first buffer                         18.4 um   18.0 ps
+free-running tree, seven buffers                279.7 um  260.0 ps
+inferred clock gate (ICGx1)                               30.7 ps
+leaf buffer (BUFx8) and wire to the sink        3.8 um    31.5 ps
+Total                                           301.9 um  340.2 ps
+=============================================== ========= ==========
+
+The pin stage takes 18.0 ps here, where the BUFx2 of the constraints
+drives the BUFx12f at the pin and 18 um of wire, against 4.3 ps and 6.8
+ps on the base block with its BUFx8 at the pin. No rebuild of the deep
+block from another placement has been measured, and its 9.8 ps of margin
+is less than the 18 ps that section 9.2 derives from the base block's
+rebuilds.
+
+15,888 sinks stand behind one gate and none behind two.
 
 11.7 Power
 ----------

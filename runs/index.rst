@@ -70,6 +70,9 @@ release_1_4         2c959a3    record, deep          +148.0     0           +10.
 release_1_4         1195b10    release 1.4, 1.25 ns  +280.0     0           +8.9       0          0      9,721       68,254
 release_1_4         1195b10    release 1.4, 1.0 ns   +30.0      0           +8.9       0          0      9,721       68,254
 release_1_4         1195b10    release 1.4, deep     +148.0     0           +10.0      0          0      15,931      113,376
+release_1_5         51eae16    trial, 1.0 ns, global -31.6      not read    -26.3      0          n/a    n/a         n/a
+release_1_5         51eae16    record, 1.25 ns       +278.9     0           +8.7       0          0      9,775       68,441
+release_1_5         51eae16    record, 1.0 ns        +28.9      0           +8.7       0          0      9,775       68,441
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
 
 The record power_baseline splits the power of release 1.2's release run
@@ -83,3 +86,8 @@ placement, and the attempts that closed the tree.
 The record release_1_4 gives the recording runs of the three
 configurations, the release run of release 1.4 with every project
 check's line, and its two starts that did not finish.
+
+The record release_1_5 gives the base block's outline fixed again at
+54%, the clock-tree trial on its first placement (read before the route
+stage's repair, so its slack is negative), the recording runs of both
+grades, and the release run of release 1.5.

@@ -17,9 +17,12 @@ and at 1.0 GHz. A derivative from the same RTL, `wakefield_dq_deep`,
 doubles the thread banks (512 entries in 32 SRAMs) and the store check
 (64 entries) for a core whose misses take longer. It has its own outline
 and is signed off at 0.8 GHz. Release 1.4, commit 1195b10, signs off
-both blocks.
+both blocks. Release 1.5 fixes the base block's outline again at 54%
+starting utilization, 2.35% smaller, with the same netlist and pins
+moved along their edges; its release run at commit 174e9a7 is recorded
+in runs/release_1_5.rst (status below).
 
-<img src="doc/release_1_4_clock.png" alt="wakefield_dq clock trees and clock gates, release 1.4" height="400"> <img src="doc/release_1_4_deep_layout.png" alt="wakefield_dq_deep placement, release 1.4" height="400">
+<img src="doc/release_1_5_clock.png" alt="wakefield_dq clock trees and clock gates, release 1.5" height="400"> <img src="doc/release_1_4_deep_layout.png" alt="wakefield_dq_deep placement, release 1.4" height="400">
 
 In both blocks the slice banks stand as SRAM columns on the east side,
 the store SRAMs at the south-east, and the logic west of them next to
@@ -27,56 +30,52 @@ the issue ports. The base block's picture gives its clock trees with the
 494 clock gates in yellow. The deep block's gives its placement, with
 eight bank columns in facing pairs and the register block in the
 north-west corner. The placement, clock trees, routing use by layer and
-spare cells of each block are drawn in doc/release_1_4_*.png (base) and
-doc/release_1_4_deep_*.png, with the routing tables beside them, and
-those of earlier releases are kept.
+spare cells of each block are drawn in doc/release_1_5_*.png (base, from
+the recording layout of release 1.5) and doc/release_1_4_deep_*.png,
+with the routing tables beside them, and those of earlier releases are
+kept.
 
 ## Results
 
-The table gives the specification's targets against the release run of
-release 1.4, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
-of commit 1195b10 (Release 1.4, in the runs). It synthesized both
-blocks, built both layouts through the ECO stage to GDS, ran the sign-off
-command with signoff/wakefield_dq.toml (base, 0.8 GHz),
-signoff/wakefield_dq_1g.toml (base, 1.0 GHz) and
-signoff/wakefield_dq_deep.toml (deep, 0.8 GHz), and ran the project
-checks of each at its grade's clock. All three configurations gave
-SIGNOFF PASS with the release bars (29 passed each, record included),
-and every project check passed at each grade but the base block's one
-listed miss, the floorplan's utilization (signoff/misses.txt); `make
-signoff` ended with exit code 0 after 162 minutes.
-The source of each figure is the sign-off command, a project check of
-`make signoff-scripts`, or the testbench run named.
+The table gives the specification's targets against the recording runs
+of release 1.5 for the base block (the layout of commit 51eae16, signed
+off with `--record` at each grade, with drc and lvs run again on its
+merged GDS, and `make signoff-checks` on the same layout; Release 1.5,
+sections 3 and 4, in the runs), beside the release run of release 1.4
+(commit 1195b10; Release 1.4, in the runs), which gives the deep block's
+figures. Every check of the sign-off command and every project check
+passed on both grades of the refitted base, and the base block's
+utilization miss of releases 1.3 and 1.4 is closed. The release run of
+release 1.5 (section Status) builds all three configurations again from
+a clean checkout.
 
-| Target | Limit | Base, 0.8 GHz | Base, 1.0 GHz | Deep, 0.8 GHz | Source in the release run |
-|---|---|---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | sign-off command |
-| core_clk setup, func, SS, gate enables included | 0 ps or more | +280.0 ps | +30.0 ps | +148.0 ps | sign-off slack |
-| fab_clk and crossings, func, SS | 0 ps or more | met | met | met | sign-off slack |
-| setup, shift, SS | 0 ps or more | +6.83 ns | +6.83 ns | +6.91 ns | sign-off slack |
-| hold, both modes, SS, TT and FF | 0 ps or more | +8.9 ps | +8.9 ps | +10.0 ps | sign-off slack |
-| Insertion delay, flops and SRAM clock pins, SS | 350 ps | 343.6 ps | 343.6 ps | 340.2 ps | clock_tree check |
-| Skew, flops and SRAM clock pins, SS | 80 ps | 34.9 ps | 34.9 ps | 42.0 ps | clock_tree check |
-| Clock gates above a sink | deep: 1 | 2 (1,423 sinks) | same | 1 | clock_tree check |
-| Standard-cell power, sustained workload, SS | base: 80% of release 1.2, 12.44 and 15.95 mW | 11.787 mW (75.8%) | 15.318 mW (76.8%) | 15.916 mW, no target | power check, estimate |
-| Idle over full-load power, standard cells with the spares, SS | 15% | 14.1% (1.661 mW) | 13.0% (1.999 mW) | 14.1% (2.237 mW) | power check, estimate |
-| Hold buffers (spares not counted) | under 10% of cell area | 3.20% | 3.20% | 2.31% | hold_area check |
-| SLVT share | 25% of cells | 0% | 0% | 0% | slvt_share check |
-| Starting utilization, spares counted | 54% within 0.5 points | **52.71%, missed** (56.54% final) | same layout | 54.35% (58.12% final) | utilization check, base's listed miss |
-| Static IR drop, SRAMs at 3 and 3.75 mW | 3% per rail | 1.35% (8.5 mV) | 1.66% (10.5 mV) | 1.11% (7.0 mV) | sign-off ir, estimate |
-| Die area | base: outline of release 1.0, 26,989 um2; deep: 1.5 times as tall as wide, fixed at its freeze | 26,988.6 um2 | same | 45,013.7 um2 (173.664 x 259.200 um) | sign-off goals, size |
-| Pins, layers and outline | base: those of release 1.0 | LEF MATCH | same layout | own pin table, views read back | `make dropin`, `make views` |
-| Netlist against the RTL | equal | proved | proved | proved | sign-off equiv, rtl |
-| Base RTL against release 1.3's netlist | equal | proved | same | not applicable | `make equiv-release` |
-| `ID` | 0x5744_0002, 0x5744_0101 | 0x5744_0002 | same | 0x5744_0101 | reset_x check, bench +test=ahb |
-| Every clock gate closes, idle or workload run | all | 494 of 494 | 494 of 494 | 596 of 596 | clock_gates check |
-| Slice and store entries held at once | deep: 512 and 64 | 256, 32 | same | 512, 64 | bench figures, sign-off goals |
-| Fill to first merged entry | 7 cycles | 6 | 6 | 6 | bench |
-| Capture and reinsertion rate, sustained workload | 2.0 a cycle | 2.0, 2.0 | 2.0, 2.0 | 2.0, 2.0 | bench, +test=workload |
-| Coverage | 90% lines and branches | 99.70% and 99.70% | same | 99.706% and 99.706% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | 27 of 30, 18 of 20 (30 and 19 from f4bfe78) | sign-off mutants |
-| Bench at the grade's core clock, RTL | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | bench_clock check |
-| DRC, LVS, routing | clean | clean | clean | clean | sign-off decks and layout |
+| Target | Limit | Base 1.5, 0.8 GHz | Base 1.5, 1.0 GHz | Base 1.4, 0.8 and 1.0 GHz | Deep 1.4, 0.8 GHz | Source |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | every check passed | every check passed | PASS, 29 passed each | PASS, 29 passed | sign-off command |
+| core_clk setup, func, SS, gate enables included | 0 ps or more | +278.9 ps | +28.9 ps | +280.0, +30.0 ps | +148.0 ps | sign-off slack |
+| setup, shift, SS | 0 ps or more | +6.83 ns | +6.83 ns | +6.83 ns | +6.91 ns | sign-off slack |
+| hold, both modes, SS, TT and FF | 0 ps or more | +8.7 ps | +8.7 ps | +8.9 ps | +10.0 ps | sign-off slack |
+| Insertion delay, flops and SRAM clock pins, SS | 350 ps, aim 340 ps | 325.5 ps (24.5 ps inside) | same | 343.6 ps (6.4 ps inside) | 340.2 ps | clock_tree check |
+| Skew, flops and SRAM clock pins, SS | 80 ps | 34.9 ps | 34.9 ps | 34.9 ps | 42.0 ps | clock_tree check |
+| Clock gates above a sink | deep: 1 | 2 (1,423 sinks) | same | 2 (1,423 sinks) | 1 | clock_tree check |
+| Standard-cell power, sustained workload, SS | base: 80% of release 1.2, 12.44 and 15.95 mW | 11.673 mW (75.1%) | 15.173 mW (76.1%) | 11.787, 15.318 mW | 15.916 mW, no target | power check, estimate |
+| Idle over full-load power, standard cells with the spares, SS | 15%, aim 14% | 12.5% (1.458 mW) | 11.5% (1.751 mW) | 14.1%, 13.0% | 14.1% | power check, estimate |
+| Hold buffers (spares not counted) | under 10% of cell area | 3.58% | 3.58% | 3.20% | 2.31% | hold_area check |
+| SLVT share | 25% of cells | 0% | 0% | 0% | 0% | slvt_share check |
+| Starting utilization, spares counted | 54% within 0.5 points; base refit within 0.2 | 53.99% (58.12% final) | same layout | **52.71%, missed** | 54.35% | utilization check |
+| Static IR drop, SRAMs at 3 and 3.75 mW | 3% per rail | 1.19% (7.5 mV) | 1.47% (9.3 mV) | 1.35%, 1.66% | 1.11% | sign-off ir, estimate |
+| Die area | base: at most 26,989 um2; deep: at most 45,014 um2 | 26,355.0 um2 (132.624 x 198.720) | same | 26,988.6 um2 | 45,013.7 um2 | sign-off goals, size |
+| Pins, layers and outline | base: names, edges, layers, order of release 1.4 | LEF MOVED, 113 pins moved | same layout | LEF MATCH with release 1.0 | own pin table | `make dropin`, `make views` |
+| Netlist against the RTL | equal | proved | proved | proved | proved | sign-off equiv, rtl |
+| Base netlist against release 1.4's | equal | byte for byte | same | not applicable | not applicable | sha256 of the synthesized netlist |
+| `ID` | 0x5744_0002, 0x5744_0101 | 0x5744_0002 | same | 0x5744_0002 | 0x5744_0101 | reset_x check |
+| Every clock gate closes, idle or workload run | all | 494 of 494 | 494 of 494 | 494 of 494 | 596 of 596 | clock_gates check |
+| Fill to first merged entry | 7 cycles | 6 | 6 | 6 | 6 | bench |
+| Capture and reinsertion rate, sustained workload | 2.0 a cycle | 2.0, 2.0 | 2.0, 2.0 | 2.0, 2.0 | 2.0, 2.0 | bench, +test=workload |
+| Coverage | 90% lines and branches | 99.70% and 99.70% | same | 99.70% and 99.70% | 99.706% and 99.706% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | 30 of 30, 19 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| Bench at the grade's core clock, RTL | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | bench_clock check |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off decks and layout |
 
 The bench counts cycles, so its figures hold at both clocks. Power and
 IR drop rest on the abstract SRAM models, so they are estimates. ASAP7
@@ -95,25 +94,30 @@ sign-off parasitics. The table splits its standard-cell figure by
 component (`scripts/power_breakdown.tcl`), and gives the SRAMs of the
 abstract model and the sign-off command's own figure beside it.
 
-| Part, mW at SS | Base 1.3, 0.8 GHz | Base 1.4, 0.8 GHz | Base 1.4, 1.0 GHz | Deep 1.4, 0.8 GHz |
-|---|---|---|---|---|
-| clock tree | 2.146 | 2.229 | 2.803 | 3.148 |
-| clock gates | 0.155 | 0.155 | 0.195 | 0.175 |
-| flop clock pins | 1.288 | 1.293 | 1.634 | 1.927 |
-| flop data | 1.618 | 1.636 | 2.155 | 1.899 |
-| logic | 5.398 | 5.432 | 7.212 | 7.822 |
-| hold buffers | 0.419 | 0.427 | 0.536 | 0.380 |
-| port buffers and spares | 0.614 | 0.615 | 0.783 | 0.563 |
-| standard cells, full load | 11.637 | 11.787 | 15.318 | 15.916 |
-| standard cells, idle | 1.475 | 1.661 | 1.999 | 2.237 |
-| idle over full load | 12.7% | 14.1% | 13.0% | 14.1% |
-| SRAMs, abstract model, full load | 18.524 | 18.508 | 23.391 | 20.453 |
-| SRAMs, abstract model, idle | 2.320 | 2.320 | 2.320 | 4.383 |
-| sign-off `power_mw` (cells, SRAMs and the assumed 3.0 or 3.75 mW a macro) | 81.9 | 82.07 | 101.97 | 135.95 |
+| Part, mW at SS | Base 1.4, 0.8 GHz | Base 1.5, 0.8 GHz | Base 1.4, 1.0 GHz | Base 1.5, 1.0 GHz | Deep 1.4, 0.8 GHz |
+|---|---|---|---|---|---|
+| clock tree | 2.229 | 2.167 | 2.803 | 2.725 | 3.148 |
+| clock gates | 0.155 | 0.156 | 0.195 | 0.196 | 0.175 |
+| flop clock pins | 1.293 | 1.290 | 1.634 | 1.631 | 1.927 |
+| flop data | 1.636 | 1.594 | 2.155 | 2.101 | 1.899 |
+| logic | 5.432 | 5.337 | 7.212 | 7.089 | 7.822 |
+| hold buffers | 0.427 | 0.501 | 0.536 | 0.632 | 0.380 |
+| port buffers and spares | 0.615 | 0.628 | 0.783 | 0.798 | 0.563 |
+| standard cells, full load | 11.787 | 11.673 | 15.318 | 15.173 | 15.916 |
+| standard cells, idle | 1.661 | 1.458 | 1.999 | 1.751 | 2.237 |
+| idle over full load | 14.1% | 12.5% | 13.0% | 11.5% | 14.1% |
+| clock tree at idle | 1.130 | 0.969 | 1.395 | 1.190 | 1.527 |
+| SRAMs, abstract model, full load | 18.508 | 18.530 | 23.391 | 23.420 | 20.453 |
+| SRAMs, abstract model, idle | 2.320 | 2.320 | 2.320 | 2.320 | 4.383 |
+| sign-off `power_mw` (cells, SRAMs and the assumed 3.0 or 3.75 mW a macro) | 82.07 | 81.98 | 101.97 | 101.86 | 135.95 |
 
 The columns of release 1.4 come from its release run, split by
 component from the power check's own activity and parasitics (Release
-1.4, in the runs); release 1.3's from its release run. The deep block
+1.4, in the runs), and those of release 1.5 from its recording runs in
+the same way (Release 1.5, in the runs). On the smaller outline the
+free-running clock tree takes 0.16 mW less at idle at 0.8 GHz, which
+brings the idle share from 14.1% to 12.5%, and the hold buffers 0.07 mW
+more under load. The deep block
 spends more than the base in its tree, flops and logic, for 54% more
 flops and 596 gates against 494, and little more in its SRAMs, because
 only the macro that holds a row is enabled for an access and every SRAM
@@ -134,45 +138,47 @@ section 11.7).
 
 ## Status
 
-Closed: both blocks are signed off by one release run, with every
-project check passing at each grade but the base's one listed miss.
-Closed with them are the RTL, with both sizes as parameters of one
-source and the deep block as a top that sets them (RTL Freeze, in the
-runs, lists every change since the freeze with its reason); one
-testbench and reference model for both blocks, which take the sizes from
-the design file's define; the unit testbench of the counters and the
-`CTRL` copy and the check that every clock gate closes, on both blocks;
-the protocol models; constraints in both modes, with the core period of
-each speed grade and crossing bounds by clock; synthesis with clock
-gating and equivalence; floorplans, spare cells, power grids, scan,
-clock trees, routing, the ECO stage and GDS of both blocks; the
-metal-only stage and its test patch on both layouts; the hand-off views
-of both blocks; the drop-in check of the base against release 1.0; and
-the proof that the base RTL equals release 1.3's netlist.
-signoff/pending is empty.
+Release 1.5's release run, `make signoff SIGNOFF_ARGS=--release
+THREADS=8 FLOW_THREADS=8` from a clean checkout of commit 174e9a7
+followed by the drop-in, views, metal test and equivalence steps, is
+recorded in runs/release_1_5.rst, section 6. Until that section gives
+its verdict, release 1.4 (commit 1195b10) is the signed-off release of
+both blocks, and the refitted base is signed off only in its recording
+runs.
+
+Closed: the base block's outline is fixed again at 53.99% starting
+utilization, 130.464 um by 196.560 um of core, derived from its content
+in the Specification (section 7.1), and its utilization check passes
+within 0.2 points; its pins keep names, edges, layers, order and tracks
+and move along their edges (Integration Notes, section 2.1); the drop-in
+check compares the new abstract with release 1.4's, rebuilt from its
+commit, and lists every shift; the clock-tree trial reads arrivals,
+slack and M6 over the columns before routing (`make trial`); the clock
+budget is given stage by stage with the spread of a rebuild
+(Specification, sections 9.1 and 9.2, `make clock-stages`). Closed
+before: the RTL with both sizes as parameters, one testbench and model
+for both blocks, the unit testbench and clock-gate check on both blocks,
+the protocol models, constraints in both modes, synthesis with clock
+gating and equivalence, floorplans, spare cells, power grids, scan,
+clock trees, routing, the ECO stage and GDS of both blocks, the
+metal-only stage and its test patch, and the hand-off views.
+signoff/pending is empty, and so is signoff/misses.txt.
 
 Open, as recorded in the documents:
 
-* The base block's floorplan starts at 52.71% utilization against 54%
-  within 0.5 points, because the outline is release 1.0's and clock
-  gating took 4.2% of the cell area out of the synthesized netlist. The
-  miss is listed in signoff/misses.txt, where the project's checks read
-  it, and adding spare cells to close it would pad the design.
-* Margins are thin in places. The base's insertion delay is 6.4 ps
-  inside its limit and its setup at 1.0 GHz +30.0 ps. Its idle share at
-  0.8 GHz is 14.1%, 0.9 points inside 15%, against 12.7% in release 1.3:
-  the rebuilt layout's free-running clock tree takes 0.14 mW more at
-  idle. The deep block's insertion delay is 9.8 ps inside its limit and
-  its idle share 14.1%. Most of both blocks' idle power is taken by the
-  free-running part of the clock tree, which feeds the gates.
+* The deep block's insertion delay is 9.8 ps inside its limit and its
+  idle share 14.1%, 0.9 points inside 15%. A rebuild of the base moved
+  its latest arrival by up to 18.1 ps (Specification, section 9.2), so
+  the deep block's margin is less than one rebuild's movement.
 * The deep block synthesizes to 95,184 cells against a plan of about
   80,000, from the store check's 64 by 64 age order and the sequencer's
   4,096 root and filled flags (Deep Block, First Layouts, in the runs).
-* M6 over the bank columns is used 67.4% over the base's west column
+* M6 over the bank columns is used 67.5% over the base's west column
   and 41.7 to 50.9% over the deep block's eight columns, against the 35%
   and about 30% that the specification aims for. The deep block's read
   chain links are kept nets, which route over the columns (review
-  finding D2).
+  finding D2). The deep block has two columns without a VDD strap of M7
+  over them, kept as released.
 * The deep block's sequencer is placed in the north band, away from the
   columns that it reads. `STORE_INDEX` stays 6 on both blocks (sized by
   the 64-row store SRAMs), and the position comparison `pos_before` is
@@ -180,59 +186,60 @@ Open, as recorded in the documents:
   changed the base's synthesis.
 * Sign-off mutant 91 (the walk clock-gate enable held open) survives
   the base bench; the clock-gate check on the netlist catches that
-  fault. On the deep block the release run's draw left mutants 24, 28, 29,
-  101 and 105; bench cases added after the release (f4bfe78) catch all
-  but 105, which no output can show (Wakefield-DQ Verification, section 12.4).
+  fault. Mutant 105 survives the deep bench, and no output can show it
+  (Wakefield-DQ Verification, section 12.4). The bench is locked for
+  release 1.5, so three weaknesses wait for its next change: the
+  mutant-101 case meets its cycle in 2 of 20 resets at 1.25 ns, and the
+  mutant-24 and mutant-29 cases rest on internal timing.
 * The check that every clock gate closes passes a gate that closes
   once, so it finds a gate stuck open, not one that opens too often; the
-  power bound covers that. The release run's netlist view check did not
-  read the gates' test enables, so `make views-bad` missed its case that
-  unwires one; the check reads them after the release (Release 1.4,
+  power bound covers that.
+* One net of the refitted base, `scan_in[5]`, is routed 19 um along the
+  north edge on M6, 48 nm inside the die, which a block abutting the
+  north edge would have to keep clear of (router warning, Release 1.5,
   section 7, in the runs).
-* The sign-off DRC deck runs on sampled windows (59 of 294 on the base,
-  94 of 468 on the deep block); the clock_slew check does not apply,
-  since the constraints set no clock-path slew limit; power and IR rest
-  on the abstract SRAM models; the timer's leakage under load reads low
-  (Clock and Power Reports, section 4), which leaves the idle check on
-  the safe side.
+* The sign-off DRC deck runs on sampled windows (56 of 280 on the
+  refitted base, 94 of 468 on the deep block); the clock_slew check does
+  not apply, since the constraints set no clock-path slew limit; power
+  and IR rest on the abstract SRAM models; the timer's leakage under
+  load reads low (Clock and Power Reports, section 4), which leaves the
+  idle check on the safe side.
 
 ## Releases
 
-Release 1.4 is commit 1195b10, signed off by the release run above. It
-adds the deep block beside the base. Commit f4bfe78, after it, adds
-bench cases that catch four of the deep block's surviving mutants and
-states three outcomes in the Interface that those cases check.
-Commit e6bf199 makes the netlist view check trace every clock gate's
-test enable to `scan_en`, and the other commits after the release
-change documents, run records and pictures only. CI (`bash .ci/run` on
-a clean clone with an empty home folder) passed 12 of 12 steps at
-e6bf199 in 33 minutes. The changes of release 1.4 are listed
-below.
+Release 1.5 is to be commit 174e9a7, once its release run (Status)
+passes. It is an area recovery of the base block, with the deep block
+as released. Its changes are listed below.
 
-* The sizes `SLICE_ENTRIES` and `STORE_ENTRIES` are parameters of the
-  top, with every width that follows from them derived, and
-  `wakefield_dq_deep` wraps the top at 512 and 64 entries with `ID`
-  0x5744_0101, whose bits 15:8 now give the variant (RTL changes 9 to
-  12). Five ports widen on the deep block (Wakefield-DQ Interface,
-  section 2).
-* Each bank of the deep block takes one 128 x 64 macro for each 128
-  rows, with its own clock gate on every port, the row range selected
-  beside the bank and the thread by a chain from bank 3 westward.
-* The testbench and reference model left the lock and serve both blocks;
-  a define of the design file picks the top and the sizes. The bench
-  reports the most slice and store entries that a run held
-  (`FIGURE slice_entries`, `FIGURE store_entries`).
-* The deep block has its own flow settings, floorplan, pin table, clock
-  budget, spare cells and project checks, with at most one clock gate
-  above every sink (review finding D1).
-* The base block's netlist is release 1.3's, with 40 SRAM and gate
-  instances renamed by the bank generate; `make equiv-release` proves
-  the RTL equal to release 1.3's netlist rebuilt from its commit. Its
-  layout is built again, because placement follows the instances'
-  order, so its figures move a little against release 1.3's (Release
-  1.4, in the runs).
-* `make signoff` without a DESIGN builds both layouts and signs off all
-  three configurations, each sign-off run alone.
+* The base block's core is 130.464 um by 196.560 um (die 132.624 um by
+  198.720 um, 26,355 um2), fixed from the content of release 1.4's
+  floorplan at 54% and snapped to the floorplan's grid; the synthesized
+  netlist is release 1.4's byte for byte. The register corner's spare
+  region, its fabric line and the revision row are placed from the
+  core's top-left corner, and every bank column has its own VDD and VSS
+  straps of M7.
+* The base block's pins come from a table of their own
+  (flow/pins_wakefield_dq.txt, `make pin-table-base`); the deep block's
+  generator takes release 1.0's outline as its own constant and gives
+  release 1.4's table byte for byte (review findings A2 and A5).
+* `make dropin` compares the abstract with release 1.4's, rebuilt from
+  1195b10, in a moved mode that fails on any change of name, layer,
+  shape, edge, order or power stripe and lists every shift; the exact
+  mode and its bad cases stay, and one switch in mk/dropin.mk makes
+  release 1.5 the exact reference after it (review finding A1).
+* The utilization check holds the base to 0.2 points of 54% and the
+  deep block to 0.5; signoff/misses.txt is empty.
+* `make trial` reads the clock tree before routing, and `make
+  clock-stages` breaks each block's clock paths into stages (review
+  finding A4, Specification, sections 9.1 and 9.2).
+
+Release 1.4 is commit 1195b10, signed off by its release run (Release
+1.4, in the runs). It added the deep block beside the base, with the
+sizes as parameters of one RTL, one testbench for both blocks and a
+layout of the base built again. Commit f4bfe78, after it, adds bench
+cases that catch four of the deep block's surviving mutants, and commit
+e6bf199 makes the netlist view check trace every clock gate's test
+enable to `scan_en`; release 1.5 includes both.
 
 Release 1.3 is commit 5316619 (Release 1.3, in the runs), which added
 clock gating as a new layout of all layers. Release 1.2 is commit
@@ -246,24 +253,29 @@ Each release is rebuilt from a clean checkout of its own commit with
 
     make signoff
 
-At release 1.4 this synthesizes both blocks, builds both layouts through
+At release 1.5 this synthesizes both blocks, builds both layouts through
 the ECO stage to GDS, and runs the sign-off command for the three
-configurations and the project's checks at each grade (162 minutes with
-`THREADS=8 FLOW_THREADS=8`); `make signoff DESIGN=wakefield_dq` or
+configurations and the project's checks at each grade, each sign-off
+run alone; `make signoff DESIGN=wakefield_dq` or
 `DESIGN=wakefield_dq_deep` does one block. At releases 1.0, 1.1 and 1.3
-it builds the one block and signs off its grades. At release 1.2, whose
+it builds the one block and signs off its grades, and at release 1.4
+both blocks. At release 1.2, whose
 Makefile names the base commit in `METAL_BASE`, it builds the base
 layout from that commit's files in build/base (`make metal-base`),
 synthesizes the changed RTL and applies the patch in metal (`make
 finish`). Then
 
     make views clock-report dropin
+    make views-compare clock-stages trial metal-test
     make views clock-report DESIGN=wakefield_dq_deep
     make equiv-release
 
 write the hand-off views and the clock reports of each block into
-build/ and build/deep/, compare the base's LEF with release 1.0's, and
-prove the base RTL equal to release 1.3's netlist. The views are the
+build/ and build/deep/, compare the base's LEF with release 1.4's (with
+release 1.0's at releases 1.1 to 1.4), set the Liberty models against
+flat timing, read the clock stages and the trial, put the test patch on
+the base layout's spare cells, and prove the base RTL equal to release
+1.3's netlist. The views are the
 merged GDS, the final netlist with scan, an abstract LEF, Liberty models
 of the functional mode at SS and FF, SPEF at SS and FF, and stand-alone
 SDC of both modes at both corners, each read back by the tool that takes
@@ -305,9 +317,10 @@ which tool runs each step. The ASAP7 kit is read from `$FLOW_HOME`.
 * doc/verification.rst: the test plan
 * doc/protocol_models.rst: the Murphi models and what they found
 * runs/index.rst: the table of runs and their records
+* runs/release_1_5.rst: the outline refit, clock-tree trial, recording and release runs of release 1.5
 * runs/release_1_4.rst: the recording and release runs of release 1.4
 * runs/deep_first.rst: the deep block's first synthesis and layouts
 * runs/power_baseline.rst: release 1.2's power by unit and component
 * runs/release_1_3_power.rst: the power measures of release 1.3 and their savings
 * runs/metal_eco.rst: the metal-only ECO stage, its patch, its bad case and the test patches
-* signoff/misses.txt: the listed misses of the project's own checks
+* signoff/misses.txt: the listed misses of the project's own checks (none)
