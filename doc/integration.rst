@@ -174,9 +174,10 @@ VDD and VSS are taken as ideal at the M9 pins. The kit's nominal supply
 is 0.7 V. Timing is signed off at the slow corner (0.63 V, 100 C) and
 hold also at the fast corner (0.77 V, 0 C).
 
-The block's static drop at SS in the sign-off runs was 1.35% (8.5 mV)
-of the supply at 0.8 GHz and 1.66% (10.5 mV) at 1.0 GHz, on VSS, against a
-limit of 3% per rail. The analysis gives each SRAM the 3 mW that the
+The block's static drop at SS in the sign-off runs was 1.19% (7.5 mV)
+of the supply at 0.8 GHz and 1.47% (9.3 mV) at 1.0 GHz, on VSS, against a
+limit of 3% per rail (1.35% and 1.66% in release 1.4, before banks 2
+and 3 had VSS straps of their own). The analysis gives each SRAM the 3 mW that the
 specification assumes at full load at 0.8 GHz, and 3.75 mW at 1.0 GHz,
 since the macros are abstract models, so the figures are estimates. The drop of the chip's
 grid up to the M9 pins adds to it, and the chip must budget its share
@@ -190,17 +191,18 @@ mW a macro instead.
 =============================== ============ ============ ================
 Part                            Full load    Idle         32 blocks, full
 =============================== ============ ============ ================
-standard cells, 0.8 GHz         11.8 mW      1.66 mW      0.38 W
+standard cells, 0.8 GHz         11.7 mW      1.46 mW      0.37 W
 SRAMs, abstract model, 0.8 GHz  18.5 mW      2.32 mW      0.59 W
 SRAMs, 18 x 3 mW (assumed)      54 mW                     1.7 W
-standard cells, 1.0 GHz         15.3 mW      2.00 mW      0.49 W
+standard cells, 1.0 GHz         15.2 mW      1.75 mW      0.49 W
 SRAMs, abstract model, 1.0 GHz  23.4 mW      2.32 mW      0.75 W
 SRAMs, 18 x 3.75 mW (assumed)   67.5 mW                   2.2 W
 =============================== ============ ============ ================
 
 Release 1.2 took 15.6 and 19.9 mW in its standard cells under load, and
-27.5 and 36.8 mW in the SRAMs' abstract model, and release 1.3 11.6 and
-15.1 mW, with 1.48 and 1.78 mW at idle. Since release 1.3 the block gates most
+27.5 and 36.8 mW in the SRAMs' abstract model, release 1.3 11.6 and
+15.1 mW, with 1.48 and 1.78 mW at idle, and release 1.4 11.8 and 15.3
+mW, with 1.66 and 2.00 mW at idle. Since release 1.3 the block gates most
 register groups, and each SRAM port, on its own access, so the SRAM
 model sees no clock edge without an access. The drop analysis above
 keeps the assumption of 3 and 3.75 mW a macro, which does not follow
@@ -378,11 +380,12 @@ nets, and its output joins the loads. A patch that leaves a gate input
 unused keeps it on the tie net. The gates, ties and tie nets are held
 with dont_touch in the database, and the flops are not. ``make
 finish`` with ``METAL_BASE`` set in the Makefile builds such a patch
-from the RTL, as release 1.2 did (section 11.3). On release 1.3's
+from the RTL, as release 1.2 did (section 11.3). On release 1.5's
 layout a test patch of the same shape, a ``CTRL`` bit copied into the
 core domain and held with the 16 counter enables, used 38 spares, 37 of
-them in the register block's corner (``make metal-test``; Metal-only
-ECO, section 7, in the runs). A patch that adds a register between the
+them in the register block's corner, and met timing (``make
+metal-test``; Release 1.5, section 5, in the runs), as it did on
+release 1.3's (Metal-only ECO, section 7). A patch that adds a register between the
 two clocks needs no new timing constraint, because the constraints
 bound every path between them.
 
