@@ -895,8 +895,9 @@ of the 56,418 standard cells of release 1.3's synthesized netlist (1.02%
 with the ties). Release 1.2's patch used all 15 ``AO21x1`` of the
 corner and took the sixteenth 44 um away, so release 1.3's base holds 30
 there (Metal-only ECO, in the runs). ``make metal-test`` applies a test
-change of the same shape to the layout of the current commit: on release
-1.3's layout it used 38 spares, 37 of them in the corner.
+change of the same shape to the layout of the current commit: on the
+layouts of releases 1.3 and 1.5 it used 38 spares, 37 of them in the
+corner.
 
 Each input of a group, the flop's ``D`` among them, goes to the group's
 own ``TIELOx1``. The flop of the six groups above the fabric line,
