@@ -805,7 +805,16 @@ release 1.2, 67.4% in release 1.4 and 67.5% on the narrower core of
 release 1.5, measured per 2 um tile by ``make pictures``. The global
 route of the clock-tree trial, read before detailed routing, takes 62.2%
 of all M6 track length over that column on release 1.5's layout and
-63.2% on release 1.4's (Release 1.5, in the runs). The read select therefore still sits
+63.2% on release 1.4's (Release 1.5, in the runs). The final wires'
+use of M6 over each bank column is listed below, west to east.
+
+=============== ========= ========= ========= =========
+Release         Bank 0    Bank 1    Bank 2    Bank 3
+=============== ========= ========= ========= =========
+1.4             67.4%     43.9%     30.3%     0.1%
+1.5             67.5%     43.4%     30.4%     0.3%
+=============== ========= ========= ========= =========
+ The read select therefore still sits
 west of the columns, and the routing is clean.
 
 7.3 Pins
