@@ -32,10 +32,9 @@ The block uses M1 to M7 for signals over its whole area, M8 for its
 power straps and M9 for its supply pins. The LEF view blocks M1 to M8
 over the whole outline, and no chip signal is routed across the block.
 
-Every figure of the base block in these notes is taken from the
-recording runs of release 1.5 (Release 1.5, in the runs) unless another
-run is named, and every figure of the deep block from the release run of
-release 1.4. Release 1.5 has the base block's function and netlist of
+Every figure in these notes is taken from the release run of release
+1.5 (Release 1.5, in the runs) unless another run is named. The deep
+block's layout in that run equals release 1.4's. Release 1.5 has the base block's function and netlist of
 releases 1.3 and 1.4 on a smaller outline. Release 1.4 added the deep
 block of section 13, release 1.3 clock gating that lowers the power
 under load (section 5), and release 1.2 spare cells for later

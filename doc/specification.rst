@@ -814,8 +814,9 @@ Release         Bank 0    Bank 1    Bank 2    Bank 3
 1.4             67.4%     43.9%     30.3%     0.1%
 1.5             67.5%     43.4%     30.4%     0.3%
 =============== ========= ========= ========= =========
- The read select therefore still sits
-west of the columns, and the routing is clean.
+
+The read select therefore still sits west of the columns, and the
+routing is clean.
 
 7.3 Pins
 --------
@@ -1073,9 +1074,9 @@ Figures are rounded to 0.1 ps, so a sum can differ from its total by
 0.1 ps.
 
 Release 1.4 is the layout of the release run (Release 1.4, in the runs).
-Release 1.5 is the layout of its recording runs on the outline of
-section 7.1, built from the same synthesized netlist (Release 1.5, in
-the runs). The latest path of each is set against
+Release 1.5 is the layout of its release run on the outline of section
+7.1, built from the same synthesized netlist (Release 1.5, in the
+runs), which equals that of its recording runs. The latest path of each is set against
 the estimate of section 9 below. The stage rows give cell delays, and the
 wire row gives every wire delay of the path, the port's stage included.
 

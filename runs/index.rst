@@ -73,6 +73,9 @@ release_1_4         1195b10    release 1.4, deep     +148.0     0           +10.
 release_1_5         51eae16    trial, 1.0 ns, global -31.6      not read    -26.3      0          n/a    n/a         n/a
 release_1_5         51eae16    record, 1.25 ns       +278.9     0           +8.7       0          0      9,775       68,441
 release_1_5         51eae16    record, 1.0 ns        +28.9      0           +8.7       0          0      9,775       68,441
+release_1_5         174e9a7    release 1.5, 1.25 ns  +278.9     0           +8.7       0          0      9,775       68,441
+release_1_5         174e9a7    release 1.5, 1.0 ns   +28.9      0           +8.7       0          0      9,775       68,441
+release_1_5         174e9a7    release 1.5, deep     +148.0     0           +10.0      0          0      15,931      113,376
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
 
 The record power_baseline splits the power of release 1.2's release run

@@ -204,7 +204,87 @@ failing). The patched netlist equals the changed synthesis at all
 6. Release run
 ==============
 
-The release run is recorded here once it has ended.
+Release 1.5 is commit 174e9a7. It was cloned into an empty folder with
+an empty build folder and an empty home folder, and ``make signoff
+SIGNOFF_ARGS=--release THREADS=8 FLOW_THREADS=8`` ran without a DESIGN,
+so for both blocks, from 19:47 to 22:05 (138 minutes) with exit code 0.
+It built both layouts side by side, ran the three sign-off
+configurations one after another and then the project checks of each
+grade. In the same clone ``make dropin-reference``, ``make views
+clock-report dropin``, ``make views-compare``, ``make clock-stages
+trial``, ``make metal-test``, ``make views clock-report
+DESIGN=wakefield_dq_deep`` and ``make equiv-release`` ran, each with
+exit code 0, and the run ended at 22:20 (152 minutes in all). Memory
+peaked at 29.7 GB, in the deep block's sign-off. CI (``bash .ci/run`` on
+a clean clone with an empty home folder) passed 12 of 12 steps at the
+same commit in 36 minutes, beside the release run's layouts and first
+sign-off. The commit holds the bench cases of f4bfe78 and the netlist
+view check of e6bf199, which came after release 1.4.
+
+The verdicts are given below.
+
+.. code-block:: text
+
+   PASS layout wakefield_dq: synthesis to GDS
+   PASS layout wakefield_dq_deep: synthesis to GDS
+   PASS signoff wakefield_dq: SIGNOFF PASS wakefield_dq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS signoff wakefield_dq_1g: SIGNOFF PASS wakefield_dq_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS signoff wakefield_dq_deep: SIGNOFF PASS wakefield_dq_deep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared every figure with runs/signoff.csv (28 of 28
+items on each configuration). The base block's final DEF is that of the
+recording runs (sha256 6abf1b89b6e0), and its synthesized netlist
+release 1.4's (ab237049c143). The deep block's final DEF equals release
+1.4's byte for byte.
+
+Every project check passed at each grade, with no listed miss. The
+lines of the base block at 0.8 GHz equal those of section 4. Those that
+differ are given below.
+
+.. code-block:: text
+
+   == project checks at the grade of wakefield_dq_1g
+   PASS bench_clock: 12 of 12 bench runs pass on the RTL with the core clock at 1.0 ns
+   PASS power: idle 11.5 % of full load, 1.751 mW against 15.173 mW (limit 15 %, ...); full load 15.173 mW against the limit of 15.95 mW
+   PASS clock_gates: all 494 close in at least one run (never closed by run: idle 0, workload 0, open edges: idle 0.9%, workload 6.3%)
+   == project checks at the grade of wakefield_dq_deep
+   PASS scan: 8 chains of 88 2292 2292 2293 2292 2293 2292 2293 flops, 16135 in all, each shifted 2421 cycles
+   PASS reset_x: control outputs known for 500 core cycles after reset, ..., ID 57440101
+   PASS hold_area: 2.31 % of standard-cell area (4608 buffers, ..., 373.6 of 16163.5 um2, limit under 10 %)
+   PASS slvt_share: 0.00 % of 113376 logic cells are SLVT (0.00 % of all 269724 cells, limit 25 %)
+   PASS utilization: floorplan 54.35 % (start 54 % within 0.5 points); final 58.12 %
+   PASS power: idle 14.1 % of full load, 2.237 mW against 15.916 mW (...); full load 15.916 mW, not judged: the block has no full-load bound, so idle is judged alone
+   PASS clock_gates: all 596 close in at least one run
+   PASS clock_tree: insertion at most 340.2 ps (core_clk func), skew at most 42.0 ps (core_clk func) at SS, ..., clock gates in series at most 1 (15888 sinks in func, ..., limit 1)
+   N/A clock_slew: func sets no clock-path slew limit (set_max_transition -clock_path); shift sets no clock-path slew limit (set_max_transition -clock_path)
+
+The main figures of the three configurations are given below.
+
+=============================== ============== ============== ==============
+Figure                          Base, 0.8 GHz  Base, 1.0 GHz  Deep, 0.8 GHz
+=============================== ============== ============== ==============
+setup slack, func, SS           +278.9 ps      +28.9 ps       +148.0 ps
+hold slack, FF                  +8.7 ps        +8.7 ps        +10.0 ps
+IR drop, VDD and VSS            0.71, 1.19%    0.89, 1.47%    0.88, 1.11%
+sign-off ``power_mw``           81.98          101.86         135.95
+mutants, all and control        30/30, 19/20   30/30, 19/20   30/30, 19/20
+coverage, lines and branches    99.70, 99.70%  99.70, 99.70%  99.71, 99.71%
+DRC windows                     56 of 280      56 of 280      94 of 468
+die area                        26,355.0 um2   26,355.0 um2   45,013.7 um2
+=============================== ============== ============== ==============
+
+The deep block's mutants are 30 of 30 and 19 of 20 with the bench cases
+of f4bfe78 (27 and 18 at release 1.4), and 105 survives. The base block's
+survivor is 91.
+
+The steps after the sign-off gave the figures of section 5 again: every
+view of both blocks read back (the deep block's LEF 173.664 x 259.200
+um, 973 signal pins, 596 gates enabled by ``scan_en``), ``LEF MOVED``
+against release 1.4's abstract rebuilt from 1195b10 with 104 west and 9
+north pins moved, views-compare with at most 0.5 ps left at any port,
+the trial's 329.6 ps and 62.2 / 38.2 / 26.3 / 0.4% of M6, the clock
+stages' latest sink at 325.5 ps, the metal test's 38 spares with 37 in
+the corner, and the RTL proved equivalent to release 1.3's netlist.
 
 7. Not run or not judged
 ========================

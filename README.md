@@ -16,11 +16,10 @@ layout is signed off at two speed grades, with the core clock at 0.8 GHz
 and at 1.0 GHz. A derivative from the same RTL, `wakefield_dq_deep`,
 doubles the thread banks (512 entries in 32 SRAMs) and the store check
 (64 entries) for a core whose misses take longer. It has its own outline
-and is signed off at 0.8 GHz. Release 1.4, commit 1195b10, signs off
-both blocks. Release 1.5 fixes the base block's outline again at 54%
-starting utilization, 2.35% smaller, with the same netlist and pins
-moved along their edges; its release run at commit 174e9a7 is recorded
-in runs/release_1_5.rst (status below).
+and is signed off at 0.8 GHz. Release 1.5, commit 174e9a7, signs off
+both blocks. It fixes the base block's outline again at 54% starting
+utilization, 2.35% smaller, with the same netlist and its pins moved
+along their edges, and keeps the deep block as released in 1.4.
 
 <img src="doc/release_1_5_clock.png" alt="wakefield_dq clock trees and clock gates, release 1.5" height="400"> <img src="doc/release_1_4_deep_layout.png" alt="wakefield_dq_deep placement, release 1.4" height="400">
 
@@ -31,27 +30,34 @@ the issue ports. The base block's picture gives its clock trees with the
 eight bank columns in facing pairs and the register block in the
 north-west corner. The placement, clock trees, routing use by layer and
 spare cells of each block are drawn in doc/release_1_5_*.png (base, from
-the recording layout of release 1.5) and doc/release_1_4_deep_*.png,
+the final DEF of release 1.5) and doc/release_1_4_deep_*.png (the deep
+block's DEF is unchanged),
 with the routing tables beside them, and those of earlier releases are
 kept.
 
 ## Results
 
-The table gives the specification's targets against the recording runs
-of release 1.5 for the base block (the layout of commit 51eae16, signed
-off with `--record` at each grade, with drc and lvs run again on its
-merged GDS, and `make signoff-checks` on the same layout; Release 1.5,
-sections 3 and 4, in the runs), beside the release run of release 1.4
-(commit 1195b10; Release 1.4, in the runs), which gives the deep block's
-figures. Every check of the sign-off command and every project check
-passed on both grades of the refitted base, and the base block's
-utilization miss of releases 1.3 and 1.4 is closed. The release run of
-release 1.5 (section Status) builds all three configurations again from
-a clean checkout.
+The table gives the specification's targets against the release run of
+release 1.5, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of commit 174e9a7 (Release 1.5, section 6, in the runs), beside the
+release run of release 1.4 (commit 1195b10; Release 1.4, in the runs)
+for the base block. The run synthesized both blocks, built both layouts
+through the ECO stage to GDS, ran the sign-off command with
+signoff/wakefield_dq.toml (base, 0.8 GHz), signoff/wakefield_dq_1g.toml
+(base, 1.0 GHz) and signoff/wakefield_dq_deep.toml (deep, 0.8 GHz), and
+ran the project checks of each at its grade's clock. All three
+configurations gave SIGNOFF PASS with the release bars (29 passed each,
+record included), every project check passed at each grade with no
+listed miss, and `make signoff` ended with exit code 0 after 138
+minutes. The deep block's final DEF equals release 1.4's, so its figures
+are those of release 1.4 but for its mutants, which the bench cases
+added after release 1.4 now catch. The source of each figure is the
+sign-off command, a project check of `make signoff-scripts`, or the
+testbench run named.
 
-| Target | Limit | Base 1.5, 0.8 GHz | Base 1.5, 1.0 GHz | Base 1.4, 0.8 and 1.0 GHz | Deep 1.4, 0.8 GHz | Source |
+| Target | Limit | Base 1.5, 0.8 GHz | Base 1.5, 1.0 GHz | Base 1.4, 0.8 and 1.0 GHz | Deep, 0.8 GHz | Source |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | every check passed | every check passed | PASS, 29 passed each | PASS, 29 passed | sign-off command |
+| Sign-off with the release bars | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed each | PASS, 29 passed | sign-off command |
 | core_clk setup, func, SS, gate enables included | 0 ps or more | +278.9 ps | +28.9 ps | +280.0, +30.0 ps | +148.0 ps | sign-off slack |
 | setup, shift, SS | 0 ps or more | +6.83 ns | +6.83 ns | +6.83 ns | +6.91 ns | sign-off slack |
 | hold, both modes, SS, TT and FF | 0 ps or more | +8.7 ps | +8.7 ps | +8.9 ps | +10.0 ps | sign-off slack |
@@ -73,7 +79,7 @@ a clean checkout.
 | Fill to first merged entry | 7 cycles | 6 | 6 | 6 | 6 | bench |
 | Capture and reinsertion rate, sustained workload | 2.0 a cycle | 2.0, 2.0 | 2.0, 2.0 | 2.0, 2.0 | 2.0, 2.0 | bench, +test=workload |
 | Coverage | 90% lines and branches | 99.70% and 99.70% | same | 99.70% and 99.70% | 99.706% and 99.706% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | 30 of 30, 19 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (27 and 18 in 1.4) | sign-off mutants |
 | Bench at the grade's core clock, RTL | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | bench_clock check |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off decks and layout |
 
@@ -113,8 +119,9 @@ abstract model and the sign-off command's own figure beside it.
 
 The columns of release 1.4 come from its release run, split by
 component from the power check's own activity and parasitics (Release
-1.4, in the runs), and those of release 1.5 from its recording runs in
-the same way (Release 1.5, in the runs). On the smaller outline the
+1.4, in the runs), and those of release 1.5 in the same way from its
+recording layout, whose final DEF the release run rebuilt byte for byte
+and whose power check gave the same totals (Release 1.5, in the runs). On the smaller outline the
 free-running clock tree takes 0.16 mW less at idle at 0.8 GHz, which
 brings the idle share from 14.1% to 12.5%, and the hold buffers 0.07 mW
 more under load. The deep block
@@ -138,15 +145,13 @@ section 11.7).
 
 ## Status
 
-Release 1.5's release run, `make signoff SIGNOFF_ARGS=--release
-THREADS=8 FLOW_THREADS=8` from a clean checkout of commit 174e9a7
-followed by the drop-in, views, metal test and equivalence steps, is
-recorded in runs/release_1_5.rst, section 6. Until that section gives
-its verdict, release 1.4 (commit 1195b10) is the signed-off release of
-both blocks, and the refitted base is signed off only in its recording
-runs.
+Closed: release 1.5 is signed off by the release run above, all three
+configurations from one clean checkout at one commit, with every project
+check passing and no listed miss. The drop-in, views, views-compare,
+clock stages, trial, metal test and equivalence steps of the same run
+passed too (Release 1.5, section 6).
 
-Closed: the base block's outline is fixed again at 53.99% starting
+Also closed: the base block's outline is fixed again at 53.99% starting
 utilization, 130.464 um by 196.560 um of core, derived from its content
 in the Specification (section 7.1), and its utilization check passes
 within 0.2 points; its pins keep names, edges, layers, order and tracks
@@ -207,9 +212,12 @@ Open, as recorded in the documents:
 
 ## Releases
 
-Release 1.5 is to be commit 174e9a7, once its release run (Status)
-passes. It is an area recovery of the base block, with the deep block
-as released. Its changes are listed below.
+Release 1.5 is commit 174e9a7, signed off by the release run above. It
+is an area recovery of the base block, with the deep block as released.
+CI (`bash .ci/run` on a clean clone with an empty home folder) passed 12
+of 12 steps at 174e9a7 in 36 minutes. The later commits change
+documents and run records, and make release 1.5's abstract the exact
+reference of `make dropin`. The changes of release 1.5 are listed below.
 
 * The base block's core is 130.464 um by 196.560 um (die 132.624 um by
   198.720 um, 26,355 um2), fixed from the content of release 1.4's
