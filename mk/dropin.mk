@@ -4,14 +4,15 @@
 
 RELEASE_1_0 := 71dfa08
 RELEASE_1_4 := 1195b10
+RELEASE_1_5 := 174e9a7
 
 # Reference of the drop-in check
-# Release 1.5 moves every pin onto a smaller outline, so it is held to
-# release 1.4 by names, edges, order and power pins, with each shift listed.
-# From release 1.5 on, its own abstract is the exact reference: name its
-# commit in RELEASE_1_5 and set DROPIN_RELEASE := 1_5 and DROPIN_MODE := exact.
-DROPIN_RELEASE := 1_4
-DROPIN_MODE    := moved
+# Every core takes release 1.5's abstract, so later layouts must keep its
+# outline and pins exactly. Release 1.5 itself moved pins onto a smaller
+# outline and was held to release 1.4 in the moved mode (DROPIN_RELEASE
+# := 1_4, DROPIN_MODE := moved), which lists each shift.
+DROPIN_RELEASE := 1_5
+DROPIN_MODE    := exact
 
 $(if $(RELEASE_$(DROPIN_RELEASE)),,$(error no commit RELEASE_$(DROPIN_RELEASE) for the drop-in reference))
 $(if $(filter exact moved,$(DROPIN_MODE)),,$(error DROPIN_MODE is exact or moved))

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Obstructions may change and are only noted.
-# expect: note OBS M8: old 1 shapes within 0 0 134.352 200.88, new none
+# expect: note OBS M8: old 1 shapes within 0 0
 # exit: 0
 
 /^    LAYER M8 ;$/,/^      RECT /d

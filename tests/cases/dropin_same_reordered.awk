@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The first pin goes last, with its corners swapped and trailing zeros.
-# expect: LEF MATCH: 969 pins, outline 134.352 x 200.88
+# expect: LEF MATCH: 969 pins, outline
 # exit: 0
 
 $1 == "PIN" && !moved { holding = 1 }

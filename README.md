@@ -279,8 +279,9 @@ finish`). Then
     make equiv-release
 
 write the hand-off views and the clock reports of each block into
-build/ and build/deep/, compare the base's LEF with release 1.4's (with
-release 1.0's at releases 1.1 to 1.4), set the Liberty models against
+build/ and build/deep/, compare the base's LEF with release 1.4's in the
+moved mode (at releases 1.1 to 1.4 exactly with release 1.0's, and
+after release 1.5 exactly with release 1.5's), set the Liberty models against
 flat timing, read the clock stages and the trial, put the test patch on
 the base layout's spare cells, and prove the base RTL equal to release
 1.3's netlist. The views are the
