@@ -286,7 +286,20 @@ the trial's 329.6 ps and 62.2 / 38.2 / 26.3 / 0.4% of M6, the clock
 stages' latest sink at 325.5 ps, the metal test's 38 spares with 37 in
 the corner, and the RTL proved equivalent to release 1.3's netlist.
 
-7. Not run or not judged
+7. After the release
+====================
+
+Commit ca578a1 makes release 1.5's abstract the exact reference of
+``make dropin``. Release 1.5 was built again from 174e9a7 in
+build/release_1_5 (eight threads), its LEF matched the released layout's
+(``LEF MATCH: 969 pins, outline 132.624 x 198.72``), and ``make
+dropin-bad`` caught or matched all eleven exact cases on it. The cases
+for the outline, an off-grid edge, a left-out obstruction and a
+reordered LEF were first written for release 1.0's outline, and their
+edits and expected lines now carry no coordinates, so that they apply
+to either abstract. Later commits change documents only.
+
+8. Not run or not judged
 ========================
 
 The router warned that one net of the refitted base, ``scan_in[5]``,
