@@ -202,7 +202,11 @@ Open, as recorded in the documents:
 * One net of the refitted base, `scan_in[5]`, is routed 19 um along the
   north edge on M6, 48 nm inside the die, which a block abutting the
   north edge would have to keep clear of (router warning, Release 1.5,
-  section 7, in the runs).
+  section 8, in the runs).
+* The clock-tree trial reads no idle share, since the power check
+  simulates the routed netlist; the idle share was read three minutes
+  of flow later, on the routed layout. The stage-sum check of `make
+  clock-stages` has not been seen to fail on a bad input.
 * The sign-off DRC deck runs on sampled windows (56 of 280 on the
   refitted base, 94 of 468 on the deep block); the clock_slew check does
   not apply, since the constraints set no clock-path slew limit; power
