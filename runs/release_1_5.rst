@@ -41,7 +41,12 @@ The pins were moved by ``scripts/pin_table_base.py`` from release 1.0's
 table: 104 ``replay_*`` pins 1.152 um south, ``core_clk`` 0.864 um west
 and the eight ``scan_out`` pins 1.728 um west, the rest unmoved
 (Specification, section 7.3). ``make pin-table-deep`` gives the deep
-block's committed table byte for byte from release 1.0's outline.
+block's committed table byte for byte from release 1.0's outline. The
+generator's checks were seen to stop it twice, by hand: on release 1.0's
+table with ``core_clk`` moved 1 nm east (``core_clk is off the M5
+tracks``) and on a core 60.48 um tall (``drain_entry0[0] leaves its half
+of the west edge``). A core 150.12 um tall still takes every pin and
+passed.
 
 The synthesized netlist is release 1.4's byte for byte (sha256
 ab237049c143 of build/synth/wakefield_dq.v, equal to the release run of
