@@ -65,7 +65,7 @@ testbench run named.
 | Skew, flops and SRAM clock pins, SS | 80 ps | 34.9 ps | 34.9 ps | 34.9 ps | 42.0 ps | clock_tree check |
 | Clock gates above a sink | deep: 1 | 2 (1,423 sinks) | same | 2 (1,423 sinks) | 1 | clock_tree check |
 | Standard-cell power, sustained workload, SS | base: 80% of release 1.2, 12.44 and 15.95 mW | 11.673 mW (75.1%) | 15.173 mW (76.1%) | 11.787, 15.318 mW | 15.916 mW, no target | power check, estimate |
-| Idle over full-load power, standard cells with the spares, SS | 15%, aim 14% | 12.5% (1.458 mW) | 11.5% (1.751 mW) | 14.1%, 13.0% | 14.1% | power check, estimate |
+| Idle over full-load power, standard cells with the spares, SS | 15%, aim 14% | 12.5% (1.458 mW, 2.5 points inside) | 11.5% (1.751 mW, 3.5 points inside) | 14.1%, 13.0% (0.9 and 2.0 points inside) | 14.1% | power check, estimate |
 | Hold buffers (spares not counted) | under 10% of cell area | 3.58% | 3.58% | 3.20% | 2.31% | hold_area check |
 | SLVT share | 25% of cells | 0% | 0% | 0% | 0% | slvt_share check |
 | Starting utilization, spares counted | 54% within 0.5 points; base refit within 0.2 | 53.99% (58.12% final) | same layout | **52.71%, missed** | 54.35% | utilization check |
