@@ -302,7 +302,8 @@ dropin-bad`` caught or matched all eleven exact cases on it. The cases
 for the outline, an off-grid edge, a left-out obstruction and a
 reordered LEF were first written for release 1.0's outline, and their
 edits and expected lines now carry no coordinates, so that they apply
-to either abstract. Later commits change documents only.
+to either abstract. CI passed 12 of 12 steps at 454c9ab in 29
+minutes. Later commits change documents only.
 
 8. Not run or not judged
 ========================

@@ -219,9 +219,10 @@ Open, as recorded in the documents:
 Release 1.5 is commit 174e9a7, signed off by the release run above. It
 is an area recovery of the base block, with the deep block as released.
 CI (`bash .ci/run` on a clean clone with an empty home folder) passed 12
-of 12 steps at 174e9a7 in 36 minutes. The later commits change
-documents and run records, and make release 1.5's abstract the exact
-reference of `make dropin`. The changes of release 1.5 are listed below.
+of 12 steps at 174e9a7 in 36 minutes, and at 454c9ab, which makes
+release 1.5's abstract the exact reference of `make dropin`, in 29
+minutes. The other commits after the release change documents and run
+records only. The changes of release 1.5 are listed below.
 
 * The base block's core is 130.464 um by 196.560 um (die 132.624 um by
   198.720 um, 26,355 um2), fixed from the content of release 1.4's
