@@ -649,13 +649,12 @@ module wakefield_dq_tb;
     wait_quiet(2000);
     check_counters_exact();
 
-    // All threads enabled and nothing deferred
-    bench.garbage_inputs = 0;
+    // All threads enabled and nothing deferred, with the pins of the links
+    // that transfer nothing toggling as in every other run
     cycles(8);
     $display("FIGURE window_start_ns %0d", longint'($realtime));
     cycles(2000);
     $display("FIGURE window_end_ns %0d", longint'($realtime));
-    bench.garbage_inputs = 1;
     check_counters_exact();
   endtask
 
