@@ -5,6 +5,7 @@
     "rtl/dq_sync.sv",
     "rtl/dq_reset_sync.sv",
     "rtl/dq_clock_gate.sv",
+    "rtl/dq_isolate.sv",
     "rtl/dq_revision.sv",
     "rtl/dq_sram_128x64.sv",
     "rtl/dq_sram_64x64.sv",

@@ -145,6 +145,43 @@ module dq_capture
   logic                        even_from_lane0;
   logic                        odd_from_lane0;
 
+  // input buses behind their isolation gates
+  logic [1:0]                  drain_thread_iso;
+  logic [TAG_BITS-1:0]         drain_tag0_iso;
+  logic [TAG_BITS-1:0]         drain_tag1_iso;
+  logic [ENTRY_BITS-1:0]       drain_entry0_iso;
+  logic [ENTRY_BITS-1:0]       drain_entry1_iso;
+  logic [1:0]                  retire_thread_iso;
+
+  // ==========================================================================
+  // Input isolation
+  // ==========================================================================
+
+  // Each bus is gated with the enable of the register that takes it
+  dq_isolate #(.WIDTH(2 + 2 * TAG_BITS)) u_iso_tag (
+    .data     ({drain_thread, drain_tag1, drain_tag0}),
+    .enable   (|drain_valid),
+    .isolated ({drain_thread_iso, drain_tag1_iso, drain_tag0_iso})
+  );
+
+  dq_isolate #(.WIDTH(ENTRY_BITS)) u_iso_entry0 (
+    .data     (drain_entry0),
+    .enable   (v3_lane[0]),
+    .isolated (drain_entry0_iso)
+  );
+
+  dq_isolate #(.WIDTH(ENTRY_BITS)) u_iso_entry1 (
+    .data     (drain_entry1),
+    .enable   (v3_lane[1]),
+    .isolated (drain_entry1_iso)
+  );
+
+  dq_isolate #(.WIDTH(2)) u_iso_retire (
+    .data     (replay_retire_thread),
+    .enable   (|replay_retire_valid),
+    .isolated (retire_thread_iso)
+  );
+
   // ==========================================================================
   // Drain input registers
   // ==========================================================================
@@ -153,15 +190,15 @@ module dq_capture
     if (!rst_n) begin
       in_valid <= 2'b00;
     end else begin
-      in_valid <= drain_valid & {2{ready_q[drain_thread]}};
+      in_valid <= drain_valid & {2{ready_q[drain_thread_iso]}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (|drain_valid) begin
-      in_thread <= drain_thread;
-      in_tag0   <= drain_tag0;
-      in_tag1   <= drain_tag1;
+      in_thread <= drain_thread_iso;
+      in_tag0   <= drain_tag0_iso;
+      in_tag1   <= drain_tag1_iso;
     end
   end
 
@@ -210,7 +247,7 @@ module dq_capture
 
   always_ff @(posedge clk) begin
     if (|replay_retire_valid) begin
-      retire_thread_q <= replay_retire_thread;
+      retire_thread_q <= retire_thread_iso;
     end
   end
 
@@ -354,10 +391,10 @@ module dq_capture
   // in that cycle.
   always_ff @(posedge verdict_clk) begin
     if (v3_lane[0]) begin
-      entry_q[0] <= drain_entry0;
+      entry_q[0] <= drain_entry0_iso;
     end
     if (v3_lane[1]) begin
-      entry_q[1] <= drain_entry1;
+      entry_q[1] <= drain_entry1_iso;
     end
   end
 

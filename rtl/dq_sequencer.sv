@@ -219,11 +219,22 @@ module dq_sequencer
     end
   end
 
+  // The miss's fields are gated with the enable of their register
+  logic [1:0]          miss_thread_iso;
+  logic [POS_BITS-1:0] miss_pos_iso;
+  logic [2:0]          miss_id_iso;
+
+  dq_isolate #(.WIDTH(2 + POS_BITS + 3)) u_iso_miss (
+    .data     ({replay_miss_thread, replay_miss_pos, replay_miss_id}),
+    .enable   (replay_miss_valid),
+    .isolated ({miss_thread_iso, miss_pos_iso, miss_id_iso})
+  );
+
   always_ff @(posedge clk) begin
     if (replay_miss_valid) begin
-      miss_thread_q <= replay_miss_thread;
-      miss_pos_q    <= replay_miss_pos;
-      miss_id_q     <= replay_miss_id;
+      miss_thread_q <= miss_thread_iso;
+      miss_pos_q    <= miss_pos_iso;
+      miss_id_q     <= miss_id_iso;
     end
   end
 
@@ -241,11 +252,22 @@ module dq_sequencer
     end
   end
 
+  // The fill's fields are gated with the enable of their register
+  logic [1:0]           fill_thread_iso;
+  logic [2:0]           fill_miss_iso;
+  logic [WORD_BITS-1:0] fill_data_iso;
+
+  dq_isolate #(.WIDTH(2 + 3 + WORD_BITS)) u_iso_fill (
+    .data     ({fill_thread, fill_miss, fill_data}),
+    .enable   (fill_valid),
+    .isolated ({fill_thread_iso, fill_miss_iso, fill_data_iso})
+  );
+
   always_ff @(posedge clk) begin
     if (fill_valid) begin
-      fill_in_thread <= fill_thread;
-      fill_in_miss   <= fill_miss;
-      fill_in_data   <= fill_data;
+      fill_in_thread <= fill_thread_iso;
+      fill_in_miss   <= fill_miss_iso;
+      fill_in_data   <= fill_data_iso;
     end
   end
 

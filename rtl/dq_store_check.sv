@@ -390,6 +390,18 @@ module dq_store_check
   // The check pipeline takes a check in every cycle out of reset.
   assign stchk_ready = rst_n;
 
+  // The check's fields are gated with the enable of their register
+  logic [1:0]          stchk_thread_iso;
+  logic [POS_BITS-1:0] stchk_age_iso;
+  logic [36:0]         stchk_addr_iso;
+  logic [7:0]          stchk_mask_iso;
+
+  dq_isolate #(.WIDTH(2 + POS_BITS + 37 + 8)) u_iso_check (
+    .data     ({stchk_thread, stchk_age, stchk_addr[39:3], stchk_mask}),
+    .enable   (stchk_valid),
+    .isolated ({stchk_thread_iso, stchk_age_iso, stchk_addr_iso, stchk_mask_iso})
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
@@ -400,10 +412,10 @@ module dq_store_check
 
   always_ff @(posedge clk) begin
     if (stchk_valid) begin
-      c1_thread <= stchk_thread;
-      c1_age    <= stchk_age;
-      c1_addr   <= stchk_addr[39:3];
-      c1_mask   <= stchk_mask;
+      c1_thread <= stchk_thread_iso;
+      c1_age    <= stchk_age_iso;
+      c1_addr   <= stchk_addr_iso;
+      c1_mask   <= stchk_mask_iso;
     end
   end
 
