@@ -68,6 +68,7 @@ foreach master $tie_masters {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density
+source [file join $flow_dir isolation.tcl]
 estimate_parasitics -placement
 repair_design
 

@@ -55,7 +55,7 @@ $(FLOW_OUT)/floorplan.stamp: $(FLOW_COMMON) $(SYNTH_NETLIST) flow/floorplan.tcl 
 	$(content_stamp)
 
 $(FLOW_OUT)/place.stamp: $(FLOW_COMMON) $(FLOW_OUT)/floorplan.stamp flow/place.tcl flow/pins.tcl flow/pins_release_1_0.txt \
-                          $(wildcard flow/pins_$(DESIGN).txt) flow/scan_stitch.tcl FORCE
+                          $(wildcard flow/pins_$(DESIGN).txt) flow/scan_stitch.tcl flow/isolation.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/cts.stamp: $(FLOW_COMMON) $(FLOW_OUT)/place.stamp flow/cts.tcl tools/pnr.mk FORCE

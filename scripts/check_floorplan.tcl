@@ -435,6 +435,83 @@ if {$placed_pins == 0} {
 verdict pin_edges $faults
 
 # ----------------------------------------------------------------------------
+# Input isolation gates
+# ----------------------------------------------------------------------------
+
+# Every isolation gate of the RTL (an AND2 cell of a dq_isolate) is driven
+# by the buffer of one input port and nothing else stands on the nets
+# before it. Gate and buffer lie within isolation_reach of the pin's
+# centre, and both nets are kept from repairs.
+set isolation_reach 10.0
+set faults {}
+set gates [dict create]
+foreach inst [$block getInsts] {
+    if {[string match {*u_iso_*} [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]} {
+        dict set gates [$inst getName] 0
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set output [$buffer findITerm Y]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set wire [$output getNet]
+    set driven {}
+    set other 0
+    foreach iterm [$wire getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $buffer} {
+            continue
+        }
+        if {[dict exists $gates [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend driven $inst
+        } else {
+            incr other
+        }
+    }
+    if {[llength $driven] == 0} {
+        continue
+    }
+    set name [$bterm getName]
+    if {[llength $driven] != 1 || $other != 0} {
+        lappend faults "$name buffer drives [llength $driven] gates and $other other loads"
+        continue
+    }
+    set gate [lindex $driven 0]
+    dict set gates [$gate getName] 1
+    if {![$net isDoNotTouch] || ![$wire isDoNotTouch]} {
+        lappend faults "$name nets before its gate not kept"
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    foreach inst [list $buffer $gate] {
+        set box [$inst getBBox]
+        set distance [microns [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]]
+        if {$distance > $isolation_reach} {
+            lappend faults [format "%s %s %.1f um from the pin" $name [$inst getName] $distance]
+        }
+    }
+}
+dict for {name seen} $gates {
+    if {!$seen} {
+        lappend faults "$name not driven by a port buffer"
+    }
+}
+if {[dict size $gates] == 0} {
+    lappend faults "no isolation gates"
+}
+puts "isolation gates: [dict size $gates]"
+verdict isolation_gates $faults
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 

@@ -52,3 +52,12 @@ foreach inst [$block getInsts] {
         $si connect $net
     }
 }
+
+# An input isolation gate moved to the middle of the core
+foreach inst [$block getInsts] {
+    if {[string match {*u_iso_entry0*} [$inst getName]] && [string match AND2* [[$inst getMaster] getName]]} {
+        set core [$block getCoreArea]
+        $inst setLocation [$core xCenter] [$core yCenter]
+        break
+    }
+}
