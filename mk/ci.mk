@@ -60,13 +60,18 @@ ci-equiv:
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_OUT)/$(if $(METAL_BASE),final_named.v,placed.v)
 
 # Constraints and taps of the placed layout, in every mode and corner, at
-# each speed grade
+# each speed grade; and the deep block's constraints on its synthesized
+# netlist (which the clock-gate step builds), since CI does not place it
+ci-early: DEEP_NETLIST = build/deep/synth/wakefield_dq_deep.v
 ci-early:
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml --early $(FLOW_OUT)/placed.def --out $(CI_OUT)/early_$$config \
 	        || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory synth DESIGN=wakefield_dq_deep || failed=1; \
+	signoff run signoff/wakefield_dq_deep.toml --early $(DEEP_NETLIST) --out $(CI_OUT)/early_wakefield_dq_deep \
+	    || failed=1; \
 	test $$failed -eq 0
 
 # The test patch in metal on this layout and its bad case, or a metal-only
