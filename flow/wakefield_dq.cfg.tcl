@@ -113,7 +113,11 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # under load, for 4 ps of insertion delay.
 set clock_root_buffer  BUFx8_ASAP7_75t_L
 set clock_wire_layer   M6
-set sink_cluster_size  24
+# A leaf cluster takes up to 32 sinks. With 24, the tree of the netlist
+# with the input isolation gates took one buffer level more under the
+# walk and store-check gates, and level balancing put it on every sink:
+# 352.7 ps of insertion at SS against 338.7 ps with 32.
+set sink_cluster_size  32
 set sink_cluster_span  40
 # Hold is repaired to 10 ps past zero at the fast corner, for the wires
 # still to come.
