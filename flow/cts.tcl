@@ -24,14 +24,54 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_span \
     -balance_levels {*}$::env(PNR_CTS_ARGS)
 
-# Buffer at the core_clk pin
+# Buffer at the core_clk pin. With clock_pin_buffer_at_pin it also stands
+# at the pin, inside the core, since the constraints' BUFx2 driver then
+# charges only a short wire before it; the legalization below places it.
 if {[info exists clock_pin_buffer]} {
-    foreach iterm [[[ord::get_db_block] findNet core_clk] getITerms] {
+    set block [ord::get_db_block]
+    foreach iterm [[$block findNet core_clk] getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
             $inst swapMaster [[ord::get_db] findMaster $clock_pin_buffer]
+            if {[info exists clock_pin_buffer_at_pin] && $clock_pin_buffer_at_pin} {
+                set pin   [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+                set core  [$block getCoreArea]
+                set box   [$inst getBBox]
+                set x [expr {max([$core xMin], min([$pin xCenter] - [$box getDX] / 2, [$core xMax] - [$box getDX]))}]
+                set y [expr {max([$core yMin], min([$pin yCenter], [$core yMax]) - [$box getDY])}]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                puts [format "cts: %s at %.3f %.3f um, beside the core_clk pin" [$inst getName] \
+                          [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+            }
         }
     }
+}
+
+# With isolation_port_buffer set, the buffer of each port that drives an
+# isolation gate becomes that cell once the tree is built. It drives only
+# the gate beside it, and it toggles at idle with the pin. Done after the
+# tree, so that the tree is built on the same placement.
+if {[info exists isolation_port_buffer]} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $isolation_port_buffer]
+    set count  0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![$net isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 0
+                $inst swapMaster $master
+                $inst setDoNotTouch 1
+                incr count
+            }
+        }
+    }
+    puts "cts: $count isolated port buffers made $isolation_port_buffer"
 }
 
 set_propagated_clock [all_clocks]

@@ -129,6 +129,12 @@ set clock_root_buffer  BUFx8_ASAP7_75t_L
 # nested gates that took every arrival 8 ps earlier (latest 354 to 346 ps).
 # A BUFx12f at the root of every tree made it 361 ps.
 set clock_pin_buffer   BUFx12f_ASAP7_75t_L
+# It stands at the pin: on the first layout with the input isolation gates
+# CTS put it 12.4 um away, and the pin's stage took 14.9 ps.
+set clock_pin_buffer_at_pin 1
+# The buffers of the isolated input ports are BUFx2 RVT, against the BUFx3
+# LVT that port buffering gives: at idle each toggles with its pin.
+set isolation_port_buffer BUFx2_ASAP7_75t_R
 set clock_wire_layer   M6
 set sink_cluster_size  24
 set sink_cluster_span  40

@@ -23,7 +23,7 @@ RTL_COPY      := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL)))
 # from synthesis on the deep block, whose tree has no room for two gates in
 # series (Specification, section 11).
 SYNTH_GATE_EXCEPT_wakefield_dq_deep := u_dq.u_sequencer.queue_* u_dq.u_sequencer.s3_* u_dq.u_sequencer.skid_* \
-                                       u_dq.u_capture.entry_q* u_dq.u_store_check.rsp_thread* \
+                                       u_dq.u_sequencer.s2_* u_dq.u_capture.entry_q* u_dq.u_store_check.rsp_thread* \
                                        u_dq.u_store_check.stchk_rsp_data* u_dq.u_sequencer.replay_*
 SYNTH_GATE_EXCEPT := $(SYNTH_GATE_EXCEPT_$(DESIGN))
 
