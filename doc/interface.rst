@@ -140,7 +140,8 @@ D+5     the entries can be read by the walk
 ======= ================================================================
 
 ``drain_ready[t]`` is low while the core domain is in reset, while
-thread t is disabled in the core domain's copy of ``CTRL``, while the store write queue cannot
+thread t is disabled in the core domain's copy of ``CTRL`` (the
+enable's only effect, section 7.2), while the store write queue cannot
 take two more stores, and for one cycle after a fill of thread t has
 waited for the write port of its bank (section 10). It never depends on slice occupancy, so that a
 root can always be sent. A full slice is reported per lane with
@@ -163,7 +164,8 @@ Bits    Field       Meaning
 20      src1_valid  ``src1`` is read
 26:21   src2        third source register
 27      src2_valid  ``src2`` is read
-28      mem_base    ``src0`` is an address base, folded into a computed address
+28      mem_base    ``src0`` is an address base, folded into a computed address;
+                    set on every load and store
 29      store       the lane is a store
 30      root        the lane is a load that missed, with miss ID ``miss``
 33:31   miss        miss ID of a root
@@ -202,15 +204,15 @@ inside the two cycles does not extend them, however its lanes would have
 been decided, because issue has cancelled it.
 
 A lane that does not want to be deferred executes, unless lane 0 is held,
-in which case lane 1 is held too. The verdict bits for a lane that was
-not valid are zero.
+in which case lane 1 is held too. The verdict bits of a lane that was
+not valid, its ``drain_age`` field included, are zero.
 
 ``drain_poison`` gives, for each lane, bit k set when source k was
 poisoned (lane 0 in bits 2:0, lane 1 in bits 5:3), whatever the verdict.
 Issue uses it to choose the carried operand.
 
-``drain_age`` gives each lane's age. For a deferred lane it is its own
-slice position. For any other lane it is the position that the next
+``drain_age`` gives each valid lane's age. For a deferred lane it is its own
+slice position. For any other valid lane it is the position that the next
 deferred entry of the thread would take. The stores older than a load
 are those of its thread at positions before its age.
 
@@ -261,15 +263,25 @@ together with ``mem_base``.
 The sequencer walks one thread's slice at a time, in program order from
 the oldest entry not yet sent, and presents up to two adjacent positions
 a cycle. It stops at a root whose fill has not been written, or at the
-last entry that capture has written. The walk of one thread gives way to
-another thread that can be walked after ``CTRL.yield`` entries. A walk
-that stops at an unfilled root or at the written tail passes at once to
-another thread that can be walked, and the count starts again with each
-walk. A root can be walked from the cycle after its fill is written.
-After a core reset the walk is on thread 0 until it first presents a
-pair or a fill is written, so an entry of thread 0 that can be walked no
-later than one cycle after an entry of another thread is presented
-first.
+last entry that capture has written. A root can be walked from the
+cycle after its fill is written.
+
+The walk picks the thread to give way to one cycle ahead: the first
+after its own, in round-robin order, of the threads that could be walked
+in that cycle. It switches to that thread, if it can still be walked,
+once ``CTRL.yield`` entries of the walk have been read from the bank, or
+at once when the walk stops; otherwise it keeps its thread, or idles,
+for that cycle. Entries are counted when they are read, three cycles
+before they are presented, and the count starts again with each walk.
+A thread that becomes walkable in the cycle in which a switch is due is
+therefore passed over for that cycle, and a walk that stops in that
+cycle leaves one empty cycle. Pairs already read when ``replay_ready``
+falls, up to four, are presented after the stall even when another
+thread has become walkable meanwhile. Order within a thread is kept in
+every case.
+
+After a core reset the walk is on thread 0. An idle walk moves to the
+thread of a fill that is being written.
 
 A pair transfers when ``replay_valid`` and ``replay_ready`` are high at
 the rising edge. While ``replay_ready`` is low the presented pair and
@@ -299,6 +311,7 @@ transferred on the replay lanes retire.
 A replayed load that misses in the cache again is reported with
 ``replay_miss_valid``, its thread, its position and its new miss ID. The
 position must be the oldest entry of the thread that has not retired.
+No entry of the thread retires in the cycle of its replay miss.
 The entry stays in its place and becomes an unfilled root with the new
 miss ID, and the walk of the thread restarts there when the fill is
 written. Issue discards every entry of the thread younger than that
@@ -354,7 +367,9 @@ load's miss and sends no fill for it. A fill with no root is a protocol
 error: it waits at the head of the shared queue and stops every fill
 behind it, and a later root with the same ID would take its stale data.
 The design asserts against it in simulation. A thread is disabled in ``CTRL`` only while
-it has no outstanding miss.
+it has no outstanding miss. Its slice is still walked while it is
+disabled, so a replayed load of it can miss again, and that miss is
+filled as any other (section 7.2).
 
 Load data is read, or merged with every store that has completed, in or
 after the cycle in which the load's clean check transfers. This holds
@@ -430,7 +445,8 @@ Offset      Name         Access Reset        Function
 set in the RTL, and the revision in bits 7:0 is set in metal, so that a
 metal-only release can change it.
 
-The counter kinds are entries deferred (0), entries replayed (1), lanes
+The counter kinds are entries deferred (0), entries transferred on the
+replay lanes (1), those discarded after a replay miss included, lanes
 held (2) and store-check hits (3). Each counter is 32 bits, counts its
 events of that thread in the core domain, and wraps. A core reset clears
 the counters.
@@ -443,8 +459,13 @@ Counting starts again with the events of the first cycle after a copy
 of 0 lands. Counter reads and the clearing by a core reset work in the
 same way whether the counters are frozen or not.
 
+A thread's enable acts only on its ``drain_ready``. The slice of a
+disabled thread is still walked, retired and filled, and its replayed
+loads can miss again.
+
 Unused bits read as zero and ignore writes. A yield count of zero lets
-the walk give way in every cycle in which another thread can be walked.
+the walk switch, by the rule of section 4.1, in every cycle in which its
+picked thread can still be walked.
 A read of ``CTRL`` returns its fields as last written, also when it
 directly follows the write. Bits 7:0 of ``ID`` hold the revision
 of the design, which is set in metal alone.
