@@ -32,9 +32,12 @@ The block uses M1 to M7 for signals over its whole area, M8 for its
 power straps and M9 for its supply pins. The LEF view blocks M1 to M8
 over the whole outline, and no chip signal is routed across the block.
 
-Every figure in these notes is taken from the release run of release
-1.5 (Release 1.5, in the runs) unless another run is named. The deep
-block's layout in that run equals release 1.4's. Release 1.5 has the base block's function and netlist of
+Every figure in these notes is taken from the sign-off runs of release
+1.6 (Input Isolation, in the runs) unless another run is named. Release
+1.6 gates the data pins of the issue and LSU links at the block's edge
+(section 5) and has a new layout of both blocks on release 1.5's
+outlines and pins; its abstracts equal release 1.5's and the deep
+block's release 1.4's. Release 1.5 has the base block's function and netlist of
 releases 1.3 and 1.4 on a smaller outline. Release 1.4 added the deep
 block of section 13, release 1.3 clock gating that lowers the power
 under load (section 5), and release 1.2 spare cells for later
@@ -122,19 +125,20 @@ both grades, because the tree does not depend on the period.
 =============== ======== ============ ============ ============ ======
 Clock           Corner   Earliest     Latest       Skew         Sinks
 =============== ======== ============ ============ ============ ======
-``core_clk``    SS       290.6 ps     325.5 ps     34.9 ps      10,437
-``core_clk``    FF       164.5 ps     191.7 ps     27.1 ps      10,437
-``fab_clk``     SS       128.8 ps     132.0 ps     3.2 ps       88
-``fab_clk``     FF       70.3 ps      74.3 ps      4.0 ps       88
+``core_clk``    SS       301.4 ps     338.7 ps     37.3 ps      10,437
+``core_clk``    FF       170.8 ps     196.7 ps     25.9 ps      10,437
+``fab_clk``     SS       113.3 ps     119.4 ps     6.1 ps       88
+``fab_clk``     FF       63.7 ps      68.1 ps      4.4 ps       88
 =============== ======== ============ ============ ============ ======
 
-The setup slack of the block's own paths at SS is +278.9 ps at 0.8 GHz
-and +28.9 ps at 1.0 GHz, and its hold slack at FF +8.7 ps. The
-``core_clk`` arrivals are 18 ps earlier than in release 1.4, whose
-layout was built from the same netlist on the larger outline, and about
-20 ps later than in release 1.2, because most registers sit behind a
-clock gate since release 1.3. A top balanced to an earlier release's
-figures must take the new ones.
+The setup slack of the block's own paths at SS is +278.6 ps at 0.8 GHz
+and +28.6 ps at 1.0 GHz, and its hold slack +7.6 ps at FF in functional
+mode and +0.1 ps in shift mode. The ``core_clk`` arrivals are about
+13 ps later than in release 1.5, whose layout was built from the
+netlist before the isolation gates, and about 30 ps later than in
+release 1.2, because most registers sit behind a clock gate since
+release 1.3. A top balanced to an earlier release's figures must take
+the new ones.
 
 The specification limits insertion to 350 ps and skew to 80 ps at SS.
 
@@ -175,33 +179,41 @@ hold also at the fast corner (0.77 V, 0 C).
 
 The block's static drop at SS in the sign-off runs was 1.19% (7.5 mV)
 of the supply at 0.8 GHz and 1.47% (9.3 mV) at 1.0 GHz, on VSS, against a
-limit of 3% per rail (1.35% and 1.66% in release 1.4, before banks 2
-and 3 had VSS straps of their own). The analysis gives each SRAM the 3 mW that the
+limit of 3% per rail, as in release 1.5 (1.35% and 1.66% in release 1.4,
+before banks 2 and 3 had VSS straps of their own). The analysis gives each SRAM the 3 mW that the
 specification assumes at full load at 0.8 GHz, and 3.75 mW at 1.0 GHz,
 since the macros are abstract models, so the figures are estimates. The drop of the chip's
 grid up to the M9 pins adds to it, and the chip must budget its share
 on top.
 
 The power of one block is listed below, from the bench's sustained
-workload and idle runs on the final netlist at SS. Every figure is an estimate, because the SRAMs are abstract
+workload and idle runs on the final netlist at SS with the sign-off
+parasitics. In both runs issue and the LSU drive random values on the
+data pins of links that transfer nothing, as the Interface allows. Each
+data bit of the drain, entry, fill, store-check, retire and replay-miss
+links passes an AND gate with its register's enable beside its pin, so
+such a pin charges only its port buffer and one gate input (Wakefield-DQ
+Specification, section 10.2). Every figure is an estimate, because the SRAMs are abstract
 models, and the SRAM row of the drop analysis uses the assumption of 3
 mW a macro instead.
 
 =============================== ============ ============ ================
 Part                            Full load    Idle         32 blocks, full
 =============================== ============ ============ ================
-standard cells, 0.8 GHz         11.7 mW      1.46 mW      0.37 W
+standard cells, 0.8 GHz         12.1 mW      1.73 mW      0.39 W
 SRAMs, abstract model, 0.8 GHz  18.5 mW      2.32 mW      0.59 W
 SRAMs, 18 x 3 mW (assumed)      54 mW                     1.7 W
-standard cells, 1.0 GHz         15.2 mW      1.75 mW      0.49 W
+standard cells, 1.0 GHz         15.7 mW      2.09 mW      0.50 W
 SRAMs, abstract model, 1.0 GHz  23.4 mW      2.32 mW      0.75 W
 SRAMs, 18 x 3.75 mW (assumed)   67.5 mW                   2.2 W
 =============================== ============ ============ ================
 
 Release 1.2 took 15.6 and 19.9 mW in its standard cells under load, and
 27.5 and 36.8 mW in the SRAMs' abstract model, release 1.3 11.6 and
-15.1 mW, with 1.48 and 1.78 mW at idle, and release 1.4 11.8 and 15.3
-mW, with 1.66 and 2.00 mW at idle. Since release 1.3 the block gates most
+15.1 mW, with 1.48 and 1.78 mW at idle, release 1.4 11.8 and 15.3
+mW, with 1.66 and 2.00 mW at idle, and release 1.5 11.7 and 15.2 mW,
+with 1.46 and 1.75 mW at idle; those idle figures were taken with the
+input pins held still. Since release 1.3 the block gates most
 register groups, and each SRAM port, on its own access, so the SRAM
 model sees no clock edge without an access. The drop analysis above
 keeps the assumption of 3 and 3.75 mW a macro, which does not follow
@@ -244,7 +256,10 @@ Ports           Clock        Input      Output     Driver           Load
 ``fill_*``,     ``core_clk`` 625 ps     625 ps     BUFx2, RVT       10 fF
 ``stchk_*``
 ``ahb_*``       ``fab_clk``  1,125 ps   1,125 ps   BUFx2, RVT       5 fF
-``scan_*``      ``core_clk`` 625 ps     625 ps     BUFx2, RVT       5 fF
+``scan_in[0]``, ``fab_clk``  625 ps     625 ps     BUFx2, RVT       5 fF
+``scan_out[0]``
+``scan_en``,    ``core_clk`` 625 ps     625 ps     BUFx2, RVT       5 fF
+chains 1 to 7
 all ports,      either       2.5 ns     2.5 ns     BUFx2, RVT       5 fF
 shift mode
 =============== ============ ========== ========== ================ =======
@@ -379,12 +394,12 @@ nets, and its output joins the loads. A patch that leaves a gate input
 unused keeps it on the tie net. The gates, ties and tie nets are held
 with dont_touch in the database, and the flops are not. ``make
 finish`` with ``METAL_BASE`` set in the Makefile builds such a patch
-from the RTL, as release 1.2 did (section 11.3). On release 1.5's
+from the RTL, as release 1.2 did (section 11.3). On release 1.6's
 layout a test patch of the same shape, a ``CTRL`` bit copied into the
-core domain and held with the 16 counter enables, used 38 spares, 37 of
-them in the register block's corner, and met timing (``make
-metal-test``; Release 1.5, section 5, in the runs), as it did on
-release 1.3's (Metal-only ECO, section 7). A patch that adds a register between the
+core domain and held with the 16 counter enables, used 38 spares, 4 of
+them flops, and met timing (setup +21.4 ps at 1.0 GHz, hold +2.6 ps;
+``make metal-test``; Input Isolation, section 4, in the runs), as it did
+on releases 1.3 and 1.5 (Metal-only ECO, section 7). A patch that adds a register between the
 two clocks needs no new timing constraint, because the constraints
 bound every path between them.
 
@@ -431,16 +446,19 @@ The known limitations of the released block are listed below.
   them up to 21 ps pessimistic at the outputs (Hand-off Views).
 * The Liberty views carry no hold or early clock-to-output comparison
   against flat timing, and no exception that ends at an inner pin.
-* M6 over the westernmost SRAM column is 67.4% used (of its free
+* M6 over the westernmost SRAM column is 67.0% used (of its free
   tracks, by ``make pictures``; 62.5% in release 1.2), against the
   35% that the specification aims for (Wakefield-DQ Specification,
   section 7.2), so few chip-level wires could be added there.
-* Idle power is 14.1% of full load at 0.8 GHz, against a limit of 15%,
-  12.7% in release 1.3 and 8.0% in release 1.2, because 366 gates that
-  synthesis infers on the tracker, store check and miss table hang on
-  the free-running clock tree, whose buffers toggle at idle too. The
-  tree of the layout built for release 1.4 takes 0.14 mW more at idle
-  than release 1.3's.
+* Idle power is 14.3% of full load at 0.8 GHz and 13.3% at 1.0 GHz,
+  against a limit of 15%, with the input pins toggling as section 5
+  says, because the gates that synthesis infers on the tracker, store
+  check and miss table hang on the free-running clock tree, whose
+  buffers toggle at idle too, and because each toggling input pin
+  still charges its port buffer. Under load the block takes 12.090 and
+  15.699 mW, 97.2% and 98.4% of the specification's limits.
+* The hold slack of shift mode at FF is +0.1 ps, from ``core_rst_n`` to
+  its synchronizer, whose pin net carries two hold buffers.
 
 13. Deep derivative
 ===================
@@ -455,9 +473,9 @@ the ports that carry a slice position are one bit wider
 (Wakefield-DQ Interface, section 2). Its outline and pins differ from
 release 1.0's, so a core must be built for it.
 
-The figures below are those of the release run of release 1.4, whose
-deep layout equals that of the first layouts' closing run (Deep Block,
-First Layouts, in the runs). Its views are those of section 10: merged
+The figures below are those of the sign-off run of release 1.6 (Input
+Isolation, in the runs). Its outline and pins are release 1.4's. Its
+views are those of section 10: merged
 GDS, netlist with scan, abstract LEF, Liberty and SPEF at SS and FF and
 SDC of both modes, each read back by ``make views
 DESIGN=wakefield_dq_deep``.
@@ -468,15 +486,16 @@ Item                            ``wakefield_dq_deep``
 die                             173.664 um x 259.200 um (45,014 um2)
 core                            171.504 um x 257.040 um, 1.08 um margin
 SRAM macros                     32 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
-standard cells, synthesized     95,184, of them 16,054 flops
+standard cells, synthesized     95,927, of them 16,054 flops and 469
+                                isolation gates
 pins                            973 (west 666, south 200, north 107)
 LEF                             973 signal pins on M1 to M7, VDD and
                                 VSS on M9, M1 to M8 blocked
-insertion delay, SS             298.2 to 340.2 ps, skew 42.0 ps
-insertion delay, FF             168.1 to 201.4 ps, skew 33.2 ps
-fab_clk insertion, SS           109.7 to 118.6 ps
-setup slack, SS; hold slack     +148.0 ps at 1.25 ns; +10.0 ps
-static drop, 3 mW a macro       0.88% on VDD and 1.11% on VSS
+insertion delay, SS             299.6 to 340.5 ps, skew 41.0 ps
+insertion delay, FF             177.4 to 204.6 ps, skew 27.2 ps
+fab_clk insertion, SS           114.7 to 119.3 ps
+setup slack, SS; hold slack     +109.7 ps at 1.25 ns; +9.3 ps
+static drop, 3 mW a macro       0.89% on VDD and 1.11% on VSS
 spare cells                     1,068 in 81 groups, with 81 ties
 =============================== ========================================
 
@@ -486,14 +505,15 @@ pin table, given by flow/pins_wakefield_dq_deep.txt, and budget its own
 wires for a block 1.29 times as tall and as wide as the base.
 
 Power of one deep block at SS, from the bench's sustained workload and
-idle runs on the final netlist with the sign-off parasitics, is listed
-below. The sign-off analysis takes 3 mW a macro, 102 mW for the 34, and
+idle runs on the final netlist with the sign-off parasitics, the input
+pins toggling as in section 5, is listed below. Idle is 14.8% of full
+load, against the limit of 15%. The sign-off analysis takes 3 mW a macro, 102 mW for the 34, and
 the SRAM figures are estimates.
 
 =============================== ============ ============ ================
 Part                            Full load    Idle         32 blocks, full
 =============================== ============ ============ ================
-standard cells, 0.8 GHz         15.9 mW      2.24 mW      0.51 W
+standard cells, 0.8 GHz         16.3 mW      2.40 mW      0.52 W
 SRAMs, abstract model, 0.8 GHz  20.5 mW      4.38 mW      0.65 W
 SRAMs, 34 x 3 mW (assumed)      102 mW                    3.3 W
 =============================== ============ ============ ================

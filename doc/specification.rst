@@ -27,8 +27,9 @@ given in the Wakefield-DQ Interface, which this specification does not
 repeat.
 
 The main figures are listed below. The cell count is that of the
-synthesis from which the layout of release 1.3 was built, at the
-1.0 GHz grade's period (Release 1.3, in the runs).
+synthesis from which the layout of release 1.6 was built, with the input
+isolation gates of section 10.2, at the 1.0 GHz grade's period (Input
+Isolation, in the runs).
 
 =================================== ========================================
 Figure                              Value
@@ -44,9 +45,10 @@ Entries reinserted                  2 a cycle within one walk, sustained
 Drain decision                      1 cycle
 Fill to first replayed entry        7 cycles at most
 Store-check entries                 32 (``STORE_ENTRIES``, 32 to 64)
-Standard cells                      56,400, of them 10,449 flops and
-                                    494 clock gates, and 535 spare cells
-                                    with 40 ties
+Standard cells                      55,456, of them 10,449 flops,
+                                    499 clock gates and 467 isolation
+                                    gates, and 535 spare cells with 40
+                                    ties
 SRAM macros                         16 ``fakeregfile_128x64``, 2 ``fakeregfile_64x64``
 =================================== ========================================
 
@@ -68,6 +70,7 @@ Register block              ``dq_regs``             configuration, counters, AHB
 Clock crossing              ``dq_cdc``              four-phase handshakes, status
                                                     synchronizers
 Wrappers                    ``dq_clock_gate``,      kit cells and macros
+                            ``dq_isolate``,
                             ``dq_revision``,
                             ``dq_sync``,
                             ``dq_reset_sync``,
@@ -80,8 +83,10 @@ count. ``STORE_ENTRIES`` was set after the first synthesis to 32, the
 value in the range of 32 to 64 that brings the count nearest to 50,000,
 and each entry costs about 600 cells. The rest of the block takes about
 49,000 cells by itself, so the planned count cannot be reached with this
-parameter. Release 1.3 comes nearest, at 56,400, because the clock
-gating that synthesis infers takes most enable multiplexers out.
+parameter. Release 1.6 comes nearest, at 55,456, because the clock
+gating that synthesis infers takes most enable multiplexers out; its
+synthesis of the RTL with the isolation gates mapped the design into 944
+cells fewer than release 1.3's netlist, which releases 1.3 to 1.5 used.
 
 Three counts of cells are used, and the table below gives each for the
 base of release 1.2, for release 1.2 and for release 1.3. ``synth_cells`` of the sign-off command is the
@@ -232,9 +237,17 @@ The walk serves one thread at a time. From the send pointer it presents
 two adjacent positions a cycle, and it stops at a root whose filled bit
 is clear or at the written tail. An entry that it sends always executes,
 because the older entries of its thread have all been sent before it. A
-root leaves with bit 9 of its replay tag set. After ``CTRL.yield``
-entries the walk gives way to another thread that can be walked, in
-round-robin order, so that no thread holds the replay lanes.
+root leaves with bit 9 of its replay tag set. A candidate register
+holds the thread to give way to, picked one cycle ahead: the first after
+the walk's own, in round-robin order, of the threads that could be
+walked in that cycle. The walk switches to it, if it can still be
+walked, once ``CTRL.yield`` entries have been read from the bank (any
+cycle, for a count of zero) or at once when the walk stops; otherwise it
+keeps its thread, or idles, for that cycle. Entries are counted when
+they are read, so that no thread holds the replay lanes, and the early
+pick keeps the select off the walk loop. After a core reset the walk is
+on thread 0, and an idle walk moves to the thread of a fill that is
+being written (Interface, section 4.1).
 
 The walk pipeline reads the bank in its first cycle, registers the SRAM
 data in the second, forms the lanes in the third and presents them from
@@ -249,7 +262,8 @@ drives only the output stage.
 Every store that passes the drain link is deferred. The store check
 keeps it in an address CAM until it retires, so that later loads of the
 thread see it. A store with both registers ready is deferred too, rather
-than held under the one-operand rule, because issue places the computed
+than held under the one-operand rule (its ``mem_base`` is set, so
+``src0`` is not counted), because issue places the computed
 address in bits 103:64 and the byte mask in bits 111:104 of the entry,
 and the data in bits 63:0. Holding it instead would stop the thread
 until its slice had drained.
@@ -1193,6 +1207,19 @@ larger than that margin. Release 1.4 kept 6.4 ps on the base block and
 Release 1.5 keeps 24.5 ps on the base block, which meets the aim of 340
 ps or less that its outline was fixed with.
 
+The netlist of release 1.6, a new synthesis with the isolation gates of
+section 10.2, gave a tree of one buffer level more: the first layout
+read 310.9 to 352.7 ps on the base block, 27.2 ps later than release
+1.5, and the deep block 389.3 ps with a gate in series. A change of
+netlist can thus move the window by a whole level. The base block takes
+leaf clusters of up to 32 sinks, which take the level out again (299.8
+to 332.3 ps at the trial, 338.7 ps routed), and the deep block keeps 24
+and stands its pin buffer at the pin (340.5 ps routed); on the deep
+block clusters of 16 or 32 sinks, or a span of 60 um, each read 20 to
+27 ps later at the trial (Input Isolation, in the runs). Release 1.6
+keeps 11.3 ps on the base block and 9.5 ps on the deep block,
+less than the movement of one rebuild.
+
 10. Power
 =========
 
@@ -1204,6 +1231,9 @@ that toggle at idle are then:
 * the drain, store-check, fill, retire and replay-miss input registers,
   the ready outputs, the slice pointers and the other state that opens
   the gates, about 400 core flops
+* the port buffers of the data pins of those links, which issue and the
+  LSU drive in every cycle whether or not they transfer, up to the
+  isolation gates of section 10.2
 * the fabric-domain flops, about 100, at 400 MHz
 * the clock tree from the pin to the gates and to the ungated registers
 
@@ -1264,8 +1294,12 @@ release 1.4, built again from the same netlist, takes 11.787 and
 13.0% at idle, its free-running tree taking 0.14 mW more at idle
 (Release 1.4, in the runs). Release 1.5's layout on the smaller outline
 takes 11.673 and 15.173 mW under load (75.1% and 76.1%) and 12.5% and
-11.5% at idle, with a clock tree about 18 ps shorter (Release 1.5, in
-the runs). The layout has no SLVT cell. The workload's leakage figure is not the block's leakage
+11.5% at idle with the input pins held still, with a clock tree about
+18 ps shorter (Release 1.5, in the runs). The idle case of the locked
+bench now keeps the input pins toggling, and release 1.6, with the
+isolation gates of section 10.2, takes 12.090 and 15.699 mW under load
+(77.7% and 78.7%) and 14.3% and 13.3% at idle (Input Isolation, in the
+runs). The layout has no SLVT cell. The workload's leakage figure is not the block's leakage
 under load. The timer weights each leakage state by independent pin
 duties, which in release 1.0 put it 54 uW, about a quarter, low (Clock
 and Power Reports, section 4), while the nearly static idle figure was
@@ -1302,11 +1336,39 @@ by that port's own access                                                       
 Hold buffers take 1.5% of the baseline's power, and the 3,615 that drive
 only a scan flop's SI pin toggle with their flop's output, so the scan
 chains are not restitched. The minimum input delay of 0 stays, and the
-flow keeps its hold margin of 10 ps at FF. Wide data paths are not held
-still when their valid is low, because under the sustained workload the
-captured instructions arrive two a cycle, so little logic toggles
-without a use. The measured effect of each measure is recorded in the
+flow keeps its hold margin of 10 ps at FF. Inside the block, wide data
+paths are not held still when their valid is low, because under the
+sustained workload the captured instructions arrive two a cycle, so
+little logic toggles without a use; the input pins are isolated at the
+edge (section 10.2). The measured effect of each measure is recorded in the
 runs (Release 1.3 Power, in the runs).
+
+10.2 Input isolation
+--------------------
+
+Issue and the LSU drive the data pins of the drain, entry, fill,
+store-check, retire and replay-miss links in every cycle, whether or not
+the link transfers (Interface, section 3.1), and the idle case has all
+threads running, so those pins toggle at idle. Without isolation each
+such toggle charged the port buffer, the hold buffers that the minimum
+input delay of 0 puts on the input path, the wire across the block and
+the register's data pin: 0.75 mW on release 1.5's base layout at
+0.8 GHz with the flow's parasitics, which took idle from 12.3% to 18.6%
+of full load against the limit of 15% (Input Isolation, in the runs).
+
+Every data bit of those links therefore passes an AND gate with the
+enable of the register that takes it (``dq_isolate``, 467 gates in the
+base block and 469 in the deep one). The enables are the link's valid
+pins, or, for the entry pins, the lane's entry-stage flag
+(``v3_lane``), and all are low at idle. The register ignores its input
+while its enable is low, so the gates change no register's next value,
+which the equivalence check of the netlist against the RTL confirms.
+The layout stands each gate and its port's buffer at the pin
+(``flow/isolation.tcl``) and keeps the two nets before the gate out of
+every repair, so that hold buffers go on the gated wire. At idle a
+toggling pin then charges one buffer and one gate input. The floorplan
+check holds every gate and buffer within 10 um of its pin, driven by its
+port's buffer alone.
 
 11. Deep derivative
 ===================
@@ -1478,7 +1540,10 @@ the budget, 8 to 11 levels, and that sink stood behind a second gate
 that synthesis had inferred behind an RTL gate. Synthesis therefore
 infers no gate for the registers behind the RTL's walk, verdict and
 store-check gates on the deep block, and the tree's buffer at the pin is
-a BUFx12f. The routed arrivals are given below.
+a BUFx12f. The routed arrivals of release 1.4 are given below; release
+1.6, a new synthesis with the isolation gates, reads 299.6 to 340.5 ps
+at SS (skew 41.0 ps) and 177.4 to 204.6 ps at FF, with its pin buffer
+standing at the pin (section 9.2; Input Isolation, in the runs).
 
 =============================== =========== =========== ===========
 Figure                          Flops       SRAM pins   Both
@@ -1553,12 +1618,17 @@ group of flags has one. Idle is held down by three measures of release
 workload's activity, a gate for each SRAM port and ``BUFx8`` tree roots.
 The registers behind an RTL gate keep their enable multiplexers instead
 of a second gate, which costs no idle power, since their RTL gate is
-closed at idle. The figures of the release run, with the sign-off
-parasitics, are 2.237 mW at idle against 15.916 mW under the sustained
-workload, 14.1% (13.9% with the flow's parasitics on the same layout).
-They are split by component below (``scripts/power_breakdown.tcl``),
-beside the base block's of the same run at 0.8 GHz (Release 1.4, in
-the runs).
+closed at idle. The figures of release 1.4's release run, with the
+sign-off parasitics and the input pins held still, were 2.237 mW at idle
+against 15.916 mW under the sustained workload, 14.1% (13.9% with the
+flow's parasitics on the same layout). They are split by component
+below (``scripts/power_breakdown.tcl``), beside the base block's of the
+same run at 0.8 GHz (Release 1.4, in the runs). With the input pins
+toggling, that layout read 16.6% with the flow's parasitics. Release
+1.6, with the isolation gates of section 10.2 and BUFx2 RVT port
+buffers on the isolated pins, reads 2.404 mW at idle against 16.271 mW,
+14.8%, with the sign-off parasitics: its clock tree takes 1.634 mW at
+idle and its port buffers 0.112 mW (Input Isolation, in the runs).
 
 =================================== ============ ============ ============ ============
 Part, mW at SS, 0.8 GHz             Base, load   Base, idle   Deep, load   Deep, idle

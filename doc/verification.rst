@@ -988,3 +988,19 @@ caught 30 of 30 times over all modules and 19 of 20 times in control
 logic, mutant 91 surviving (``signoff run --only mutants``), also with
 the cases of section 12.4. Coverage is 99.70% of lines and branches on
 the base block and 99.706% on the deep block.
+
+12.6 Mutants of release 1.6
+---------------------------
+
+The isolation gates of release 1.6 (Wakefield-DQ Specification, section
+10.2) change the RTL, and with it the draw. On the base block it is
+caught 30 of 30 times over all modules and 18 of 20 times in control
+logic, mutants 91 and 100 surviving; on the deep block 30 of 30 and 20
+of 20 times (the sign-off runs of release 1.6, Input Isolation, in the
+runs). Mutant 100 holds the enable of the lane 1 entry register at 1,
+the fault of the deep block's mutant 105 in section 12.4, and no output
+can differ for the reason given there. The clock-gate check does not
+find it either: synthesis of the mutated RTL infers no gate for that
+register, and all 498 gates of its netlist close. It stays a listed
+weakness. Coverage is 99.70% of lines and branches on the base block
+and 99.71% on the deep block.

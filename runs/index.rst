@@ -76,6 +76,10 @@ release_1_5         51eae16    record, 1.0 ns        +28.9      0           +8.7
 release_1_5         174e9a7    release 1.5, 1.25 ns  +278.9     0           +8.7       0          0      9,775       68,441
 release_1_5         174e9a7    release 1.5, 1.0 ns   +28.9      0           +8.7       0          0      9,775       68,441
 release_1_5         174e9a7    release 1.5, deep     +148.0     0           +10.0      0          0      15,931      113,376
+input_isolation     a275185    record, deep, first   +48.8      0           +7.5       0          0      16,112      115,213
+input_isolation     2f4b99e    record, 1.25 ns       +278.6     0           +0.1       0          0      9,721       67,462
+input_isolation     2f4b99e    record, 1.0 ns        +28.6      0           +0.1       0          0      9,721       67,462
+input_isolation     2f4b99e    record, deep          +109.7     0           +9.3       0          0      15,936      113,795
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
 
 The record power_baseline splits the power of release 1.2's release run
@@ -94,3 +98,11 @@ The record release_1_5 gives the base block's outline fixed again at
 54%, the clock-tree trial on its first placement (read before the route
 stage's repair, so its slack is negative), the recording runs of both
 grades, and the release run of release 1.5.
+
+The record input_isolation gives the idle case with the input pins
+toggling on release 1.5's layouts, where that power went, the isolation
+gates and their placement, the clock trees of both blocks on the new
+netlist, the metal test, and the sign-off runs of release 1.6. Its
+first deep record (a275185) passed the sign-off command and failed the
+project's clock-tree check; its first base record was overwritten by
+the second and is given in the record's text only.
