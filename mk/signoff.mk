@@ -58,6 +58,7 @@ signoff: signoff-all
 endif
 
 signoff-all:
+	@mkdir -p build
 	@failed=0; \
 	echo "== layouts of $(DESIGNS)"; \
 	for design in $(DESIGNS); do \
@@ -96,6 +97,7 @@ signoff-design:
 # The configurations of one block run one after another, each into its
 # own folder under the block's build folder.
 signoff-runs:
+	@mkdir -p $(BUILD)
 	@for config in $(SIGNOFF_CONFIGS); do \
 	    echo "== signoff run signoff/$$config.toml"; \
 	    signoff run signoff/$$config.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config \
