@@ -240,6 +240,11 @@ views-bad:
 	@sed -e '0,/\.SE([^)]*)/s//.SE()/' $(VIEW_NETLIST) > $(VIEW_BAD)/unscanned.v
 	@awk '/^ *SDF/ { flop = 1 } flop && !done && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE()"); done = 1 } { print }' \
 	    $(VIEW_NETLIST) > $(VIEW_BAD)/unscanned_flop.v
+	@awk '!wired && /^ *wire / { print " wire odd_scan_enable;"; wired = 1 } \
+	      /^ *ICG/ { gate = 1 } gate && !done && /\.SE\(/ { match($$0, /\.SE\([^)]*\)/); \
+	          net = substr($$0, RSTART + 4, RLENGTH - 5); sub(/\.SE\([^)]*\)/, ".SE(odd_scan_enable)"); done = 1 } \
+	      /^endmodule/ && done { print " INVx1_ASAP7_75t_R odd_scan_enable_inv (.A(" net "), .Y(odd_scan_enable));" } \
+	      { print }' $(VIEW_NETLIST) > $(VIEW_BAD)/inverted_gate_enable.v
 	@awk '/^  OBS/ { obs = 1 } obs && /LAYER M3 ;/ { getline; next } { print }' \
 	    $(VIEWS_OUT)/$(DESIGN).lef > $(VIEW_BAD)/open_m3.lef
 	@awk '!done && /^        RECT/ { $$2 += 0.144; $$4 += 0.144; done = 1 } { print }' \
@@ -255,6 +260,7 @@ views-bad:
 	$(call view_bad_case,gds,$(VIEW_BAD)/cut.gds) \
 	$(call view_bad_case,netlist,$(VIEW_BAD)/unscanned.v) \
 	$(call view_bad_case,netlist,$(VIEW_BAD)/unscanned_flop.v) \
+	$(call view_bad_case,netlist,$(VIEW_BAD)/inverted_gate_enable.v) \
 	$(call view_bad_case,lef,$(VIEW_BAD)/open_m3.lef) \
 	$(call view_bad_case,lef_pins,$(VIEW_BAD)/moved_pin/lef_pins.txt) \
 	$(call view_bad_case,liberty_slow,$(VIEW_BAD)/renamed_pin.lib) \

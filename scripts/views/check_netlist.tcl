@@ -72,13 +72,15 @@ if {$scan_flops == 0} {
 # Clock-gate test enables
 # ----------------------------------------------------------------------------
 
-# Every gate's test enable comes from scan_en through buffers alone, so
-# that shift clocks every register
+# Every gate's test enable comes from scan_en through buffers, or through
+# inverters in pairs, which repair may use as a buffer, so that shift
+# clocks every register
 proc from_scan_enable {net} {
+    set inverted 0
     for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq "scan_en"} {
-                return 1
+                return [expr {!$inverted}]
             }
         }
         set driver "NULL"
@@ -87,7 +89,13 @@ proc from_scan_enable {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match BUF* $master]} {
             return 0
         }
         set input [$driver findITerm A]
