@@ -1366,9 +1366,10 @@ which the equivalence check of the netlist against the RTL confirms.
 The layout stands each gate and its port's buffer at the pin
 (``flow/isolation.tcl``) and keeps the two nets before the gate out of
 every repair, so that hold buffers go on the gated wire. At idle a
-toggling pin then charges one buffer and one gate input. The floorplan
-check holds every gate and buffer within 10 um of its pin, driven by its
-port's buffer alone.
+toggling pin then charges one buffer and one gate input; on the deep
+block that buffer is a BUFx2 RVT, against the BUFx3 LVT of port
+buffering on the base block. The floorplan check holds every gate and
+buffer within 10 um of its pin, driven by its port's buffer alone.
 
 11. Deep derivative
 ===================
