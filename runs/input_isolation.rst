@@ -274,6 +274,10 @@ The early sign-off of the deep block judges no taps, since CI does not
 place it. The idle and full-load figures rest on the abstract SRAM
 models. The sign-off runs of section 5 were made in the working build
 folder with ``--record``. The deep block's metal test and views-compare
-were not run. The trial's reading
+were not run. The router warned once on the deep block that
+``scan_in[6]`` has metal on M5 at (140.22, 259.189) um, 11 nm inside the
+north edge (DRT-9970, a block that abuts there); sign-off found no
+violation, and the wire was left. The base block's routing logs hold no
+such warning. The trial's reading
 of the deep block's tree with sized-up buffers, and the variants of
 section 3 marked not run, were judged at the trial alone.

@@ -219,8 +219,11 @@ Open, as recorded in the documents:
   power bound covers that.
 * One net of the base, `scan_in[5]`, was routed 19 um along the north
   edge on M6, 48 nm inside the die, on release 1.5's layout (router
-  warning, Release 1.5, section 8, in the runs); release 1.6's layout
-  was not searched for it.
+  warning DRT-9970, Release 1.5, section 8, in the runs). Release
+  1.6's base routing logs hold no such warning, but the deep block's
+  hold one: `scan_in[6]` has metal on M5 at (140.22, 259.189) um, 11 nm
+  inside the north edge, in one place (sign-off found no violation);
+  a block that abuts the north edge would have to keep clear of it.
 * The clock-tree trial reads no idle share, and it read the base
   block's tree 6.4 ps earlier than routed on release 1.6 (332.3 against
   338.7 ps). The stage-sum check of `make clock-stages` has not been
