@@ -77,9 +77,12 @@ release_1_5         174e9a7    release 1.5, 1.25 ns  +278.9     0           +8.7
 release_1_5         174e9a7    release 1.5, 1.0 ns   +28.9      0           +8.7       0          0      9,775       68,441
 release_1_5         174e9a7    release 1.5, deep     +148.0     0           +10.0      0          0      15,931      113,376
 input_isolation     a275185    record, deep, first   +48.8      0           +7.5       0          0      16,112      115,213
-input_isolation     2f4b99e    record, 1.25 ns       +278.6     0           +0.1       0          0      9,721       67,462
-input_isolation     2f4b99e    record, 1.0 ns        +28.6      0           +0.1       0          0      9,721       67,462
+input_isolation     2f4b99e    record, 1.25 ns       +278.6     0           +0.1       0          0      9,721       67,575
+input_isolation     2f4b99e    record, 1.0 ns        +28.6      0           +0.1       0          0      9,721       67,575
 input_isolation     2f4b99e    record, deep          +109.7     0           +9.3       0          0      15,936      113,795
+input_isolation     8e7bba3    release 1.6, 1.25 ns  +278.6     0           +0.1       0          0      9,721       67,575
+input_isolation     8e7bba3    release 1.6, 1.0 ns   +28.6      0           +0.1       0          0      9,721       67,575
+input_isolation     8e7bba3    release 1.6, deep     +109.7     0           +9.3       0          0      15,936      113,795
 =================== ========== ===================== ========== =========== ========== ========== ====== =========== ========
 
 The record power_baseline splits the power of release 1.2's release run

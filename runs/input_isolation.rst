@@ -265,7 +265,26 @@ build folder that a fresh clone does not have; 8e7bba3 makes the folders
 first. Started again at 8e7bba3, it built both layouts in 10 minutes,
 with final DEFs equal to those of section 5 (sha256 51f85eb06b94 and
 b6cb40b8ddf6) and the same synthesized base netlist (3dda8e71edd5).
-RELEASE_RUN
+The run went on from 10:00 to 11:28 (88 minutes) with exit code 0. The
+verdicts are given below.
+
+.. code-block:: text
+
+   PASS layout wakefield_dq: synthesis to GDS
+   PASS layout wakefield_dq_deep: synthesis to GDS
+   PASS signoff wakefield_dq: SIGNOFF PASS wakefield_dq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS signoff wakefield_dq_1g: SIGNOFF PASS wakefield_dq_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS signoff wakefield_dq_deep: SIGNOFF PASS wakefield_dq_deep: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compared every figure with runs/signoff.csv (28 of 28
+items on each configuration). The lock check is N/A in a clone without
+the lock folder; ``signoff lock`` passes in the project. The project
+checks gave the lines of section 5 at every grade, the base block's
+utilization listed as a miss (8 passed, 1 skipped, 1 listed miss on
+each base grade; 9 passed and 1 skipped on the deep block). The steps
+after the sign-off (drop-in, views, views-compare, clock stages, metal
+test, equivalence with release 1.3) were not run in this clone; section
+5 gives them from the working build, whose layouts are the same.
 
 8. Not run or not judged
 ========================

@@ -16,7 +16,7 @@ layout is signed off at two speed grades, with the core clock at 0.8 GHz
 and at 1.0 GHz. A derivative from the same RTL, `wakefield_dq_deep`,
 doubles the thread banks (512 entries in 32 SRAMs) and the store check
 (64 entries) for a core whose misses take longer. It has its own outline
-and is signed off at 0.8 GHz. Release 1.6, commit 2f4b99e, signs off
+and is signed off at 0.8 GHz. Release 1.6, commit 8e7bba3, signs off
 both blocks with the idle case that the locked bench now runs: all
 threads running and the data pins of the issue and LSU links toggling.
 It gates each of those pins at the block's edge with its register's
@@ -38,26 +38,28 @@ releases are kept.
 
 ## Results
 
-The table gives the specification's targets against the sign-off runs
-of release 1.6 (Input Isolation, section 5, in the runs), beside the
-release run of release 1.5 (commit 174e9a7; Release 1.5, in the runs)
-for the base block. Both blocks were synthesized and laid out through
-the ECO stage to GDS from the committed files (eight threads), the
-sign-off command ran with signoff/wakefield_dq.toml (base, 0.8 GHz),
+The table gives the specification's targets against the release run of
+release 1.6, `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit 8e7bba3 (Input Isolation, sections 5 and 7, in the
+runs), beside the release run of release 1.5 (commit 174e9a7; Release
+1.5, in the runs) for the base block. The run synthesized both blocks,
+built both layouts through the ECO stage to GDS, ran the sign-off
+command with signoff/wakefield_dq.toml (base, 0.8 GHz),
 signoff/wakefield_dq_1g.toml (base, 1.0 GHz) and
-signoff/wakefield_dq_deep.toml (deep, 0.8 GHz), each with `--record`,
-which writes runs/signoff.csv, and `make signoff-checks` ran the
-project checks of each grade. All three configurations gave SIGNOFF
-PASS, 28 passed each; the record check had nothing to compare, since
-those runs wrote the record. These runs were made in the working build
-folder, not from a clean checkout with the release bars, which release
-1.5 had; that run was not made for release 1.6 (see Status). The source
-of each figure is the sign-off command, a project check of `make
+signoff/wakefield_dq_deep.toml (deep, 0.8 GHz), and ran the project
+checks of each at its grade's clock. All three configurations gave
+SIGNOFF PASS with the release bars, 28 passed each with the record
+check (lock N/A in a clone without the lock folder; `signoff lock`
+passes in the project), every project check passed at each grade but
+the listed utilization miss, and `make signoff` ended with exit code 0
+after 88 minutes. Its final DEFs equal those of the recording runs that
+wrote runs/signoff.csv, whose figures the table gives. The source of
+each figure is the sign-off command, a project check of `make
 signoff-scripts`, or the testbench run named.
 
 | Target | Limit | Base 1.6, 0.8 GHz | Base 1.6, 1.0 GHz | Base 1.5, 0.8 and 1.0 GHz | Deep 1.6, 0.8 GHz | Source |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed | PASS, 29 passed each, release bars | PASS, 28 passed | sign-off command |
+| Sign-off with the release bars | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed | PASS, 29 passed each | PASS, 28 passed | sign-off command |
 | core_clk setup, func, SS, gate enables included | 0 ps or more | +278.6 ps | +28.6 ps | +278.9, +28.9 ps | +109.7 ps | sign-off slack |
 | setup, shift, SS | 0 ps or more | +6.81 ns | +6.81 ns | +6.83 ns | +6.80 ns | sign-off slack |
 | hold, both modes, SS, TT and FF | 0 ps or more | +0.1 ps (shift, FF, at the `core_rst_n` synchronizer); func +7.6 ps | same | +8.7 ps | +9.3 ps | sign-off slack |
@@ -149,9 +151,9 @@ section 11.7).
 
 ## Status
 
-Closed: release 1.6 is signed off by the sign-off runs above, all three
-configurations at one commit's files, with every project check passing
-but one listed miss (below). The idle case now has the input pins
+Closed: release 1.6 is signed off by the release run above, all three
+configurations from one clean checkout at one commit, with every project
+check passing but one listed miss (below). The idle case now has the input pins
 toggling, as the locked bench runs it, and both blocks meet 15% at
 every grade: base 14.3% and 13.3%, deep 14.8% (release 1.5's layouts
 read 18.6%, 17.5% and 16.6% with the flow's parasitics). CI runs the
@@ -171,12 +173,11 @@ signoff/pending is empty.
 
 Open, as recorded in the documents:
 
-* Release 1.6 was signed off by runs with `--record` in the working
-  build folder, from the files of commit ed9291e (the release commit
-  adds only the record). The release run from a clean checkout with
-  `--release` that releases 1.0 to 1.5 had was not made for release 1.6
-  in this session, for lack of time; CI's clean clone builds the base
-  layout to placement only.
+* The drop-in, views, views-compare, clock stages, metal test and
+  equivalence steps ran in the working build on layouts equal to the
+  release run's, not in the release run's clone; the deep block's views
+  passed only after 9b8c6ba, which lets the netlist check follow
+  inverter pairs on `scan_en`.
 * The base block's floorplan starts at 53.79%, 0.21 points below 54% and
   outside the project's margin of 0.2 points, though inside the
   specification's half point; it is listed in signoff/misses.txt. The
@@ -236,10 +237,14 @@ Open, as recorded in the documents:
 
 ## Releases
 
-Release 1.6 is commit 2f4b99e, signed off by the sign-off runs above.
-It keeps the base block's and the deep block's outlines and pins and
-lays both out again. The changes of release 1.6 are listed
-below.
+Release 1.6 is commit 8e7bba3, signed off by the release run above. It
+keeps the base block's and the deep block's outlines and pins and lays
+both out again. Commit 2f4b99e before it holds the record of the
+recording runs, and 8e7bba3 lets `make signoff` start in a clone without
+a build folder. CI (`bash .ci/run` on a clean clone with an empty home
+folder) passed 12 of 12 steps at 2f4b99e in 21 minutes and at 9b8c6ba,
+after the views check's change, in 24 minutes. The changes of release
+1.6 are listed below.
 
 * The locked bench's idle test keeps the input noise through its
   window. Every data bit of the drain, entry, fill, store-check, retire
