@@ -18,7 +18,7 @@ fill data merged into the missed load. The unit also tracks which
 architectural registers wait on a miss, and checks loads against the
 stores that it holds.
 
-The block is ``wakefield_dq``, built flat in ASAP7 from about 56,400
+The block is ``wakefield_dq``, built flat in ASAP7 from about 55,500
 standard cells and 18 SRAM macros. It is hardened once and placed in each
 of the 32 cores of the processor. A derivative from the same RTL,
 ``wakefield_dq_deep``, holds twice the entries in its thread banks and
@@ -1399,29 +1399,29 @@ store-check entries                 32                    64
 SRAM macros, clock pins             18, 36                34, 68
 slice position with the wrap bit    9 bits                10 bits
 root and filled flags               1,024 each            2,048 each
-standard cells, synthesized         56,400                95,184
+standard cells, synthesized         55,456                95,927
 flops                               10,449                16,054
-clock gates                         494                   596
+clock gates                         499                   598
 =================================== ===================== =====================
 
 The plan put the deep block at about 80,000 cells. Synthesis gives
-95,184 standard cells with the 34 SRAMs beside them, within the ceiling
+95,927 standard cells with the 34 SRAMs beside them, within the ceiling
 of 160,000, and the count is taken as it comes. A synthesis that keeps
-the units' borders (``make synth-units DESIGN=wakefield_dq_deep``)
-splits them as below. Its total is lower, because the kept borders keep
+the units' borders (``make synth-units DESIGN=wakefield_dq_deep``, run
+on release 1.6's RTL) splits them as below. Its total is lower, because the kept borders keep
 inferred gates' enable logic apart.
 
 =================== ========= ======== ============
 Unit                Cells     Flops    Area (um2)
 =================== ========= ======== ============
-sequencer           36,855    5,928    4,834.6
-store check         26,538    5,896    4,080.7
-tracker             17,448    2,904    2,475.6
-register block      2,729     679      403.3
-capture             2,421     635      360.5
-slice buffer        1,822     8        255.8
-top level           128       4        13.7
-total               87,941    16,054   12,424.1
+sequencer           37,139    5,928    4,793.3
+store check         26,733    5,896    4,051.5
+tracker             18,005    2,904    2,486.4
+register block      2,782     679      404.8
+capture             2,715     635      369.4
+slice buffer        1,839     8        250.8
+top level           170       4        20.8
+total               89,383    16,054   12,376.9
 =================== ========= ======== ============
 
 The growth over the plan is the store check's 64 by 64 age order with

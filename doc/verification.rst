@@ -946,12 +946,21 @@ is written together with the allocation for a fill latency of one to
 three cycles.
 
 Mutant 28 follows from the Wakefield-DQ Interface, section 4.1, which
-states that after a core reset the walk stays on thread 0 until it first
-presents a pair or a fill is written. A store is always deferred and
-needs no fill, so thread 0's entry can be walked one cycle before or
-after the other thread's. On the mutant, the other thread is presented
-first in four of the six resets: both orders with thread 2, and the order
-with thread 0 second for threads 1 and 3.
+reads: "After a core reset the walk is on thread 0. An idle walk moves to
+the thread of a fill that is being written." The pick rule before it
+lets the walk switch to the thread that it has picked only once
+``CTRL.yield`` entries of the walk have been read from the bank, or when
+the walk stops, and otherwise keeps its thread or idles. The case drains
+a store of thread 0 and one of another thread in consecutive cycles
+after a core reset, in either order, with ``CTRL.yield`` at 64. A store
+is always deferred and needs no fill, so no fill moves the idle walk,
+and the walk that is on thread 0 keeps it while its count is not
+reached. Thread 0 is therefore presented first in both orders, as it is
+while ``CTRL.yield`` is 1 or more. The comment above the case in the
+locked bench still gives the earlier wording of section 4.1; the bench
+is locked, so the comment is not changed. On the mutant, the other
+thread is presented first in four of the six resets: both orders with
+thread 2, and the order with thread 0 second for threads 1 and 3.
 
 Mutant 101 changes the core's copy only when a ``CTRL`` write ends in the
 first fabric cycle of the copy that the end of a core reset starts, which

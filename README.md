@@ -92,7 +92,7 @@ has no antenna rules, so that check does not apply. The base block's
 store check has `STORE_ENTRIES` = 32, the value in the accepted range of
 32 to 64 that comes nearest the planned 50,000 cells (Wakefield-DQ
 Specification, section 1). The deep block's sizes are its function, and
-its 95,184 cells stand against a plan of about 80,000 (Specification,
+its 95,927 cells stand against a plan of about 80,000 (Specification,
 section 11.1); the count is reported as it is.
 
 ### Power of both blocks
