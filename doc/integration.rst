@@ -224,7 +224,7 @@ that change.
 
 ``scan_en`` must be low in functional mode. In shift mode both clocks
 run at 100 MHz and every clock gate is open, since ``scan_en`` drives
-the test enable of all 494. The chains are listed below, from the scan
+the test enable of all 499. The chains are listed below, from the scan
 check of ``make signoff-scripts`` on the released layout. They hold the
 40 spare flops, six of them on chain 0. Each SDFH
 scan flop has only an inverted output, so a chain inverts where it has

@@ -538,9 +538,10 @@ stores, and ``drain_ready`` then falls until the queue has room.
 The CAM holds the stores of all four slices. With 32 entries, one
 deferring thread can fill its slice while at most about one entry in
 eight is a store (32 of 248 positions), and four deferring threads while
-about one in 31 is. The first synthesis set the size: 32 entries give
-62,339 cells, the count nearest the planned 50,000 within the accepted
-range, since every entry costs about 600 cells (section 1). A denser slice is held at the CAM before its bank is full.
+about one in 31 is. The first synthesis set the size: there 32 entries
+gave 62,339 cells, the count nearest the planned 50,000 within the
+accepted range, since every entry costs about 600 cells; release 1.6
+has 55,456 (section 1). A denser slice is held at the CAM before its bank is full.
 
 5. Memories
 ===========
@@ -1515,7 +1516,7 @@ VDD and 1.14% on VSS.
 The farthest sinks are flops at the south-west corner of the core,
 about 86 um across and 258 um down from the ``core_clk`` pin, some
 344 um of wire, and 16,115 sinks share the windows of 350 ps and 80 ps.
-The base block already reaches 337.9 ps with one gate level, so every
+Release 1.3's base block reached 337.9 ps with one gate level, so every
 flop and SRAM pin of the deep block stands behind at most one clock
 gate. The budget of the farthest path, written before the first
 placement, is given below.
@@ -1646,8 +1647,8 @@ SRAMs, abstract model               18.508       2.320        20.453       4.383
 =================================== ============ ============ ============ ============
 
 At idle the free-running part of the tree takes two thirds of the deep
-block's standard-cell power, since 596 gates and 293 ungated flops hang
-on it. Every SRAM clock edge carries an access: 21,460 read and 23,006
+block's standard-cell power in release 1.4, since its 596 gates and 293
+ungated flops hang on it. Every SRAM clock edge carries an access: 21,460 read and 23,006
 write edges in the workload's window against 21,464 and 23,010
 accesses (``scripts/sram_edges.py``), as in the base block.
 

@@ -685,7 +685,11 @@ Every gate also opens in shift mode, because ``scan_en`` drives its test
 enable. The scan check shifts every chain through the final netlist, so
 a gate that stayed shut in shift mode would break a chain there.
 
-On the deep block every one of its 596 gates closes in both runs. Its
+On release 1.6's base block all 499 gates close in both runs, and the
+gates are open on 0.9% of the clock edges at idle and 6.8% under load
+at 0.8 GHz; on its deep block all 598 close in both runs, open on 0.6%
+and 4.4% of the edges (the release run of release 1.6, Input Isolation,
+in the runs). The deep block's
 failing case holds open the walk gate of the RTL and the inferred gate
 in front of the store check's write-queue data
 (tests/gates/pick_gate.awk). The first inferred gate, which the base
@@ -956,9 +960,7 @@ after a core reset, in either order, with ``CTRL.yield`` at 64. A store
 is always deferred and needs no fill, so no fill moves the idle walk,
 and the walk that is on thread 0 keeps it while its count is not
 reached. Thread 0 is therefore presented first in both orders, as it is
-while ``CTRL.yield`` is 1 or more. The comment above the case in the
-locked bench still gives the earlier wording of section 4.1; the bench
-is locked, so the comment is not changed. On the mutant, the other
+while ``CTRL.yield`` is 1 or more. On the mutant, the other
 thread is presented first in four of the six resets: both orders with
 thread 2, and the order with thread 0 second for threads 1 and 3.
 

@@ -281,8 +281,19 @@ items on each configuration). The lock check is N/A in a clone without
 the lock folder; ``signoff lock`` passes in the project. The project
 checks gave the lines of section 5 at every grade, the base block's
 utilization listed as a miss (8 passed, 1 skipped, 1 listed miss on
-each base grade; 9 passed and 1 skipped on the deep block). The steps
-after the sign-off (drop-in, views, views-compare, clock stages, metal
+each base grade; 9 passed and 1 skipped on the deep block). Their
+clock-gate lines, in full:
+
+.. code-block:: text
+
+   == project checks at the grade of wakefield_dq
+   PASS clock_gates: all 499 close in at least one run (never closed by run: idle 0, workload 0, open edges: idle 0.9%, workload 6.8%)
+   == project checks at the grade of wakefield_dq_1g
+   PASS clock_gates: all 499 close in at least one run (never closed by run: idle 0, workload 0, open edges: idle 0.9%, workload 6.9%)
+   == project checks at the grade of wakefield_dq_deep
+   PASS clock_gates: all 598 close in at least one run (never closed by run: idle 0, workload 0, open edges: idle 0.6%, workload 4.4%)
+
+The steps after the sign-off (drop-in, views, views-compare, clock stages, metal
 test, equivalence with release 1.3) were not run in this clone; section
 5 gives them from the working build, whose layouts are the same.
 

@@ -2520,11 +2520,12 @@ module wakefield_dq_tb;
         walk_start_after_reset(other, zero_last);
   endtask
 
-  // After a core reset the walk waits on thread 0 until it first presents a
-  // pair or a fill is written. One store of thread 0 and one of another
-  // thread are drained in consecutive cycles, in either order, so that
-  // thread 0's entry can be walked at most one cycle after the other's.
-  // Thread 0 must be the first thread presented after the reset.
+  // After a core reset the walk is on thread 0, and an idle walk moves to
+  // the thread of a fill that is being written. One store of thread 0 and
+  // one of another thread are drained in consecutive cycles, in either
+  // order. Stores need no fill, and with CTRL.yield at 64 the walk keeps
+  // thread 0 until its count is reached, so thread 0 must be the first
+  // thread presented after the reset.
   task automatic walk_start_after_reset(int other, bit zero_last);
     instr_t stores [2];
     int     threads [2];

@@ -244,7 +244,8 @@ recording runs, and 8e7bba3 lets `make signoff` start in a clone without
 a build folder. CI (`bash .ci/run` on a clean clone with an empty home
 folder) passed 12 of 12 steps at 2f4b99e in 21 minutes and at 9b8c6ba,
 after the views check's change, in 24 minutes; the commits after
-9b8c6ba change documents and run records only. The changes of release
+9b8c6ba change documents and run records only, apart from a comment of
+the locked bench, which took the wording of the lock. The changes of release
 1.6 are listed below.
 
 * The locked bench's idle test keeps the input noise through its
